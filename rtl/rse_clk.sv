@@ -1,0 +1,49 @@
+// Configuration clock divider
+
+module rse_clk (
+  input  logic core_clk,
+  input  logic core_rst,
+  input  logic scan_mode,
+  output logic cfg_clk,
+  output logic cfg_clk_out
+);
+
+  // divide core_clk by two
+  // The divider is held low through a core reset, so cfg_clk stops for the
+  // reset and restarts with a known phase.
+  logic divide;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      divide <= 1'b0;
+    end else begin
+      divide <= !divide;
+    end
+  end
+
+  // build the bypass mux
+  // The kit offers no two-input mux here, so an AO22 with an inverted select
+  // stands in. scan_mode must only change while core_clk is stopped, because
+  // this mux does not switch without a glitch.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (core_clk),
+    .A2 (scan_mode),
+    .B1 (divide),
+    .B2 (scan_mode_n),
+    .Y  (cfg_clk)
+  );
+
+  // forward cfg_clk to its pin
+  BUFx4_ASAP7_75t_R u_forward (
+    .A (cfg_clk),
+    .Y (cfg_clk_out)
+  );
+
+endmodule
