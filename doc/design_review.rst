@@ -1,0 +1,201 @@
+Design review
+=============
+
+Before any design work the plan was reviewed by readers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported only faults that they could show, each
+with its failing case. The plan was then fixed, and the fixed plan was
+reviewed again in the same way, which gave rows R12 to R16. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers each row.
+Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - On port 0 the lane 1 symbol of beat 3 has an invalid sync header and is
+       dropped. Lane 1 then pairs beats 1, 5, 7 with 0, 2, 4, every later
+       header on the port is one position off until the next marker, and a
+       misplaced beat passes the 8-bit header check about once in 256.
+     - high
+     - Data and ordered-set codes differ in all four bits, and a data-slot
+       symbol is never dropped. A one-bit error is classified and a data
+       symbol is written poisoned, so its fragment is dropped in reassembly.
+       An unclassifiable header becomes an abort entry, which ends the
+       fragment and flushes the port to the next marker.
+     - ``errors``: one-bit and two-bit sync header errors on a data symbol,
+       on either lane, mid-fragment
+   * - R2
+     - Flow 7 sends fragment 1 (16 beats) on port 0 and fragment 0 (4 beats)
+       on port 1. Fragment 0 forwards fragment 1's pending record and writes
+       back first, and fragment 1's late write-back then wipes bit 0, the ring
+       and the index advance, so the frame waits until it ages out.
+     - high
+     - Every flow access is a fixed-length read-modify-write (read, update,
+       write in the next cycle) with forwarding from the three accesses in
+       flight. Completion is kept in the slot tag, and a fragment found bad
+       later is dropped by its own access.
+     - ``review``: this case, and a late drop of fragment 0. The flow-state
+       cycle model (``make model``).
+   * - R3
+     - A 5-beat fragment after a marker puts beats 0, 2, 4 on lane 0 and 1, 3
+       on lane 1. Beat 4 has no partner until lane 1 carries more data, so
+       the header burst never completes while the link idles.
+     - high
+     - Every fragment starts on lane 0, and a fragment with an odd number of
+       beats is followed by a filler beat on lane 1, which bonding discards.
+     - ``review``: every length from 4 to 16 beats, each followed by an idle
+       link
+   * - R4
+     - At depth 6 without skew, lane 0 writes header beats 0, 2, 4, 6 while
+       the core waits 7 cycles for the other port's burst. The read pointer
+       returns through two lane flops only at 39.6 ns, so the lane side still
+       counts six entries and the next write overflows with three in use.
+     - high
+     - Bonding moves entries into a 12-beat staging FIFO as soon as they are
+       visible, so the buffers hold only the round trip and the skew.
+       Overflow is judged on the core side, and the specification derives
+       the skew tolerance of each depth.
+     - ``stress`` at depth 6 and at depth 12, each at its skew tolerance with
+       the other port bursting, at one fragment per 4 cycles
+   * - R5
+     - A lane 0 reset in the middle of port 0's header burst leaves beats 4
+       to 6 missing, the merge waits, and port 1 overflows in about 56 core
+       cycles although its lanes were never reset. After a core reset the
+       flow RAM holds stale indices and fragment bits.
+     - high
+     - A buffer reset or a loss of alignment during a fragment ends it with
+       an abort beat, and reassembly frees the slot and drops it through the
+       flow pipeline. After a core reset the flow RAM is cleared in 256
+       cycles while the buffers are held empty and core-side registers are
+       refused.
+     - ``resets``: each reset alone during a header burst and mid-payload,
+       all together, at the minimum length, with an access in the first cycle
+       after each reset ends
+   * - R6
+     - ``cfg_rst_n`` asserts while a read response is pending. With the
+       divider reset by the cfg reset, cfg_clk stops, no cfg register resets
+       and ``s_axil_rvalid`` stays high. A fabric that divides core_clk
+       itself can also be 941 ps out of phase, which turns the 802 ps budget
+       into -139 ps.
+     - high
+     - The divider is reset by the core reset through a core_clk
+       synchronizer, and cfg_clk leaves the block on ``cfg_clk_out``, against
+       which the AXI4-Lite delays are given.
+     - ``resets``: a cfg reset alone during a read and during a write, with
+       the valid outputs low in reset. Sign-off timing with the forwarded
+       clock.
+   * - R7
+     - Fragment A has 5 beats, so fragment B's header is beat 5 on lane 1,
+       and lane 1 never saw A's length to set a start flag.
+     - medium
+     - No start flag in the buffer entry. Bonding counts beats from each
+       header's length.
+     - ``review``: the runs of R3
+   * - R8
+     - Flow 8, index 4, length 8, last 1, ring 6 and next 6 add up to 33
+       bits against a 28-bit word with no write mask.
+     - medium
+     - Flow and index stay in the slot-tag flops, and the descriptor holds
+       length, last, ring, next and error in 22 bits.
+     - Synthesis against the macro's ports, and ``workload``
+   * - R9
+     - A single-fragment 64 B frame has its last beat at edge 4 but its ring
+       registers at edge 7 (edge 10 with a VLAN tag and options), after the
+       write-back that was meant to carry it. Fragment 1 of the same frame can
+       read the flow record at edge 8.
+     - medium
+     - Ring and ring-valid are kept in the slot tag, and release waits for
+       them. The ring reaches the flow record with the fragment's closing
+       access, covered by the same forwarding (see R14).
+     - ``review``: a short first fragment with the longest header, followed
+       by fragment 1 of the same frame in the next 4-cycle slot
+   * - R10
+     - A parse and hash region of 0.30 x 0.40 of a 148 x 197 um core is
+       3,499 um2, and the Toeplitz array alone needs about 2,070 um2 (9,216
+       AND terms and about 9,200 XOR2), 59% before the parser, scan and
+       repair.
+     - medium
+     - Regions are derived by script from the synthesized area of their units
+       at about 55% density, and only the lane regions are fences.
+     - The placed design's density map and the congestion map at global
+       route
+   * - R11
+     - The four banks draw 16 mW and their channel logic about 1.5 mW in
+       8,000 um2, about 2.2 W/mm2. With one source point for each bump the
+       drop comes to about 3.7%, over the 3% limit.
+     - medium
+     - Bumps 50 um apart on each rail, each feeding the M9 straps under its
+       16 um pad as several source points, and denser M8 and M9 straps over
+       the banks.
+     - The sign-off IR check with those sources, and its drop map
+   * - R12
+     - Flows 3 and 9 both steer to ring 5, and their fragments alternate on
+       the stream. With only the ring in ``m_axis_tdest``, the DMA engine
+       appends a fragment of flow 9 to the frame of flow 3.
+     - high
+     - ``m_axis_tid`` carries the flow number. Fragments of different flows
+       may interleave, and the DMA engine collects frames by flow.
+     - ``workload``: several flows on one ring, each frame checked by
+       ``m_axis_tid``
+   * - R13
+     - Fragment 1 of a frame of flow 3 is lost. Fragment 1 of the flow's next
+       frame then arrives with the expected index and is released into the
+       old frame without an error.
+     - high
+     - A 4-bit frame sequence number is carried in the fragment header, the
+       flow record and the slot tags. A fragment of the next frame waits, and
+       a frame abandoned by ageing ends with an error record if part of it
+       went out.
+     - ``errors``: a lost fragment followed by the next frame of the same
+       flow, with ageing and the error record
+   * - R14
+     - A fragment start, a ring store and an index advance are three
+       read-modify-writes, six cycles of the single-port flow RAM, against a
+       fragment start every 4 cycles, before drops and ageing.
+     - high
+     - There is no separate ring store, and the ring stays in the slot tag.
+       Each fragment makes exactly two accesses, a start and one closing
+       access that advances the index and stores the ring, or drops the
+       fragment. Ageing uses idle cycles.
+     - ``stress``: a fragment start every 4 cycles with drops mixed in. The
+       flow-state cycle model.
+   * - R15
+     - A reset synchronizer's asynchronously cleared flop drives synchronous
+       resets and the cfg_clk divider, so a reset that asserts between edges
+       reaches logic in mid-cycle and can cut a cfg_clk pulse short.
+     - high
+     - Every reset synchronizer is followed by two plain flops on the same
+       clock, and only their output feeds synchronous resets, the divider and
+       the other side's logic.
+     - ``resets``: each reset at its minimum length from a random start
+       state, in each cycle of a transfer between clocks. The sign-off
+       crossings check.
+   * - R16
+     - The lane writes entry k + EB_DEPTH over the unread entry k. The
+       core's copy of the write pointer lags by up to one entry, so the core
+       still counts EB_DEPTH entries, which the check took as a full but
+       legal buffer, and the overwrite goes unreported.
+     - high
+     - Overflow is reported when the core side sees EB_DEPTH entries
+       occupied, before reading. The skew tolerance is derived from
+       EB_DEPTH - 1 usable entries.
+     - ``stress`` at depth 6 and at depth 12 at the tolerance, with no
+       overflow. ``errors``: a skew of EB_DEPTH symbols, with the overflow
+       counted.
+
+The first review also recomputed and found sound the port budgets (441, 486
+and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for
+which a search of read and write patterns never overflowed the four-beat
+write buffer, the 10-edge parse-to-ring count, the one-cycle flow update
+(about 650 ps left after the derated RAM read), the Gray bounds within a lane
+region, the pin pitch on each edge, the outline at 52% and a rough idle
+figure near 11%. The ``idle`` run gives the activity for that figure, and the
+``config`` run covers the register map and the collisions listed in
+*Caliente-RSE interface*, Where requests meet.

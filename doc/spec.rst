@@ -1,0 +1,992 @@
+Caliente-RSE specification
+==========================
+
+Caliente-RSE is the inter-domain receive steering engine of a two-port USB4
+host router. One instance serves host-to-host networking on both ports, two
+lanes each at 20 Gbps, 80 Gbps in all. It strips the framing of the four
+lanes, bonds the two lanes of each port and merges both ports into one 128-bit
+core stream. It then finds the tunneled Ethernet, IPv4 or IPv6 and TCP or UDP
+headers, steers each frame to one of 64 receive rings by a Toeplitz hash and an
+indirection table, puts the fragments of each flow back in order and hands
+them to the host DMA engine over AXI4-Stream. Software sets it up and reads
+its counters over AXI4-Lite.
+
+The block is one flat ASAP7 design of about 50,000 cells and seven SRAM
+macros. It runs at 1.0625 GHz and is signed off at SS (0.63 V, 100 C), with
+hold also checked at FF. The top module is ``rse_top``, the sign-off level is
+``rse``, and the package ``rse_pkg`` holds the sizes, codes and field positions
+used below. The ports, registers and reset behaviour are specified in
+*Caliente-RSE interface*.
+
+
+Data path
+---------
+
+A fragment passes the units below from west to east. Each unit is one module,
+and the floorplan scripts find it by its instance name. SRAMs, clock gates and
+synchronizers are used only through their wrappers (``rse_sram_*``,
+``rse_clock_gate``, ``rse_sync`` and ``rse_reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 12 50
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+   * - Lane receiver and elastic buffer (x4)
+     - ``u_lane0`` to ``u_lane3``
+     - laneN_clk and core_clk
+     - Registers each symbol, classifies its sync header, drops SKIP and
+       IDLE, and writes the other symbols into an elastic buffer in flops.
+       Gray pointers cross both ways. The core side holds the read mux and
+       the overflow check.
+   * - Port bonding (x2)
+     - ``u_bond0``, ``u_bond1``
+     - core_clk
+     - Aligns the port's two lanes on a marker, reads both buffers in lock
+       step into a 12-beat staging FIFO, checks each header, counts each
+       fragment's beats, drops filler beats and holds a fragment until its
+       header burst is staged.
+   * - Stream merge
+     - ``u_merge``
+     - core_clk
+     - Merges both ports into the core stream. A header burst is never
+       interleaved.
+   * - Parser
+     - ``u_parse``
+     - core_clk
+     - Finds Ethernet, one optional VLAN tag, IPv4 or IPv6 and the TCP or UDP
+       ports in the first fragment of a frame, and extracts the tuple.
+   * - Toeplitz hash
+     - ``u_hash``
+     - core_clk
+     - Hashes the tuple with the 320-bit key, field by field as the fields
+       arrive.
+   * - Ring lookup
+     - ``u_rss``
+     - core_clk
+     - Reads the indirection table with hash bits 9:0 and registers the
+       6-bit ring. Shares the table RAM with AXI4-Lite accesses.
+   * - Reassembly
+     - ``u_reasm``
+     - core_clk
+     - Admits each fragment into a free slot, keeps the state of 256 flows,
+       releases fragments in order and ages out stale frames.
+   * - Data banks
+     - ``u_banks``
+     - core_clk
+     - Four single-port banks with a write buffer, one write and one read per
+       cycle.
+   * - Output
+     - ``u_out``
+     - core_clk
+     - Reads released slots and drives AXI4-Stream through a two-entry skid
+       buffer.
+   * - Configuration
+     - ``u_cfg``
+     - cfg_clk
+     - AXI4-Lite slave with the control registers, the key, the table window
+       and the counter window.
+   * - Counters
+     - ``u_stats``
+     - core_clk
+     - 24 event counters of 32 bits.
+   * - Clock and reset
+     - ``u_clk``, ``u_rst``
+     - all
+     - Divides core_clk by two into cfg_clk, with a scan bypass, and
+       synchronizes each reset into the domains that it clears.
+
+
+Framing
+-------
+
+Symbols
+~~~~~~~
+
+Each lane delivers one 132-bit symbol in each laneN_clk cycle in which
+``laneN_valid`` is high. Bits 131:128 are the sync header and bits 127:0 the
+payload, with payload byte k in bits 8k+7:8k. Symbols arrive descrambled. The
+data code ``4'b1010`` and the ordered-set code ``4'b0101`` differ in all four
+bits, so the lane receiver classifies a header by its Hamming distance to the
+data code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 28 12
+
+   * - Distance
+     - Header codes
+     - Class
+     - Written to the buffer
+     - Sync error
+   * - 0
+     - ``1010``
+     - data
+     - payload
+     - no
+   * - 1
+     - ``0010``, ``1000``, ``1011``, ``1110``
+     - data
+     - payload, poison set
+     - yes
+   * - 2
+     - ``0000``, ``0011``, ``0110``, ``1001``, ``1100``, ``1111``
+     - unclassifiable
+     - abort entry
+     - yes
+   * - 3
+     - ``0001``, ``0100``, ``0111``, ``1101``
+     - ordered set
+     - by type
+     - yes
+   * - 4
+     - ``0101``
+     - ordered set
+     - by type
+     - no
+
+The type of an ordered set is payload byte 0. Its other bytes are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Type
+     - Byte 0
+     - Handling
+   * - IDLE
+     - ``8'h0F``
+     - dropped
+   * - SKIP
+     - ``8'h33``
+     - dropped
+   * - MARKER
+     - ``8'hCC``
+     - written with the marker flag
+   * - any other
+     - 
+     - written as an abort entry and counted as a sync error
+
+A symbol in a data slot is never dropped, because that would put the two lanes
+of a port out of step. A symbol counts at most one sync error. An elastic
+buffer entry has 130 bits, with the poison flag in bit 129, the marker flag in
+bit 128 and the payload in bits 127:0. An abort entry has both flags set.
+
+Port stream
+~~~~~~~~~~~
+
+Port p uses lane 2p as its lane 0 and lane 2p+1 as its lane 1. Beat k of the
+port stream goes on the port's lane k mod 2. IDLE and MARKER always occupy the
+same symbol time on both lanes of a port, and SKIP may be inserted on one lane
+between any two symbols, so dropping SKIP and IDLE in each lane keeps the
+lanes in step.
+
+The sender sends a MARKER pair before the first fragment after link-up or
+after any error. It may send one between any two fragments, but never inside a
+fragment or ahead of a filler beat. A port is aligned once both of its lanes
+show a marker at the head of their buffers, and bonding then reads the two
+buffers in lock step.
+
+Every fragment starts on lane 0. A fragment with an odd number of beats is
+followed by one filler data beat on lane 1, whose content and poison flag are
+ignored and which bonding discards. The lane receivers see no fragment
+boundaries. Bonding finds them by counting beats from each header's length.
+
+Fragments
+~~~~~~~~~
+
+A fragment is one 16-byte header beat followed by ceil(length / 16) payload
+beats, 4 to 16 beats in all (64 B to 256 B). Every fragment but the last of a
+frame has a length that is a multiple of 16. The first fragment of a frame
+(index 0) carries the whole Ethernet, IP and TCP or UDP header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Bits
+     - Field
+     - Rule
+   * - 10:0
+     - HopID
+     - carried, not checked
+   * - 15:11
+     - reserved
+     - 
+   * - 23:16
+     - payload length in bytes
+     - 48 to 240
+   * - 31:24
+     - flow number
+     - 0 to 255
+   * - 35:32
+     - fragment index
+     - 0 to 15 within the frame
+   * - 36
+     - last
+     - set on the last fragment of a frame
+   * - 39:37
+     - reserved
+     - 
+   * - 43:40
+     - frame sequence number
+     - advances by one, modulo 16, for each frame of a flow
+   * - 119:44
+     - reserved
+     - 
+   * - 127:120
+     - header check
+     - CRC-8 of bytes 0 to 14
+
+The header check is a CRC-8 with polynomial 0x07 and initial value 0 over
+header bytes 0 to 14 in order. Each byte is XORed into the CRC, which then
+shifts eight times MSB first (``rse_pkg::header_check``). For example, HopID 8,
+length 64, flow 7, index 0, last set and sequence 3 give the header
+``128'h9300_0000_0000_0000_0000_0310_0740_0008``, whose check byte is
+``8'h93``.
+
+Faults
+~~~~~~
+
+The last column names the counters that count each fault (see *Caliente-RSE
+interface*, Counters).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 35 18
+
+   * - Condition
+     - Found by
+     - Action
+     - Counter
+   * - Sync header at distance 1 from a code
+     - lane
+     - classified, a data symbol written poisoned
+     - SYNC_ERROR_Ln
+   * - Sync header at distance 2, or an unknown ordered-set type
+     - lane
+     - abort entry
+     - SYNC_ERROR_Ln
+   * - Header check wrong, length outside 48 to 240, or a non-last fragment
+       whose length is not a multiple of 16
+     - bonding
+     - the length cannot be trusted, so the port discards everything up to
+       the next marker and passes no fragment on
+     - BAD_HEADER_Pp
+   * - Marker, abort entry, overflow or reset of either lane's buffer before a
+       fragment's counted beats are done
+     - bonding
+     - the fragment ends with an abort beat, and the port discards up to the
+       next marker (a marker realigns at once)
+     - ABORT_Pp, and DROP_ABORT in reassembly
+   * - Abort entry, overflow or buffer reset between fragments
+     - bonding
+     - the port discards up to the next marker
+     - SYNC_ERROR_Ln or OVERFLOW_Ln for its cause, nothing for a reset
+   * - Poisoned beat in a fragment
+     - reassembly
+     - the whole fragment is dropped
+     - DROP_POISON
+   * - EB_DEPTH entries seen occupied
+     - lane, core side
+     - reported to bonding
+     - OVERFLOW_Ln
+
+A poisoned header beat is checked like any other. If its check passes, the
+fragment goes on and is dropped in reassembly.
+
+
+Throughput
+----------
+
+The links carry at most 4 x 151.5 MHz x 128 b = 77.6 Gbps of payload. A lane
+clock period is 6.6007 / 0.94118 = 7.01 core cycles, so each lane brings one
+beat every 7 core cycles, and the four lanes bring 4/7 of a beat per core cycle
+(each port 2/7). The core stream and the units after it sustain one beat per
+core cycle (136 Gbps) and a fragment start every 4 core cycles, which is a
+stream of minimum fragments back to back.
+
+A port delivers a fragment at only 2/7 of a beat per cycle. Bonding therefore
+holds each fragment in its 12-beat staging FIFO until the header burst, the
+first min(7, beats) beats, is complete, and the merge then sends the burst in
+consecutive cycles. Seven beats is the longest burst needed, because IPv4 with
+40 bytes of options behind a VLAN tag ends its ports in beat 6. While a held
+burst waits for the other port's burst (7 cycles), its own port adds two more
+beats, which leaves room in 12. The payload beats of the two ports that follow
+their bursts interleave, so reassembly keeps one write context per port. The
+staging FIFO, not the elastic buffer, absorbs the header hold, so throughput
+does not depend on ``EB_DEPTH``.
+
+Each fragment makes two accesses to the single-port flow RAM, and each
+access is a read and a write, so a fragment takes four port cycles. That equals
+the shortest fragment spacing. At the links' average rate of a minimum fragment
+every 7 core cycles, three cycles in seven are left for ageing.
+
+The testbench prints ``FIGURE beats_per_cycle`` from a drain of a full
+reassembly buffer with ``m_axis_tready`` held high (goal at least 1.0), and
+``FIGURE cycles_per_fragment`` from a run that offers minimum fragments on all
+four lanes at a quarter of the core rate (goal at most 4.0). The runs record
+both.
+
+
+Units
+-----
+
+Lane receiver and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane side registers each valid symbol, classifies it (see Symbols), and
+writes data, marker and abort entries into ``EB_DEPTH`` entries of 130 bits.
+SKIP and IDLE are dropped, and nothing is written while the lane side is in
+reset. The write and read pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
+Gray sequence, in which each step changes one bit. Such a sequence exists for
+any even length, so each depth from 6 to 12 works, with 4-bit pointers up to
+depth 8 and 5-bit pointers above. Each pointer crosses through a two-flop
+synchronizer.
+
+The core side presents the head entry to bonding (``rd_valid``, ``rd_entry``)
+once the synchronized write pointer shows it, and bonding pops it
+(``rd_pop``). The entry itself crosses unsynchronized. Its path to the bonded
+word is bounded at 0.941 ns, while the earliest pointer takes two core edges
+after its launch, so the entry is stable a full core cycle before it is used.
+
+The core side reports an overflow (``ev_overflow``) in each cycle in which it
+sees ``EB_DEPTH`` entries occupied, before that cycle's read. Its copy of the
+write pointer can only lag, and by less than one entry (at most 3.57 ns
+against a 6.6 ns lane cycle). So when the lane writes entry k + ``EB_DEPTH``
+over the unread entry k, the core has already seen entry k + ``EB_DEPTH`` - 1
+with entry k unread, and each real overwrite is reported. The check can fire
+one entry before an overwrite, so ``EB_DEPTH`` - 1 entries are usable.
+
+Sync errors cross to core_clk by a toggle and a two-flop synchronizer. A
+toggle changes at most once per lane cycle (7 core cycles), and the core side
+sees each change within five core cycles, so no event is lost.
+
+Elastic buffer depth and lane skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew of a lane pair is the time from the arrival of the first of its two
+symbols to the arrival of the second, at the pins, with any SKIP inserted on
+one lane counted in. The entries of the early lane wait in its buffer until
+their partners arrive, so that buffer holds the entries written during the
+skew plus those still in the pointer round trip.
+
+The round trip runs from the write of an entry to the edge at which the lane
+side holds the read pointer that frees it. It has a register stage at each end
+and two synchronizer flops on each side. Times are the latest after the write,
+with each Gray bus at most 0.75 ns from launch to its first flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 28 22
+
+   * - Step
+     - Edge
+     - Latest time
+   * - Entry and write pointer registered
+     - lane edge 0
+     - 0
+   * - First and second core synchronizer flops
+     - core edges 1 and 2 (3 if the first resolves late)
+     - 2.63 ns (3.57 ns)
+   * - Core read, entry and read pointer registered
+     - core edge 3 (4)
+     - 3.57 ns (4.51 ns)
+   * - Read pointer at the first lane synchronizer flop
+     - 
+     - 5.26 ns
+   * - First and second lane synchronizer flops
+     - lane edges 1 and 2
+     - 13.20 ns
+   * - Lane register stage
+     - lane edge 3
+     - 19.80 ns
+
+The core half takes three or four core cycles and ends inside the first lane
+cycle, so the trip is three lane cycles (about 21 core cycles). Entries
+written at lane edges 0, 1 and 2 are in flight, and the round trip holds three
+entries. Overflow is decided on the core side alone, so the part of the trip
+after the core read does not really occupy an entry. It is counted all the
+same, and what it leaves over covers a late resolution at the lane side.
+
+The guaranteed skew tolerance is therefore (``EB_DEPTH`` - 1) - 3 =
+``EB_DEPTH`` - 4 symbol times. At or below it no overflow is reported. With an
+entry written in each lane cycle, a skew of ``EB_DEPTH`` symbol times or more
+overwrites an unread entry of the early lane, and the overflow is always
+reported. The figures hold for the nominal lane clock. A testbench that runs
+the lanes faster than 151.5 MHz must count the round trip again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 18 18 20
+
+   * - EB_DEPTH
+     - Usable entries
+     - Round trip
+     - Tolerance (symbols)
+     - Tolerance (ns)
+     - Overflow certain from (ns)
+   * - 6
+     - 5
+     - 3
+     - 2
+     - 13.2
+     - 39.6
+   * - 7
+     - 6
+     - 3
+     - 3
+     - 19.8
+     - 46.2
+   * - 8
+     - 7
+     - 3
+     - 4
+     - 26.4
+     - 52.8
+   * - 9
+     - 8
+     - 3
+     - 5
+     - 33.0
+     - 59.4
+   * - 10
+     - 9
+     - 3
+     - 6
+     - 39.6
+     - 66.0
+   * - 11
+     - 10
+     - 3
+     - 7
+     - 46.2
+     - 72.6
+   * - 12
+     - 11
+     - 3
+     - 8
+     - 52.8
+     - 79.2
+
+``EB_DEPTH`` is a parameter of ``rse_top`` whose default of 6 comes from
+``rse_pkg``. You set another depth with the define ``RSE_EB_DEPTH``, as the
+second bench build does for depth 12.
+
+Port bonding
+~~~~~~~~~~~~
+
+While a port is not aligned, bonding discards entries from the head of each of
+its buffers until a marker is at the head, and the port is aligned once both
+heads are markers. It then pops the marker pair and reads each later entry
+pair as soon as both entries are visible, the lane 0 entry as beat 2j and the
+lane 1 entry as beat 2j+1. A marker pair between fragments keeps the port
+aligned. ``STATUS.PORTp_ALIGNED`` shows the state.
+
+Bonding checks each header beat (see Faults), counts 1 + ceil(length / 16)
+beats for the fragment and discards the filler after an odd count. It holds
+the fragment in the staging FIFO until its header burst is staged, then offers
+the burst to the merge (``head_burst``). A poisoned beat keeps its poison flag.
+While the core is not ready (``hold``, during a core reset and the flow clear)
+bonding keeps both buffers empty and discards what arrives.
+
+Stream merge and core stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge takes one header burst at a time, in consecutive cycles, and fills
+the other cycles with payload beats of either port. Which port goes first when
+both are ready is not specified. The core stream has no back-pressure, and
+filler beats never appear in it. Its beat is ``rse_pkg::core_beat_t``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - ``valid``
+     - a beat is present
+   * - ``port``
+     - port of the fragment
+   * - ``sop``
+     - header beat
+   * - ``eop``
+     - last beat of the fragment, or an abort beat
+   * - ``abort``
+     - abort beat (``eop`` is also set and the data are ignored)
+   * - ``poison``
+     - the beat came from a poisoned symbol
+   * - ``data``
+     - the 128-bit beat
+
+Parser
+~~~~~~
+
+The parser looks only at fragments with index 0. The Ethernet frame starts at
+payload byte 0, which is beat 1 of the fragment, and fields are in network
+byte order (the first byte on the wire is the most significant). Offsets below
+are in bytes from the start of each header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Header
+     - Fields
+   * - Ethernet
+     - destination 0 (6 bytes), source 6 (6), EtherType 12 (2). EtherType
+       0x8100 means one VLAN tag, with the TCI at 14 and the real EtherType at
+       16. The IP header starts at 14, or 18 behind a tag.
+   * - IPv4 (0x0800)
+     - IHL in the low nibble of byte 0 (5 to 15), protocol 9, source 12,
+       destination 16, L4 header at 4 x IHL. Flags and fragment offset are
+       not examined.
+   * - IPv6 (0x86DD)
+     - next header 6, source 8, destination 24, L4 header at 40. Extension
+       headers are not followed.
+   * - TCP (6), UDP (17)
+     - source port 0, destination port 2
+
+The parser counts each first fragment it sees as PARSE_IPV4, PARSE_IPV6 or
+PARSE_OTHER, whatever ``CTRL.ENABLE`` is and also when the fragment is
+dropped later. A second VLAN tag is taken as another EtherType. A first
+fragment that does not hold all of its headers, or an IPv4 header with IHL
+below 5, breaks the sender's rules. That frame goes to a ring that is not
+specified and is otherwise handled normally.
+
+Toeplitz hash
+~~~~~~~~~~~~~
+
+The hash input is taken in wire byte order, and the MSB of its first byte is
+input bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - Frame
+     - Input
+     - Bits
+   * - IPv4, TCP or UDP
+     - source, destination, source port, destination port
+     - 96
+   * - IPv4, other protocol
+     - source, destination
+     - 64
+   * - IPv6, TCP or UDP
+     - source, destination, source port, destination port
+     - 288
+   * - IPv6, other next header
+     - source, destination
+     - 256
+   * - Other EtherType
+     - none (hash 0)
+     - 0
+
+The key is K[0] to K[319]. K[32j + i] is bit 31 - i of register KEYj, so K[0]
+is bit 31 of KEY0. The hash is the XOR, over each set input bit i, of the
+32-bit window K[i] to K[i + 31], with K[i] as the hash's MSB. This is the
+standard receive-side-scaling hash (Microsoft, *Verifying the RSS Hash
+Calculation*). With KEY0 to KEY9 set to 0x6d5a56da, 0x255b0ec2, 0x4167253d,
+0x43a38fb0, 0xd0ca2bcb, 0xae7b30b4, 0x77cb2da3, 0x8030f20c, 0x6a42b73b and
+0xbeac01fa, source 66.9.149.187, destination 161.142.100.80, source port 2794
+and destination port 1766, a TCP frame hashes to 0x51ccc178 and a frame of
+another protocol to 0x323e8fc2. The TCP frame then uses table entry 0x178,
+byte 0 of TABLE word 94.
+
+The hash is linear, so ``u_hash`` adds each field's share as soon as the
+parser has extracted the field.
+
+Ring lookup
+~~~~~~~~~~~
+
+Table entry e (0 to 1,023) is byte e mod 4 of table word e / 4, and hash bits
+9:0 select the entry. The ring is bits 5:0 of the entry. Bits 7:6 are stored
+and read back but not used. ``u_rss`` gives one ring result (a
+``ring_valid`` pulse) for each first fragment it sees, in the order of their
+header beats, and also for a fragment that is aborted or dropped later, whose
+result reassembly discards. The ring found from fragment 0 applies to all
+fragments of that frame.
+
+The ring must be registered by edge 10, counting the header beat at the parser
+as edge 0. The longest header is IPv4 with 40 bytes of options behind a VLAN
+tag, whose destination port lies in payload bytes 80 and 81, in beat 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - 0
+     - header beat at the parser
+   * - 1 to 6
+     - beats 1 to 6 arrive, the last of them with the ports of the longest
+       header
+   * - 7
+     - last field extracted
+   * - 8
+     - its share added, hash final
+   * - 9
+     - indirection RAM read with hash bits 9:2
+   * - 10
+     - entry selected by hash bits 1:0, ring registered
+
+A table access from AXI4-Lite shares the RAM port, and a lookup always goes
+first.
+
+Reassembly
+~~~~~~~~~~
+
+Reassembly has 64 slots of 16 beats and 256 flow records, one for each flow
+number. It follows these rules, and *Reassembly* gives the flow-state pipeline,
+its hazards and the results of the protocol models.
+
+- While ``CTRL.ENABLE`` is 1, a fragment takes a free slot at its header beat.
+  With none free it is dropped and counted. While ``CTRL.ENABLE`` is 0, new
+  fragments are discarded without a count, and fragments already admitted go
+  on.
+- Each access to a flow record is a read-modify-write of fixed length (read,
+  a one-cycle update, write in the next cycle), with forwarding against the
+  three accesses in flight. A record is never written back late.
+- Each fragment makes exactly two accesses. The start access sets the
+  fragment's bit or finds a duplicate. The closing access advances the
+  expected index and stores the ring, or drops the fragment. There is no
+  separate ring store.
+- Ring and ring-valid are kept in the slot tag, which also holds the flow,
+  index, sequence number and all-beats-received, and a slot is released only
+  when its beats and its ring are both in.
+- Fragments of one flow are released in the order of (sequence, index). A
+  frame ends at its last fragment, and the flow then expects the next
+  sequence number and index 0. A fragment of the next frame waits, and it is
+  never released into the current frame.
+- Ageing uses the flow RAM's idle cycles. When the current frame of a flow is
+  abandoned by ageing, the fragments of it still held are dropped, and if
+  some of the frame already went out an error record is sent on its ring.
+
+Data banks
+~~~~~~~~~~
+
+The banks hold payload beats only, never the header beat. Payload beat b (0 to
+14) of slot s is in bank b mod 4 at address 4s + b / 4, so 64 slots fill the
+256 words and consecutive beats fall in different banks. ``rd_req`` in cycle t
+gives ``rd_data_valid`` and ``rd_data`` in cycle t + 2 (the SRAM read, then a
+register). A write is taken in any cycle (``wr_valid`` has no ready). A read has
+priority on its bank, and a write that meets one waits in a four-beat write
+buffer. That is enough because reads and writes each need one access per cycle
+and the four banks give four. A read always returns the last data written to
+its beat, also while that write still waits in the buffer.
+
+Output
+~~~~~~
+
+``u_out`` takes released fragments from reassembly, reads their beats from the
+banks and drives AXI4-Stream through a two-entry skid buffer at the east edge.
+It frees the slot once the last beat has been read. The stream format is given
+in *Caliente-RSE interface*, AXI4-Stream output.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_cfg`` is the AXI4-Lite slave on cfg_clk, registered at the north edge. It
+holds CTRL, AGE_LIMIT and the key, and reaches the table in ``u_rss`` and the
+counters in ``u_stats`` through request and acknowledge pairs on core_clk.
+``u_stats`` keeps 24 wrapping counters of 32 bits, numbered as the ``EV_*``
+constants of ``rse_pkg``. The register map is in *Caliente-RSE interface*,
+AXI4-Lite registers.
+
+
+Memories
+--------
+
+All seven macros are single-port, with read data 218 ps after the clock at
+their only, typical corner, derated by 10% to 240 ps for sign-off. Figures
+that rest on them are estimates. The kit ships no behavioural model of
+``fakeram7_64x28``, so the project has its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 24 20 30
+
+   * - Macro
+     - Count
+     - Instance
+     - Address
+     - Word
+   * - ``fakeram_256x128``
+     - 4
+     - ``u_banks.bank0`` to ``bank3``
+     - 4s + b / 4, bank b mod 4
+     - one payload beat
+   * - ``fakeram_256x64``
+     - 1
+     - ``u_reasm.flow_ram``
+     - flow number
+     - flow record
+   * - ``fakeram7_64x28``
+     - 1
+     - ``u_reasm.desc_ram``
+     - slot
+     - descriptor, 22 of 28 bits
+   * - ``fakeram7_256x32``
+     - 1
+     - ``u_rss.ind_ram``
+     - hash bits 9:2, or TABLE word w
+     - four table entries, entry 4w + i in bits 8i+7:8i
+
+The flow record holds the expected index (4 bits), the sequence number of the
+current frame (4), one bit for each fragment held (16), the ring and its valid
+bit (7), the age and an error bit. The descriptor holds the length (8), the
+last flag (1), the ring (6), the next-slot link (6) and an error bit (1).
+*Reassembly* gives the bit positions and the width of the age. The slot tags,
+about 25 bits for each of the 64 slots, are flops, so that the release engine
+finds the slot of the next fragment in one cycle.
+
+Flow and table RAM contents are not reset. After a core reset the flow RAM is
+cleared in 256 cycles. The table keeps its contents across all resets, and
+after power-up software must write all 256 words.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 14 12 10 10
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Insertion
+     - Skew
+   * - ``lane0_clk`` to ``lane3_clk``
+     - west pins, recovered by each PHY lane, may carry spread spectrum
+     - 6.6007 ns
+     - 150 ps
+     - 350 ps
+     - 80 ps
+   * - ``core_clk``
+     - north pin, router PLL
+     - 0.94118 ns
+     - 30 ps
+     - 350 ps
+     - 80 ps
+   * - ``cfg_clk``
+     - ``u_clk``, core_clk divided by two
+     - 1.88236 ns
+     - 50 ps
+     - 420 ps
+     - 80 ps
+   * - ``cfg_clk_out``
+     - cfg_clk forwarded on a north pin
+     - 1.88236 ns
+     - 50 ps
+     - 
+     - 
+
+Hold uncertainty is 10 ps on all clocks. The lane clocks are asynchronous to
+each other and to core_clk. In ``u_clk`` a divider flop feeds the bypass mux
+``u_bypass``, whose output is cfg_clk, and the buffer ``u_forward`` drives
+``cfg_clk_out``. The divider is reset by the core reset, so cfg_clk stops
+during a core reset and keeps running through a reset of the cfg domain alone.
+The AXI4-Lite delays are given against ``cfg_clk_out`` at its pin, so the phase
+of the division does not matter outside the block.
+
+cfg_clk is synchronous to core_clk, and paths between them are timed both ways
+with no exception. A path from core_clk to cfg_clk can be launched on the core
+edge between two cfg_clk edges, so a signal that crosses that way must
+hold for two core cycles, or be a level, to be seen by a cfg_clk edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 30 18
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+     - Bound
+   * - write pointer (x4)
+     - laneN_clk
+     - core_clk
+     - Gray, two-flop synchronizer
+     - 0.75 ns, 250 ps spread
+   * - read pointer (x4)
+     - core_clk
+     - laneN_clk
+     - Gray, two-flop synchronizer
+     - 0.75 ns, 250 ps spread
+   * - buffer entries (x4)
+     - laneN_clk
+     - core_clk
+     - qualified by the synchronized write pointer
+     - 0.941 ns
+   * - reset of the other side (x8)
+     - either side of a buffer
+     - the other side
+     - reset synchronizer
+     - 0.941 ns
+   * - sync error events (x4)
+     - laneN_clk
+     - core_clk
+     - toggle and two-flop synchronizer
+     - 0.941 ns
+   * - reset pins
+     - pins
+     - each domain
+     - reset synchronizer
+     - 0.941 ns
+
+The bounds on the eight Gray buses follow from the pointers. The read pointer
+can step in each core cycle, so all bits of one step must land before any bit
+of the next, within 941 ps less the 30 ps uncertainty and the flop's setup. A
+spread of at most 250 ps keeps two thirds of that cycle in hand, and it is met
+when the pointer flops and synchronizers sit inside their lane region. The
+write pointer steps only once per lane cycle and has more room. A launch of at
+most 0.75 ns lets the pointer reach its first flop within one core cycle,
+which the round trip above and the entry bound both assume.
+
+
+Port budgets
+------------
+
+An AXI4-Stream output leaves 941 - 470 - 30 = 441 ps from the clock at its
+register to the pin, ``m_axis_tready`` leaves 941 - 425 - 30 = 486 ps from the
+pin to its only register, and AXI4-Lite leaves 1,882 - 1,030 - 50 = 802 ps in
+each direction, counted from ``cfg_clk_out`` at its pin. None of these leaves
+room for logic between a register and a pin, so the AXI4-Stream outputs and
+tready come straight from or into a register at the east edge, each AXI4-Lite
+port is registered at the north edge, and ``cfg_clk_out`` is taken from the
+cfg_clk tree beside those registers.
+
+The lane inputs are timed against their own lane clock at the pin, 2.6 ns
+maximum and 0 minimum, because the PHY abuts and forwards its clock with the
+data. Setup has 6.6007 - 2.6 - 0.15 = 3.85 ns to spare. Hold at FF needs the
+data to arrive after the insertion delay of the lane tree, so each lane's
+flops sit within 50 um of the west edge and room is left for delay cells on
+the 133 inputs of each lane.
+
+
+Resets
+------
+
+Each domain has its own reset pin, asserted asynchronously and released
+through a reset synchronizer. ``u_rst`` gives active-high synchronous resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Reset
+     - Clock
+     - Asserted by
+   * - ``core_rst``
+     - core_clk
+     - ``core_rst_n``. It also resets the cfg_clk divider.
+   * - ``cfg_rst``
+     - cfg_clk
+     - ``cfg_rst_n``
+   * - ``lane_rst[N]``
+     - laneN_clk
+     - ``laneN_rst_n`` or ``core_rst_n``
+   * - ``lane_core_rst[N]``
+     - core_clk
+     - ``laneN_rst_n`` or ``core_rst_n``
+
+Every register uses a synchronous reset, except the two first flops of each
+``rse_reset_sync``, which are cleared asynchronously. Those two are followed by
+two plain flops on the same clock, and only the plain flops' output feeds
+synchronous resets, the divider and the other side of a buffer. The reset
+output therefore rises on the second edge after the pin falls, and registers
+are reset from the third. Registers behind a clock gate are reset from the
+fourth, because the gate takes its enable through a register and its callers
+hold the enable high during reset. The output falls on the fourth edge after
+the pin rises, or on the fifth when the rise falls in the first flop's removal
+window. The reset synchronizers stay out of the scan chains.
+
+A reset of either side of an elastic buffer empties it, and the buffer stays
+empty until both sides are released. The port then realigns on the next
+marker. The minimum length of each reset and what each one does at the ports
+are given in *Caliente-RSE interface*, Resets.
+
+
+Modes and scan
+--------------
+
+The block has two modes, ``func`` and ``shift``. In shift all five clock pins
+run at 100 MHz, ``scan_mode`` feeds the cfg_clk tree straight from core_clk
+through ``u_bypass``, and ``scan_en`` opens all clock gates through the test
+input of the gate wrapper. In func both are held at 0.
+
+ASAP7 scan flops have no asynchronous reset, which is why all registers but
+the reset synchronizers use a synchronous one. There are 26 chains
+(``SCAN_CHAINS``), about one for every 600 flops, rounded up within each
+domain. No chain mixes clock domains, so no lockup latch is needed. The scan
+ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
+after placement. Scan inputs and outputs are timed at 40% of their chain's
+clock period in both modes.
+
+
+Power
+-----
+
+At least 90% of the flops sit behind clock gates. Each gate's enable comes
+straight from a register inside ``rse_clock_gate``, because a gate near the
+root sees an early clock and its enable would lose most of the insertion
+delay. Gates are cloned to serve 16 to 32 flops each and are placed with those
+flops. The only ungated flops are the lane input registers, the pointers, the
+synchronizers and small control state.
+
+In idle the links are up and carry only IDLE and SKIP, which the lane
+receivers drop, so no entry is written, no fragment moves and each clock gate
+stays closed. What is left is the tree above the gates, the gates themselves,
+the ungated flops and leakage. Idle standard-cell power must be at most 15% of
+full load, measured on the ``idle`` run's activity against the ``workload``
+run at SS, with TT beside it. The design review estimated about 11%, and the
+runs record the measured figure.
+
+For static IR drop each rail is fed by bumps 50 um apart, and each SRAM is
+taken at 4 mW, so the bank cluster draws about 17 mW in 8,000 um2
+(2.2 W/mm2). The drop must stay within 3% of the supply on each rail. M8 and
+M9 carry only power and are denser over the banks.
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Part
+     - Flops
+     - Other cells
+   * - Lanes and buffers (depth 8)
+     - 4,900
+     - 2,500
+   * - Bonding with staging FIFOs, merge, parser
+     - 4,700
+     - 5,500
+   * - Toeplitz array (288 x 32 AND terms and their XOR trees)
+     - 200
+     - 18,500
+   * - Reassembly, banks, output
+     - 3,000
+     - 4,500
+   * - Configuration and counters
+     - 1,200
+     - 3,000
+   * - Buffers, taps and repair
+     - 
+     - 7,000
+
+That is about 14,000 flops and 55,000 cells at depth 8. Each step of
+``EB_DEPTH`` moves about 780 cells (four entries of 130 flops and their read
+mux), so depth 6 comes nearest the planned 50,000 at about 53,400. The depth is
+set at the first synthesis within 6 to 12. If the count is still off, the
+planned size is corrected, and the design is neither padded nor cut. The runs
+record the measured cell count.
