@@ -1,0 +1,69 @@
+# Measurement targets
+
+MEASURE_RESULTS ?= build/rse/results/asap7/rse/base
+MEASURE_DB ?= $(MEASURE_RESULTS)/6_final.odb
+MEASURE_FLOORPLAN_DB ?= $(MEASURE_RESULTS)/2_floorplan.odb
+MEASURE_NETLIST ?= $(MEASURE_RESULTS)/6_final.v
+MEASURE_SPEF ?= $(MEASURE_RESULTS)/6_final.spef
+MEASURE_SCAN_CHAINS ?= $(MEASURE_RESULTS)/scan_chains.txt
+MEASURE_SDC_FUNC ?= constraints/rse_func.sdc
+MEASURE_SDC_SHIFT ?= constraints/rse_shift.sdc
+MEASURE_FOURSTATE_SOURCES ?= rtl netlist
+MEASURE_CORNERS ?= ss ff
+MEASURE_SLEW_CORNERS ?= ss ff tt
+MEASURE_WORK ?= build/measure
+MEASURE_THREADS ?= 4
+MEASURE_OPENROAD ?= openroad -exit -no_splash -threads $(MEASURE_THREADS)
+MEASURE_PYTHON ?= python3
+
+# A netlist is read only when MEASURE_DB is empty
+measure_design = MEASURE_DB='$(MEASURE_DB)' MEASURE_NETLIST='$(if $(MEASURE_DB),,$(MEASURE_NETLIST))'
+measure_timing = MEASURE_DB='$(MEASURE_DB)' MEASURE_NETLIST= MEASURE_SPEF='$(MEASURE_SPEF)'
+
+# A recipe runs every corner and mode, then exits with the worst status,
+# which is 1 where a figure could not be measured and 3 where one missed.
+measure_worst = rc=$$?; if [ $$rc -eq 1 ] || [ $$status -eq 0 ]; then status=$$rc; fi
+
+.PHONY: measure measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan
+
+measure: measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan
+
+measure-gated:
+	$(measure_design) $(MEASURE_OPENROAD) scripts/measure/gated_flops.tcl
+
+measure-slvt:
+	$(measure_design) $(MEASURE_OPENROAD) scripts/measure/slvt_cells.tcl
+
+measure-utilization:
+	MEASURE_DB='$(MEASURE_FLOORPLAN_DB)' MEASURE_NETLIST= $(MEASURE_OPENROAD) scripts/measure/utilization.tcl
+
+measure-gray:
+	@status=0; for corner in $(MEASURE_CORNERS); do \
+	  echo "measure-gray: corner $$corner"; \
+	  $(measure_timing) MEASURE_SDC='$(MEASURE_SDC_FUNC)' MEASURE_CORNER=$$corner \
+	    $(MEASURE_OPENROAD) scripts/measure/gray_buses.tcl || { $(measure_worst); }; \
+	done; exit $$status
+
+measure-clocks:
+	@status=0; for corner in $(MEASURE_CORNERS); do \
+	  echo "measure-clocks: tree, corner $$corner"; \
+	  $(measure_timing) MEASURE_SDC='$(MEASURE_SDC_FUNC)' MEASURE_CORNER=$$corner \
+	    $(MEASURE_OPENROAD) scripts/measure/clock_trees.tcl || { $(measure_worst); }; \
+	done; \
+	for mode in func shift; do \
+	  if [ $$mode = func ]; then sdc='$(MEASURE_SDC_FUNC)'; else sdc='$(MEASURE_SDC_SHIFT)'; fi; \
+	  for corner in $(MEASURE_SLEW_CORNERS); do \
+	    echo "measure-clocks: slew, mode $$mode, corner $$corner"; \
+	    $(measure_timing) MEASURE_SDC="$$sdc" MEASURE_MODE=$$mode MEASURE_CORNER=$$corner \
+	      $(MEASURE_OPENROAD) scripts/measure/clock_slew.tcl || { $(measure_worst); }; \
+	  done; \
+	done; exit $$status
+
+measure-fourstate:
+	@status=0; for source in $(MEASURE_FOURSTATE_SOURCES); do \
+	  if [ $$source = rtl ]; then design=; else design='--netlist $(MEASURE_NETLIST)'; fi; \
+	  $(MEASURE_PYTHON) scripts/measure/fourstate.py $$design --work $(MEASURE_WORK)/fourstate || { $(measure_worst); }; \
+	done; exit $$status
+
+measure-scan:
+	$(MEASURE_PYTHON) scripts/measure/scan_chains.py --netlist $(MEASURE_NETLIST) --chains $(MEASURE_SCAN_CHAINS) --work $(MEASURE_WORK)/scan

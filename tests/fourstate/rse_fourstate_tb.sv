@@ -1,0 +1,150 @@
+// Four-state reset harness
+
+`timescale 1ns/1ps
+
+module rse_fourstate_tb;
+
+  import rse_pkg::*;
+
+  localparam real CORE_HALF_NS = 0.47059;
+  localparam real LANE_HALF_NS = 3.30035;
+  localparam real RESET_NS = 50.0;
+  localparam real RUN_NS = 1500.0;
+  localparam int CONTROLS = 8;
+
+  logic core_clk = 1'b0;
+  logic [LANES-1:0] lane_clk = '0;
+  logic [LANES-1:0] lane_rst_n = '0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic checking = 1'b0;
+  int unknown_count = 0;
+  logic [CONTROLS-1:0] reported = '0;
+
+  wire cfg_clk_out;
+  wire [BEAT_BITS-1:0] m_axis_tdata;
+  wire [15:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  wire [5:0] m_axis_tdest;
+  wire [7:0] m_axis_tid;
+  wire [15:0] m_axis_tuser;
+  wire s_axil_awready;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  // Run every clock, the lanes out of phase with the core and each other
+  always #(CORE_HALF_NS) core_clk = !core_clk;
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clock
+    initial begin
+      #(0.3 + 0.7 * n);
+      forever #(LANE_HALF_NS) lane_clk[n] = !lane_clk[n];
+    end
+  end
+
+  // Idle inputs: no symbol, no request, every ready high
+  rse_top dut (
+    .lane0_clk      (lane_clk[0]),
+    .lane0_rst_n    (lane_rst_n[0]),
+    .lane0_data     ('0),
+    .lane0_valid    (1'b0),
+    .lane1_clk      (lane_clk[1]),
+    .lane1_rst_n    (lane_rst_n[1]),
+    .lane1_data     ('0),
+    .lane1_valid    (1'b0),
+    .lane2_clk      (lane_clk[2]),
+    .lane2_rst_n    (lane_rst_n[2]),
+    .lane2_data     ('0),
+    .lane2_valid    (1'b0),
+    .lane3_clk      (lane_clk[3]),
+    .lane3_rst_n    (lane_rst_n[3]),
+    .lane3_data     ('0),
+    .lane3_valid    (1'b0),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_clk_out    (cfg_clk_out),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdest   (m_axis_tdest),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tready  (1'b1),
+    .s_axil_awaddr  ('0),
+    .s_axil_awvalid (1'b0),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   ('0),
+    .s_axil_wstrb   ('0),
+    .s_axil_wvalid  (1'b0),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (1'b1),
+    .s_axil_araddr  ('0),
+    .s_axil_arvalid (1'b0),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (1'b1),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  wire [CONTROLS-1:0] control = {m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready,
+                                 s_axil_bvalid, s_axil_arready, s_axil_rvalid, cfg_clk_out};
+  string control_names [CONTROLS] = '{"m_axis_tvalid", "m_axis_tlast", "s_axil_awready", "s_axil_wready",
+                                      "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid", "cfg_clk_out"};
+
+  // Report each control output the first time it is unknown
+  task automatic check_controls();
+    logic value;
+    for (int i = 0; i < CONTROLS; i++) begin
+      value = control[CONTROLS-1-i];
+      if (value !== 1'b0 && value !== 1'b1 && !reported[i]) begin
+        reported[i] = 1'b1;
+        unknown_count++;
+        $display("fourstate: UNKNOWN %s is %b at %0.3f ns", control_names[i], value, $realtime);
+      end
+    end
+  endtask
+
+  // Sample mid-cycle, where every core and cfg output has settled
+  always @(negedge core_clk) begin
+    if (checking) begin
+      check_controls();
+    end
+  end
+
+  // Hold every reset for its minimum length, then watch the outputs
+  initial begin
+    $display("fourstate: every reset low for %0.1f ns, every clock running, inputs idle", RESET_NS);
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    lane_rst_n = '1;
+    checking = 1'b1;
+    $display("fourstate: resets released at %0.3f ns, checking %0d control outputs", $realtime, CONTROLS);
+    #(RUN_NS / 2);
+    $display("fourstate: %0.3f ns, %0d unknown so far", $realtime, unknown_count);
+    #(RUN_NS / 2);
+    if (unknown_count == 0) begin
+      $display("FOURSTATE PASS: %0d control outputs known from %0.1f to %0.1f ns", CONTROLS, RESET_NS, $realtime);
+    end else begin
+      $display("FOURSTATE FAIL: %0d of %0d control outputs unknown after reset", unknown_count, CONTROLS);
+    end
+    $finish;
+  end
+
+endmodule
