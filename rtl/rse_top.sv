@@ -204,7 +204,7 @@ module rse_top
   logic [PORTS-1:0] ev_abort;
   core_beat_t core_beat;
 
-  rse_bond #(.PORT(1'b0)) u_bond0 (
+  rse_bond #(.PORT(1'b0), .EB_DEPTH(EB_DEPTH)) u_bond0 (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
@@ -223,7 +223,7 @@ module rse_top
     .ev_abort      (ev_abort[0])
   );
 
-  rse_bond #(.PORT(1'b1)) u_bond1 (
+  rse_bond #(.PORT(1'b1), .EB_DEPTH(EB_DEPTH)) u_bond1 (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .scan_en       (scan_en),

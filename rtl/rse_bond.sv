@@ -1,0 +1,392 @@
+// Port bonding
+
+module rse_bond
+  import rse_pkg::*;
+#(
+  parameter logic PORT = 1'b0,
+  parameter int EB_DEPTH = rse_pkg::EB_DEPTH
+) (
+  input  logic                        core_clk,
+  input  logic                        core_rst,
+  input  logic                        scan_en,
+  input  logic                        hold,
+  input  logic [1:0]                  lane_rst,
+  input  logic [1:0]                  rd_valid,
+  input  logic [1:0][ENTRY_BITS-1:0]  rd_entry,
+  output logic [1:0]                  rd_pop,
+  input  logic [1:0]                  overflow,
+  output logic                        head_valid,
+  output core_beat_t                  head_beat,
+  output logic                        head_burst,
+  input  logic                        head_pop,
+  output logic                        aligned,
+  output logic                        ev_bad_header,
+  output logic                        ev_abort
+);
+
+  // A marker that waits this long for its partner is dropped, because the
+  // other lane missed it in a reset or the lanes are out of step. Within the
+  // skew tolerance of EB_DEPTH - 4 symbols (7 core cycles each) the partner
+  // shows up inside the wait, with 14 cycles to spare for the difference in
+  // latency between the lanes.
+  localparam int MARKER_WAIT = 7 * EB_DEPTH - 14;
+  localparam int WAIT_BITS = $clog2(MARKER_WAIT + 1);
+
+  // check the entries popped last cycle
+  logic [1:0] popped;
+  logic [1:0] seen_marker;
+  logic [1:0] seen_abort;
+
+  for (genvar x = 0; x < 2; x++) begin : g_seen
+    assign seen_marker[x] = popped[x] && rd_entry[x][ENTRY_MARKER] && !rd_entry[x][ENTRY_POISON];
+    assign seen_abort[x] = popped[x] && rd_entry[x][ENTRY_MARKER] && rd_entry[x][ENTRY_POISON];
+  end
+
+  // decide alignment
+  logic locked;
+  logic [1:0] found;
+  logic [1:0] found_now;
+  logic fresh;
+  logic abort_pending;
+  logic [WAIT_BITS-1:0] wait_count;
+  logic room;
+  logic discard_all;
+  logic lost;
+  logic out_of_step;
+  logic one_found;
+  logic stale;
+  logic realign;
+
+  assign discard_all = hold || (lane_rst != 2'b00);
+  assign lost = discard_all || (overflow != 2'b00);
+  assign out_of_step = locked && ((seen_marker[0] != seen_marker[1]) || (seen_abort != 2'b00));
+  assign found_now = found | seen_marker;
+  assign one_found = found_now[0] != found_now[1];
+  assign stale = one_found && (wait_count == WAIT_BITS'(MARKER_WAIT));
+  assign realign = !locked && (found_now == 2'b11) && !discard_all && !abort_pending;
+
+  // pop in lock step, or each lane up to its marker
+  logic lock_pop;
+  logic [1:0] search_pop;
+
+  assign lock_pop = locked && (rd_valid == 2'b11) && room && !lost;
+
+  for (genvar x = 0; x < 2; x++) begin : g_search
+    assign search_pop[x] = !locked && rd_valid[x] && !found_now[x];
+  end
+
+  assign rd_pop = locked ? {2{lock_pop}} : search_pop;
+
+  // Losing alignment in lock step sends a break token through the staging
+  // FIFO, which ends a fragment in progress with an abort beat.
+  logic break_request;
+  logic break_token;
+  logic token;
+
+  assign break_request = locked && lost;
+  assign break_token = (break_request || abort_pending) && room;
+  assign token = lock_pop || break_token;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      locked <= 1'b0;
+      found <= 2'b00;
+      fresh <= 1'b0;
+      abort_pending <= 1'b0;
+      popped <= 2'b00;
+      wait_count <= '0;
+    end else begin
+      popped <= rd_pop;
+      abort_pending <= (break_request || abort_pending) && !room;
+
+      // Keep a lone marker that ends lock step, so that its partner can be
+      // found behind it. A marker beside an abort entry is not kept, because
+      // the abort entry may be its own partner.
+      if (locked) begin
+        locked <= !(lost || out_of_step);
+        found <= (lost || (seen_abort != 2'b00)) ? 2'b00 : seen_marker;
+      end else if (realign) begin
+        locked <= 1'b1;
+        found <= 2'b00;
+      end else if (discard_all || (overflow != 2'b00) || stale) begin
+        found <= 2'b00;
+      end else begin
+        found <= found_now;
+      end
+
+      if (!locked && one_found && !stale && !discard_all) begin
+        wait_count <= wait_count + 1'b1;
+      end else begin
+        wait_count <= '0;
+      end
+
+      if (realign) begin
+        fresh <= 1'b1;
+      end else if (lock_pop) begin
+        fresh <= 1'b0;
+      end
+    end
+  end
+
+  // follow each token to the framing stage
+  logic token_q;
+  logic token_break_q;
+  logic token_fresh_q;
+  logic stage_valid;
+  logic stage_break;
+  logic stage_fresh;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      token_q <= 1'b0;
+      token_break_q <= 1'b0;
+      token_fresh_q <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_break <= 1'b0;
+      stage_fresh <= 1'b0;
+    end else begin
+      token_q <= token;
+      token_break_q <= break_token;
+      token_fresh_q <= lock_pop && fresh;
+      stage_valid <= token_q;
+      stage_break <= token_break_q;
+      stage_fresh <= token_fresh_q;
+    end
+  end
+
+  // The CRC starts from zero and is linear, so each check bit is the parity
+  // of a fixed set of header bits. Derive each set from header_check and sum
+  // it in four groups of 32 bits, which fit behind the lane read mux as flat
+  // XOR trees. The sum of the groups and the check byte is finished in the
+  // framing stage.
+  function automatic logic [BEAT_BITS-1:0] check_mask(input int check_bit, input int group);
+    logic [BEAT_BITS-1:0] mask;
+    logic [BEAT_BITS-1:0] single;
+    logic [7:0] check;
+    mask = '0;
+    for (int i = 32 * group; i < 32 * group + 32; i++) begin
+      single = '0;
+      single[i] = 1'b1;
+      check = header_check(single);
+      mask[i] = (i < HDR_CHECK_LSB) ? check[check_bit] : (i == HDR_CHECK_LSB + check_bit);
+    end
+    return mask;
+  endfunction
+
+  logic [3:0][7:0] check_part;
+
+  for (genvar g = 0; g < 4; g++) begin : g_check
+    for (genvar j = 0; j < 8; j++) begin : g_bit
+      localparam logic [BEAT_BITS-1:0] MASK = check_mask(j, g);
+
+      assign check_part[g][j] = ^(rd_entry[0][BEAT_BITS-1:0] & MASK);
+    end
+  end
+
+  // capture what framing needs of the popped pair
+  logic [1:0] inspect_clk;
+  logic [1:0][7:0] inspect_check_low;
+  logic [1:0][7:0] inspect_check_high;
+  logic [1:0] inspect_marker;
+  logic [1:0] inspect_poison;
+  logic [7:0] inspect_length;
+  logic inspect_last;
+
+  rse_clock_gate #(
+    .CLONES (2)
+  ) u_inspect_gate (
+    .clk     (core_clk),
+    .enable  (lock_pop),
+    .scan_en (scan_en),
+    .gclk    (inspect_clk)
+  );
+
+  always_ff @(posedge inspect_clk[0]) begin
+    inspect_check_low <= check_part[1:0];
+    inspect_marker <= {rd_entry[1][ENTRY_MARKER], rd_entry[0][ENTRY_MARKER]};
+    inspect_poison <= {rd_entry[1][ENTRY_POISON], rd_entry[0][ENTRY_POISON]};
+  end
+
+  always_ff @(posedge inspect_clk[1]) begin
+    inspect_check_high <= check_part[3:2];
+    inspect_length <= rd_entry[0][HDR_LENGTH_LSB +: 8];
+    inspect_last <= rd_entry[0][HDR_LAST_BIT];
+  end
+
+  // classify the pair
+  logic [1:0] special;
+  logic [1:0] marker;
+  logic marker_pair;
+  logic check_ok;
+  logic length_ok;
+  logic header_ok;
+  logic [3:0] header_rest;
+
+  assign special = inspect_marker;
+  assign marker = inspect_marker & ~inspect_poison;
+  assign marker_pair = marker == 2'b11;
+  assign check_ok = (inspect_check_low[0] ^ inspect_check_low[1] ^ inspect_check_high[0] ^ inspect_check_high[1]) == 8'h00;
+  assign length_ok = (inspect_length >= 8'(MIN_LENGTH)) && (inspect_length <= 8'(MAX_LENGTH)) && (inspect_last || (inspect_length[3:0] == 4'h0));
+  assign header_ok = check_ok && length_ok;
+  assign header_rest = inspect_length[7:4] + 4'(inspect_length[3:0] != 4'h0) - 4'd1;
+
+  // A pair out of step also ends lock step, but the pair popped right behind
+  // it still arrives here and must be discarded as well.
+  logic in_fragment;
+  logic discard;
+  logic [3:0] beats_left;
+  logic burst_open;
+  logic [1:0] burst_pair;
+  logic next_in_fragment;
+  logic next_discard;
+  logic [3:0] next_beats_left;
+  logic next_burst_open;
+  logic [1:0] next_burst_pair;
+  logic [1:0] tag_keep;
+  logic tag_sop;
+  logic [1:0] tag_eop;
+  logic [1:0] tag_abort;
+  logic [1:0] tag_poison;
+  logic burst_done;
+  logic bad_header;
+  logic abort_beat;
+  logic pair_end;
+  logic step_lost;
+
+  assign pair_end = (beats_left == 4'd2) || (burst_pair == 2'd3);
+  assign step_lost = (special != 2'b00) && !marker_pair;
+
+  always_comb begin
+    tag_keep = 2'b00;
+    tag_sop = 1'b0;
+    tag_eop = 2'b00;
+    tag_abort = 2'b00;
+    tag_poison = 2'b00;
+    burst_done = 1'b0;
+    bad_header = 1'b0;
+    abort_beat = 1'b0;
+    next_in_fragment = in_fragment;
+    next_discard = discard;
+    next_beats_left = beats_left;
+    next_burst_open = burst_open;
+    next_burst_pair = burst_pair;
+
+    if (stage_break) begin
+      tag_keep[0] = in_fragment;
+      tag_eop[0] = in_fragment;
+      tag_abort[0] = in_fragment;
+      abort_beat = in_fragment;
+      burst_done = in_fragment && burst_open;
+      next_in_fragment = 1'b0;
+      next_burst_open = 1'b0;
+    end else if (in_fragment) begin
+      tag_keep[0] = 1'b1;
+      next_discard = step_lost;
+      if (special[0]) begin
+        tag_eop[0] = 1'b1;
+        tag_abort[0] = 1'b1;
+        abort_beat = 1'b1;
+        burst_done = burst_open;
+        next_in_fragment = 1'b0;
+        next_burst_open = 1'b0;
+      end else if (beats_left == 4'd1) begin
+        tag_poison[0] = inspect_poison[0];
+        tag_eop[0] = 1'b1;
+        burst_done = burst_open;
+        next_in_fragment = 1'b0;
+        next_burst_open = 1'b0;
+      end else if (special[1]) begin
+        tag_poison[0] = inspect_poison[0];
+        tag_keep[1] = 1'b1;
+        tag_eop[1] = 1'b1;
+        tag_abort[1] = 1'b1;
+        abort_beat = 1'b1;
+        burst_done = burst_open;
+        next_in_fragment = 1'b0;
+        next_burst_open = 1'b0;
+      end else begin
+        tag_poison = inspect_poison;
+        tag_keep[1] = 1'b1;
+        tag_eop[1] = beats_left == 4'd2;
+        burst_done = burst_open && pair_end;
+        next_in_fragment = beats_left != 4'd2;
+        next_beats_left = beats_left - 4'd2;
+        next_burst_open = burst_open && !pair_end;
+        next_burst_pair = burst_pair + 2'd1;
+      end
+    end else if (discard && !stage_fresh) begin
+      next_discard = !marker_pair;
+    end else if (special[0]) begin
+      next_discard = step_lost;
+    end else if (!header_ok) begin
+      bad_header = 1'b1;
+      next_discard = 1'b1;
+    end else if (special[1]) begin
+      tag_keep = 2'b11;
+      tag_sop = 1'b1;
+      tag_eop[1] = 1'b1;
+      tag_abort[1] = 1'b1;
+      tag_poison[0] = inspect_poison[0];
+      abort_beat = 1'b1;
+      burst_done = 1'b1;
+      next_discard = 1'b1;
+    end else begin
+      tag_keep = 2'b11;
+      tag_sop = 1'b1;
+      tag_poison = inspect_poison;
+      next_in_fragment = 1'b1;
+      next_discard = 1'b0;
+      next_beats_left = header_rest;
+      next_burst_open = 1'b1;
+      next_burst_pair = 2'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      in_fragment <= 1'b0;
+      discard <= 1'b1;
+      beats_left <= '0;
+      burst_open <= 1'b0;
+      burst_pair <= '0;
+      ev_bad_header <= 1'b0;
+      ev_abort <= 1'b0;
+    end else begin
+      if (stage_valid) begin
+        in_fragment <= next_in_fragment;
+        discard <= next_discard;
+        beats_left <= next_beats_left;
+        burst_open <= next_burst_open;
+        burst_pair <= next_burst_pair;
+      end
+      ev_bad_header <= stage_valid && bad_header;
+      ev_abort <= stage_valid && abort_beat;
+    end
+  end
+
+  // stage the pairs
+  rse_staging_fifo #(
+    .PORT (PORT)
+  ) u_fifo (
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .scan_en    (scan_en),
+    .token      (token),
+    .capture    (lock_pop),
+    .pair_data  ({rd_entry[1][BEAT_BITS-1:0], rd_entry[0][BEAT_BITS-1:0]}),
+    .tag_keep   (tag_keep),
+    .tag_sop    (tag_sop),
+    .tag_eop    (tag_eop),
+    .tag_abort  (tag_abort),
+    .tag_poison (tag_poison),
+    .burst_done (burst_done),
+    .room       (room),
+    .head_valid (head_valid),
+    .head_beat  (head_beat),
+    .head_burst (head_burst),
+    .head_pop   (head_pop)
+  );
+
+  assign aligned = locked;
+
+endmodule
