@@ -1,0 +1,292 @@
+Reassembly
+==========
+
+Reassembly (``u_reasm``) takes the core stream from the merge, stores the
+payload of each fragment in one of 64 slots of the data banks, and hands the
+fragments of every flow to the output in order of frame sequence and
+fragment index. It keeps the state of 256 flows in ``flow_ram`` (256 x 64),
+one descriptor per slot in ``desc_ram`` (64 x 28), and a tag per slot in
+flops. Every change of a flow record goes through one read-modify-write
+pipeline of fixed length with forwarding, so that fragments of one flow that
+arrive on both ports never undo each other's updates. Fragments of different
+flows may leave interleaved, also on one ring, but within a flow the order is
+strict.
+
+Ports
+-----
+
+========================================  =====  ==============================================================
+port                                      dir    use
+========================================  =====  ==============================================================
+``enable``                                in     CTRL.ENABLE, headers are discarded without a count while low
+``age_limit[15:0]``                       in     AGE_LIMIT in units of 256 cycles, 0 turns ageing off
+``ready``                                 out    low during core reset and the flow clear that follows it
+``in_beat``                               in     core stream beat (``core_beat_t``)
+``ring_valid``, ``ring[5:0]``             in     ring lookup result, one for every index-0 header, in order
+``wr_valid``, ``wr_slot``, ``wr_beat``    out    payload beat to the banks, beats numbered from 0
+``wr_data[127:0]``                        out    payload data
+``rel_valid``, ``rel_desc``               out    release to the output (``release_t``)
+``rel_ready``                             in     the output takes the release
+``free_valid``, ``free_slot``             in     slot given back by the output after its last read
+``events[8:0]``                           out    one-cycle pulses, EV_FRAG_IN to EV_FRAME_ERROR in counter order
+========================================  =====  ==============================================================
+
+Every output is driven from a register except ``wr_*``, which follow the
+stream beat through the port's write context, and ``rel_desc``, which is the
+head of the release queue.
+
+Slot life
+---------
+
+A header takes the lowest free slot if ``enable`` and ``ready`` are high. Its
+length, and the payload beat count derived from it, are written to the
+descriptor, and its flow, sequence, index and last flag to the tag one cycle
+later. Each port has its own write context (slot, beat count, expected beat
+count, poison seen), because payload beats of the two ports interleave.
+Payload beats are written to the banks as they arrive, beat 0 first. A
+header that finds no free slot is dropped and counted (EV_DROP_NO_SLOT). A
+header beat that also carries ``eop`` is no fragment and is discarded
+without a count. A header on a port whose previous fragment never ended
+ends that fragment as aborted.
+
+==========  ==============================================================================
+state       meaning
+==========  ==============================================================================
+FREE        no fragment
+NEW         header seen, start access not yet made, or a parked fragment waiting to start again
+LIVE        started and in the current frame of its flow
+PARKED      started, but its frame is 1 to 7 frames ahead of the current one
+OUT         released, held until the output gives the slot back
+DEAD        dropped, freed once its last beat and, for index 0, its ring have arrived
+==========  ==============================================================================
+
+A slot leaves FREE only at a header and returns to it only from OUT (by
+``free_valid``) or from DEAD. A dead slot keeps the slot until its ring has
+arrived, so that a late ring never lands in the slot of another fragment.
+Dead slots are freed one a cycle, and each is counted then.
+
+Slot tags
+---------
+
+The 64 tags are kept in flops, 32 bits each, so that every slot can be
+searched in one cycle.
+
+==============  ====  ============================================================
+field           bits  content
+==============  ====  ============================================================
+state           3     as above
+flow            8     flow number of the header
+seq             4     frame sequence number
+index           4     fragment index
+last            1     last fragment of the frame
+head            1     the fragment is the one its flow expects next
+ended           1     the last beat or the abort beat has arrived
+bad             1     the beats ended in an abort, a poisoned beat or a wrong count
+poison          1     the bad beats were poisoned, not aborted
+aged            1     the fragment was dropped by ageing
+ring_valid      1     the ring is known
+ring            6     receive ring
+==============  ====  ============================================================
+
+A fragment is released when it is LIVE, ended without fault, the head of its
+flow and has its ring.
+
+Flow records
+------------
+
+All 256 records are zero after the flow clear.
+
+==============  =======  ===================================================================
+field           bits     content
+==============  =======  ===================================================================
+current         15:0     one bit for every fragment of the current frame that is live
+exp_index       19:16    index of the next fragment to release
+exp_seq         23:20    sequence number of the current frame
+ring            29:24    ring of the current frame, stored when its first fragment is released
+stamp           33:30    time of the last progress, in quarters of the age limit
+parked          34       fragments of later frames are parked
+synced          35       the record has taken a sequence number since the clear
+(zero)          63:36
+==============  =======  ===================================================================
+
+A record is *open* when it is synced and has a live fragment, a parked
+fragment or a frame of which something went out (``exp_index`` not 0). A
+record that is synced and not open is *idle*.
+
+Descriptors
+-----------
+
+==============  =======  ===========================================
+field           bits     content
+==============  =======  ===========================================
+length          7:0      payload length in bytes
+beats           11:8     payload beats, ceil(length / 16)
+(zero)          27:12
+==============  =======  ===========================================
+
+The flow and index stay in the tag, and no next-slot link is needed,
+because the successor of a fragment is found by a search of the tags.
+
+Flow accesses
+-------------
+
+Every fragment has exactly two accesses to its flow record: a start access
+and a closing access. The closing access either releases the fragment or
+drops it. Ageing makes further accesses in cycles that nothing else wants.
+Each access is a read-modify-write of fixed length:
+
+==========  ==================================================================================
+stage       work
+==========  ==================================================================================
+pick        choose the access, read the descriptor of a release
+issue       read the flow record, compare the flow with the access in the update stage
+update      take the record from the RAM or from the write-back register, compute the new record
+write       write the record back, apply the tag command, push a release
+==========  ==================================================================================
+
+The RAM has one port, so a read and a write never share a cycle. A pick is
+made only when no access is in the update stage, because that access writes
+in the cycle of the new read. At most two accesses are made in every four
+cycles. When a read returns, the only write still pending is that of the
+access one cycle ahead, which is in the write-back register, so the update
+takes the record from there when the flows match. A record is never written
+late, and no other forwarding is needed.
+
+The pick takes, in this order: the start of the newest header, then the
+lowest slot that wants a start (a parked fragment started again) or a drop,
+then the lowest slot ready for release, then an ageing access. Slots in the
+issue, update and write stages are left out. A release is picked only when
+the release queue, counting the releases and ageing accesses in flight, has
+room for it, and not in the cycle of a header, which takes the descriptor
+port. The start of a header is made within 5 cycles of the header, so starts
+keep the order of the headers.
+
+The tag command is applied in the cycle after the update. An access that
+reads the record after another one is therefore sure to see it, and the tag
+search of an access sees every tag change of the accesses before it. This
+is what makes the start of a fragment and the release of its predecessor
+meet correctly in either order.
+
+Start access
+------------
+
+The start classifies the fragment by the distance *d* = seq - exp_seq
+(modulo 16) and by its index.
+
+=========================================  ============================================
+case                                       result
+=========================================  ============================================
+index 15 without the last flag             duplicate
+record not synced                          new sequence: exp_seq = seq, exp_index = 0
+*d* = 0, index below exp_index or bit set  duplicate
+*d* = 0 otherwise                          live, bit set, head if index = exp_index
+*d* = 1 to 7                               parked
+*d* = 8 to 13 and record idle              new sequence
+*d* = 8 to 15 otherwise                    duplicate
+=========================================  ============================================
+
+A new sequence makes the fragment live, and the head if its index is 0. A
+head with an index other than 0 takes the ring from the record. A duplicate
+slot becomes DEAD and is freed after its last beat. When a start finds the
+record idle, the stamp is set to the present time.
+
+Closing access
+--------------
+
+A release advances the record past the fragment. For a fragment that is not
+the last, exp_index becomes index + 1, the fragment's bit is cleared, and
+the first fragment stores its ring in the record. In the same cycle the tags
+are searched for the live fragment of the same flow, frame and index + 1,
+which becomes the head and takes the ring. For the last fragment, exp_seq
+advances by one and exp_index, current, parked and ring are cleared. The
+search then drops every live fragment left of the frame (an index beyond the
+last, counted as a duplicate) and starts every parked fragment of the flow
+again. Every release sets the stamp.
+
+A drop clears the fragment's bit if its frame is still the current one. It
+is made for a live fragment whose beats ended in an abort, a poisoned beat,
+or a beat count other than its length. A fragment that ends badly while
+parked or new is dropped at its start or at its next start.
+
+Release order
+-------------
+
+Releases leave through a queue of four entries. A release of a fragment
+carries its slot, beats, length, ring, flow, index, first flag (index 0) and
+last flag. An error record carries the ring of the abandoned frame, the flow,
+the index that was expected, beats and length 0, first and last 0 and
+``error`` set. Its slot is 0 and means nothing: the output must send one
+beat (tkeep 0, tdata 0, tlast, tuser error bit) and give no slot back. A
+release is at the output at the earliest 6 cycles after the last beat of its
+fragment. Within one flow, fragments leave at most one every 4 cycles.
+
+The ring of a frame comes from the ring lookup for its first fragment. A
+queue of four entries keeps one entry for every index-0 header, admitted or
+not, and gives each result to its slot one cycle after it arrives.
+
+Ageing
+------
+
+Ageing runs only while at least one record is open and AGE_LIMIT is not 0.
+A quarter of the limit is AGE_LIMIT x 64 cycles. Once a quarter, a scan of
+all 256 records starts and takes the cycles that nothing else wants. A frame
+is stale when its record is open, the expected fragment is neither live nor
+arriving, and at least 5 quarters have passed since the stamp. An ageing
+access to a stale record abandons the current frame: the live fragments of
+the frame are dropped (counted as aged), exp_seq advances by one, and every
+parked fragment of the flow starts again. If some of the frame went out, an
+error record is sent on the frame's ring.
+
+A frame is therefore abandoned between 1 and 1.25 times the age limit after
+its last progress, plus the time the scan takes to reach it. A frame whose
+expected fragment is held (waiting for the output or its ring) is never
+abandoned. The stamp wraps after 16 quarters, so a frame that the scan
+cannot reach for four limits, under a load that leaves no idle access
+cycles, is abandoned later than that.
+
+Drops and counters
+------------------
+
+Each admitted fragment is counted exactly once, as it leaves:
+EV_FRAG_OUT when its release is taken by the output, or one drop event when
+its slot is freed. A fragment whose beats ended badly counts as
+EV_DROP_ABORT, or EV_DROP_POISON for a poisoned beat, whatever else was
+found. Otherwise it counts as EV_DROP_AGED if ageing dropped it and as
+EV_DROP_DUPLICATE in every other case. EV_FRAG_IN counts every header while
+``enable`` and ``ready`` are high, so once all fragments have left:
+
+    EV_FRAG_IN = EV_FRAG_OUT + EV_DROP_POISON + EV_DROP_ABORT
+    + EV_DROP_NO_SLOT + EV_DROP_AGED + EV_DROP_DUPLICATE
+
+EV_FRAME_OUT counts released last fragments and EV_FRAME_ERROR error
+records.
+
+Reset and flow clear
+--------------------
+
+During core reset ``ready`` is low and every slot returns to FREE. After
+reset the 256 flow records are written to zero, one a cycle, and ``ready``
+rises 256 cycles after the reset ends. Headers are not admitted while
+``ready`` is low.
+
+Clock gating
+------------
+
+The header fields of each slot load through a gate of their own, opened
+only by a header for that slot. The status fields of every four slots share
+a gate opened by any event for them, and by every release or ageing access,
+whose search can touch any slot. The pipeline registers, the release and
+ring queues and the time base have their own gates. On an idle link every
+gate of the unit is closed. In the synthesized unit 2,448 of 2,690 flops
+(91.0%) are gated.
+
+Limits
+------
+
+The sender must start a flow with one frame alone: if the first fragment of
+the next frame reaches the block before any fragment of the first frame
+after a flow clear, the first frame is dropped as a duplicate. A copy of a
+fragment must arrive within eight frames of its original, or an idle flow
+takes it as a new frame. When a flow jumps more than seven frames ahead
+while it is open, its fragments are dropped until ageing abandons the
+current frame.
