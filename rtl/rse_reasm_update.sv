@@ -1,0 +1,154 @@
+// Flow record update
+
+module rse_reasm_update
+  import rse_reasm_pkg::*;
+(
+  input  kind_t        kind,
+  input  logic [3:0]   seq,
+  input  logic [3:0]   index,
+  input  logic         last,
+  input  logic [5:0]   ring,
+  input  logic [3:0]   now,
+  input  logic [15:0]  expired_mask,
+  input  flow_record_t record,
+  output flow_record_t next_record,
+  output verdict_t     verdict,
+  output logic         head,
+  output logic         stale,
+  output logic         pending_before,
+  output logic         pending_after
+);
+
+  // build masks from the access alone, before the RAM data
+  logic [15:0] index_mask;
+  logic [15:0] passed_mask;
+  logic [15:0] park_mask;
+  logic [15:0] resync_mask;
+  logic [3:0]  ahead;
+  logic        malformed;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      ahead = seq - 4'(e);
+      index_mask[e] = (index == 4'(e));
+      passed_mask[e] = (index < 4'(e));
+      park_mask[e] = (ahead != 4'd0) && (ahead <= 4'(PARK_AHEAD));
+      resync_mask[e] = (ahead > 4'(PARK_AHEAD)) && (ahead <= 4'(RESYNC_AHEAD));
+    end
+  end
+
+  assign malformed = (index == 4'd15) && !last;
+
+  // decode the record
+  logic same_seq;
+  logic park_hit;
+  logic resync_hit;
+  logic empty;
+  logic bit_set;
+  logic passed;
+  logic at_head;
+  logic head_missing;
+  logic expired;
+
+  assign same_seq = (record.exp_seq == seq);
+  assign park_hit = park_mask[record.exp_seq];
+  assign resync_hit = resync_mask[record.exp_seq];
+  assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && !record.parked;
+  assign bit_set = |(record.current & index_mask);
+  assign passed = passed_mask[record.exp_index];
+  assign at_head = (record.exp_index == index);
+  assign head_missing = !record.current[record.exp_index];
+  assign expired = expired_mask[record.stamp];
+  assign pending_before = record.synced && !empty;
+
+  // classify a start against the sequence window
+  always_comb begin
+    if (malformed) begin
+      verdict = VERDICT_DUPLICATE;
+    end else if (!record.synced) begin
+      verdict = VERDICT_RESYNC;
+    end else if (same_seq) begin
+      verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
+    end else if (park_hit) begin
+      verdict = VERDICT_PARK;
+    end else if (empty && resync_hit) begin
+      verdict = VERDICT_RESYNC;
+    end else begin
+      verdict = VERDICT_DUPLICATE;
+    end
+  end
+
+  assign head = ((verdict == VERDICT_CURRENT) && at_head) || ((verdict == VERDICT_RESYNC) && (index == 4'd0));
+  assign stale = pending_before && head_missing && expired;
+
+  // build the new record by kind
+  always_comb begin
+    next_record = record;
+    next_record.reserved = '0;
+    pending_after = pending_before;
+    case (kind)
+      KIND_START: begin
+        case (verdict)
+          VERDICT_RESYNC: begin
+            next_record.synced = 1'b1;
+            next_record.parked = 1'b0;
+            next_record.stamp = now;
+            next_record.ring = '0;
+            next_record.exp_seq = seq;
+            next_record.exp_index = '0;
+            next_record.current = index_mask;
+            pending_after = 1'b1;
+          end
+          VERDICT_CURRENT: begin
+            next_record.current = record.current | index_mask;
+            next_record.stamp = empty ? now : record.stamp;
+            pending_after = 1'b1;
+          end
+          VERDICT_PARK: begin
+            next_record.parked = 1'b1;
+            next_record.stamp = empty ? now : record.stamp;
+            pending_after = 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+      KIND_DROP: begin
+        if (record.synced && same_seq) begin
+          next_record.current = record.current & ~index_mask;
+          pending_after = (record.exp_index != 4'd0) || ((record.current & ~index_mask) != 16'd0) || record.parked;
+        end
+      end
+      KIND_RELEASE: begin
+        next_record.stamp = now;
+        if (last) begin
+          next_record.exp_seq = seq + 4'd1;
+          next_record.exp_index = '0;
+          next_record.current = '0;
+          next_record.parked = 1'b0;
+          next_record.ring = '0;
+          pending_after = 1'b0;
+        end else begin
+          next_record.exp_index = index + 4'd1;
+          next_record.current = record.current & ~index_mask;
+          next_record.ring = (index == 4'd0) ? ring : record.ring;
+          pending_after = 1'b1;
+        end
+      end
+      KIND_AGE: begin
+        if (stale) begin
+          next_record.exp_seq = record.exp_seq + 4'd1;
+          next_record.exp_index = '0;
+          next_record.current = '0;
+          next_record.parked = 1'b0;
+          next_record.ring = '0;
+          next_record.stamp = now;
+          pending_after = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+endmodule
