@@ -82,8 +82,8 @@ synchronizers are used only through their wrappers (``rse_sram_*``,
    * - Output
      - ``u_out``
      - core_clk
-     - Reads released slots and drives AXI4-Stream through a two-entry skid
-       buffer.
+     - Reads released slots and drives AXI4-Stream from registers at the
+       east edge.
    * - Configuration
      - ``u_cfg``
      - cfg_clk
@@ -624,16 +624,19 @@ tag, whose destination port lies in payload bytes 80 and 81, in beat 6.
    * - 0
      - header beat at the parser
    * - 1 to 6
-     - beats 1 to 6 arrive, the last of them with the ports of the longest
-       header
+     - beats 1 to 6 arrive, and each field is registered at the edge of the
+       beat that completes it (the ports of the longest header at edge 6)
    * - 7
-     - last field extracted
+     - the last field's share of the hash registered
    * - 8
-     - its share added, hash final
+     - hash final
    * - 9
      - indirection RAM read with hash bits 9:2
    * - 10
      - entry selected by hash bits 1:0, ring registered
+
+A shorter header gives its ring earlier, from edge 4 on. The longest header
+uses every edge, so nothing may be added to this pipeline.
 
 A table access from AXI4-Lite shares the RAM port, and a lookup always goes
 first.
@@ -675,16 +678,24 @@ The banks hold payload beats only, never the header beat. Payload beat b (0 to
 256 words and consecutive beats fall in different banks. ``rd_req`` in cycle t
 gives ``rd_data_valid`` and ``rd_data`` in cycle t + 2 (the SRAM read, then a
 register). A write is taken in any cycle (``wr_valid`` has no ready). A read has
-priority on its bank, and a write that meets one waits in a four-beat write
-buffer. That is enough because reads and writes each need one access per cycle
-and the four banks give four. A read always returns the last data written to
+priority on its bank, and a write that meets one waits in the write buffer.
+The buffer is one head register per bank, which drives the bank's write data
+straight from flops, and one spare entry shared by the four banks. A search of
+every write and read pattern found at most three writes waiting, and at most
+two on one bank, so five entries are never full. That is enough because reads
+and writes each need one access per cycle and the four banks give four. A read always returns the last data written to
 its beat, also while that write still waits in the buffer.
 
 Output
 ~~~~~~
 
 ``u_out`` takes released fragments from reassembly, reads their beats from the
-banks and drives AXI4-Stream through a two-entry skid buffer at the east edge.
+banks and drives AXI4-Stream from an output register at the east edge, fed by
+a four-entry queue. A read credit lasts five cycles (read decision, issue
+register, SRAM, bank register, output register), so one beat per cycle needs
+five places, and a two-entry skid buffer would limit the drain to 0.4 beat per
+cycle. ``m_axis_tready`` drives only the output register's load select, the
+queue's read pointer, the credit counter and ``m_axis_tvalid``.
 It frees the slot once the last beat has been read. The stream format is given
 in *Caliente-RSE interface*, AXI4-Stream output.
 
@@ -856,7 +867,7 @@ Port budgets
 
 An AXI4-Stream output leaves 941 - 470 - 30 = 441 ps from the clock at its
 register to the pin, ``m_axis_tready`` leaves 941 - 425 - 30 = 486 ps from the
-pin to its only register, and AXI4-Lite leaves 1,882 - 1,030 - 50 = 802 ps in
+pin to the registers it loads, and AXI4-Lite leaves 1,882 - 1,030 - 50 = 802 ps in
 each direction, counted from ``cfg_clk_out`` at its pin. None of these leaves
 room for logic between a register and a pin, so the AXI4-Stream outputs and
 tready come straight from or into a register at the east edge, each AXI4-Lite
