@@ -1,0 +1,1849 @@
+// Receive steering engine testbench
+
+`timescale 1ns / 1ps
+
+module rse_tb;
+
+  import rse_pkg::*;
+  import rse_model::*;
+  import rse_traffic::*;
+
+  localparam real LANE_PERIOD_NS = 6.6007;
+  localparam real MIN_RESET_NS = 50.0;
+
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_CTRL = 12'h000;
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_STATUS = 12'h004;
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_AGE = 12'h008;
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_CLEAR = 12'h00C;
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_KEY = 12'h040;
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_COUNTER = 12'h100;
+  localparam logic [AXIL_ADDR_BITS-1:0] REG_TABLE = 12'h400;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // clocks and resets
+  logic core_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [LANES-1:0] lane_rst_n;
+  real core_period_ns = 0.94118;
+  bit clocks_on = 1'b0;
+
+  // lanes
+  logic lane0_clk;
+  logic lane1_clk;
+  logic lane2_clk;
+  logic lane3_clk;
+  logic [SYMBOL_BITS-1:0] lane0_data;
+  logic [SYMBOL_BITS-1:0] lane1_data;
+  logic [SYMBOL_BITS-1:0] lane2_data;
+  logic [SYMBOL_BITS-1:0] lane3_data;
+  logic lane0_valid;
+  logic lane1_valid;
+  logic lane2_valid;
+  logic lane3_valid;
+
+  // AXI4-Stream
+  logic [BEAT_BITS-1:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic [5:0] m_axis_tdest;
+  logic [7:0] m_axis_tid;
+  logic [15:0] m_axis_tuser;
+  logic m_axis_tready;
+
+  // AXI4-Lite
+  logic cfg_clk_out;
+  logic [AXIL_ADDR_BITS-1:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [AXIL_ADDR_BITS-1:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+
+  // scan, held off
+  logic scan_en;
+  logic scan_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_in = '0;
+
+  rse_top dut (
+    .lane0_clk      (lane0_clk),
+    .lane0_rst_n    (lane_rst_n[0]),
+    .lane0_data     (lane0_data),
+    .lane0_valid    (lane0_valid),
+    .lane1_clk      (lane1_clk),
+    .lane1_rst_n    (lane_rst_n[1]),
+    .lane1_data     (lane1_data),
+    .lane1_valid    (lane1_valid),
+    .lane2_clk      (lane2_clk),
+    .lane2_rst_n    (lane_rst_n[2]),
+    .lane2_data     (lane2_data),
+    .lane2_valid    (lane2_valid),
+    .lane3_clk      (lane3_clk),
+    .lane3_rst_n    (lane_rst_n[3]),
+    .lane3_data     (lane3_data),
+    .lane3_valid    (lane3_valid),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .cfg_clk_out    (cfg_clk_out),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdest   (m_axis_tdest),
+    .m_axis_tid     (m_axis_tid),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tready  (m_axis_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  rse_port_driver #(.PORT(0)) port0 (
+    .lane0_clk   (lane0_clk),
+    .lane0_data  (lane0_data),
+    .lane0_valid (lane0_valid),
+    .lane1_clk   (lane1_clk),
+    .lane1_data  (lane1_data),
+    .lane1_valid (lane1_valid)
+  );
+
+  rse_port_driver #(.PORT(1)) port1 (
+    .lane0_clk   (lane2_clk),
+    .lane0_data  (lane2_data),
+    .lane0_valid (lane2_valid),
+    .lane1_clk   (lane3_clk),
+    .lane1_data  (lane3_data),
+    .lane1_valid (lane3_valid)
+  );
+
+  rse_axil_master axil (
+    .clk     (cfg_clk_out),
+    .rst_n   (cfg_rst_n),
+    .awaddr  (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready)
+  );
+
+  rse_axis_sink sink (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .tdata  (m_axis_tdata),
+    .tkeep  (m_axis_tkeep),
+    .tlast  (m_axis_tlast),
+    .tvalid (m_axis_tvalid),
+    .tdest  (m_axis_tdest),
+    .tid    (m_axis_tid),
+    .tuser  (m_axis_tuser),
+    .tready (m_axis_tready)
+  );
+
+  // core clock, edges on absolute times
+  initial begin
+    real edge_time;
+    core_clk = 1'b0;
+    wait (clocks_on);
+    edge_time = $realtime;
+    forever begin
+      edge_time = edge_time + core_period_ns / 2.0;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // run state
+  string test_name;
+  string part_name;
+  int seed_value = 1;
+  real watchdog_ns = 30000.0;
+  bit needs_marker [PORTS] = '{1'b0, 1'b0};
+  int fresh_base = 64;
+  int next_fresh = 64;
+  logic [KEY_BITS-1:0] run_key = '0;
+  int run_age = 16;
+
+  // results of accesses started in the background
+  logic [31:0] side_data;
+  logic [1:0] side_resp;
+  bit side_done;
+
+  task automatic side_access(bit write, logic [AXIL_ADDR_BITS-1:0] addr, logic [31:0] value);
+    side_done = 1'b0;
+    fork
+      begin
+        if (write) begin
+          axil.write(addr, value, 4'hF, side_resp, side_done);
+        end else begin
+          axil.read(addr, side_data, side_resp, side_done);
+        end
+      end
+    join_none
+  endtask
+
+  // traffic generator settings
+  bit generate_on [PORTS] = '{1'b0, 1'b0};
+  int gen_flow_lo = 0;
+  int gen_flow_hi = 31;
+  int gen_max_fragments = 3;
+  int gen_lo = MIN_LENGTH;
+  int gen_hi = MAX_LENGTH;
+  int gen_backlog = 2;
+  int gen_open = 2;
+  int gen_poison_percent = 0;
+  longint generated = 0;
+
+  function automatic void note(string text);
+    $display("bench: %0.1f ns: %0s", $realtime, text);
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic real random_ns(real limit);
+    return limit * real'(traffic::range(0, 9999)) / 10000.0;
+  endfunction
+
+  // register access
+  task automatic reg_write(input logic [AXIL_ADDR_BITS-1:0] addr, input logic [31:0] data,
+                           input logic [3:0] strb = 4'hF, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] resp;
+    bit done;
+    axil.write(addr, data, strb, resp, done);
+    if (!done) begin
+      model::fail($sformatf("write of %h to %h did not complete", data, addr));
+    end else if (resp !== expected) begin
+      model::fail($sformatf("write to %h: bresp %0d, expected %0d", addr, resp, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [AXIL_ADDR_BITS-1:0] addr, output logic [31:0] data,
+                          input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] resp;
+    bit done;
+    axil.read(addr, data, resp, done);
+    if (!done) begin
+      model::fail($sformatf("read of %h did not complete", addr));
+    end else if (resp !== expected) begin
+      model::fail($sformatf("read of %h: rresp %0d, expected %0d", addr, resp, expected));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [AXIL_ADDR_BITS-1:0] addr, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) begin
+      model::fail($sformatf("%0s: read %h from %h, expected %h", what, data, addr, value));
+    end
+  endtask
+
+  task automatic write_key(logic [KEY_BITS-1:0] value);
+    realtime t_issue;
+    t_issue = $realtime;
+    for (int k = 0; k < 10; k++) begin
+      reg_write(REG_KEY + 12'(4 * k), value[KEY_BITS-1-32*k -: 32]);
+    end
+    model::note_key_write(t_issue, $realtime, value);
+  endtask
+
+  task automatic write_table(int word, logic [31:0] value);
+    realtime t_issue;
+    t_issue = $realtime;
+    reg_write(REG_TABLE + 12'(4 * word), value);
+    model::note_table_write(word, t_issue, $realtime, value);
+  endtask
+
+  task automatic write_age(int value);
+    reg_write(REG_AGE, 32'(value));
+    model::age_limit = value;
+  endtask
+
+  task automatic write_enable(bit value);
+    reg_write(REG_CTRL, {31'b0, value});
+    model::enable = value;
+  endtask
+
+  function automatic logic [31:0] random_word(int ring_mask);
+    logic [31:0] value;
+    value = traffic::next32();
+    for (int e = 0; e < 4; e++) begin
+      value[8*e +: 6] = value[8*e +: 6] & 6'(ring_mask);
+    end
+    return value;
+  endfunction
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (!status[0] && polls < 600) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if (!status[0]) begin
+      model::fail("STATUS.READY never rose");
+    end
+  endtask
+
+  // key, table, age limit and enable, as every run starts
+  task automatic configure(int age, int ring_mask);
+    write_age(age);
+    run_age = age;
+    for (int i = 0; i < 10; i++) begin
+      run_key[32*i +: 32] = traffic::next32();
+    end
+    write_key(run_key);
+    for (int w = 0; w < 256; w++) begin
+      write_table(w, random_word(ring_mask));
+    end
+    write_enable(1'b1);
+    note($sformatf("configured: age limit %0d, %0d rings", age, ring_mask + 1));
+  endtask
+
+  // the cfg registers after a cfg reset
+  task automatic reconfigure();
+    write_age(run_age);
+    write_key(run_key);
+    write_enable(1'b1);
+  endtask
+
+  task automatic align(int mask);
+    logic [31:0] status;
+    int polls;
+    if (mask[0]) begin
+      port0.send_marker();
+    end
+    if (mask[1]) begin
+      port1.send_marker();
+    end
+    polls = 0;
+    status = '0;
+    while ((int'(status[2:1]) & mask) != mask && polls < 200) begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end
+    if ((int'(status[2:1]) & mask) != mask) begin
+      model::fail($sformatf("ports not aligned after markers, STATUS %h", status));
+    end
+    needs_marker[0] = 1'b0;
+    needs_marker[1] = 1'b0;
+  endtask
+
+  // traffic
+  function automatic int fresh_flow();
+    int flow;
+    flow = next_fresh;
+    next_fresh++;
+    if (next_fresh >= FLOWS) begin
+      model::fail("out of fresh flows");
+      next_fresh = fresh_base;
+    end
+    return flow;
+  endfunction
+
+  function automatic void send_fragment(rse_fragment fg, int port, fate_t fate = FATE_DELIVER,
+                                        string cause = "");
+    fg.port = port;
+    if (needs_marker[port]) begin
+      fg.marker_before = 1'b1;
+      needs_marker[port] = 1'b0;
+    end
+    if (fate == FATE_DELIVER && !model::enable) begin
+      fate = FATE_LOST;
+      cause = "disabled";
+    end
+    model::offer(fg, fate, cause);
+    if (port == 0) begin
+      port0.send(fg);
+    end else begin
+      port1.send(fg);
+    end
+  endfunction
+
+  function automatic void send_frame(rse_frame fr, int port);
+    foreach (fr.frags[i]) begin
+      send_fragment(fr.frags[i], (port < 0) ? traffic::range(0, 1) : port);
+    end
+  endfunction
+
+  function automatic rse_frame single_frame(int flow, int length);
+    int lengths[$];
+    lengths.push_back(length);
+    return traffic::frame_of(flow, traffic::random_layout(length), lengths);
+  endfunction
+
+  function automatic int backlog_of(int port);
+    return (port == 0) ? port0.backlog() : port1.backlog();
+  endfunction
+
+  function automatic bit port_quiet(int port);
+    return (port == 0) ? port0.quiet() : port1.quiet();
+  endfunction
+
+  task automatic wait_port_quiet(int port);
+    while (!port_quiet(port)) begin
+      #2.0;
+    end
+  endtask
+
+  // a single-fragment frame on a fresh flow with a one-bit error in its payload
+  function automatic void poisoned_fragment(int port);
+    rse_frame fr;
+    rse_fragment fg;
+    int beat;
+    fr = single_frame(fresh_flow(), traffic::range(gen_lo, gen_hi));
+    fg = fr.frags[0];
+    beat = traffic::range(1, fg.link_beats.size() - 1);
+    fg.sync_flip[beat] = 4'(1 << traffic::range(0, 3));
+    send_fragment(fg, port, FATE_LOST, "poison");
+    model::retire(fr.flow);
+  endfunction
+
+  // A flow starts with one frame alone, because the block takes the sequence number of the
+  // first header it sees after a flow clear. A second frame waits until the first is out.
+  function automatic int pick_flow();
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      int flow;
+      int limit;
+      flow = traffic::range(gen_flow_lo, gen_flow_hi);
+      limit = (model::flows[flow].current == 0) ? 1 : gen_open;
+      if (!model::flows[flow].retired && model::frames_open(flow) < limit) begin
+        return flow;
+      end
+    end
+    return -1;
+  endfunction
+
+  // one frame alone, so that a flow's record takes its sequence number
+  task automatic start_flow(int flow);
+    rse_frame fr;
+    fr = single_frame(flow, MIN_LENGTH);
+    send_frame(fr, 0);
+    drain(2000);
+  endtask
+
+  // the port with less queued, or the only one generating
+  function automatic int generator_port();
+    if (generate_on[0] && generate_on[1]) begin
+      if (backlog_of(0) == backlog_of(1)) begin
+        return traffic::range(0, 1);
+      end
+      return (backlog_of(0) < backlog_of(1)) ? 0 : 1;
+    end
+    return generate_on[0] ? 0 : 1;
+  endfunction
+
+  // keeps both ports at line rate while generate_on is set
+  initial begin
+    rse_frame fr;
+    int flow;
+    forever begin
+      #2.0;
+      if ((generate_on[0] && backlog_of(0) < gen_backlog) ||
+          (generate_on[1] && backlog_of(1) < gen_backlog)) begin
+        flow = pick_flow();
+        if (gen_poison_percent > 0 && traffic::chance(gen_poison_percent)) begin
+          poisoned_fragment(generator_port());
+          generated++;
+        end else if (flow >= 0) begin
+          fr = traffic::random_frame(flow, gen_max_fragments, gen_lo, gen_hi);
+          foreach (fr.frags[i]) begin
+            send_fragment(fr.frags[i], generator_port());
+            generated++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic traffic_on(int flow_lo, int flow_hi, int max_fragments, int lo, int hi);
+    gen_flow_lo = flow_lo;
+    gen_flow_hi = flow_hi;
+    gen_max_fragments = max_fragments;
+    gen_lo = lo;
+    gen_hi = hi;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+  endtask
+
+  task automatic traffic_off();
+    generate_on[0] = 1'b0;
+    generate_on[1] = 1'b0;
+  endtask
+
+  // wait until every fragment that must come out has
+  task automatic drain(int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (!(port0.quiet() && port1.quiet()) && waited < timeout_cycles) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    while ((model::outstanding() != 0 || sink.open_count() != 0) && waited < timeout_cycles) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (waited >= timeout_cycles) begin
+      model::fail($sformatf("drain timed out with %0d fragments still expected", model::outstanding()));
+      model::show_outstanding(6);
+    end
+    core_cycles(64);
+    note($sformatf("drained, %0d packets checked", model::packets_checked));
+  endtask
+
+  // ageing needs up to the limit plus a sweep of the flow records
+  task automatic wait_ageing();
+    core_cycles((model::age_limit + 3) * 256 * 2);
+  endtask
+
+  task automatic check_counters(bit balance);
+    logic [31:0] value [EVENTS];
+    longint dropped;
+    for (int n = 0; n < EVENTS; n++) begin
+      reg_read(REG_COUNTER + 12'(4 * n), value[n]);
+      if (!model::counter_ok(n, value[n])) begin
+        model::fail($sformatf("counter %0s reads %0d, expected %0d to %0d", model::event_name[n], value[n],
+                       model::count_lo[n], model::count_hi[n]));
+      end
+    end
+    if (balance) begin
+      dropped = 0;
+      for (int n = EV_DROP_POISON; n <= EV_DROP_DUPLICATE; n++) begin
+        dropped += longint'(value[n]);
+      end
+      if (longint'(value[EV_FRAG_IN]) != longint'(value[EV_FRAG_OUT]) + dropped) begin
+        model::fail($sformatf("FRAG_IN %0d is not FRAG_OUT %0d plus the drops %0d", value[EV_FRAG_IN],
+                       value[EV_FRAG_OUT], dropped));
+      end
+    end
+    note($sformatf("counters read: in %0d out %0d frames %0d errors %0d", value[EV_FRAG_IN],
+                   value[EV_FRAG_OUT], value[EV_FRAME_OUT], value[EV_FRAME_ERROR]));
+  endtask
+
+  // settle what the model still holds, read the counters and give the verdict
+  task automatic finish_run(bit aged_out, bit balance);
+    int total;
+    model::final_check(aged_out);
+    check_counters(balance);
+    total = model::failures + sink.failures + axil.failures;
+    note($sformatf("%0d packets checked, %0d error records, %0d fragments offered, %0d failures",
+                   model::packets_checked, model::error_records, model::next_fragment, total));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // resets
+  longint cfg_edges = 0;
+  realtime core_release_time = 0.0;
+
+  always @(posedge cfg_clk_out) begin
+    cfg_edges++;
+  end
+
+  // cfg_clk_out must pause through a core reset and run again soon after it
+  task automatic core_reset_pulse(real length_ns);
+    longint edges;
+    traffic_off();
+    core_rst_n = 1'b0;
+    model::core_reset();
+    port0.flush();
+    port1.flush();
+    next_fresh = fresh_base;
+    core_cycles(4);
+    edges = cfg_edges;
+    #(length_ns - 4.0 * core_period_ns);
+    if (cfg_edges != edges) begin
+      model::fail("cfg_clk_out runs during a core reset");
+    end
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    core_cycles(8);
+    if (cfg_edges == edges) begin
+      model::fail("cfg_clk_out has not restarted 8 core cycles after a core reset");
+    end
+  endtask
+
+  // links carry IDLE until the lane logic is out of reset, then a marker
+  task automatic relink(int mask);
+    if (mask[0]) begin
+      port0.send_idle(24);
+    end
+    if (mask[1]) begin
+      port1.send_idle(24);
+    end
+    align(mask);
+  endtask
+
+  // lane clocks for each run
+  task automatic setup_clocks();
+    real offset [LANES];
+    real phase [LANES];
+    real period;
+    period = LANE_PERIOD_NS;
+    for (int l = 0; l < LANES; l++) begin
+      offset[l] = real'(traffic::range(-100, 100));
+      phase[l] = random_ns(LANE_PERIOD_NS);
+    end
+    if (test_name == "stress") begin
+      period = 4.0 * core_period_ns;
+      for (int l = 0; l < LANES; l++) begin
+        offset[l] = -real'(traffic::range(30, 80));
+      end
+    end
+    if (test_name == "stress") begin
+      offset[1] = offset[0] + 5.0;
+      offset[2] = offset[3] + 5.0;
+      phase[1] = phase[0];
+      phase[2] = phase[3];
+    end
+    port0.clock0.period_ns = period;
+    port0.clock1.period_ns = period;
+    port1.clock0.period_ns = period;
+    port1.clock1.period_ns = period;
+    port0.clock0.offset_ppm = offset[0];
+    port0.clock1.offset_ppm = offset[1];
+    port1.clock0.offset_ppm = offset[2];
+    port1.clock1.offset_ppm = offset[3];
+    port0.clock0.phase_ns = phase[0];
+    port0.clock1.phase_ns = phase[1];
+    port1.clock0.phase_ns = phase[2];
+    port1.clock1.phase_ns = phase[3];
+    if (test_name == "workload") begin
+      port1.clock0.spread_ppm = 3000.0;
+      port1.clock1.spread_ppm = 3000.0;
+      port1.clock0.spread_period_ns = 4000.0;
+      port1.clock1.spread_period_ns = 3000.0;
+    end
+    port0.clock0.running = 1'b1;
+    port0.clock1.running = 1'b1;
+    port1.clock0.running = 1'b1;
+    port1.clock1.running = 1'b1;
+  endtask
+
+  // watchdog
+  initial begin
+    wait (clocks_on);
+    while ($realtime < watchdog_ns) begin
+      #100.0;
+    end
+    model::fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // line rate on all lanes, then a full reassembly buffer drained at one beat a cycle
+  task automatic test_workload();
+    rse_frame fr;
+    real ratio;
+    int waited;
+    watchdog_ns = 30000.0;
+    wait_ready();
+    configure(0, 15);
+    align(3);
+    port0.marker_percent = 5;
+    port1.marker_percent = 5;
+    port0.skip_per_10k = '{10, 10};
+    port1.skip_per_10k = '{10, 10};
+    sink.mode = sink.READY_RANDOM;
+    sink.ready_percent = 97;
+    traffic_on(0, 63, 4, MIN_LENGTH, MAX_LENGTH);
+    #500.0;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int step = 0; step < 5; step++) begin
+      #1000.0;
+      note($sformatf("workload: %0d fragments offered, %0d packets out", generated,
+                     sink.packets));
+    end
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    traffic_off();
+    port0.marker_percent = 0;
+    port1.marker_percent = 0;
+    sink.mode = sink.READY_ALWAYS;
+    drain(20000);
+
+    // fill every slot with a 16-beat fragment while tready is low
+    sink.mode = sink.READY_LOW;
+    for (int i = 0; i < SLOTS; i++) begin
+      fr = single_frame(fresh_flow(), MAX_LENGTH);
+      send_frame(fr, i % 2);
+    end
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    core_cycles(400);
+    note("reassembly buffer full, draining");
+    sink.mark();
+    sink.mode = sink.READY_ALWAYS;
+    waited = 0;
+    while (sink.packets < SLOTS && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (sink.packets < SLOTS) begin
+      model::fail($sformatf("drain gave %0d of %0d fragments", sink.packets, SLOTS));
+    end
+    ratio = real'(sink.beats) / real'(sink.last_beat - sink.first_beat + 1);
+    $display("FIGURE beats_per_cycle %0.3f", ratio);
+    drain(4000);
+    finish_run(1'b0, 1'b1);
+  endtask
+
+  // minimum fragments on every lane at a quarter of the core rate
+  task automatic test_stress();
+    real ratio;
+    int tolerance;
+    longint target;
+    watchdog_ns = 45000.0;
+    wait_ready();
+    configure(0, 63);
+    align(3);
+    gen_backlog = 3;
+    fresh_base = 128;
+    next_fresh = 128;
+
+    // measure with one frame of a flow in flight at a time
+    gen_open = 1;
+    sink.mark();
+    traffic_on(0, 127, 1, MIN_LENGTH, MIN_LENGTH);
+    while (generated < 2000) begin
+      #2000.0;
+      note($sformatf("stress: %0d fragments offered, %0d packets out", generated, sink.packets));
+    end
+    traffic_off();
+    drain(4000);
+
+    // The first packets leave an empty pipeline and the later ones a loaded one, so the
+    // spacing is taken from the quarter point on, once the latency has settled.
+    ratio = sink.start_spacing(0.25);
+    note($sformatf("stress: offered one fragment every %0.3f core cycles, first to last out %0.3f",
+                   model::offered_spacing(0, model::next_fragment - 1, core_period_ns),
+                   sink.start_spacing(0.0)));
+    $display("FIGURE cycles_per_fragment %0.3f", ratio);
+
+    // Each port's late lane is the slower clock, so compensation SKIPs land on the early
+    // lane and never add to the skew. Port 1 sits one symbol below the tolerance and takes
+    // random SKIPs on its late lane, which bring it to the tolerance. Two frames of a flow
+    // may now be in flight, so a fragment of the next frame can arrive first and wait.
+    tolerance = EB_DEPTH - 4;
+    note($sformatf("stress: skew at the tolerance of %0d symbols, poisoned fragments mixed in",
+                   tolerance));
+    gen_open = 2;
+    port0.skew = '{0, tolerance};
+    port0.skip_per_10k = '{30, 0};
+    port1.skew = '{tolerance - 1, 0};
+    port1.skip_per_10k = '{30, 0};
+    gen_poison_percent = 5;
+    target = generated + 4000;
+    traffic_on(0, 127, 1, MIN_LENGTH, MIN_LENGTH);
+    while (generated < target) begin
+      #2000.0;
+      note($sformatf("stress: %0d fragments offered, %0d packets out", generated, sink.packets));
+    end
+    traffic_off();
+    drain(4000);
+    finish_run(1'b0, 1'b1);
+  endtask
+
+  // links up with IDLE and SKIP only
+  task automatic test_idle();
+    logic [31:0] status;
+    watchdog_ns = 12000.0;
+    wait_ready();
+    configure(16, 63);
+    align(3);
+    port0.skip_per_10k = '{40, 40};
+    port1.skip_per_10k = '{40, 40};
+    port0.gap_per_10k = '{20, 20};
+    port1.gap_per_10k = '{20, 20};
+    core_cycles(200);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    #3000.0;
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b111) begin
+      model::fail($sformatf("STATUS %h after idle, expected ready and both ports aligned", status));
+    end
+    if (sink.packets != 0) begin
+      model::fail($sformatf("%0d packets out of an idle link", sink.packets));
+    end
+    finish_run(1'b0, 1'b1);
+  endtask
+
+  // fragment 1 of flow 7 on port 0, overlapped by fragment 0 on port 1
+  task automatic overlap_case(int offset, int drop);
+    rse_frame fr;
+    int lengths[$];
+    lengths = '{48, 240};
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    fr = traffic::frame_of(7, traffic::random_layout(48), lengths);
+    if (drop == 1) begin
+      fr.frags[0].sync_flip[3] = 4'b0100;
+    end
+    if (drop == 2) begin
+      fr.frags[1].sync_flip[13] = 4'b0001;
+    end
+    send_fragment(fr.frags[1], 0, (drop == 2) ? FATE_LOST : FATE_DELIVER,
+                  (drop == 2) ? "poison" : "");
+    port1.send_idle(offset);
+    send_fragment(fr.frags[0], 1, (drop == 1) ? FATE_LOST : FATE_DELIVER,
+                  (drop == 1) ? "poison" : "");
+    note($sformatf("overlap: flow 7 frame %0d, fragment 0 %0d symbols late, drop %0d", fr.seq,
+                   offset, drop));
+    if (drop != 0) begin
+      fr = traffic::frame_of(7, traffic::random_layout(48), lengths);
+      send_frame(fr, 0);
+      drain(12000);
+    end else begin
+      drain(3000);
+    end
+  endtask
+
+  // a short first fragment at the longest header, then fragment 1 in the next slot
+  task automatic short_first_case(int offset, bit single);
+    layout_t layout;
+    rse_frame fr;
+    rse_frame next;
+    int lengths[$];
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    layout.kind = KIND_IPV4;
+    layout.vlan = 1'b1;
+    layout.proto = traffic::range(0, 1) ? 6 : 17;
+    if (!single) begin
+      layout.ihl = 15;
+      lengths = '{96, 48};
+      fr = traffic::frame_of(9, layout, lengths);
+      send_fragment(fr.frags[0], 0);
+      port1.send_idle(offset);
+      send_fragment(fr.frags[1], 1);
+    end else begin
+      layout.ihl = 10;
+      lengths = '{64};
+      fr = traffic::frame_of(10, layout, lengths);
+      next = single_frame(10, 48);
+      send_fragment(fr.frags[0], 0);
+      port1.send_idle(offset);
+      send_fragment(next.frags[0], 1);
+    end
+    note($sformatf("short first fragment, single %0d, offset %0d", single, offset));
+    drain(3000);
+  endtask
+
+  // two flows on one ring, fragments interleaved over both ports
+  task automatic shared_ring_case();
+    rse_frame a;
+    rse_frame b;
+    int ring;
+    ring = traffic::range(0, 3);
+    a = traffic::frame_on_ring(20, ring, 3, MIN_LENGTH, MAX_LENGTH);
+    b = traffic::frame_on_ring(21, ring, 3, MIN_LENGTH, MAX_LENGTH);
+    for (int i = 0; i < 3; i++) begin
+      send_fragment(a.frags[i], i % 2);
+      send_fragment(b.frags[i], (i + 1) % 2);
+    end
+    note($sformatf("flows 20 and 21 share ring %0d", ring));
+    drain(4000);
+  endtask
+
+  // a copy of a held fragment is a duplicate
+  task automatic duplicate_case(int flow);
+    rse_frame fr;
+    rse_fragment copy;
+    int lengths[$];
+    lengths = '{48, 64, 80};
+    fr = traffic::frame_of(flow, traffic::random_layout(48), lengths);
+    copy = traffic::copy_of(fr.frags[1]);
+    send_fragment(fr.frags[1], 0);
+    send_fragment(copy, 1, FATE_LOST, "duplicate");
+    send_fragment(fr.frags[2], 0);
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    core_cycles(200);
+    send_fragment(fr.frags[0], 1);
+    note("duplicate of a held fragment sent");
+    drain(3000);
+  endtask
+
+  // every fragment length, each followed by an idle link
+  task automatic lengths_case();
+    rse_frame fr;
+    rse_fragment fg;
+    int lengths[$];
+    int length;
+    int tail;
+    int waited;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int beats = 4; beats <= 16; beats++) begin
+        tail = (3 * beats + 5 * port) % 16;
+        length = (beats == 4) ? 48 : 16 * (beats - 2) + ((tail == 0) ? 16 : tail);
+        if (beats % 2 == 0) begin
+          fr = single_frame(50 + port, length);
+        end else begin
+          lengths = '{48, length};
+          fr = traffic::frame_of(50 + port, traffic::random_layout(48), lengths);
+        end
+        send_frame(fr, port);
+        fg = fr.frags[fr.frags.size() - 1];
+        wait (fg.sent_last);
+        waited = 0;
+        while (!fg.out && waited < 400) begin
+          core_cycles(1);
+          waited++;
+        end
+        if (!fg.out) begin
+          model::fail($sformatf("%0s not out 400 cycles after its last symbol on an idle link",
+                         model::describe(fg)));
+        end
+      end
+      note($sformatf("lengths 4 to 16 beats done on port %0d", port));
+    end
+  endtask
+
+  // ordering and framing cases of the design review
+  task automatic test_review();
+    watchdog_ns = 40000.0;
+    wait_ready();
+    configure(2, 3);
+    align(3);
+    for (int offset = 0; offset < 8; offset++) begin
+      overlap_case(offset, 0);
+    end
+    overlap_case(1, 1);
+    overlap_case(4, 2);
+    for (int offset = 0; offset < 6; offset++) begin
+      short_first_case(offset, 1'b0);
+    end
+    start_flow(10);
+    for (int offset = 0; offset < 4; offset++) begin
+      short_first_case(offset, 1'b1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      shared_ring_case();
+    end
+    duplicate_case(40);
+    port0.skip_per_10k = '{30, 30};
+    port1.skip_per_10k = '{30, 30};
+    port0.gap_per_10k = '{30, 30};
+    port1.gap_per_10k = '{30, 30};
+    lengths_case();
+    drain(2000);
+    wait_ageing();
+    finish_run(1'b1, 1'b1);
+  endtask
+
+  // one- and two-bit sync header errors on a data symbol, mid-fragment
+  task automatic inject_sync(int lane, int bits, bit in_burst);
+    rse_frame fr;
+    rse_fragment fg;
+    int port;
+    int side;
+    int beat;
+    int first;
+    int second;
+    port = lane / 2;
+    side = lane % 2;
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    fg = fr.frags[0];
+    beat = in_burst ? 2 * traffic::range(1, 2) + side : 2 * traffic::range(4, 6) + side;
+    first = traffic::range(0, 3);
+    second = (first + traffic::range(1, 3)) % 4;
+    fg.sync_flip[beat] = (bits == 1) ? 4'(1 << first) : 4'((1 << first) | (1 << second));
+    send_fragment(fg, port, FATE_LOST, (bits == 1) ? "poison" : "abort");
+    model::retire(fr.flow);
+    if (bits == 2) begin
+      needs_marker[port] = 1'b1;
+    end
+    note($sformatf("sync: %0d-bit error on lane %0d beat %0d of %0s", bits, lane, beat,
+                   model::describe(fg)));
+    wait (fg.sent_last);
+    core_cycles(traffic::range(20, 150));
+  endtask
+
+  // a one-bit error on IDLE or on a lone SKIP only counts
+  task automatic inject_ordered_set_error(int port);
+    logic [SYMBOL_BITS-1:0] first[$];
+    logic [SYMBOL_BITS-1:0] second[$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    int bit_index;
+    symbol = traffic::ordered_set(OS_IDLE);
+    bit_index = 128 + traffic::range(0, 3);
+    symbol[bit_index] = !symbol[bit_index];
+    first.push_back(symbol);
+    second.push_back(traffic::ordered_set(OS_IDLE));
+    symbol = traffic::ordered_set(OS_SKIP);
+    bit_index = 128 + traffic::range(0, 3);
+    symbol[bit_index] = !symbol[bit_index];
+    second.push_back(symbol);
+    if (port == 0) begin
+      port0.send_raw(first, second);
+    end else begin
+      port1.send_raw(first, second);
+    end
+  endtask
+
+  // a header the port cannot trust, then the marker it needs
+  task automatic bad_header_case(int port, int kind);
+    rse_frame fr;
+    rse_fragment fg;
+    logic [BEAT_BITS-1:0] header;
+    int lengths[$];
+    int bit_index;
+    lengths = '{96, 96};
+    fr = traffic::frame_of(fresh_flow(), traffic::random_layout(96), lengths);
+    fg = fr.frags[0];
+    header = fg.header;
+    case (kind)
+      0: begin
+        bit_index = HDR_CHECK_LSB + traffic::range(0, 7);
+        header[bit_index] = !header[bit_index];
+      end
+      1: begin
+        header[HDR_LENGTH_LSB +: 8] = 8'd32;
+        header[HDR_CHECK_LSB +: 8] = header_check(header);
+      end
+      2: begin
+        header[HDR_LENGTH_LSB +: 8] = 8'd250;
+        header[HDR_CHECK_LSB +: 8] = header_check(header);
+      end
+      default: begin
+        header[HDR_LENGTH_LSB +: 8] = 8'd88;
+        header[HDR_CHECK_LSB +: 8] = header_check(header);
+      end
+    endcase
+    fg.link_beats[0] = header;
+    send_fragment(fg, port, FATE_LOST, "bad_header");
+    send_fragment(fr.frags[1], port, FATE_LOST, "unaligned");
+    model::retire(fr.flow);
+    needs_marker[port] = 1'b1;
+    note($sformatf("bad header kind %0d on port %0d", kind, port));
+  endtask
+
+  // a fragment cut short by a marker
+  task automatic short_fragment_case(int port);
+    rse_frame fr;
+    rse_fragment fg;
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    fg = fr.frags[0];
+    while (fg.link_beats.size() > 8) begin
+      void'(fg.link_beats.pop_back());
+      void'(fg.sync_flip.pop_back());
+    end
+    send_fragment(fg, port, FATE_LOST, "abort");
+    model::retire(fr.flow);
+    needs_marker[port] = 1'b1;
+    note($sformatf("fragment cut to 8 beats by a marker on port %0d", port));
+  endtask
+
+  // A marker pair one symbol apart, or an unknown ordered set, between fragments. A lone SKIP
+  // on the other lane keeps the two lanes in step in time, so no skew is left behind.
+  task automatic misaligned_marker_case(int port, int kind);
+    logic [SYMBOL_BITS-1:0] first[$];
+    logic [SYMBOL_BITS-1:0] second[$];
+    rse_frame fr;
+    case (kind)
+      0: begin
+        first.push_back(traffic::ordered_set(OS_SKIP));
+        first.push_back(traffic::ordered_set(OS_MARKER));
+        second.push_back({SYNC_DATA, traffic::random_beat()});
+        second.push_back(traffic::ordered_set(OS_MARKER));
+        model::expect_event(EV_ABORT_P0 + port, 0, 1);
+        model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+      end
+      1: begin
+        first.push_back({SYNC_DATA, traffic::random_beat()});
+        first.push_back(traffic::ordered_set(OS_MARKER));
+        second.push_back(traffic::ordered_set(OS_SKIP));
+        second.push_back(traffic::ordered_set(OS_MARKER));
+        model::expect_event(EV_ABORT_P0 + port, 0, 1);
+        model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+      end
+      default: begin
+        first.push_back(traffic::ordered_set(8'h5A));
+        second.push_back(traffic::ordered_set(8'h5A));
+      end
+    endcase
+    if (port == 0) begin
+      port0.send_raw(first, second);
+    end else begin
+      port1.send_raw(first, second);
+    end
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+    send_fragment(fr.frags[0], port, FATE_MAYBE, "misaligned");
+    model::retire(fr.flow);
+    needs_marker[port] = 1'b1;
+    note($sformatf("misaligned marker kind %0d on port %0d", kind, port));
+  endtask
+
+  // a fragment lost on the link, then the next frame of the flow
+  task automatic lost_case(int missing);
+    rse_frame fr;
+    rse_frame next;
+    int lengths[$];
+    lengths = '{48, 48, 100};
+    start_flow(30 + missing);
+    fr = traffic::frame_of(30 + missing, traffic::random_layout(48), lengths);
+    foreach (fr.frags[i]) begin
+      if (i == missing) begin
+        model::offer(fr.frags[i], FATE_LOST, "not_sent");
+      end else begin
+        send_fragment(fr.frags[i], i % 2);
+      end
+    end
+    next = single_frame(30 + missing, traffic::range(MIN_LENGTH, MAX_LENGTH));
+    send_frame(next, 0);
+    note($sformatf("flow %0d: fragment %0d of frame %0d lost, next frame sent", 30 + missing,
+                   missing, fr.seq));
+    drain(12000);
+  endtask
+
+  // The late lane of a port falls EB_DEPTH + 1 symbols behind during two long fragments. One
+  // symbol more than the depth covers the phase between the two lane clocks, so the overflow
+  // is certain.
+  task automatic overflow_case(int port, int late_side);
+    rse_frame fr;
+    rse_fragment first;
+    rse_fragment fg;
+    realtime t_start;
+    int early_lane;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    first = fr.frags[0];
+    send_fragment(first, port);
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    fg = fr.frags[0];
+    send_fragment(fg, port);
+    wait (first.sent_first);
+    #(2.0 * LANE_PERIOD_NS);
+    t_start = $realtime;
+    if (port == 0) begin
+      port0.skew[late_side] += EB_DEPTH + 1;
+    end else begin
+      port1.skew[late_side] += EB_DEPTH + 1;
+    end
+    needs_marker[port] = 1'b1;
+    #(real'(EB_DEPTH + 5) * LANE_PERIOD_NS);
+    if (port == 0) begin
+      port0.skew[late_side] -= EB_DEPTH + 1;
+    end else begin
+      port1.skew[late_side] -= EB_DEPTH + 1;
+    end
+    wait (fg.sent_last);
+    #200.0;
+    void'(model::widen(port, t_start - 200.0, $realtime, "overflow"));
+    early_lane = 2 * port + 1 - late_side;
+    model::expect_event(EV_OVERFLOW_L0 + early_lane, 1, 1000);
+    model::expect_event(EV_ABORT_P0 + port, 1, 2);
+    note($sformatf("overflow: lane %0d held %0d symbols behind", 2 * port + late_side,
+                   EB_DEPTH + 1));
+    generate_on[port] = 1'b1;
+  endtask
+
+  // more fragments than slots while tready stays low
+  task automatic exhaustion_case();
+    rse_frame fr;
+    int sent;
+    write_age(0);
+    sink.mode = sink.READY_LOW;
+    sent = 0;
+    while (sent < 96) begin
+      if (port0.backlog() < 2 || port1.backlog() < 2) begin
+        fr = single_frame(fresh_flow(), MIN_LENGTH);
+        send_fragment(fr.frags[0], (port0.backlog() <= port1.backlog()) ? 0 : 1,
+                      (sent < 60) ? FATE_DELIVER : FATE_MAYBE, (sent < 60) ? "" : "no_slot");
+        model::retire(fr.flow);
+        sent++;
+      end
+      #2.0;
+    end
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    core_cycles(3000);
+    sink.mark();
+    sink.mode = sink.READY_ALWAYS;
+    drain(4000);
+    core_cycles(200);
+    if (sink.packets < SLOTS || sink.packets > SLOTS + 2) begin
+      model::fail($sformatf("%0d fragments held through a long tready low, expected %0d", sink.packets,
+                     SLOTS));
+    end
+    note($sformatf("%0d of 96 fragments kept with tready low", sink.packets));
+    write_age(2);
+  endtask
+
+  // faults on the links, lost fragments, overflow and exhaustion
+  task automatic test_errors();
+    logic [31:0] status;
+    rse_frame fr;
+    watchdog_ns = 40000.0;
+    wait_ready();
+    configure(2, 63);
+
+    // send on port 1 without a marker after link-up
+    align(1);
+    for (int i = 0; i < 3; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+      send_fragment(fr.frags[0], 1, FATE_LOST, "unaligned");
+      model::retire(fr.flow);
+    end
+    wait_port_quiet(1);
+    reg_read(REG_STATUS, status);
+    if (status[2]) begin
+      model::fail("port 1 aligned without a marker");
+    end
+    align(2);
+    traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+
+    // inject sync header errors
+    for (int bits = 1; bits <= 2; bits++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        inject_sync(lane, bits, 1'b1);
+        inject_sync(lane, bits, 1'b0);
+      end
+    end
+    inject_ordered_set_error(0);
+    inject_ordered_set_error(1);
+
+    // send header faults, a marker inside a fragment and misplaced markers
+    for (int kind = 0; kind < 4; kind++) begin
+      bad_header_case(kind % 2, kind);
+      #(200.0 + random_ns(200.0));
+    end
+    short_fragment_case(0);
+    #300.0;
+    short_fragment_case(1);
+    #300.0;
+    for (int kind = 0; kind < 3; kind++) begin
+      misaligned_marker_case(kind % 2, kind);
+      #300.0;
+    end
+
+    // overflow each lane in turn with a skew beyond EB_DEPTH symbols
+    overflow_case(1, 1);
+    overflow_case(0, 0);
+    overflow_case(1, 0);
+    overflow_case(0, 1);
+    #300.0;
+    traffic_off();
+    drain(6000);
+
+    // lose fragments, send a duplicate and run out of slots
+    lost_case(1);
+    lost_case(0);
+    duplicate_case(41);
+    exhaustion_case();
+
+    // discard fragments with ENABLE low
+    write_enable(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+      send_frame(fr, i % 2);
+      model::retire(fr.flow);
+    end
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    core_cycles(300);
+    write_enable(1'b1);
+    traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+    #600.0;
+    traffic_off();
+    drain(6000);
+    wait_ageing();
+    finish_run(1'b1, 1'b1);
+  endtask
+
+  // a 64-fragment fill that fails if a reset leaked a slot
+  task automatic slot_check();
+    rse_frame fr;
+    sink.mode = sink.READY_LOW;
+    for (int i = 0; i < SLOTS; i++) begin
+      fr = single_frame(fresh_flow(), MIN_LENGTH);
+      send_frame(fr, i % 2);
+    end
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    core_cycles(300);
+    sink.mode = sink.READY_ALWAYS;
+    drain(3000);
+    note("all 64 slots filled and drained");
+  endtask
+
+  // one lane reset alone during a fragment, after bonding has its header
+  task automatic lane_reset_case(int lane, real delay_ns);
+    rse_frame fr;
+    rse_fragment fg;
+    logic [31:0] status;
+    realtime t_assert;
+    realtime t_release;
+    int port;
+    port = lane / 2;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    fg = fr.frags[0];
+    send_fragment(fg, port);
+    if (port == 0) begin
+      port0.send_idle(24);
+    end else begin
+      port1.send_idle(24);
+    end
+    needs_marker[port] = 1'b1;
+    wait (fg.sent_first);
+    #(delay_ns);
+    t_assert = $realtime;
+    lane_rst_n[lane] = 1'b0;
+    #(MIN_RESET_NS);
+    lane_rst_n[lane] = 1'b1;
+    t_release = $realtime;
+    reg_read(REG_STATUS, status);
+    if (status[1 + port]) begin
+      model::fail($sformatf("port %0d still aligned after a reset of lane %0d", port, lane));
+    end
+    wait_port_quiet(port);
+    #100.0;
+    void'(model::widen(port, t_assert - 150.0, t_release + 150.0, "lane reset"));
+    model::expect_event(EV_ABORT_P0 + port, 1, 1);
+    note($sformatf("lane %0d reset %0.1f ns into %0s", lane, delay_ns, model::describe(fg)));
+    generate_on[port] = 1'b1;
+    core_cycles(traffic::range(100, 300));
+  endtask
+
+  // a marker pair in the first lane cycles after a reset may be missed
+  task automatic lane_reset_marker_case(int lane);
+    rse_frame fr;
+    int port;
+    port = lane / 2;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+    #(200.0 + random_ns(LANE_PERIOD_NS));
+    lane_rst_n[lane] = 1'b0;
+    #(MIN_RESET_NS);
+    lane_rst_n[lane] = 1'b1;
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+    fr.frags[0].marker_before = 1'b1;
+    send_fragment(fr.frags[0], port, FATE_MAYBE, "lane reset");
+    model::retire(fr.flow);
+    needs_marker[port] = 1'b1;
+    generate_on[port] = 1'b1;
+    note($sformatf("marker in the first cycle after a reset of lane %0d", lane));
+    core_cycles(traffic::range(300, 500));
+  endtask
+
+  // core reset during a fragment, then an access in the first cycle after it
+  task automatic core_reset_case(real delay_ns, int access);
+    rse_frame fr;
+    rse_fragment fg;
+    realtime t_release;
+    logic [31:0] data;
+    int word;
+    generate_on[0] = 1'b0;
+    wait_port_quiet(0);
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    fg = fr.frags[0];
+    send_fragment(fg, 0);
+    wait (fg.sent_first);
+    #(delay_ns);
+    core_reset_pulse(MIN_RESET_NS);
+    t_release = core_release_time;
+    word = traffic::range(0, 255);
+    case (access)
+      0: begin
+        reg_read(REG_TABLE + 12'(4 * word), data);
+        if (data !== model::table_word(word)) begin
+          model::fail($sformatf("TABLE %0d reads %h after a core reset, written %h", word, data,
+                         model::table_word(word)));
+        end
+      end
+      1: reg_expect(REG_COUNTER + 12'(4 * EV_FRAG_IN), 32'd0, "FRAG_IN after a core reset");
+      default: begin
+        reg_read(REG_STATUS, data);
+        if (data[0]) begin
+          model::fail("STATUS.READY set in the first cycle after a core reset");
+        end
+      end
+    endcase
+    if (access < 2 && axil.ar_time < t_release + real'(FLOW_CLEAR_CYCLES) * core_period_ns) begin
+      model::fail($sformatf("core-side read accepted %0.1f ns after the core reset, before the flow clear",
+                     axil.ar_time - t_release));
+    end
+    wait_ready();
+    reg_expect(REG_CTRL, 32'd1, "CTRL after a core reset");
+    note($sformatf("core reset %0.1f ns into a fragment, access %0d", delay_ns, access));
+    relink(3);
+    traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+    #600.0;
+    traffic_off();
+    drain(4000);
+  endtask
+
+  // core reset in a chosen cycle of a table access crossing to the core
+  task automatic core_reset_access_case(int cycles, bit write);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_word;
+    realtime t_release;
+    int word;
+    int count;
+    word = traffic::range(0, 255);
+    old_word = model::table_word(word);
+    value = random_word(63);
+    count = write ? axil.aw_count : axil.ar_count;
+    side_access(write, REG_TABLE + 12'(4 * word), value);
+    wait ((write ? axil.aw_count : axil.ar_count) != count);
+    core_cycles(cycles);
+    core_reset_pulse(MIN_RESET_NS);
+    t_release = core_release_time;
+    wait (side_done || axil.failures != 0);
+    if (axil.done_time > t_release - MIN_RESET_NS + 4.0 * core_period_ns &&
+        axil.done_time < t_release + real'(FLOW_CLEAR_CYCLES) * core_period_ns) begin
+      model::fail($sformatf("table access across a core reset answered %0.1f ns after it, before READY",
+                     axil.done_time - t_release));
+    end
+    wait_ready();
+    reg_read(REG_TABLE + 12'(4 * word), data);
+    if (write) begin
+      if (data !== old_word && data !== value) begin
+        model::fail($sformatf("TABLE %0d is %h after a write across a core reset, neither %h nor %h",
+                       word, data, old_word, value));
+      end
+      model::note_table_write(word, $realtime, $realtime, data);
+    end else if (data !== old_word) begin
+      model::fail($sformatf("TABLE %0d is %h after a core reset, written %h", word, data, old_word));
+    end
+    note($sformatf("core reset %0d cycles into a table %0s", cycles, write ? "write" : "read"));
+  endtask
+
+  // every reset pin at once, mid-payload, cfg released 50 ns after core
+  task automatic all_resets_case();
+    rse_frame fr;
+    rse_fragment fg;
+    generate_on[0] = 1'b1;
+    wait_port_quiet(1);
+    fr = single_frame(fresh_flow(), MAX_LENGTH);
+    fg = fr.frags[0];
+    send_fragment(fg, 1);
+    wait (fg.sent_first);
+    #(4.0 * LANE_PERIOD_NS);
+    cfg_rst_n = 1'b0;
+    lane_rst_n = '0;
+    model::cfg_reset($realtime);
+    core_reset_pulse(MIN_RESET_NS);
+    lane_rst_n = 4'b0101;
+    #(random_ns(10.0));
+    lane_rst_n = '1;
+    #(MIN_RESET_NS - 8.0 * core_period_ns);
+    cfg_rst_n = 1'b1;
+    wait_ready();
+    reg_expect(REG_CTRL, 32'd0, "CTRL after every reset");
+    reg_expect(REG_AGE, 32'd16, "AGE_LIMIT after every reset");
+    reg_expect(REG_KEY, 32'd0, "KEY0 after every reset");
+    reconfigure();
+    note("every reset together for the minimum length");
+    relink(3);
+    traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+    #800.0;
+    traffic_off();
+    drain(4000);
+  endtask
+
+  // cfg reset in a chosen cycle of an access
+  task automatic cfg_reset_access_case(int cycles, bit write, bit table_access);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [AXIL_ADDR_BITS-1:0] addr;
+    int word;
+    int count;
+    word = traffic::range(0, 255);
+    addr = table_access ? REG_TABLE + 12'(4 * word) : REG_KEY + 12'(4 * traffic::range(0, 9));
+    old_word = model::table_word(word);
+    value = random_word(63);
+    count = write ? axil.aw_count : axil.ar_count;
+    side_access(write, addr, value);
+    wait ((write ? axil.aw_count : axil.ar_count) != count);
+    repeat (cycles) @(posedge cfg_clk_out);
+    #(random_ns(2.0 * core_period_ns));
+    cfg_rst_n = 1'b0;
+    model::cfg_reset($realtime);
+    #(MIN_RESET_NS);
+    cfg_rst_n = 1'b1;
+
+    // access in the first cycle after the reset
+    reg_write(REG_CTRL, 32'd1);
+    model::enable = 1'b1;
+    reg_expect(REG_CTRL, 32'd1, "CTRL written in the first cycle after a cfg reset");
+    reg_expect(REG_AGE, 32'd16, "AGE_LIMIT after a cfg reset");
+    reg_expect(REG_KEY + 12'h24, 32'd0, "KEY9 after a cfg reset");
+    if (table_access) begin
+      reg_read(REG_TABLE + 12'(4 * word), data);
+      if (write && data !== old_word && data !== value) begin
+        model::fail($sformatf("TABLE %0d is %h after a write across a cfg reset, neither %h nor %h",
+                       word, data, old_word, value));
+      end
+      if (!write && data !== old_word) begin
+        model::fail($sformatf("TABLE %0d is %h after a cfg reset, written %h", word, data, old_word));
+      end
+      model::note_table_write(word, $realtime, $realtime, data);
+    end
+    reconfigure();
+    note($sformatf("cfg reset %0d cycles into a %0s %0s", cycles, table_access ? "table" : "key",
+                   write ? "write" : "read"));
+  endtask
+
+  // a read held through a cfg reset is taken only after it
+  task automatic cfg_reset_held_case();
+    realtime t_release;
+    cfg_rst_n = 1'b0;
+    model::cfg_reset($realtime);
+    #20.0;
+    axil.hold_through_reset = 1'b1;
+    side_access(1'b0, REG_AGE, '0);
+    #(MIN_RESET_NS - 20.0);
+    cfg_rst_n = 1'b1;
+    t_release = $realtime;
+    wait (side_done || axil.failures != 0);
+    axil.hold_through_reset = 1'b0;
+    if (side_data !== 32'd16 || side_resp !== RESP_OKAY) begin
+      model::fail($sformatf("read held through a cfg reset gave %h, response %0d", side_data,
+                     side_resp));
+    end
+    if (axil.ar_time < t_release) begin
+      model::fail("read held through a cfg reset was accepted in reset");
+    end
+    reconfigure();
+    note("read held through a cfg reset");
+  endtask
+
+  // cfg reset while traffic runs
+  task automatic cfg_reset_traffic_case();
+    realtime t_assert;
+    traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+    #(600.0 + random_ns(200.0));
+    traffic_off();
+    t_assert = $realtime;
+    cfg_rst_n = 1'b0;
+    model::cfg_reset($realtime);
+    #(MIN_RESET_NS);
+    cfg_rst_n = 1'b1;
+    reconfigure();
+    void'(model::widen(-1, t_assert - 400.0, $realtime + 100.0, "cfg reset", 1'b1));
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    note("cfg reset during traffic");
+    traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+    #600.0;
+    traffic_off();
+  endtask
+
+  // one group of reset cases
+  task automatic reset_part(string part);
+    case (part)
+      "lane": begin
+        traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_reset_case(lane, 2.5 * LANE_PERIOD_NS + random_ns(LANE_PERIOD_NS));
+          lane_reset_case(lane, 5.0 * LANE_PERIOD_NS + random_ns(LANE_PERIOD_NS));
+        end
+        for (int k = 0; k < 8; k++) begin
+          lane_reset_case(1, 3.0 * LANE_PERIOD_NS + real'(k) * core_period_ns);
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_reset_marker_case(lane);
+          lane_reset_marker_case(lane);
+        end
+        traffic_off();
+        drain(8000);
+        slot_check();
+      end
+      "core": begin
+        traffic_on(0, 31, 3, MIN_LENGTH, MAX_LENGTH);
+        #400.0;
+        core_reset_case(1.0 * LANE_PERIOD_NS + random_ns(LANE_PERIOD_NS), 0);
+        core_reset_case(5.0 * LANE_PERIOD_NS + random_ns(LANE_PERIOD_NS), 1);
+        core_reset_case(2.0 * LANE_PERIOD_NS, 2);
+        for (int k = 0; k < 6; k++) begin
+          core_reset_access_case(k, 1'b0);
+        end
+        for (int k = 0; k < 6; k += 2) begin
+          core_reset_access_case(k, 1'b1);
+        end
+        relink(3);
+        all_resets_case();
+      end
+      "cfg": begin
+        for (int k = 0; k < 4; k++) begin
+          cfg_reset_access_case(k, 1'b0, 1'b1);
+          cfg_reset_access_case(k, 1'b1, 1'b1);
+        end
+        cfg_reset_access_case(0, 1'b0, 1'b0);
+        cfg_reset_access_case(1, 1'b1, 1'b0);
+        cfg_reset_held_case();
+        cfg_reset_traffic_case();
+        drain(6000);
+      end
+      default: begin
+        model::fail($sformatf("unknown reset part %0s", part));
+      end
+    endcase
+  endtask
+
+  // each reset alone and all together at the minimum length, one part or all three
+  task automatic test_resets();
+    watchdog_ns = (part_name == "") ? 90000.0 : 40000.0;
+    wait_ready();
+    configure(2, 63);
+    align(3);
+    if (part_name == "") begin
+      reset_part("lane");
+      reset_part("core");
+      reset_part("cfg");
+    end else begin
+      reset_part(part_name);
+    end
+    wait_ageing();
+    finish_run(1'b1, 1'b0);
+  endtask
+
+  // register map and the accesses that meet traffic
+  task automatic test_config();
+    logic [31:0] data;
+    logic [31:0] previous [EVENTS];
+    logic [31:0] value;
+    bit same_cycle;
+    bit done;
+    int word;
+    int counter;
+    watchdog_ns = 30000.0;
+    wait_ready();
+
+    // check reset values, unmapped and read-only addresses
+    reg_expect(REG_CTRL, 32'd0, "CTRL reset value");
+    reg_expect(REG_AGE, 32'd16, "AGE_LIMIT reset value");
+    reg_expect(REG_STATUS, 32'd1, "STATUS before any marker");
+    for (int k = 0; k < 10; k++) begin
+      reg_expect(REG_KEY + 12'(4 * k), 32'd0, "KEY reset value");
+    end
+    reg_read(12'h010, data, RESP_SLVERR);
+    if (data !== 32'd0) begin
+      model::fail($sformatf("unmapped read returned %h", data));
+    end
+    reg_read(12'h068, data, RESP_SLVERR);
+    reg_read(12'h160, data, RESP_SLVERR);
+    reg_read(12'hFFC, data, RESP_SLVERR);
+    reg_write(12'h014, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    reg_write(12'h3FC, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    reg_write(REG_COUNTER + 12'h4, 32'h1234_5678, 4'hF, RESP_SLVERR);
+    reg_expect(REG_COUNTER + 12'h4, 32'd0, "FRAG_OUT after a refused write");
+    reg_expect(REG_CLEAR, 32'd0, "COUNTER_CLEAR read");
+    reg_expect(REG_AGE, 32'd16, "AGE_LIMIT after refused writes");
+
+    // check strobes, reserved bits and the ignored address bits
+    reg_write(REG_KEY + 12'h8, 32'h1122_3344);
+    reg_write(REG_KEY + 12'h8, 32'hAABB_CCDD, 4'b0101);
+    reg_expect(REG_KEY + 12'h8, 32'h11BB_33DD, "KEY2 with strobes 0101");
+    reg_expect(REG_KEY + 12'hB, 32'h11BB_33DD, "KEY2 at byte address 0x04B");
+    reg_write(REG_AGE, 32'hFFFF_1234, 4'b0010);
+    reg_expect(REG_AGE, 32'h0000_1210, "AGE_LIMIT with strobe 0010");
+    reg_write(REG_AGE + 12'h2, 32'hABCD_0020);
+    reg_expect(REG_AGE, 32'h0000_0020, "AGE_LIMIT written at 0x00A");
+    reg_write(REG_CTRL, 32'd1, 4'b0000);
+    reg_expect(REG_CTRL, 32'd0, "CTRL with no strobe");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'd0, "CTRL reserved bits");
+
+    configure(2, 63);
+    align(3);
+    reg_expect(REG_STATUS, 32'd7, "STATUS with both ports aligned");
+
+    // refuse table strobes other than all four
+    word = traffic::range(0, 255);
+    reg_write(REG_TABLE + 12'(4 * word), 32'h1234_5678, 4'b0111, RESP_SLVERR);
+    reg_expect(REG_TABLE + 12'(4 * word), model::table_word(word), "TABLE after a refused write");
+    for (int i = 0; i < 32; i++) begin
+      word = traffic::range(0, 255);
+      reg_expect(REG_TABLE + 12'(4 * word), model::table_word(word), "TABLE read back");
+    end
+
+    // clear the counters with a 1 whatever the strobes, and not with a 0
+    traffic_on(0, 63, 3, MIN_LENGTH, MAX_LENGTH);
+    #400.0;
+    traffic_off();
+    drain(4000);
+    reg_write(REG_CLEAR, 32'd0);
+    check_counters(1'b1);
+    reg_write(REG_CLEAR, 32'd1, 4'b0000);
+    model::clear_counters();
+    for (int n = 0; n < EVENTS; n++) begin
+      reg_expect(REG_COUNTER + 12'(4 * n), 32'd0, $sformatf("%0s after a clear", model::event_name[n]));
+      previous[n] = '0;
+    end
+
+    // access the table and the counters while traffic runs
+    traffic_on(0, 63, 3, MIN_LENGTH, MAX_LENGTH);
+    for (int i = 0; i < 60; i++) begin
+      word = traffic::range(0, 255);
+      case (i % 3)
+        0: write_table(word, random_word(63));
+        1: reg_expect(REG_TABLE + 12'(4 * word), model::table_word(word), "TABLE read during traffic");
+        default: begin
+          counter = traffic::range(0, EV_FRAME_OUT);
+          reg_read(REG_COUNTER + 12'(4 * counter), data);
+          if (data < previous[counter]) begin
+            model::fail($sformatf("%0s went back from %0d to %0d", model::event_name[counter],
+                           previous[counter], data));
+          end
+          previous[counter] = data;
+        end
+      endcase
+    end
+    note("table and counter accesses during traffic done");
+    traffic_off();
+    drain(6000);
+    check_counters(1'b1);
+
+    // read and write one register in the same cycle
+    for (int i = 0; i < 4; i++) begin
+      value = 32'(3 + i);
+      axil.write_and_read(REG_AGE, value, data, same_cycle, done);
+      if (!done) begin
+        model::fail("write and read of AGE_LIMIT did not complete");
+      end else if (same_cycle && data !== 32'(model::age_limit)) begin
+        model::fail($sformatf("AGE_LIMIT read in the cycle of a write gave %h, expected the old %h",
+                       data, model::age_limit));
+      end else if (!same_cycle && data !== 32'(model::age_limit) && data !== value) begin
+        model::fail($sformatf("AGE_LIMIT read beside a write gave %h", data));
+      end
+      model::age_limit = int'(value);
+    end
+    write_age(2);
+
+    // change the key with ENABLE low so that it applies exactly
+    write_enable(1'b0);
+    core_cycles(10);
+    for (int i = 0; i < 10; i++) begin
+      run_key[32*i +: 32] = traffic::next32();
+    end
+    write_key(run_key);
+    write_enable(1'b1);
+    traffic_on(64, 127, 2, MIN_LENGTH, MAX_LENGTH);
+    #800.0;
+    traffic_off();
+    drain(6000);
+    finish_run(1'b0, 1'b1);
+  endtask
+
+  // start every run from all resets together at the minimum length, cfg 50 ns after core
+  initial begin
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    lane_rst_n = '0;
+    if (!$value$plusargs("test=%0s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("part=%0s", part_name)) begin
+      part_name = "";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.94118;
+    end
+    traffic::seed(seed_value * 7919 + (test_name.len() + part_name.len()) * 104729 +
+         int'(test_name[0]) * 31 + int'(part_name.len() > 0 ? part_name[0] : 8'd0));
+    model::init();
+    model::trace = $test$plusargs("trace");
+    if (!model::self_test()) begin
+      model::fail("Toeplitz hash of the model misses the published vectors");
+    end
+    note($sformatf("test %0s %0s, seed %0d, core period %0.5f ns, buffer depth %0d", test_name,
+                   part_name, seed_value, core_period_ns, EB_DEPTH));
+    sink.period_ns = core_period_ns;
+    axil.period_ns = 2.0 * core_period_ns;
+    sink.quiet_from = 10;
+    setup_clocks();
+    clocks_on = 1'b1;
+    #(MIN_RESET_NS / 2.0);
+    sink.checking = 1'b1;
+    #(MIN_RESET_NS / 2.0);
+    core_rst_n = 1'b1;
+    lane_rst_n = '1;
+    #(MIN_RESET_NS);
+    cfg_rst_n = 1'b1;
+    axil.checking = 1'b1;
+    note("resets released");
+    case (test_name)
+      "workload": test_workload();
+      "stress": test_stress();
+      "idle": test_idle();
+      "review": test_review();
+      "errors": test_errors();
+      "resets": test_resets();
+      "config": test_config();
+      default: begin
+        model::fail($sformatf("unknown test %0s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
