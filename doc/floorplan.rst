@@ -1,0 +1,340 @@
+Floorplan
+=========
+
+The block is one flat core with the lanes on the west edge and the DMA
+engine on the east edge, so fragments flow from west to east. The four
+lanes and their elastic buffers sit in fenced strips along the west edge,
+the bonding and merge logic beside them, parse and hash in the middle, the
+reassembly engine east of them and the output skid buffer at the east edge.
+The four data banks lie along the south edge, the indirection and flow RAMs
+at the north edge, and the configuration registers in a strip along the
+north edge under the AXI4-Lite pins.
+
+Every step is a script in ``flow`` that finds its objects by query, and
+``flow/config.mk`` holds the settings by stage. You run the flow to detailed
+placement with repair through the targets of ``flow/flow.mk``, which the top
+Makefile includes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Runs
+     - Database in ``build/rse/results/asap7/rse/base``
+   * - ``synth``
+     - synthesis at the slow corner
+     - ``1_synth.odb``, netlist ``1_2_yosys.v``
+   * - ``floorplan``
+     - outline, pins, scan flops, macros, regions, taps, power grid
+     - ``2_floorplan.odb``
+   * - ``global_place``
+     - timing-driven global placement, scan stitching
+     - ``3_3_place_gp.odb``
+   * - ``place``
+     - resizing, detailed placement, repair at SS and FF
+     - ``3_place.odb``
+   * - ``check_floorplan``
+     - ``scripts/check_floorplan.tcl`` on the global placement
+     - none
+
+Each stage reruns only when the content of its inputs changes (RTL,
+constraints, settings and its own scripts), and each step keeps its own
+database. You can build elsewhere with ``BUILD_DIR``, and run the flow on
+other RTL with ``RSE_RTL_DIR``.
+
+
+Outline
+-------
+
+The core is sized so that the standard cells, the tap cells and the macros
+fill 52% of it, with the height 4/3 of the width so that the west edge is
+the long one. ``flow/outline.tcl`` computes it before the floorplan is
+drawn, from the synthesized netlist:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.52},
+   \qquad W = \sqrt{\tfrac{3}{4} A_{core}}, \qquad H = \tfrac{4}{3} W
+
+:math:`A_{scan}` is the growth of every flop to its scan twin, which is
+placed before the first placement. The tap count is estimated from the rows
+and the rows cut by the macros, since the taps are placed after the outline.
+:math:`W` is rounded to the site width (0.054 um) and :math:`H` to the row
+height (0.27 um). A core margin of 1.08 um holds the pins.
+
+The outline is redrawn at every synthesis until RTL freeze. The last run
+gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Area, um2
+   * - Standard cells, without dead logic and synthesis buffers
+     - 10,097
+   * - Growth to scan flops (14,425 flops)
+     - 1,052
+   * - Tap cells (4,917 placed)
+     - 143
+   * - Macros
+     - 6,759
+   * - Core, at 52%
+     - 34,980
+   * - Width x height, um
+     - 161.95 x 216.00
+
+The floorplan step removes dead logic and the buffers that synthesis left,
+as global placement would, before the outline is taken, so that the outline
+counts the cells that are placed.
+
+
+Regions
+-------
+
+``flow/regions.tcl`` derives each region from the area of its units at 55%
+local density, after the macros are placed. Each region keeps one edge or
+span of the plan and grows its free edge until its free area, macros and
+their keep-outs taken out, holds its cells at that density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 20 26
+
+   * - Region
+     - Units
+     - Kind
+     - Fixed by the plan
+     - Last run, x and y in um
+   * - Lane strip
+     - ``u_lane0`` to ``u_lane3``
+     - fences
+     - west edge, a quarter of the height each, lane 0 at the top
+     - x 1.08 to 16.69, 54 um high each
+   * - Bonding
+     - ``u_bond0``, ``u_bond1``, ``u_merge``
+     - guides
+     - east of the lanes, port 0 in the upper half, merge at mid-height
+     - x 16.69 to 31.37
+   * - Configuration
+     - ``u_cfg``, ``u_stats``
+     - guide
+     - north strip east of the bonding column
+     - y 189.91 to 217.08
+   * - Parse and hash
+     - ``u_parse``, ``u_hash``, ``u_rss``
+     - guide
+     - under the configuration strip, up to the RAM line at 0.68 of the width
+     - x 31.37 to 111.20, y 142.21 to 189.91
+   * - Reassembly
+     - ``u_reasm``
+     - guide
+     - east of the RAM line, above the banks
+     - x 111.20 to 157.28, y 85.08 to 189.91
+   * - Output
+     - ``u_out``
+     - guide
+     - east edge above the banks
+     - x 148.91 to 163.03, y 85.08 to 189.91
+   * - Banks
+     - ``u_banks``
+     - guide
+     - the bank cluster and its channels
+     - x 68.07 to 163.03, y 1.08 to 85.08
+
+Only the lanes are fenced, which keeps each lane's Gray pointers, its tree
+and its 133 input registers within its own strip. The placer has no soft
+regions, so the guides act through the start of global placement:
+``flow/seed.tcl`` places every cell of a guided unit at the centre of its
+guide, and global placement then skips its own initial placement and
+spreads the units from there. Repair buffers that land in a lane fence join
+that fence before each legalization (``flow/fence_members.tcl``), because
+the legalizer would otherwise move them out of it.
+
+
+Macros
+------
+
+``flow/macros.tcl`` finds each macro by its instance path and master and
+places it as follows. The macro pins all lie on one side (west in R0), so
+the orientation decides which unit a macro faces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 10 46
+
+   * - Instance
+     - Master
+     - Orient
+     - Place
+   * - ``u_banks/bank0``
+     - fakeram_256x128
+     - MY
+     - south edge, pins east into the first channel
+   * - ``u_banks/bank1``
+     - fakeram_256x128
+     - R0
+     - 14.04 um east of bank 0, pins west into the first channel
+   * - ``u_banks/bank2``
+     - fakeram_256x128
+     - MY
+     - back abutted to bank 1, pins east into the second channel
+   * - ``u_banks/bank3``
+     - fakeram_256x128
+     - R0
+     - 14.04 um east of bank 2, flush with the east edge
+   * - ``u_rss/ind_ram``
+     - fakeram7_256x32
+     - R0
+     - north edge, west of the RAM line, pins west to the hash
+   * - ``u_reasm/flow_ram``
+     - fakeram_256x64
+     - MY
+     - north edge, back to back with the indirection RAM, pins east to reassembly
+   * - ``u_reasm/desc_ram``
+     - fakeram7_64x28
+     - MY
+     - under the flow RAM, pins in line with its pins
+
+The bank cluster is 4 x 16.72 + 2 x 14.04 = 94.96 um wide and 84 um high.
+Each channel holds its pair's write buffer and read mux and the hold
+buffers that the bank inputs need, about five an input.
+
+Rows are cut 1.08 um around every macro, which is the keep-out. Every macro
+side is flush with the core edge, abutted to another macro, or has 14 um or
+more of rows beside it, so every row gets its taps.
+
+
+Pins
+----
+
+``flow/pins.tcl`` places every port by name, each on a routing track. West
+and east pins are on M4 and north pins on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Interface
+     - Order
+   * - West
+     - lanes
+     - lane 0 at the top to lane 3 at the bottom, each in its quarter of the
+       edge: ``laneN_valid``, ``laneN_data[131:66]``, ``laneN_clk``,
+       ``laneN_data[65:0]``
+   * - East
+     - AXI4-Stream
+     - above the bank cluster, from the top: ``tvalid``, ``tready``,
+       ``tlast``, ``tdest``, ``tid``, ``tuser``, ``tkeep``, ``tdata``, each
+       bus most significant bit first
+   * - North
+     - resets and scan
+     - west half, from the west: lane resets 0 to 3, ``core_rst_n``,
+       ``cfg_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` from bit 0
+   * - North
+     - core clock
+     - at the centre of the edge
+   * - North
+     - AXI4-Lite
+     - east half, from the centre: ``cfg_clk_out``, then the write address,
+       write data, write response, read address and read data channels
+
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for ``VDD`` and ``VSS``, with pins on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - Layer
+     - Direction
+     - Width, um
+     - Pitch, um
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, also over every macro's M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6, 10.8 over the banks
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6, 10.8 over the banks
+     - mesh, block pins
+
+The bank cluster draws about 17 mW in 8,000 um2, so a second set of M8 and
+M9 pairs is placed halfway between the regular ones over it. Each macro is
+joined from M4 to the M5 straps that cross it. The M6 to M7 vias use a cut
+pitch of 0.078 um and the M8 to M9 vias one of 0.114 um, because the stock
+via arrays there break the via spacing rules. Signals route on M2 to M7,
+and M8 and M9 carry only the grid.
+
+
+Placement
+---------
+
+Global placement is timing driven and routability driven at a target
+density of 0.62. Its hook stitches the scan chains by location
+(``flow/scan_stitch.tcl``) and writes them to ``scan_chains.txt``. Detailed
+placement is followed by timing repair at the slow and fast corners, both
+with the typical-only macro views, setup first and then hold with a margin
+of 5 ps over the 10 ps hold uncertainty, and a second legalization
+(``flow/place_repair.tcl``). The margin is kept small because the clocks are
+still ideal here, and most scan connections between neighbouring flops
+have about 14 ps of hold slack. A margin of 15 ps put a hold buffer on 4,807
+of them. The tree stage repairs hold again with the real clock arrivals. The worst
+paths of each clock, by unit pair, are written to ``paths_by_unit.rpt`` in
+the reports folder.
+
+
+Checks
+------
+
+The flow stops when a check fails, after the power grid, after global
+placement and after repair (``flow/checks.tcl``):
+
+- every macro is fixed, inside the core and clear of the others
+- every supply pin is on its net and the grid reaches every macro, and
+  after detailed placement every cell
+- every register is clocked and every endpoint constrained, scan inputs
+  aside until they are stitched
+- every setup path between a lane clock and the core clocks is bounded by
+  an exception
+
+You run ``make check_floorplan`` to hold the placed design and the
+settings of ``flow/config.mk`` to the floorplan and scan targets: the
+outline and its utilization, the macro orientations and channels, the
+keep-outs, the side and order of every pin, the routing layers, and the
+scan flops with one chain for every 600 flops of a domain. The script,
+``scripts/check_floorplan.tcl``, reads ``RSE_DB`` and ``RSE_CONFIG`` from
+the environment, fails when either is
+missing, and prints one line for every failure. On a copy of the placed
+database with ``lane0_data[5]`` moved to the north edge it failed with four
+lines, for the pin's edge, its lane quarter and the order against its two
+neighbours.

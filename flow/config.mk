@@ -1,0 +1,72 @@
+# Caliente-RSE flow settings
+
+export DESIGN_NAME = rse_top
+export DESIGN_NICKNAME = rse
+export PLATFORM = asap7
+
+RSE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+RSE_RTL_DIR ?= $(RSE_ROOT)/rtl
+export RSE_ROOT
+export RSE_FLOW = $(RSE_ROOT)/flow
+
+# Macros
+RSE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+RSE_MACRO_LIBS = $(foreach m,$(RSE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(RSE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(RSE_MACRO_LIBS)
+
+# Synthesis
+export VERILOG_FILES = $(RSE_RTL_DIR)/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(RSE_RTL_DIR)/*.sv)))
+export SDC_FILE = $(RSE_ROOT)/constraints/rse_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Keep every module, so that each cell carries its unit's path.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Map adders as plain gates and leave all mapping to the one ABC pass
+# after the flops, which gives faster logic at this period.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Timing corners, with the typical-only macro views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RSE_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RSE_MACRO_LIBS)
+
+# Floorplan
+export RSE_UTILIZATION = 52
+export RSE_REGION_DENSITY = 0.55
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(RSE_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(RSE_FLOW)/pins.tcl
+export RSE_SCAN_EXCLUDE = /a?sync_stage
+export MACRO_PLACEMENT_TCL = $(RSE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(RSE_FLOW)/regions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(RSE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RSE_FLOW)/checks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(RSE_FLOW)/seed.tcl
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+export POST_GLOBAL_PLACE_TCL = $(RSE_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(RSE_FLOW)/fence_members.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(RSE_FLOW)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RSE_FLOW)/report_paths.tcl
+export RSE_SETUP_MARGIN = 0
+export RSE_HOLD_MARGIN = 5
+export TNS_END_PERCENT = 100

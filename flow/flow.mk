@@ -1,0 +1,99 @@
+# Caliente-RSE flow to placement
+
+RSE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR ?= $(RSE_ROOT)/build
+RSE_BUILD = $(BUILD_DIR)/rse
+RSE_RTL_DIR ?= $(RSE_ROOT)/rtl
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+RSE_SCAN_EXCLUDE = $(shell sed -n 's/^export RSE_SCAN_EXCLUDE = //p' $(RSE_ROOT)/flow/config.mk)
+
+# The platform overwrites DONT_USE_CELLS in its own config, so it is given
+# here on the command line. DFFHQx4 has no scan twin.
+RSE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RSE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(RSE_ROOT)/flow/config.mk \
+	RSE_ROOT=$(RSE_ROOT) RSE_RTL_DIR=$(RSE_RTL_DIR) WORK_HOME=$(RSE_BUILD) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(RSE_DONT_USE)'
+
+# Databases, logs and reports stay where the flow puts them
+RSE_RESULTS = $(RSE_BUILD)/results/asap7/rse/base
+RSE_LOGS = $(RSE_BUILD)/logs/asap7/rse/base
+RSE_REPORTS = $(RSE_BUILD)/reports/asap7/rse/base
+
+# Stage inputs, hashed so that a stage reruns only when their content changes
+RSE_SDC_FILES = $(wildcard $(RSE_ROOT)/constraints/*.sdc $(RSE_ROOT)/constraints/*.tcl)
+RSE_NETLIST_INPUTS = $(sort $(wildcard $(RSE_RTL_DIR)/*.sv))
+RSE_SYNTH_SETTINGS = $(shell sed -n '/^\# Macros/,/^\# Floorplan/p' $(RSE_ROOT)/flow/config.mk | sha256sum)
+RSE_FLOORPLAN_INPUTS = $(RSE_RESULTS)/1_2_yosys.v $(RSE_SDC_FILES) $(RSE_ROOT)/flow/config.mk \
+	$(addprefix $(RSE_ROOT)/flow/,outline.tcl pins.tcl scan_replace.tcl macros.tcl regions.tcl pdn.tcl checks.tcl)
+RSE_PLACE_INPUTS = $(RSE_BUILD)/stamps/floorplan $(RSE_ROOT)/flow/config.mk \
+	$(addprefix $(RSE_ROOT)/flow/,seed.tcl scan_stitch.tcl checks.tcl)
+RSE_REPAIR_INPUTS = $(RSE_BUILD)/stamps/place \
+	$(addprefix $(RSE_ROOT)/flow/,fence_members.tcl place_repair.tcl checks.tcl report_paths.tcl)
+
+# Write the hash list of $(2), with the text $(3), to stamp $(1), touching
+# it only on a change
+define rse_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(RSE_DONT_USE) $(RSE_RTL_DIR) $(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; \
+	else mv $(1).new $(1); echo "flow: inputs of $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: synth floorplan global_place place check_floorplan rse_force
+
+synth: $(RSE_RESULTS)/1_synth.odb
+floorplan: $(RSE_RESULTS)/2_floorplan.odb
+global_place: $(RSE_RESULTS)/3_3_place_gp.odb
+place: $(RSE_RESULTS)/3_place.odb
+
+$(RSE_BUILD)/stamps/netlist: rse_force
+	$(call rse_stamp,$@,$(RSE_NETLIST_INPUTS),$(RSE_SYNTH_SETTINGS))
+
+$(RSE_BUILD)/stamps/sdc: rse_force
+	$(call rse_stamp,$@,$(RSE_SDC_FILES))
+
+$(RSE_BUILD)/stamps/floorplan: rse_force | $(RSE_RESULTS)/1_synth.odb
+	$(call rse_stamp,$@,$(RSE_FLOORPLAN_INPUTS))
+
+$(RSE_BUILD)/stamps/place: rse_force | $(RSE_RESULTS)/2_floorplan.odb
+	$(call rse_stamp,$@,$(RSE_PLACE_INPUTS))
+
+$(RSE_BUILD)/stamps/repair: rse_force | $(RSE_RESULTS)/3_3_place_gp.odb
+	$(call rse_stamp,$@,$(RSE_REPAIR_INPUTS))
+
+# Synthesis
+$(RSE_RESULTS)/1_2_yosys.v: $(RSE_BUILD)/stamps/netlist
+	$(RSE_ORFS) do-yosys-canonicalize do-yosys
+	cp $@ $(RSE_RESULTS)/1_synth.v
+	@grep -E "^ +[0-9]+ +[0-9.E+-]+ +cells$$|Chip area" $(RSE_REPORTS)/synth_stat.txt | tail -2
+
+# The SDC finds its includes beside itself, so they go along with it.
+$(RSE_RESULTS)/1_synth.odb: $(RSE_RESULTS)/1_2_yosys.v $(RSE_BUILD)/stamps/sdc
+	cp $(RSE_ROOT)/constraints/rse_func.sdc $(RSE_RESULTS)/1_2_yosys.sdc
+	cp $(RSE_ROOT)/constraints/*.tcl $(RSE_RESULTS)/
+	$(RSE_ORFS) do-1_synth
+
+# Floorplan, scan flops, macros, taps and grid
+$(RSE_RESULTS)/2_floorplan.odb: $(RSE_BUILD)/stamps/floorplan
+	$(RSE_ORFS) do-2_1_floorplan
+	RSE_DB=$(RSE_RESULTS)/2_1_floorplan.odb RSE_SCAN_EXCLUDE='$(RSE_SCAN_EXCLUDE)' \
+		openroad -no_init -no_splash -exit -log $(RSE_LOGS)/2_1_scan_replace.log \
+		$(RSE_ROOT)/flow/scan_replace.tcl
+	$(RSE_ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+		do-2_floorplan do-2_floorplan.sdc
+
+# Global placement
+$(RSE_RESULTS)/3_3_place_gp.odb: $(RSE_BUILD)/stamps/place
+	$(RSE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Detailed placement with repair at both corners
+$(RSE_RESULTS)/3_place.odb: $(RSE_BUILD)/stamps/repair
+	$(RSE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RSE_RESULTS)/3_6_place_repair_timing.odb $@
+
+check_floorplan: $(RSE_RESULTS)/3_3_place_gp.odb
+	RSE_DB=$< RSE_CONFIG=$(RSE_ROOT)/flow/config.mk \
+		openroad -no_init -no_splash -exit $(RSE_ROOT)/scripts/check_floorplan.tcl

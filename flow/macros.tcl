@@ -1,0 +1,66 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [$core xMin]
+set core_bottom [$core yMin]
+set core_right [$core xMax]
+set core_top [$core yMax]
+set channel [expr {round(14.04 * $dbu)}]
+
+# Find each macro by its path and master, and insist on exactly one
+proc find_macro {block pattern master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc place {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  set box [$inst getBBox]
+  puts [format "macros: %-28s %-4s at %.3f %.3f" [$inst getName] $orient \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+
+# Banks along the south edge, flush east, in two facing pairs.
+# Bank 0 and bank 2 are mirrored so that each pair's pins face its channel,
+# and banks 1 and 2 stand back to back.
+set banks {}
+foreach index {0 1 2 3} {
+  lappend banks [find_macro $block "u_banks/bank$index/*" fakeram_256x128]
+}
+set bank_width [[[lindex $banks 0] getMaster] getWidth]
+set x [expr {$core_right - 4 * $bank_width - 2 * $channel}]
+place [lindex $banks 0] $x $core_bottom MY
+set x [expr {$x + $bank_width + $channel}]
+place [lindex $banks 1] $x $core_bottom R0
+set x [expr {$x + $bank_width}]
+place [lindex $banks 2] $x $core_bottom MY
+set x [expr {$x + $bank_width + $channel}]
+place [lindex $banks 3] $x $core_bottom R0
+
+# Indirection and flow RAMs back to back at the north edge, on the line
+# between the hash and reassembly regions, each facing its own unit
+set boundary [expr {$core_left + round(0.68 * ($core_right - $core_left) / 54.0) * 54}]
+set ind_ram [find_macro $block "u_rss/ind_ram/*" fakeram7_256x32]
+set flow_ram [find_macro $block "u_reasm/flow_ram/*" fakeram_256x64]
+set desc_ram [find_macro $block "u_reasm/desc_ram/*" fakeram7_64x28]
+set ind_master [$ind_ram getMaster]
+set flow_master [$flow_ram getMaster]
+set desc_master [$desc_ram getMaster]
+place $ind_ram [expr {$boundary - [$ind_master getWidth]}] [expr {$core_top - [$ind_master getHeight]}] R0
+place $flow_ram $boundary [expr {$core_top - [$flow_master getHeight]}] MY
+
+# Descriptor RAM under the flow RAM, pins on the same line
+set x [expr {$boundary + [$flow_master getWidth] - [$desc_master getWidth]}]
+place $desc_ram $x [expr {$core_top - [$flow_master getHeight] - [$desc_master getHeight]}] MY
