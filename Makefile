@@ -1,0 +1,41 @@
+# Caliente-RSE build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/rse.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: test ci ci-function ci-place ci-early ci-floorplan bench design model signoff
+
+# Landing checks
+test ci:
+	scripts/ci.sh
+
+include flow/flow.mk
+include mk/measure.mk
+
+# design.json follows the RTL and bench folders
+design:
+	python3 scripts/design_json.py
+
+# Function checks on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/bench
+
+# Flow through global placement, with its own checks
+ci-place: global_place
+
+ci-early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(RSE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+ci-floorplan: check_floorplan
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# Full sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

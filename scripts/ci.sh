@@ -1,0 +1,28 @@
+#!/bin/bash
+# Landing checks
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "ci: step $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: step $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: step $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step signoff-function make ci-function
+step flow-place make ci-place
+step signoff-early make ci-early
+step floorplan-targets make ci-floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
