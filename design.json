@@ -132,8 +132,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rse_func.sdc",
-      "constraints/rse_shift.sdc"
+      "constraints/rse_func.sdc"
     ]
   },
   "goal": {

@@ -33,7 +33,7 @@ design = {
     "model": "model/rse_model.sv",
     "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28"],
     "platform": "asap7",
-    "flow": {"config": "flow/config.mk", "sdc": ["constraints/rse_func.sdc", "constraints/rse_shift.sdc"]},
+    "flow": {"config": "flow/config.mk", "sdc": ["constraints/rse_func.sdc"]},
     "goal": {"figure": "bench_beats_per_cycle", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }
