@@ -788,7 +788,7 @@ module rse_tb;
     port0.skip_per_10k = '{30, 0};
     port1.skew = '{tolerance - 1, 0};
     port1.skip_per_10k = '{30, 0};
-    gen_poison_percent = 5;
+    gen_poison_percent = 2;
     target = generated + 4000;
     traffic_on(0, 127, 1, MIN_LENGTH, MIN_LENGTH);
     while (generated < target) begin
