@@ -5,7 +5,8 @@ Before any design work the plan was reviewed by readers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only faults that they could show, each
 with its failing case. The plan was then fixed, and the fixed plan was
-reviewed again in the same way, which gave rows R12 to R16. The last column
+reviewed again in the same way, which gave rows R12 to R16. Rows R17 and
+R18 were found later, while the units were built and placed. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers each row.
 Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
 
@@ -187,8 +188,29 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        occupied, before reading. The skew tolerance is derived from
        EB_DEPTH - 1 usable entries.
      - ``stress`` at depth 6 and at depth 12 at the tolerance, with no
-       overflow. ``errors``: a skew of EB_DEPTH symbols, with the overflow
-       counted.
+       overflow. ``errors``: a skew of EB_DEPTH + 1 symbols on each lane in
+       turn, with the overflow counted.
+   * - R17
+     - Only hash bits 9:0 reach an output (the indirection index), so 22 of
+       the 32 bit columns of the Toeplitz array drive nothing. The first
+       synthesis kept them (35,235 cells in ``u_hash``) and the floorplan
+       step removed them as dead logic. The plan's size of 18,500 cells for
+       the array is about three times what the design needs.
+     - medium
+     - No fix to the function. The planned size is corrected from the
+       synthesized count. Whether the host should receive the 32-bit hash
+       with each first fragment, as receive-side scaling usually provides,
+       is left open for the architecture.
+     - The synthesis and placement runs (runs, run 1)
+   * - R18
+     - With one flow RAM port and the write-back two cycles after the read,
+       only the access in the update stage can have a write pending when a
+       new read returns, so the plan's 4:1 forwarding mux over three
+       accesses in flight has two inputs that can never be selected.
+     - low
+     - The forwarding mux is 2:1. The Murphi pipeline model shows that no
+       other access can be pending.
+     - The pipeline model (*Reassembly models*), ``review``
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

@@ -1,0 +1,26 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Cells
+     - Area, um2
+   * - 1 (`first placement <001-first-placement.rst>`_)
+     - 6c4c6ae RTL, 3d20e42 flow
+     - detailed placement and repair
+     - +71.8
+     - 0
+     - +5.0
+     - not routed
+     - not routed
+     - 75,855 and 4,917 taps
+     - 11,673 cells, 6,759 macros
