@@ -20,7 +20,7 @@ and 4,917 taps.
    worst slack max 71.80
    worst slack min 4.97
    tns max 0.00
-   [INFO RSZ-0032] Inserted 4807 hold buffers.
+   [INFO RSZ-0032] Inserted 814 hold buffers.
 
 Setup was met in every group at the slow corner with placement parasitics,
 ideal clocks, 5% derates and the specification's uncertainties. The closest
@@ -52,8 +52,11 @@ to the write-back register, as the plan expected.
      - +437.7
      - ``u_lane0/u_buffer`` entry to ``u_bond0``
 
-Hold repair inserted 4,807 buffers, most of them on scan-in paths, because
-scan_en is left free in the flow so that shift paths get hold repair.
+A first repair with a hold margin of 15 ps put a buffer on 4,807 scan-in
+connections, because scan_en is left free in the flow so that shift paths get
+hold repair, and the clocks are still ideal. That repair stopped on an error
+in the repair hook. The database above was repaired with a margin of 5 ps and
+has 814 hold buffers.
 
 Not checked in this run: clock trees, routing, extracted parasitics, the fast
 corner's setup, and the shift mode's timing beyond hold repair.

@@ -24,3 +24,13 @@ Runs
      - not routed
      - 75,855 and 4,917 taps
      - 11,673 cells, 6,759 macros
+   * - 2 (`placement from a clean start <002-placement-from-clean-start.rst>`_)
+     - 6c4c6ae RTL, 3d20e42 flow
+     - detailed placement and repair
+     - +77.6
+     - 0
+     - +5.1
+     - 0.26% of tiles at global placement
+     - not routed
+     - 75,154 and 4,897 taps
+     - 11,625 cells, 6,759 macros

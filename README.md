@@ -15,11 +15,13 @@ The specification is in `doc/` (start at `doc/index.rst`).
 
 ![Placed design](runs/placed.png)
 
-The picture is the placed design of run 1 (commit 3d20e42's flow on the RTL
-of commit 6c4c6ae), coloured by unit: lanes on the west edge, bonding beside
-them, parse and hash in the middle, reassembly east of them, the four data
-banks along the south edge and the indirection, flow and descriptor RAMs at
-the north edge.
+The picture is the placed design of run 2 (the flow of commit 3d20e42 on the
+RTL of commit 6c4c6ae), drawn at 4 pixels per um with north up and coloured by
+unit: lanes in blue in fences on the west edge, bonding in orange, hash in red,
+parser in purple, configuration in cyan, counters in grey, reassembly in
+green, bank logic in brown between the four data banks on the south edge,
+output in olive on the east edge, and the indirection, flow and descriptor
+RAMs at the north edge (macros dark grey).
 
 ## Status
 
@@ -30,16 +32,16 @@ has not been declared. Every known miss is listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup slack, placed, SS | at least 0 ps at sign-off | +71.8 ps (placement parasitics, ideal clocks) | run 1 |
-| cfg_clk setup slack, placed, SS | at least 0 ps | +220.9 ps | run 1 |
-| lane clocks setup slack, placed, SS | at least 0 ps | +3,292 ps or more | run 1 |
-| hold slack, placed, SS and FF | at least 0 ps | +5.0 ps | run 1 |
-| standard cells (synthesis) | about 50,000 planned | 69,854 with cross-boundary optimization | run 2 |
-| utilization at the derived outline | 52% | 53.1% placed (cells, taps and macros) | run 1 |
-| core outline, height to width | 4:3, west edge long | 216.00 x 161.95 um | run 1 |
-| SLVT cells | at most 32% | 26.6% | run 1 |
-| beats per cycle, drain | at least 1.0 | 1.0 | bench, commit 0504a94 |
-| cycles per fragment, stress | at most 4.0 | 4.082 (missed) | bench, commit 0504a94 |
+| core_clk setup slack, placed, SS | at least 0 ps at sign-off | +77.6 ps (placement parasitics, ideal clocks) | run 2 |
+| cfg_clk setup slack, placed, SS | at least 0 ps | +257.4 ps | run 2 |
+| lane clocks setup slack, placed, SS | at least 0 ps | +3,355 ps or more | run 2 |
+| hold slack, placed, SS and FF | at least 0 ps | +5.1 ps | run 2 |
+| standard cells | about 50,000 planned | 97,543 synthesized, 75,154 placed (22 unused hash columns removed as dead logic) | run 2 |
+| utilization at the derived outline | 52% | 52.40% at floorplan, 53.46% placed | run 2 |
+| core outline, height to width | 4:3, west edge long | 214.92 x 161.24 um (1.333) | run 2 |
+| SLVT cells | at most 32% | 27.4% | run 2 |
+| beats per cycle, drain | at least 1.0 | 1.000 | bench run workload, commit 2b61235 |
+| cycles per fragment, stress | at most 4.0 | not recorded: the stress run fails (its first phase gives 3.999) | bench run stress, commit 2b61235 |
 | gated flops | at least 90% | not measured yet | |
 | idle power | at most 15% of full load | not measured yet | |
 | clock skew and insertion | 80 ps; 350 ps, 420 ps for cfg_clk | not measured yet (no clock tree) | |
@@ -48,6 +50,41 @@ has not been declared. Every known miss is listed in `signoff/pending`.
 
 The table's figures come from the runs recorded in `runs/`, each naming its
 commit.
+
+## Closed and open
+
+Closed:
+- The specification, interface, reassembly rules and design review in `doc/`.
+- Both Murphi models of reassembly pass (`make model`, outside CI), and each
+  fails on its broken variant (`doc/models.rst`).
+- The RTL of every unit at full size, with `EB_DEPTH` at 6. Depth 6 comes
+  nearest the planned 50,000 cells, and the design still has more, so the
+  planned size is corrected to the measured count: 75,154 placed cells at
+  depth 6, about 14,400 flops. The Toeplitz array is smaller than planned
+  because only hash bits 9:0 are used (review row R17), while reassembly and
+  the counters are larger.
+- Five of the seven bench runs pass (`workload`, `idle`, `review`, `errors`,
+  `config`).
+- The flow to detailed placement with repair at both corners, placed timing
+  met at SS, the floorplan check and `signoff run --early` on the placed
+  database.
+
+Open (each listed in `signoff/pending` where `signoff` judges it):
+- Bench run `stress`: with two frames of one flow in flight at one fragment
+  start every 4 cycles, reassembly runs out of slots and drops fragments.
+- Bench run `resets`: a marker pair sent right after a lane reset ends can
+  align a port's two lanes on different marker pairs.
+- Coverage, mutants and gate-level simulation have not been run.
+- Clock trees, routing, GDS, the hand-off views, the full sign-off run and the
+  project's own figures that need a routed layout (gated flops, idle power,
+  clock skew and insertion, Gray buses, clock slew, scan shift, four-state
+  check on the final netlist).
+- The bench runs take about 400 s of processor time under `signoff`, over the
+  40 s that gate-level simulation and mutants need.
+- RTL freeze has not been declared.
+
+`design.json` is generated by `scripts/design_json.py` from the RTL and bench
+folders.
 
 ## Tools
 
