@@ -73,21 +73,22 @@ gave these figures:
    * - Part
      - Area, um2
    * - Standard cells, without dead logic and synthesis buffers
-     - 10,097
+     - 10,057
    * - Growth to scan flops (14,425 flops)
      - 1,052
-   * - Tap cells (4,917 placed)
+   * - Tap cells (4,897 placed)
      - 143
    * - Macros
      - 6,759
    * - Core, at 52%
-     - 34,980
+     - 34,655
    * - Width x height, um
-     - 161.95 x 216.00
+     - 161.24 x 214.92
 
 The floorplan step removes dead logic and the buffers that synthesis left,
 as global placement would, before the outline is taken, so that the outline
-counts the cells that are placed.
+counts the cells that are placed. The floorplan then measured 52.4%, the
+difference being the gates that its timing repair sized up.
 
 
 Regions
@@ -111,37 +112,37 @@ their keep-outs taken out, holds its cells at that density.
      - ``u_lane0`` to ``u_lane3``
      - fences
      - west edge, a quarter of the height each, lane 0 at the top
-     - x 1.08 to 16.69, 54 um high each
+     - x 1.08 to 16.74, 53.7 um high each
    * - Bonding
      - ``u_bond0``, ``u_bond1``, ``u_merge``
      - guides
      - east of the lanes, port 0 in the upper half, merge at mid-height
-     - x 16.69 to 31.37
+     - x 16.74 to 31.50
    * - Configuration
      - ``u_cfg``, ``u_stats``
      - guide
      - north strip east of the bonding column
-     - y 189.91 to 217.08
+     - y 188.38 to 216.00
    * - Parse and hash
      - ``u_parse``, ``u_hash``, ``u_rss``
      - guide
      - under the configuration strip, up to the RAM line at 0.68 of the width
-     - x 31.37 to 111.20, y 142.21 to 189.91
+     - x 31.50 to 110.73, y 140.36 to 188.38
    * - Reassembly
      - ``u_reasm``
      - guide
      - east of the RAM line, above the banks
-     - x 111.20 to 157.28, y 85.08 to 189.91
+     - x 110.73 to 156.47, y 85.08 to 188.38
    * - Output
      - ``u_out``
      - guide
      - east edge above the banks
-     - x 148.91 to 163.03, y 85.08 to 189.91
+     - x 148.00 to 162.32, y 85.08 to 188.38
    * - Banks
      - ``u_banks``
      - guide
      - the bank cluster and its channels
-     - x 68.07 to 163.03, y 1.08 to 85.08
+     - x 67.36 to 162.32, y 1.08 to 85.08
 
 Only the lanes are fenced, which keeps each lane's Gray pointers, its tree
 and its 133 input registers within its own strip. The placer has no soft
@@ -329,11 +330,12 @@ placement and after repair (``flow/checks.tcl``):
 
 You run ``make check_floorplan`` to hold the placed design and the
 settings of ``flow/config.mk`` to the floorplan and scan targets: the
-outline and its utilization, the macro orientations and channels, the
+outline, its utilization in the floorplan database within half a point of
+52%, the macro orientations and channels, the
 keep-outs, the side and order of every pin, the routing layers, and the
 scan flops with one chain for every 600 flops of a domain. The script,
-``scripts/check_floorplan.tcl``, reads ``RSE_DB`` and ``RSE_CONFIG`` from
-the environment, fails when either is
+``scripts/check_floorplan.tcl``, reads ``RSE_DB``, ``RSE_FLOORPLAN_DB`` and
+``RSE_CONFIG`` from the environment, fails when one is
 missing, and prints one line for every failure. On a copy of the placed
 database with ``lane0_data[5]`` moved to the north edge it failed with four
 lines, for the pin's edge, its lane quarter and the order against its two

@@ -95,5 +95,5 @@ $(RSE_RESULTS)/3_place.odb: $(RSE_BUILD)/stamps/repair
 	cp $(RSE_RESULTS)/3_6_place_repair_timing.odb $@
 
 check_floorplan: $(RSE_RESULTS)/3_3_place_gp.odb
-	RSE_DB=$< RSE_CONFIG=$(RSE_ROOT)/flow/config.mk \
+	RSE_DB=$< RSE_FLOORPLAN_DB=$(RSE_RESULTS)/2_floorplan.odb RSE_CONFIG=$(RSE_ROOT)/flow/config.mk \
 		openroad -no_init -no_splash -exit $(RSE_ROOT)/scripts/check_floorplan.tcl

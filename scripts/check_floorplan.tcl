@@ -1,7 +1,7 @@
 # Floorplan and scan check
 
 # Read the flow's settings and the placed database
-foreach name {RSE_DB RSE_CONFIG} {
+foreach name {RSE_DB RSE_FLOORPLAN_DB RSE_CONFIG} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "check_floorplan: FAIL $name is not given or not readable"
     exit 1
@@ -45,28 +45,35 @@ if {abs($height / $width - 4.0 / 3.0) > 0.01} {
   fail "core is not 4:3 with the west edge long"
 }
 
-# Utilization of the cells the floorplan was sized for, and of all cells.
-# Buffers that placement adds carry the resizer's name prefixes.
-set sized 0.0
-set placed 0.0
+# Utilization: cells, taps and macros over the core, in the floorplan that
+# the outline was derived for, and in the placed design
+proc utilization {block} {
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
+  }
+  set core [$block getCoreArea]
+  return [expr {100.0 * $area / ([$core dx] * [$core dy] / ($units * $units))}]
+}
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(RSE_FLOORPLAN_DB)
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan_pct [utilization $floorplan_block]
+set target [dict get $settings RSE_UTILIZATION]
+puts [format "check_floorplan: utilization %.2f%% in the floorplan, %.2f%% placed" $floorplan_pct [utilization $block]]
+if {abs($floorplan_pct - $target) > 0.5} {
+  fail [format "floorplan utilization %.2f%% is not within half a point of %s%%" $floorplan_pct $target]
+}
+if {[$floorplan_block getCoreArea] ne "" && [[$floorplan_block getCoreArea] dx] != [$core dx]} {
+  fail "the placed core differs from the floorplan's"
+}
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    set sized [expr {$sized + $area}]
-  } elseif {![regexp {^(input|output|wire|rebuffer|split|clone|hold|place|buffer|clkbuf|delay)[0-9]} [$inst getName]]} {
-    set sized [expr {$sized + $area}]
   }
-  set placed [expr {$placed + $area}]
-}
-set target [dict get $settings RSE_UTILIZATION]
-set sized_pct [expr {100.0 * $sized / ($width * $height)}]
-puts [format "check_floorplan: utilization %.2f%% of floorplan cells, %.2f%% with placement buffers" \
-  $sized_pct [expr {100.0 * $placed / ($width * $height)}]]
-if {abs($sized_pct - $target) > 1.0} {
-  fail [format "utilization %.2f%% is not within one point of %s%%" $sized_pct $target]
 }
 
 # Macros: seven, fixed, and facing their units
