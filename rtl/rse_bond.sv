@@ -32,6 +32,17 @@ module rse_bond
   localparam int MARKER_WAIT = 7 * EB_DEPTH - 14;
   localparam int WAIT_BITS = $clog2(MARKER_WAIT + 1);
 
+  // Keep discarding for SETTLE cycles after lane_rst falls, so that a pair the
+  // reset lane missed is never taken from its partner alone. The lane side of
+  // a reset lane takes symbols again from its fifth lane edge after the pin,
+  // 26.4 to 33.0 ns after it, while lane_rst falls here 3 to 4 core cycles
+  // after the pin. A partner copy sampled on its third lane edge is seen here
+  // by 4 lane and 3 core cycles after the pin, which needs at least 29 cycles.
+  // A pair sampled on the fifth edge is seen no earlier than 5 lane and 2 core
+  // cycles after the pin and must be taken, which allows at most 33.
+  localparam int SETTLE = 31;
+  localparam int SETTLE_BITS = $clog2(SETTLE + 1);
+
   // check the entries popped last cycle
   logic [1:0] popped;
   logic [1:0] seen_marker;
@@ -49,6 +60,7 @@ module rse_bond
   logic fresh;
   logic abort_pending;
   logic [WAIT_BITS-1:0] wait_count;
+  logic [SETTLE_BITS-1:0] settle_count;
   logic room;
   logic discard_all;
   logic lost;
@@ -57,7 +69,7 @@ module rse_bond
   logic stale;
   logic realign;
 
-  assign discard_all = hold || (lane_rst != 2'b00);
+  assign discard_all = hold || (lane_rst != 2'b00) || (settle_count != '0);
   assign lost = discard_all || (overflow != 2'b00);
   assign out_of_step = locked && ((seen_marker[0] != seen_marker[1]) || (seen_abort != 2'b00));
   assign found_now = found | seen_marker;
@@ -95,6 +107,7 @@ module rse_bond
       abort_pending <= 1'b0;
       popped <= 2'b00;
       wait_count <= '0;
+      settle_count <= SETTLE_BITS'(SETTLE);
     end else begin
       popped <= rd_pop;
       abort_pending <= (break_request || abort_pending) && !room;
@@ -118,6 +131,13 @@ module rse_bond
         wait_count <= wait_count + 1'b1;
       end else begin
         wait_count <= '0;
+      end
+
+      // restart the settle time at each lane reset
+      if (lane_rst != 2'b00) begin
+        settle_count <= SETTLE_BITS'(SETTLE);
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 1'b1;
       end
 
       if (realign) begin
