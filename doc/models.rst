@@ -107,7 +107,8 @@ The model checks these properties:
 The cover properties show that the model reaches the case of design review
 R2 (fragment 1 starts first and is still open when fragment 0 is released),
 the case of R9 (fragment 1 reads the record after fragment 0 ended but before
-its ring), forwarding, a parked fragment started again, and an error record.
+its ring), forwarding, a parked fragment of the next frame going live at the end of
+its predecessor, and an error record.
 
 Results
 -------
@@ -156,8 +157,15 @@ Fragments of later frames park. With only the current and the next frame
 tracked, the message model dropped a fragment two frames ahead on a run with
 no fault, because the current frame was held back at the output. A start
 that finds the frame 1 to 7 ahead now parks the fragment and sets the
-``parked`` bit of the record. When the current frame ends, by its last
-release or by ageing, every parked fragment of the flow is started again.
+``parked`` bit of the record. A fragment one frame ahead also sets its bit
+in the record's ``next`` field, which finds its duplicates. When the current
+frame ends, by its last release or by ageing, the closing access moves
+``next`` into the current bits, and the parked fragments of that next frame
+go live at once. Parked fragments two to seven frames ahead are started
+again. An earlier version started every parked fragment again, which gave a
+fragment of the next frame a third flow RAM access. At one start every four
+cycles with two frames of a flow in flight, releases then fell behind and
+slots ran out (the ``stress`` run dropped 37 fragments).
 
 Fresh starts keep the order of the headers. When starts were taken in slot
 order, the first header after the flow clear could come from the second

@@ -104,9 +104,10 @@ exp_index       19:16    index of the next fragment to release
 exp_seq         23:20    sequence number of the current frame
 ring            29:24    ring of the current frame, stored when its first fragment is released
 stamp           33:30    time of the last progress, in quarters of the age limit
-parked          34       fragments of later frames are parked
+parked          34       fragments 2 to 7 frames ahead are parked
 synced          35       the record has taken a sequence number since the clear
-(zero)          63:36
+next            51:36    one bit for every fragment of the next frame that is parked
+(zero)          63:52
 ==============  =======  ===================================================================
 
 A record is *open* when it is synced and has a live fragment, a parked
@@ -130,9 +131,11 @@ because the successor of a fragment is found by a search of the tags.
 Flow accesses
 -------------
 
-Every fragment has exactly two accesses to its flow record: a start access
-and a closing access. The closing access either releases the fragment or
-drops it. Ageing makes further accesses in cycles that nothing else wants.
+Every fragment of the current or the next frame has exactly two accesses
+to its flow record: a start access and a closing access. The closing access
+either releases the fragment or drops it. A fragment that parks 2 or more
+frames ahead makes one more start access when it starts again. Ageing makes
+further accesses in cycles that nothing else wants.
 Each access is a read-modify-write of fixed length:
 
 ==========  ==================================================================================
@@ -180,7 +183,9 @@ index 15 without the last flag             duplicate
 record not synced                          new sequence: exp_seq = seq, exp_index = 0
 *d* = 0, index below exp_index or bit set  duplicate
 *d* = 0 otherwise                          live, bit set, head if index = exp_index
-*d* = 1 to 7                               parked
+*d* = 1, bit set in next                   duplicate
+*d* = 1 otherwise                          parked, bit set in next
+*d* = 2 to 7                               parked, parked set
 *d* = 8 to 13 and record idle              new sequence
 *d* = 8 to 15 otherwise                    duplicate
 =========================================  ============================================
@@ -198,15 +203,22 @@ the last, exp_index becomes index + 1, the fragment's bit is cleared, and
 the first fragment stores its ring in the record. In the same cycle the tags
 are searched for the live fragment of the same flow, frame and index + 1,
 which becomes the head and takes the ring. For the last fragment, exp_seq
-advances by one and exp_index, current, parked and ring are cleared. The
-search then drops every live fragment left of the frame (an index beyond the
-last, counted as a duplicate) and starts every parked fragment of the flow
-again. Every release sets the stamp.
+advances by one, current takes the bits of next, and exp_index, next,
+parked and ring are cleared. The search then drops every live fragment left
+of the frame (an index beyond the last, counted as a duplicate). Every
+parked fragment of the new current frame becomes live in the same search,
+and the one with index 0 becomes the head. Every other parked fragment of
+the flow starts again. Every release sets the stamp.
+
+The fragments of the next frame go live without a further access because
+two frames of a flow are normally in flight at a fragment start every 4
+cycles. A restart access for each of them would exceed the two accesses in
+four cycles that the RAM port allows, and slots would run out.
 
 A drop clears the fragment's bit if its frame is still the current one. It
 is made for a live fragment whose beats ended in an abort, a poisoned beat,
 or a beat count other than its length. A fragment that ends badly while
-parked or new is dropped at its start or at its next start.
+parked or new is dropped once it has gone live.
 
 Release order
 -------------
@@ -233,9 +245,9 @@ all 256 records starts and takes the cycles that nothing else wants. A frame
 is stale when its record is open, the expected fragment is neither live nor
 arriving, and at least 5 quarters have passed since the stamp. An ageing
 access to a stale record abandons the current frame: the live fragments of
-the frame are dropped (counted as aged), exp_seq advances by one, and every
-parked fragment of the flow starts again. If some of the frame went out, an
-error record is sent on the frame's ring.
+the frame are dropped (counted as aged), exp_seq advances by one, and the
+parked fragments are handled as at a last release. If some of the frame
+went out, an error record is sent on the frame's ring.
 
 A frame is therefore abandoned between 1 and 1.25 times the age limit after
 its last progress, plus the time the scan takes to reach it. A frame whose

@@ -30,7 +30,8 @@ package rse_reasm_pkg;
 
   // flow record, one 64-bit word of the flow RAM
   typedef struct packed {
-    logic [27:0] reserved;
+    logic [11:0] reserved;
+    logic [15:0] next;
     logic        synced;
     logic        parked;
     logic [3:0]  stamp;
@@ -73,6 +74,8 @@ package rse_reasm_pkg;
 
   // a start access that finds the sequence this far ahead parks the fragment
   localparam int PARK_AHEAD = 7;
+  // parked fragments this far ahead are kept in the record and go live at the frame end
+  localparam int NEXT_AHEAD = 1;
   // an idle flow takes a new sequence this far ahead, and drops older copies
   localparam int RESYNC_AHEAD = 13;
   // quarters of the age limit after the last progress that make a frame stale

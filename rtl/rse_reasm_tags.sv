@@ -154,10 +154,12 @@ module rse_reasm_tags
   // search every tag for the command
   logic frame_end;
   logic successor_search;
+  logic [3:0] following_seq;
 
   assign frame_end = command.valid
     && (((command.kind == KIND_RELEASE) && command.last) || ((command.kind == KIND_AGE) && command.stale));
   assign successor_search = command.valid && (command.kind == KIND_RELEASE) && !command.last;
+  assign following_seq = command.seq + 4'd1;
 
   // compute each slot's next state
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -172,6 +174,7 @@ module rse_reasm_tags
     logic is_parked;
     logic successor;
     logic sweep;
+    logic promote;
     logic restart;
     logic end_bad_now;
     logic own_start;
@@ -201,7 +204,8 @@ module rse_reasm_tags
     assign is_parked = (tag[s].state == SLOT_PARKED);
     assign successor = successor_search && is_live && flow_match && seq_match && (tag[s].index == command.index_next) && !own;
     assign sweep = frame_end && is_live && flow_match && seq_match && !own;
-    assign restart = frame_end && is_parked && flow_match;
+    assign promote = frame_end && is_parked && flow_match && (tag[s].seq == following_seq);
+    assign restart = frame_end && is_parked && flow_match && !promote;
     assign end_bad_now = end_hit && end_bad_q;
 
     // choose the next state
@@ -229,6 +233,8 @@ module rse_reasm_tags
         endcase
       end else if (sweep) begin
         next_state = SLOT_DEAD;
+      end else if (promote) begin
+        next_state = SLOT_LIVE;
       end else if (restart) begin
         next_state = SLOT_NEW;
       end
@@ -255,8 +261,8 @@ module rse_reasm_tags
       end else begin
         state <= next_state;
       end
-      if (alloc_hit || own || successor || sweep) begin
-        head <= successor || (own_start && command.head);
+      if (alloc_hit || own || successor || sweep || promote) begin
+        head <= successor || (own_start && command.head) || (promote && (tag[s].index == 4'd0));
       end
       if (alloc_hit || end_hit) begin
         ended <= end_hit;

@@ -22,6 +22,7 @@ module rse_reasm_update
   // build masks from the access alone, before the RAM data
   logic [15:0] index_mask;
   logic [15:0] passed_mask;
+  logic [15:0] next_mask;
   logic [15:0] park_mask;
   logic [15:0] resync_mask;
   logic [3:0]  ahead;
@@ -32,7 +33,8 @@ module rse_reasm_update
       ahead = seq - 4'(e);
       index_mask[e] = (index == 4'(e));
       passed_mask[e] = (index < 4'(e));
-      park_mask[e] = (ahead != 4'd0) && (ahead <= 4'(PARK_AHEAD));
+      next_mask[e] = (ahead == 4'(NEXT_AHEAD));
+      park_mask[e] = (ahead > 4'(NEXT_AHEAD)) && (ahead <= 4'(PARK_AHEAD));
       resync_mask[e] = (ahead > 4'(PARK_AHEAD)) && (ahead <= 4'(RESYNC_AHEAD));
     end
   end
@@ -41,20 +43,24 @@ module rse_reasm_update
 
   // decode the record
   logic same_seq;
+  logic next_hit;
   logic park_hit;
   logic resync_hit;
   logic empty;
   logic bit_set;
+  logic next_set;
   logic passed;
   logic at_head;
   logic head_missing;
   logic expired;
 
   assign same_seq = (record.exp_seq == seq);
+  assign next_hit = next_mask[record.exp_seq];
   assign park_hit = park_mask[record.exp_seq];
   assign resync_hit = resync_mask[record.exp_seq];
-  assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && !record.parked;
+  assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && (record.next == 16'd0) && !record.parked;
   assign bit_set = |(record.current & index_mask);
+  assign next_set = |(record.next & index_mask);
   assign passed = passed_mask[record.exp_index];
   assign at_head = (record.exp_index == index);
   assign head_missing = !record.current[record.exp_index];
@@ -69,6 +75,8 @@ module rse_reasm_update
       verdict = VERDICT_RESYNC;
     end else if (same_seq) begin
       verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
+    end else if (next_hit) begin
+      verdict = next_set ? VERDICT_DUPLICATE : VERDICT_PARK;
     end else if (park_hit) begin
       verdict = VERDICT_PARK;
     end else if (empty && resync_hit) begin
@@ -105,7 +113,8 @@ module rse_reasm_update
             pending_after = 1'b1;
           end
           VERDICT_PARK: begin
-            next_record.parked = 1'b1;
+            next_record.next = next_hit ? (record.next | index_mask) : record.next;
+            next_record.parked = record.parked || !next_hit;
             next_record.stamp = empty ? now : record.stamp;
             pending_after = 1'b1;
           end
@@ -116,18 +125,20 @@ module rse_reasm_update
       KIND_DROP: begin
         if (record.synced && same_seq) begin
           next_record.current = record.current & ~index_mask;
-          pending_after = (record.exp_index != 4'd0) || ((record.current & ~index_mask) != 16'd0) || record.parked;
+          pending_after = (record.exp_index != 4'd0) || ((record.current & ~index_mask) != 16'd0) || (record.next != 16'd0) || record.parked;
         end
       end
       KIND_RELEASE: begin
         next_record.stamp = now;
+        // make the parked next frame current at the last release
         if (last) begin
           next_record.exp_seq = seq + 4'd1;
           next_record.exp_index = '0;
-          next_record.current = '0;
+          next_record.current = record.next;
+          next_record.next = '0;
           next_record.parked = 1'b0;
           next_record.ring = '0;
-          pending_after = 1'b0;
+          pending_after = (record.next != 16'd0);
         end else begin
           next_record.exp_index = index + 4'd1;
           next_record.current = record.current & ~index_mask;
@@ -139,11 +150,12 @@ module rse_reasm_update
         if (stale) begin
           next_record.exp_seq = record.exp_seq + 4'd1;
           next_record.exp_index = '0;
-          next_record.current = '0;
+          next_record.current = record.next;
+          next_record.next = '0;
           next_record.parked = 1'b0;
           next_record.ring = '0;
           next_record.stamp = now;
-          pending_after = 1'b0;
+          pending_after = (record.next != 16'd0);
         end
       end
       default: begin

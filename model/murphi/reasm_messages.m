@@ -54,6 +54,7 @@ type
     exp_seq: seq_t;
     exp_index: index_t;
     current: array[index_t] of boolean;
+    next: array[index_t] of boolean;
     parked: boolean;
     ring: frame_t;
   end;
@@ -131,6 +132,7 @@ begin
   return !flow_record[f].synced
     | (flow_record[f].exp_index = 0
        & !any_bit(flow_record[f].current)
+       & !any_bit(flow_record[f].next)
        & !flow_record[f].parked);
 end;
 
@@ -174,8 +176,13 @@ begin
       lossy := true;
     endif;
     if tag[s].state = T_PARKED & tag[s].fragment.flow = f then
-      tag[s].state := T_NEW;
-      tag[s].fresh := false;
+      if tag[s].seq = seq_plus_one(seq) then
+        tag[s].state := T_LIVE;
+        tag[s].head := (tag[s].fragment.index = 0);
+      else
+        tag[s].state := T_NEW;
+        tag[s].fresh := false;
+      endif;
     endif;
   end;
 end;
@@ -280,6 +287,9 @@ begin
         verdict := V_CURRENT;
       elsif d < SEQ / 2 then
         verdict := V_PARK;
+        if d = 1 & r.next[i] then
+          verdict := V_DUPLICATE;
+        endif;
       elsif record_idle(f) & d < SEQ - 2 then
         verdict := V_RESYNC;
       else
@@ -317,7 +327,11 @@ begin
         endif;
       endif;
     case V_PARK:
-      r.parked := true;
+      if distance(seq, r.exp_seq) = 1 then
+        r.next[i] := true;
+      else
+        r.parked := true;
+      endif;
       tag[s].state := T_PARKED;
     endswitch;
   end;
@@ -355,7 +369,8 @@ begin
       r.exp_seq := seq_plus_one(seq);
       r.exp_index := 0;
       for k: index_t do
-        r.current[k] := false;
+        r.current[k] := r.next[k];
+        r.next[k] := false;
       end;
       r.parked := false;
       undefine r.ring;
@@ -398,7 +413,8 @@ begin
     r.exp_seq := seq_plus_one(seq);
     r.exp_index := 0;
     for k: index_t do
-      r.current[k] := false;
+      r.current[k] := r.next[k];
+      r.next[k] := false;
     end;
     r.parked := false;
     undefine r.ring;
@@ -459,6 +475,7 @@ begin
     flow_record[f].exp_index := 0;
     for k: index_t do
       flow_record[f].current[k] := false;
+      flow_record[f].next[k] := false;
     end;
     flow_record[f].parked := false;
     undefine flow_record[f].ring;
@@ -723,8 +740,19 @@ invariant "every live tag is in the current frame"
 
 invariant "a parked tag is known to its flow"
   forall s: slot_t do
-    tag[s].state = T_PARKED -> flow_record[tag[s].fragment.flow].parked
+    tag[s].state = T_PARKED ->
+      (distance(tag[s].seq, flow_record[tag[s].fragment.flow].exp_seq) = 1
+         ? flow_record[tag[s].fragment.flow].next[tag[s].fragment.index]
+         : flow_record[tag[s].fragment.flow].parked)
   end;
+
+invariant "next bits match parked tags of the next frame"
+  forall f: flow_t do forall i: index_t do
+    flow_record[f].synced ->
+      (flow_record[f].next[i] =
+         exists s: slot_t do tag[s].state = T_PARKED & tag[s].fragment.flow = f
+           & distance(tag[s].seq, flow_record[f].exp_seq) = 1 & tag[s].fragment.index = i end)
+  end end;
 
 invariant "the expected fragment is the head"
   forall s: slot_t do

@@ -35,6 +35,7 @@ type
     exp_seq: seq_t;
     exp_index: index_t;
     current: array[index_t] of boolean;
+    next: array[index_t] of boolean;
     parked: boolean;
     ring: ring_t;
   end;
@@ -166,7 +167,7 @@ end;
 
 function record_idle(var r: record_t): boolean;
 begin
-  return !r.synced | (r.exp_index = 0 & !r.current[0] & !r.current[1] & !r.parked);
+  return !r.synced | (r.exp_index = 0 & !r.current[0] & !r.current[1] & !r.next[0] & !r.next[1] & !r.parked);
 end;
 
 function record_pending(var r: record_t): boolean;
@@ -205,6 +206,9 @@ begin
       c.verdict := V_CURRENT;
     elsif d < SEQ / 2 then
       c.verdict := V_PARK;
+      if d = 1 & r.next[i] then
+        c.verdict := V_DUPLICATE;
+      endif;
     elsif record_idle(r) & d < SEQ - 2 then
       c.verdict := V_RESYNC;
     else
@@ -229,7 +233,11 @@ begin
       c.head := (i = r.exp_index);
       c.ring := r.ring;
     case V_PARK:
-      r.parked := true;
+      if d = 1 then
+        r.next[i] := true;
+      else
+        r.parked := true;
+      endif;
     else
     endswitch;
 
@@ -243,7 +251,8 @@ begin
       r.exp_seq := (entry_seq(e) + 1) % SEQ;
       r.exp_index := 0;
       for k: index_t do
-        r.current[k] := false;
+        r.current[k] := r.next[k];
+        r.next[k] := false;
       end;
       r.parked := false;
       r.ring := 0;
@@ -264,7 +273,8 @@ begin
       r.exp_seq := (r.exp_seq + 1) % SEQ;
       r.exp_index := 0;
       for k: index_t do
-        r.current[k] := false;
+        r.current[k] := r.next[k];
+        r.next[k] := false;
       end;
       r.parked := false;
       r.ring := 0;
@@ -386,6 +396,7 @@ begin
     ram[f].exp_index := 0;
     for k: index_t do
       ram[f].current[k] := false;
+      ram[f].next[k] := false;
     end;
     ram[f].parked := false;
     ram[f].ring := 0;
@@ -562,7 +573,12 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
         endif;
         if tag[q].state = T_PARKED & entry_flow(tag[q].entry) = command.flow
            & ((command.kind = K_RELEASE & command.last) | (command.kind = K_AGE & command.stale)) then
-          next_tag[q].state := T_NEW;
+          if entry_seq(tag[q].entry) = (command.seq + 1) % SEQ then
+            next_tag[q].state := T_LIVE;
+            next_tag[q].head := (entry_index(tag[q].entry) = 0);
+          else
+            next_tag[q].state := T_NEW;
+          endif;
         endif;
       end;
     endif;
@@ -721,8 +737,9 @@ cover "fragment 1 reads the record after fragment 0 ended but before its ring"
 cover "an update takes the record from the write-back register"
   update.valid & update.forward;
 
-cover "a parked fragment is started again"
-  exists s: slot_t do tag[s].state = T_NEW & !tag[s].fresh end;
+cover "a parked fragment goes live at the end of its frame's predecessor"
+  command.valid & command.kind = K_RELEASE & command.last
+  & exists s: slot_t do tag[s].state = T_PARKED end;
 
 cover "an ageing access sends an error record"
   release_full & release.error_record;

@@ -63,8 +63,8 @@ Closed:
   depth 6, about 14,400 flops. The Toeplitz array is smaller than planned
   because only hash bits 9:0 are used (review row R17), while reassembly and
   the counters are larger.
-- Five of the seven bench runs pass (`workload`, `idle`, `review`, `errors`,
-  `config`). The seven runs take 24.9 s of simulation in all.
+- Six of the seven bench runs pass (`workload`, `idle`, `review`, `errors`,
+  `resets`, `config`). The seven runs take 24.9 s of simulation in all.
 - The flow to detailed placement with repair at both corners, placed timing
   met at SS, the floorplan check and `signoff run --early` on the placed
   database.
@@ -72,8 +72,11 @@ Closed:
 Open (each listed in `signoff/pending` where `signoff` judges it):
 - Bench run `stress`: with two frames of one flow in flight at one fragment
   start every 4 cycles, reassembly runs out of slots and drops fragments.
-- Bench run `resets`: a marker pair sent right after a lane reset ends can
-  align a port's two lanes on different marker pairs.
+- After a lane reset, bonding discards both lanes of the port for 31 core
+  cycles. A marker pair that the reset lane samples exactly on its fourth lane
+  edge after the reset pin rises can still be split across two pairs, because
+  no fixed count covers both that pair and the pairs from the fifth edge on.
+  The bench does not reach that case.
 - Coverage, mutants and gate-level simulation have not been run.
 - Clock trees, routing, GDS, the hand-off views, the full sign-off run and the
   project's own figures that need a routed layout (gated flops, idle power,
