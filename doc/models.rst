@@ -113,14 +113,16 @@ its predecessor, and an error record.
 Results
 -------
 
-The figures are from the runs of the current models on 4 threads.
+The figures are from the runs of the current models on 4 threads (``make
+model`` at commit 7c30487 with the cover fix of the following commit). The
+broken variants were run on the models before the ``next`` field was added.
 
 =================  ==========  ==========  =======
 model              states      rules       time
 =================  ==========  ==========  =======
-messages           17,659,181  75,871,502  167 s
-messages-live      257,921     932,406     6 s
-pipeline           1,727,603   21,794,848  117 s
+messages           10,360,773  43,138,764  107 s
+messages-live      204,971     731,517     5 s
+pipeline           1,597,583   19,880,616  104 s
 =================  ==========  ==========  =======
 
 ======================  =====================================================  ==========

@@ -28,7 +28,7 @@ RAMs at the north edge (macros dark grey).
 The design is **not signed off**. The RTL is complete at full size and placed
 on the designed floorplan with placed timing met at the slow corner. Clock
 trees, routing, GDS and the full sign-off run are still open, and RTL freeze
-has not been declared. Every known miss is listed in `signoff/pending`.
+has not been declared. The open items are listed below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,8 +40,8 @@ has not been declared. Every known miss is listed in `signoff/pending`.
 | utilization at the derived outline | 52% | 52.40% at floorplan, 53.46% placed | run 2 |
 | core outline, height to width | 4:3, west edge long | 214.92 x 161.24 um (1.333) | run 2 |
 | SLVT cells | at most 32% | 27.4% | run 2 |
-| beats per cycle, drain | at least 1.0 | 1.000 | bench run workload, commit 2b61235 |
-| cycles per fragment, stress | at most 4.0 | not recorded: the stress run fails (its first phase gives 3.999) | bench run stress, commit 2b61235 |
+| beats per cycle, drain | at least 1.0 | 1.000 | bench run workload, commit 7c30487 |
+| cycles per fragment, stress | at most 4.0 | 3.999 | bench run stress, commit 7c30487 |
 | gated flops | at least 90% | not measured yet | |
 | idle power | at most 15% of full load | not measured yet | |
 | clock skew and insertion | 80 ps; 350 ps, 420 ps for cfg_clk | not measured yet (no clock tree) | |
@@ -63,15 +63,16 @@ Closed:
   depth 6, about 14,400 flops. The Toeplitz array is smaller than planned
   because only hash bits 9:0 are used (review row R17), while reassembly and
   the counters are larger.
-- Six of the seven bench runs pass (`workload`, `idle`, `review`, `errors`,
-  `resets`, `config`). The seven runs take 24.9 s of simulation in all.
+- All seven bench runs pass (`workload`, `stress`, `idle`, `review`,
+  `errors`, `resets`, `config`), about 25 s of simulation in all.
 - The flow to detailed placement with repair at both corners, placed timing
   met at SS, the floorplan check and `signoff run --early` on the placed
   database.
 
-Open (each listed in `signoff/pending` where `signoff` judges it):
-- Bench run `stress`: with two frames of one flow in flight at one fragment
-  start every 4 cycles, reassembly runs out of slots and drops fragments.
+Open (no check that CI runs fails, so there is no `signoff/pending` yet):
+- Placed timing has not been rerun since the two RTL fixes of commits
+  2bf763c (bonding after a lane reset) and 7c30487 (reassembly at the full
+  fragment rate). Run 2 predates both.
 - After a lane reset, bonding discards both lanes of the port for 31 core
   cycles. A marker pair that the reset lane samples exactly on its fourth lane
   edge after the reset pin rises can still be split across two pairs, because
