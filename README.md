@@ -42,7 +42,7 @@ has not been declared. The open items are listed below.
 | SLVT cells | at most 32% | 27.4% | run 2 |
 | beats per cycle, drain | at least 1.0 | 1.000 | bench run workload, commit 7c30487 |
 | cycles per fragment, stress | at most 4.0 | 3.999 | bench run stress, commit 7c30487 |
-| gated flops | at least 90% | not measured yet | |
+| gated flops | at least 90% | 89.1% (missed, listed in `signoff/pending`) | run 2, `make measure-gated` |
 | idle power | at most 15% of full load | not measured yet | |
 | clock skew and insertion | 80 ps; 350 ps, 420 ps for cfg_clk | not measured yet (no clock tree) | |
 | Gray bus spread and launch | 250 ps, 750 ps | not measured yet | |
@@ -69,7 +69,10 @@ Closed:
   met at SS, the floorplan check and `signoff run --early` on the placed
   database.
 
-Open (no check that CI runs fails, so there is no `signoff/pending` yet):
+Open (`signoff/pending` lists the misses of the project's own figures):
+- Gated flops: 89.1% against 90% on run 2. The ungated flops are the lane
+  input registers, pointers, synchronizers, small control state and the
+  clock gates' own enable flops.
 - Placed timing has not been rerun since the two RTL fixes of commits
   2bf763c (bonding after a lane reset) and 7c30487 (reassembly at the full
   fragment rate). Run 2 predates both.
