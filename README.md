@@ -64,7 +64,8 @@ Closed:
   because only hash bits 9:0 are used (review row R17), while reassembly and
   the counters are larger.
 - All seven bench runs pass (`workload`, `stress`, `idle`, `review`,
-  `errors`, `resets`, `config`), about 25 s of simulation in all.
+  `errors`, `resets`, `config`), 20.7 s of simulation in all at commit
+  7c30487.
 - The flow to detailed placement with repair at both corners, placed timing
   met at SS, the floorplan check and `signoff run --early` on the placed
   database.
