@@ -34,3 +34,13 @@ Runs
      - not routed
      - 75,154 and 4,897 taps
      - 11,625 cells, 6,759 macros
+   * - 3 (`global placement after fixes <003-global-placement-after-fixes.rst>`_)
+     - 7c30487
+     - global placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 99,009 synthesized
+     - 21,200 with macros, synthesized
