@@ -315,7 +315,11 @@ Placement
 
 Global placement is timing driven and routability driven at a target
 density of 0.62. Its hook stitches the scan chains by location
-(``flow/scan_stitch.tcl``) and writes them to ``scan_chains.txt``. Detailed
+(``flow/scan_stitch.tcl``) and writes them to ``scan_chains.txt``. Port
+buffering runs before the hook, while the scan ports are still unread or
+tied, so the hook gives each ``scan_in`` and ``scan_out`` port a buffer of
+its own (``scan_in_buffer_K``, ``scan_out_buffer_K``) between the port and
+the chain. Detailed
 placement is followed by timing repair at the slow and fast corners, both
 with the typical-only macro views, setup first and then hold with a margin
 of 5 ps over the 10 ps hold uncertainty, and a second legalization
@@ -355,7 +359,13 @@ the root net, so that cfg_clk starts near the pin in both modes.
 The scan chains keep their flops, and ``flow/scan_reorder.tcl`` orders each
 chain so that it passes through one tree leaf after another. Flops on one
 leaf see the same clock, so only the steps between leaves need hold
-buffers. The SDC is then read again with ``::clock_tree_built`` set, so that
+buffers. The chain's end is found from ``scan_out_buffer_K``: the reorder
+walks back through the buffers that repair put on the way for as long as
+each net feeds nothing but that way, and moves only that part to the new
+last flop. A net that also feeds logic stays with the flop that drives it.
+An earlier reorder took the input of the port's driver as the chain's end;
+where repair had split the last flop's net, or where the flop drove the
+port itself, it moved a functional pin (runs/007). The SDC is then read again with ``::clock_tree_built`` set, so that
 the port budgets count from the mean arrival at the registers, and timing is
 repaired at SS and FF with margins of 10 ps for setup and hold.
 

@@ -19,6 +19,7 @@ export ADDITIONAL_LIBS = $(RSE_MACRO_LIBS)
 export VERILOG_FILES = $(RSE_RTL_DIR)/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(RSE_RTL_DIR)/*.sv)))
 export SDC_FILE = $(RSE_ROOT)/constraints/rse_func.sdc
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(RSE_FLOW)/synth_canonicalize.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 941

@@ -30,7 +30,7 @@ RSE_REPORTS = $(RSE_BUILD)/reports/asap7/rse/base
 
 # Stage inputs, hashed so that a stage reruns only when their content changes
 RSE_SDC_FILES = $(wildcard $(RSE_ROOT)/constraints/*.sdc $(RSE_ROOT)/constraints/*.tcl)
-RSE_NETLIST_INPUTS = $(sort $(wildcard $(RSE_RTL_DIR)/*.sv))
+RSE_NETLIST_INPUTS = $(sort $(wildcard $(RSE_RTL_DIR)/*.sv)) $(RSE_ROOT)/flow/synth_canonicalize.tcl
 RSE_SYNTH_SETTINGS = $(shell sed -n '/^\# Macros/,/^\# Floorplan/p' $(RSE_ROOT)/flow/config.mk | sha256sum)
 RSE_FLOORPLAN_INPUTS = $(RSE_RESULTS)/1_2_yosys.v $(RSE_SDC_FILES) \
 	$(addprefix $(RSE_ROOT)/flow/,outline.tcl pins.tcl scan_replace.tcl macros.tcl regions.tcl pdn.tcl checks.tcl)

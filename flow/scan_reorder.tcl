@@ -42,6 +42,53 @@ proc rse_scan_output {inst} {
   return $net
 }
 
+# Return the pin where a chain's path to its scan output begins. The walk
+# starts at the input of the scan output's own buffer, named by stitching,
+# and goes back through the buffers that repair put on that path for as
+# long as each net feeds nothing but the path. It stops at the last flop,
+# or at a net that also feeds logic, which stays with the last flop.
+proc rse_chain_end {chain last} {
+  set buffer [[ord::get_db_block] findInst scan_out_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    error "reorder: chain $chain has no scan_out_buffer_$chain"
+  }
+  set pin [$buffer findITerm A]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      error "reorder: chain $chain: [[$pin getInst] getName] meets no flop or meets a port"
+    }
+    set driver ""
+    set loads 0
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      } elseif {[$candidate isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq ""} {
+      error "reorder: chain $chain: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq [$last getName]} {
+      if {[[$driver getMTerm] getName] ne "QN"} {
+        error "reorder: chain $chain ends on [$inst getName] pin [[$driver getMTerm] getName], not QN"
+      }
+      return $pin
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      error "reorder: chain $chain: the path to scan_out\[$chain\] meets [$inst getName], a $master"
+    }
+    if {$loads > 1} {
+      return $pin
+    }
+    set pin [$inst findITerm A]
+  }
+  error "reorder: chain $chain: more than 32 buffers before scan_out\[$chain\]"
+}
+
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set steps 0
 dict for {chain entry} $chains {
@@ -85,17 +132,7 @@ dict for {chain entry} $chains {
   # Take the old order apart
   set first_pin [[lindex $flops 0] findITerm SI]
   set input_net [$first_pin getNet]
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set output_load $port
-  foreach pin [[$port getNet] getITerms] {
-    if {[$pin isOutputSignal]} {
-      foreach input [[$pin getInst] getITerms] {
-        if {[$input isInputSignal]} {
-          set output_load $input
-        }
-      }
-    }
-  }
+  set output_load [rse_chain_end $chain [lindex $flops end]]
   foreach inst $flops {
     [$inst findITerm SI] disconnect
   }

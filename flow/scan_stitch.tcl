@@ -76,6 +76,58 @@ proc output_net {iterm name} {
   return $net
 }
 
+# A buffer between a scan port and its chain, placed at the port's edge
+# of the core, for detailed placement to legalize
+set rse_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$rse_buffer_master eq "NULL"} {
+  error "stitch: no BUFx2_ASAP7_75t_R in the libraries"
+}
+proc rse_port_buffer {name port} {
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL"} {
+    error "stitch: $name already exists"
+  }
+  set inst [odb::dbInst_create $block $::rse_buffer_master $name]
+  lassign [$port getFirstPinLocation] found x y
+  if {!$found} {
+    error "stitch: [$port getName] has no placed pin"
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$::rse_buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$::rse_buffer_master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Remove what drove a scan output before stitching, the RTL's tie and any
+# port buffer, once its net has no load left. Anything else there is an
+# error, since the RTL leaves only a tie on each scan output.
+proc rse_remove_idle_driver {net port} {
+  if {[llength [$net getBTerms]] != 0} return
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} return
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq ""} return
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $driver
+  } elseif {[string match BUF* $master]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    if {$input ne "NULL"} {
+      rse_remove_idle_driver $input $port
+    }
+  } else {
+    error "stitch: $port was driven by [$driver getName], a $master, not a tie or buffer"
+  }
+}
+
 # Order each domain in serpentine columns and cut it into its chains.
 # A chain never ends on a synchronizer's first stage, whose only load must
 # be the second stage.
@@ -100,13 +152,20 @@ foreach {clock count} $scan_chains {
       set flops [linsert [lreplace $flops $index $index] end $moved]
     }
 
-    # Scan input port into the first flop
+    # Scan input port into the first flop, through a buffer of its own
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $port connect $net
     }
+    if {[llength [$net getITerms]] != 0} {
+      error "stitch: scan_in\[$chain\] already has [llength [$net getITerms]] loads"
+    }
+    set buffer [rse_port_buffer scan_in_buffer_$chain $port]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $net
     [[lindex $flops 0] findITerm SI] connect $net
 
     # Each flop into the next
@@ -121,27 +180,20 @@ foreach {clock count} $scan_chains {
     }
 
     # Last flop onto the scan output port, in place of the tie that the
-    # RTL leaves there, through the port buffer if there is one
+    # RTL leaves there, through a buffer of its own. The reorder at the
+    # clock tree finds the chain's end by this buffer's name.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set last_net [output_net [$previous findITerm QN] scan_net_[incr created]]
-    set load $port
-    set net [$port getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            set load $input
-          }
-        }
-      }
+    set tie [$port getNet]
+    if {$tie ne "NULL"} {
+      $port disconnect
+      rse_remove_idle_driver $tie "scan_out\[$chain\]"
     }
-    set tie [$load getNet]
-    $load disconnect
-    $load connect $last_net
-    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
-      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
-      odb::dbNet_destroy $tie
-    }
+    set buffer [rse_port_buffer scan_out_buffer_$chain $port]
+    set net [odb::dbNet_create $block scan_out_port_$chain]
+    $port connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $last_net
     incr chain
   }
 }

@@ -125,7 +125,14 @@ module rse_scan_tb;
         int f = chain_first(k) + p;
         source = (p == 0) ? scan_in[k] : flop_qn[f - 1];
         sink = (p == chain_length(k)) ? scan_out[k] : flop_si[f];
-        if (learn) begin
+        if ($isunknown(source) || $isunknown(sink)) begin
+          // an unknown value on a link is a break, since after a full
+          // chain of shifts every flop holds a value from scan_in
+          if (link_errors[k] < 3) begin
+            $display("scan: chain %0d unknown at position %0d (%s) at shift %0d", k, p, p < chain_length(k) ? FLOP_NAME[f] : "scan_out", cycle + 1);
+          end
+          link_errors[k]++;
+        end else if (learn) begin
           if (p < chain_length(k)) link_polarity[f] = source ^ sink;
           else tail_polarity[f - 1] = source ^ sink;
         end else if (p < chain_length(k) ? (source ^ link_polarity[f]) !== sink : (source ^ tail_polarity[f - 1]) !== sink) begin
