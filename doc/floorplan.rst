@@ -369,6 +369,16 @@ port itself, it moved a functional pin (runs/007). The SDC is then read again wi
 the port budgets count from the mean arrival at the registers, and timing is
 repaired at SS and FF with margins of 10 ps for setup and hold.
 
+A second session (``flow/shift_hold.tcl``) then reads the shift constraints
+on the tree stage's database and repairs hold at both corners with a margin
+of 30 ps. In shift, ``cfg_clk`` runs from the core clock pin through the
+bypass, so the paths between ``cfg_clk`` and ``core_clk`` registers, which
+are crossings in the functional mode, are timed as one clock. The flow
+repaired only the functional mode before run 9, and sign-off of run 8
+found 285 such endpoints short at FF (worst -16.6 ps), where the placement
+estimates showed 32 within 10 ps; the margin covers that gap. Every later
+stage reads the functional constraints again.
+
 
 Routing
 -------

@@ -83,6 +83,11 @@ export POST_CTS_TCL = $(RSE_FLOW)/cts_repair.tcl
 export RSE_FLOW_SDC = $(RSE_ROOT)/constraints/rse_func.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Hold margin in scan shift, repaired once after the tree on placement
+# estimates. On run 8 sign-off found 285 shift endpoints short at FF (worst
+# -16.6 ps, between cfg_clk and core_clk registers), where such estimates
+# showed 32 within 10 ps, so the margin covers that gap.
+export RSE_SHIFT_HOLD_MARGIN = 30
 
 # Global and detailed routing
 export SKIP_REPORT_METRICS = 1

@@ -39,7 +39,7 @@ RSE_PLACE_INPUTS = $(RSE_BUILD)/stamps/floorplan \
 RSE_REPAIR_INPUTS = $(RSE_BUILD)/stamps/place \
 	$(addprefix $(RSE_ROOT)/flow/,fence_members.tcl place_repair.tcl checks.tcl report_paths.tcl)
 RSE_CTS_INPUTS = $(RSE_BUILD)/stamps/repair $(RSE_SDC_FILES) \
-	$(addprefix $(RSE_ROOT)/flow/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl fence_members.tcl)
+	$(addprefix $(RSE_ROOT)/flow/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl fence_members.tcl shift_hold.tcl)
 RSE_GRT_INPUTS = $(RSE_BUILD)/stamps/cts $(RSE_ROOT)/flow/pin_clearance.tcl $(RSE_ROOT)/flow/pin_clearance_remove.tcl
 RSE_ROUTE_INPUTS = $(RSE_BUILD)/stamps/grt
 RSE_FINAL_INPUTS = $(RSE_BUILD)/stamps/route $(RSE_ROOT)/flow/final_prepare.tcl
@@ -125,9 +125,16 @@ $(RSE_RESULTS)/3_place.odb: $(RSE_BUILD)/stamps/repair
 	$(RSE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RSE_RESULTS)/3_6_place_repair_timing.odb $@
 
-# Clock trees, with repair against the built trees
+# Clock trees, with repair against the built trees, then hold repair in
+# scan shift. The run target's pipe hides openroad's exit status, so the
+# log must end with the script's last line.
 $(RSE_RESULTS)/4_cts.odb: $(RSE_BUILD)/stamps/cts
 	$(RSE_ORFS) do-4_1_cts do-4_cts
+	cp $(RSE_ROOT)/constraints/rse_shift.sdc $(RSE_RESULTS)/4_shift.sdc
+	cp $(RSE_ROOT)/constraints/*.tcl $(RSE_RESULTS)/
+	$(RSE_ORFS) run RUN_SCRIPT=$(RSE_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	@grep -q "^shift: hold repair done" $(RSE_LOGS)/4_2_shift_hold.log || \
+		{ echo "flow: hold repair in shift did not finish, see $(RSE_LOGS)/4_2_shift_hold.log"; exit 1; }
 
 # Global routing, with repair on its parasitics
 $(RSE_RESULTS)/5_1_grt.odb: $(RSE_BUILD)/stamps/grt
