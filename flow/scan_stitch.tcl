@@ -78,8 +78,8 @@ proc output_net {iterm name} {
 
 # A buffer between a scan port and its chain, placed at the port's edge
 # of the core, for detailed placement to legalize
-set rse_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-if {$rse_buffer_master eq "NULL"} {
+set ::rse_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$::rse_buffer_master eq "NULL"} {
   error "stitch: no BUFx2_ASAP7_75t_R in the libraries"
 }
 proc rse_port_buffer {name port} {
