@@ -36,7 +36,7 @@ through the targets of ``flow/flow.mk``, which the top Makefile includes:
      - ``3_place.odb``
    * - ``cts``
      - clock trees, hung SRAM and forwarded-clock pins, scan order along
-       the tree, repair against the built trees
+       the tree, repair against the built trees, hold repair in shift
      - ``4_cts.odb``
    * - ``grt``
      - global routing, repair on its parasitics
@@ -47,6 +47,11 @@ through the targets of ``flow/flow.mk``, which the top Makefile includes:
    * - ``final``
      - final database, extraction, stream-out
      - ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
+   * - ``eco``
+     - ``flow/eco.tcl`` on the routed database: extraction, repair of
+       slew, setup and hold, legalization of the changed cells and routing
+       of the changed nets; then the final report and stream-out again
+     - the same files in ``build/rse/results/asap7/rse/eco``
    * - ``check_floorplan``
      - ``scripts/check_floorplan.tcl`` on the global placement
      - none
@@ -410,6 +415,24 @@ The kit's technology LEF has no antenna rules and the library no diode, so
 antenna repair is skipped and ``check_antennas`` runs only as a check. The
 final stage gives M8 and M9 the extraction rules' resistance, extracts the
 parasitics with OpenRCX and streams out the GDS.
+
+``make eco`` runs ``flow/eco.tcl`` on the routed database, in a flow
+variant of its own. It extracts the wires with OpenRCX, repairs slew
+(10% under the Liberty limits), setup and hold (5 ps each) in the
+functional mode at both corners, legalizes only the new and resized cells
+with every other cell locked, takes the wires off each net whose pins
+changed or moved, and routes them again with incremental global routing
+and detailed routing, before the fillers go back in and the final report
+and stream-out run on the result. On run 8's routed database the repair
+found the same worst setup slack (-12.0 ps) and the same slew misses as
+sign-off, fixed setup with two resized gates and four pin swaps (+8.3 ps),
+buffered five nets for slew, and added 79 hold buffers, most of them for
+the two-corner session's view of ``s_axil_rdata`` (-18.5 ps left there,
+which the single-corner sign-off does not show). Its detailed routing was
+stopped after 20 minutes at 10% of its first pass on 6 threads, since run
+8's database still held 4,382 markers, so the routing half of the stage
+has not run to its end. Sign-off, the measurements and the views still
+read the base flow's final database.
 
 
 Checks

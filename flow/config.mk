@@ -103,3 +103,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(RSE_FLOW)/final_prepare.tcl
+
+# ECO
+# Margins of the repair on the routed database, against the extracted
+# wires: 10% under the Liberty slew limits, 5 ps of setup and hold.
+export RSE_ECO_SLEW_MARGIN = 10
+export RSE_ECO_SETUP_MARGIN = 5
+export RSE_ECO_HOLD_MARGIN = 5

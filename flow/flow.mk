@@ -28,6 +28,11 @@ RSE_RESULTS = $(RSE_BUILD)/results/asap7/rse/base
 RSE_LOGS = $(RSE_BUILD)/logs/asap7/rse/base
 RSE_REPORTS = $(RSE_BUILD)/reports/asap7/rse/base
 
+# The ECO on the routed database writes a flow variant of its own, whose
+# final database, GDS, netlist and SPEF are the ones handed off
+RSE_ECO_RESULTS = $(RSE_BUILD)/results/asap7/rse/eco
+RSE_ECO_LOGS = $(RSE_BUILD)/logs/asap7/rse/eco
+
 # Stage inputs, hashed so that a stage reruns only when their content changes
 RSE_SDC_FILES = $(wildcard $(RSE_ROOT)/constraints/*.sdc $(RSE_ROOT)/constraints/*.tcl)
 RSE_NETLIST_INPUTS = $(sort $(wildcard $(RSE_RTL_DIR)/*.sv)) $(RSE_ROOT)/flow/synth_canonicalize.tcl
@@ -43,6 +48,8 @@ RSE_CTS_INPUTS = $(RSE_BUILD)/stamps/repair $(RSE_SDC_FILES) \
 RSE_GRT_INPUTS = $(RSE_BUILD)/stamps/cts $(RSE_ROOT)/flow/pin_clearance.tcl $(RSE_ROOT)/flow/pin_clearance_remove.tcl
 RSE_ROUTE_INPUTS = $(RSE_BUILD)/stamps/grt
 RSE_FINAL_INPUTS = $(RSE_BUILD)/stamps/route $(RSE_ROOT)/flow/final_prepare.tcl
+RSE_ECO_INPUTS = $(RSE_BUILD)/stamps/final $(RSE_ROOT)/flow/eco.tcl $(RSE_ROOT)/flow/fence_members.tcl \
+	$(RSE_ROOT)/flow/final_prepare.tcl
 
 # Settings of the stages from section $(1) to section $(2) of the flow
 # settings, hashed, so that a change reruns only the stages that read it
@@ -57,7 +64,7 @@ define rse_stamp
 	else mv $(1).new $(1); echo "flow: inputs of $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: synth floorplan global_place place cts grt route final check_floorplan rse_force
+.PHONY: synth floorplan global_place place cts grt route final eco check_floorplan rse_force
 
 synth: $(RSE_RESULTS)/1_synth.odb
 floorplan: $(RSE_RESULTS)/2_floorplan.odb
@@ -67,6 +74,7 @@ cts: $(RSE_RESULTS)/4_cts.odb
 grt: $(RSE_RESULTS)/5_1_grt.odb
 route: $(RSE_RESULTS)/5_route.odb
 final: $(RSE_RESULTS)/6_final.gds
+eco: $(RSE_ECO_RESULTS)/6_final.gds
 
 $(RSE_BUILD)/stamps/netlist: rse_force
 	$(call rse_stamp,$@,$(RSE_NETLIST_INPUTS),$(RSE_SYNTH_SETTINGS))
@@ -93,7 +101,10 @@ $(RSE_BUILD)/stamps/route: rse_force | $(RSE_RESULTS)/5_1_grt.odb
 	$(call rse_stamp,$@,$(RSE_ROUTE_INPUTS),$(call rse_settings,Global and detailed routing,Final report) iterations $(RSE_ROUTE_ITERATIONS))
 
 $(RSE_BUILD)/stamps/final: rse_force | $(RSE_RESULTS)/5_route.odb
-	$(call rse_stamp,$@,$(RSE_FINAL_INPUTS),$(call rse_settings,Final report,END))
+	$(call rse_stamp,$@,$(RSE_FINAL_INPUTS),$(call rse_settings,Final report,ECO))
+
+$(RSE_BUILD)/stamps/eco: rse_force | $(RSE_RESULTS)/6_final.gds
+	$(call rse_stamp,$@,$(RSE_ECO_INPUTS),$(call rse_settings,ECO,END) iterations $(RSE_ROUTE_ITERATIONS))
 
 # Synthesis
 $(RSE_RESULTS)/1_2_yosys.v: $(RSE_BUILD)/stamps/netlist
@@ -147,6 +158,19 @@ $(RSE_RESULTS)/5_route.odb: $(RSE_BUILD)/stamps/route
 # Metal fill, final database, extraction and stream-out
 $(RSE_RESULTS)/6_final.gds: $(RSE_BUILD)/stamps/final
 	$(RSE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ECO on the routed database, then the final report and GDS of the variant.
+# The run target's pipe hides openroad's exit status, so the log must end
+# with the script's last line.
+$(RSE_ECO_RESULTS)/6_final.gds: $(RSE_BUILD)/stamps/eco
+	mkdir -p $(RSE_ECO_RESULTS)
+	cp $(RSE_RESULTS)/5_route.odb $(RSE_ECO_RESULTS)/5_3_routed.odb
+	cp $(RSE_RESULTS)/5_route.sdc $(RSE_RESULTS)/scan_chains.txt $(RSE_RESULTS)/1_synth.v $(RSE_ECO_RESULTS)/
+	$(RSE_ORFS) FLOW_VARIANT=eco NUM_CORES=$(RSE_ROUTE_CORES) RSE_ROUTE_ITERATIONS=$(RSE_ROUTE_ITERATIONS) \
+		run RUN_SCRIPT=$(RSE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -q "^eco: done" $(RSE_ECO_LOGS)/5_4_eco.log || \
+		{ echo "flow: the ECO did not finish, see $(RSE_ECO_LOGS)/5_4_eco.log"; exit 1; }
+	$(RSE_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 check_floorplan: $(RSE_RESULTS)/3_3_place_gp.odb
 	RSE_DB=$< RSE_FLOORPLAN_DB=$(RSE_RESULTS)/2_floorplan.odb RSE_CONFIG=$(RSE_ROOT)/flow/config.mk \
