@@ -128,8 +128,10 @@ module rse_scan_tb;
         if ($isunknown(source) || $isunknown(sink)) begin
           // an unknown value on a link is a break, since after a full
           // chain of shifts every flop holds a value from scan_in
-          if (link_errors[k] < 3) begin
-            $display("scan: chain %0d unknown at position %0d (%s) at shift %0d", k, p, p < chain_length(k) ? FLOP_NAME[f] : "scan_out", cycle + 1);
+          if (link_errors[k] < 3 && p < chain_length(k)) begin
+            $display("scan: chain %0d unknown at position %0d (%s) at shift %0d", k, p, FLOP_NAME[f], cycle + 1);
+          end else if (link_errors[k] < 3) begin
+            $display("scan: chain %0d unknown at scan_out at shift %0d", k, cycle + 1);
           end
           link_errors[k]++;
         end else if (learn) begin
