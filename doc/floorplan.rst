@@ -407,7 +407,7 @@ their nets open after its first pass (run 7). A gap of less than 0.1 um
 counts as flush in the floorplan check.
 
 Global routing uses M2 to M7 with the platform's 0.25 adjustment and repairs
-timing again on its parasitics. Detailed routing follows on 12 threads, then
+timing again on its parasitics. Detailed routing follows on 14 threads, then
 filler cells. Its first two passes each take about 50 minutes. For a trial,
 ``make final RSE_ROUTE_ITERATIONS=1`` stops it after those two passes, with
 the markers left in, so that the GDS and sign-off come sooner.

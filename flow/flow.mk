@@ -5,9 +5,9 @@ BUILD_DIR ?= $(RSE_ROOT)/build
 RSE_BUILD = $(BUILD_DIR)/rse
 RSE_RTL_DIR ?= $(RSE_ROOT)/rtl
 NUM_CORES ?= 8
-# Detailed routing runs alone, so it gets more threads. Its result can
-# depend on their number, so that number is fixed.
-RSE_ROUTE_CORES ?= 12
+# Detailed routing runs alone, so it gets all threads but one. Its result
+# can depend on their number, so that number is fixed and in its stamp.
+RSE_ROUTE_CORES ?= 14
 # A trial can stop detailed routing after fewer passes than the flow's
 # 64, to reach GDS and sign-off sooner with the markers left in
 RSE_ROUTE_ITERATIONS ?= 64
@@ -98,7 +98,7 @@ $(RSE_BUILD)/stamps/grt: rse_force | $(RSE_RESULTS)/4_cts.odb
 	$(call rse_stamp,$@,$(RSE_GRT_INPUTS),$(call rse_settings,Global and detailed routing,Final report))
 
 $(RSE_BUILD)/stamps/route: rse_force | $(RSE_RESULTS)/5_1_grt.odb
-	$(call rse_stamp,$@,$(RSE_ROUTE_INPUTS),$(call rse_settings,Global and detailed routing,Final report) iterations $(RSE_ROUTE_ITERATIONS))
+	$(call rse_stamp,$@,$(RSE_ROUTE_INPUTS),$(call rse_settings,Global and detailed routing,Final report) iterations $(RSE_ROUTE_ITERATIONS) threads $(RSE_ROUTE_CORES))
 
 $(RSE_BUILD)/stamps/final: rse_force | $(RSE_RESULTS)/5_route.odb
 	$(call rse_stamp,$@,$(RSE_FINAL_INPUTS),$(call rse_settings,Final report,ECO))
