@@ -408,7 +408,7 @@ counts as flush in the floorplan check.
 
 Global routing uses M2 to M7 with the platform's 0.25 adjustment and repairs
 timing again on its parasitics. Detailed routing follows on 14 threads, then
-filler cells. Its first two passes each take about 50 minutes. For a trial,
+filler cells. Its first two passes took 57 and 76 minutes in run 9. For a trial,
 ``make final RSE_ROUTE_ITERATIONS=1`` stops it after those two passes, with
 the markers left in, so that the GDS and sign-off come sooner.
 The kit's technology LEF has no antenna rules and the library no diode, so

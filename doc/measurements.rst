@@ -409,5 +409,10 @@ so ``cfg_clk`` never runs while the resets are applied together, and neither
 the cfg registers nor the plain stages of their reset synchronizer are
 clocked before the release.
 
-The scan check has run only on chains stitched by hand for the test, so the
-chain order file above is still to be written by the flow.
+An unknown value on a link counts as a break, since after a full chain of
+shifts every flop holds a value from ``scan_in``. On run 8's final netlist
+the check failed 9 of 26 chains (128 to 3,264 link mismatches each), whose
+tails were unknown because the flow's reorder had moved an input of each
+chain's last flop. Before unknown links counted, the same netlist showed 0
+link mismatches. On the netlist of run 9 (global-route database) all 26
+chains pass with every link in listed order.

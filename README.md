@@ -16,53 +16,60 @@ The specification is in `doc/` (start at `doc/index.rst`).
 ![Routed design](runs/routed.png)
 
 The picture is the GDS of run 8 (the flow of commit fe67c73 on the RTL of
-commit 6e38540), with the signal metals M2 to M7 shown and the M8 and M9
-straps left out. The four data banks stand on the south edge and the
-indirection, flow and descriptor RAMs at the north edge, and the routing
-covers the rest. `runs/placed.png` shows the placed design of run 2
-coloured by unit.
+commit 6e38540, detailed routing stopped after two passes), with the signal
+metals M2 to M7 shown and the M8 and M9 straps left out. Run 9 has no GDS
+yet. The four data banks stand on the south edge and the indirection, flow
+and descriptor RAMs at the north edge, and the routing covers the rest.
+`runs/placed.png` shows the placed design of run 2 coloured by unit.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit 6e38540.
-Run 8 took the frozen RTL to GDS, with every RAM pin on an M4 track, and
-with detailed routing stopped after its first two passes (`make final
-RSE_ROUTE_ITERATIONS=1`) so that the first sign-off could run on a layout.
-The router left 4,382 markers. Sign-off then ran on it in parts (`signoff
-run --only` for gatesim, logic, layout, decks and timing, each in its own
-folder); the checks that ended are in the table below and every miss is in
-`signoff/pending`. The worst finding is functional: the final netlist gets
-one data bit wrong (bit 75 of `m_axis_tdata`), which gatesim and the
-equivalence check both show. The flow's scan reorder moved a functional
-load along with a scan output (see Open).
 
-The figures come from run 8 (RTL 6e38540, flow of commit fe67c73) on its
-final database with parasitics extracted by OpenRCX, from `signoff` where
-the run names a check and from the project's own scripts otherwise.
+Run 9 took the frozen RTL through the flow of commit 22c8fbb with every pass
+of detailed routing (`make final`). Against run 8 it gives each scan port a
+buffer of its own and finds each chain's end by it, keeps the sequencer's
+state encoding in synthesis, and repairs hold in scan shift after the tree.
+Detailed routing of run 9 was still running at the stop, after two of its passes, with the third half done,
+so run 9 has no final database, GDS or sign-off on a layout yet. Its
+netlist is final, though: the router does not change it. The logic checks,
+gatesim, the scan shift and the four-state check therefore ran on the
+netlist of its global-route database, and they show the scan output fault
+of run 8 gone. The timing, slew, clock and power figures below are still
+run 8's, from `signoff run --only` in parts on its trial route, and
+`signoff/pending` keeps their misses with run 8's figures.
+
+Figures name their run: run 9 is the RTL of 6e38540 through the flow of
+commit 22c8fbb, run 8 the same RTL through the flow of fe67c73. Bench,
+coverage and mutants figures come from commit 9bb618f, whose RTL, bench and
+sign-off settings they share.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| equivalence to the synthesized netlist | every register | pass (6 of 6 items) | run 9, global-route netlist, `signoff --only equiv` |
+| netlist against the RTL | every register | pass (7 of 7 items), 105 of 44,383 points by 20,000 random cycles | run 9, global-route netlist, `signoff --only rtl` |
+| bench runs on the netlist | every run | 14 of 14 | run 9, global-route netlist, `signoff --only gatesim` |
+| scan shift through every chain | every chain | 26 of 26, every link right | run 9, global-route netlist, `make measure-scan` |
+| no unknown control output after reset | none | 6: `m_axis_tlast` to the end of the run, five AXI4-Lite handshakes until 58.404 ns | run 9, global-route netlist, `make measure-fourstate` |
+| global routing overflow | none | 0, 21.49% of the resources used | run 9 |
+| detailed routing | no marker | 29,584 markers after the first pass, 4,448 after the second; routing not finished at the stop | run 9 |
+| utilization at the derived outline | 52% | 52.40% at floorplan | run 9, `make check_floorplan` |
+| core outline, height to width | 4:3, west edge long | 215.73 x 161.89 um (1.333) | run 9, `make check_floorplan` |
 | setup slack, func, SS | at least 0 ps | -12.0 ps, 3 endpoints at the flow RAM address | run 8, `signoff --only timing` |
 | hold slack, func, SS and FF | at least 0 ps | met | run 8, `signoff --only timing` |
 | hold slack, shift, FF | at least 0 ps | -16.6 ps, 285 endpoints between cfg_clk and core_clk | run 8, `signoff --only timing` |
 | data slew | at most 0.32 ns | 0.359 ns at FF, 49 to 71 pins over | run 8, `signoff --only timing` |
-| global routing overflow | none | 0, 21.32% of the resources used | run 8 |
-| detailed routing | no marker | 4,382 after two passes; LVS finds 179 shorts | run 8, `signoff --only decks` |
 | clock skew, SS | at most 80 ps | core_clk 69.7 ps, cfg_clk 13.7 ps, lanes 20.2 ps or less | run 8, `make measure-clocks` |
 | insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 349.3 ps, cfg_clk 390.4 ps, lanes 170.4 ps or less | run 8, `make measure-clocks` |
 | Gray bus spread and launch, SS | 250 ps, 750 ps | 59.3 ps, 128.4 ps at most over the eight buses | run 8, `make measure-gray` |
 | gated flops | at least 90% | 93.6% | run 8, `make measure-gated` |
 | SLVT cells | at most 32% | 25.0% | run 8, `make measure-slvt` |
-| utilization at the derived outline | 52% | 52.4% at floorplan | run 8, `make measure-utilization` |
-| core outline, height to width | 4:3, west edge long | 215.7 x 161.8 um (1.333) | run 8 |
-| no unknown control output after reset | none | 6 outputs unknown at 50.868 ns on the final netlist | run 8, `make measure-fourstate` |
-| scan shift through every chain | every chain | 9 of 26 chains wrong at their outputs, every link right | run 8, `make measure-scan` |
+| idle power | at most 15% of full load | not measured | |
+| static IR drop | at most 3% per rail | not measured | |
 | beats per cycle, drain | at least 1.0 | 1.000 | bench run workload, commit 9bb618f |
 | cycles per fragment, stress | at most 4.0 | 3.999 | bench run stress, commit 9bb618f |
 | coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | `signoff --only coverage`, commit 9bb618f |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, commit 9bb618f |
-| idle power | at most 15% of full load | not measured: the workload fails on the final netlist | |
-| static IR drop | at most 3% per rail | not measured: no power figure | |
 
 ## RTL freeze
 
@@ -88,58 +95,65 @@ Closed:
   depth-dependent runs (`make depth12`). Coverage and mutants run in CI.
 - The flow to GDS: clock trees built from the north pin, with the SRAM and
   forwarded-clock pins hung on register leaves, the divider clocked from
-  the root, scan chains ordered along the tree, repair at SS and FF, every
-  RAM pin on an M4 track, and global routing with no overflow. The scan
-  enable is buffered.
+  the root, scan chains stitched through port buffers of their own and
+  ordered along the tree, repair at SS and FF in the functional mode and
+  hold repair in scan shift, every RAM pin on an M4 track, and global
+  routing with no overflow. The scan enable is buffered.
+- The scan output fault of run 8 is fixed. The reorder had moved a
+  functional pin, and where a chain's last flop drove its port, one of that
+  flop's own inputs. On run 9's netlist the equivalence check against the
+  synthesized netlist, the RTL check (after the state encoding was kept),
+  gatesim's 14 runs and the scan shift through all 26 chains pass
+  (`runs/007-scan-fixes-full-route.rst`).
 - Makefile targets for the hand-off views (`make views`), the project's own
-  measurements (`make measure`) and the full sign-off (`make signoff`).
-- In run 8's sign-off parts these checks pass: size, structure, crossings,
-  placement, macros, grid, corners and parasitics (`antenna` and `frozen`
-  have nothing to judge).
+  measurements (`make measure`), the full sign-off (`make signoff`) and an
+  ECO on the routed database (`make eco`).
 
 Open (`signoff/pending` lists every miss with its figure):
-- The final netlist of run 8 gets bit 75 of `m_axis_tdata` wrong in every
-  bench run that carries data, and the equivalence check against the
-  synthesized netlist names the merge register behind it. The cause is in
-  the flow's scan steps. Stitching put `scan_out[10]` on the net of its
-  chain's last flop, which also feeds logic. Place repair split that net with
-  one buffer towards the port and put a load buffer for the logic on the
-  port's side. When the tree stage reordered the chain, it moved the port
-  buffer's input to the new last flop and took the logic with it. The fix
-  is a port buffer of its own for each scan output at stitching, and a
-  reorder that moves only a net that feeds nothing but the port. Power and
-  IR drop wait on it, since the workload fails on the final netlist.
-- The check of the final netlist against the RTL fails on 440 registers,
-  mostly clock-gate enable registers behind the AXI4-Lite sequencer, because
-  synthesis re-encoded the sequencer's state.
-- Detailed routing of run 8 was stopped after two passes and left 4,382
-  markers (179 shorts in LVS). The whole route with all its passes takes
-  about three hours on 12 threads. Setup misses by 12.0 ps at the flow RAM
-  address, and 49 to 71 pins in reassembly's tag logic exceed the data slew
-  limit.
-- Shift-mode hold at FF misses by 16.6 ps on 285 paths between cfg_clk and
-  core_clk registers. The flow repairs the functional mode only.
-- Twelve scan ports meet logic with no buffer, since the chains are stitched
-  after the ports are buffered.
-- The scan shift simulation of the final netlist (`make measure-scan`) finds
-  every link between flops right, but 9 of the 26 chains give wrong values
-  at their scan output. Whether this shares the cause of the scan-output
-  fault above is not traced yet.
-- Six control outputs (`m_axis_tlast` and the AXI4-Lite handshakes) are
-  unknown 0.868 ns after every reset has ended in the four-state run of the
-  final netlist.
-- Sign-off has run only in parts on run 8, so `goals` and `record` have no
-  whole run, and the DRC deck, the routing, macro, clock, SDC, constraint and
-  exception checks and the hand-off views had not finished when these
-  figures were taken. Idle power waits on the workload run, which fails on
-  the final netlist.
+- Detailed routing takes most of a run: the first pass of run 9 left 29,584
+  markers in 57 minutes and the second 4,448 in 76 minutes on 14 threads,
+  and the third had reached half its area after 27 minutes with 3,880 markers when the session stopped. Run 8's markers after two passes spread over most of the core,
+  44% of them end-of-line keep-outs on M2, which points at pin access in
+  dense rows (`runs/007-scan-fixes-full-route.rst` gives the ideas, none
+  tried yet).
+- No layout of run 9 has been signed off. On run 8's layout setup missed by
+  12.0 ps at the flow RAM address, 49 to 71 pins in reassembly's tag logic
+  exceeded the data slew limit, shift hold at FF missed by 16.6 ps on 285
+  paths between cfg_clk and core_clk registers, and twelve scan ports met
+  logic with no buffer. Run 9 carries the fixes for the last two (the
+  shift-hold session after the tree and the port buffers of the stitch);
+  the ECO stage is meant for the first two. Power, IR drop and idle power
+  wait on a final database whose netlist passes the workload, which run 9's
+  does on its global-route database.
+- Sign-off has run only in parts, so `goals` and `record` have no whole run,
+  and the DRC deck has never run to its end.
+- The ECO stage (`make eco`, `flow/eco.tcl`) has run only on run 8's routed
+  database. Its repair there saw sign-off's setup and slew figures and met
+  setup, but its detailed routing was stopped at 10% of the first pass
+  after 20 minutes, so the stage has not run to its end, and sign-off still
+  reads the base flow's database.
+- The RTL check passes with 105 of its 44,383 compare points resting on
+  20,000 random cycles and not on a proof (run 9).
+- `m_axis_tlast` is a bit of the output register, which has no reset, so it
+  stays unknown from the reset until the first beat, 1.5 us in the
+  four-state run of run 9's netlist, while `m_axis_tvalid` is 0. The five
+  AXI4-Lite handshakes are unknown for 8.4 ns after the resets end and
+  known from 58.404 ns: cfg_clk does not run during a core reset, so the
+  cfg registers take their reset only after the release. The four-state
+  check counts both as misses. The first needs a reset on that register
+  bit, an RTL change; the second a divider that runs during reset, or the
+  check's reading of "after reset" narrowed to the domain's own reset.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
   scan-enable endpoints unconstrained (with a false path) or crossings into
   the lane domains unbounded. The scan flops' hold check on SI has no
   condition, so shift paths are repaired with it held.
 - cfg_clk reaches its registers about 100 ps after core_clk, the divider's
   clock-to-output and the bypass mux. Paths between the two are timed both
-  ways, so this costs hold buffers on core-to-cfg paths.
+  ways, so this costs hold buffers on core-to-cfg paths. The flow's
+  two-corner sessions mix the generated clock's corners and chase hold at
+  the AXI4-Lite outputs that the single-corner sign-off does not show: the
+  tree stage inserted 8,703 hold buffers (+4.1% of area) in run 9 and
+  stopped at -22.4 ps at `s_axil_rdata[15]`.
 - After a lane reset, bonding discards both lanes of the port for 31 core
   cycles, and the specification promises alignment on the first marker pair
   after the reset lane writes again. A probe bench that swept a lane 3 reset
@@ -164,6 +178,7 @@ Open (`signoff/pending` lists every miss with its figure):
 - The mutants check builds the design once with the defines of
   `design.json`, so the depth-12 bench keeps its own configuration
   (`signoff/rse_depth12.toml`) and runs under coverage alone.
+- `make signoff` has not yet been run from a clean checkout to its end.
 
 `design.json` is generated by `scripts/design_json.py` from the RTL and bench
 folders.
@@ -183,6 +198,7 @@ models outside CI, the Debian package `rumur`.
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `final`), each rerun only when its inputs change |
 | `make final RSE_ROUTE_ITERATIONS=1` | a trial to GDS with detailed routing stopped after two passes |
+| `make eco` | the ECO on the routed database (`flow/eco.tcl`), in the flow variant `eco` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make measure` and the `measure-*` targets | the project's own figures (`doc/measurements.rst`) |
 | `make views` | GDS, LEF, netlists, SPEF, SDC and a Liberty view of the ports for each mode and corner, in `build/views` |
