@@ -1,8 +1,9 @@
 Run 9: scan port buffers, kept state encodings, shift hold and the full route
 =============================================================================
 
-Run 9 takes the frozen RTL (commit 6e38540) through the flow of commit
-22c8fbb with all passes of detailed routing (``make final``). It carries
+Run 9 runs the frozen RTL (commit 6e38540) through the flow of commit
+22c8fbb with detailed routing set to all its passes (``make final``); the
+route was still running at the stop. It carries
 four changes decided on run 8.
 
 The scan outputs
@@ -122,8 +123,16 @@ Detailed routing ran on 14 threads. Its markers after each pass:
    Recheck              8    241      0    205      0     26      0      0      0      0
    Short                0    165      4    163      4     49      0      4      0      0
    eolKeepOut           0   1455      0    234      0    209      0      9      0      0
-   ...                                                 (pass 2: 3,880 at half its area after 27 min,
-                                                        stopped with the session)
+   [INFO DRT-0199]   Number of violations = 3086.      (pass 2, 55 min)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6     M7
+   CutSpcTbl            0      0      0      0     63      0     29      0      2      1      0
+   EOL                  0    215      0     57      0     30      0      3      0      0      0
+   Metal Spacing       82     73      0    549      0     41      0     16      0      0      1
+   Recheck              8    151      0    123      0     17      0      0      0      0      0
+   Short                0    124      1     87      1     23      0      2      0      0      0
+   eolKeepOut           0   1056      0    205      0    117      0      9      0      0      0
+
+The fourth pass was under way at the stop, so run 9 has no routed database.
 
 The first two passes left within 3% of run 8's markers (28,898 and
 4,382), with the 1,043 shift hold buffers and the 52 port buffers added. Run 8's 4,382

@@ -96,11 +96,11 @@ Runs
      - see the sign-off run
    * - 9 (`scan port buffers, shift hold, full route <007-scan-fixes-full-route.rst>`_)
      - 6e38540 RTL, 22c8fbb flow
-     - detailed routing, pass 2 of 64 at the stop
+     - detailed routing, in pass 3 of 64 at the stop
      - +10.4 after global-route repair (flow, two-corner session)
      - 0 after global-route repair
      - -31.6 after global-route repair (flow, two-corner session)
      - 0, 21.49% used
-     - 29,584 markers after pass 0, 4,448 after pass 1
+     - 29,584 markers after pass 0, 4,448 after pass 1, 3,086 after pass 2
      - 92,631 and 4,911 taps
      - 13,656 cells, 6,759 macros

@@ -26,14 +26,15 @@ and descriptor RAMs at the north edge, and the routing covers the rest.
 
 The design is **not signed off**. RTL freeze is declared at commit 6e38540.
 
-Run 9 took the frozen RTL through the flow of commit 22c8fbb with every pass
-of detailed routing (`make final`). Against run 8 it gives each scan port a
-buffer of its own and finds each chain's end by it, keeps the sequencer's
-state encoding in synthesis, and repairs hold in scan shift after the tree.
-Detailed routing of run 9 was still running at the stop, after two of its passes, with the third half done,
-so run 9 has no final database, GDS or sign-off on a layout yet. Its
-netlist is final, though: the router does not change it. The logic checks,
-gatesim, the scan shift and the four-state check therefore ran on the
+Run 9 ran the frozen RTL through the flow of commit 22c8fbb, with detailed
+routing set to all its passes (`make final`). Against run 8 it gives each
+scan port a buffer of its own and finds each chain's end by it, keeps the
+sequencer's state encoding in synthesis, and repairs hold in scan shift
+after the tree.
+Detailed routing of run 9 was still running at the stop, after three of its
+passes (29,584, 4,448 and 3,086 markers) and early in the fourth, so run 9
+has no final database, GDS or sign-off on a layout yet. Its netlist is
+final, though: the router does not change it. The logic checks, gatesim, the scan shift and the four-state check therefore ran on the
 netlist of its global-route database, and they show the scan output fault
 of run 8 gone. The timing, slew, clock and power figures below are still
 run 8's, from `signoff run --only` in parts on its trial route, and
@@ -52,7 +53,7 @@ sign-off settings they share.
 | scan shift through every chain | every chain | 26 of 26, every link right | run 9, global-route netlist, `make measure-scan` |
 | no unknown control output after reset | none | 6: `m_axis_tlast` to the end of the run, five AXI4-Lite handshakes until 58.404 ns | run 9, global-route netlist, `make measure-fourstate` |
 | global routing overflow | none | 0, 21.49% of the resources used | run 9 |
-| detailed routing | no marker | 29,584 markers after the first pass, 4,448 after the second; routing not finished at the stop | run 9 |
+| detailed routing | no marker | 29,584 markers after the first pass, 4,448 after the second, 3,086 after the third; routing not finished at the stop | run 9 |
 | utilization at the derived outline | 52% | 52.40% at floorplan | run 9, `make check_floorplan` |
 | core outline, height to width | 4:3, west edge long | 215.73 x 161.89 um (1.333) | run 9, `make check_floorplan` |
 | setup slack, func, SS | at least 0 ps | -12.0 ps, 3 endpoints at the flow RAM address | run 8, `signoff --only timing` |
@@ -112,8 +113,8 @@ Closed:
 Open (`signoff/pending` lists every miss with its figure):
 - Detailed routing takes most of a run: the first pass of run 9 left 29,584
   markers in 57 minutes and the second 4,448 in 76 minutes on 14 threads,
-  and the third had reached half its area after 27 minutes with 3,880 markers when the session stopped. Run 8's markers after two passes spread over most of the core,
-  44% of them end-of-line keep-outs on M2, which points at pin access in
+  and the third 3,086 in 55 minutes; the fourth was under way at the stop.
+  Run 8's markers after two passes spread over most of the core, 44% of them end-of-line keep-outs on M2, which points at pin access in
   dense rows (`runs/007-scan-fixes-full-route.rst` gives the ideas, none
   tried yet).
 - No layout of run 9 has been signed off. On run 8's layout setup missed by
