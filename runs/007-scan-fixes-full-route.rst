@@ -2,9 +2,8 @@ Run 9: scan port buffers, kept state encodings, shift hold and the full route
 =============================================================================
 
 Run 9 runs the frozen RTL (commit 6e38540) through the flow of commit
-22c8fbb with detailed routing set to all its passes (``make final``); the
-route was still running at the stop. It carries
-four changes decided on run 8.
+22c8fbb with detailed routing set to all its passes (``make final``), to
+GDS and a whole sign-off run. It carries four changes decided on run 8.
 
 The scan outputs
 ----------------
@@ -132,7 +131,35 @@ Detailed routing ran on 14 threads. Its markers after each pass:
    Short                0    124      1     87      1     23      0      2      0      0      0
    eolKeepOut           0   1056      0    205      0    117      0      9      0      0      0
 
-The fourth pass was under way at the stop, so run 9 has no routed database.
+The route was stopped in its fourth pass, and ``make final`` was started
+again later from the stored global-route database. The stamps of every
+stage up to global routing were unchanged, so only detailed routing, fill,
+the final report and the GDS ran again. At a fixed thread count the router
+repeats itself exactly: the first three passes left the same 29,584, 4,448
+and 3,086 markers, in 46, 67 and 49 minutes with nothing else running on
+the machine. The fourth pass then cleared almost all of them:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 76.        (pass 3, 31 min)
+   [INFO DRT-0199]   Number of violations = 16.        (pass 4, 3 min)
+   [INFO DRT-0199]   Number of violations = 1.         (pass 60)
+   [INFO DRT-0200] Skipping iteration 61
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 47:23:30, elapsed time = 03:39:06, memory = 28845.45 (MB), peak = 34108.97 (MB)
+
+The router's last marker is a metal spacing on M4 at the edge of the
+descriptor RAM:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_reasm/desc_ram/u_macro net:u_reasm/flow_rdata\[0\]
+           bbox = (127.8820, 174.7680) - (127.9060, 174.8160) on Layer M4
+
+Passes 5 to 60 spent 22 minutes on the last 16 markers. Fill, the final
+report and the GDS took 11 minutes more, so ``make final`` took 3 h 56 min
+from the global-route database.
 
 The first two passes left within 3% of run 8's markers (28,898 and
 4,382), with the 1,043 shift hold buffers and the 52 port buffers added. Run 8's 4,382
@@ -140,8 +167,109 @@ markers after its second pass spread over most of the core: in 20 um tiles
 the worst holds 209, and by 10 um columns they peak at x = 90 to 100 um
 (605) and x = 10 to 30 um (915), between y = 90 and 210 um. 44% are
 end-of-line keep-outs on M2. This points at pin access in the dense rows
-rather than at one crowded channel. Ideas for a faster route, none of them
-tried yet: cell padding in detailed placement so that neighbouring pins
-are not side by side, a larger global-route adjustment on M2 and M3 so that
-the global route leaves the router more room there, and fewer hold buffers
-from the two-corner sessions (8,703 at the tree stage).
+rather than at one crowded channel.
+
+Sign-off on the routed layout
+-----------------------------
+
+``signoff run signoff/rse.toml -j 9 --record`` ran whole on the final
+database, beside ``make views``, ``make measure`` and ``make depth12``:
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 491 s
+         fail pending/shorts: nothing fails under the pending row rse:lvs:shorts: remove the row
+   FAIL  electrical   13 of 15 items passed, 699 s
+         fail pending/slew/*: nothing fails under the pending row rse:electrical:slew/*: remove the row
+         fail pending/port_buffers: nothing fails under the pending row rse:electrical:port_buffers: remove the row
+   FAIL  slack        38 of 42 items passed, 704 s
+         fail hold/func/FF: -0.003053 ns (at least 0), u_reasm/u_flow/write_high[29]$_DFF_P_/QN to u_reasm/flow_ram/u_macro/wd_in[61]; 2 of 30084 endpoints miss
+         fail hold/shift/TT: -0.001952 ns (at least 0), u_cfg/g_key[3].u_word/q[9]$_SDFFE_PP0P_/QN to u_hash/g_key[6].key_q[9]$_DFF_P_/D; 1 of 30084 endpoints miss
+         fail setup/func/SS: -0.006527 ns (at least 0), u_reasm/u_flow/issue_slot[1]$_DFF_P_/QN to u_reasm/flow_ram/u_macro/addr_in[0]; 1 of 30120 endpoints miss
+         fail hold/shift/FF: -0.026631 ns (at least 0), u_cfg/g_key[3].u_word/q[9]$_SDFFE_PP0P_/QN to u_hash/g_key[6].key_q[9]$_DFF_P_/D; 300 of 30084 endpoints miss, by 3.208 ns in all
+   FAIL  clocks       38 of 40 items passed, 3092 s
+         fail slew/func/TT: 106.26 ps (at most 60), u_reasm/u_flow/clear_addr[3]$_SDFFE_PP0P_/CLK; 7 of 14472 pins over
+   FAIL  routing      5 of 6 items passed, 3731 s
+         fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_reasm/desc_ram/u_macro and u_reasm/flow_rdata[0] at 127.894 174.792 um
+   OPEN  ir           0 of 2 items passed, 3773 s
+         fail drop/VSS: 7.0533 % (at most 3), 44.4 mV at u_reasm/desc_ram/u_macro (120.591, 171.504)
+         fail drop/VDD: 8.0668 % (at most 3), 50.8 mV at u_reasm/desc_ram/u_macro (120.591, 171.888)
+   PASS  gatesim      14 of 14 items passed, 3775 s
+   PASS  drc          3 of 3 items passed, 3844 s
+         note: the deck ran on 75 of the die's 374 windows; --seed draws others
+         note: 52016 markers lie in 18 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL rse (not signed off): 20 passed; failed: routing, power, lvs, slack, clocks, electrical, goals, record; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power, goals and record failed only on pending rows that nothing fails
+under any more, and those rows are removed. The run wrote its figures to
+``runs/signoff.csv`` (setup -6.527 ps, hold -26.631 ps, 65.528 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8 (two passes of routing)
+     - Run 9
+   * - setup, func, SS
+     - -12.0 ps, 3 endpoints
+     - -6.5 ps, 1 endpoint
+   * - hold, shift, FF
+     - -16.6 ps, 285 endpoints
+     - -26.6 ps, 300 endpoints
+   * - data slew
+     - 49 to 71 pins over 0.32 ns
+     - met
+   * - LVS shorts
+     - 179
+     - 0
+   * - scan ports without a buffer
+     - 12
+     - 0
+   * - gatesim
+     - 1 of 14 runs
+     - 14 of 14 runs
+   * - router markers
+     - 4,382
+     - 1
+   * - core_clk skew and insertion, SS
+     - 69.7 ps, 349.3 ps
+     - 79.7 ps, 344.2 ps
+
+The shift hold repair after the tree did not hold. It left +29.9 ps on
+placement estimates with both corners loaded, and sign-off reads -26.6 ps,
+a gap of 56 ps. The failing paths run from cfg_clk registers, whose clock
+in shift is a generated clock on the bypass output (135 ps at the key
+register at FF), to core_clk registers (222 ps at u_hash). With both
+corners loaded, a generated clock's latency up to its source pin is likely
+taken from the slow corner at the fast one too, which makes the launch
+look later than it is. A probe in a fresh session on the final database,
+with the fast corner alone and then with both, was meant to show this, but
+its reading of the shift constraints found no path to the failing pin, so
+the cause is not confirmed.
+
+The project's measurements on the final database: Gray buses at most
+74.0 ps of spread and 141.2 ps of launch, core_clk skew 79.7 ps and
+insertion 344.2 ps at SS, 93.6% of flops gated, 24.9% SLVT cells, 52.4%
+utilization, and all 26 scan chains shifted with every link right. Idle
+power is 57.9% of the workload's at SS (9.542 against 16.467 mW) and 44.0%
+at TT, with the clock network at 5.9 mW of the idle figure at SS.
+
+Cell density
+------------
+
+A count of standard-cell area in 10 um bins of run 9's global-route
+database (taps left out) shows why. 63 bins hold cells on 70% or more of
+their area and 17 on 80 to 90%, against 48.5% on average over the core
+outside the macros. The densest bins are the lane fences along the west edge (x = 10 to
+30 um, y = 40 to 160 um) and a patch at x = 90 to 100 um, y = 180 to 210 um
+with about 3,200 cell pins in 100 um2, which is where run 8's markers
+peaked. ``flow/regions.tcl`` sizes each region at 55% of its unit's
+synthesized area, but the units grow after that: the scan twins add 10%,
+and repair and the hold buffers bring the
+standard-cell area from 11,225 um2 at scan insertion to 13,656 um2. Repair
+buffers that land in a lane fence join it, so the fences end near 80%.
+For the next run the regions need sizing for the grown area, with a
+region density near 0.45, and the placement density needs lowering from
+0.62 so that the placer leaves room for the repair. Fewer hold buffers
+from the two-corner sessions (8,703 at the tree stage) would help too.
+None of these has been tried.

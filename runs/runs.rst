@@ -96,11 +96,11 @@ Runs
      - see the sign-off run
    * - 9 (`scan port buffers, shift hold, full route <007-scan-fixes-full-route.rst>`_)
      - 6e38540 RTL, 22c8fbb flow
-     - detailed routing, in pass 3 of 64 at the stop
-     - +10.4 after global-route repair (flow, two-corner session)
-     - 0 after global-route repair
-     - -31.6 after global-route repair (flow, two-corner session)
+     - GDS, 64 passes of detailed routing, whole sign-off run
+     - -6.5 func SS (sign-off)
+     - -6.5 func SS (sign-off)
+     - -3.1 func FF, -26.6 shift FF on 300 endpoints (sign-off)
      - 0, 21.49% used
-     - 29,584 markers after pass 0, 4,448 after pass 1, 3,086 after pass 2
+     - 1 router marker; DRC deck clean apart from the stock rules, no LVS short or open
      - 92,631 and 4,911 taps
      - 13,656 cells, 6,759 macros
