@@ -381,8 +381,17 @@ bypass, so the paths between ``cfg_clk`` and ``core_clk`` registers, which
 are crossings in the functional mode, are timed as one clock. The flow
 repaired only the functional mode before run 9, and sign-off of run 8
 found 285 such endpoints short at FF (worst -16.6 ps), where the placement
-estimates showed 32 within 10 ps; the margin covers that gap. Every later
-stage reads the functional constraints again.
+estimates showed 32 within 10 ps. Every later stage reads the functional
+constraints again.
+
+The 30 ps margin did not cover the gap. In run 9 this session left +29.9 ps
+on estimates, and sign-off of the routed layout found 300 endpoints short
+at FF (worst -26.6 ps, from the key registers in u_cfg to those in u_hash).
+In shift, ``cfg_clk`` is a generated clock on the bypass output, and with
+both corners loaded its latency up to that output is likely taken from the
+slow corner at the fast one too, so the launch looks later than it is.
+Until this is confirmed, the repair is to be run with the fast corner
+alone.
 
 
 Routing
@@ -408,7 +417,8 @@ counts as flush in the floorplan check.
 
 Global routing uses M2 to M7 with the platform's 0.25 adjustment and repairs
 timing again on its parasitics. Detailed routing follows on 14 threads, then
-filler cells. Its first two passes took 57 and 76 minutes in run 9. For a trial,
+filler cells. In run 9 it took 3 h 39 min over 64 passes, 46, 67 and 49
+minutes for the first three, and left one marker. For a trial,
 ``make final RSE_ROUTE_ITERATIONS=1`` stops it after those two passes, with
 the markers left in, so that the GDS and sign-off come sooner.
 The kit's technology LEF has no antenna rules and the library no diode, so

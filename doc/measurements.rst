@@ -414,5 +414,6 @@ shifts every flop holds a value from ``scan_in``. On run 8's final netlist
 the check failed 9 of 26 chains (128 to 3,264 link mismatches each), whose
 tails were unknown because the flow's reorder had moved an input of each
 chain's last flop. Before unknown links counted, the same netlist showed 0
-link mismatches. On the netlist of run 9 (global-route database) all 26
-chains pass with every link in listed order.
+link mismatches. On run 9's netlist, from its global-route database and
+again from its final database, all 26 chains pass with every link in listed
+order.

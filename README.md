@@ -15,62 +15,58 @@ The specification is in `doc/` (start at `doc/index.rst`).
 
 ![Routed design](runs/routed.png)
 
-The picture is the GDS of run 8 (the flow of commit fe67c73 on the RTL of
-commit 6e38540, detailed routing stopped after two passes), with the signal
-metals M2 to M7 shown and the M8 and M9 straps left out. Run 9 has no GDS
-yet. The four data banks stand on the south edge and the indirection, flow
-and descriptor RAMs at the north edge, and the routing covers the rest.
-`runs/placed.png` shows the placed design of run 2 coloured by unit.
+The picture is the GDS of run 9 (the flow of commit 22c8fbb on the RTL of
+commit 6e38540, routed to one router marker), with the signal metals M2 to
+M7 shown and the M8 and M9 straps left out. The four data banks stand on
+the south edge and the indirection, flow and descriptor RAMs at the north
+edge, and the routing covers the rest. `runs/placed.png` shows the placed
+design of run 2 coloured by unit.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit 6e38540.
 
-Run 9 ran the frozen RTL through the flow of commit 22c8fbb, with detailed
-routing set to all its passes (`make final`). Against run 8 it gives each
-scan port a buffer of its own and finds each chain's end by it, keeps the
-sequencer's state encoding in synthesis, and repairs hold in scan shift
-after the tree.
-Detailed routing of run 9 was still running at the stop, after three of its
-passes (29,584, 4,448 and 3,086 markers) and early in the fourth, so run 9
-has no final database, GDS or sign-off on a layout yet. Its netlist is
-final, though: the router does not change it. The logic checks, gatesim, the scan shift and the four-state check therefore ran on the
-netlist of its global-route database, and they show the scan output fault
-of run 8 gone. The timing, slew, clock and power figures below are still
-run 8's, from `signoff run --only` in parts on its trial route, and
-`signoff/pending` keeps their misses with run 8's figures.
+Run 9 ran the frozen RTL through the flow of commit 22c8fbb to GDS
+(`make final`). Against run 8 it gives each scan port a buffer of its own
+and finds each chain's end by it, keeps the sequencer's state encoding in
+synthesis, and repairs hold in scan shift after the tree. Detailed routing
+ran all its passes, in 3 h 39 min on 14 threads, and left one marker (a
+metal spacing on M4 at the edge of the descriptor RAM). `signoff run` has
+run whole on this layout, and `make views`, `make measure` and
+`make depth12` ran on it too.
 
 Figures name their run: run 9 is the RTL of 6e38540 through the flow of
-commit 22c8fbb, run 8 the same RTL through the flow of fe67c73. Bench,
-coverage and mutants figures come from commit 9bb618f, whose RTL, bench and
-sign-off settings they share.
+commit 22c8fbb, sign-off 1.6d, with the figures of the whole sign-off run
+in `runs/signoff.csv` (written by `signoff run --record`). Bench, coverage and mutants figures come from the same
+whole run, on the RTL and bench of commit 6e38540.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| equivalence to the synthesized netlist | every register | pass (6 of 6 items) | run 9, global-route netlist, `signoff --only equiv` |
-| netlist against the RTL | every register | pass (7 of 7 items), 105 of 44,383 points by 20,000 random cycles | run 9, global-route netlist, `signoff --only rtl` |
-| bench runs on the netlist | every run | 14 of 14 | run 9, global-route netlist, `signoff --only gatesim` |
-| scan shift through every chain | every chain | 26 of 26, every link right | run 9, global-route netlist, `make measure-scan` |
-| no unknown control output after reset | none | 6: `m_axis_tlast` to the end of the run, five AXI4-Lite handshakes until 58.404 ns | run 9, global-route netlist, `make measure-fourstate` |
+| setup slack, func, SS | at least 0 ps | -6.5 ps, 1 endpoint at the flow RAM address | run 9, `signoff run` |
+| hold slack, func, SS and FF | at least 0 ps | met at SS, -3.1 ps at FF on 2 endpoints at the flow RAM write data | run 9, `signoff run` |
+| hold slack, shift, FF | at least 0 ps | -26.6 ps, 300 endpoints from cfg_clk to core_clk key registers | run 9, `signoff run` |
+| data slew | at most 0.32 ns | met | run 9, `signoff run` |
+| clock slew, TT | at most 60 ps | 106.3 ps, 7 of 14,472 clock pins over | run 9, `signoff run` |
+| clock skew, SS | at most 80 ps | core_clk 79.7 ps, cfg_clk 9.9 ps, lanes 20.0 ps or less | run 9, `make measure-clocks` |
+| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 344.2 ps, cfg_clk 380.3 ps, lanes 171.7 ps or less | run 9, `make measure-clocks` |
+| Gray bus spread and launch, SS | 250 ps, 750 ps | 74.0 ps, 141.2 ps at most over the eight buses | run 9, `make measure-gray` |
+| idle power | at most 15% of full load | 57.9% at SS (9.542 against 16.467 mW), 44.0% at TT | run 9, `make measure-idle` |
+| gated flops | at least 90% | 93.6% | run 9, `make measure-gated` |
+| SLVT cells | at most 32% | 24.9% | run 9, `make measure-slvt` |
+| static IR drop | at most 3% per rail | 8.07% on VDD, 7.05% on VSS, both at the descriptor RAM | run 9, `signoff run` |
+| utilization at the derived outline | 52% | 52.4% | run 9, `make measure-utilization` |
+| core outline, height to width | 4:3, west edge long | 215.7 x 161.9 um (1.333) | run 9, `make measure-utilization` |
+| DRC and LVS | no class of error beyond a stock block's | pass: no short or open, DRC clean on the 75 of 374 windows that the deck ran, beyond 52,016 markers in 18 rules that stock blocks break too | run 9, `signoff run` |
 | global routing overflow | none | 0, 21.49% of the resources used | run 9 |
-| detailed routing | no marker | 29,584 markers after the first pass, 4,448 after the second, 3,086 after the third; routing not finished at the stop | run 9 |
-| utilization at the derived outline | 52% | 52.40% at floorplan | run 9, `make check_floorplan` |
-| core outline, height to width | 4:3, west edge long | 215.73 x 161.89 um (1.333) | run 9, `make check_floorplan` |
-| setup slack, func, SS | at least 0 ps | -12.0 ps, 3 endpoints at the flow RAM address | run 8, `signoff --only timing` |
-| hold slack, func, SS and FF | at least 0 ps | met | run 8, `signoff --only timing` |
-| hold slack, shift, FF | at least 0 ps | -16.6 ps, 285 endpoints between cfg_clk and core_clk | run 8, `signoff --only timing` |
-| data slew | at most 0.32 ns | 0.359 ns at FF, 49 to 71 pins over | run 8, `signoff --only timing` |
-| clock skew, SS | at most 80 ps | core_clk 69.7 ps, cfg_clk 13.7 ps, lanes 20.2 ps or less | run 8, `make measure-clocks` |
-| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 349.3 ps, cfg_clk 390.4 ps, lanes 170.4 ps or less | run 8, `make measure-clocks` |
-| Gray bus spread and launch, SS | 250 ps, 750 ps | 59.3 ps, 128.4 ps at most over the eight buses | run 8, `make measure-gray` |
-| gated flops | at least 90% | 93.6% | run 8, `make measure-gated` |
-| SLVT cells | at most 32% | 25.0% | run 8, `make measure-slvt` |
-| idle power | at most 15% of full load | not measured | |
-| static IR drop | at most 3% per rail | not measured | |
-| beats per cycle, drain | at least 1.0 | 1.000 | bench run workload, commit 9bb618f |
-| cycles per fragment, stress | at most 4.0 | 3.999 | bench run stress, commit 9bb618f |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.9% of branches | `signoff --only coverage`, commit 9bb618f |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, commit 9bb618f |
+| detailed routing | no marker | 1 marker after 64 passes | run 9 |
+| equivalence, netlist against the RTL | every register | pass; the RTL check rests 105 of 44,383 points on 20,000 random cycles | run 9, `signoff run` |
+| bench runs on the netlist | every run | 14 of 14 | run 9, `signoff run` |
+| scan shift through every chain | every chain | 26 of 26, every link right | run 9, `make measure-scan` |
+| no unknown control output after reset | none | 6: `m_axis_tlast` to the end of the run, five AXI4-Lite handshakes until 58.404 ns | run 9, `make measure-fourstate` |
+| beats per cycle, drain | at least 1.0 | 1.000 | run 9, `signoff run` (bench run workload) |
+| cycles per fragment, stress | at most 4.0 | 3.999 | run 9, `signoff run` (bench run stress) |
+| coverage | 90% of lines and branches | pass (3 of 3 items); 99.4% of lines and 98.9% of branches at commit 9bb618f | run 9, `signoff run` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (one equivalent mutant left out) | run 9, `signoff run` |
 
 ## RTL freeze
 
@@ -102,32 +98,52 @@ Closed:
   routing with no overflow. The scan enable is buffered.
 - The scan output fault of run 8 is fixed. The reorder had moved a
   functional pin, and where a chain's last flop drove its port, one of that
-  flop's own inputs. On run 9's netlist the equivalence check against the
-  synthesized netlist, the RTL check (after the state encoding was kept),
-  gatesim's 14 runs and the scan shift through all 26 chains pass
-  (`runs/007-scan-fixes-full-route.rst`).
+  flop's own inputs. On run 9's final netlist the equivalence check, the RTL
+  check (after the state encoding was kept), gatesim's 14 runs and the scan
+  shift through all 26 chains pass (`runs/007-scan-fixes-full-route.rst`).
+- Run 9 is routed to GDS and `signoff run` has run whole on it. Lock,
+  design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl,
+  crossings, placement, macros, grid, drc, parasitics, corners, sdc,
+  constrained and exceptions pass. LVS finds no short or open, and data
+  slew, the port buffers, power and goals pass apart from their pending
+  rows, which the run showed to be mended and which are removed.
 - Makefile targets for the hand-off views (`make views`), the project's own
   measurements (`make measure`), the full sign-off (`make signoff`) and an
-  ECO on the routed database (`make eco`).
+  ECO on the routed database (`make eco`). The views, the measurements and
+  the depth-12 coverage ran on run 9.
 
 Open (`signoff/pending` lists every miss with its figure):
-- Detailed routing takes most of a run: the first pass of run 9 left 29,584
-  markers in 57 minutes and the second 4,448 in 76 minutes on 14 threads,
-  and the third 3,086 in 55 minutes; the fourth was under way at the stop.
-  Run 8's markers after two passes spread over most of the core, 44% of them end-of-line keep-outs on M2, which points at pin access in
-  dense rows (`runs/007-scan-fixes-full-route.rst` gives the ideas, none
-  tried yet).
-- No layout of run 9 has been signed off. On run 8's layout setup missed by
-  12.0 ps at the flow RAM address, 49 to 71 pins in reassembly's tag logic
-  exceeded the data slew limit, shift hold at FF missed by 16.6 ps on 285
-  paths between cfg_clk and core_clk registers, and twelve scan ports met
-  logic with no buffer. Run 9 carries the fixes for the last two (the
-  shift-hold session after the tree and the port buffers of the stitch);
-  the ECO stage is meant for the first two. Power, IR drop and idle power
-  wait on a final database whose netlist passes the workload, which run 9's
-  does on its global-route database.
-- Sign-off has run only in parts, so `goals` and `record` have no whole run,
-  and the DRC deck has never run to its end.
+- Timing on run 9's layout misses by small amounts in the functional mode:
+  setup by 6.5 ps at the flow RAM address (1 endpoint) and hold at FF by
+  3.1 ps at the flow RAM write data (2 endpoints). Seven clock pins exceed
+  the 60 ps clock slew limit at TT (106.3 ps at `u_reasm/u_flow/clear_addr[3]`).
+  The routed database has had no repair since global routing, and these
+  are what the ECO stage is for.
+- Hold in scan shift misses by 26.6 ps at FF on 300 endpoints, from the key
+  registers in u_cfg (cfg_clk) to those in u_hash (core_clk). In shift,
+  cfg_clk reaches its registers about 90 ps before core_clk reaches u_hash.
+  The shift hold session after the tree left +29.9 ps on placement
+  estimates, so sign-off reads 56 ps less than the flow did. The flow's
+  session has both corners loaded, and cfg_clk is a generated clock on the
+  bypass output in shift, so the likely cause is the mixed-corner latency
+  of a generated clock; this has not been confirmed. The next step is to
+  repair shift hold in a session with the fast corner alone.
+- Static IR drop is 8.07% on VDD and 7.05% on VSS against 3%, both worst at
+  the descriptor RAM. The grid around the north RAMs has not been examined.
+- Idle power is 57.9% of the workload's at SS (44.0% at TT) against 15%.
+  The clock network takes 5.9 of the 9.5 mW in the idle run. The gates sit
+  next to their flops, so the tree above them still toggles every cycle;
+  gating whole branches nearer the root is the likely remedy, and it is an
+  RTL and clock-structure change.
+- The router left one marker after 64 passes, a metal spacing on M4 between
+  the descriptor RAM's edge and `u_reasm/flow_rdata[0]`.
+- Detailed routing takes most of a run: 3 h 39 min on 14 threads for run 9,
+  of which the first three passes took 46, 67 and 49 minutes. A count of
+  cell area in 10 um bins finds the lane fences and a patch below the
+  configuration registers at 80 to 90%, against 48.5% on average, because
+  the regions are sized from the synthesized area and the cells grow by
+  a third after that (`runs/007-scan-fixes-full-route.rst`). Regions sized
+  for the grown area and a lower placement density are planned and not tried.
 - The ECO stage (`make eco`, `flow/eco.tcl`) has run only on run 8's routed
   database. Its repair there saw sign-off's setup and slew figures and met
   setup, but its detailed routing was stopped at 10% of the first pass
@@ -179,7 +195,11 @@ Open (`signoff/pending` lists every miss with its figure):
 - The mutants check builds the design once with the defines of
   `design.json`, so the depth-12 bench keeps its own configuration
   (`signoff/rse_depth12.toml`) and runs under coverage alone.
-- `make signoff` has not yet been run from a clean checkout to its end.
+- The parts of `make signoff` ran on run 9 one by one: `make final`, started
+  again from the stored global-route database after a stop (its stage
+  stamps matched this commit's inputs), then `make views`, `make measure`,
+  the whole `signoff run` and `make depth12`. The target has not been run
+  in one go from a clean checkout.
 
 `design.json` is generated by `scripts/design_json.py` from the RTL and bench
 folders.
