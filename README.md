@@ -129,7 +129,12 @@ Open (`signoff/pending` lists every miss with its figure):
   of a generated clock; this has not been confirmed. The next step is to
   repair shift hold in a session with the fast corner alone.
 - Static IR drop is 8.07% on VDD and 7.05% on VSS against 3%, both worst at
-  the descriptor RAM. The grid around the north RAMs has not been examined.
+  the descriptor RAM. On VDD, 14% of the cell terminals exceed 3%, all in
+  the north-east quarter (x over 80 um, y over 140 um) that holds the north
+  RAMs and reassembly; VSS exceeds it at 0.7%. The VDD bumps take the even
+  sites of the 25 um site grid and stop 45 um short of the north and east
+  edges, and VSS, on the odd sites, reaches both. The bump map and the
+  grid under the north RAMs are the next things to look at.
 - Idle power is 57.9% of the workload's at SS (44.0% at TT) against 15%.
   The clock network takes 5.9 of the 9.5 mW in the idle run. The gates sit
   next to their flops, so the tree above them still toggles every cycle;
