@@ -384,14 +384,16 @@ found 285 such endpoints short at FF (worst -16.6 ps), where the placement
 estimates showed 32 within 10 ps. Every later stage reads the functional
 constraints again.
 
-The 30 ps margin did not cover the gap. In run 9 this session left +29.9 ps
-on estimates, and sign-off of the routed layout found 300 endpoints short
-at FF (worst -26.6 ps, from the key registers in u_cfg to those in u_hash).
-In shift, ``cfg_clk`` is a generated clock on the bypass output, and with
-both corners loaded its latency up to that output is likely taken from the
-slow corner at the fast one too, so the launch looks later than it is.
-Until this is confirmed, the repair is to be run with the fast corner
-alone.
+In run 9 this session left +29.9 ps on estimates, and sign-off of the
+routed layout found 300 endpoints short at FF (worst -26.6 ps, from the
+key registers in u_cfg to those in u_hash). The session reads the kit's
+clock-gate views, whose clock arc carries a condition on ENA and SE. With
+``scan_en`` held at 1, OpenSTA passes no edge through the gate, so every
+register behind a clock gate was untimed in the session. Sign-off reads the
+same views without that condition. A session on run 9's final database
+with those views and the fast corner alone reproduced sign-off's -26.6 ps
+exactly, and with the kit's views found no path to that register. The
+shift session must read the views without the condition.
 
 
 Routing

@@ -236,16 +236,31 @@ under any more, and those rows are removed. The run wrote its figures to
      - 79.7 ps, 344.2 ps
 
 The shift hold repair after the tree did not hold. It left +29.9 ps on
-placement estimates with both corners loaded, and sign-off reads -26.6 ps,
-a gap of 56 ps. The failing paths run from cfg_clk registers, whose clock
-in shift is a generated clock on the bypass output (135 ps at the key
-register at FF), to core_clk registers (222 ps at u_hash). With both
-corners loaded, a generated clock's latency up to its source pin is likely
-taken from the slow corner at the fast one too, which makes the launch
-look later than it is. A probe in a fresh session on the final database,
-with the fast corner alone and then with both, was meant to show this, but
-its reading of the shift constraints found no path to the failing pin, so
-the cause is not confirmed.
+placement estimates, and sign-off reads -26.6 ps. The failing paths run
+from cfg_clk registers (135 ps of clock at the key register at FF) to
+core_clk registers behind the hash's key clock gates (222 ps at u_hash).
+Every one of them ends behind a clock gate. The kit's view of the ICG
+conditions its clock arc on ENA and SE, and with ``scan_en`` held at 1 in
+shift OpenSTA passes no edge through it, so the flow's shift session never
+timed these registers. Sign-off reads the same views without the
+condition. A session on the final database with the flow's extracted
+parasitics, the fast corner alone and sign-off's gate views reported the
+path at -26.63 ps, exactly sign-off's figure:
+
+.. code-block:: text
+
+     25.6577   25.6577 ^ core_clk (in)
+     30.8684   56.5261 ^ u_clk/u_bypass/Y (AO22x2_ASAP7_75t_R)
+      0.3380  135.0314 ^ u_cfg/g_key[3].u_word/q[9]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+     42.2159   42.2159 ^ core_clk (in)
+      2.2061  222.3625 ^ u_hash/g_key[6].key_q[9]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+              -26.6312   slack (VIOLATED)
+
+With the kit's views, the same session found no path to that register and
+a worst hold slack of +17.5 ps, with one corner loaded or two, so the
+mixing of corners in a generated clock's latency is not the cause. The
+shift session, and an ECO on the routed database, need the gate views
+without the condition.
 
 The project's measurements on the final database: Gray buses at most
 74.0 ps of spread and 141.2 ps of launch, core_clk skew 79.7 ps and

@@ -122,12 +122,14 @@ Open (`signoff/pending` lists every miss with its figure):
 - Hold in scan shift misses by 26.6 ps at FF on 300 endpoints, from the key
   registers in u_cfg (cfg_clk) to those in u_hash (core_clk). In shift,
   cfg_clk reaches its registers about 90 ps before core_clk reaches u_hash.
-  The shift hold session after the tree left +29.9 ps on placement
-  estimates, so sign-off reads 56 ps less than the flow did. The flow's
-  session has both corners loaded, and cfg_clk is a generated clock on the
-  bypass output in shift, so the likely cause is the mixed-corner latency
-  of a generated clock; this has not been confirmed. The next step is to
-  repair shift hold in a session with the fast corner alone.
+  The flow's shift hold session never saw these paths: it reads the kit's
+  clock-gate views, whose clock arc is conditioned on the enables, and with
+  `scan_en` held at 1 OpenSTA passes no edge through the gate, so every
+  register behind a clock gate is untimed there. A session on the final
+  database with the fast corner alone and the gate views that sign-off uses
+  (the same views without that condition) gives exactly sign-off's
+  -26.6 ps; with the kit's views it finds no path to that register. The
+  shift session, and an ECO on the routed database, need those views.
 - Static IR drop is 8.07% on VDD and 7.05% on VSS against 3%, both worst at
   the descriptor RAM. On VDD, 14% of the cell terminals exceed 3%, all in
   the north-east quarter (x over 80 um, y over 140 um) that holds the north
