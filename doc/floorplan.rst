@@ -392,8 +392,12 @@ clock-gate views, whose clock arc carries a condition on ENA and SE. With
 register behind a clock gate was untimed in the session. Sign-off reads the
 same views without that condition. A session on run 9's final database
 with those views and the fast corner alone reproduced sign-off's -26.6 ps
-exactly, and with the kit's views found no path to that register. The
-shift session must read the views without the condition.
+exactly, and with the kit's views found no path to that register. Read
+with condition-free views, the session found 16,903 endpoints short of
+its margin on run 9's tree database, because cfg_clk reaches its registers
+about 90 ps ahead of core_clk in shift. The shift path of cfg_clk must get
+the latency of the functional one before the session can read those views
+and close hold with a reasonable number of buffers.
 
 
 Routing

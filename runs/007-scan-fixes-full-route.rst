@@ -258,9 +258,32 @@ path at -26.63 ps, exactly sign-off's figure:
 
 With the kit's views, the same session found no path to that register and
 a worst hold slack of +17.5 ps, with one corner loaded or two, so the
-mixing of corners in a generated clock's latency is not the cause. The
-shift session, and an ECO on the routed database, need the gate views
-without the condition.
+mixing of corners in a generated clock's latency is not the cause.
+
+The shift session was then run with condition-free copies of the gate
+views (120 conditions removed from each corner's sequential views) on a
+scratch copy of run 9's tree database, which already held the 1,043
+buffers of the first shift repair:
+
+.. code-block:: text
+
+   shift: before hold repair
+   worst slack min -55.41
+   [INFO RSZ-0046] Found 16903 endpoints with hold violations.
+       13810 |       0 |   16409 |            0 |    +5.8% | -17.307 | -61.276 | u_hash/g_key[0].key_q[29]$_DFF_P_/D
+
+At the 30 ps margin, 16,903 endpoints fell short, and the repair had
+inserted 16,409 buffers (+5.8% of area) with -17.3 ps still left when it
+was stopped. In shift, cfg_clk comes from the core clock pin through the
+bypass and a short tree, and reaches its registers about 90 ps before
+core_clk reaches the registers that they feed, so each of the many paths
+from the configuration registers into core logic (the key words into the
+hash's key registers, for one) needs that much delay. Buffers are
+the wrong remedy at this count, and they would crowd the rows further. The
+shift clock of the cfg_clk domain needs the latency of the functional one,
+for example by taking the bypass from a point of the core_clk tree at the
+divider's depth, and the session then needs the condition-free views with
+a smaller margin. The flow is unchanged in this run.
 
 The project's measurements on the final database: Gray buses at most
 74.0 ps of spread and 141.2 ps of launch, core_clk skew 79.7 ps and

@@ -128,8 +128,13 @@ Open (`signoff/pending` lists every miss with its figure):
   register behind a clock gate is untimed there. A session on the final
   database with the fast corner alone and the gate views that sign-off uses
   (the same views without that condition) gives exactly sign-off's
-  -26.6 ps; with the kit's views it finds no path to that register. The
-  shift session, and an ECO on the routed database, need those views.
+  -26.6 ps; with the kit's views it finds no path to that register. With
+  those views, the shift session on run 9's tree database found 16,903
+  endpoints short of its 30 ps margin and had inserted 16,409 buffers when
+  it was stopped, since cfg_clk, which comes through the bypass in shift,
+  arrives about 90 ps ahead of core_clk. The shift path of cfg_clk needs
+  the latency of the functional one before hold repair can close this,
+  and the flow is unchanged until then.
 - Static IR drop is 8.07% on VDD and 7.05% on VSS against 3%, both worst at
   the descriptor RAM. On VDD, 14% of the cell terminals exceed 3%, all in
   the north-east quarter (x over 80 um, y over 140 um) that holds the north
