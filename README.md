@@ -46,7 +46,7 @@ whole run, on the RTL and bench of commit 6e38540.
 | hold slack, func, SS and FF | at least 0 ps | met at SS, -3.1 ps at FF on 2 endpoints at the flow RAM write data | run 9, `signoff run` |
 | hold slack, shift, FF | at least 0 ps | -26.6 ps, 300 endpoints from cfg_clk to core_clk key registers | run 9, `signoff run` |
 | data slew | at most 0.32 ns | met | run 9, `signoff run` |
-| clock slew, TT | at most 60 ps | 106.3 ps, 7 of 14,472 clock pins over | run 9, `signoff run` |
+| clock slew, TT | at most 60 ps (sign-off's clock slew check) | 106.3 ps, 7 of 14,472 clock pins over | run 9, `signoff run` |
 | clock skew, SS | at most 80 ps | core_clk 79.7 ps, cfg_clk 9.9 ps, lanes 20.0 ps or less | run 9, `make measure-clocks` |
 | insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 344.2 ps, cfg_clk 380.3 ps, lanes 171.7 ps or less | run 9, `make measure-clocks` |
 | Gray bus spread and launch, SS | 250 ps, 750 ps | 74.0 ps, 141.2 ps at most over the eight buses | run 9, `make measure-gray` |
