@@ -39,13 +39,14 @@ model:
 
 # Full sign-off: the flow to GDS and the ECO on the routed database, then
 # the hand-off views, the project's own measurements and the sign-off
-# command, each run even when another fails
+# command, each run even when another fails. The sign-off run writes its
+# figures to runs/signoff.csv.
 signoff:
 	$(MAKE) eco
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k measure || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) depth12 || status=1; \
 	exit $$status
 

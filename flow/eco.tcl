@@ -1,7 +1,7 @@
 # Timing and slew ECO on the routed database
 #
-# Reads the routed and filled database of the base flow, extracts its
-# wires and repairs timing in the functional mode at both corners. With
+# Reads the routed and filled database of the base flow with its extracted
+# parasitics and repairs timing in the functional mode at both corners. With
 # RSE_ECO_REROUTE at 0 only threshold-voltage flavours are swapped, which
 # keeps every footprint and pin, so the wires stand and only the GDS is
 # written again. At 1 it also repairs slew and buffers, and routes the
@@ -16,10 +16,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, at each corner from the kit's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_routed.spef
+# Parasitics of the routed wires, extracted in a session of their own by
+# eco_extract.tcl
 read_spef $::env(RESULTS_DIR)/5_3_routed.spef
 
 proc rse_eco_report {when} {
@@ -54,61 +52,110 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Return the next slower flavour of a master, or nothing for LVT
-proc rse_slower_flavour {name} {
-  foreach {from to} {_SL _R _R _L} {
+# Return the next slower or faster flavour of a master, or nothing at the end
+proc rse_flavour {name direction} {
+  set order {_L _R _SL}
+  foreach from $order {
     if {[string match *75t$from $name]} {
-      return [string range $name 0 end-[string length $from]]$to
+      set index [expr {[lsearch $order $from] + ($direction eq "slower" ? -1 : 1)}]
+      if {$index < 0 || $index >= [llength $order]} {
+        return ""
+      }
+      return [string range $name 0 end-[string length $from]][lindex $order $index]
     }
   }
   return ""
 }
 
-# Slow down the data cells of hold paths by one flavour at a time, keeping
-# the setup slack through each cell above its margin. A path's pins begin
-# in the clock tree, so only those after its last register or port count.
-# Every swap updates timing and leaves found paths stale, so their pins are
-# taken first. Clock network cells and the clock divider's cells are left
-# alone, since a hold path can run through them as data.
-proc rse_hold_by_flavour {hold_margin setup_margin} {
+# Return the data cells of a path, after its last register or port. The
+# path lists its pins from the endpoint back, and they begin in the clock
+# tree, so only the pins after the launch count. Clock network
+# cells and the clock divider's cells are left out, since a path can run
+# through them as data.
+proc rse_path_cells {path} {
+  set pins [$path pins]
+  if {[get_full_name [lindex $pins 0]] eq [get_full_name [$path pin]]} {
+    set pins [lreverse $pins]
+  }
+  set first 0
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
+    if {[$pin is_top_level_port]} {
+      set first [expr {$index + 1}]
+    } elseif {[$pin is_driver]} {
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set first [expr {$index + 1}]
+      }
+    }
+  }
+  set cells {}
+  foreach pin [lrange $pins $first end] {
+    if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+    if {[sta::is_clock $pin]} continue
+    if {[string match u_clk/* [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+    lappend cells $pin
+  }
+  return $cells
+}
+
+# Swap the data cells of failing paths by one flavour at a time, until the
+# slack through each cell is within the margin. For setup a cell goes one
+# flavour faster and stays only if the setup slack through it grows and its
+# hold slack stays above the margin, or no worse. For hold a cell goes one
+# flavour slower and stays only if the hold slack through it grows and its
+# setup slack stays above the margin. Every swap updates timing and leaves
+# found paths stale, so their cells are taken first. replace_cell keeps
+# every wire, where repair_timing takes the wires off each net of a cell
+# that it changes.
+proc rse_swap_by_flavour {check setup_margin hold_margin} {
   set db [ord::get_db]
+  if {$check eq "setup"} {
+    set delay max
+    set margin $setup_margin
+    set direction faster
+    set slack_property slack_max
+  } else {
+    set delay min
+    set margin $hold_margin
+    set direction slower
+    set slack_property slack_min
+  }
   set swapped 0
   for {set round 0} {$round < 6} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
-    puts "eco: round $round, [llength $ends] hold endpoints within the margin"
+    set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+    puts "eco: $check round $round, [llength $ends] endpoints within the margin"
     if {![llength $ends]} break
     set progress 0
     set paths {}
     foreach end $ends {
-      lappend paths [[$end path] pins]
+      lappend paths [rse_path_cells [$end path]]
     }
     foreach pins $paths {
-      set first 0
-      for {set index 0} {$index < [llength $pins]} {incr index} {
-        set pin [lindex $pins $index]
-        if {[$pin is_top_level_port]} {
-          set first [expr {$index + 1}]
-        } elseif {[$pin is_driver]} {
-          set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-          if {[$master isSequential] || [$master isBlock]} {
-            set first [expr {$index + 1}]
-          }
-        }
-      }
-      foreach pin [lrange $pins $first end] {
-        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
-        if {[sta::is_clock $pin]} continue
+      foreach pin $pins {
+        if {[get_property $pin $slack_property] >= $margin} continue
         set cell [$pin instance]
-        set dbinst [sta::sta_to_db_inst $cell]
-        if {[string match u_clk/* [$dbinst getName]]} continue
-        set master [$dbinst getMaster]
-        set slower [rse_slower_flavour [$master getName]]
-        if {$slower eq ""} continue
-        if {[$db findMaster $slower] eq "NULL"} continue
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        set other [rse_flavour [$master getName] $direction]
+        if {$other eq "" || [$db findMaster $other] eq "NULL"} continue
         set old [$master getName]
-        if {![replace_cell $cell $slower]} continue
+        set setup_before [get_property $pin slack_max]
+        set hold_before [get_property $pin slack_min]
+        if {![replace_cell $cell $other]} continue
         set setup [get_property $pin slack_max]
-        if {![string is double -strict $setup] || $setup < $setup_margin} {
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+          replace_cell $cell $old
+          continue
+        }
+        if {$check eq "setup"} {
+          set keep [expr {$setup > $setup_before && ($hold >= $hold_margin || $hold >= $hold_before)}]
+        } else {
+          set keep [expr {$hold > $hold_before && $setup >= $setup_margin}]
+        }
+        puts [format "eco: %s %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s" \
+          [get_full_name $cell] $old $other $setup_before $setup $hold_before $hold [expr {$keep ? "kept" : "undone"}]]
+        if {!$keep} {
           replace_cell $cell $old
           continue
         }
@@ -118,25 +165,36 @@ proc rse_hold_by_flavour {hold_margin setup_margin} {
     }
     if {!$progress} break
   }
-  puts "eco: $swapped cells slowed by one flavour for hold"
+  puts "eco: $swapped cells swapped one flavour $direction for $check"
 }
 
 if {!$::env(RSE_ECO_REROUTE)} {
   set footprints [dict create]
+  set wired {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     dict set footprints [$inst getName] [list [$master getWidth] [$master getHeight] [llength [$master getMTerms]]]
   }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wired $net
+    }
+  }
 
-  # Swap flavours for setup, then for hold. The global router tracks each
-  # swap, and without its incremental state the first swap crashes. Ending
-  # that state would put global-route estimates on the swapped nets, so it
-  # is left open.
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(RSE_ECO_SETUP_MARGIN) -sequence vt_swap \
-    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-    -repair_tns 100 -verbose
-  rse_hold_by_flavour $::env(RSE_ECO_HOLD_MARGIN) $::env(RSE_ECO_SETUP_MARGIN)
+  # Swap flavours for setup, then for hold
+  rse_swap_by_flavour setup $::env(RSE_ECO_SETUP_MARGIN) $::env(RSE_ECO_HOLD_MARGIN)
+  rse_swap_by_flavour hold $::env(RSE_ECO_SETUP_MARGIN) $::env(RSE_ECO_HOLD_MARGIN)
+
+  # Stop on any net that lost its wires
+  set lost {}
+  foreach net $wired {
+    if {[$net getWire] eq "NULL"} {
+      lappend lost [$net getName]
+    }
+  }
+  if {[llength $lost]} {
+    error "eco: [llength $lost] nets lost their wires in a swap-only ECO, such as [lrange $lost 0 4]"
+  }
 
   # Stop on any cell that is new or changed its footprint
   set changed 0
@@ -219,13 +277,19 @@ if {!$::env(RSE_ECO_REROUTE)} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+}
 
-  # Timing on the new wires
+# Write the database before any extraction. extract_parasitics rewrites
+# every wire of the database in memory without the router's patches, and
+# a database written after it loses them in the GDS.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Report timing on the new wires
+if {$::env(RSE_ECO_REROUTE)} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco.spef
   read_spef $::env(RESULTS_DIR)/5_4_eco.spef
   rse_eco_report "after repair and routing"
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "eco: done"

@@ -48,7 +48,7 @@ RSE_CTS_INPUTS = $(RSE_BUILD)/stamps/repair $(RSE_SDC_FILES) \
 RSE_GRT_INPUTS = $(RSE_BUILD)/stamps/cts $(RSE_ROOT)/flow/pin_clearance.tcl $(RSE_ROOT)/flow/pin_clearance_remove.tcl
 RSE_ROUTE_INPUTS = $(RSE_BUILD)/stamps/grt
 RSE_FINAL_INPUTS = $(RSE_BUILD)/stamps/route $(RSE_ROOT)/flow/final_prepare.tcl
-RSE_ECO_INPUTS = $(RSE_BUILD)/stamps/final $(RSE_ROOT)/flow/eco.tcl $(RSE_ROOT)/flow/fence_members.tcl \
+RSE_ECO_INPUTS = $(RSE_BUILD)/stamps/final $(RSE_ROOT)/flow/eco.tcl $(RSE_ROOT)/flow/eco_extract.tcl $(RSE_ROOT)/flow/fence_members.tcl \
 	$(RSE_ROOT)/flow/final_prepare.tcl
 
 # Settings of the stages from section $(1) to section $(2) of the flow
@@ -166,6 +166,10 @@ $(RSE_ECO_RESULTS)/6_final.gds: $(RSE_BUILD)/stamps/eco
 	mkdir -p $(RSE_ECO_RESULTS)
 	cp $(RSE_RESULTS)/5_route.odb $(RSE_ECO_RESULTS)/5_3_routed.odb
 	cp $(RSE_RESULTS)/5_route.sdc $(RSE_RESULTS)/scan_chains.txt $(RSE_RESULTS)/1_synth.v $(RSE_ECO_RESULTS)/
+	$(RSE_ORFS) FLOW_VARIANT=eco NUM_CORES=$(RSE_ROUTE_CORES) \
+		run RUN_SCRIPT=$(RSE_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	@grep -q "^eco: parasitics written" $(RSE_ECO_LOGS)/5_4_eco_extract.log || \
+		{ echo "flow: the extraction did not finish, see $(RSE_ECO_LOGS)/5_4_eco_extract.log"; exit 1; }
 	$(RSE_ORFS) FLOW_VARIANT=eco NUM_CORES=$(RSE_ROUTE_CORES) RSE_ROUTE_ITERATIONS=$(RSE_ROUTE_ITERATIONS) \
 		run RUN_SCRIPT=$(RSE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep -q "^eco: done" $(RSE_ECO_LOGS)/5_4_eco.log || \
