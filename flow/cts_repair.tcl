@@ -106,18 +106,15 @@ foreach entry $::rse_macro_clocks {
   rse_hang [[$block findInst $name] findITerm clk] $root $leaves [lindex $::env(CTS_BUF_LIST) 0]
 }
 
-# Insert the SRAM clock buffers by odb, since insert_buffer crashes in
-# odb's name uniquifier on this hierarchical netlist. Detailed placement
+# Insert the clock buffers by odb, since insert_buffer crashes in odb's
+# name uniquifier on this hierarchical netlist. Detailed placement
 # legalizes them below.
-set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set index 0
-foreach entry $::rse_macro_buffers {
-  lassign $entry name x y
-  set inst [$block findInst [file dirname $name]]
-  set pin [$inst findITerm [file tail $name]]
+proc rse_clock_buffer {pin name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set parent [$pin getNet]
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   $pin disconnect
   $pin connect $net
@@ -128,7 +125,14 @@ foreach entry $::rse_macro_buffers {
   set dbu [$block getDbUnitsPerMicron]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts "clock: $name on clkbuf_macro_$index at ([format %.1f $x], [format %.1f $y])"
+  puts "clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on clkbuf_$name at ([format %.1f $x], [format %.1f $y])"
+}
+
+set index 0
+foreach entry $::rse_macro_buffers {
+  lassign $entry name x y
+  set pin [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+  rse_clock_buffer $pin macro_$index $x $y
   incr index
 }
 
@@ -139,6 +143,13 @@ foreach pin $::rse_root_pins {
   $pin connect $root
   puts "clock: [[$pin getInst] getName]/[[$pin getMTerm] getName] on $::rse_core_root"
 }
+
+# Give the divider a buffer of its own beside it. The root net runs from
+# the north pin to the first buffers of the tree, and on that wire the
+# divider's clock pin had 69 ps of slew at TT, over the 60 ps limit.
+set dbu [$block getDbUnitsPerMicron]
+lassign [$::rse_divider getLocation] x y
+rse_clock_buffer [$::rse_divider findITerm CLK] divider [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 
 # Hang the forwarding buffer of cfg_clk_out beside the AXI4-Lite registers
 foreach pin [$::rse_forward getITerms] {

@@ -89,5 +89,10 @@ set flow_y [on_track $block $flow_master [expr {$core_top - [$flow_master getHei
 place $flow_ram $boundary $flow_y MY
 
 # Descriptor RAM under the flow RAM, pins on the same line
+# Leave two M4 tracks (96 nm) under the flow RAM. Abutted, the flow RAM's
+# lowest pin touches the descriptor RAM's edge, where M4 needs 72 nm from
+# wide metal. The gap stays under the 0.1 um that the floorplan check
+# counts as flush.
 set x [expr {$boundary + [$flow_master getWidth] - [$desc_master getWidth]}]
-place $desc_ram $x [on_track $block $desc_master [expr {$flow_y - [$desc_master getHeight]}]] MY
+set desc_top [expr {$flow_y - round(0.096 * $dbu)}]
+place $desc_ram $x [on_track $block $desc_master [expr {$desc_top - [$desc_master getHeight]}]] MY

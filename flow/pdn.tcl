@@ -43,6 +43,21 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset $first_column \
   -number_of_straps [expr {int(($columns_from + $columns_span - $first_column - 7.0) / 21.6) + 1}]
 
+# Extra M8 pairs halfway between the regular ones over the RAM row on the
+# north edge, from the bottom of its lowest macro to the core top
+set ram_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeram7_256x32 fakeram7_64x28}} continue
+  set ram_bottom [expr {min($ram_bottom, [[$inst getBBox] yMin])}]
+}
+if {$ram_bottom == [$core yMax]} {
+  error "pdn: no RAM macros found on the north edge"
+}
+set ram_rows_from [expr {($ram_bottom - [$core yMin]) / double($dbu)}]
+set first_ram_row [expr {16.2 + 21.6 * floor(($ram_rows_from - 16.2) / 21.6)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset $first_ram_row \
+  -number_of_straps [expr {int(([$core dy] / double($dbu) - $first_ram_row - 7.0) / 21.6) + 1}]
+
 # Via stacks. The M6 to M7 and M8 to M9 cut pitches keep the arrays clear
 # of the via spacing rules that the stock arrays break.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -54,5 +69,30 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: the core M5 straps cross their M4 supply pins
 define_pdn_grid -name macros -macro -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} \
-  -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
+  -cells {fakeram_256x128}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The north RAMs reach M6 through three M5 straps each. Cover them with
+# M5 pairs at a fifth of the core pitch to multiply their M4-M5 and M5-M6
+# vias. The halo stops short in y, so that the rails next to them keep
+# their M5 straps.
+define_pdn_grid -name north_rams -macro -voltage_domains CORE -halo {1.08 0 1.08 0} \
+  -cells {fakeram_256x64 fakeram7_256x32}
+add_pdn_stripe -grid north_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid north_rams -layers {M4 M5}
+add_pdn_connect -grid north_rams -layers {M5 M6}
+
+# The 64x28 RAM draws a full macro's power through a 6 um high footprint,
+# where the core grid gives it two M5-M6 crossings a strap pair. Cover it
+# with its own M5 and M6 pairs at a fifth of the core pitch and M7 pairs
+# at half the core pitch, so that its current reaches the M8 pairs over
+# its edges through short straps and many vias.
+define_pdn_grid -name small_ram -macro -voltage_domains CORE -halo {1.08 0 1.08 0} \
+  -cells {fakeram7_64x28}
+add_pdn_stripe -grid small_ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid small_ram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.2
+add_pdn_stripe -grid small_ram -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid small_ram -layers {M4 M5}
+add_pdn_connect -grid small_ram -layers {M5 M6}
+add_pdn_connect -grid small_ram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid small_ram -layers {M7 M8}

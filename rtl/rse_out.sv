@@ -29,7 +29,7 @@ module rse_out
   localparam int RELEASE_BITS = $bits(release_t);
   localparam int SIDE_BITS = 1 + 6 + 8 + 15;
   localparam int QUEUE_BITS = BEAT_BITS + SIDE_BITS;
-  localparam int OUT_BITS = BEAT_BITS + 16 + SIDE_BITS;
+  localparam int OUT_BITS = BEAT_BITS + 16 + SIDE_BITS - 1;
   localparam int QUEUE_DEPTH = 4;
 
   // A credit is held from the read decision to the transfer at the pins.
@@ -295,25 +295,31 @@ module rse_out
     .scan_en (scan_en),
     .wake    (out_wake),
     .load    (out_fill),
-    .d       ({out_data, out_keep, out_last, out_ring, out_flow, out_user}),
+    .d       ({out_data, out_keep, out_ring, out_flow, out_user}),
     .q       (out_word)
   );
 
+  // keep tlast beside tvalid
+  // tlast is a control output, so it takes a reset. The output register has
+  // none and would leave tlast unknown until the first beat.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
       read_pointer <= 3'd0;
     end else begin
       if (out_load) begin
         m_axis_tvalid <= pending || land_valid;
+      end
+      if (out_fill) begin
+        m_axis_tlast <= out_last;
       end
       read_pointer <= read_pointer + {2'b00, out_fill};
     end
   end
 
   assign m_axis_tdata = out_word[OUT_BITS-1:OUT_BITS-BEAT_BITS];
-  assign m_axis_tkeep = out_word[SIDE_BITS+15:SIDE_BITS];
-  assign m_axis_tlast = out_word[SIDE_BITS-1];
+  assign m_axis_tkeep = out_word[SIDE_BITS+14:SIDE_BITS-1];
   assign m_axis_tdest = out_word[SIDE_BITS-2:SIDE_BITS-7];
   assign m_axis_tid = out_word[SIDE_BITS-8:SIDE_BITS-15];
   assign m_axis_tuser = {1'b0, out_word[14:0]};
