@@ -470,22 +470,27 @@ parasitics with OpenRCX and streams out the GDS.
 
 ``make eco`` runs ``flow/eco.tcl`` on the routed database, in a flow
 variant of its own, and then the final report and stream-out on the result.
-It extracts the wires with OpenRCX and repairs setup and hold (5 ps each) in
-the functional mode at both corners. With ``RSE_ECO_REROUTE`` at 0, the
-default, it only swaps cells between the SLVT, RVT and LVT flavours, which
-share their footprint and pins, so every wire stands. Setup is repaired by
-``repair_timing`` with the flavour swap alone. Hold is repaired by slowing the
-data cells of each short path by one flavour, where the setup slack through
-the cell stays above its margin. Clock network cells and the divider's cells
-are left alone. The stage stops if any cell is new or has changed its
-footprint.
+The wires are first extracted with OpenRCX by ``flow/eco_extract.tcl``, in
+a session that writes only the SPEF. ``extract_parasitics`` rewrites every
+wire in memory without the router's patches, so a database written after it
+loses them, and the GDS with them. The stage then repairs setup and hold
+(5 ps each) in the functional mode at both corners. With
+``RSE_ECO_REROUTE`` at 0, the default, it only swaps cells between the
+SLVT, RVT and LVT flavours, which share their footprint and pins, so every
+wire stands. For each endpoint within the margin it walks the data cells of
+the path from the launch and swaps each cell whose slack is still short by
+one flavour, faster for setup and slower for hold. A swap stays only if it
+improves the slack it was made for and keeps the other check above its
+margin, or no worse. Clock network cells and the divider's cells are left
+alone. The swaps use ``replace_cell``, since ``repair_timing`` takes the
+wires off each net of a cell that it changes. The stage stops if any cell
+is new or has changed its footprint, or if any net has lost its wires.
 
-On run 9's routed database the swap ECO took the worst setup slack from
--6.5 ps to +7.2 ps with three swaps, and sign-off of the result passed setup
-in both modes at every corner. The hold miss at FF (-3.0 ps at the flow RAM
-write data) stayed, because that path runs from the register straight to the
-RAM pin and has no cell to slow. On run 10's routed database it took setup
-from -1.30 ps to +10.10 ps with two swaps, in its own two-corner session.
+On run 10's routed database the stage took setup from -1.30 ps to +5.6 ps
+with one swap (an INVx6 in the flow unit, RVT to SLVT). Its 41 hold
+endpoints within the margin are those that its two-corner session finds
+and single-corner sign-off meets, and it kept no hold swap, since slowing
+their cells made the hold slack of that session smaller.
 
 With ``RSE_ECO_REROUTE`` at 1 the stage also repairs slew (10% under the
 Liberty limits) and inserts buffers, legalizes only the new and resized

@@ -240,6 +240,13 @@ any more, and the row is removed:
            fail pending/setup/func/SS: nothing fails under the pending row rse:slack:setup/func/SS: remove the row
    figures: period_ns=0.94118 setup_slack_ns=0.010276 hold_slack_ns=0.001424
 
+That ECO database later proved faulty: its two swaps had left five nets
+without wires, which the slack check timed without parasitics, and it had
+lost the router's patches. ``runs/009-eco-patches-whole-signoff.rst``
+gives the causes, the fix and the whole sign-off run on the rebuilt ECO.
+The same faults apply to the trial on run 9 below, and the hold walk that
+found no cell to slow read each path's pins in the wrong order.
+
 Swap-only ECO, tried on run 9
 -----------------------------
 

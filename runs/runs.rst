@@ -104,13 +104,27 @@ Runs
      - 1 router marker; DRC deck clean apart from the stock rules, no LVS short or open
      - 92,631 and 4,911 taps
      - 13,656 cells, 6,759 macros
-   * - 10 (`shift clock balance, SRAM clock buffers, looser regions <008-shift-balance-density.rst>`_)
-     - 6e38540 RTL, fc36a62 flow
-     - GDS, 64 passes of detailed routing, swap ECO; slack check only
-     - -1.3 func SS, +10.3 after the swap ECO (sign-off slack check)
-     - -1.3 func SS, 0 after the swap ECO (sign-off slack check)
-     - +1.4 at FF in both modes (sign-off slack check)
+   * - 10 (`shift clock balance, SRAM clock buffers, looser regions <008-shift-balance-density.rst>`_,
+       `the ECO's lost patches and wires <009-eco-patches-whole-signoff.rst>`_)
+     - 6e38540 RTL, fc36a62 flow, 05a6762 ECO
+     - GDS, 64 passes of detailed routing, swap ECO, ``make signoff`` to its
+       end: sign-off OPEN, 25 checks passed
+     - +5.6 func SS (sign-off)
+     - 0 (sign-off)
+     - +1.4 at FF in both modes (sign-off)
      - 0, 22.34% used
-     - 1 router marker, the same as run 9; DRC and LVS not run
+     - 1 router marker, as in run 9; DRC deck clean apart from the stock
+       rules, no LVS short or open
      - 91,955 at global routing, taps aside
-     - 13,604 cells at global routing, 6,759 macros
+     - 13,604 cells, 6,759 macros
+   * - 11 (`north RAM grid, descriptor RAM gap, divider clock buffer <010-north-grid-desc-gap-divider.rst>`_)
+     - d63dd76 RTL and flow
+     - global routing; detailed routing stopped by the kernel (signal 9) at
+       20% of its first pass
+     - +10.0 at the end of global-route repair (flow, two-corner session)
+     - 0 there
+     - -47.2 at the AXI4-Lite outputs (flow, two-corner session)
+     - 0, 22.71% used
+     - not routed
+     - not counted
+     - not counted

@@ -18,75 +18,79 @@ The specification is in `doc/` (start at `doc/index.rst`).
 The picture is the GDS of run 10 (the flow of commit fc36a62 on the RTL of
 commit 6e38540, routed to one router marker), drawn by `make picture`, with
 the signal metals M2 to M7 shown and the M8 and M9 straps left out. M3
-covers most of it. The four data banks stand on
-the south edge and the indirection, flow and descriptor RAMs at the north
-edge, and the routing covers the rest. `runs/placed.png` shows the placed
-design of run 2 coloured by unit.
+covers most of it. The four data banks stand on the south edge and the
+indirection, flow and descriptor RAMs at the north edge, and the routing
+covers the rest. `runs/placed.png` shows the placed design of run 2
+coloured by unit.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 6e38540.
+The design is **not signed off**. Sign-off's run on the handed-off layout
+ends OPEN: 25 checks pass, and three stay open with one miss each, all in
+`signoff/pending`. RTL freeze is declared at commit 6e38540, with one later
+change (below).
 
-Run 9 ran the frozen RTL through the flow of commit 22c8fbb to GDS
-(`make final`). Against run 8 it gives each scan port a buffer of its own
-and finds each chain's end by it, keeps the sequencer's state encoding in
-synthesis, and repairs hold in scan shift after the tree. Detailed routing
-ran all its passes, in 3 h 39 min on 14 threads, and left one marker (a
-metal spacing on M4 at the edge of the descriptor RAM). `signoff run` has
-run whole on this layout, and `make views`, `make measure` and
-`make depth12` ran on it too.
+Run 10 ran the frozen RTL through the flow of commit fc36a62 to GDS, and
+`make signoff` at commit 05a6762 then ran to its end as one command in the
+same checkout and build folder: the ECO on the routed database, the views,
+the measurements, the whole sign-off run and the depth-12 coverage. Every
+stage before the ECO was reused, since its inputs had not changed. The
+whole run passes timing in both modes at every corner (setup +5.6 ps, hold
++1.4 ps), DRC, LVS, parasitics, equivalence, the RTL check, gatesim, the
+bench, coverage, mutants, crossings, power and the grid. Its open checks:
 
-Run 10 ran the same RTL through the flow of commit fc36a62 with
-`make signoff`, started in this checkout on a new build folder. Against
-run 9 it times the registers behind clock gates in the shift hold session
-and balances cfg_clk's bypass input against core_clk there, gives each
-SRAM clock pin a buffer of its own, and sizes the regions and the placement
-density for the grown cells (`runs/008-shift-balance-density.rst`). It
-reached GDS: detailed routing ran all 64 passes in 2 h 54 min on 14
-threads, against 3 h 46 min for run 9, and left the same one marker as run
-9. The session ended before the views, the measurements and the whole
-sign-off run, so `make signoff` has not yet run to its end. Sign-off's
-slack check alone (`signoff run --only slack`) on run 10's database meets
-hold in both modes at every corner, the 300 shift endpoints of run 9
-included, and misses setup by 1.3 ps at one flow RAM address endpoint.
-The swap ECO (`make eco`) then took that endpoint to +10.3 ps with two
-flavour swaps, and sign-off's slack check on the ECO's database passes all
-its items in both modes at every corner (setup +10.3 ps, hold +1.4 ps).
+- IR drop: 6.47% on VDD and 6.01% on VSS against 3%, at the descriptor RAM.
+- Clock slew at TT: 69.2 ps against 60 ps at the clock pin of the cfg_clk
+  divider, the one pin over in 14,472, in both modes.
+- Routing: the router's last marker after 64 passes, an M4 spacing where
+  the flow RAM's lowest pin touches the abutted descriptor RAM.
 
-Figures name their run: run 9 is the RTL of 6e38540 through the flow of
-commit 22c8fbb, sign-off 1.6d, with the figures of the whole sign-off run
-in `runs/signoff.csv` (written by `signoff run --record`). Bench, coverage and mutants figures come from the same
-whole run, on the RTL and bench of commit 6e38540. Run 10 is the same RTL
-through the flow of commit fc36a62, with sign-off 1.6d; only its slack
-check has run.
+An earlier `make signoff` at commit fba0403 had failed routing, DRC, LVS and
+parasitics on the ECO's database. The ECO wrote its database after OpenRCX
+had rewritten every wire without the router's patches, and
+`repair_timing`'s two swaps had left five nets without wires. Commit
+05a6762 fixed both (`runs/009-eco-patches-whole-signoff.rst`).
+
+Run 11 carries the fixes for the three open checks and for the four-state
+miss on `m_axis_tlast`: a denser grid over the north RAMs, the descriptor
+RAM 96 nm below the flow RAM, a clock buffer of its own for the divider, and
+a reset on `m_axis_tlast`, all in commit d63dd76. It has reached global
+routing with no overflow, in a build folder of its own, and has not been
+routed (`runs/010-north-grid-desc-gap-divider.rst`). A `make signoff` in a
+fresh build folder therefore builds run 11, not run 10.
+
+Figures name their run. Run 10's come from `make signoff` at commit
+05a6762 on the RTL of 6e38540 and the flow of fc36a62 before the ECO, with
+sign-off 1.6d, and the whole run's figures are in `runs/signoff.csv`
+(written by `signoff run --record`). Run 9 is the same RTL through the flow
+of commit 22c8fbb.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, func, SS | at least 0 ps | -6.5 ps, 1 endpoint at the flow RAM address; -1.3 ps, 1 endpoint there in run 10, +10.3 ps after its swap ECO | run 9, `signoff run`; run 10, `signoff run --only slack` |
-| hold slack, func, SS and FF | at least 0 ps | met at SS, -3.1 ps at FF on 2 endpoints at the flow RAM write data; met at every corner in run 10 (+1.4 ps at FF) | run 9, `signoff run`; run 10, `signoff run --only slack` |
-| hold slack, shift, FF | at least 0 ps | -26.6 ps, 300 endpoints from cfg_clk to core_clk key registers; met in run 10 (+1.4 ps) | run 9, `signoff run`; run 10, `signoff run --only slack` |
-| data slew | at most 0.32 ns | met | run 9, `signoff run` |
-| clock slew, TT | at most 60 ps (sign-off's clock slew check) | 106.3 ps, 7 of 14,472 clock pins over | run 9, `signoff run` |
-| clock skew, SS | at most 80 ps | core_clk 79.7 ps, cfg_clk 9.9 ps, lanes 20.0 ps or less | run 9, `make measure-clocks` |
-| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 344.2 ps, cfg_clk 380.3 ps, lanes 171.7 ps or less | run 9, `make measure-clocks` |
-| Gray bus spread and launch, SS | 250 ps, 750 ps | 74.0 ps, 141.2 ps at most over the eight buses | run 9, `make measure-gray` |
-| idle power | at most 15% of full load | 57.9% at SS (9.542 against 16.467 mW), 44.0% at TT | run 9, `make measure-idle` |
-| gated flops | at least 90% | 93.6% | run 9, `make measure-gated` |
-| SLVT cells | at most 32% | 24.9% | run 9, `make measure-slvt` |
-| static IR drop | at most 3% per rail | 8.07% on VDD, 7.05% on VSS, both at the descriptor RAM; 6.47% and 6.00% with the committed bump map | run 9, `signoff run`; run 9, `signoff run --only ir` |
-| utilization at the derived outline | 52% | 52.4% | run 9, `make measure-utilization` |
-| core outline, height to width | 4:3, west edge long | 215.7 x 161.9 um (1.333) | run 9, `make measure-utilization` |
-| DRC and LVS | no class of error beyond a stock block's | pass: no short or open, DRC clean on the 75 of 374 windows that the deck ran, beyond 52,016 markers in 18 rules that stock blocks break too | run 9, `signoff run` |
-| global routing overflow | none | 0, 21.49% of the resources used; 0, 22.34% in run 10 | run 9, run 10 |
-| detailed routing | no marker | 1 marker after 64 passes, the same in run 10 | run 9, run 10 |
-| equivalence, netlist against the RTL | every register | pass; the RTL check rests 105 of 44,383 points on 20,000 random cycles | run 9, `signoff run` |
-| bench runs on the netlist | every run | 14 of 14 | run 9, `signoff run` |
-| scan shift through every chain | every chain | 26 of 26, every link right | run 9, `make measure-scan` |
-| no unknown control output after reset | none | 6: `m_axis_tlast` to the end of the run, five AXI4-Lite handshakes until 58.404 ns | run 9, `make measure-fourstate` |
-| beats per cycle, drain | at least 1.0 | 1.000 | run 9, `signoff run` (bench run workload) |
-| cycles per fragment, stress | at most 4.0 | 3.999 | run 9, `signoff run` (bench run stress) |
-| coverage | 90% of lines and branches | pass (3 of 3 items); 99.4% of lines and 98.9% of branches at commit 9bb618f | run 9, `signoff run` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (one equivalent mutant left out) | run 9, `signoff run` |
+| setup slack, func and shift | at least 0 ps | +5.6 ps (func SS) | run 10, `signoff run` |
+| hold slack, func and shift, SS and FF | at least 0 ps | +1.4 ps (FF) | run 10, `signoff run` |
+| data slew | at most 0.32 ns | met | run 10, `signoff run` |
+| clock slew, TT | at most 60 ps (sign-off's clock slew check) | 69.2 ps at the divider's clock pin, 1 of 14,472 pins, both modes; 106.3 ps at 7 pins in run 9 | run 10, `signoff run` |
+| clock skew, SS | at most 80 ps | core_clk 53.3 ps, cfg_clk 10.9 ps, lanes 21.3 ps or less | run 10, `make measure-clocks` |
+| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 325.7 ps, cfg_clk 383.2 ps, lanes 173.7 ps or less | run 10, `make measure-clocks` |
+| Gray bus spread and launch, SS | 250 ps, 750 ps | 63.7 ps, 136.0 ps at most over the eight buses | run 10, `make measure-gray` |
+| idle power | at most 15% of full load | 57.7% at SS (9.473 against 16.407 mW), 43.6% at TT | run 10, `make measure-idle` |
+| gated flops | at least 90% | 93.6% | run 10, `make measure-gated` |
+| SLVT cells | at most 32% | 25.1% | run 10, `make measure-slvt` |
+| static IR drop | at most 3% per rail | 6.47% on VDD, 6.01% on VSS, both at the descriptor RAM | run 10, `signoff run` |
+| utilization at the derived outline | 52% | 52.4% | run 10, `make measure-utilization` |
+| core outline, height to width | 4:3, west edge long | 215.7 x 161.9 um (1.333) | run 10, `make measure-utilization` |
+| DRC and LVS | no class of error beyond a stock block's | pass: DRC clean on the 75 of 374 windows that the deck ran, beyond 50,767 markers in 18 rules that stock blocks break too; no short or open | run 10, `signoff run` |
+| global routing overflow | none | 0, 22.34% of the resources used | run 10 |
+| detailed routing | no marker | 1 marker after 64 passes, as in run 9 | run 10 |
+| equivalence, netlist against the RTL | every register | pass; the RTL check rests 105 of 44,383 points on 20,000 random cycles | run 10, `signoff run` |
+| bench runs on the netlist | every run | 14 of 14 | run 10, `signoff run` |
+| scan shift through every chain | every chain | 26 of 26, every link right | run 10, `make measure-scan` |
+| no unknown control output after reset | none | 6: `m_axis_tlast` to the end of the run, five AXI4-Lite handshakes until 58.404 ns; 5 on run 11's synthesized netlist | run 10, `make measure-fourstate` |
+| beats per cycle, drain | at least 1.0 | 1.000 | run 10, `signoff run` (bench run workload) |
+| cycles per fragment, stress | at most 4.0 | 3.999 | run 10, `signoff run` (bench run stress) |
+| coverage | 90% of lines and branches | pass (3 of 3 items), 5 branches uncovered | run 10, `signoff run` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (one equivalent mutant left out) | run 10, `signoff run` |
 
 ## RTL freeze
 
@@ -98,6 +102,10 @@ scan twins, about 5,571 tap cells (162 um2) and 6,759 um2 of macros, and at
 (34,902 um2) inside a die of 163.944 x 217.890 um (35,722 um2), with the
 1.08 um margin that holds the pins.
 
+One RTL change has come since, in commit d63dd76: `m_axis_tlast` is a
+register with a reset beside `m_axis_tvalid`, because the four-state check
+found it unknown from the reset to the first beat on run 10's netlist.
+
 ## Closed and open
 
 Closed:
@@ -107,7 +115,7 @@ Closed:
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6, frozen at
-  6e38540. The lane symbol registers and the bank write stage are now gated.
+  6e38540. The lane symbol registers and the bank write stage are gated.
 - All seven bench runs pass, and a second build at `EB_DEPTH` = 12 passes its
   depth-dependent runs (`make depth12`). Coverage and mutants run in CI.
 - The flow to GDS: clock trees built from the north pin, with each SRAM
@@ -119,100 +127,85 @@ Closed:
   bypass input balanced against core_clk, every RAM pin on an M4 track, and
   global routing with no overflow. The scan enable is buffered.
 - The ECO stage (`make eco`) swaps threshold-voltage flavours on the routed
-  database for setup and hold, which keeps every wire, and `make signoff`
-  runs it and hands off its database.
-- The scan output fault of run 8 is fixed. The reorder had moved a
-  functional pin, and where a chain's last flop drove its port, one of that
-  flop's own inputs. On run 9's final netlist the equivalence check, the RTL
-  check (after the state encoding was kept), gatesim's 14 runs and the scan
-  shift through all 26 chains pass (`runs/007-scan-fixes-full-route.rst`).
-- Run 9 is routed to GDS and `signoff run` has run whole on it. Lock,
-  design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl,
-  crossings, placement, macros, grid, drc, parasitics, corners, sdc,
-  constrained and exceptions pass. LVS finds no short or open, and data
-  slew, the port buffers, power and goals pass apart from their pending
-  rows, which the run showed to be mended and which are removed.
-- Timing: on run 10's ECO database sign-off's slack check passes every item
-  in both modes at every corner, with +10.3 ps of setup and +1.4 ps of hold.
-  Run 9 had missed hold in scan shift by 26.6 ps on 300 endpoints from the
-  key registers in u_cfg to those in u_hash. The flow's shift session never
-  saw those paths, because it read the kit's clock-gate views, whose clock
-  arc is conditioned on the enables, and with `scan_en` held at 1 OpenSTA
-  passes no edge through the gate. Sign-off reads the views without that
-  condition. In shift, cfg_clk also came from the root through the bypass
-  and reached its registers 56 to 90 ps ahead of core_clk. Run 10's shift
-  session reads condition-free views, moves the bypass input down the core
-  tree until the two clocks arrive together, and repairs hold with a 5 ps
-  margin. The swap ECO closed the last setup miss (-1.3 ps at a flow RAM
-  address).
-- Makefile targets for the hand-off views (`make views`), the project's own
-  measurements (`make measure`), the full sign-off (`make signoff`) and an
-  ECO on the routed database (`make eco`). The views, the measurements and
-  the depth-12 coverage ran on run 9, on its base database.
+  database for setup and hold with `replace_cell`, which keeps every wire
+  and every router patch, and stops if a net loses its wires. On run 10 it
+  closed the last setup miss (-1.3 ps at a flow RAM address) with one swap.
+- `make signoff` runs to its end as one command and hands off the ECO's
+  database: GDS, LEF, the netlists, SPEF, SDC and a Liberty view of the
+  ports for each mode and corner (`make views`).
+- Timing is met in both modes at every corner on run 10's layout: setup
+  +5.6 ps, hold +1.4 ps. Run 9 had missed hold in scan shift by 26.6 ps on
+  300 endpoints from the key registers in u_cfg to those in u_hash. The
+  flow's shift session never saw those paths, because it read the kit's
+  clock-gate views, whose clock arc is conditioned on the enables, and with
+  `scan_en` held at 1 OpenSTA passes no edge through the gate. Sign-off
+  reads the views without that condition, and so does the shift session
+  now, which also moves cfg_clk's bypass input down the core tree until the
+  two clocks arrive together (`runs/008-shift-balance-density.rst`).
+- On run 10's layout the sign-off run passes lock, design, bench, coverage,
+  mutants, gatesim, size, structure, equiv, rtl, crossings, placement,
+  macros, grid, drc, lvs, parasitics, corners, slack, electrical, power,
+  sdc, constrained, exceptions and goals.
+- Clock skew, insertion delay, the Gray buses, gated flops, SLVT cells,
+  utilization, the outline and the scan shift through all 26 chains meet
+  their targets on run 10 (`make measure`).
 
 Open (`signoff/pending` lists every miss with its figure):
-- The whole sign-off run has not yet run on run 10. Its clock slew, power,
-  IR, DRC, LVS and logic checks are not known, and the pending rows for
-  them still give run 9's figures. In run 9 seven clock pins exceeded the
-  60 ps clock slew limit at TT (106.3 ps at `u_reasm/u_flow/clear_addr[3]`).
-  They shared their leaf net with three SRAM clock pins (25 fF each, up to
-  76 um away), and run 10 gives each SRAM clock pin a buffer of its own.
-- Static IR drop is 8.07% on VDD and 7.05% on VSS against 3% in run 9's
-  whole sign-off run, both worst at the descriptor RAM. The committed bump
-  map puts both rails on the same three columns with their rows
-  interleaved, so that VDD reaches the north RAMs, and sign-off's ir check
-  on run 9 then reads 6.47% and 6.00%. The rest is the descriptor RAM's
-  own connection to the grid (3 M5 to M6 vias and 1 M6 to M7 via, with no
-  M8 strap over it), which loses about 20 mV a rail. A denser grid over
-  the north RAMs read 3.68% on VDD and 2.66% on VSS on a rebuilt copy of
-  run 9's grid; it has not been through the flow, and its DRC is unknown
-  (`runs/008-shift-balance-density.rst`).
+- Static IR drop is 6.47% on VDD and 6.01% on VSS against 3% on run 10,
+  both worst at the descriptor RAM, whose own connection to the grid (3 M5
+  to M6 vias and 1 M6 to M7 via, with no M8 strap over it) loses about
+  20 mV a rail. A denser grid over the north RAMs read 3.68% and 2.66% on a
+  rebuilt copy of run 9's grid, and run 11 carries it in `flow/pdn.tcl`.
+  Its DRC and IR drop through the flow are not yet known.
 - The ir check adds the locked `macro_mw` of 4 mW to each SRAM's own
   Liberty power, about 3.0 mW in the workload, so it loads each SRAM at
   about 7 mW, where the requirements assume 4 mW a macro. The pending row
   for IR says so; the limit is the specification's and is left as locked.
-- Idle power is 57.9% of the workload's at SS (44.0% at TT) against 15%.
-  The clock network takes 5.9 of the 9.5 mW in the idle run. The gates sit
-  next to their flops, so the tree above them still toggles every cycle;
-  gating whole branches nearer the root is the likely remedy, and it is an
-  RTL and clock-structure change.
-- The router left one marker after 64 passes, a metal spacing on M4 between
-  the descriptor RAM's edge and `u_reasm/flow_rdata[0]`, at the same place
-  in runs 9 and 10, so it comes from that pin's access at the macro's edge.
-- Detailed routing takes most of a run: 3 h 39 min on 14 threads for run 9,
-  of which the first three passes took 46, 67 and 49 minutes. Run 10 sizes
-  the regions at 45% of the synthesized area (55% before) and places at a
-  target density of 0.56 (0.62). Its global routing took 12.8 minutes
-  (20 in run 9), and the first pass of detailed routing 36.7 minutes with
-  28,802 markers (29,584 in run 9). The densest 10 um bin, below the
-  configuration registers, still holds 86.5% cell area.
+- The divider's clock pin has 69.2 ps of slew at TT against 60 ps in both
+  modes. It hangs on the root net, which runs from the north pin 55 um west
+  to the divider and 103 um south to the tree's first buffer. Run 11 gives
+  it a BUFx16f of its own.
+- The router leaves one marker after 64 passes, an M4 spacing between the
+  descriptor RAM's edge and `u_reasm/flow_rdata[0]`, in runs 9 and 10. The
+  flow RAM's lowest pin touches the abutted descriptor RAM, and M4 needs
+  72 nm from wide metal. Run 11 places the descriptor RAM two M4 tracks
+  (96 nm) lower.
+- Idle power is 57.7% of the workload's at SS (43.6% at TT) against 15%.
+  In run 9 the clock network took 5.9 of the 9.5 mW in the idle run. The
+  gates sit next to their flops, so the tree above them still toggles every
+  cycle; gating whole branches nearer the root is the likely remedy, and it
+  is an RTL and clock-structure change.
+- The four-state check finds six control outputs unknown after the resets
+  on run 10's netlist. `m_axis_tlast` was a bit of the output register,
+  which has no reset, and stayed unknown until the first beat; the RTL now
+  gives it a register with a reset beside `m_axis_tvalid`, and on run 11's
+  synthesized netlist it is known. The five AXI4-Lite handshakes are
+  unknown for 8.4 ns after the resets end and known from 58.404 ns: cfg_clk
+  does not run during a core reset, so the cfg registers take their reset
+  only after the release. The harness releases every reset together, where
+  the interface specification (Resets, Minimum lengths) asks a cfg reset
+  that overlaps a core reset to last 50 ns past `core_rst_n`'s rise. The
+  check counts them as misses; a divider that runs during reset would
+  remove them.
+- Run 11 has reached global routing only. Its detailed routing was stopped
+  by the kernel (signal 9) at 20% of the first pass, when it ran beside run
+  10's whole sign-off run and its memory reached 24.6 GB. Detailed routing
+  needs about 3 h on 14 threads and must run alone.
+- The flow's two-corner sessions mix the generated clock's corners and
+  chase hold at the AXI4-Lite outputs that the single-corner sign-off does
+  not show (-47.2 ps at the end of run 11's global-route repair, -34.2 ps
+  in run 10's), which costs hold buffers. cfg_clk reaches its registers
+  about 60 ps after core_clk, and paths between the two are timed both
+  ways.
 - The ECO stage's rerouting mode (`RSE_ECO_REROUTE=1`), which adds cells,
   has run only on run 8's database, where its detailed routing was stopped
-  at 10% of the first pass after 20 minutes. The default swap mode ran on
-  run 9 as above.
+  at 10% of the first pass after 20 minutes.
 - The RTL check passes with 105 of its 44,383 compare points resting on
-  20,000 random cycles and not on a proof (run 9).
-- `m_axis_tlast` is a bit of the output register, which has no reset, so it
-  stays unknown from the reset until the first beat, 1.5 us in the
-  four-state run of run 9's netlist, while `m_axis_tvalid` is 0. The five
-  AXI4-Lite handshakes are unknown for 8.4 ns after the resets end and
-  known from 58.404 ns: cfg_clk does not run during a core reset, so the
-  cfg registers take their reset only after the release. The four-state
-  check counts both as misses. The first needs a reset on that register
-  bit, an RTL change; the second a divider that runs during reset, or the
-  check's reading of "after reset" narrowed to the domain's own reset.
+  20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
   scan-enable endpoints unconstrained (with a false path) or crossings into
   the lane domains unbounded. The scan flops' hold check on SI has no
   condition, so shift paths are repaired with it held.
-- cfg_clk reaches its registers about 100 ps after core_clk, the divider's
-  clock-to-output and the bypass mux. Paths between the two are timed both
-  ways, so this costs hold buffers on core-to-cfg paths. The flow's
-  two-corner sessions mix the generated clock's corners and chase hold at
-  the AXI4-Lite outputs that the single-corner sign-off does not show: the
-  tree stage inserted 8,703 hold buffers (+4.1% of area) in run 9 and
-  10,284 in run 10, and stopped at -54.5 ps at the AXI4-Lite outputs in
-  run 10, where sign-off's slack check met hold.
 - After a lane reset, bonding discards both lanes of the port for 31 core
   cycles, and the specification promises alignment on the first marker pair
   after the reset lane writes again. A probe bench that swept a lane 3 reset
@@ -237,14 +230,8 @@ Open (`signoff/pending` lists every miss with its figure):
 - The mutants check builds the design once with the defines of
   `design.json`, so the depth-12 bench keeps its own configuration
   (`signoff/rse_depth12.toml`) and runs under coverage alone.
-- `make signoff` has not run to its end in one go. Run 10 started it in
-  this checkout on a new build folder at commit fc36a62 and reached GDS
-  (`make final`). It was stopped there for lack of time, and `make eco`
-  ran after it at commit 9bfa439, which made the ECO part of
-  `make signoff`. Since every stage reruns only when its inputs change, the
-  next `make signoff` carries on from the views. On run 9 the parts ran one by one (`make final`, `make views`,
-  `make measure`, the whole `signoff run` and `make depth12`), on the base
-  flow's database.
+- The sign-off's DRC deck draws 75 of the die's 374 windows in a run; the
+  others have not been checked on run 10.
 
 `design.json` is generated by `scripts/design_json.py` from the RTL and bench
 folders.
