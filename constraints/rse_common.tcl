@@ -40,6 +40,8 @@ set_false_path -hold -from $reset_ports
 
 # Lane crossings
 set core_clock [rse_find get_clocks core_clk]
+set error_sync [rse_find get_pins u_error_sync/stage1*/D]
+set wake_sync [rse_find get_pins u_wake_sync/stage1*/D]
 foreach lane {0 1 2 3} {
   set buffer u_lane$lane/u_buffer
   set write_gray [rse_find get_cells $buffer/write_gray*]
@@ -48,7 +50,7 @@ foreach lane {0 1 2 3} {
   set read_sync [rse_find get_pins $buffer/u_read_sync/stage1*/D]
   set entries [rse_find get_cells $buffer/g_entry*part*]
   set error_toggle [rse_find get_cells u_lane$lane/error_toggle*]
-  set error_sync [rse_find get_pins u_lane$lane/u_error_sync/stage1*/D]
+  set wake_toggle [rse_find get_cells $buffer/wake_toggle*]
 
   # The write pointer is Gray coded into a two-flop synchronizer, so only
   # its flight to the first stage is bounded, which keeps its bits within
@@ -73,9 +75,16 @@ foreach lane {0 1 2 3} {
   set_false_path -hold -from $entries -to $core_clock
 
   # The sync error toggle changes at most once a lane cycle and is read
-  # through a two-flop synchronizer.
+  # through a two-flop synchronizer at the core_clk root.
   set_max_delay 941 -ignore_clock_latency -from $error_toggle -to $error_sync
 
   # The sync error toggle has no hold relation.
   set_false_path -hold -from $error_toggle -to $error_sync
+
+  # The wake toggle steps with the write pointer, at most once a lane
+  # cycle, and is read through a two-flop synchronizer at the root.
+  set_max_delay 941 -ignore_clock_latency -from $wake_toggle -to $wake_sync
+
+  # The wake toggle has no hold relation.
+  set_false_path -hold -from $wake_toggle -to $wake_sync
 }

@@ -43,6 +43,15 @@ set ::rse_divider [rse_register_behind [[$bypass findITerm B1] getNet]]
 set ::rse_root_pins [list [$::rse_divider findITerm CLK] [$bypass findITerm A1]]
 set ::rse_core_root [[[$bypass findITerm A1] getNet] getName]
 
+# Take both off the core_clk net until then. The tree builder balances
+# core_clk by the arrivals that OpenSTA gives its sinks, and behind the
+# bypass mux the cfg_clk registers have none from the core_clk net, since
+# cfg_clk is a clock of its own there. It took them as arriving at 0 and
+# padded the core_clk root with a delay chain for them.
+foreach pin $::rse_root_pins {
+  $pin disconnect
+}
+
 # Size the inverters between the divider and the bypass mux, since repair
 # leaves clock nets alone. Synthesis put an INVx1 there in run 13, which
 # slowed cfg_clk's start by 87 ps and failed setup into the descriptor RAM.
@@ -84,3 +93,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $swapped clock gates swapped to $::env(RSE_CLOCK_GATE_CELL)"
+
+# Estimate the placed wires before the tree is built, so that the delay
+# chains that the tree builder sizes by OpenSTA's arrivals see wire loads
+# and not pin loads alone
+estimate_parasitics -placement

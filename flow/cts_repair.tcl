@@ -167,6 +167,9 @@ set ::clock_tree_built 1
 source $::env(RSE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Balance the groups at the core_clk root against the built trees
+source $::env(RSE_FLOW)/cts_balance.tcl
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

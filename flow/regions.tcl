@@ -157,6 +157,55 @@ foreach lane {0 1 2 3} {
     $lane $left $y0 $lane_right $y1 $members [expr {100 * $used}]]
 }
 
+# Root fence at the core_clk pin: the branch gates with their enable and
+# hold registers, the root synchronizers, the core and cfg reset
+# synchronizers and the divider. The cells of rse_top itself are the hold
+# registers, the taken registers and the enable terms.
+proc root_member {inst} {
+  set name [$inst getName]
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  if {[string first / $name] < 0} {
+    return 1
+  }
+  return [regexp {^(u_branch_[a-z0-9]+|u_clk|u_wake_sync|u_error_sync|u_rst/[^/]*(u_core_sync|u_cfg_sync|u_core_side_sync))/} $name]
+}
+
+set root_cells {}
+set root_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![root_member $inst]} continue
+  lappend root_cells $inst
+  set master [$inst getMaster]
+  set root_area [expr {$root_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {![llength $root_cells]} {
+  error "regions: no cells found for the root fence"
+}
+
+# The fence is sized at half the region density, because hold buffers of
+# the enable paths join it, and it ends on site and row edges, since the
+# legalizer cannot use a row that the fence cuts.
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set root_half [expr {sqrt(2.0 * $root_area / $density)}]
+set x0 [expr {$left + 0.054 * floor(($clock_x - $root_half - $left) / 0.054)}]
+set x1 [expr {$left + 0.054 * ceil(($clock_x + $root_half - $left) / 0.054)}]
+set y0 [lindex [grow [expr {2.0 * $root_area}] $x0 $top $x1 $top south] 1]
+set y0 [expr {$bottom + 0.27 * floor(($y0 - $bottom) / 0.27)}]
+set y1 $top
+set root_region [odb::dbRegion_create $block fence_root]
+$root_region setRegionType EXCLUSIVE
+odb::dbBox_create $root_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+set root_group [odb::dbGroup_create $root_region root]
+foreach inst $root_cells {
+  $root_group addInst $inst
+}
+puts [format "regions: fence root %.2f %.2f %.2f %.2f, %d cells at %.0f%% density" $x0 $y0 $x1 $y1 \
+  [llength $root_cells] [expr {100 * $root_area / [free_area $x0 $y0 $x1 $y1]}]]
+
 # Record the guides for the placement seed
 set guides [dict create \
   u_bond0 [list $lane_right $half $bond_right $top] \

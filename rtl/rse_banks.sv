@@ -15,7 +15,8 @@ module rse_banks
   input  logic [5:0]           rd_slot,
   input  logic [3:0]           rd_beat,
   output logic                 rd_data_valid,
-  output logic [BEAT_BITS-1:0] rd_data
+  output logic [BEAT_BITS-1:0] rd_data,
+  output logic                 busy
 );
 
   localparam int BANKS = 4;
@@ -286,6 +287,17 @@ module rse_banks
     end else begin
       rd_data_valid <= read_q;
     end
+  end
+
+  // register the busy flag for the branch clock
+  logic writing;
+  logic reading;
+
+  assign writing = wr_next || wr_valid || in_valid || (head_valid != '0) || spare_valid;
+  assign reading = rd_req || read_q || rd_data_valid;
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || writing || reading;
   end
 
 endmodule

@@ -15,13 +15,15 @@ module rse_bond
   input  logic [1:0][ENTRY_BITS-1:0]  rd_entry,
   output logic [1:0]                  rd_pop,
   input  logic [1:0]                  overflow,
+  input  logic [1:0]                  lane_working,
   output logic                        head_valid,
   output core_beat_t                  head_beat,
   output logic                        head_burst,
   input  logic                        head_pop,
   output logic                        aligned,
   output logic                        ev_bad_header,
-  output logic                        ev_abort
+  output logic                        ev_abort,
+  output logic                        busy
 );
 
   // A marker that waits this long for its partner is dropped, because the
@@ -435,6 +437,8 @@ module rse_bond
   end
 
   // stage the pairs
+  logic fifo_working;
+
   rse_staging_fifo #(
     .PORT (PORT)
   ) u_fifo (
@@ -454,9 +458,25 @@ module rse_bond
     .head_valid (head_valid),
     .head_beat  (head_beat),
     .head_burst (head_burst),
-    .head_pop   (head_pop)
+    .head_pop   (head_pop),
+    .working    (fifo_working)
   );
 
   assign aligned = locked;
+
+  // register the busy flag for the branch clock
+  // A marker waiting for its partner and a lone entry being timed keep
+  // their counters running while no entry moves, so both count as work.
+  logic resetting;
+  logic waiting;
+  logic in_flight;
+
+  assign resetting = core_rst || (lane_rst != 2'b00) || (hold && (silent != 2'b00));
+  assign waiting = (found != 2'b00) || (wait_count != '0) || (lone_count != '0) || pair_left || abort_pending || break_request;
+  assign in_flight = (popped != 2'b00) || token_q || token_break_q || token_fresh_q || stage_valid || stage_break || stage_fresh;
+
+  always_ff @(posedge core_clk) begin
+    busy <= resetting || (lane_working != 2'b00) || waiting || in_flight || ev_bad_header || ev_abort || fifo_working;
+  end
 
 endmodule

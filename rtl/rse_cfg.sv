@@ -38,7 +38,8 @@ module rse_cfg
   output logic [4:0]                cnt_addr,
   input  logic                      cnt_ack,
   input  logic [31:0]               cnt_rdata,
-  output logic                      cnt_clear
+  output logic                      cnt_clear,
+  output logic                      busy
 );
 
   localparam int KEY_WORDS = KEY_BITS / 32;
@@ -541,6 +542,19 @@ module rse_cfg
     if (cnt_post) begin
       cnt_addr <= ar_word[4:0];
     end
+  end
+
+  // register the busy flag for the branch clock
+  // A write that holds only its address or only its data is at rest, and
+  // the valid pin of the other half opens the branch again at the root.
+  logic channels;
+  logic stepping;
+
+  assign channels = aw_valid_q || w_valid_q || ar_valid_q || aw_seen || w_seen || ar_seen;
+  assign stepping = wr_start || rd_start || (wr_step != STEP_IDLE) || (rd_step != STEP_IDLE);
+
+  always_ff @(posedge cfg_clk) begin
+    busy <= cfg_rst || channels || s_axil_awready || s_axil_wready || s_axil_arready || stepping || write_done || read_done;
   end
 
 endmodule

@@ -9,13 +9,15 @@ module rse_elastic_buffer
   input  logic                  lane_rst,
   input  logic                  write_request,
   input  logic [ENTRY_BITS-1:0] write_entry,
+  output logic                  wake_toggle,
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  scan_en,
   output logic                  rd_valid,
   output logic [ENTRY_BITS-1:0] rd_entry,
   input  logic                  rd_pop,
-  output logic                  overflow
+  output logic                  overflow,
+  output logic                  working
 );
 
   // The pointers count through the middle 2 * EB_DEPTH codes of a reflected
@@ -58,6 +60,9 @@ module rse_elastic_buffer
   assign write_enable = write_request && !lap;
 
   // advance the write slot and pointer
+  // The wake toggle is the parity of the Gray pointer, registered on the
+  // same edge, so it flips with every pointer step and tells the core_clk
+  // root that an entry is on its way while the core side is stopped.
   logic [EB_DEPTH-1:0] write_slot;
   pointer_t write_gray;
 
@@ -66,12 +71,14 @@ module rse_elastic_buffer
       write_slot <= EB_DEPTH'(1);
       write_count <= pointer_t'(FIRST);
       write_gray <= gray(pointer_t'(FIRST));
+      wake_toggle <= ^gray(pointer_t'(FIRST));
     end else begin
       if (write_enable) begin
         write_slot <= {write_slot[EB_DEPTH-2:0], write_slot[EB_DEPTH-1]};
         write_count <= advance(write_count);
       end
       write_gray <= gray(write_count);
+      wake_toggle <= ^gray(write_count);
     end
   end
 
@@ -188,5 +195,12 @@ module rse_elastic_buffer
   end
 
   assign rd_entry = {popped_flags, popped_payload};
+
+  // Keep the core side clocked while an entry is visible or an overflow
+  // is being taken. A pointer step still inside the synchronizer is not
+  // looked at, because its first flop must feed nothing but the second.
+  // The pending wake toggle at the root and the two hold cycles of the
+  // branch enable cover the two synchronizer edges instead.
+  assign working = !empty || full || overflow;
 
 endmodule

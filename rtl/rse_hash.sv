@@ -12,7 +12,8 @@ module rse_hash
   input  logic                  tuple_start,
   input  logic                  tuple_done,
   output logic                  hash_valid,
-  output logic [31:0]           hash
+  output logic [31:0]           hash,
+  output logic                  busy
 );
 
   localparam int WORDS = TUPLE_BITS / 32;
@@ -55,21 +56,21 @@ module rse_hash
     end
   end
 
-  // Keep busy set when start and done meet while a frame is open, because
-  // one frame then ends as the next begins. With no frame open they are a
-  // frame of one beat.
-  logic busy;
+  // Keep the frame open when start and done meet while a frame is open,
+  // because one frame then ends as the next begins. With no frame open they
+  // are a frame of one beat.
+  logic frame_open;
   logic start_q;
   logic done_q;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      busy <= 1'b0;
+      frame_open <= 1'b0;
       start_q <= 1'b0;
       done_q <= 1'b0;
       hash_valid <= 1'b0;
     end else begin
-      busy <= (tuple_start && busy) || (!tuple_done && (tuple_start || busy));
+      frame_open <= (tuple_start && frame_open) || (!tuple_done && (tuple_start || frame_open));
       start_q <= tuple_start;
       done_q <= tuple_done;
       hash_valid <= done_q;
@@ -85,7 +86,7 @@ module rse_hash
 
   rse_clock_gate #(.CLONES(STAGE_CLONES)) u_stage_gate (
     .clk     (core_clk),
-    .enable  (tuple_start || busy || core_rst),
+    .enable  (tuple_start || frame_open || core_rst),
     .scan_en (scan_en),
     .gclk    (stage_clk)
   );
@@ -121,6 +122,15 @@ module rse_hash
     end else begin
       hash <= hash ^ fold;
     end
+  end
+
+  // register the busy flag for the branch clock
+  logic strobes;
+
+  assign strobes = (tuple_load != '0) || tuple_start || tuple_done;
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || strobes || frame_open || start_q || done_q || hash_valid;
   end
 
 endmodule

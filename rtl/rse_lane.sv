@@ -15,8 +15,10 @@ module rse_lane
   output logic                   rd_valid,
   output logic [ENTRY_BITS-1:0]  rd_entry,
   input  logic                   rd_pop,
-  output logic                   ev_sync_error,
-  output logic                   ev_overflow
+  output logic                   ev_overflow,
+  output logic                   error_toggle,
+  output logic                   wake_toggle,
+  output logic                   working
 );
 
   // classify the sync header
@@ -92,8 +94,6 @@ module rse_lane
   end
 
   // toggle on each sync error
-  logic error_toggle;
-
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
       error_toggle <= 1'b0;
@@ -110,34 +110,15 @@ module rse_lane
     .lane_rst      (lane_rst),
     .write_request (write_request),
     .write_entry   (symbol_entry),
+    .wake_toggle   (wake_toggle),
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
     .rd_valid      (rd_valid),
     .rd_entry      (rd_entry),
     .rd_pop        (rd_pop),
-    .overflow      (ev_overflow)
+    .overflow      (ev_overflow),
+    .working       (working)
   );
-
-  // bring sync errors to core_clk
-  logic error_core;
-  logic error_core_q;
-
-  rse_sync #(
-    .WIDTH (1)
-  ) u_error_sync (
-    .clk (core_clk),
-    .d   (error_toggle),
-    .q   (error_core)
-  );
-
-  always_ff @(posedge core_clk) begin
-    error_core_q <= error_core;
-    if (core_rst) begin
-      ev_sync_error <= 1'b0;
-    end else begin
-      ev_sync_error <= error_core ^ error_core_q;
-    end
-  end
 
 endmodule

@@ -11,7 +11,8 @@ module rse_merge
   input  logic [PORTS-1:0]        head_burst,
   output logic [PORTS-1:0]        head_pop,
   output core_beat_t              out_beat,
-  output logic                    out_next
+  output logic                    out_next,
+  output logic                    busy
 );
 
   localparam int DATA_CLONES = 5;
@@ -125,6 +126,11 @@ module rse_merge
 
   // warn of a beat in the next cycle
   assign out_next = popped;
+
+  // register the busy flag for the branch clock
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || (head_valid != 2'b00) || in_burst || popped || out_valid;
+  end
 
   assign out_beat = '{
     valid:  out_valid,

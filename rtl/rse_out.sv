@@ -23,7 +23,8 @@ module rse_out
   output logic [5:0]           m_axis_tdest,
   output logic [7:0]           m_axis_tid,
   output logic [15:0]          m_axis_tuser,
-  input  logic                 m_axis_tready
+  input  logic                 m_axis_tready,
+  output logic                 busy
 );
 
   localparam int RELEASE_BITS = $bits(release_t);
@@ -323,5 +324,18 @@ module rse_out
   assign m_axis_tdest = out_word[SIDE_BITS-2:SIDE_BITS-7];
   assign m_axis_tid = out_word[SIDE_BITS-8:SIDE_BITS-15];
   assign m_axis_tuser = {1'b0, out_word[14:0]};
+
+  // register the busy flag for the branch clock
+  // The credit count covers every beat from its read decision until it
+  // leaves the pins.
+  logic offered;
+  logic moving;
+
+  assign offered = rel_valid || rel_ready || next_valid || current_valid;
+  assign moving = issue_valid || rd_req || read_valid || land_valid_q || pending || (occupied != 3'd0) || m_axis_tvalid || free_valid;
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || offered || moving;
+  end
 
 endmodule

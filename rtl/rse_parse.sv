@@ -13,7 +13,8 @@ module rse_parse
   output logic                  tuple_done,
   output logic                  ev_ipv4,
   output logic                  ev_ipv6,
-  output logic                  ev_other
+  output logic                  ev_other,
+  output logic                  busy
 );
 
   localparam int WORDS = TUPLE_BITS / 32;
@@ -293,6 +294,15 @@ module rse_parse
       ev_ipv6 <= finish && ipv6_seen;
       ev_other <= finish && !ipv4_seen && !ipv6_seen;
     end
+  end
+
+  // register the busy flag for the branch clock
+  logic strobes;
+
+  assign strobes = (tuple_load != '0) || tuple_start || tuple_done || ev_ipv4 || ev_ipv6 || ev_other;
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || in_beat.valid || active || strobes;
   end
 
 endmodule

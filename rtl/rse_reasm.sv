@@ -26,7 +26,9 @@ module rse_reasm
   input  logic                 free_valid,
   input  logic [5:0]           free_slot,
 
-  output logic [8:0]           events
+  output logic [8:0]           events,
+  output logic                 frames_open,
+  output logic                 busy
 );
 
   // admit fragments
@@ -87,6 +89,7 @@ module rse_reasm
   logic [5:0] ring_value;
   logic       ring_apply_next;
   logic [5:0] ring_slot_next;
+  logic       ring_working;
 
   rse_reasm_ring u_ring (
     .core_clk        (core_clk),
@@ -101,7 +104,8 @@ module rse_reasm
     .ring_slot       (ring_slot),
     .ring_value      (ring_value),
     .ring_apply_next (ring_apply_next),
-    .ring_slot_next  (ring_slot_next)
+    .ring_slot_next  (ring_slot_next),
+    .working         (ring_working)
   );
 
   // keep the slot tags
@@ -124,6 +128,7 @@ module rse_reasm
   logic             drop_bad;
   logic             drop_poison;
   logic             drop_aged;
+  logic             tags_working;
 
   rse_reasm_tags u_tags (
     .core_clk            (core_clk),
@@ -165,7 +170,8 @@ module rse_reasm
     .drop_done           (drop_done),
     .drop_bad            (drop_bad),
     .drop_poison         (drop_poison),
-    .drop_aged           (drop_aged)
+    .drop_aged           (drop_aged),
+    .working             (tags_working)
   );
 
   // update the flow records
@@ -190,6 +196,7 @@ module rse_reasm
   logic [7:0]  flow_addr;
   logic [63:0] flow_wdata;
   logic [63:0] flow_rdata;
+  logic        flow_working;
 
   rse_reasm_flow u_flow (
     .core_clk            (core_clk),
@@ -232,7 +239,8 @@ module rse_reasm
     .flow_we             (flow_we),
     .flow_addr           (flow_addr),
     .flow_wdata          (flow_wdata),
-    .flow_rdata          (flow_rdata)
+    .flow_rdata          (flow_rdata),
+    .working             (flow_working)
   );
 
   rse_reasm_ageing u_ageing (
@@ -248,7 +256,8 @@ module rse_reasm
     .scan_pending      (scan_pending),
     .scan_flow         (scan_flow),
     .now               (now),
-    .expired_mask      (expired_mask)
+    .expired_mask      (expired_mask),
+    .frames_open       (frames_open)
   );
 
   // instantiate the memories
@@ -302,6 +311,23 @@ module rse_reasm
       events[EV_DROP_DUPLICATE] <= drop_done && !drop_bad && !drop_aged;
       events[EV_FRAME_ERROR] <= pop && rel_desc.error;
     end
+  end
+
+  // register the busy flag for the branch clock
+  // A slot that waits for a later fragment or for its ring, and a frame
+  // that waits for its next fragment, are left out. Only a fragment, a
+  // ring result or ageing moves them, and the root opens the branch for
+  // ageing while a frame is open and AGE_LIMIT is not 0.
+  logic arriving;
+  logic wanted;
+  logic leaving;
+
+  assign arriving = in_beat.valid || ring_valid || ring_working || tags_working;
+  assign wanted = ((start_ready | drop_ready | release_ready) != '0) || scan_pending || flow_working;
+  assign leaving = (release_count != 3'd0) || (events != '0);
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || arriving || wanted || leaving;
   end
 
 endmodule

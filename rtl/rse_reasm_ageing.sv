@@ -21,7 +21,8 @@ module rse_reasm_ageing
 
   // time in quarters of the age limit
   output logic [3:0]  now,
-  output logic [15:0] expired_mask
+  output logic [15:0] expired_mask,
+  output logic        frames_open
 );
 
   logic [21:0] prescaler;
@@ -94,6 +95,7 @@ module rse_reasm_ageing
   end
 
   assign scan_pending = ageing_on && (scan_left != 9'd0);
+  assign frames_open = open_count != 9'd0;
 
   // mark stamps five quarters old
   always_comb begin

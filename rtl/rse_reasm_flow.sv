@@ -54,7 +54,8 @@ module rse_reasm_flow
   output logic             flow_we,
   output logic [7:0]       flow_addr,
   output logic [63:0]      flow_wdata,
-  input  logic [63:0]      flow_rdata
+  input  logic [63:0]      flow_rdata,
+  output logic             working
 );
 
   localparam int RELEASE_DEPTH = 4;
@@ -419,5 +420,8 @@ module rse_reasm_flow
   assign pending_before = pending_before_q;
   assign pending_after = pending_after_q;
   assign count_update_next = update_valid;
+
+  // count the flow clear, a fresh start waiting and every access in flight
+  assign working = clear_active || fresh_q || pick_valid || update_valid || write_valid || command_valid || push_q || count_q;
 
 endmodule

@@ -19,7 +19,8 @@ module rse_reasm_ring (
   output logic [5:0] ring_slot,
   output logic [5:0] ring_value,
   output logic       ring_apply_next,
-  output logic [5:0] ring_slot_next
+  output logic [5:0] ring_slot_next,
+  output logic       working
 );
 
   localparam int DEPTH = 4;
@@ -100,5 +101,8 @@ module rse_reasm_ring (
     ring_slot <= ring_slot_next;
     ring_value <= ring;
   end
+
+  // count a push on its way in, a queued entry and a result on its way out
+  assign working = push_q || (count != 3'd0) || ring_apply;
 
 endmodule

@@ -55,7 +55,8 @@ module rse_reasm_tags
   output logic         drop_done,
   output logic         drop_bad,
   output logic         drop_poison,
-  output logic         drop_aged
+  output logic         drop_aged,
+  output logic         working
 );
 
   localparam int GROUP = 4;
@@ -358,5 +359,9 @@ module rse_reasm_tags
   assign drop_bad = tag[dead_slot_q].bad;
   assign drop_poison = tag[dead_slot_q].poison;
   assign drop_aged = tag[dead_slot_q].aged;
+
+  // count the tag events registered for the next edge, and a dead slot
+  // about to be freed
+  assign working = alloc_q || end_q || free_q || dead_q || dead_pick;
 
 endmodule

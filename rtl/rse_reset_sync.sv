@@ -3,7 +3,8 @@
 module rse_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic [1:0] async_stage;
@@ -24,6 +25,10 @@ module rse_reset_sync (
     sync_stage <= {sync_stage[0], !async_stage[1]};
   end
 
+  // The first plain flop leads the reset by one edge. Branch clock enables
+  // take it from there, so that a stopped branch passes the first edge at
+  // which its registers see the reset.
   assign rst = sync_stage[1];
+  assign rst_early = sync_stage[0];
 
 endmodule

@@ -13,7 +13,8 @@ module rse_rss (
   input  logic [7:0]  tbl_addr,
   input  logic [31:0] tbl_wdata,
   output logic        tbl_ack,
-  output logic [31:0] tbl_rdata
+  output logic [31:0] tbl_rdata,
+  output logic        busy
 );
 
   // track the table request
@@ -135,6 +136,19 @@ module rse_rss (
     end else begin
       tbl_rdata <= ram_rdata;
     end
+  end
+
+  // register the busy flag for the branch clock
+  // A table access counts from the request toggle until the acknowledge
+  // toggles, and a lookup until ring_valid has fallen.
+  logic lookup;
+  logic access;
+
+  assign lookup = hash_valid || lookup_q || ring_valid;
+  assign access = (tbl_req != request_q) || fetch_q || ready_q || reply_q;
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || lookup || access;
   end
 
 endmodule

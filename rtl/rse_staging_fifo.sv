@@ -21,7 +21,8 @@ module rse_staging_fifo
   output logic                       head_valid,
   output core_beat_t                 head_beat,
   output logic                       head_burst,
-  input  logic                       head_pop
+  input  logic                       head_pop,
+  output logic                       working
 );
 
   localparam int PAIRS = STAGE_DEPTH / 2;
@@ -232,6 +233,9 @@ module rse_staging_fifo
       popped_data = popped_data | (pair[j] & {PAIR_BITS{popped_pair[j]}});
     end
   end
+
+  // count pairs held or on their way in, and a beat on its way out
+  assign working = (taken != '0) || token_q || tag_write || burst_done_q || popped;
 
   assign head_beat = '{
     valid:  popped,

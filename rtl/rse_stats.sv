@@ -11,7 +11,9 @@ module rse_stats
   input  logic [4:0]        cnt_addr,
   output logic              cnt_ack,
   output logic [31:0]       cnt_rdata,
-  input  logic              cnt_clear
+  input  logic              cnt_clear,
+  output logic              clear_pending,
+  output logic              busy
 );
 
   // register events, clear and read
@@ -109,5 +111,18 @@ module rse_stats
       cnt_ack <= !cnt_ack;
     end
   end
+
+  // register the busy flag for the branch clock
+  logic counting;
+  logic serving;
+
+  assign counting = (events != '0) || (event_q != '0);
+  assign serving = clear_now || clear_q || read_now || read_q;
+
+  always_ff @(posedge core_clk) begin
+    busy <= core_rst || counting || serving;
+  end
+
+  assign clear_pending = clear_now;
 
 endmodule

@@ -68,11 +68,14 @@ module rse_top
   // clock and reset nets
   logic cfg_clk;
   logic core_rst;
+  logic core_rst_early;
   logic cfg_rst;
+  logic cfg_rst_early;
   logic [LANES-1:0] lane_clk;
   logic [LANES-1:0] lane_rst_n;
   logic [LANES-1:0] lane_rst;
   logic [LANES-1:0] lane_core_rst;
+  logic [LANES-1:0] lane_core_rst_early;
 
   assign lane_clk = {lane3_clk, lane2_clk, lane1_clk, lane0_clk};
   assign lane_rst_n = {lane3_rst_n, lane2_rst_n, lane1_rst_n, lane0_rst_n};
@@ -81,24 +84,124 @@ module rse_top
   assign scan_out = '0;
 
   rse_rst u_rst (
-    .core_clk      (core_clk),
-    .cfg_clk       (cfg_clk),
-    .lane_clk      (lane_clk),
-    .core_rst_n    (core_rst_n),
-    .cfg_rst_n     (cfg_rst_n),
-    .lane_rst_n    (lane_rst_n),
-    .core_rst      (core_rst),
-    .cfg_rst       (cfg_rst),
-    .lane_rst      (lane_rst),
-    .lane_core_rst (lane_core_rst)
+    .core_clk            (core_clk),
+    .cfg_clk             (cfg_clk),
+    .lane_clk            (lane_clk),
+    .core_rst_n          (core_rst_n),
+    .cfg_rst_n           (cfg_rst_n),
+    .lane_rst_n          (lane_rst_n),
+    .core_rst            (core_rst),
+    .core_rst_early      (core_rst_early),
+    .cfg_rst             (cfg_rst),
+    .cfg_rst_early       (cfg_rst_early),
+    .lane_rst            (lane_rst),
+    .lane_core_rst       (lane_core_rst),
+    .lane_core_rst_early (lane_core_rst_early)
   );
 
   rse_clk u_clk (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .scan_mode   (scan_mode),
-    .cfg_clk     (cfg_clk),
-    .cfg_clk_out (cfg_clk_out)
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .scan_mode      (scan_mode),
+    .cfg_clk        (cfg_clk),
+    .cfg_clk_out    (cfg_clk_out)
+  );
+
+  // branch gates of core_clk
+  localparam int BRANCH_BOND0 = 0;
+  localparam int BRANCH_BOND1 = 1;
+  localparam int BRANCH_MERGE = 2;
+  localparam int BRANCH_PARSE = 3;
+  localparam int BRANCH_HASH = 4;
+  localparam int BRANCH_RSS = 5;
+  localparam int BRANCH_REASM = 6;
+  localparam int BRANCH_BANKS = 7;
+  localparam int BRANCH_OUT = 8;
+  localparam int BRANCH_STATS = 9;
+  localparam int BRANCHES = 10;
+
+  logic [BRANCHES-1:0] branch_enable;
+  logic [BRANCHES-1:0] branch_clk;
+
+  rse_clock_gate u_branch_bond0 (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_BOND0]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_BOND0])
+  );
+
+  rse_clock_gate u_branch_bond1 (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_BOND1]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_BOND1])
+  );
+
+  rse_clock_gate u_branch_merge (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_MERGE]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_MERGE])
+  );
+
+  rse_clock_gate u_branch_parse (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_PARSE]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_PARSE])
+  );
+
+  rse_clock_gate u_branch_hash (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_HASH]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_HASH])
+  );
+
+  rse_clock_gate u_branch_rss (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_RSS]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_RSS])
+  );
+
+  rse_clock_gate u_branch_reasm (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_REASM]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_REASM])
+  );
+
+  rse_clock_gate u_branch_banks (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_BANKS]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_BANKS])
+  );
+
+  rse_clock_gate u_branch_out (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_OUT]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_OUT])
+  );
+
+  rse_clock_gate u_branch_stats (
+    .clk     (core_clk),
+    .enable  (branch_enable[BRANCH_STATS]),
+    .scan_en (scan_en),
+    .gclk    (branch_clk[BRANCH_STATS])
+  );
+
+  // branch gate of cfg_clk
+  logic cfg_enable;
+  logic cfg_branch_clk;
+
+  rse_clock_gate u_branch_cfg (
+    .clk     (cfg_clk),
+    .enable  (cfg_enable),
+    .scan_en (scan_en),
+    .gclk    (cfg_branch_clk)
   );
 
   // configuration nets
@@ -126,8 +229,10 @@ module rse_top
   logic [LANES-1:0] rd_valid;
   logic [LANES-1:0][ENTRY_BITS-1:0] rd_entry;
   logic [LANES-1:0] rd_pop;
-  logic [LANES-1:0] ev_sync_error;
   logic [LANES-1:0] ev_overflow;
+  logic [LANES-1:0] error_toggle;
+  logic [LANES-1:0] wake_toggle;
+  logic [LANES-1:0] lane_working;
 
   assign lane_data[0] = lane0_data;
   assign lane_data[1] = lane1_data;
@@ -140,14 +245,16 @@ module rse_top
     .lane_rst   (lane_rst[0]),
     .lane_data  (lane_data[0]),
     .lane_valid (lane_valid[0]),
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_BOND0]),
     .core_rst   (lane_core_rst[0]),
     .scan_en    (scan_en),
     .rd_valid   (rd_valid[0]),
     .rd_entry   (rd_entry[0]),
     .rd_pop     (rd_pop[0]),
-    .ev_sync_error (ev_sync_error[0]),
-    .ev_overflow   (ev_overflow[0])
+    .ev_overflow   (ev_overflow[0]),
+    .error_toggle  (error_toggle[0]),
+    .wake_toggle   (wake_toggle[0]),
+    .working       (lane_working[0])
   );
 
   rse_lane #(.EB_DEPTH(EB_DEPTH)) u_lane1 (
@@ -155,14 +262,16 @@ module rse_top
     .lane_rst   (lane_rst[1]),
     .lane_data  (lane_data[1]),
     .lane_valid (lane_valid[1]),
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_BOND0]),
     .core_rst   (lane_core_rst[1]),
     .scan_en    (scan_en),
     .rd_valid   (rd_valid[1]),
     .rd_entry   (rd_entry[1]),
     .rd_pop     (rd_pop[1]),
-    .ev_sync_error (ev_sync_error[1]),
-    .ev_overflow   (ev_overflow[1])
+    .ev_overflow   (ev_overflow[1]),
+    .error_toggle  (error_toggle[1]),
+    .wake_toggle   (wake_toggle[1]),
+    .working       (lane_working[1])
   );
 
   rse_lane #(.EB_DEPTH(EB_DEPTH)) u_lane2 (
@@ -170,14 +279,16 @@ module rse_top
     .lane_rst   (lane_rst[2]),
     .lane_data  (lane_data[2]),
     .lane_valid (lane_valid[2]),
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_BOND1]),
     .core_rst   (lane_core_rst[2]),
     .scan_en    (scan_en),
     .rd_valid   (rd_valid[2]),
     .rd_entry   (rd_entry[2]),
     .rd_pop     (rd_pop[2]),
-    .ev_sync_error (ev_sync_error[2]),
-    .ev_overflow   (ev_overflow[2])
+    .ev_overflow   (ev_overflow[2]),
+    .error_toggle  (error_toggle[2]),
+    .wake_toggle   (wake_toggle[2]),
+    .working       (lane_working[2])
   );
 
   rse_lane #(.EB_DEPTH(EB_DEPTH)) u_lane3 (
@@ -185,14 +296,16 @@ module rse_top
     .lane_rst   (lane_rst[3]),
     .lane_data  (lane_data[3]),
     .lane_valid (lane_valid[3]),
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_BOND1]),
     .core_rst   (lane_core_rst[3]),
     .scan_en    (scan_en),
     .rd_valid   (rd_valid[3]),
     .rd_entry   (rd_entry[3]),
     .rd_pop     (rd_pop[3]),
-    .ev_sync_error (ev_sync_error[3]),
-    .ev_overflow   (ev_overflow[3])
+    .ev_overflow   (ev_overflow[3]),
+    .error_toggle  (error_toggle[3]),
+    .wake_toggle   (wake_toggle[3]),
+    .working       (lane_working[3])
   );
 
   // port bonding and merge
@@ -204,9 +317,11 @@ module rse_top
   logic [PORTS-1:0] ev_abort;
   core_beat_t core_beat;
   logic core_beat_next;
+  logic [PORTS-1:0] bond_busy;
+  logic merge_busy;
 
   rse_bond #(.PORT(1'b0), .EB_DEPTH(EB_DEPTH)) u_bond0 (
-    .core_clk      (core_clk),
+    .core_clk      (branch_clk[BRANCH_BOND0]),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
     .hold          (!core_ready),
@@ -215,17 +330,19 @@ module rse_top
     .rd_entry      (rd_entry[1:0]),
     .rd_pop        (rd_pop[1:0]),
     .overflow      (ev_overflow[1:0]),
+    .lane_working  (lane_working[1:0]),
     .head_valid    (head_valid[0]),
     .head_beat     (head_beat[0]),
     .head_burst    (head_burst[0]),
     .head_pop      (head_pop[0]),
     .aligned       (port_aligned[0]),
     .ev_bad_header (ev_bad_header[0]),
-    .ev_abort      (ev_abort[0])
+    .ev_abort      (ev_abort[0]),
+    .busy          (bond_busy[0])
   );
 
   rse_bond #(.PORT(1'b1), .EB_DEPTH(EB_DEPTH)) u_bond1 (
-    .core_clk      (core_clk),
+    .core_clk      (branch_clk[BRANCH_BOND1]),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
     .hold          (!core_ready),
@@ -234,17 +351,19 @@ module rse_top
     .rd_entry      (rd_entry[3:2]),
     .rd_pop        (rd_pop[3:2]),
     .overflow      (ev_overflow[3:2]),
+    .lane_working  (lane_working[3:2]),
     .head_valid    (head_valid[1]),
     .head_beat     (head_beat[1]),
     .head_burst    (head_burst[1]),
     .head_pop      (head_pop[1]),
     .aligned       (port_aligned[1]),
     .ev_bad_header (ev_bad_header[1]),
-    .ev_abort      (ev_abort[1])
+    .ev_abort      (ev_abort[1]),
+    .busy          (bond_busy[1])
   );
 
   rse_merge u_merge (
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_MERGE]),
     .core_rst   (core_rst),
     .scan_en    (scan_en),
     .head_valid (head_valid),
@@ -252,7 +371,8 @@ module rse_top
     .head_burst (head_burst),
     .head_pop   (head_pop),
     .out_beat   (core_beat),
-    .out_next   (core_beat_next)
+    .out_next   (core_beat_next),
+    .busy       (merge_busy)
   );
 
   // parse, hash and ring lookup
@@ -267,9 +387,12 @@ module rse_top
   logic ev_ipv4;
   logic ev_ipv6;
   logic ev_other;
+  logic parse_busy;
+  logic hash_busy;
+  logic rss_busy;
 
   rse_parse u_parse (
-    .core_clk    (core_clk),
+    .core_clk    (branch_clk[BRANCH_PARSE]),
     .core_rst    (core_rst),
     .scan_en     (scan_en),
     .in_beat     (core_beat),
@@ -279,11 +402,12 @@ module rse_top
     .tuple_done  (tuple_done),
     .ev_ipv4     (ev_ipv4),
     .ev_ipv6     (ev_ipv6),
-    .ev_other    (ev_other)
+    .ev_other    (ev_other),
+    .busy        (parse_busy)
   );
 
   rse_hash u_hash (
-    .core_clk    (core_clk),
+    .core_clk    (branch_clk[BRANCH_HASH]),
     .core_rst    (core_rst),
     .scan_en     (scan_en),
     .key         (key),
@@ -292,11 +416,12 @@ module rse_top
     .tuple_start (tuple_start),
     .tuple_done  (tuple_done),
     .hash_valid  (hash_valid),
-    .hash        (hash)
+    .hash        (hash),
+    .busy        (hash_busy)
   );
 
   rse_rss u_rss (
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_RSS]),
     .core_rst   (core_rst),
     .scan_en    (scan_en),
     .hash_valid (hash_valid),
@@ -308,7 +433,8 @@ module rse_top
     .tbl_addr   (tbl_addr),
     .tbl_wdata  (tbl_wdata),
     .tbl_ack    (tbl_ack),
-    .tbl_rdata  (tbl_rdata)
+    .tbl_rdata  (tbl_rdata),
+    .busy       (rss_busy)
   );
 
   // reassembly, data banks and output
@@ -327,9 +453,13 @@ module rse_top
   logic free_valid;
   logic [5:0] free_slot;
   logic [8:0] reasm_events;
+  logic frames_open;
+  logic reasm_busy;
+  logic banks_busy;
+  logic out_busy;
 
   rse_reasm u_reasm (
-    .core_clk   (core_clk),
+    .core_clk   (branch_clk[BRANCH_REASM]),
     .core_rst   (core_rst),
     .scan_en    (scan_en),
     .enable     (ctrl_enable),
@@ -347,11 +477,13 @@ module rse_top
     .rel_desc   (rel_desc),
     .free_valid (free_valid),
     .free_slot  (free_slot),
-    .events     (reasm_events)
+    .events     (reasm_events),
+    .frames_open (frames_open),
+    .busy       (reasm_busy)
   );
 
   rse_banks u_banks (
-    .core_clk      (core_clk),
+    .core_clk      (branch_clk[BRANCH_BANKS]),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
     .wr_next       (core_beat_next),
@@ -363,11 +495,12 @@ module rse_top
     .rd_slot       (rd_slot),
     .rd_beat       (rd_beat),
     .rd_data_valid (rd_data_valid),
-    .rd_data       (rd_data)
+    .rd_data       (rd_data),
+    .busy          (banks_busy)
   );
 
   rse_out u_out (
-    .core_clk      (core_clk),
+    .core_clk      (branch_clk[BRANCH_OUT]),
     .core_rst      (core_rst),
     .scan_en       (scan_en),
     .rel_valid     (rel_valid),
@@ -387,10 +520,16 @@ module rse_top
     .m_axis_tdest  (m_axis_tdest),
     .m_axis_tid    (m_axis_tid),
     .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tready (m_axis_tready)
+    .m_axis_tready (m_axis_tready),
+    .busy          (out_busy)
   );
 
   // configuration and counters
+  logic [LANES-1:0] sync_error;
+  logic cfg_busy;
+  logic stats_busy;
+  logic clear_pending;
+
   assign events[EV_DROP_DUPLICATE:EV_FRAG_IN] = reasm_events[7:0];
   assign events[EV_FRAME_ERROR] = reasm_events[8];
   assign events[EV_PARSE_IPV4] = ev_ipv4;
@@ -398,11 +537,11 @@ module rse_top
   assign events[EV_PARSE_OTHER] = ev_other;
   assign events[EV_BAD_HEADER_P1:EV_BAD_HEADER_P0] = ev_bad_header;
   assign events[EV_ABORT_P1:EV_ABORT_P0] = ev_abort;
-  assign events[EV_SYNC_ERROR_L0 +: LANES] = ev_sync_error;
+  assign events[EV_SYNC_ERROR_L0 +: LANES] = sync_error;
   assign events[EV_OVERFLOW_L0 +: LANES] = ev_overflow;
 
   rse_cfg u_cfg (
-    .cfg_clk        (cfg_clk),
+    .cfg_clk        (cfg_branch_clk),
     .cfg_rst        (cfg_rst),
     .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -437,11 +576,12 @@ module rse_top
     .cnt_addr       (cnt_addr),
     .cnt_ack        (cnt_ack),
     .cnt_rdata      (cnt_rdata),
-    .cnt_clear      (cnt_clear)
+    .cnt_clear      (cnt_clear),
+    .busy           (cfg_busy)
   );
 
   rse_stats u_stats (
-    .core_clk  (core_clk),
+    .core_clk  (branch_clk[BRANCH_STATS]),
     .core_rst  (core_rst),
     .scan_en   (scan_en),
     .events    (events),
@@ -449,7 +589,128 @@ module rse_top
     .cnt_addr  (cnt_addr),
     .cnt_ack   (cnt_ack),
     .cnt_rdata (cnt_rdata),
-    .cnt_clear (cnt_clear)
+    .cnt_clear (cnt_clear),
+    .clear_pending (clear_pending),
+    .busy      (stats_busy)
   );
+
+  // synchronize the lane events at the root
+  // The wake and sync error toggles cross on the always-on branch, so that
+  // a lane write or a sync error is seen while every branch is stopped.
+  logic [LANES-1:0] wake_core;
+  logic [LANES-1:0] error_core;
+
+  rse_sync #(
+    .WIDTH (LANES)
+  ) u_wake_sync (
+    .clk (core_clk),
+    .d   (wake_toggle),
+    .q   (wake_core)
+  );
+
+  rse_sync #(
+    .WIDTH (LANES)
+  ) u_error_sync (
+    .clk (core_clk),
+    .d   (error_toggle),
+    .q   (error_core)
+  );
+
+  // Copy each synchronized toggle on the branch that takes its event. The
+  // two differ from the moment the event reaches the root until that
+  // branch has run an edge, so the event stays pending as a level.
+  logic [LANES-1:0] wake_pending;
+  logic [LANES-1:0] error_taken;
+  logic [LANES-1:0] error_pending;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_wake
+    logic [1:0] taken;
+
+    always_ff @(posedge branch_clk[BRANCH_BOND0 + p]) begin
+      taken <= wake_core[2*p +: 2];
+    end
+
+    assign wake_pending[2*p +: 2] = wake_core[2*p +: 2] ^ taken;
+  end
+
+  always_ff @(posedge branch_clk[BRANCH_STATS]) begin
+    error_taken <= error_core;
+  end
+
+  assign error_pending = error_core ^ error_taken;
+
+  // A lane reset may flip its toggle back, so a difference on a lane in
+  // reset is not counted. The reset keeps the counters' branch open until
+  // the copy has followed.
+  assign sync_error = error_pending & ~lane_core_rst;
+
+  // collect the flags of each branch and the units that feed it
+  logic flags_merge;
+  logic flags_parse;
+  logic flags_hash;
+  logic flags_rss;
+  logic flags_tail;
+  logic flags_core;
+
+  assign flags_merge = merge_busy || (bond_busy != '0);
+  assign flags_parse = parse_busy || flags_merge;
+  assign flags_hash = hash_busy || flags_parse;
+  assign flags_rss = rss_busy || flags_hash;
+  assign flags_tail = reasm_busy || banks_busy || out_busy || flags_rss;
+  assign flags_core = stats_busy || flags_tail;
+
+  // add the root terms
+  // Reassembly, the banks and the output pass slots, reads and frees
+  // around a loop, so their three branches take one term.
+  logic [BRANCHES-1:0] branch_term;
+  logic table_pending;
+  logic counter_pending;
+  logic ageing_open;
+
+  assign table_pending = tbl_req != tbl_ack;
+  assign counter_pending = (cnt_req != cnt_ack) || clear_pending;
+  assign ageing_open = frames_open && (age_limit != '0);
+
+  assign branch_term[BRANCH_BOND0] = bond_busy[0] || (wake_pending[1:0] != '0) || (lane_core_rst_early[1:0] != '0) || core_rst_early;
+  assign branch_term[BRANCH_BOND1] = bond_busy[1] || (wake_pending[3:2] != '0) || (lane_core_rst_early[3:2] != '0) || core_rst_early;
+  assign branch_term[BRANCH_MERGE] = flags_merge || core_rst_early;
+  assign branch_term[BRANCH_PARSE] = flags_parse || core_rst_early;
+  assign branch_term[BRANCH_HASH] = flags_hash || core_rst_early;
+  assign branch_term[BRANCH_RSS] = flags_rss || table_pending || core_rst_early;
+  assign branch_term[BRANCH_REASM] = flags_tail || ageing_open || core_rst_early;
+  assign branch_term[BRANCH_BANKS] = branch_term[BRANCH_REASM];
+  assign branch_term[BRANCH_OUT] = branch_term[BRANCH_REASM];
+  assign branch_term[BRANCH_STATS] = flags_core || (error_pending != '0) || counter_pending || (lane_core_rst_early != '0) || core_rst_early;
+
+  // hold each core_clk branch open for two more edges
+  // The always-on registers take the root clock with no cell in front. A
+  // gate with its enable tied high would pass no rising edge in OpenSTA,
+  // whose kit view drops the unconditional clock arc once the enable
+  // condition is a constant 1, and the flow removes a plain buffer.
+  logic [BRANCHES-1:0] hold_first;
+  logic [BRANCHES-1:0] hold_second;
+
+  always_ff @(posedge core_clk) begin
+    hold_first <= branch_term;
+    hold_second <= hold_first;
+  end
+
+  assign branch_enable = branch_term | hold_first | hold_second;
+
+  // open the cfg branch
+  // The slave clears its request toggles while core_ready is low, so the
+  // branch stays open then.
+  logic cfg_term;
+  logic cfg_hold_first;
+  logic cfg_hold_second;
+
+  assign cfg_term = cfg_busy || s_axil_awvalid || s_axil_wvalid || s_axil_arvalid || !core_ready || cfg_rst_early;
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_hold_first <= cfg_term;
+    cfg_hold_second <= cfg_hold_first;
+  end
+
+  assign cfg_enable = cfg_term || cfg_hold_first || cfg_hold_second;
 
 endmodule

@@ -114,7 +114,12 @@ reason = "the Gray-coded read pointer of each elastic buffer crosses from core_c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.error_toggle*"]
-reason = "each lane's sync-error event crosses to core_clk as a toggle"
+reason = "each lane's sync-error event crosses to a two-flop synchronizer at the core_clk root as a toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_buffer.wake_toggle*"]
+reason = "each lane's wake toggle, the parity of its Gray write pointer, crosses to a two-flop synchronizer at the core_clk root so that a lane write opens the bonding branch"
 
 [[crossing]]
 scheme = "qualified"

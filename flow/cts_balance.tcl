@@ -1,0 +1,288 @@
+# Branch balance at the core_clk root
+
+set block [ord::get_db_block]
+set root [$block findNet $::rse_core_root]
+
+# Return the STA pin of an odb pin. Names in the database keep the
+# escapes of the netlist, as STA patterns need them.
+proc rse_sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "balance: no timing pin for $name"
+  }
+  return $pin
+}
+
+# Return the late rising arrival at an odb pin, in ps
+proc rse_arrival {iterm} {
+  return [get_property [rse_sta_pin $iterm] arrival_max_rise]
+}
+
+# Return 1 for a clock buffer or inverter
+proc rse_is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+# Return the output pin of an instance
+proc rse_output {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# Return the clock input pin of a buffer or gate
+proc rse_clock_input {inst} {
+  foreach name {A CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} {
+      return $pin
+    }
+  }
+  error "balance: [$inst getName] has no clock input"
+}
+
+# Collect the register clock pins below a net, through buffers and gates
+proc rse_registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[rse_is_buffer $inst] || [string match ICG* [$master getName]]} {
+        if {[$pin getMTerm] ne [[rse_clock_input $inst] getMTerm]} continue
+        set out [rse_output $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      } elseif {[$master isSequential]} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+# Walk the root chains: every net reached from the root through buffers
+# alone is a tap, and every gate clock pin on a tap starts a group
+proc rse_root_walk {root} {
+  set taps [list $root]
+  set gates {}
+  set root_registers {}
+  set parent [dict create]
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match ICG* [$master getName]]} {
+        lappend gates $pin
+      } elseif {[rse_is_buffer $inst]} {
+        set out [[rse_output $inst] getNet]
+        if {$out eq "NULL"} continue
+        dict set parent [$out getName] [$net getName]
+        lappend taps $out
+        lappend nets $out
+      } elseif {[$master isSequential] && $inst ne $::rse_divider} {
+        lappend root_registers $pin
+      }
+    }
+  }
+  return [list $taps $gates $root_registers $parent]
+}
+
+# Return the input pin of the buffer that drives every root register,
+# the lowest one that they share
+proc rse_register_tree_input {registers parent root} {
+  set common {}
+  foreach pin $registers {
+    set chain {}
+    set name [[$pin getNet] getName]
+    while {$name ne [$root getName]} {
+      set chain [linsert $chain 0 $name]
+      set name [dict get $parent $name]
+    }
+    if {$common eq ""} {
+      set common $chain
+      continue
+    }
+    set length 0
+    while {$length < [llength $common] && $length < [llength $chain]
+           && [lindex $common $length] eq [lindex $chain $length]} {
+      incr length
+    }
+    set common [lrange $common 0 [expr {$length - 1}]]
+  }
+  if {![llength $common]} {
+    return NULL
+  }
+  set net [[ord::get_db_block] findNet [lindex $common end]]
+  return [rse_clock_input [[$net getFirstOutput] getInst]]
+}
+
+# Remove chain buffers whose output drives nothing, until none is left
+proc rse_remove_dangling {root} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    lassign [rse_root_walk $root] taps
+    foreach net $taps {
+      if {$net eq $root} continue
+      set loads 0
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+      break
+    }
+  }
+  return $removed
+}
+
+# Read the register arrivals once per pass
+proc rse_register_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set arrivals [string map {\\ ""} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Return each group at the root as a list of its input pin, the offset of
+# the middle of its registers from that pin, the wire delay from its tap,
+# and its earliest and latest register, with the taps and their arrivals
+proc rse_groups {root} {
+  lassign [rse_root_walk $root] taps gates root_registers parent
+  set arrivals [rse_register_arrivals]
+  set register_input [rse_register_tree_input $root_registers $parent $root]
+  if {$register_input eq "NULL"} {
+    error "balance: the root registers share no buffer below the root"
+  }
+  set groups {}
+  foreach input [concat $gates [list $register_input]] {
+    set out [[rse_output [$input getInst]] getNet]
+    set low ""
+    set high ""
+    foreach pin [rse_registers_below $out] {
+      set name [string map {\\ ""} [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      if {![dict exists $arrivals $name]} continue
+      set arrival [dict get $arrivals $name]
+      if {$low eq "" || $arrival < $low} { set low $arrival }
+      if {$high eq "" || $arrival > $high} { set high $arrival }
+    }
+    if {$low eq ""} continue
+    set driver [[$input getNet] getFirstOutput]
+    set tap_arrival [expr {$driver eq "NULL" ? 0.0 : [rse_arrival $driver]}]
+    set wire [expr {[rse_arrival $input] - $tap_arrival}]
+    set offset [expr {($low + $high) / 2.0 - [rse_arrival $input]}]
+    lappend groups [list $input $offset $wire $low $high]
+  }
+
+  # Only the nets above some group are taps, which keeps every group off
+  # the tree of the root registers. The root net itself is no tap, since
+  # its driver is the input model of the port and not a tree buffer.
+  set ancestors [dict create]
+  foreach group $groups {
+    set name [[[lindex $group 0] getNet] getName]
+    while {$name ne [$root getName]} {
+      dict set ancestors $name 1
+      set name [dict get $parent $name]
+    }
+  }
+  set tap_arrivals {}
+  foreach net $taps {
+    if {![dict exists $ancestors [$net getName]]} continue
+    lappend tap_arrivals [list $net [rse_arrival [$net getFirstOutput]]]
+  }
+  return [list $groups $tap_arrivals]
+}
+
+# Balance the groups at the root
+# The tree builder pads each group at the root, the branch gates and the
+# tree of the root registers, with a delay chain sized by its own
+# arrivals, which left the root registers about 90 ps after the branches
+# on run 19. Each group takes its clock from the tap of the root chains
+# that brings the middle of its registers nearest one common arrival. One
+# group moves at a time, the one furthest from that arrival that a tap
+# brings nearer, and the tree is timed again after each move, since a
+# moved pin changes the load and wire of its old and new tap. The common
+# arrival is the earliest that the slowest group reaches from the earliest
+# tap, and it only rises as the early taps take more load. A group never
+# goes back to a tap that it has left, since the expected
+# arrival on a distant tap can be wrong by the wire, and two such taps
+# would take turns.
+set margin 5.0
+set target ""
+set left [dict create]
+for {set step 1} {$step <= 30} {incr step} {
+  lassign [rse_groups $root] groups tap_arrivals
+  set earliest [lindex [lsort -real -index 1 $tap_arrivals] 0 1]
+  foreach group $groups {
+    lassign $group input offset wire
+    set reach [expr {$earliest + $wire + $offset}]
+    if {$target eq "" || $reach > $target} {
+      set target $reach
+    }
+  }
+  set first ""
+  set last ""
+  set worst ""
+  foreach group $groups {
+    lassign $group input offset wire low high
+    set first [expr {$first eq "" ? $low : min($first, $low)}]
+    set last [expr {$last eq "" ? $high : max($last, $high)}]
+    set error [expr {abs(($low + $high) / 2.0 - $target)}]
+    if {$error <= $margin} continue
+    set best NULL
+    set best_error $error
+    set name [[$input getInst] getName]
+    foreach entry $tap_arrivals {
+      lassign $entry net arrival
+      if {[dict exists $left $name [$net getName]]} continue
+      set moved_error [expr {abs($arrival + $wire + $offset - $target)}]
+      if {$moved_error < $best_error - $margin} {
+        set best $net
+        set best_error $moved_error
+      }
+    }
+    if {$best eq "NULL"} continue
+    if {$worst eq "" || $error > [lindex $worst 1]} {
+      set worst [list $input $error $best $best_error]
+    }
+  }
+  puts [format "balance: step %d, target %.1f ps, registers %.1f to %.1f ps" $step $target $first $last]
+  if {$worst eq ""} break
+  lassign $worst input error best best_error
+  dict set left [[$input getInst] getName] [[$input getNet] getName] 1
+  $input disconnect
+  $input connect $best
+  set removed [rse_remove_dangling $root]
+  puts [format "balance: step %d, %s from %.1f to an expected %.1f ps off the target on %s, %d chain buffers removed" \
+    $step [[$input getInst] getName] $error $best_error [$best getName] $removed]
+  estimate_parasitics -placement
+}
+
+# Report the groups as they stand
+foreach group [lindex [rse_groups $root] 0] {
+  lassign $group input offset wire low high
+  puts [format "balance: %-40s registers %.1f to %.1f ps" [[$input getInst] getName] $low $high]
+}
