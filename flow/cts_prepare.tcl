@@ -82,17 +82,76 @@ foreach pin [$::rse_forward getITerms] {
 }
 puts "clock: forwarding buffer [$::rse_forward getName] held back from the tree"
 
-# Swap every clock gate to a stronger, faster cell, since the RTL's smallest
-# gate is slow into the tree below it.
-set gate_master [[ord::get_db] findMaster $::env(RSE_CLOCK_GATE_CELL)]
-set swapped 0
+# Size the clock gates. A branch gate drives the tree of its unit. A leaf
+# gate drives its 16 to 32 flops with no tree below it, so it gets a cell
+# that meets the clock slew limit on that load, and the tree builder
+# skips its net. Two buffer levels below each of the 551 leaf gates of
+# release 1.0 cost about 35 ps of insertion delay and most of the clock
+# cells' leakage.
+set branch_master [[ord::get_db] findMaster $::env(RSE_CLOCK_GATE_CELL)]
+set small_master [[ord::get_db] findMaster $::env(RSE_LEAF_GATE_CELL)]
+set large_master [[ord::get_db] findMaster $::env(RSE_LEAF_GATE_LARGE_CELL)]
+set ::rse_branch_gates {}
+set skip_nets {}
+set leaf_counts {0 0 0}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
-    $inst swapMaster $gate_master
-    incr swapped
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {[regexp {^u_branch_[a-z0-9]+/} [$inst getName]]} {
+    $inst swapMaster $branch_master
+    lappend ::rse_branch_gates $inst
+    continue
   }
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  if {$sinks > $::env(RSE_LEAF_GATE_MAX_SINKS)} {
+    $inst swapMaster $branch_master
+    lset leaf_counts 2 [expr {[lindex $leaf_counts 2] + 1}]
+    continue
+  }
+  if {$sinks > $::env(RSE_LEAF_GATE_SMALL_SINKS)} {
+    $inst swapMaster $large_master
+    lset leaf_counts 1 [expr {[lindex $leaf_counts 1] + 1}]
+  } else {
+    $inst swapMaster $small_master
+    lset leaf_counts 0 [expr {[lindex $leaf_counts 0] + 1}]
+  }
+  lappend skip_nets [$net getName]
 }
-puts "clock: $swapped clock gates swapped to $::env(RSE_CLOCK_GATE_CELL)"
+puts "clock: [llength $::rse_branch_gates] branch gates, leaf gates without a tree: [lindex $leaf_counts 0] $::env(RSE_LEAF_GATE_CELL), [lindex $leaf_counts 1] $::env(RSE_LEAF_GATE_LARGE_CELL), and [lindex $leaf_counts 2] with a tree"
+set_cts_config -skip_nets $skip_nets
+
+# Place each branch gate at the centre of its sinks, so that the root tree
+# carries core_clk to the middle of each unit and the gate drives a short
+# trunk. The gate leaves the root fence, and detailed placement after the
+# tree puts it on a legal site nearby.
+foreach inst $::rse_branch_gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$pin getInst] getLocation] x y
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: branch gate [$inst getName] drives no sink"
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "clock: branch gate %s at (%.1f, %.1f), the centre of %d sinks" [$inst getName] \
+    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $count]
+}
 
 # Estimate the placed wires before the tree is built, so that the delay
 # chains that the tree builder sizes by OpenSTA's arrivals see wire loads

@@ -35,7 +35,8 @@ proc rse_ungated_below {net root} {
   return 0
 }
 
-# Collect the leaf nets of the tree, those that clock registers alone
+# Collect the leaf nets of the tree, those that clock registers and leaf
+# gates alone
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} continue
@@ -48,7 +49,7 @@ foreach net [$block getNets] {
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set load [[$pin getInst] getMaster]
-    if {[$load isSequential] && ![string match ICG* [$load getName]]} {
+    if {[$load isSequential]} {
       incr registers
     } else {
       incr others
@@ -62,8 +63,9 @@ puts "clock: [llength $leaves] leaf nets found"
 
 # Hang a pin on the nearest ungated leaf of the tree below a root net.
 # With a buffer cell given, the pin goes on that leaf's input net and is
-# listed for a buffer of its own beside the leaf's driver, so that its load
-# and wire stay off the leaf.
+# listed for a buffer of its own at the pin, so that its load stays off the
+# leaf and its slew is set by a short wire. The buffer takes the place of
+# the leaf buffer, so the pin sees about the registers' arrival.
 proc rse_hang {pin root leaves {buffer_cell ""}} {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -92,9 +94,8 @@ proc rse_hang {pin root leaves {buffer_cell ""}} {
   set parent [rse_buffer_input $leaf_driver]
   $pin connect $parent
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$leaf_driver getLocation] x y
-  lappend ::rse_macro_buffers [list $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts [format "clock: %s on %s beside %s, %.1f um away, to be buffered" \
+  lappend ::rse_macro_buffers [list $name [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  puts [format "clock: %s on %s, the input of %s, %.1f um away, to be buffered at the pin" \
     $name [$parent getName] [$leaf_driver getName] [expr {$best_distance / 1000.0}]]
 }
 

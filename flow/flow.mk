@@ -48,7 +48,7 @@ RSE_PLACE_INPUTS = $(RSE_BUILD)/stamps/floorplan \
 RSE_REPAIR_INPUTS = $(RSE_BUILD)/stamps/place \
 	$(addprefix $(RSE_ROOT)/flow/,fence_members.tcl place_repair.tcl checks.tcl report_paths.tcl)
 RSE_CTS_INPUTS = $(RSE_BUILD)/stamps/repair $(RSE_SDC_FILES) \
-	$(addprefix $(RSE_ROOT)/flow/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl fence_members.tcl cts_hold.tcl hold_repair.tcl shift_hold.tcl shift_views.tcl)
+	$(addprefix $(RSE_ROOT)/flow/,cts_prepare.tcl cts_repair.tcl cts_balance.tcl scan_reorder.tcl fence_members.tcl cts_hold.tcl hold_repair.tcl shift_hold.tcl shift_views.tcl)
 RSE_GRT_INPUTS = $(RSE_BUILD)/stamps/cts \
 	$(addprefix $(RSE_ROOT)/flow/,grt_prepare.tcl route_prepare.tcl pin_clearance.tcl pin_clearance_remove.tcl fence_members.tcl grt_hold.tcl hold_repair.tcl)
 RSE_ROUTE_INPUTS = $(RSE_BUILD)/stamps/grt
