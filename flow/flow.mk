@@ -71,7 +71,7 @@ define rse_stamp
 	else mv $(1).new $(1); echo "flow: inputs of $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: synth floorplan global_place place cts grt route final leakage eco check_floorplan rse_force
+.PHONY: synth floorplan global_place place cts grt grt-spef route final leakage eco check_floorplan rse_force
 
 synth: $(RSE_RESULTS)/1_synth.odb
 floorplan: $(RSE_RESULTS)/2_floorplan.odb
@@ -173,6 +173,19 @@ $(RSE_RESULTS)/4_cts.odb: $(RSE_BUILD)/stamps/cts
 $(RSE_RESULTS)/5_1_grt.odb: $(RSE_BUILD)/stamps/grt
 	$(RSE_ORFS) do-5_1_grt
 	$(call rse_hold_sessions,func,the functional mode,grt_hold.tcl,5_1_grt_hold)
+
+# Global-route parasitics at each hold corner, which the clock trees are
+# judged on before detailed routing. A loop over recipe lines must be a
+# macro.
+define rse_grt_spef_sessions
+	$(foreach corner,$(RSE_HOLD_CORNERS),
+	$(RSE_ORFS) CORNERS=$(corner) run RUN_SCRIPT=$(RSE_ROOT)/flow/grt_spef.tcl RUN_LOG_NAME_STEM=5_1_grt_spef_$(corner)
+	@grep -q "^grt_spef: $(corner) done" $(RSE_LOGS)/5_1_grt_spef_$(corner).log || \
+		{ echo "flow: the global-route SPEF at $(corner) was not written, see $(RSE_LOGS)/5_1_grt_spef_$(corner).log"; exit 1; })
+endef
+
+grt-spef: $(RSE_RESULTS)/5_1_grt.odb
+	$(call rse_grt_spef_sessions)
 
 # Detailed routing and filler cells
 $(RSE_RESULTS)/5_route.odb: $(RSE_BUILD)/stamps/route
