@@ -909,57 +909,52 @@ which the round trip above and the entry bound both assume.
 Clock tree
 ~~~~~~~~~~
 
-This section is the plan for the tree with the branch gates of the Power
-section, which are not yet in the RTL. Today's tree (run 15) has no gate at
-the roots: the tree builder balances one core_clk tree from the pin to the
-leaf gates, the ungated registers and the SRAM clock pins, and cfg_clk runs
-from the divider through the bypass mux to its own tree.
+core_clk enters at the north edge. The root of its tree carries it to ten
+branch gates, one for each of ``u_bond0``, ``u_bond1``, ``u_merge``,
+``u_parse``, ``u_hash``, ``u_rss``, ``u_reasm``, ``u_banks``, ``u_out`` and
+``u_stats`` (``u_branch_bond0`` to ``u_branch_stats`` in ``rse_top``). Each
+branch gate is placed at the centre of its sinks and drives its unit's tree
+from there. The always-on registers listed under Power, each branch gate's
+enable register among them, sit in the root region at the north edge on the
+root net, with no cell in front of them. The tree builder gives them a tree
+of their own, the always-on branch. The configuration clock divider and the
+core_clk input of the bypass mux also stay on the root net, ahead of every
+gate and outside the always-on branch, and are held off the net while the
+trees are built. The flow then moves each group at the root, the ten gates
+and the top of the always-on branch, to the point of the root's delay chains
+that brings the middle of its registers to one common arrival, so the skew
+limit of 80 ps covers every core_clk register whichever branch it is on.
 
-core_clk enters at the north edge, and its root region holds eleven gates of
-one cell side by side. Ten are branch gates, one for each of ``u_bond0``,
-``u_bond1``, ``u_merge``, ``u_parse``, ``u_hash``, ``u_rss``, ``u_reasm``,
-``u_banks``, ``u_out`` and ``u_stats`` (``u_branch_bond0`` to
-``u_branch_stats`` in ``rse_top``). The eleventh, ``u_balance_core``, has its
-enable tied high and starts the always-on branch, which clocks the always-on
-registers listed under Power, all in the root region. Each branch gate's
-enable register sits beside it on the root net. The configuration clock
-divider and the core_clk input of the bypass mux also stay on the root net,
-ahead of every gate and outside the always-on branch, where run 10 had them.
-The tree builder builds one tree below each gate and balances all of them to
-the same insertion delay, so the skew limit of 80 ps covers every core_clk
-register whichever branch it is on.
-
-An SRAM clock pin hangs on a net of its own unit's branch that is driven
-through the branch gate and no other gate. A leaf gate's net has only
-register clock pins as loads once the buffers below the leaf gates are gone,
-so the rule that admits a net as a leaf for a macro no longer keeps the macro
-off the leaf gates, and the flow checks after the tree is built that the
-clock path of every macro passes its branch gate only.
+Leaf gates drive their flops directly, with no buffer below them, in every
+domain. An SRAM clock pin hangs on a leaf of its own unit's tree that
+reaches the branch gate through buffers alone, so the clock path of every
+macro passes its branch gate and no other gate.
 
 cfg_clk leaves the bypass mux for the north edge, where it splits into the
-cfg branch gate ``u_branch_cfg``, which feeds ``u_cfg``, and the balancing
-gate ``u_balance_cfg`` of the same cell with its enable tied high. The
-balancing gate feeds the forwarding buffer of ``cfg_clk_out`` and the cfg
-reset synchronizer. The AXI4-Lite fabric runs on ``cfg_clk_out``, so that path
-never stops, and the two gates keep the forwarded clock in phase with the
-AXI4-Lite registers as the port budgets require.
+cfg branch gate ``u_branch_cfg``, which feeds ``u_cfg``, and the always-on
+cfg registers: the cfg reset synchronizer, the cfg hold registers and the
+cfg branch enable register. The forwarding buffer of ``cfg_clk_out`` hangs
+on an ungated leaf of the cfg tree beside the AXI4-Lite registers. The
+AXI4-Lite fabric runs on ``cfg_clk_out``, so that path never stops, and the
+forwarded clock stays in phase with the AXI4-Lite registers as the port
+budgets require.
 
-The insertion delay of cfg_clk is counted from the core_clk pin. Its path runs
-along the root net to the divider, through the divider's clock-to-output
-delay, the bypass mux, the cfg branch gate, the cfg tree and a leaf gate. Run
-10 measured 383.2 ps at SS on this path without the branch gate and with two
-buffer levels below the leaf gates. The branch gate adds about one buffer
-delay and the two levels go, so the figure is expected at or below run 10's.
-It must stay within 420 ps. The offset of the cfg_clk registers behind the
-core_clk registers (about 60 ps in run 10) is what core_clk to cfg_clk hold
-at FF has to cover, as before.
+No cell stands in front of the always-on registers. A clock gate with its
+enable tied high passes no rising edge in OpenSTA: the kit's gate view gives
+the rising clock arc no condition and the falling arcs a condition on the
+enable, and once a constant 1 on the enable makes a condition true, OpenSTA
+drops the unconditional arc. The registers behind such a gate are then
+untimed in every flow session, and the tree builder, which balances each
+subtree by the arrivals that OpenSTA gives it, finds none for them. A plain
+buffer in the RTL is taken out by the flow's buffer removal before
+placement.
 
-Leaf gates drive their flops directly. In run 10 the tree builder hung a
-BUFx16f on every gate with two to four leaf buffers and a dummy load below it,
-two buffer levels in all. A branch gate adds one cell at the root, and
-removing the two levels below the leaf gates more than pays for it, so the
-core_clk insertion delay (325.7 ps at SS in run 10) is expected to fall. It
-must stay within 350 ps. The lane clock trees are unchanged.
+The insertion delay of cfg_clk is counted from the core_clk pin. Its path
+runs along the root net to the divider, through the divider's
+clock-to-output delay, the bypass mux, the cfg branch gate, the cfg tree and
+a leaf gate. The offset of the cfg_clk registers behind the core_clk
+registers is what core_clk to cfg_clk hold at FF has to cover. The latency of
+each stage is planned in *Caliente-RSE floorplan*, Clock trees.
 
 Port budgets
 ------------
@@ -1035,7 +1030,7 @@ through ``u_bypass``, and ``scan_en`` opens all clock gates through the test
 input of the gate wrapper. In func both are held at 0.
 
 ASAP7 scan flops have no asynchronous reset, which is why all registers but
-the reset synchronizers use a synchronous one. There are 26 chains
+the reset synchronizers use a synchronous one. There are 27 chains
 (``SCAN_CHAINS``), about one for every 600 flops, rounded up within each
 domain. No chain mixes clock domains, so no lockup latch is needed. The scan
 ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched
@@ -1046,40 +1041,37 @@ clock period in both modes.
 Power
 -----
 
-This section is the plan for idle power. The branch gates described below
-are not yet in the RTL, and the block today has only the leaf gates inside
-the units.
-
 At least 90% of the flops sit behind clock gates, in two levels. Each unit
-of the core stream has a branch gate of its own at the root of core_clk, and
-inside the units leaf gates are cloned to serve 16 to 32 flops each and are
-placed with those flops. Every gate's enable comes straight from a register
-inside ``rse_clock_gate``, because a gate near the root sees an early clock
-and an enable decoded in the same cycle would lose most of the insertion
-delay. The lane symbol registers are the exception. Their gates (``DIRECT``)
-take the write request decoded from the lane pins in its own cycle, because
-the pins give no earlier warning, and the request settles about 3.5 ns before
-the end of the 6.6 ns lane cycle. The two balancing gates at the clock roots
-also use ``DIRECT``, with their enables tied high. A leaf gate drives its flops directly,
-with no buffer below it, and its cell is chosen so that a clone of 16 to 32
-flops meets the clock slew limit at SS. The only flops outside every gate are
-the lane-side pointers and synchronizers and the always-on registers at the
-root listed below, which sit behind the balancing gates or on the root nets.
+of the core stream has a branch gate of its own, fed by the root of
+core_clk, and inside the units leaf gates are cloned to serve 16 to 32 flops
+each and are placed with those flops. Every gate's enable comes straight
+from a register inside ``rse_clock_gate``, because a gate near the root sees
+an early clock and an enable decoded in the same cycle would lose most of
+the insertion delay. The lane symbol registers are the exception. Their
+gates (``DIRECT``) take the write request decoded from the lane pins in its
+own cycle, because the pins give no earlier warning, and the request settles
+about 3.5 ns before the end of the 6.6 ns lane cycle. A leaf gate drives its
+flops directly, with no buffer below it, and its cell is chosen by its load
+(see *Caliente-RSE floorplan*, Clock trees). The only flops outside every
+gate are the lane-side pointers and synchronizers and the always-on
+registers at the root listed below, which sit on the root nets.
 
 In idle the links are up and carry only IDLE and SKIP, which the lane
 receivers drop, so no entry is written, no fragment moves and every branch
 gate is closed. What is left is the lane clock trees, the root of core_clk up
 to the branch gates, the always-on registers, the cfg_clk path to
-``cfg_clk_out`` and leakage. Idle standard-cell power must be at most 15% of
+``cfg_clk_out``, the lane input buffers that follow the payload of the idle
+symbols, and leakage. Idle standard-cell power must be at most 15% of
 full load, measured on the ``idle`` run's activity against the ``workload``
 run at SS, with TT beside it.
 
 Branch gates
 ~~~~~~~~~~~~
 
-Each branch gate is an ``rse_clock_gate`` with one clone, placed at the root
-of its clock. Its enable register is the wrapper's own (``enable_q``), clocked
-by the free clock before the gate and placed beside it. The root forms the
+Each branch gate is an ``rse_clock_gate`` with one clone. Its enable
+register is the wrapper's own (``enable_q``), clocked by the free clock on
+the root net in the root region, while the gate itself is placed at the
+centre of its unit's sinks. The root forms the
 enable of each branch as the OR of these terms:
 
 - the busy flag of the branch's own unit and of every unit that feeds it,
@@ -1291,7 +1283,7 @@ and the reset edges in *Caliente-RSE interface*, Resets, stand. After the
 reset ends a branch stays open as long as its unit is busy, for example for
 the 256 cycles of the flow clear.
 
-``scan_en`` drives the test input of every branch and balancing gate, as it
+``scan_en`` drives the test input of every branch gate, as it
 does for the leaf gates, so in shift every branch passes the clock whatever
 its enable register holds. The enable and hold registers are scan flops, so a
 capture cycle sees the branch enables that the pattern loads. The core_clk
@@ -1408,7 +1400,7 @@ too.
      - idle
      - 0.009
      - 0.009
-   * - two balancing gates, open, each as a leaf buffer
+   * - the two balancing cells of the plan, each as a leaf buffer
      - idle
      - 0.033
      - 0.037
@@ -1530,66 +1522,6 @@ updates timing after each batch. A cell whose setup slack at SS falls under
 50 ps goes back to its flavour. Hold only gains from a slower cell, and the
 timing ECO that follows checks both corners as before. The share of SLVT cells falls well under the
 specification's 32%.
-
-What the change touches
-~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - File
-     - Change
-   * - ``rtl/rse_top.sv``
-     - branch and balancing gates, their enables and hold registers at the
-       root, branch clocks to the units, the wake and sync error
-       synchronizers
-   * - ``rtl/rse_rst.sv``, ``rtl/rse_reset_sync.sv``
-     - each reset also from the first plain flop, one edge ahead, for the
-       branch enables
-   * - ``rtl/rse_clk.sv``
-     - the forwarding buffer fed from the cfg balancing gate
-   * - ``rtl/rse_lane.sv``, ``rtl/rse_elastic_buffer.sv``
-     - wake toggle on the lane side, sync error toggle synchronizer moved to
-       the root, core side on the bonding branch clock
-   * - ``rtl/rse_bond.sv``, ``rtl/rse_staging_fifo.sv``, ``rtl/rse_merge.sv``,
-       ``rtl/rse_parse.sv``, ``rtl/rse_hash.sv``, ``rtl/rse_rss.sv``,
-       ``rtl/rse_reasm.sv`` and its parts, ``rtl/rse_banks.sv``,
-       ``rtl/rse_out.sv``, ``rtl/rse_stats.sv``, ``rtl/rse_cfg.sv``
-     - the unit's registered busy flag, and the checks that its branch never
-       stops while the flag or an SRAM access needs an edge
-   * - ``rtl/rse_clock_gate.sv``
-     - unchanged, used as the branch gate with one clone and, with
-       ``DIRECT`` and its enable tied high, as the balancing gate
-   * - ``flow/cts_prepare.tcl``
-     - find the branch and balancing gates, place them and their enable
-       registers at the root, give them and the leaf gates their cells
-   * - ``flow/cts_repair.tcl``
-     - hang each SRAM clock pin on a net driven through its branch gate and
-       no other gate, and check each macro's clock path after the tree is
-       built, hang the forwarding buffer behind the cfg balancing gate, keep
-       the tree builder's buffers off the leaf gate nets
-   * - ``flow/scan_stitch.tcl``
-     - the cfg branch enable and hold registers in the cfg_clk chain
-   * - ``flow/config.mk``
-     - leaf gate cell, branch gate cell, recovery margin
-   * - ``flow/eco.tcl``, ``flow/flow.mk``
-     - the leakage recovery stage before the timing ECO
-   * - ``flow/regions.tcl``
-     - the root region for the branch gates and the always-on registers
-   * - ``constraints/rse_common.tcl``
-     - the bound of 0.941 ns on each lane wake toggle, and the sync error
-       synchronizers found at the root
-   * - ``constraints/rse_func.sdc``, ``constraints/rse_shift.sdc``
-     - none expected, because the branch clocks propagate through the gates
-   * - ``signoff/rse.toml``
-     - the lane wake toggles as synchronizer crossings
-   * - ``tb/rse_tb.sv``
-     - wake-up at full rate after idle, a reset of each domain while its
-       branches are stopped, an AXI4-Lite access and a sync error in idle,
-       and the runs named in *Design review*, R24 to R31
-   * - ``doc/interface.rst``, Accesses
-     - the readies after idle
 
 Static IR drop
 ~~~~~~~~~~~~~~
