@@ -1295,176 +1295,176 @@ no lockup latch. The enable registers sit on the root nets ahead of the trees,
 so the chain steps into and out of them need hold delay, which the shift hold
 repair adds like any other.
 
-Idle power estimate
-~~~~~~~~~~~~~~~~~~~
+Idle power budget
+~~~~~~~~~~~~~~~~~
 
-The estimate starts from run 10's idle and workload power, cell by cell, as
-the run record *Run 10 idle power, cell by cell* gives it, and changes one
-thing at a time. All figures are in mW and are estimates, because nothing of
-the change has been placed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 10 8 10 10 8
-
-   * - Step
-     - SS idle
-     - SS workload
-     - SS share
-     - TT idle
-     - TT workload
-     - TT share
-   * - Run 10
-     - 9.473
-     - 16.407
-     - 57.7%
-     - 6.755
-     - 15.500
-     - 43.6%
-   * - 1. Branch gates
-     - 4.831
-     - 16.418
-     - 29.4%
-     - 1.505
-     - 15.511
-     - 9.7%
-   * - 2. No buffers below the leaf gates
-     - 3.503
-     - 14.347
-     - 24.4%
-     - 1.314
-     - 14.394
-     - 9.1%
-   * - 3. SLVT cells with 100 ps of setup slack or more swapped to LVT
-     - 1.932
-     - 13.160
-     - 14.7%
-     - 1.044
-     - 14.191
-     - 7.4%
-   * - 4. LVT cells with 200 ps of setup slack or more swapped to RVT
-     - 1.494
-     - 12.767
-     - 11.7%
-     - 0.997
-     - 14.147
-     - 7.0%
-
-The parts of each step are these. Step 1 stops the first four rows in idle
-and adds the next eight, and in the workload it adds only the new gates
-(0.011 mW at SS and TT), because the always-on branch and the open gates take
-the place of run 10's tree to the ungated flops, which ran in the workload
-too.
+The budget is set at SS, where leakage at 100 C makes idle hardest, and
+every figure in it is in mW of standard-cell power, with the SRAMs left out
+as in the measurement. Each line starts from a measured breakdown: run 20's
+(leaf gates only, leakage recovery, sign-off parasitics) and run 19's
+(branch gates, no recovery, global-route parasitics), both from ``make
+measure-idle-breakdown``. The estimate then applies what the present tree
+and flow change. Leakage is given first, by flavour and class:
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 12 12 12
 
-   * - Part
-     - Run
-     - SS
-     - TT
-   * - core_clk tree above the leaf gates
-     - idle
-     - 3.838
-     - 4.307
-   * - leaf gates of core_clk
-     - idle
-     - 0.160
-     - 0.156
-   * - 748 ungated core_clk flops
-     - idle
-     - 0.827
-     - 1.000
-   * - cfg_clk tree, gates and ungated flops behind the cfg branch gate
-     - idle
-     - 0.175
-     - 0.193
-   * - 68 always-on core_clk flops at run 10's average (1.106 and 1.337 uW)
-     - idle
+   * - Leakage in idle
+     - Run 20 RVT
+     - Run 20 LVT
+     - Run 20 SLVT
+     - Estimate RVT
+     - Estimate LVT
+     - Estimate SLVT
+   * - clock cells
+     - 0.000
+     - 0.026
+     - 1.455
+     - 0.000
+     - 0.066
+     - 0.238
+   * - flops
+     - 0.051
+     - 0.055
+     - 0.001
+     - 0.053
+     - 0.057
+     - 0.001
+   * - logic
      - 0.075
-     - 0.091
-   * - 7 always-on cfg_clk flops at run 10's average (0.55 and 0.67 uW)
-     - idle
-     - 0.004
-     - 0.005
-   * - two leaf buffers of the always-on branch
-     - idle
-     - 0.033
-     - 0.037
-   * - the two root buffers of run 10
-     - idle
-     - 0.039
-     - 0.044
-   * - eleven branch gates, closed, at twice a leaf gate's idle power
-     - idle
-     - 0.009
-     - 0.009
-   * - the two balancing cells of the plan, each as a leaf buffer
-     - idle
-     - 0.033
-     - 0.037
-   * - six delay cells that bring the always-on branch to the common
-       insertion delay, each as a root buffer
-     - idle
-     - 0.117
-     - 0.131
-   * - cfg_clk path from the bypass mux to the forwarding buffer
-     - idle
-     - 0.048
-     - 0.052
-   * - step 2, leakage of the 2,529 cells below the leaf gates, less the
-       larger leaf gate cells
-     - idle
-     - 1.328
-     - 0.191
-   * - step 2, the same
-     - workload
-     - 1.194
-     - 0.173
-   * - step 2, half the dynamic power below the leaf gates
-     - workload
-     - 0.878
-     - 0.944
-   * - step 3, leakage saved
-     - idle
-     - 1.571
-     - 0.270
-   * - step 3, leakage saved
-     - workload
-     - 1.187
-     - 0.203
-   * - step 4, leakage saved
-     - idle
-     - 0.438
-     - 0.047
-   * - step 4, leakage saved
-     - workload
-     - 0.393
-     - 0.044
+     - 0.313
+     - 0.094
+     - 0.078
+     - 0.324
+     - 0.097
+   * - hold buffers
+     - 0.014
+     - 0.000
+     - 0.000
+     - 0.014
+     - 0.000
+     - 0.000
 
-The TT parts of the first four rows and of step 2 are the record's TT figures
-for the same cells. The TT parts of the added cells scale the SS ones by the
-record's TT to SS ratio for their kind (1.122 for the core_clk tree, 1.088
-for the cfg_clk tree). The delay cells are taken at a root buffer's power
-each, which is the cautious side, because run 10 used six delay buffers at
-the root for the same purpose and a delay cell drives less. Step 2 takes the
-leaf gates' dynamic power in the workload to halve, since the flops' clock
-pins and most of the wire stay and only the buffers and their nets go. A
-smaller workload makes the share larger, so halving is the cautious side.
+The clock cells change most. With no buffers below the leaf gates, 548 of
+the 551 leaf gates drive their 16 to 32 flops directly, and the 2,518 cells
+below them in run 20 go, 1,853 of them ``BUFx16f_ASAP7_75t_SL`` (1.344 mW of
+leakage in idle, 1.209 mW in the workload). About 420 clock buffers remain.
+The 40 on the core_clk root, the divider's and 10 on the cfg_clk root run
+in idle and leak 0.31 uW each, as run 20's root buffers do. The 250 in the
+unit trees, 15 in the cfg tree and 7 at the SRAM pins stop with their input
+low and leak 0.71 uW each, as run 20's buffers below the leaf gates do. The
+95 above the lane leaf gates stay as measured (0.028 mW). The unit trees are
+taken at the size of run 20's tree above the leaf gates, which used 244
+buffers for the same sinks. The leaf gates become ``ICGx8DC``, which leaks
+2.2 times an ``ICGx4``. Flops, logic and hold buffers take run 20's figures
+after recovery, scaled by 1.035, which is run 19's leakage outside the clock
+cells against run 10's, both before recovery, so the leakage recovery stage
+is assumed to do on the gated design what it did in runs 18 and 20 (SLVT
+26.2% to 4.1%, 2.726 to 1.454 mW by the stage's own count).
 
-Step 3 swaps 19,676 SLVT logic cells whose setup slack is 100 ps or more to
-LVT, which leaves each cell 15.7% of its SLVT leakage on average. Step 4 swaps
-25,311 LVT cells (13,567 flops and 11,744 logic cells) whose setup slack is
-200 ps or more to RVT. Steps 3 and 4 are the leakage recovery stage below.
+.. list-table::
+   :header-rows: 1
 
-The result is 11.7% at SS against 15%, with 0.42 mW in hand. The estimate is
-most sensitive to the recovery, and the target holds if at least 77% of the
-saving of steps 3 and 4 is realized. Without step 4, step 3 must realize 97%
-of its own, so step 4 is needed. The estimate assumes every branch closed in
-idle, which the flags above give once the links carry only IDLE and SKIP and
-no frame is open with ageing on. It also rests on run 10's activity, including
-the bench's random IDLE payload, and the SRAMs stay out of it.
+   * - Line
+     - Run 20
+     - Run 19
+     - Estimate
+     - Budget
+   * - leakage, all cells
+     - 2.085
+     - 4.315
+     - 0.926
+     - 0.926
+   * - core_clk root, the tree above the branch gates
+     - 4.092
+     - 0.635
+     - 0.635
+     - 0.384
+   * - cfg_clk root
+     - 0.141
+     - 0.098
+     - 0.098
+     - 0.098
+   * - always-on registers and the closed branch gates
+     - 0.804
+     - 0.082
+     - 0.082
+     - 0.082
+   * - lane receivers and their clock trees
+     - 0.230
+     -
+     - 0.238
+     - 0.238
+   * - lane input hold and input buffers
+     - 0.200
+     -
+     - 0.200
+     - 0.200
+   * - stopped branches
+     - 0.186
+     -
+     - 0.007
+     - 0.007
+   * - idle
+     - 7.738
+     - 5.570
+     - 2.186
+     - 1.935
+   * - workload
+     - 14.463
+     - 18.706
+     - 12.899
+     - 12.899
+   * - share
+     - 53.5%
+     - 29.8%
+     - 16.9%
+     - 15.0%
+
+Run 20's column puts its whole tree above the leaf gates on the root line,
+its ungated core_clk flops on the always-on line and its leaf gates, which
+saw every edge there, on the line of the stopped branches. The lines are
+derived as follows:
+
+- The core_clk root, the always-on branch's tree included, keeps run 19's
+  0.635 mW, which is about 40 running buffers at 16 uW each (run 20's root
+  buffers draw 15.7 to 18.5 uW on average at SS by fanout, and 16.0 uW in a
+  delay chain). The root now carries the clock to the middle of each unit,
+  which adds buffers, while the shallower branches need shorter delay chains
+  for the always-on branch and the nearer units. The two are taken to
+  cancel.
+- The cfg_clk root is run 19's tree above the gates less core_clk and the
+  lane trees above their leaf gates (0.919 - 0.635 - 0.186).
+- The always-on line is run 19's ungated flops less the lane side (0.097 -
+  0.020) and its clock gates less the lane gates (0.013 - 0.008).
+- The lane line is run 20's lane domains (0.186 tree above the leaf gates,
+  0.008 gates, 0.020 ungated and 0.016 gated flops), with the gates' power
+  doubled for ``ICGx8DC``.
+- The hold line is run 20's hold and input buffers at the top level, which
+  toggle in idle with the lane data pins (4,168 hold buffers, 0.180 mW), and
+  the lane units' own (0.020). They toggle because the testbench fills bytes
+  1 to 15 of every IDLE and SKIP with random data. The lane trees lose their
+  levels below the leaf gates, so less hold padding is needed at FF, but the
+  line is kept as it is.
+- Behind a closed branch gate the leaf gates see no edge. Run 20's 393
+  core_clk leaf gates drew 0.160 mW and its cfg_clk leaf gates and flops
+  0.026 mW, and only logic that settles is left.
+- The workload is run 20's less the cells below the leaf gates, which is
+  1.209 mW of leakage, 1.290 mW of internal power and 0.116 mW on their inner
+  nets. The 0.346 mW of the nets at the flops stays, driven by the gates. To
+  that come the larger leaf gates' internal power (0.24), the core_clk root
+  (0.635) and eleven branch gates at a root buffer's 16 uW. The unit trees
+  are counted as run 20's tree above the leaf gates.
+
+The estimate is 2.186 mW, 16.9% of 12.899 mW, which is 0.25 mW (1.9 points)
+over the 15% limit, and there is no margin. The budget gives every line its
+estimate and leaves the core_clk root what is left, 0.38 mW, or about 24
+running buffers against run 19's 40. The root is the line most at risk,
+because each buffer on it costs 16 uW, 0.12% of the workload, in every
+cycle. The next are the number of stopped buffers in the unit trees (100
+more add 0.07 mW) and the recovery on the gated design. The workload can
+also come out higher: run 19's dynamic power was 2.6 mW above run 20's, its
+tree 1.7 mW of that, and at 14.5 mW the same idle figure is 15.1%.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -1513,8 +1513,8 @@ setup slack at SS, with their idle leakage in mW now and one flavour slower:
      - 0.134
      - 0.020
 
-The SLVT clock cells are almost all below the leaf gates and go in step 2.
-The other cells are recovered by a stage on the routed database, before the
+The SLVT clock cells are almost all below the leaf gates and go with the
+buffers there (see Clock tree). The other cells are recovered by a stage on the routed database, before the
 timing ECO. It swaps cells one flavour slower with ``replace_cell``, which
 keeps every wire, SLVT cells with 100 ps of slack or more first and then LVT
 cells with 200 ps or more, in batches from the largest slack down, and it
