@@ -558,26 +558,149 @@ buffer tree of about 675 cells, and sets it again.
 Clock trees
 -----------
 
-core_clk enters at its north pin and is spread over the whole core.
-cfg_clk starts at the bypass mux behind the divider, and each lane clock at
-its west pin in its own fence, where its tree stays shallow. The trees are
-built from BUFx16f in SLVT, and every clock gate is swapped to ICGx4 in LVT
-before the build, because the RTL's ICGx1 was slow into the tree below it.
-Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), as they
-are routed. Run 4 in ``runs/`` compares the buffer and gate choices.
+core_clk enters at its north pin. The tree builder builds its root from the
+pin to the ten core_clk branch gates and to the always-on registers on the
+root nets. Before the build, ``flow/cts_prepare.tcl`` places each branch
+gate (``ICGx4_ASAP7_75t_L``) at the centre of its sinks, so the root carries
+the clock to the middle of each unit and the gate drives its unit's tree
+from there. Below each branch gate the tree builder builds the unit's tree
+of ``BUFx16f_ASAP7_75t_SL`` to the leaf gates and the unit's ungated
+registers. cfg_clk starts at the bypass mux behind the divider and has the
+same two levels below ``u_branch_cfg``. Each lane clock starts at its west
+pin in its own fence, where its tree stays shallow. Clock wires are
+estimated on M5 (``set_wire_rc -clock -layer M5``), as they are routed.
 
-``flow/cts_prepare.tcl`` takes the SRAM clock pins and the buffer of
-``cfg_clk_out`` off their nets first, because the tree builder would give
-the SRAMs a tree of their own, balanced apart from the registers that they
-talk to. After the build, ``flow/cts_repair.tcl`` finds for each SRAM the
-nearest leaf whose loads are all register clock pins, and gives the SRAM's
-clock pin a BUFx16f of its own beside that leaf's driver, fed from the same
-net, so that the SRAM sees the registers' clock. Each SRAM clock pin loads
-25 fF and lies up to 80 um from that driver. Up to run 9 the pins were
-hung on the leaf itself, and three SRAMs on one leaf left its seven
-registers at 106 ps of clock slew at TT. The forwarded clock's buffer is
-hung on the leaf nearest the AXI4-Lite registers. The divider flop and the
-core_clk input of the bypass mux move to the root net.
+A leaf gate drives its flops with no buffer below it. It gets
+``ICGx4_ASAP7_75t_L`` for up to 12 flops and ``ICGx8DC_ASAP7_75t_L`` for 13
+to 40 (``RSE_LEAF_GATE_SMALL_SINKS``, ``RSE_LEAF_GATE_MAX_SINKS``), and the
+tree builder skips its net (``set_cts_config -skip_nets``). A leaf gate with
+more than 40 sinks gets ``ICGx4_ASAP7_75t_L`` and keeps a tree below it. On
+run 20's netlist, 548 of the 551 leaf gates have 13 to 40 flops, two have
+fewer and one has more. The rule holds in every domain, so the lane and cfg
+leaf gates lose their two buffer levels too.
+
+``flow/cts_prepare.tcl`` also takes the SRAM clock pins and the buffer of
+``cfg_clk_out`` off their nets, because the tree builder would give the
+SRAMs a tree of their own, balanced apart from the registers that they talk
+to. After the build, ``flow/cts_repair.tcl`` puts each SRAM clock pin on the
+input net of the nearest leaf buffer of its own branch, one that reaches the
+branch gate through buffers alone, and gives the pin a BUFx16f of its own
+placed at the pin. The SRAM then sees about the arrival of the registers on
+that leaf, which is near the mean of the unit's registers once the tree
+builder has balanced them. An SRAM clock pin loads 25 fF and lies up to 80
+um from that buffer, and up to run 9, when the pins hung on the leaf itself,
+three SRAMs on one leaf left its registers at 106 ps of clock slew at TT.
+The forwarded clock's buffer is hung on the ungated cfg leaf nearest the
+AXI4-Lite registers.
+
+The divider flop and the core_clk input of the bypass mux are held off the
+core_clk net during the build and then go on the root net, and the divider
+gets a buffer of its own beside it. On that net the tree builder would see
+the cfg_clk registers behind the bypass with no core_clk arrival and pad the
+root for them. The tree builder pads each group at the root, the ten branch
+gates and the tree of the always-on registers, by its own arrivals, which
+left the always-on registers about 90 ps after the branches on run 19.
+``flow/cts_balance.tcl`` then times the built trees on the placed wires and
+moves one group at a time, the one furthest from a common middle arrival, to
+the tap of the root chains that brings the middle of its registers nearest
+it. It times the trees again after each move, because the move changes the
+load of both taps, and removes chain buffers that are left without a load.
+The script prints each step and the groups as they end.
+
+Latency plan
+~~~~~~~~~~~~
+
+The planned latency from the core_clk pin to a register behind a leaf gate
+at SS is the sum of these stages, against 350 ps of insertion delay and 80
+ps of skew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Planned, ps
+   * - port input model
+     - 
+     - 43
+   * - root tree
+     - 3 to 4 ``BUFx16f_ASAP7_75t_SL``, 20 to 30 ps each
+     - 60 to 120
+   * - branch gate
+     - ``ICGx4_ASAP7_75t_L``
+     - 25 to 30
+   * - unit tree
+     - 3 to 4 ``BUFx16f_ASAP7_75t_SL``, 20 to 30 ps each
+     - 60 to 120
+   * - leaf gate, 16 to 40 flops
+     - ``ICGx8DC_ASAP7_75t_L``
+     - 28 to 43
+   * - total
+     - 
+     - 216 to 356
+
+The port's model gave 41.4 to 54.3 ps on that net in run 20. A flop's clock
+pin loads about 0.45 fF, so a leaf gate of 16 flops drives at most about 23
+fF with its wire and one of 40 at most about 46 fF. The kit's Liberty gives
+these leaf gate figures at SS with 10 ps of input slew. At the 30 ps that a
+BUFx16f gives, each delay is 4 to 6 ps longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf gate
+     - Load, fF
+     - Delay, ps
+     - Output slew, ps
+   * - ``ICGx4_ASAP7_75t_L``
+     - 11.5
+     - 33
+     - 39
+   * - ``ICGx8DC_ASAP7_75t_L``
+     - 23
+     - 28
+     - 37
+   * - ``ICGx8DC_ASAP7_75t_L``
+     - 46
+     - 43
+     - 70
+
+At the upper end the stages add up to 356 ps, over the limit, so the root
+and unit trees together may take at most 234 ps, or eight stages of 29 ps.
+Within a unit the leaf gates differ by up to 15 ps between 16 and 40 flops,
+and the root balance brings only the middles of the groups together, so the
+80 ps of skew must hold both spreads. For reference, run 20's worst core_clk
+path took 41.4 ps at the port, five delay buffers of about 20 ps at the root
+of the ungated group, and then seven BUFx16f levels of 19 to 39 ps (sign-off
+SS SPEF), 325.5 ps in all. In the plan the root's delay chains serve the
+always-on registers and the nearer units only.
+
+A unit's ungated registers hang on its tree beside its leaf gates and would
+arrive one leaf gate delay, 28 to 43 ps, ahead of the gated flops. The tree
+builder's latency balancing below the branch gate is expected to take that
+out by the level at which it connects them, and no delay chain below a
+branch gate is planned. The first run will show whether the tree builder
+counts the leaf gate's own delay when it balances, or puts a chain below the
+gate as it did on run 19 (six delay buffers, 97 ps, below the bank gate).
+
+The insertion delay of cfg_clk, 387.6 ps at SS in run 20, loses the two
+levels below its leaf gates (about 45 ps) and gains the cfg branch gate
+(about 28 ps), so about 370 ps is planned against 420 ps. The lane trees
+lose the same two levels, so their insertion falls from 174.2 ps at most and
+the lane inputs need less hold delay at FF.
+
+Every buffer of the trees, the root's delay chains, the SRAM clock buffers
+and the divider's buffer is ``BUFx16f_ASAP7_75t_SL`` (``CTS_BUF_LIST``), and
+every gate is LVT. The buffers stay SLVT for insertion delay. An LVT
+``BUFx16f`` is 5 to 6 ps slower per stage at SS (31.2 against 25.9 ps into
+20 fF with 30 ps of input slew), 40 to 50 ps over the seven or eight stages
+of a path, and the leakage recovery leaves clock cells at their flavour.
+Leakage comes down because the count falls, from the 2,663 SLVT clock cells
+of run 20 to about 420 buffers, most of them stopped in idle (see
+*Caliente-RSE specification*, Idle power budget).
+
+Scan order and repair
+~~~~~~~~~~~~~~~~~~~~~
 
 The scan chains keep their flops, and ``flow/scan_reorder.tcl`` orders each
 chain so that it passes through one tree leaf after another, and writes the
