@@ -1514,14 +1514,14 @@ setup slack at SS, with their idle leakage in mW now and one flavour slower:
      - 0.020
 
 The SLVT clock cells are almost all below the leaf gates and go with the
-buffers there (see Clock tree). The other cells are recovered by a stage on the routed database, before the
-timing ECO. It swaps cells one flavour slower with ``replace_cell``, which
-keeps every wire, SLVT cells with 100 ps of slack or more first and then LVT
-cells with 200 ps or more, in batches from the largest slack down, and it
-updates timing after each batch. A cell whose setup slack at SS falls under
-50 ps goes back to its flavour. Hold only gains from a slower cell, and the
-timing ECO that follows checks both corners as before. The share of SLVT cells falls well under the
-specification's 32%.
+buffers there (see Clock tree). The other cells are recovered by a stage on
+the routed database, before the timing ECO. It swaps cells one flavour
+slower with ``replace_cell``, which keeps every wire, SLVT cells with 100 ps
+of slack or more first and then LVT cells with 200 ps or more, in batches
+from the largest slack down, and it updates timing after each batch. A cell
+whose setup slack at SS falls under 50 ps goes back to its flavour. Hold
+only gains from a slower cell, and the timing ECO that follows checks both
+corners. The share of SLVT cells falls well under the specification's 32%.
 
 Static IR drop
 ~~~~~~~~~~~~~~
