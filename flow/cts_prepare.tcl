@@ -115,10 +115,15 @@ foreach inst [$block getInsts] {
     $inst swapMaster $small_master
     lset leaf_counts 0 [expr {[lindex $leaf_counts 0] + 1}]
   }
-  lappend skip_nets [$net getName]
+  lappend skip_nets $net
 }
 puts "clock: [llength $::rse_branch_gates] branch gates, leaf gates without a tree: [lindex $leaf_counts 0] $::env(RSE_LEAF_GATE_CELL), [lindex $leaf_counts 1] $::env(RSE_LEAF_GATE_LARGE_CELL), and [lindex $leaf_counts 2] with a tree"
-set_cts_config -skip_nets $skip_nets
+
+# Skip the leaf gates' nets by their database objects, since their escaped
+# names do not survive set_cts_config's argument parsing
+foreach net $skip_nets {
+  cts::set_skip_clock_nets $net
+}
 
 # Place each branch gate at the centre of its sinks, so that the root tree
 # carries core_clk to the middle of each unit and the gate drives a short
