@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci ci-function ci-place ci-early ci-floorplan bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
+.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
 
 # Landing checks
 test ci:
@@ -32,6 +32,10 @@ ci-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RSE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 ci-floorplan: check_floorplan
+
+# SRAM clock paths on the synthesized netlist
+ci-sram-clocks: synth
+	$(MAKE) measure-sram-clocks MEASURE_DB= MEASURE_NETLIST=$(RSE_RESULTS)/1_synth.v
 
 # Protocol models, outside CI
 model:

@@ -28,12 +28,15 @@ measure_timing = MEASURE_DB='$(MEASURE_DB)' MEASURE_NETLIST= MEASURE_SPEF='$(MEA
 # which is 1 where a figure could not be measured and 3 where one missed.
 measure_worst = rc=$$?; if [ $$rc -eq 1 ] || [ $$status -eq 0 ]; then status=$$rc; fi
 
-.PHONY: measure measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle measure-idle-breakdown
+.PHONY: measure measure-gated measure-sram-clocks measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle measure-idle-breakdown
 
-measure: measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle
+measure: measure-gated measure-sram-clocks measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle
 
 measure-gated:
 	$(measure_design) $(MEASURE_OPENROAD) scripts/measure/gated_flops.tcl
+
+measure-sram-clocks:
+	$(measure_design) $(MEASURE_OPENROAD) scripts/measure/sram_clocks.tcl
 
 measure-slvt:
 	$(measure_design) $(MEASURE_OPENROAD) scripts/measure/slvt_cells.tcl

@@ -28,6 +28,7 @@ function_job=$!
 step flow-place make ci-place
 step signoff-early make ci-early
 step floorplan-targets make ci-floorplan
+step sram-clocks make ci-sram-clocks
 
 if wait $function_job; then
   passed=$((passed + 1))
