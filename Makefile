@@ -37,6 +37,11 @@ ci-floorplan: check_floorplan
 ci-sram-clocks: synth
 	$(MAKE) measure-sram-clocks MEASURE_DB= MEASURE_NETLIST=$(RSE_RESULTS)/1_synth.v
 
+# Branch gate stops and wakes, and the lane skew that bonding measures
+# after idle, on the RTL
+test-branch:
+	python3 tests/branch_gates/branch_gates.py --work $(BUILD_DIR)/tests/branch_gates
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi

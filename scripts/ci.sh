@@ -29,6 +29,7 @@ step flow-place make ci-place
 step signoff-early make ci-early
 step floorplan-targets make ci-floorplan
 step sram-clocks make ci-sram-clocks
+step branch-gates make test-branch
 
 if wait $function_job; then
   passed=$((passed + 1))
