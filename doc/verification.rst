@@ -128,6 +128,21 @@ Runs
        have carried only IDLE and SKIP (see Wake-up after idle). Parts
        ``fragment``, ``resets``, ``access`` and ``events``.
      - 73 us
+   * - ``gates`` (``make test-branch``)
+     - Three rounds of traffic on both ports, each followed by 800 ns of
+       IDLE, SKIP and gaps, in its own harness that watches the branch
+       clocks. No branch passes an edge later than the fourth after the last
+       beat leaves, bonding opens within four core cycles of the lane write
+       and every later branch within four edges of bonding, and every beat
+       is checked.
+     - 11 us
+   * - ``skew`` (``make test-branch``)
+     - Lanes skewed by 3.5 and 2.5 core cycles, traffic, 2 us of idle, a
+       lone MARKER pair and traffic again. Every skew that bonding measures
+       must lie within one core cycle of the pins, and every beat is
+       checked. It fails on the branch gate RTL and stands in the pending
+       list.
+     - 10 us
 
 
 Resets
