@@ -43,7 +43,8 @@ simulations in Icarus Verilog.
    * - ``measure-clocks``
      - ``clock_trees.tcl``, ``clock_slew.tcl``
      - final database, SPEF, both SDCs
-     - ``clock_skew_ps``, ``insertion_ps``, ``clock_slew_ps``
+     - ``clock_skew_ps``, ``insertion_ps``, ``macro_insertion_ps``,
+       ``clock_slew_ps``, ``clock_pin_slew_ps``
    * - ``measure-fourstate``
      - ``fourstate.py``
      - final netlist (the RTL by choice), SRAM models
@@ -197,28 +198,42 @@ Clock trees
 ~~~~~~~~~~~
 
 For each of ``core_clk``, ``cfg_clk`` and ``lane0_clk`` to ``lane3_clk``, the
-script reads the late rising arrival at every register clock pin in that
-domain. A pin reached by a generated clock and its master belongs to the
-generated clock. ``insertion_ps`` is the latest arrival counted from the
-clock's edge at its source, so that for ``cfg_clk`` it runs from the
-``core_clk`` pin through the divider. ``clock_skew_ps`` is the latest minus
-the earliest arrival. The targets are 80 ps of skew in every domain, and
-350 ps of insertion, or 420 ps for ``cfg_clk``. The SRAM clock pins are
-printed apart, each with its offset from the mean of the registers, and
-``macro_insertion_ps`` gives the latest of them without a target. A domain
-with no clock buffer has no tree, and the script stops there. A register
-that makes a generated clock, such as the configuration divider, is that
-clock's source and not a sink of the tree, so it is left out.
+script reads the late rising arrival at every sink of that domain. The sinks
+are the register clock pins and the clock pins of the seven SRAMs, which
+count like registers. A pin reached by a generated clock and its master
+belongs to the generated clock. ``insertion_ps`` is the latest arrival
+counted from the clock's edge at its source, so that for ``cfg_clk`` it runs
+from the ``core_clk`` pin through the divider. ``clock_skew_ps`` is the
+latest minus the earliest arrival, and the report names both pins. The
+targets are 80 ps of skew in every domain, and 350 ps of insertion, or
+420 ps for ``cfg_clk``.
+
+The registers' range and mean are printed as well, and every SRAM clock pin
+with its offset from that mean. ``macro_insertion_ps`` gives the latest SRAM
+arrival without a target of its own. An SRAM whose clock pin no domain
+reaches stops the script, because its arrival would otherwise drop out of
+both figures. A domain with no clock buffer has no tree, and the script
+stops there. A register that makes a generated clock, such as the
+configuration divider, is that clock's source and not a sink of the tree,
+so it is left out.
 
 Clock slew
 ~~~~~~~~~~
 
-``clock_slew_ps`` is the worst slew, rise or fall, over every pin that a clock
-reaches (buffers, gates, muxes, register and SRAM clock pins) and over the
-clock ports. It is measured for each clock in each mode and corner. The limit
-is the SDC's ``set_max_transition -clock_path`` for that clock, read back from
-the constraints as applied. Every pin over the limit is listed. Where the SDC
-sets no such limit, the slews are printed and nothing is checked.
+``clock_pin_slew_ps`` is the worst slew, rise or fall, over the clock pins of
+the registers and the SRAMs, for each clock, mode and corner. At TT it must
+be at most 60 ps in both modes, which is sign-off's limit for clock pins.
+Sign-off judges the register clock pins only, so the SRAM clock pins are
+judged here alone. Every pin over the limit is listed, the slew at each SRAM
+clock pin is printed at every corner, and an SRAM whose clock pin no clock
+reaches stops the script.
+
+``clock_slew_ps`` is the worst slew over every pin that a clock reaches
+(buffers, gates, muxes, register and SRAM clock pins) and over the clock
+ports. Where the SDC sets ``set_max_transition -clock_path`` for a clock,
+read back from the constraints as applied, every one of these pins is held
+to it at every corner and each pin over it is listed. The SDC of rse sets
+no such limit, so ``clock_slew_ps`` is printed without a target.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +400,41 @@ figures.
 The ``cfg_clk`` misses are real. The stock tree builder left 44 registers of
 the divided clock unbuffered on the output of its bypass gate, which the
 design's own tree must avoid.
+
+The SRAM clock pins joined the skew, insertion and clock pin slew figures
+after release 1.0. Both scripts were checked on run 20's final database with
+its sign-off SPEF and the constraints of that release. For these checks only,
+the limits can be given in the environment (``MEASURE_SKEW_MAX``,
+``MEASURE_INSERTION_MAX`` as pairs of clock and limit, and
+``MEASURE_CLOCK_PIN_SLEW_MAX``), which make passes on from its command line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Script
+     - Input
+     - Outcome
+   * - ``clock_trees.tcl``
+     - run 20
+     - ``core_clk`` missed at SS with 367.6 ps of insertion and 108.4 ps of
+       skew, from ``u_banks/g_in[0].part[20]`` to the flow RAM's clock pin,
+       and with 91.3 ps of skew at FF. The registers alone span 259.2 to
+       325.5 ps at SS. The other five domains passed.
+   * - ``clock_slew.tcl``
+     - run 20
+     - ``clock_pin_slew_ps`` of ``core_clk`` missed at TT in both modes with
+       118.3 ps, listing three SRAM clock pins over 60 ps: the flow RAM
+       (118.3 ps), the indirection RAM (102.9 ps) and bank 3 (83.5 ps). The
+       other clocks passed, with 27.7 ps at worst (``lane3_clk``).
+   * - both
+     - run 20, with 110 ps of skew, 370 ps of ``core_clk`` insertion and
+       120 ps of clock pin slew allowed
+     - no ``PENDING`` row, exit status 0
+   * - both
+     - run 20's database with the flow RAM's clock pin disconnected
+     - stopped with "SRAM u_reasm/flow_ram/u_macro has no clock pin reached
+       by ..."
 
 
 What is not covered

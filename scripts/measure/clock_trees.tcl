@@ -29,6 +29,7 @@ measure_note "clock sources left out: [lsort [dict keys $clock_sources]]"
 # Sort the clock pins of registers and macros into domains. A pin that
 # sees a generated clock and its master counts in the generated domain.
 set tree_cells {}
+set clocked_macros {}
 foreach pin [get_pins -hierarchical *] {
   set clocks [get_property $pin clocks]
   if {![llength $clocks]} {
@@ -67,7 +68,23 @@ foreach pin [get_pins -hierarchical *] {
   set late [expr {$ps_per_unit * [get_property $pin arrival_max_rise]}]
   set kind [expr {$macro ? "macros" : "registers"}]
   lappend arrivals($domain,$kind) [list $late [string map {\\ ""} [get_full_name $pin]]]
+  if {$macro} {
+    dict set clocked_macros [string map {\\ ""} [get_full_name $cell]] $domain
+  }
 }
+
+# Stop where an SRAM has no clock pin in a domain, since its arrival would
+# drop out of the skew and insertion figures unseen
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {![dict exists $clocked_macros $name]} {
+    measure_fail "SRAM $name has no clock pin reached by [join $domains {, }]"
+  }
+}
+measure_note "SRAM clock pins counted as sinks: [dict size $clocked_macros]"
 
 # Report each domain
 foreach domain $domains {
@@ -80,28 +97,23 @@ foreach domain $domains {
   }
   set edge [expr {[lindex [[get_clocks $domain] waveform] 0] * 1e12}]
 
-  # Registers, latest and earliest
-  set sorted [lsort -real -index 0 $arrivals($domain,registers)]
-  set earliest [lindex $sorted 0]
-  set latest [lindex $sorted end]
+  # Registers alone, latest and earliest
+  set registers [lsort -real -index 0 $arrivals($domain,registers)]
   set total 0.0
-  foreach entry $sorted {
+  foreach entry $registers {
     set total [expr {$total + [lindex $entry 0]}]
   }
-  set mean [expr {$total / [llength $sorted]}]
+  set mean [expr {$total / [llength $registers]}]
   measure_note [format "%-10s %5d registers, %4d tree cells, arrival %.1f to %.1f ps, mean %.1f" \
-      $domain [llength $sorted] [dict size [dict get $tree_cells $domain]] \
-      [expr {[lindex $earliest 0] - $edge}] [expr {[lindex $latest 0] - $edge}] [expr {$mean - $edge}]]
-  measure_note "  earliest [lindex $earliest 1], latest [lindex $latest 1]"
-  measure_figure clock_skew_ps $item [expr {[lindex $latest 0] - [lindex $earliest 0]}] $skew_limit max \
-      "earliest [lindex $earliest 1], latest [lindex $latest 1]"
-  measure_figure insertion_ps $item [expr {[lindex $latest 0] - $edge}] [dict get $insertion_limits $domain] max \
-      "latest [lindex $latest 1]"
+      $domain [llength $registers] [dict size [dict get $tree_cells $domain]] \
+      [expr {[lindex $registers 0 0] - $edge}] [expr {[lindex $registers end 0] - $edge}] [expr {$mean - $edge}]]
 
-  # Macros, against the mean of the registers
+  # SRAM clock pins, against the mean of the registers
+  set macros {}
   if {[info exists arrivals($domain,macros)]} {
+    set macros $arrivals($domain,macros)
     set macro_latest 0.0
-    foreach entry $arrivals($domain,macros) {
+    foreach entry $macros {
       set late [lindex $entry 0]
       measure_note [format "  macro %-40s arrival %7.1f ps, %+7.1f ps from the register mean" \
           [lindex $entry 1] [expr {$late - $edge}] [expr {$late - $mean}]]
@@ -109,5 +121,17 @@ foreach domain $domains {
     }
     measure_figure macro_insertion_ps $item $macro_latest "" "" ""
   }
+
+  # Judge every sink, registers and SRAM clock pins alike
+  set sinks [lsort -real -index 0 [concat $arrivals($domain,registers) $macros]]
+  set earliest [lindex $sinks 0]
+  set latest [lindex $sinks end]
+  measure_note [format "  %d sinks with %d SRAM clock pins, arrival %.1f to %.1f ps" \
+      [llength $sinks] [llength $macros] [expr {[lindex $earliest 0] - $edge}] [expr {[lindex $latest 0] - $edge}]]
+  measure_note "  earliest [lindex $earliest 1], latest [lindex $latest 1]"
+  measure_figure clock_skew_ps $item [expr {[lindex $latest 0] - [lindex $earliest 0]}] $skew_limit max \
+      "earliest [lindex $earliest 1], latest [lindex $latest 1]"
+  measure_figure insertion_ps $item [expr {[lindex $latest 0] - $edge}] [dict get $insertion_limits $domain] max \
+      "latest [lindex $latest 1]"
 }
 exit [expr {$measure_misses ? 3 : 0}]
