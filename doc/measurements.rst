@@ -57,6 +57,10 @@ simulations in Icarus Verilog.
      - ``idle_power.py``, ``idle_power.tcl``
      - final netlist and database, SPEF, functional SDC, bench
      - ``idle_power_pct`` at SS and TT, ``idle_power_mw``, ``workload_power_mw``
+   * - ``measure-hold-buffers``
+     - ``hold_buffers.tcl``
+     - final database, SPEF, functional SDC
+     - ``hold_buffers``, ``hold_buffers_pct`` for each cause, no target
 
 The inputs are make variables, so you can point a target at any run.
 
@@ -234,6 +238,50 @@ ports. Where the SDC sets ``set_max_transition -clock_path`` for a clock,
 read back from the constraints as applied, every one of these pins is held
 to it at every corner and each pin over it is listed. The SDC of rse sets
 no such limit, so ``clock_slew_ps`` is printed without a target.
+
+Hold buffers
+~~~~~~~~~~~~
+
+``hold_buffers.tcl`` counts the buffers that hold repair inserted, which
+``repair_timing`` names ``hold`` and a number, and sorts them by cause.
+Buffers in series form a chain. Each chain is traced back to its startpoints
+and forward to its endpoints through any logic, in the functional mode, and
+takes the first cause in this list that fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cause
+     - Chain
+   * - ``lane_inputs``
+     - starts at a ``laneN_`` input port, or ends at a register that such a
+       chain reaches, other than at its SI pin
+   * - ``sram_pins``
+     - ends at an SRAM input pin
+   * - ``crossings``
+     - ends at a register or SRAM of a domain that none of its start
+       registers has
+   * - ``scan``
+     - starts at ``scan_in``, or ends at SI pins and ``scan_out`` only
+   * - ``other``
+     - every other chain
+
+``hold_buffers`` is the total and the count of each cause, and
+``hold_buffers_pct`` the share. Each cause is broken down by the unit of the
+chain's first endpoint and by its start, and the crossings by pair of
+domains. For each lane the script prints the late clock arrival at the
+registers that capture its inputs (``lane_capture_clock_ps``), the least
+minimum input delay of those inputs as the constraints apply it
+(``lane_min_input_delay_ps``), and the least hold slack at those registers,
+at the corner of the session. Nothing is held to a target, so ``make
+measure`` leaves the script out.
+
+A chain that reaches several kinds of endpoint counts once, under the first
+cause that fits, whichever endpoint needed the delay. A design without hold
+buffers, a cell whose name begins with ``hold`` but does not continue with a
+number, a hold cell that is not a buffer and a chain without a startpoint or
+an endpoint each stop the script with exit status 1.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -435,6 +483,51 @@ the limits can be given in the environment (``MEASURE_SKEW_MAX``,
      - run 20's database with the flow RAM's clock pin disconnected
      - stopped with "SRAM u_reasm/flow_ram/u_macro has no clock pin reached
        by ..."
+
+``hold_buffers.tcl`` was checked on the same database and on two bad
+inputs. The floorplan database of run 20, which has no hold buffer yet,
+stopped it with "the design has no hold buffer". A copy of the final
+database with one hold buffer renamed to ``hold20687_split`` stopped it with
+"cannot read u_reasm/u_flow/hold20687_split as a hold buffer name". On the
+final database it counted all 9,591 hold buffers in 4,140 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Cause
+     - Buffers
+     - Share
+     - Where
+   * - ``lane_inputs``
+     - 4,497
+     - 46.9%
+     - about 8.4 buffers on each of the 133 inputs of every lane
+   * - ``sram_pins``
+     - 3,284
+     - 34.2%
+     - ``u_banks`` 2,085, ``u_reasm`` 680, ``u_rss`` 500
+   * - ``scan``
+     - 1,207
+     - 12.6%
+     - spread over the units, 14 from ``scan_in``
+   * - ``crossings``
+     - 487
+     - 5.1%
+     - 472 from ``cfg_clk`` to ``core_clk``, 15 back, none between
+       asynchronous clocks
+   * - ``other``
+     - 116
+     - 1.2%
+     - paths within one domain, most of them in ``core_clk``, and two
+       from ``m_axis_tready``
+
+The lane inputs have a minimum input delay of 0 ps against their lane clock
+at the pin, while the registers that capture them are clocked 152.7 to
+174.2 ps later at SS and 99.6 to 113.9 ps later at FF. Their least hold
+slack is 8.4 ps at FF and 88.3 ps at SS. Of the crossings, 343 buffers sit
+on chains that also end in the domain they start from, so the crossing need
+not be what called for them.
 
 
 What is not covered

@@ -28,7 +28,7 @@ measure_timing = MEASURE_DB='$(MEASURE_DB)' MEASURE_NETLIST= MEASURE_SPEF='$(MEA
 # which is 1 where a figure could not be measured and 3 where one missed.
 measure_worst = rc=$$?; if [ $$rc -eq 1 ] || [ $$status -eq 0 ]; then status=$$rc; fi
 
-.PHONY: measure measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle measure-idle-breakdown
+.PHONY: measure measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle measure-idle-breakdown measure-hold-buffers
 
 measure: measure-gated measure-slvt measure-utilization measure-gray measure-clocks measure-fourstate measure-scan measure-idle
 
@@ -97,3 +97,12 @@ measure-idle-breakdown:
 	done; \
 	$(MEASURE_PYTHON) scripts/measure/idle_breakdown.py --netlist $(MEASURE_NETLIST) \
 	  --models $(MEASURE_ACTIVITY)/cells.v tb/macros/*.sv --work $(MEASURE_BREAKDOWN) --corners $(MEASURE_POWER_CORNERS)
+
+# Hold buffers by cause, with the lane capture clocks at each corner. It
+# reports and checks nothing against a target.
+measure-hold-buffers:
+	@for corner in $(MEASURE_CORNERS); do \
+	  echo "measure-hold-buffers: corner $$corner"; \
+	  $(measure_timing) MEASURE_SDC='$(MEASURE_SDC_FUNC)' MEASURE_CORNER=$$corner \
+	    $(MEASURE_OPENROAD) scripts/measure/hold_buffers.tcl || exit $$?; \
+	done
