@@ -65,17 +65,6 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 
-# Stop where an SRAM clock pin is not reached, since it would drop out unseen
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [string map {\\ ""} [$inst getName]]
-  if {![dict exists $clocked_macros $name]} {
-    measure_fail "SRAM $name has no clock pin reached by a clock"
-  }
-  measure_note [format "SRAM %-32s clock pin slew %.1f ps" $name [dict get $clocked_macros $name]]
-}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_property $source is_port]} {
@@ -86,6 +75,18 @@ foreach clock [all_clocks] {
 }
 if {![info exists slews]} {
   measure_fail "no pin is reached by a clock"
+}
+
+# Stop where an SRAM clock pin is not reached, since it would drop out unseen
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {![dict exists $clocked_macros $name]} {
+    measure_fail "SRAM $name has no clock pin reached by a clock"
+  }
+  measure_note [format "SRAM %-32s clock pin slew %.1f ps" $name [dict get $clocked_macros $name]]
 }
 
 # Check each clock against its limit
