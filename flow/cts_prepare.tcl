@@ -69,6 +69,14 @@ while {[set driver [[$net getFirstOutput] getInst]] ne $::rse_divider} {
   }
 }
 
+# Make the bypass mux SLVT. Its RVT cell took 68 ps at SS in the first tree
+# of the gated design, which left cfg_clk 1 ps inside its insertion limit.
+set bypass_master [[$bypass getMaster] getName]
+if {[regsub {_ASAP7_75t_[RL]$} $bypass_master {_ASAP7_75t_SL} fast_master]} {
+  replace_cell [$bypass getName] $fast_master
+  puts "clock: [$bypass getName] is now $fast_master, was $bypass_master"
+}
+
 # Take the buffer that drives cfg_clk_out off the tree root. It is hung on
 # a leaf beside the AXI4-Lite registers, so that the forwarded clock leaves
 # in phase with them.

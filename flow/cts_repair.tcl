@@ -12,6 +12,54 @@ proc rse_buffer_input {inst} {
   return NULL
 }
 
+# Return the clock gate or port above a clock buffer, through buffers,
+# inverters and leaf gates: a branch gate, or NULL for the root
+proc rse_branch_above {inst} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : ""}]
+    if {$input eq ""} {
+      set net [rse_buffer_input $inst]
+    } else {
+      set net [$input getNet]
+    }
+    if {$net eq "NULL"} {
+      return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_branch_[a-z0-9]+/} [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# Take out the delay buffers that the tree builder put below the branch
+# gates. It sized them by arrivals that counted no leaf gate delay, and on
+# global routes of the first tree they put up to four buffers (90 ps) on
+# some paths of a branch and none on others. A branch keeps its own tree,
+# and the root balance below lines the branches up.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_* [$inst getName]]} continue
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  if {[rse_branch_above $inst] eq "NULL"} continue
+  set input_net [rse_buffer_input $inst]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach pin [$output_net getITerms] {
+    if {[$pin getInst] eq $inst} continue
+    $pin disconnect
+    $pin connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "clock: $removed delay buffers below the branch gates removed"
+
 # Return 1 when a tree net reaches the root net through buffers and
 # inverters alone, so that no clock gate lies between them
 proc rse_ungated_below {net root} {
@@ -62,10 +110,10 @@ foreach net [$block getNets] {
 puts "clock: [llength $leaves] leaf nets found"
 
 # Hang a pin on the nearest ungated leaf of the tree below a root net.
-# With a buffer cell given, the pin goes on that leaf's input net and is
-# listed for a buffer of its own at the pin, so that its load stays off the
-# leaf and its slew is set by a short wire. The buffer takes the place of
-# the leaf buffer, so the pin sees about the registers' arrival.
+# With a buffer cell given, the pin is listed for a buffer of its own at
+# the pin, so that its load stays off the leaf and its slew is set by a
+# short wire. The buffer stands in for a leaf gate, so the pin sees about
+# the arrival of the flops behind the leaf's gates.
 proc rse_hang {pin root leaves {buffer_cell ""}} {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -90,13 +138,11 @@ proc rse_hang {pin root leaves {buffer_cell ""}} {
     puts [format "clock: %s on %s, driver %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
     return
   }
-  set leaf_driver [[$best getFirstOutput] getInst]
-  set parent [rse_buffer_input $leaf_driver]
-  $pin connect $parent
+  $pin connect $best
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lappend ::rse_macro_buffers [list $name [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  puts [format "clock: %s on %s, the input of %s, %.1f um away, to be buffered at the pin" \
-    $name [$parent getName] [$leaf_driver getName] [expr {$best_distance / 1000.0}]]
+  puts [format "clock: %s on %s, %.1f um away, to be buffered at the pin" \
+    $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 # Hang each SRAM clock pin on its own tree. A macro's clock pin is as heavy
@@ -178,6 +224,13 @@ report_worst_slack -min
 # Repair setup at both corners. Hold is repaired after this session, one
 # corner a session, because with both corners loaded the fast corner's
 # cfg_clk and cfg_clk_out carry slow latency.
+# Keep the clock gates out of repair, which cloned a branch gate in the
+# first tree of this design, and the clone's name broke its parasitics
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_timing_helper -setup
 
 # Legalize, keeping the new buffers in their fences
