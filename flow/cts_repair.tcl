@@ -12,6 +12,13 @@ proc rse_buffer_input {inst} {
   return NULL
 }
 
+# Release the clock gates that were held in place for the tree builder
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Return the clock gate or port above a clock buffer, through buffers,
 # inverters and leaf gates: a branch gate, or NULL for the root
 proc rse_branch_above {inst} {
@@ -224,13 +231,6 @@ report_worst_slack -min
 # Repair setup at both corners. Hold is repaired after this session, one
 # corner a session, because with both corners loaded the fast corner's
 # cfg_clk and cfg_clk_out carry slow latency.
-# Keep the clock gates out of repair, which cloned a branch gate in the
-# first tree of this design, and the clone's name broke its parasitics
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 repair_timing_helper -setup
 
 # Legalize, keeping the new buffers in their fences
