@@ -19,16 +19,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Return the clock gate or port above a clock buffer, through buffers,
-# inverters and leaf gates: a branch gate, or NULL for the root
-proc rse_branch_above {inst} {
+# Return the first clock gate above a clock buffer, through buffers and
+# inverters, or NULL where the walk reaches a port
+proc rse_gate_above {inst} {
   for {set depth 0} {$depth < 60} {incr depth} {
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : ""}]
-    if {$input eq ""} {
-      set net [rse_buffer_input $inst]
-    } else {
-      set net [$input getNet]
-    }
+    set net [rse_buffer_input $inst]
     if {$net eq "NULL"} {
       return NULL
     }
@@ -37,23 +32,24 @@ proc rse_branch_above {inst} {
       return NULL
     }
     set inst [$driver getInst]
-    if {[regexp {^u_branch_[a-z0-9]+/} [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       return $inst
     }
   }
   return NULL
 }
 
-# Take out the delay buffers that the tree builder put below the branch
-# gates. It sized them by arrivals that counted no leaf gate delay, and on
-# global routes of the first tree they put up to four buffers (90 ps) on
-# some paths of a branch and none on others. A branch keeps its own tree,
-# and the root balance below lines the branches up.
+# Take out the delay buffers that the tree builder put below the leaf
+# gates. It skips their nets when it builds the trees, but its latency
+# balance still padded some of them, and on global routes of the first
+# tree a reassembly register behind such a buffer arrived 80 ps after
+# another register of the same branch.
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match *delaybuf_* [$inst getName]]} continue
   if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-  if {[rse_branch_above $inst] eq "NULL"} continue
+  set gate [rse_gate_above $inst]
+  if {$gate eq "NULL" || [regexp {^u_branch_[a-z0-9]+/} [$gate getName]]} continue
   set input_net [rse_buffer_input $inst]
   set output_net [[$inst findITerm Y] getNet]
   foreach pin [$output_net getITerms] {
@@ -65,7 +61,7 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $output_net
   incr removed
 }
-puts "clock: $removed delay buffers below the branch gates removed"
+puts "clock: $removed delay buffers below the leaf gates removed"
 
 # Return 1 when a tree net reaches the root net through buffers and
 # inverters alone, so that no clock gate lies between them
