@@ -16,7 +16,11 @@ from a bench that swept the release phase of a lane reset, and row R23 from
 the four-state reset check. Rows R24 to R33 come from a review, in the same
 way, of the planned branch clock gates, the removal of the buffers below the
 leaf gates and the leakage recovery (see *Caliente-RSE specification*,
-Power), before any of it was written. The last column
+Power), before any of it was written. Rows R34 to R36 were found when the
+branch gate RTL went through the flow. Rows R37 to R45 come from a review, in
+the same way, of the clock distribution plan and the idle budget of the gated
+design (*Caliente-RSE floorplan*, Clock trees, and *Caliente-RSE
+specification*, Power), before its first tree was built. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers each row.
 Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
 
@@ -446,8 +450,10 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        built that the clock path of every macro passes its branch gate only. In
        the RTL each macro takes its branch clock, and its chip enable is part
        of its unit's flag.
-     - Not written yet: the check of each macro's clock path after clock tree
-       synthesis. The bench on the routed netlist.
+     - ``make ci-sram-clocks`` on the synthesized netlist in CI and
+       ``make measure-sram-clocks`` on the final database (run 24), each
+       seen to fail on a netlist with one SRAM's clock moved to another
+       gate. The bench on the routed netlist.
    * - R31
      - AGE_LIMIT is 0, fragment 1 of a two-fragment frame is lost, and the
        link then idles. The flow record stays open, so the ``u_reasm`` term
@@ -497,6 +503,127 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        idle, which the fixes of R24 and R31 give.
      - Not run yet: the ``idle`` and ``workload`` power measurement on the
        new netlist
+   * - R34
+     - The two balancing gates have their enables tied high. The kit's gate
+       view gives the rising clock arc no condition and the falling arcs a
+       condition on the enable, and once a constant 1 makes that condition
+       true, OpenSTA drops the unconditional arc. No rising edge passes, so
+       the 44 registers behind the gates (``cfg_hold_second``,
+       ``error_taken`` and others) are untimed in every flow session, and
+       the tree builder, which balances by OpenSTA's arrivals, padded the
+       always-on branches to 674 ps on core_clk and 1,055 ps on cfg_clk.
+     - high
+     - No cell stands in front of the always-on registers, which take the
+       root nets. A plain buffer was tried first, and the flow's buffer
+       removal before placement took it out.
+     - Run 19: ``make ci-floorplan`` with every endpoint constrained, the
+       early sign-off run
+   * - R35
+     - While the core_clk tree is built, the divider and the bypass mux
+       input sit on the core_clk net. cfg_clk is a clock of its own from
+       the bypass output, so its 520 registers have no core_clk arrival,
+       and the tree builder takes them as arriving at 0 and pads the root
+       with a delay chain for them (520 CTS-0179 warnings).
+     - medium
+     - Both pins are held off the net until the trees stand, as the SRAM
+       clock pins are, and then go on the root.
+     - Run 19: no CTS-0179 warning in the tree stage
+   * - R36
+     - The tree builder sizes its delay chains at the root by its own
+       arrivals. Measured after the tree, the always-on registers arrive
+       about 90 ps after the mean of the branches and the branches spread
+       over 110 ps, so the core_clk skew is 124 ps at SS against 80 ps.
+     - high
+     - After the tree, each group at the root, the ten gates and the top of
+       the always-on tree, moves one at a time to the tap of the root
+       chains that brings the middle of its registers nearest one common
+       arrival, and chain buffers left without a load are removed.
+     - Run 19: ``make measure-clocks`` on the tree and on global-route
+       parasitics
+   * - R37
+     - The forwarding buffer of ``cfg_clk_out`` hangs on a cfg leaf near the
+       AXI4-Lite registers. If that leaf is behind the cfg branch gate, the
+       forwarded clock stops when the branch closes in idle, and the fabric,
+       which runs on it, can never raise a valid to wake it.
+     - high
+     - The flow hangs the forwarding buffer only on a leaf that reaches the
+       cfg_clk root through buffers alone, and stops when it finds none
+       (``flow/cts_repair.tcl``). On every tree of the gated design it took
+       the tree of the always-on cfg registers.
+     - Runs 21 and 23 to 24: the flow log of the tree stage. Not run: a
+       routed bench with the master clocked from ``cfg_clk_out``
+   * - R38
+     - The branch enable registers sit on the root nets and would arrive
+       about 130 to 260 ps before the balanced branches, breaking the 80 ps
+       skew limit of core_clk and cfg_clk, and making hold at each gate's
+       enable the repair's work.
+     - high
+     - The always-on registers form one group at the root, which the tree
+       builder pads with a delay chain and ``flow/cts_balance.tcl`` moves
+       like the branch gates, so that its middle meets the common arrival.
+     - ``make measure-clocks`` on global-route parasitics (runs 21 and 24)
+       and on the routed layout (run 24)
+   * - R39
+     - cfg_clk has no balance at its root, so its always-on registers and
+       the cfg branch are left where the tree builder's padding puts them.
+     - high
+     - The tree builder's latency balance pads the cfg root, and cfg_clk
+       measured 27.4 ps of skew at SS on the first tree's global routes.
+       No fix beyond that was made.
+     - ``make measure-clocks``, cfg_clk skew at SS and FF (runs 21 and 24)
+   * - R40
+     - The idle budget sums to 16.9% of the workload, over the 15% target,
+       and reaches 15% only with about 24 running root buffers, while the
+       always-on chain and the trunks to ten gates need 30 to 40.
+     - high
+     - None in the design. The budget states its estimate as over the
+       target, and the measured share and its breakdown stand against it.
+     - ``make measure-idle`` and ``make measure-idle-breakdown`` on the
+       routed layout (run 24)
+   * - R41
+     - The latency plan counts an ICGx4 branch gate at 25 to 30 ps, but at
+       its load and input slew it takes 39 to 50 ps, and the port model can
+       take 54 ps, which puts the plan's upper end at 370 to 392 ps.
+     - medium
+     - The branch gates are ICGx8DC. Insertion is measured rather than
+       planned per stage.
+     - ``make measure-clocks`` on global-route parasitics (runs 21 and 24)
+   * - R42
+     - With the leaf gates' nets skipped, the spread between a unit's
+       ungated registers and the flops behind its leaf gates, and each
+       SRAM's arrival against them, are left to the tree builder.
+     - medium
+     - Measured on the first tree: the tree builder's delay buffers kept
+       most branches within 21 to 47 ps, but put a buffer below a leaf
+       gate in reassembly, whose branch spread 80 ps, and the bank SRAMs
+       arrived 70 ps before the register mean. The flow now removes the
+       delay buffers below leaf gates and hangs each SRAM's buffer on a
+       leaf net. Taking out every delay buffer below the branch gates was
+       tried and widened the branches to 63 to 82 ps (run 23).
+     - ``make measure-clocks`` with the SRAM clock pins counted (runs 21,
+       23 and 24)
+   * - R43
+     - With ``scan_en`` held at 1 by case analysis in shift, the gates'
+       conditional arcs would leave every register behind a gate unclocked.
+     - medium
+     - The shift sessions read a gate view without that condition
+       (``flow/shift_views.tcl``), and the sign-off command times shift
+       mode itself.
+     - Shift hold sessions of each run, sign-off timing in shift (run 24)
+   * - R44
+     - An ICGx8DC with 40 flops gives about 70 ps of clock slew at SS.
+     - low
+     - The limit is 60 ps at TT, where the same gate gives about 45 ps.
+       ``make measure-clocks`` judges every register and SRAM clock pin.
+     - ``make measure-clocks``, slew at TT in both modes (run 24)
+   * - R45
+     - Slips in the idle budget: a running SLVT clock buffer leaks about
+       0.62 uW, not 0.31 uW, the gate leakage line gives 0.058 mW by its
+       own rule, and the stopped branches' 0.007 mW has no derivation.
+     - low
+     - None in the budget text. The measured breakdown replaces the
+       estimate.
+     - ``make measure-idle-breakdown`` (run 24)
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for
