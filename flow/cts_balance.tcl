@@ -230,36 +230,14 @@ proc rse_groups {root} {
 # goes back to a tap that it has left, since the expected
 # arrival on a distant tap can be wrong by the wire, and two such taps
 # would take turns.
-# A group takes only taps whose driver stands within RSE_BALANCE_REACH um
-# of its input. The branch gates stand at the centres of their units, and
-# a tap near the root pin would reach one through a long unbuffered wire,
-# which slowed the gate and raised the common arrival by about 60 ps.
-proc rse_tap_near {net input} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
-  lassign [$input getAvgXY] found x y
-  if {!$found} {
-    lassign [[$input getInst] getLocation] x y
-  }
-  return [expr {(abs($tap_x - $x) + abs($tap_y - $y)) <= $::env(RSE_BALANCE_REACH) * $dbu}]
-}
-
 set margin 5.0
 set target ""
 set left [dict create]
 for {set step 1} {$step <= 30} {incr step} {
   lassign [rse_groups $root] groups tap_arrivals
+  set earliest [lindex [lsort -real -index 1 $tap_arrivals] 0 1]
   foreach group $groups {
     lassign $group input offset wire
-    set earliest ""
-    foreach entry $tap_arrivals {
-      lassign $entry net arrival
-      if {[$input getNet] ne $net && ![rse_tap_near $net $input]} continue
-      if {$earliest eq "" || $arrival < $earliest} {
-        set earliest $arrival
-      }
-    }
-    if {$earliest eq ""} continue
     set reach [expr {$earliest + $wire + $offset}]
     if {$target eq "" || $reach > $target} {
       set target $reach
@@ -280,7 +258,6 @@ for {set step 1} {$step <= 30} {incr step} {
     foreach entry $tap_arrivals {
       lassign $entry net arrival
       if {[dict exists $left $name [$net getName]]} continue
-      if {![rse_tap_near $net $input]} continue
       set moved_error [expr {abs($arrival + $wire + $offset - $target)}]
       if {$moved_error < $best_error - $margin} {
         set best $net

@@ -166,22 +166,6 @@ foreach inst $::rse_branch_gates {
     [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $count]
 }
 
-# Legalize the moved gates, then hold every clock gate in place while the
-# trees are built. The tree builder clones a gate whose sinks form distant
-# groups unless the gate is fixed, and on the first tree it cloned the
-# bond1 branch gate into a cell whose name held the hierarchy divider, so
-# its parasitics were lost by name in the SPEF.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-source $::env(RSE_FLOW)/fence_members.tcl
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
 # Estimate the placed wires before the tree is built, so that the delay
 # chains that the tree builder sizes by OpenSTA's arrivals see wire loads
 # and not pin loads alone

@@ -12,10 +12,18 @@ proc rse_buffer_input {inst} {
   return NULL
 }
 
-# Release the clock gates that were held in place for the tree builder
+# Rename the clock gates that the tree builder cloned. It clones a gate
+# whose sinks form distant groups and gives the clone a name with the
+# hierarchy divider in it, which the SPEF readers then take as a path, so
+# the clone's nets lost their parasitics in the measurements.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus PLACED
+  if {![string match clone_* [$inst getName]] || [string first / [$inst getName]] < 0} continue
+  set name [string map {/ _ \\ "" [ _ ] _ . _} [$inst getName]]
+  puts "clock: clock gate [$inst getName] renamed $name"
+  $inst rename $name
+  set net [[$inst findITerm GCLK] getNet]
+  if {[string first / [$net getName]] >= 0} {
+    $net rename [string map {/ _ \\ "" [ _ ] _ . _} [$net getName]]
   }
 }
 
@@ -49,7 +57,8 @@ foreach inst [$block getInsts] {
   if {![string match *delaybuf_* [$inst getName]]} continue
   if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
   set gate [rse_gate_above $inst]
-  if {$gate eq "NULL" || [regexp {^u_branch_[a-z0-9]+/} [$gate getName]]} continue
+  if {$gate eq "NULL"} continue
+  if {$::env(RSE_DELAY_BUFFERS_KEPT) eq "branch" && [regexp {^u_branch_[a-z0-9]+/} [$gate getName]]} continue
   set input_net [rse_buffer_input $inst]
   set output_net [[$inst findITerm Y] getNet]
   foreach pin [$output_net getITerms] {
