@@ -91,11 +91,30 @@ foreach pin [$::rse_forward getITerms] {
 puts "clock: forwarding buffer [$::rse_forward getName] held back from the tree"
 
 # Size the clock gates. A branch gate drives the tree of its unit. A leaf
-# gate drives its 16 to 32 flops with no tree below it, so it gets a cell
-# that meets the clock slew limit on that load, and the tree builder
-# skips its net. Two buffer levels below each of the 551 leaf gates of
-# release 1.0 cost about 35 ps of insertion delay and most of the clock
-# cells' leakage.
+# gate whose flops lie close together drives them with no tree below it,
+# so it gets a cell that meets the clock slew limit on that load, and the
+# tree builder skips its net. A leaf gate with more flops, or with flops
+# spread wider, keeps a tree, since on the first tree 143 clock pins behind
+# spread leaf gates had up to 93.5 ps of slew at TT. Two buffer levels
+# below each of the 551 leaf gates of release 1.0 cost about 35 ps of
+# insertion delay and most of the clock cells' leakage.
+
+# Return the half perimeter in um of the box around a gate and its sinks
+proc rse_sink_span {inst net} {
+  lassign [$inst getLocation] x0 y0
+  set x1 $x0
+  set y1 $y0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  return [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 set branch_master [[ord::get_db] findMaster $::env(RSE_CLOCK_GATE_CELL)]
 set small_master [[ord::get_db] findMaster $::env(RSE_LEAF_GATE_CELL)]
 set large_master [[ord::get_db] findMaster $::env(RSE_LEAF_GATE_LARGE_CELL)]
@@ -111,7 +130,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set sinks [expr {[llength [$net getITerms]] - 1}]
-  if {$sinks > $::env(RSE_LEAF_GATE_MAX_SINKS)} {
+  if {$sinks > $::env(RSE_LEAF_GATE_MAX_SINKS) || [rse_sink_span $inst $net] > $::env(RSE_LEAF_GATE_MAX_SPAN)} {
     $inst swapMaster $branch_master
     lset leaf_counts 2 [expr {[lindex $leaf_counts 2] + 1}]
     continue
