@@ -92,10 +92,10 @@ export RSE_LEAF_GATE_CELL = ICGx4_ASAP7_75t_L
 export RSE_LEAF_GATE_LARGE_CELL = ICGx8DC_ASAP7_75t_L
 export RSE_LEAF_GATE_SMALL_SINKS = 12
 export RSE_LEAF_GATE_MAX_SINKS = 40
-export RSE_LEAF_GATE_MAX_SPAN = 35
+export RSE_LEAF_GATE_MAX_SPAN = 70
 # The tree builder's delay buffers below the clock gates are taken out
 # (none kept), or kept where they stand directly below a branch gate
-export RSE_DELAY_BUFFERS_KEPT ?= none
+export RSE_DELAY_BUFFERS_KEPT ?= branch
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RSE_FLOW)/cts_repair.tcl
 export RSE_FLOW_SDC = $(RSE_ROOT)/constraints/rse_func.sdc

@@ -101,18 +101,51 @@ puts "clock: forwarding buffer [$::rse_forward getName] held back from the tree"
 
 # Return the half perimeter in um of the box around a gate and its sinks
 proc rse_sink_span {inst net} {
-  lassign [$inst getLocation] x0 y0
-  set x1 $x0
-  set y1 $y0
+  set x0 ""
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     lassign [[$pin getInst] getLocation] x y
+    if {$x0 eq ""} {
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    }
     set x0 [expr {min($x0, $x)}]
     set y0 [expr {min($y0, $y)}]
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
   }
+  if {$x0 eq ""} {
+    return 0.0
+  }
   return [expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Move a gate to the centre of its sinks. Detailed placement after the
+# tree puts it on a legal site nearby. A gate leaves its fence only when
+# asked, since a leaf gate stays in its lane's fence.
+proc rse_to_centre {inst net {leave_fence 0}} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      lassign [[$pin getInst] getLocation] x y
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: gate [$inst getName] drives no sink"
+  }
+  set group [$inst getGroup]
+  if {$leave_fence && $group ne "NULL"} {
+    $group removeInst $inst
+  }
+  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $inst setPlacementStatus PLACED
+  return $count
 }
 
 set branch_master [[ord::get_db] findMaster $::env(RSE_CLOCK_GATE_CELL)]
@@ -135,6 +168,7 @@ foreach inst [$block getInsts] {
     lset leaf_counts 2 [expr {[lindex $leaf_counts 2] + 1}]
     continue
   }
+  rse_to_centre $inst $net
   if {$sinks > $::env(RSE_LEAF_GATE_SMALL_SINKS)} {
     $inst swapMaster $large_master
     lset leaf_counts 1 [expr {[lindex $leaf_counts 1] + 1}]
@@ -156,33 +190,12 @@ foreach net $skip_nets {
 # carries core_clk to the middle of each unit and the gate drives a short
 # trunk. The gate leaves the root fence, and detailed placement after the
 # tree puts it on a legal site nearby.
+set dbu [$block getDbUnitsPerMicron]
 foreach inst $::rse_branch_gates {
-  set net [[$inst findITerm GCLK] getNet]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    lassign [$pin getAvgXY] found x y
-    if {!$found} {
-      lassign [[$pin getInst] getLocation] x y
-    }
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {!$count} {
-    error "clock: branch gate [$inst getName] drives no sink"
-  }
-  set group [$inst getGroup]
-  if {$group ne "NULL"} {
-    $group removeInst $inst
-  }
-  $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-  $inst setPlacementStatus PLACED
-  set dbu [$block getDbUnitsPerMicron]
+  set count [rse_to_centre $inst [[$inst findITerm GCLK] getNet] 1]
+  lassign [$inst getLocation] x y
   puts [format "clock: branch gate %s at (%.1f, %.1f), the centre of %d sinks" [$inst getName] \
-    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $count]
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
 }
 
 # Estimate the placed wires before the tree is built, so that the delay
