@@ -95,7 +95,9 @@ puts "clock: forwarding buffer [$::rse_forward getName] held back from the tree"
 # so it gets a cell that meets the clock slew limit on that load, and the
 # tree builder skips its net. A leaf gate with more flops, or with flops
 # spread wider, keeps a tree, since on the first tree 143 clock pins behind
-# spread leaf gates had up to 93.5 ps of slew at TT. Two buffer levels
+# spread leaf gates had up to 93.5 ps of slew at TT, and with the gates at
+# the centres of their flops and a span of 70 um, 93 pins still had up to
+# 100.9 ps. Two buffer levels
 # below each of the 551 leaf gates of release 1.0 cost about 35 ps of
 # insertion delay and most of the clock cells' leakage.
 
