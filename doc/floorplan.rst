@@ -561,7 +561,7 @@ Clock trees
 core_clk enters at its north pin. The tree builder builds its root from the
 pin to the ten core_clk branch gates and to the always-on registers on the
 root nets. Before the build, ``flow/cts_prepare.tcl`` places each branch
-gate (``ICGx4_ASAP7_75t_L``) at the centre of its sinks, so the root carries
+gate (``ICGx8DC_ASAP7_75t_L``) at the centre of its sinks, so the root carries
 the clock to the middle of each unit and the gate drives its unit's tree
 from there. Below each branch gate the tree builder builds the unit's tree
 of ``BUFx16f_ASAP7_75t_SL`` to the leaf gates and the unit's ungated
@@ -570,28 +570,38 @@ same two levels below ``u_branch_cfg``. Each lane clock starts at its west
 pin in its own fence, where its tree stays shallow. Clock wires are
 estimated on M5 (``set_wire_rc -clock -layer M5``), as they are routed.
 
-A leaf gate drives its flops with no buffer below it. It gets
-``ICGx4_ASAP7_75t_L`` for up to 12 flops and ``ICGx8DC_ASAP7_75t_L`` for 13
-to 40 (``RSE_LEAF_GATE_SMALL_SINKS``, ``RSE_LEAF_GATE_MAX_SINKS``), and the
-tree builder skips its net (``set_cts_config -skip_nets``). A leaf gate with
-more than 40 sinks gets ``ICGx4_ASAP7_75t_L`` and keeps a tree below it. On
-run 20's netlist, 548 of the 551 leaf gates have 13 to 40 flops, two have
-fewer and one has more. The rule holds in every domain, so the lane and cfg
-leaf gates lose their two buffer levels too.
+A leaf gate whose flops lie within 35 um of each other (half perimeter,
+``RSE_LEAF_GATE_MAX_SPAN``) drives them with no buffer below it, and the
+tree builder skips its net. It gets ``ICGx4_ASAP7_75t_L`` for up to 12 flops
+and ``ICGx8DC_ASAP7_75t_L`` for 13 to 40 (``RSE_LEAF_GATE_SMALL_SINKS``,
+``RSE_LEAF_GATE_MAX_SINKS``) and is placed at the centre of its flops. A
+leaf gate with more flops, or with flops spread wider, becomes an
+``ICGx8DC_ASAP7_75t_L`` and keeps a tree. The span rule comes from the slew
+limit. With every leaf gate driving its flops directly, the 32 key flops
+behind one hash key gate lay far enough apart for 26 ps of wire delay and
+101 ps of clock slew at TT (``runs/021-gated-clock-trees.rst``). The rule
+holds in every domain, so the lane and cfg leaf gates lose their buffers
+too. The tree builder would clone a gate whose sinks form distant groups,
+and it names the clone with the hierarchy divider in it, which the SPEF
+readers take for a path, so ``flow/cts_repair.tcl`` renames each clone. It
+also takes out the delay buffers that the tree builder's latency balance
+put below leaf gates, which put up to 90 ps on a few reassembly paths.
 
 ``flow/cts_prepare.tcl`` also takes the SRAM clock pins and the buffer of
 ``cfg_clk_out`` off their nets, because the tree builder would give the
 SRAMs a tree of their own, balanced apart from the registers that they talk
 to. After the build, ``flow/cts_repair.tcl`` puts each SRAM clock pin on the
-input net of the nearest leaf buffer of its own branch, one that reaches the
-branch gate through buffers alone, and gives the pin a BUFx16f of its own
-placed at the pin. The SRAM then sees about the arrival of the registers on
-that leaf, which is near the mean of the unit's registers once the tree
-builder has balanced them. An SRAM clock pin loads 25 fF and lies up to 80
-um from that buffer, and up to run 9, when the pins hung on the leaf itself,
-three SRAMs on one leaf left its registers at 106 ps of clock slew at TT.
-The forwarded clock's buffer is hung on the ungated cfg leaf nearest the
-AXI4-Lite registers.
+nearest leaf net of its own branch, one that reaches the branch gate
+through buffers alone, and gives the pin a BUFx16f of its own placed at the
+pin. The buffer stands in for a leaf gate, so the SRAM sees about the
+arrival of the flops behind that leaf's gates. On the input net of the
+leaf buffer instead, the bank SRAMs arrived 70 ps before the register mean
+on global routes. An SRAM clock pin loads 25 fF and lies up to 44 um from
+its leaf's driver, and up to run 9, when the pins hung on a leaf without a
+buffer, three SRAMs on one leaf left its registers at 106 ps of clock slew
+at TT. The forwarded clock's buffer is hung on a cfg leaf that reaches the
+cfg_clk root through buffers alone, which is the tree of the always-on cfg
+registers, so ``cfg_clk_out`` runs in idle.
 
 The divider flop and the core_clk input of the bypass mux are held off the
 core_clk net during the build and then go on the root net, and the divider
@@ -627,8 +637,8 @@ ps of skew:
      - 3 to 4 ``BUFx16f_ASAP7_75t_SL``, 20 to 30 ps each
      - 60 to 120
    * - branch gate
-     - ``ICGx4_ASAP7_75t_L``
-     - 25 to 30
+     - ``ICGx8DC_ASAP7_75t_L``
+     - 25 to 35
    * - unit tree
      - 3 to 4 ``BUFx16f_ASAP7_75t_SL``, 20 to 30 ps each
      - 60 to 120
@@ -677,11 +687,13 @@ always-on registers and the nearer units only.
 
 A unit's ungated registers hang on its tree beside its leaf gates and would
 arrive one leaf gate delay, 28 to 43 ps, ahead of the gated flops. The tree
-builder's latency balancing below the branch gate is expected to take that
-out by the level at which it connects them, and no delay chain below a
-branch gate is planned. The first run will show whether the tree builder
-counts the leaf gate's own delay when it balances, or puts a chain below the
-gate as it did on run 19 (six delay buffers, 97 ps, below the bank gate).
+builder's latency balance pads them with delay buffers below the branch
+gate, and these stay. It also pads the root groups with chains, which
+``flow/cts_balance.tcl`` then uses as taps. Taking every delay buffer below
+the gates out widened the branches to 63 to 82 ps, and the balance then set
+the common arrival about 60 ps later when the gates were held fixed during
+the build. Runs 21 to 28 in ``runs/021-gated-clock-trees.rst`` give the
+figures of each variant on global routes.
 
 The insertion delay of cfg_clk, 387.6 ps at SS in run 20, loses the two
 levels below its leaf gates (about 45 ps) and gains the cfg branch gate
