@@ -91,15 +91,15 @@ foreach pin [$::rse_forward getITerms] {
 puts "clock: forwarding buffer [$::rse_forward getName] held back from the tree"
 
 # Size the clock gates. A branch gate drives the tree of its unit. A leaf
-# gate whose flops lie close together drives them with no tree below it,
-# so it gets a cell that meets the clock slew limit on that load, and the
-# tree builder skips its net. A leaf gate with more flops, or with flops
-# spread wider, keeps a tree, since on the first tree 143 clock pins behind
-# spread leaf gates had up to 93.5 ps of slew at TT, and with the gates at
-# the centres of their flops and a span of 70 um, 93 pins still had up to
-# 100.9 ps. Two buffer levels
-# below each of the 551 leaf gates of release 1.0 cost about 35 ps of
-# insertion delay and most of the clock cells' leakage.
+# gate drives its flops with no tree below it, so it gets a cell that meets
+# the clock slew limit on that load, and the tree builder skips its net. A
+# gate whose flops are spread is split first, since on the first tree 143
+# clock pins behind spread leaf gates had up to 93.5 ps of slew at TT, and
+# a tree below them put their flops a level later than the rest (108.1 ps
+# of skew with trees above a span of 45 um). A leaf gate with more flops
+# keeps a tree. Two buffer levels below each of the 551 leaf gates of
+# release 1.0 cost about 35 ps of insertion delay and most of the clock
+# cells' leakage.
 
 # Return the half perimeter in um of the box around a gate and its sinks
 proc rse_sink_span {inst net} {
@@ -150,36 +150,96 @@ proc rse_to_centre {inst net {leave_fence 0}} {
   return $count
 }
 
+# Split a leaf gate whose flops span more than RSE_LEAF_GATE_MAX_SPAN um,
+# halving its flops along the longer side until each part lies within the
+# span. Each new gate shares the enable and test enable of the first, so
+# every part stays one gate from its branch, and it joins the first gate's
+# fence. Return the gates as pairs of gate and output net.
+proc rse_split {inst net} {
+  if {[rse_sink_span $inst $net] <= $::env(RSE_LEAF_GATE_MAX_SPAN)} {
+    return [list [list $inst $net]]
+  }
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend sinks [list $pin $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    return [list [list $inst $net]]
+  }
+  set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+  # Copy the gate with every input on its nets
+  incr ::rse_split_index
+  set name split_${::rse_split_index}_[string map {/ _ \\ "" [ _ ] _ . _} [$inst getName]]
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach pin [$inst getITerms] {
+    set terminal [[$pin getMTerm] getName]
+    if {$terminal eq "GCLK" || [$pin getNet] eq "NULL"} continue
+    [$clone findITerm $terminal] connect [$pin getNet]
+  }
+  set clone_net [odb::dbNet_create $block ${name}_gclk]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach entry $moved {
+    set pin [lindex $entry 0]
+    $pin disconnect
+    $pin connect $clone_net
+  }
+  lassign [$inst getLocation] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $clone
+  }
+  return [concat [rse_split $inst $net] [rse_split $clone $clone_net]]
+}
+
 set branch_master [[ord::get_db] findMaster $::env(RSE_CLOCK_GATE_CELL)]
 set small_master [[ord::get_db] findMaster $::env(RSE_LEAF_GATE_CELL)]
 set large_master [[ord::get_db] findMaster $::env(RSE_LEAF_GATE_LARGE_CELL)]
 set ::rse_branch_gates {}
-set skip_nets {}
-set leaf_counts {0 0 0}
+set ::rse_split_index 0
+set leaf_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
   if {[regexp {^u_branch_[a-z0-9]+/} [$inst getName]]} {
     $inst swapMaster $branch_master
     lappend ::rse_branch_gates $inst
-    continue
+  } else {
+    lappend leaf_gates $inst
   }
-  set sinks [expr {[llength [$net getITerms]] - 1}]
-  if {$sinks > $::env(RSE_LEAF_GATE_MAX_SINKS) || [rse_sink_span $inst $net] > $::env(RSE_LEAF_GATE_MAX_SPAN)} {
+}
+set skip_nets {}
+set leaf_counts {0 0 0}
+foreach inst $leaf_gates {
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 > $::env(RSE_LEAF_GATE_MAX_SINKS)} {
     $inst swapMaster $branch_master
     lset leaf_counts 2 [expr {[lindex $leaf_counts 2] + 1}]
     continue
   }
-  rse_to_centre $inst $net
-  if {$sinks > $::env(RSE_LEAF_GATE_SMALL_SINKS)} {
-    $inst swapMaster $large_master
-    lset leaf_counts 1 [expr {[lindex $leaf_counts 1] + 1}]
-  } else {
-    $inst swapMaster $small_master
-    lset leaf_counts 0 [expr {[lindex $leaf_counts 0] + 1}]
+  foreach part [rse_split $inst $net] {
+    lassign $part gate gate_net
+    set sinks [rse_to_centre $gate $gate_net]
+    if {$sinks > $::env(RSE_LEAF_GATE_SMALL_SINKS)} {
+      $gate swapMaster $large_master
+      lset leaf_counts 1 [expr {[lindex $leaf_counts 1] + 1}]
+    } else {
+      $gate swapMaster $small_master
+      lset leaf_counts 0 [expr {[lindex $leaf_counts 0] + 1}]
+    }
+    lappend skip_nets $gate_net
   }
-  lappend skip_nets $net
 }
+puts "clock: $::rse_split_index leaf gates added by splitting gates whose flops span more than $::env(RSE_LEAF_GATE_MAX_SPAN) um"
 puts "clock: [llength $::rse_branch_gates] branch gates, leaf gates without a tree: [lindex $leaf_counts 0] $::env(RSE_LEAF_GATE_CELL), [lindex $leaf_counts 1] $::env(RSE_LEAF_GATE_LARGE_CELL), and [lindex $leaf_counts 2] with a tree"
 
 # Skip the leaf gates' nets by their database objects, since their escaped
