@@ -217,6 +217,37 @@ foreach pin [$::rse_forward getITerms] {
   }
 }
 
+# Give a register that stands far from its tree driver a buffer halfway
+# along the wire. The busy flags of the units sit near the root logic at
+# the north edge, and u_parse/busy lay 103 um from its driver with 67.6 ps
+# of clock slew at TT on global routes, over the 60 ps limit.
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_master [[$driver getInst] getMaster]
+  if {![regexp {^(BUF|INV|ICG)} [$driver_master getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    lassign [[$pin getInst] getLocation] x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > $::env(RSE_CLOCK_SINK_REACH)} {
+      lappend far_pins [list $pin [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}] $distance]
+    }
+  }
+}
+set index 0
+foreach entry $far_pins {
+  lassign $entry pin x y distance
+  puts [format "clock: %s is %.1f um from its driver" [[$pin getInst] getName] $distance]
+  rse_clock_buffer $pin far_$index $x $y
+  incr index
+}
+
 # Order each scan chain along the tree
 source $::env(RSE_FLOW)/scan_reorder.tcl
 
