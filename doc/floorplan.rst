@@ -570,22 +570,30 @@ same two levels below ``u_branch_cfg``. Each lane clock starts at its west
 pin in its own fence, where its tree stays shallow. Clock wires are
 estimated on M5 (``set_wire_rc -clock -layer M5``), as they are routed.
 
-A leaf gate whose flops lie within 35 um of each other (half perimeter,
-``RSE_LEAF_GATE_MAX_SPAN``) drives them with no buffer below it, and the
-tree builder skips its net. It gets ``ICGx4_ASAP7_75t_L`` for up to 12 flops
-and ``ICGx8DC_ASAP7_75t_L`` for 13 to 40 (``RSE_LEAF_GATE_SMALL_SINKS``,
-``RSE_LEAF_GATE_MAX_SINKS``) and is placed at the centre of its flops. A
-leaf gate with more flops, or with flops spread wider, becomes an
-``ICGx8DC_ASAP7_75t_L`` and keeps a tree. The span rule comes from the slew
-limit. With every leaf gate driving its flops directly, the 32 key flops
-behind one hash key gate lay far enough apart for 26 ps of wire delay and
-101 ps of clock slew at TT (``runs/021-gated-clock-trees.rst``). The rule
-holds in every domain, so the lane and cfg leaf gates lose their buffers
-too. The tree builder would clone a gate whose sinks form distant groups,
-and it names the clone with the hierarchy divider in it, which the SPEF
-readers take for a path, so ``flow/cts_repair.tcl`` renames each clone. It
-also takes out the delay buffers that the tree builder's latency balance
-put below leaf gates, which put up to 90 ps on a few reassembly paths.
+A leaf gate drives its flops with no buffer below it, and the tree builder
+skips its net. A leaf gate whose flops span more than 35 um (half perimeter,
+``RSE_LEAF_GATE_MAX_SPAN``) is first split: its flops are halved along the
+longer side, and the second half gets a new gate on the same enable and test
+enable, until each part lies within the span. Each gate is then placed at the
+centre of its flops and gets ``ICGx4_ASAP7_75t_L`` for up to 12 flops and
+``ICGx8DC_ASAP7_75t_L`` for 13 to 40 (``RSE_LEAF_GATE_SMALL_SINKS``,
+``RSE_LEAF_GATE_MAX_SINKS``). A leaf gate with more than 40 flops becomes an
+``ICGx8DC_ASAP7_75t_L`` and keeps a tree. The split comes from the slew
+limit. Driving its flops directly, one hash key gate had 32 flops far enough
+apart for 26 ps of wire delay and 101 ps of clock slew at TT, and a tree
+below such gates put their flops a level after the rest, 108 ps of skew on
+global routes (``runs/021-gated-clock-trees.rst``). The rule holds in every
+domain, so the lane and cfg leaf gates lose their buffers too.
+
+The tree builder clones a gate whose sinks form distant groups, and it names
+the clone with the hierarchy divider in it, which the SPEF readers take for a
+path, so ``flow/cts_repair.tcl`` renames each clone. It also takes out the
+delay buffers that the tree builder's latency balance put below leaf gates,
+which put up to 90 ps on a few reassembly paths, and it gives each register
+that stands more than 60 um from its clock driver (``RSE_CLOCK_SINK_REACH``)
+a buffer halfway along the wire. The units' busy flags sit near the root
+logic at the north edge, and ``u_parse/busy`` lay 103 um from its driver with
+68 ps of clock slew at TT.
 
 ``flow/cts_prepare.tcl`` also takes the SRAM clock pins and the buffer of
 ``cfg_clk_out`` off their nets, because the tree builder would give the
