@@ -451,7 +451,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        the RTL each macro takes its branch clock, and its chip enable is part
        of its unit's flag.
      - ``make ci-sram-clocks`` on the synthesized netlist in CI and
-       ``make measure-sram-clocks`` on the final database (run 24), each
+       ``make measure-sram-clocks`` on the final database (run 33), each
        seen to fail on a netlist with one SRAM's clock moved to another
        gate. The bench on the routed netlist.
    * - R31
@@ -550,7 +550,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        cfg_clk root through buffers alone, and stops when it finds none
        (``flow/cts_repair.tcl``). On every tree of the gated design it took
        the tree of the always-on cfg registers.
-     - Runs 21 and 23 to 24: the flow log of the tree stage. Not run: a
+     - Runs 21 to 33: the flow log of the tree stage. Not run: a
        routed bench with the master clocked from ``cfg_clk_out``
    * - R38
      - The branch enable registers sit on the root nets and would arrive
@@ -561,8 +561,8 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - The always-on registers form one group at the root, which the tree
        builder pads with a delay chain and ``flow/cts_balance.tcl`` moves
        like the branch gates, so that its middle meets the common arrival.
-     - ``make measure-clocks`` on global-route parasitics (runs 21 and 24)
-       and on the routed layout (run 24)
+     - ``make measure-clocks`` on global-route parasitics (runs 21 to 32)
+       and on the routed layout (run 33)
    * - R39
      - cfg_clk has no balance at its root, so its always-on registers and
        the cfg branch are left where the tree builder's padding puts them.
@@ -570,7 +570,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - The tree builder's latency balance pads the cfg root, and cfg_clk
        measured 27.4 ps of skew at SS on the first tree's global routes.
        No fix beyond that was made.
-     - ``make measure-clocks``, cfg_clk skew at SS and FF (runs 21 and 24)
+     - ``make measure-clocks``, cfg_clk skew at SS and FF (runs 21 and 33)
    * - R40
      - The idle budget sums to 16.9% of the workload, over the 15% target,
        and reaches 15% only with about 24 running root buffers, while the
@@ -579,7 +579,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - None in the design. The budget states its estimate as over the
        target, and the measured share and its breakdown stand against it.
      - ``make measure-idle`` and ``make measure-idle-breakdown`` on the
-       routed layout (run 24)
+       routed layout (run 33)
    * - R41
      - The latency plan counts an ICGx4 branch gate at 25 to 30 ps, but at
        its load and input slew it takes 39 to 50 ps, and the port model can
@@ -587,7 +587,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - medium
      - The branch gates are ICGx8DC. Insertion is measured rather than
        planned per stage.
-     - ``make measure-clocks`` on global-route parasitics (runs 21 and 24)
+     - ``make measure-clocks`` on global-route parasitics (runs 21 and 33)
    * - R42
      - With the leaf gates' nets skipped, the spread between a unit's
        ungated registers and the flops behind its leaf gates, and each
@@ -597,11 +597,12 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        most branches within 21 to 47 ps, but put a buffer below a leaf
        gate in reassembly, whose branch spread 80 ps, and the bank SRAMs
        arrived 70 ps before the register mean. The flow now removes the
-       delay buffers below leaf gates and hangs each SRAM's buffer on a
-       leaf net. Taking out every delay buffer below the branch gates was
-       tried and widened the branches to 63 to 82 ps (run 23).
-     - ``make measure-clocks`` with the SRAM clock pins counted (runs 21,
-       23 and 24)
+       delay buffers below leaf gates, hangs each SRAM's buffer on a leaf
+       net, and splits a leaf gate whose flops are spread. Taking out every
+       delay buffer below the branch gates was tried and widened the
+       branches to 63 to 82 ps (run 23).
+     - ``make measure-clocks`` with the SRAM clock pins counted (runs 21
+       to 33)
    * - R43
      - With ``scan_en`` held at 1 by case analysis in shift, the gates'
        conditional arcs would leave every register behind a gate unclocked.
@@ -609,13 +610,16 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - The shift sessions read a gate view without that condition
        (``flow/shift_views.tcl``), and the sign-off command times shift
        mode itself.
-     - Shift hold sessions of each run, sign-off timing in shift (run 24)
+     - Shift hold sessions of each run, sign-off timing in shift (run 33)
    * - R44
      - An ICGx8DC with 40 flops gives about 70 ps of clock slew at SS.
      - low
-     - The limit is 60 ps at TT, where the same gate gives about 45 ps.
+     - The limit is 60 ps at TT, where the same gate gives about 45 ps into
+       its pins, but the wire to spread flops gave up to 101 ps (run 27).
+       A leaf gate whose flops span more than 35 um is split, and a
+       register more than 60 um from its driver gets a buffer.
        ``make measure-clocks`` judges every register and SRAM clock pin.
-     - ``make measure-clocks``, slew at TT in both modes (run 24)
+     - ``make measure-clocks``, slew at TT in both modes (run 33)
    * - R45
      - Slips in the idle budget: a running SLVT clock buffer leaks about
        0.62 uW, not 0.31 uW, the gate leakage line gives 0.058 mW by its
@@ -623,7 +627,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - low
      - None in the budget text. The measured breakdown replaces the
        estimate.
-     - ``make measure-idle-breakdown`` (run 24)
+     - ``make measure-idle-breakdown`` (run 33)
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for
