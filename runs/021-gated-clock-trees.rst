@@ -1,9 +1,9 @@
-Runs 21 to 28: clock trees for the branch gates, judged at global routing
+Runs 21 to 32: clock trees for the branch gates, judged at global routing
 ========================================================================
 
 Release 1.0 missed idle power (53.5% at SS, run 20), and the branch gate
 RTL came back on the main line for it. Run 19 had taken that RTL to global
-routing with core_clk at 445.4 ps of insertion delay. These eight runs
+routing with core_clk at 445.4 ps of insertion delay. These runs
 rebuilt the clock tree stage for it and judged each tree on global-route
 parasitics (``make grt-spef``, then ``make measure-clocks`` on
 ``5_1_grt.odb``), with the SRAM clock pins counted as sinks. Each run reused
@@ -64,6 +64,21 @@ cells to 438, and the hold buffers of the tree stage at FF from 8,096
    * - 28
      - run 27 with a tree kept over 45 um, in a folder of its own
      - global routes, figures below
+   * - 29
+     - ``make signoff`` from an empty folder at d23188e, with a tree kept
+       over 35 um
+     - stopped at its tree stage: balance report 288.6 to 385.7 ps
+   * - 30
+     - each leaf gate whose flops span more than 35 um split into gates on
+       the same enable, each at the centre of its half, no tree below any
+     - global routes, figures below
+   * - 31
+     - ``make signoff`` from an empty folder at 2676294 (run 30's flow)
+     - stopped at its tree stage for the fix of run 32
+   * - 32
+     - run 30 with a buffer halfway to each register more than 60 um from
+       its clock driver (six registers)
+     - global routes, figures below
 
 Fixing the gates during the build moved the whole core_clk tree about 60 ps
 later in runs 23 to 25, and the cause was not found. Without fixing, the
@@ -83,8 +98,16 @@ clock pins had more than 60 ps at TT, up to 93.5 ps at
 ``u_hash/g_key[3].key_q[7]``, whose leaf gate drives 32 key flops spread
 over the hash unit. Placing each such gate at the centre of its flops did
 not cure it (run 27: 93 pins, up to 100.9 ps, 26.4 ps of wire delay from the
-gate to the worst flop at TT), so the release keeps a tree below any leaf
-gate whose flops span more than 35 um.
+gate to the worst flop at TT). A tree below the spread gates put their
+flops a level later than the rest, and skew rose to 108.1 ps (run 28). The
+flow now splits such a gate instead: its flops are halved along the longer
+side until each part spans 35 um or less, and each part gets a gate of its
+own on the same enable, 206 new gates in all. On run 30 one clock pin was
+left over the limit, ``u_parse/busy`` at 67.6 ps, 103 um from its driver,
+since the units' busy flags sit near the root logic at the north edge. Run
+32 buffers the six registers that stand more than 60 um from their clock
+drivers, halfway along the wire, and every clock pin is then within 48.7 ps
+at TT.
 
 Figures at global routing, SS
 -----------------------------
@@ -97,54 +120,69 @@ Figures at global routing, SS
      - Run 21
      - Run 27
      - Run 28
+     - Run 30
+     - Run 32
    * - core_clk tree cells
      - 2,313
      - 438
      - 501
-     - RUN28_CELLS
+     - 784
+     - 514
+     - 521
    * - core_clk registers, ps
      - 363.3 to 445.4
      - 259.4 to 339.4
      - 293.1 to 352.6
-     - RUN28_REGS
+     - 294.6 to 402.7
+     - 265.7 to 351.7
+     - 280.3 to 354.1
    * - core_clk insertion with the SRAMs, ps
      - not measured
      - 339.4
-     - 363.9 (descriptor RAM)
-     - RUN28_INS
+     - 363.9
+     - 402.7
+     - 351.7
+     - 357.4
    * - core_clk skew with the SRAMs, ps
      - 82.0 (registers)
-     - 97.4 (bank 1 at 242.1 ps)
+     - 97.4
      - 70.8
-     - RUN28_SKEW
-   * - cfg_clk insertion, skew, ps
+     - 108.1
+     - 86.0
+     - 77.0
+   * - cfg_clk insertion and skew, ps
      - 469.4, not given
      - 419.1, 27.4
      - 392.1, 26.9
-     - RUN28_CFG
-   * - lane insertion, skew, ps
+     - 412.4, 30.8
+     - 389.8, 28.0
+     - 389.4, 27.4
+   * - lane insertion and skew, ps, at most
      - not given
-     - 148.6, 23.8 at most
-     - as run 21 within 2 ps
-     - RUN28_LANE
+     - 148.6, 23.8
+     - 148.6, 23.8
+     - 148.6, 23.8
+     - 148.5, 24.6
+     - 148.5, 24.6
    * - clock pin slew at TT, ps
      - not measured
      - 93.5 (143 pins over 60)
-     - 100.9 (93 pins over 60)
-     - RUN28_SLEW
+     - 100.9 (93 pins over)
+     - 66.0 (1 pin over)
+     - 67.6 (1 pin over)
+     - 48.7
    * - hold buffers, tree and global routes
      - 8,961 and 175
      - 3,518 and 160
      - 3,828 and 240
-     - RUN28_HOLD
-   * - setup, hold from the flow's sessions
-     - +10.7, +10.0
-     - +12.35, +10.02
-     - +10.49, +10.01
-     - RUN28_TIMING
+     - 4,830 and 236
+     - 4,593 and 411
+     - 4,592 and 260
 
-Global routing ended with no overflow in runs 21, 27 and 28 (24.55% and
-24.59% of the resources used in runs 21 and 27). cfg_clk gained 27 ps from
+Global routing ended with no overflow in every run that reached it (24.55%
+to 24.71% of the resources used). The flow's own sessions read setup
++12.35 ps at SS and hold +10.02 ps at FF on run 21's global routes, and
++10.49 ps and +10.01 ps on run 27's. cfg_clk gained 27 ps from
 run 21 to run 27, most of it from the bypass mux, which is now an SLVT cell
 (``AO22x2_ASAP7_75t_R`` took 67.8 ps at SS on run 21). On run 27 the
 descriptor RAM arrived 39.6 ps after the register mean, on a leaf net whose
@@ -152,6 +190,11 @@ registers are late, and the latest registers were in the output branch.
 
 Not run
 -------
+
+The insertion delay of core_clk stays 2 to 8 ps over 350 ps from run 30
+on, because the root balance sets its common arrival by the slowest group
+and the descriptor RAM hangs on a late leaf. No further attempt was made
+before the release run.
 
 No tree of these runs went to detailed routing, and no idle power was
 measured on them. Every figure rests on global-route estimates and on the

@@ -112,12 +112,22 @@ failing test:
 Closed:
 - The specification, interface, reassembly rules, design review and test
   plan in `doc/`. Rows R19 to R21 come from the review of the clock-gating
-  and clock-tree changes, R22 and R23 from the reset runs, and R24 to R33
-  from the review of the planned branch clock gates.
+  and clock-tree changes, R22 and R23 from the reset runs, R24 to R33 from
+  the review of the planned branch clock gates, R34 to R36 from their first
+  runs through the flow, and R37 to R45 from the review of the gated
+  design's clock plan and idle budget.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
-- The RTL of every unit at full size, with `EB_DEPTH` at 6. The lane symbol
-  registers and the bank write stage are gated.
+- The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
+  the core stream and the AXI4-Lite slave sit behind a branch clock gate
+  with a registered enable (the specification's Power section), and inside
+  the units leaf gates serve 16 to 32 flops each.
+- The branch gate checks in CI: each SRAM clock passes only its own branch
+  gate (`make ci-sram-clocks` on the synthesized netlist, and
+  `make measure-sram-clocks` on the final database), and the `gates` run of
+  `make test-branch` checks that every branch stops within four edges of
+  the last beat and wakes in time, which kills the surviving mutant of the
+  sign-off run on `flags_merge`. Each was seen to fail on a broken copy.
 - All ten bench runs pass on the current RTL (`make bench`). `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
   traffic, an access in the first cycle after each reset, the resets at
