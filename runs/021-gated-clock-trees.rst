@@ -1,5 +1,5 @@
 Runs 21 to 32: clock trees for the branch gates, judged at global routing
-========================================================================
+=========================================================================
 
 Release 1.0 missed idle power (53.5% at SS, run 20), and the branch gate
 RTL came back on the main line for it. Run 19 had taken that RTL to global
