@@ -6,9 +6,10 @@ RTL came back on the main line for it. Run 19 had taken that RTL to global
 routing with core_clk at 445.4 ps of insertion delay. These runs
 rebuilt the clock tree stage for it and judged each tree on global-route
 parasitics (``make grt-spef``, then ``make measure-clocks`` on
-``5_1_grt.odb``), with the SRAM clock pins counted as sinks. Each run reused
-the placement of run 21, built in ``/var/cache`` with eight threads or fewer,
-and restarted at the tree stage. Runs 22 to 26 were stopped at the tree
+``5_1_grt.odb``), with the SRAM clock pins counted as sinks. Runs 22 to 27, 30
+and 32 reused the placement of run 21 and restarted at the tree stage, run
+28 placed again in a folder of its own, and runs 29 and 31 were ``make
+signoff`` from an empty folder, each with eight threads or fewer. Runs 22 to 26 were stopped at the tree
 stage once the flow's own report of the balance showed a result worse than
 run 21's, since that report had read within 5 to 20 ps of the global routes
 on run 21.
