@@ -246,3 +246,123 @@ Runs
      - 0 router markers; DRC, LVS pass
      - 89,263 without fill and taps; 3,700 SLVT (4.1%)
      - 13,405 cells, die 35,722
+   * - 21 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 0a68c9c to 1a12fc4 (branch gate RTL of d3e4d16)
+     - global routing and its hold sessions
+     - +12.35 (flow, SS, global routes)
+     - 0
+     - +10.02 (flow, FF, global routes)
+     - 0, 24.55% used
+     - not routed
+     - not counted
+     - not counted
+   * - 22 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - f5d0413
+     - tree stage; its first hold session stopped (RSZ-3009)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 23 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - c548dd4
+     - tree stage, stopped after the balance report
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 24 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - c6bfa5a
+     - tree stage, stopped after the balance report
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 25 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - fe686a8
+     - tree stage, stopped after the balance report
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 26 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 3c13bec, with ``RSE_DELAY_BUFFERS_KEPT=none``
+     - tree stage, stopped after the balance report
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 27 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 9f5ff03
+     - global routing and its hold sessions
+     - +10.49 (flow, SS, global routes)
+     - 0
+     - +10.01 (flow, FF, global routes)
+     - 0, 24.59% used
+     - not routed
+     - not counted
+     - not counted
+   * - 28 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 9f5ff03, with ``RSE_LEAF_GATE_MAX_SPAN=45``
+     - global routing and its hold sessions
+     - not read
+     - not read
+     - +10.01 (flow, FF, global routes)
+     - 0, 24.71% used
+     - not routed
+     - not counted
+     - not counted
+   * - 29 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - d23188e
+     - ``make signoff``, stopped at its tree stage
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 30 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 2676294
+     - global routing and its hold sessions
+     - not read
+     - not read
+     - +9.84 at the tree, FF (flow)
+     - 0, 24.66% used
+     - not routed
+     - not counted
+     - not counted
+   * - 31 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 2676294
+     - ``make signoff``, stopped at its tree stage
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - 32 (`clock trees for the branch gates <021-gated-clock-trees.rst>`_)
+     - 696d2b8
+     - global routing and its hold sessions
+     - not read
+     - not read
+     - +9.84 at the tree, FF (flow)
+     - 0, 24.67% used
+     - not routed
+     - not counted
+     - not counted
