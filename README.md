@@ -106,6 +106,11 @@ failing test:
   for the skew measured when the port was last aligned, plus 3 cycles, and
   is then dropped (commit 8882c76, review row R22). The `lane_reset_phases`
   run had found fragments lost in 9 to 47 of 48 release phases on each lane.
+- The branch clock gates came back after release 1.0 (commit d3e4d16),
+  because 1.0 missed idle power at 53.5% at SS. Each unit of the core
+  stream and the AXI4-Lite slave sit behind a gate at the clock root with a
+  registered enable, and the always-on registers take the root nets. The
+  outline, the pins and the port budgets are those of 1.0.
 
 ## Closed and open
 
@@ -216,6 +221,23 @@ folders.
 
 ## Changes
 
+### 1.1
+- Branch clock gates at the root of core_clk and cfg_clk, with the
+  always-on registers on the root nets (the specification's Power section,
+  review rows R24 to R45).
+- Clock trees: no buffer below a leaf gate, spread leaf gates split, branch
+  gates at the centres of their units, SRAM clock buffers at the SRAM pins
+  on leaf nets, a buffer for each register far from its driver, the
+  cfg_clk bypass mux in SLVT, and the tree builder's clones renamed.
+- Checks: `make measure-clocks` counts the SRAM clock pins in insertion,
+  skew and clock pin slew; `make ci-sram-clocks` and
+  `make measure-sram-clocks` check each SRAM's clock path; `make
+  test-branch` checks the branch gates in CI; `make grt-spef` writes the
+  global-route parasitics that trees are judged on; `make
+  measure-hold-buffers` counts hold buffers by cause;
+  `scripts/compare_views.py` lists port timings that moved between two
+  releases' views.
+
 ### 1.0
 - First hand-off: GDS, LEF, netlists with and without supplies, SPEF per
   corner, SDC per mode and a Liberty view of the ports for each mode at SS,
@@ -244,6 +266,8 @@ models outside CI, the Debian package `rumur`.
 | `make synth` to `make final` | the flow stages (`synth`, `floorplan`, `global_place`, `place`, `cts`, `grt`, `route`, `final`), each rerun only when its inputs change |
 | `make final RSE_ROUTE_ITERATIONS=1` | a trial to GDS with detailed routing stopped after two passes |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, flavour swaps only unless `RSE_ECO_REROUTE=1`), in the flow variant `eco`, whose database is the one handed off |
+| `make grt-spef` | global-route parasitics at each hold corner, for judging the clock trees before detailed routing |
+| `make test-branch` | the branch gate runs on the RTL (`gates`, and `skew`, a listed miss) |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make measure` and the `measure-*` targets | the project's own figures (`doc/measurements.rst`); `measure-idle-breakdown` splits idle power by clock role, domain and unit |
 | `make views` and `make views-check` | GDS, LEF, netlists, SPEF, SDC and a Liberty view of the ports for each mode and corner, in `build/views`, and their checks against the layout |
