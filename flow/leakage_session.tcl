@@ -200,6 +200,7 @@ proc rse_net_swaps {iterms swaps} {
 # calculation leaves differences of a few thousandths of a picosecond
 # after many swaps and undos, so losses up to 0.01 ps count as none.
 proc rse_guard {check margin baseline swaps} {
+  set full_update 0
   for {set round 1} {$round <= 10} {incr round} {
     set lost 0
     set worst 0.0
@@ -219,7 +220,18 @@ proc rse_guard {check margin baseline swaps} {
       return $swaps
     }
     if {![llength $undo]} {
-      error "leakage: $lost $check endpoints lost slack with no swapped cell near their paths"
+      if {$full_update} {
+        error "leakage: $lost $check endpoints lost slack with no swapped cell near their paths"
+      }
+
+      # Time every delay again from scratch before judging a loss that no
+      # swap explains. On the gated design one endpoint kept a 0.08 ps loss
+      # through six rounds of undos at FF (run 33), which incremental delay
+      # calculation had left behind.
+      puts "leakage: $check guard round $round, no swapped cell near the loss, every delay timed again"
+      sta::delays_invalid
+      set full_update 1
+      continue
     }
     set swaps [rse_undo $undo $swaps]
   }
