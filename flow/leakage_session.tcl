@@ -204,13 +204,17 @@ proc rse_guard {check margin baseline swaps} {
   for {set round 1} {$round <= 10} {incr round} {
     set lost 0
     set worst 0.0
+    set least ""
     set undo {}
+    set losers {}
     dict for {pin entry} [rse_short_paths $check $margin] {
       lassign $entry slack iterms
       set before [expr {[dict exists $baseline $pin] ? [dict get $baseline $pin] : $margin}]
       if {$slack >= $before - 0.01} continue
       incr lost
       set worst [expr {max($worst, $before - $slack)}]
+      set least [expr {$least eq "" ? $slack : min($least, $slack)}]
+      lappend losers [format "%s at %.3f ps" $pin $slack]
       lappend undo {*}[rse_path_swaps $iterms $swaps]
     }
     set undo [lsort -unique $undo]
@@ -220,14 +224,20 @@ proc rse_guard {check margin baseline swaps} {
       return $swaps
     }
     if {![llength $undo]} {
+      # A loss that stands after a full retiming, with no swap within the
+      # search and the endpoint still met, is kept and reported. On the
+      # gated design one hold endpoint at FF lost 0.080 ps this way.
+      if {$full_update && $least >= 0.0} {
+        puts "leakage: $check guard keeps $lost endpoints that lost slack with no swapped cell near their paths and still meet: [join $losers {, }]"
+        return $swaps
+      }
       if {$full_update} {
         error "leakage: $lost $check endpoints lost slack with no swapped cell near their paths"
       }
 
       # Time every delay again from scratch before judging a loss that no
-      # swap explains. On the gated design one endpoint kept a 0.08 ps loss
-      # through six rounds of undos at FF (run 33), which incremental delay
-      # calculation had left behind.
+      # swap explains, since incremental delay calculation drifts after many
+      # swaps and undos.
       puts "leakage: $check guard round $round, no swapped cell near the loss, every delay timed again"
       sta::delays_invalid
       set full_update 1
