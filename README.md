@@ -25,22 +25,26 @@ leaves on the east edge.
 
 ## Status
 
-The design is **not signed off**, because idle power misses its limit. The
-sign-off command gives **SIGNOFF PASS** at `rse` on run 20
-(`runs/020-release-signoff.rst`): one uninterrupted `make signoff` from an
-empty build folder at commit 0e8c393, in 2 h 26 min on this machine (15
-cores, 48 GB, detailed routing on 14 threads). Timing is met in both modes
-at every corner (setup +11.7 ps, hold +2.3 ps), detailed routing ends with
-no marker, and the static IR drop is 2.69% on VDD and 1.49% on VSS. Among
-the project's own measurements only idle power misses: 53.5% of the
-workload's standard-cell power at SS and 44.6% at TT, against 15%. It
-stands in `signoff/pending` with its figure, its cause and the three
-attempts made, and it makes `make signoff` end with exit status 2.
+The design is **not signed off**. Release 1.0 (below) is the last
+release, with SIGNOFF PASS at `rse` on run 20 and idle power missing its
+limit at 53.5% at SS. The branch clock gates are back in the design for
+idle power, with a clock tree stage rebuilt for them
+(`runs/021-gated-clock-trees.rst`), and release 1.1 is not yet declared.
 
-Run 20 repeated run 18 (`runs/018-signoff-bump-columns.rst`) figure for
-figure. Run 18 found and fixed the last two faults in the project's
-scripts (the ECO's recipe, and the bench's real variables in the activity
-dumps), and moved the bump columns that the IR check assumes.
+Run 33 is `make signoff` from an empty build folder at commit 696d2b8 on
+the gated design. Detailed routing ended with no marker after five passes
+(19,851 markers after the first, against 21,732 on run 20), and the leakage
+recovery took SLVT cells from 26.1% to 1.5% and standard-cell leakage at
+SS from 1.954 to about 0.64 mW. Its leakage guard then stopped twice at FF
+on one hold endpoint that lost 0.080 ps with no swapped cell near its path
+(commits 0bd80e8 and the one after it change that guard), and the run was
+resumed from the leakage stage in the same folder, so it is not an
+uninterrupted run. Its sign-off figures are not on record in this commit.
+
+On the global routes of the same tree (run 32), core_clk had 357.4 ps of
+insertion delay with the SRAMs counted against 350 ps, 77.0 ps of skew,
+cfg_clk 389.4 ps, and every clock pin within 48.7 ps of slew at TT. These
+are estimates. `signoff/pending` lists each miss.
 
 ## Release 1.0
 
