@@ -366,3 +366,13 @@ Runs
      - not routed
      - not counted
      - not counted
+   * - 33 (`make signoff on the gated design <033-release-gated-signoff.rst>`_)
+     - 696d2b8; leakage guard of 0bd80e8 and the commit after it
+     - ``make signoff`` to the leakage recovery, resumed twice there
+     - +16.08 (flow, SS, global routes)
+     - 0
+     - +10.02 (flow, FF, global routes)
+     - 0, 24.67% used
+     - 0 router markers after 5 passes
+     - not counted
+     - not counted
