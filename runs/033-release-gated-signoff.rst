@@ -18,10 +18,10 @@ Stage times
      - Wall time
      - Notes
    * - synthesis
-     - 4 min 34 s
+     - 5 min 0 s
      - the machine also ran the landing checks and two trial trees
    * - floorplan, pins, macros, grid
-     - 3 min 9 s
+     - 3 min 29 s
      -
    * - global placement
      - 8 min 15 s
@@ -44,10 +44,10 @@ Stage times
      - 5 passes: 19,851, 1,983, 976, 15 and 0 markers; 575,268 um of wire,
        874,656 vias; peak 33.7 GB
    * - fill, final report, GDS
-     - 5 min 21 s
+     - 5 min 23 s
      -
 
-The flow from synthesis to the routed GDS took 1 h 46 min.
+From the start to the first stop in the leakage stage took 1 h 46 min.
 
 Leakage recovery
 ----------------
