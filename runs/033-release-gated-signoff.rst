@@ -83,7 +83,12 @@ The functional session at FF then stopped on its hold guard:
 One endpoint kept a 0.080 ps loss after every swap within six levels of
 its path was undone. A full retiming (commit 0bd80e8) did not clear it, so
 the guard now keeps such a loss when the endpoint still meets hold, and
-names it in the log. The cause of the loss was not found.
+names it in the log. The cause of the loss was not found. On the second
+resumption it kept one endpoint:
+
+.. code-block:: text
+
+   leakage: hold guard keeps 1 endpoints that lost slack with no swapped cell near their paths and still meet: u_bond0/u_fifo/g_pair[4].g_part[9].part[24]$_DFF_P_/SI at 8.535 ps
 
 Not on record
 -------------
