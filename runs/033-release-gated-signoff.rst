@@ -67,7 +67,10 @@ cells with 200 ps to RVT, on the routed and extracted database:
    leakage: LVT   24559 cells,  29.2%, leakage 0.303 mW
    leakage: RVT   58236 cells,  69.3%, leakage 0.106 mW
 
-Before the recovery, leakage at SS was 1.954 mW, against 2.726 mW on run
+After the guards of every mode and corner, 45,117 swaps stayed, with 1,269
+SLVT cells (1.5%) and 0.650 mW of standard-cell leakage at SS. The ECO then
+found no endpoint within its margin and swapped nothing. Before the
+recovery, leakage at SS was 1.954 mW, against 2.726 mW on run
 18 before its recovery, because the tree has 521 cells where release 1.0
 had 2,663 SLVT clock cells.
 
