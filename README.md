@@ -39,7 +39,12 @@ SS from 1.954 to about 0.64 mW. Its leakage guard then stopped twice at FF
 on one hold endpoint that lost 0.080 ps with no swapped cell near its path
 (commits 0bd80e8 and the one after it change that guard), and the run was
 resumed from the leakage stage in the same folder, so it is not an
-uninterrupted run. Its sign-off figures are not on record in this commit.
+uninterrupted run. On its routed, extracted layout `make measure-clocks` reads core_clk at
+323.7 ps of insertion delay with the SRAMs counted and 75.5 ps of skew at
+SS, cfg_clk 359.3 ps, lanes 139.4 ps at most, and every clock pin within
+43.5 ps of slew at TT in both modes; 98.6% of flops are gated, SLVT 1.5%,
+no unknown control output, every scan chain passes. Its idle power and
+sign-off results are not on record in this commit.
 
 On the global routes of the same tree (run 32), core_clk had 357.4 ps of
 insertion delay with the SRAMs counted against 350 ps, 77.0 ps of skew,
