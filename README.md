@@ -35,21 +35,18 @@ Run 33 is `make signoff` from an empty build folder at commit 696d2b8 on
 the gated design. Detailed routing ended with no marker after five passes
 (19,851 markers after the first, against 21,732 on run 20), and the leakage
 recovery took SLVT cells from 26.1% to 1.5% and standard-cell leakage at
-SS from 1.954 to about 0.64 mW. Its leakage guard then stopped twice at FF
+SS from 1.954 to 0.650 mW. Its leakage guard then stopped twice at FF
 on one hold endpoint that lost 0.080 ps with no swapped cell near its path
 (commits 0bd80e8 and the one after it change that guard), and the run was
 resumed from the leakage stage in the same folder, so it is not an
-uninterrupted run. On its routed, extracted layout `make measure-clocks` reads core_clk at
-323.7 ps of insertion delay with the SRAMs counted and 75.5 ps of skew at
-SS, cfg_clk 359.3 ps, lanes 139.4 ps at most, and every clock pin within
-43.5 ps of slew at TT in both modes; 98.6% of flops are gated, SLVT 1.5%,
-no unknown control output, every scan chain passes. Its idle power and
-sign-off results are not on record in this commit.
+uninterrupted run. Its clock, idle power and sign-off figures are not on
+record.
 
 On the global routes of the same tree (run 32), core_clk had 357.4 ps of
 insertion delay with the SRAMs counted against 350 ps, 77.0 ps of skew,
 cfg_clk 389.4 ps, and every clock pin within 48.7 ps of slew at TT. These
-are estimates. `signoff/pending` lists each miss.
+are estimates, and core_clk misses its limit there. `signoff/pending`
+lists each miss.
 
 ## Release 1.0
 
