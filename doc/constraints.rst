@@ -161,13 +161,12 @@ flops of a domain, rounded up.
      - 1
      - 8
    * - ``core_clk``
-     - 17
-     - 9 to 25
+     - 18
+     - 9 to 26
 
-The last run had 939 scan flops in each lane domain, 516 on ``cfg_clk`` and
-10,153 on ``core_clk``, which gives this allotment. The stitcher warns and
-the floorplan check fails when the flop counts ask for another one, so the
-table, the scan ports and the chains cannot drift apart unnoticed.
+The stitcher warns and the floorplan check fails when the flop counts of a
+layout ask for another allotment, so the table, the scan ports and the chains
+cannot drift apart unnoticed.
 
 
 Exceptions
@@ -205,7 +204,12 @@ its reason in ``rse_common.tcl``.
      - 4
    * - Sync error toggle
      - ``u_laneN/error_toggle``
-     - ``u_laneN/u_error_sync`` first stage
+     - ``u_error_sync`` first stage
+     - 941
+     - 4
+   * - Wake toggle
+     - ``u_laneN/u_buffer/wake_toggle``
+     - ``u_wake_sync`` first stage
      - 941
      - 4
    * - Reset pins
@@ -219,6 +223,8 @@ synchronizer flop, which is the specification's bound and keeps the bits of
 one pointer well inside a core cycle of each other. An entry of an elastic
 buffer is read only once the synchronized write pointer shows it, which is
 two core cycles or more after its write, so the read mux into the bonded
-word is bounded to one core period. The sync error toggle changes at most
-once a lane cycle. The reset pins are asserted asynchronously and released
-through their synchronizers, and each reaches nothing else.
+word is bounded to one core period. The sync error toggle and the wake
+toggle change at most once a lane cycle, and both are synchronized at the
+core_clk root so that they are seen while every branch gate is closed. The
+reset pins are asserted asynchronously and released through their
+synchronizers, and each reaches nothing else.

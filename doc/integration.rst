@@ -384,37 +384,29 @@ KEY9 and the 256 TABLE words, and set ``CTRL.ENABLE``.
 Scan
 ----
 
-The block has 26 scan chains, each inside one clock domain, so no chain needs
-a lockup latch. The reset synchronizers are in none of them. In run 18 every
-chain shifted end to end with every link in its listed order, 14,448 flops in
-all and 599 in the longest chain.
+The block has 27 scan chains, each inside one clock domain, so no chain needs
+a lockup latch. The reset synchronizers are in none of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 30 20 50
 
    * - Domain
      - Chains
-     - Flops, older
      - Ports
    * - each lane clock
      - 2
-     - 939
      - lane 0 on ``scan_in[1:0]``, lane 1 on ``[3:2]``, lane 2 on ``[5:4]``,
        lane 3 on ``[7:6]``
    * - ``cfg_clk``
      - 1
-     - 512
      - ``scan_in[8]``
    * - ``core_clk``
-     - 17
-     - 10,163
-     - ``scan_in[25:9]``
+     - 18
+     - ``scan_in[26:9]``
 
-The flop counts by domain are older. They were written when run 10 was the
-last layout, and run 18 counted only the total, which is 17 flops more than
-their sum. ``scan_out[K]`` closes chain K. For shift, set
-``scan_mode`` and ``scan_en`` high and run all five clock pins at 100 MHz.
+``scan_out[K]`` closes chain K. For shift, set ``scan_mode`` and ``scan_en``
+high and run all five clock pins at 100 MHz.
 ``scan_mode`` feeds the cfg_clk tree from core_clk through the bypass mux,
 so ``cfg_clk_out`` then carries core_clk, and ``scan_en`` opens every clock
 gate. Both must be low in functional operation. The order of each chain is
@@ -705,6 +697,5 @@ Open and unchecked
 - The Liberty views have no power data and no derate, and their reset arcs
   do not carry the asynchronous release. Their clock-to-output tables are
   checked at 5 fF only, and no top has been timed with them.
-- The scan flop counts by domain are run 10's, and the derate and hold
-  figures of the Liberty views are run 17's on run 15's global routes,
-  because run 18 did not record them.
+- The derate and hold figures of the Liberty views are run 17's on run
+  15's global routes, because run 18 did not record them.

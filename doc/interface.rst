@@ -238,11 +238,11 @@ Scan
      - feeds cfg_clk from core_clk, 0 in func
    * - ``scan_in``
      - in
-     - 26
+     - 27
      - chain inputs
    * - ``scan_out``
      - out
-     - 26
+     - 27
      - chain outputs, tied low in the RTL and stitched after placement
 
 Scan ports are timed at 40% of their chain's clock period in both modes. In
@@ -263,8 +263,12 @@ Lane input
 There is no handshake on a lane, so the block writes each symbol that
 ``laneN_valid`` marks, apart from SKIP and IDLE. Symbols that arrive while
 either side of the lane's buffer is in reset, or during the flow clear after a
-core reset, are discarded. A port passes fragments only once it is aligned on
-a MARKER pair, and you can see the alignment in ``STATUS``.
+core reset, are discarded. SYNC_ERROR_Ln counts a discarded symbol too,
+except one sampled while ``laneN_rst_n`` or ``core_rst_n`` is low or on the
+first four laneN_clk edges after that reset ends. One sampled on the fifth
+edge, or on the last edge before ``laneN_rst_n`` falls, may be counted or
+not. A port passes fragments only once it is aligned on a MARKER pair, and
+you can see the alignment in ``STATUS``.
 
 
 AXI4-Stream output
@@ -328,7 +332,10 @@ Data are 32 bits and addresses are 12-bit byte addresses. Address bits 1:0
 are ignored. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). The order in
 which ``s_axil_awready`` and ``s_axil_wready`` rise is free, and a master that
 keeps the AXI4-Lite rules needs nothing more. A write takes effect no later
-than its response.
+than its response. Outside resets, ``s_axil_bvalid`` or ``s_axil_rvalid``
+rises no later than the second cfg_clk edge after the last handshake of the
+access, the fourth for a counter read, the fifth for TABLE, and the eighth
+for a TABLE access that waits for one on the other channel.
 
 - Write strobes are honoured on CTRL, AGE_LIMIT and KEY, where a byte is
   written only when its strobe is set. A TABLE write needs ``wstrb`` of
@@ -412,15 +419,16 @@ you must write all 256 words after power-up.
      - 0
      - READY, set once the flow clear after a core reset has ended
    * - STATUS
-     - 1
-     - PORT0_ALIGNED
-   * - STATUS
-     - 2
-     - PORT1_ALIGNED
+     - 1, 2
+     - PORT0_ALIGNED and PORT1_ALIGNED. Bit 1 + p is 1 while bonding reads
+       the two lanes of port p in lock step, also while it discards up to
+       the next marker after a header fault. An abort entry, an unpaired
+       marker, an overflow or a reset of either lane or of the core clears
+       it until the port aligns on a later MARKER pair.
    * - AGE_LIMIT
      - 15:0
-     - age limit in units of 256 core cycles, 0 disables ageing. The reset
-       value of 16 is 4,096 core cycles (3.86 us).
+     - age limit of 4 x (64 x AGE_LIMIT + 1) core cycles, 0 disables
+       ageing. The reset value of 16 gives 4,100 core cycles (3.86 us).
    * - COUNTER_CLEAR
      - 0
      - write 1 to clear all counters, a write of 0 does nothing
@@ -619,9 +627,10 @@ before the zeroed write pointer has crossed, or it would read stale entries and
 count a false event. That needs the pin low for 24.3 - 3.8 = 20.5 ns. The lane
 side needs 26.4 ns. 50 ns covers both with at least 23 ns to spare, also for a
 core reset, which must reach the lane side of all four buffers. A core reset is
-followed by the flow clear of 256 core cycles, so ``STATUS.READY`` rises no
-earlier than 260 core cycles (245 ns) after ``core_rst_n`` rises. You poll it
-before you use a core-side register.
+followed by the flow clear of 256 core cycles, and ``STATUS.READY`` is set on
+the 260th core_clk edge after ``core_rst_n`` rises (245 ns), or the 261st when
+the rise falls in the removal window. You poll it before you use a core-side
+register.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ Ports
 port                                      dir    use
 ========================================  =====  ==============================================================
 ``enable``                                in     CTRL.ENABLE, headers are discarded without a count while low
-``age_limit[15:0]``                       in     AGE_LIMIT in units of 256 cycles, 0 turns ageing off
+``age_limit[15:0]``                       in     AGE_LIMIT (see Ageing), 0 turns ageing off
 ``ready``                                 out    low during core reset and the flow clear that follows it
 ``in_beat``                               in     core stream beat (``core_beat_t``)
 ``ring_valid``, ``ring[5:0]``             in     ring lookup result, one for every index-0 header, in order
@@ -240,21 +240,27 @@ Ageing
 ------
 
 Ageing runs only while at least one record is open and AGE_LIMIT is not 0.
-A quarter of the limit is AGE_LIMIT x 64 cycles. Once a quarter, a scan of
-all 256 records starts and takes the cycles that nothing else wants. A frame
-is stale when its record is open, the expected fragment is neither live nor
-arriving, and at least 5 quarters have passed since the stamp. An ageing
-access to a stale record abandons the current frame: the live fragments of
-the frame are dropped (counted as aged), exp_seq advances by one, and the
-parked fragments are handled as at a last release. If some of the frame
-went out, an error record is sent on the frame's ring.
+A quarter of the limit is AGE_LIMIT x 64 + 1 cycles. Once a quarter, a scan
+of 256 records starts and takes the cycles that nothing else wants. It goes
+on from the record after the last one visited, also when it cuts short a
+scan still under way. A frame is stale when its record is open, the expected
+fragment is neither live nor arriving, and at least 5 quarters have passed
+since the stamp. An ageing access to a stale record abandons the current
+frame: the live fragments of the frame are dropped (counted as aged),
+exp_seq advances by one, and the parked fragments are handled as at a last
+release. If some of the frame went out, an error record is sent on the
+frame's ring.
 
 A frame is therefore abandoned between 1 and 1.25 times the age limit after
-its last progress, plus the time the scan takes to reach it. A frame whose
-expected fragment is held (waiting for the output or its ring) is never
-abandoned. The stamp wraps after 16 quarters, so a frame that the scan
-cannot reach for four limits, under a load that leaves no idle access
-cycles, is abandoned later than that.
+its last progress, plus the time the scan takes to reach it. Ageing accesses
+are at least three core cycles apart, so a scan of the 256 records takes at
+least 768 cycles, and more under load. The stamp wraps after 16 quarters, so
+a frame reads as stale for 11 quarters at a time, and a scan that takes
+longer can pass it over until the stamp reads as stale again. With
+AGE_LIMIT 1 this happens even without load, because 11 quarters are 715
+cycles, and a frame is abandoned up to 1,860 cycles (about 7.2 limits) after
+its last progress. A frame whose expected fragment is held (waiting for the
+output or its ring) is never abandoned.
 
 Drops and counters
 ------------------
@@ -263,9 +269,11 @@ Each admitted fragment is counted exactly once, as it leaves:
 EV_FRAG_OUT when its release is taken by the output, or one drop event when
 its slot is freed. A fragment whose beats ended badly counts as
 EV_DROP_ABORT, or EV_DROP_POISON for a poisoned beat, whatever else was
-found. Otherwise it counts as EV_DROP_AGED if ageing dropped it and as
-EV_DROP_DUPLICATE in every other case. EV_FRAG_IN counts every header while
-``enable`` and ``ready`` are high, so once all fragments have left:
+found. A fragment that ended with an abort beat counts as EV_DROP_ABORT even
+if a beat before it was poisoned. Otherwise it counts as EV_DROP_AGED if
+ageing dropped it and as EV_DROP_DUPLICATE in every other case. EV_FRAG_IN
+counts every header while ``enable`` and ``ready`` are high, so once all
+fragments have left:
 
     EV_FRAG_IN = EV_FRAG_OUT + EV_DROP_POISON + EV_DROP_ABORT
     + EV_DROP_NO_SLOT + EV_DROP_AGED + EV_DROP_DUPLICATE
@@ -297,8 +305,10 @@ Limits
 
 The sender must start a flow with one frame alone: if the first fragment of
 the next frame reaches the block before any fragment of the first frame
-after a flow clear, the first frame is dropped as a duplicate. A copy of a
-fragment must arrive within eight frames of its original, or an idle flow
-takes it as a new frame. When a flow jumps more than seven frames ahead
-while it is open, its fragments are dropped until ageing abandons the
-current frame.
+after a flow clear, the first frame is dropped as a duplicate. The first
+frame is that of the first fragment of the flow admitted after the clear,
+so this also happens when earlier frames of the flow were discarded or
+lost. A copy of a fragment must arrive within eight frames of its
+original, or an idle flow takes it as a new frame. When a flow jumps more
+than seven frames ahead while it is open, its fragments are dropped until
+ageing abandons the current frame.

@@ -343,10 +343,14 @@ registers it only when it is a data, marker or abort symbol, and writes it
 into one of ``EB_DEPTH`` entries of 130 bits.
 SKIP and IDLE are dropped, and nothing is written while the lane side is in
 reset. The write and read pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
-Gray sequence, in which each step changes one bit. Such a sequence exists for
-any even length, so each depth from 6 to 12 works, with 4-bit pointers up to
-depth 8 and 5-bit pointers above. Each pointer crosses through a two-flop
-synchronizer.
+Gray sequence, in which each write and each read changes one bit. Such a
+sequence exists for any even length, so each depth from 6 to 12 works, with
+4-bit pointers up to depth 8 and 5-bit pointers above. Each pointer crosses
+through a two-flop synchronizer. When the core side skips a full buffer, the
+read pointer moves ``EB_DEPTH`` codes in one step, which changes two or four
+bits at depth 6. This happens within 5.26 ns of the lane edge that wrote the
+entry (see the round trip below), so the pointer has settled before the lane
+side's next edge samples it.
 
 The core side presents the head entry to bonding (``rd_valid``, ``rd_entry``)
 once the synchronized write pointer shows it, and bonding pops it
@@ -355,12 +359,13 @@ word is bounded at 0.941 ns, while the earliest pointer takes two core edges
 after its launch, so the entry is stable a full core cycle before it is used.
 
 The core side reports an overflow (``ev_overflow``) in each cycle in which it
-sees ``EB_DEPTH`` entries occupied, before that cycle's read. Its copy of the
-write pointer can only lag, and by less than one entry (at most 3.57 ns
-against a 6.6 ns lane cycle). So when the lane writes entry k + ``EB_DEPTH``
-over the unread entry k, the core has already seen entry k + ``EB_DEPTH`` - 1
-with entry k unread, and each real overwrite is reported. The check can fire
-one entry before an overwrite, so ``EB_DEPTH`` - 1 entries are usable.
+sees ``EB_DEPTH`` entries occupied, before that cycle's read, and then skips
+all of them. Its copy of the write pointer can only lag, and by less than
+one entry (at most 3.57 ns against a 6.6 ns lane cycle). So when the lane
+writes entry k + ``EB_DEPTH`` over the unread entry k, the core has already
+seen entry k + ``EB_DEPTH`` - 1 with entry k unread, and each real overwrite
+is reported. The check can fire one entry before an overwrite, so
+``EB_DEPTH`` - 1 entries are usable.
 
 Sync errors cross to core_clk by a toggle and a two-flop synchronizer. A
 toggle changes at most once per lane cycle (7 core cycles), and the core side
@@ -578,9 +583,10 @@ are in bytes from the start of each header.
 
 The parser counts each first fragment it sees as PARSE_IPV4, PARSE_IPV6 or
 PARSE_OTHER, whatever ``CTRL.ENABLE`` is and also when the fragment is
-dropped later. A second VLAN tag is taken as another EtherType. A first
-fragment that does not hold all of its headers, or an IPv4 header with IHL
-below 5, breaks the sender's rules. That frame goes to a ring that is not
+dropped later. A first fragment that ends with an abort beat is counted
+once, in a parse counter that is not specified. A second VLAN tag is taken
+as another EtherType. A first fragment that does not hold all of its
+headers, or an IPv4 header with IHL below 5, breaks the sender's rules. That frame goes to a ring that is not
 specified and is otherwise handled normally.
 
 Toeplitz hash
