@@ -21,11 +21,15 @@ module rse_clk (
     core_rst_last <= core_rst;
   end
 
+  // The divider takes a blocking assignment, so that in simulation cfg_clk
+  // rises in the same evaluation as core_clk, before any core_clk register
+  // has updated. cfg_clk registers then take the values from before a
+  // shared edge, as they do on the chip. Nothing else reads divide.
   always_ff @(posedge core_clk) begin
     if (core_rst_last != core_rst) begin
-      divide <= 1'b0;
+      divide = 1'b0;
     end else begin
-      divide <= !divide;
+      divide = !divide;
     end
   end
 
