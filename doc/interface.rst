@@ -662,9 +662,10 @@ run again from the next edge.
        core-side register that was accepted before the pin fell is answered
        after READY, and its read data, and whether a TABLE write took effect,
        are not specified. The exception is an access whose core side
-       finished before the reset acted. Its response is raised no later than
-       the third core_clk edge after the pin falls, and the fabric takes it
-       on the next cfg_clk edge. Lane symbols are discarded until READY, and each
+       finished before the reset acted, which is no later than the first
+       core_clk edge after the pin falls. Its response is raised no later
+       than the third core_clk edge after the pin falls, and the fabric
+       takes it on the next cfg_clk edge. Lane symbols are discarded until READY, and each
        port then aligns on the next MARKER pair.
    * - ``cfg_rst_n`` alone
      - CTRL, AGE_LIMIT and KEY return to their reset values, so ENABLE is 0
@@ -708,12 +709,15 @@ clock of the output.
        edge is on the sixth core_clk edge after ``core_rst_n`` rises, or the
        seventh when the rise falls in the removal window. The low phase
        before that edge lasts one or two core_clk cycles, which sets the
-       phase of the division. The same happens on the third core_clk edge
-       after ``core_rst_n`` falls. A cfg or lane reset does not touch it.
+       phase of the division. When a core reset begins, ``cfg_clk_out`` is
+       high after the third core_clk edge after ``core_rst_n`` falls, so
+       it rises on that edge or on the one before, and the high phase
+       then lasts one or two core_clk cycles. A cfg or lane reset does not
+       touch it.
 
-The divider has no reset of its own. It is held low for one core_clk cycle
-when a core reset begins and again when it ends, so after power-up it runs in
-either phase until the first core reset. This needs no order of the resets
+The divider has no reset of its own. It is set high for one core_clk cycle
+when a core reset begins and held low for one when it ends, so after power-up
+it runs in either phase until the first core reset. This needs no order of the resets
 in silicon. A four-state simulation that starts with every register unknown
 shows ``cfg_clk_out`` known from the third core_clk edge after
 ``core_rst_n`` first falls, provided that ``core_rst_n`` was high for at

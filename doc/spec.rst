@@ -833,11 +833,12 @@ each other and to core_clk. In ``u_clk`` a divider flop feeds the bypass mux
 ``u_bypass``, whose output is cfg_clk, and the buffer ``u_forward`` drives
 ``cfg_clk_out``. The divider toggles on every core_clk edge through all
 resets, so the cfg domain can take its synchronous reset while the core is
-held. In the first cycle of a core reset, and in the first cycle after it
-ends, the divider is held low instead, so cfg_clk rises on the sixth
-core_clk edge after ``core_rst_n`` rises and the division has a known phase
-from then on. A flop (``core_rst_last``) keeps the core reset of the
-previous cycle for this. The divider has no other reset, so after power-up
+held. In the first cycle of a core reset the divider is set high instead,
+so cfg_clk rises on the edge that the reset acts on or on the one before.
+In the first cycle after the reset ends it is held low, so cfg_clk rises on
+the sixth core_clk edge after ``core_rst_n`` rises and the division has a
+known phase from then on. A flop (``core_rst_last``) keeps the core reset of
+the previous cycle for this. The divider has no other reset, so after power-up
 its phase is undefined until the first core reset begins. A four-state
 simulation therefore shows cfg_clk unknown until then.
 The AXI4-Lite delays are given against ``cfg_clk_out`` at its pin, so the phase
@@ -848,8 +849,19 @@ with no exception. A path from core_clk to cfg_clk can be launched on the core
 edge between two cfg_clk edges, so a signal that crosses that way must
 hold for two core cycles, or be a level, to be seen by a cfg_clk edge. The
 design relies only on every cfg_clk edge falling on a rising core_clk edge,
-which holds in either phase and across the one stretched low phase, so the
+which holds in either phase and across the stretched phases, so the
 timing of the crossing paths does not depend on the phase.
+
+At a shared edge a cfg_clk register takes the value from before the edge.
+The divider flop is written with a blocking assignment, so that RTL
+simulation gives this order too. A core-side acknowledge (``tbl_ack``,
+``cnt_ack``) is therefore seen on the next cfg_clk edge after the core_clk
+edge that gives it. The core side gives none on the edge before a core reset
+acts (``core_rst_early`` high), because the next cfg_clk edge could come
+after the reset has cleared the read data and READY. With the divider set
+high at the start of the reset, every acknowledge given earlier is seen with
+READY still high, and its response is raised by the third core_clk edge
+after ``core_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,13 @@ module rse_clk (
 
   // divide core_clk by two
   // The divider runs through every reset, so that the cfg domain can take
-  // its own reset while the core is held. It is held low for one cycle when
-  // a core reset begins and when it ends, which stretches one low phase and
-  // sets the phase. The first setting makes cfg_clk known during a reset in
-  // a four-state simulation that starts with every register unknown.
+  // its own reset while the core is held. It is set high for one cycle when
+  // a core reset begins, so that cfg_clk rises on the edge that the reset
+  // acts on or on the one before, and the cfg side sees every acknowledge
+  // given before the reset. It is held low for one cycle when the reset
+  // ends, which sets the phase. The first setting makes cfg_clk known
+  // during a reset in a four-state simulation that starts with every
+  // register unknown.
   logic core_rst_last;
   logic divide;
 
@@ -26,7 +29,9 @@ module rse_clk (
   // has updated. cfg_clk registers then take the values from before a
   // shared edge, as they do on the chip. Nothing else reads divide.
   always_ff @(posedge core_clk) begin
-    if (core_rst_last != core_rst) begin
+    if (core_rst && !core_rst_last) begin
+      divide = 1'b1;
+    end else if (core_rst_last && !core_rst) begin
       divide = 1'b0;
     end else begin
       divide = !divide;
