@@ -36,7 +36,9 @@ Message model
 
 ``reasm_messages.m`` holds two ports, three slots, one flow and three frames
 of one or two fragments. Frame numbers run modulo 8, and frame 0 carries the
-number 7, so the sequence wraps inside the run. The sender keeps at most two
+number 7, so the sequence wraps inside the run. The start access scales the
+window of *Reassembly* to this space: a fragment 1 to 3 frames ahead parks,
+and one 4 to 7 frames ahead is dropped. The sender keeps at most two
 frames of the flow in flight and may send their fragments on either port in
 any order. Each run allows one fault, chosen by the checker: a lost fragment
 (also a whole frame lost from its first fragment), a copy of a fragment of
@@ -64,6 +66,9 @@ The model checks these properties:
 * The fragment bits of the flow record match the live tags of the current
   frame exactly, every parked tag is known to its flow, and a live tag is the
   head exactly when it holds the expected fragment.
+* The newest frame of the record is at most one frame behind the current
+  frame and inside the parking window, and the flow never overruns, so no
+  copy sets the overrun bit.
 * On a run without a fault, ageing or lost header, every frame is delivered.
 * No state is left without a move except the quiet link at the end
   (``messages``), and from every state all slots can drain
@@ -113,9 +118,11 @@ its predecessor, and an error record.
 Results
 -------
 
-The figures are from the runs of the current models on 4 threads (``make
-model`` at commit 7c30487 with the cover fix of the following commit). The
-broken variants were run on the models before the ``next`` field was added.
+The figures are from the runs of the models on 4 threads (``make model`` at
+commit 7c30487 with the cover fix of the following commit). The ``newest``
+and ``overrun`` fields of the record were added to both models later, and the
+models have not been run with them. The broken variants were run on the
+models before the ``next`` field was added.
 
 =================  ==========  ==========  =======
 model              states      rules       time
@@ -139,18 +146,20 @@ What the models leave out
 
 The message model has one flow, so slots are contended only by the frames of
 that flow and by its copies. It has at most two fragments a frame, does not
-jump more than one frame ahead, and does not count events. Its accesses are
-atomic, and ageing has no time. The full-size run checks for states without
-a move, and the search for states that cannot drain is made with two frames
-a flow, because with three it does not end in five minutes.
+jump more than one frame ahead, and does not count events. Its sender never
+runs past the window, so a record with the overrun bit set is not explored.
+Its accesses are atomic, and ageing has no time. The full-size run checks for
+states without a move, and the search for states that cannot drain is made
+with two frames a flow, because with three it does not end in five minutes.
 
 The pipeline model has no copies, poison or losses, and one abort at most.
-It lets only one release or ageing access be in flight at a time, where the
-RTL keeps four places in the release queue. It writes the tag of a header in
-the header cycle, where the RTL writes it one cycle later together with the
-end of a fragment, a ring result and a freed slot. It has no time base or
-count of open frames. Neither model covers the descriptor RAM, the bank
-write buffer or the output.
+Its flows stay inside the window, so the overrun bit is never set. It lets
+only one release or ageing access be in flight at a time, where the RTL keeps
+four places in the release queue. It writes the tag of a header in the header
+cycle, where the RTL writes it one cycle later together with the end of a
+fragment, a ring result and a freed slot. It has no time base or count of
+open frames. Neither model covers the descriptor RAM, the bank write buffer
+or the output.
 
 What had to be decided
 ----------------------

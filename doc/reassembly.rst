@@ -96,9 +96,9 @@ Flow records
 
 All 256 records are zero after the flow clear.
 
-==============  =======  ===================================================================
+==============  =======  =========================================================================
 field           bits     content
-==============  =======  ===================================================================
+==============  =======  =========================================================================
 current         15:0     one bit for every fragment of the current frame that is live
 exp_index       19:16    index of the next fragment to release
 exp_seq         23:20    sequence number of the current frame
@@ -107,8 +107,10 @@ stamp           33:30    time of the last progress, in quarters of the age limit
 parked          34       fragments 2 to 7 frames ahead are parked
 synced          35       the record has taken a sequence number since the clear
 next            51:36    one bit for every fragment of the next frame that is parked
-(zero)          63:52
-==============  =======  ===================================================================
+newest          55:52    sequence number of the newest frame that a start has made live or parked
+overrun         56       the flow has run more than seven frames ahead of its current frame
+(zero)          63:57
+==============  =======  =========================================================================
 
 A record is *open* when it is synced and has a live fragment, a parked
 fragment or a frame of which something went out (``exp_index`` not 0). A
@@ -173,42 +175,56 @@ meet correctly in either order.
 Start access
 ------------
 
-The start classifies the fragment by the distance *d* = seq - exp_seq
-(modulo 16) and by its index.
+The start classifies the fragment by its index, by the distance *d* = seq -
+exp_seq and by the distance *n* = seq - newest (both modulo 16). The first
+row that matches applies.
 
-=========================================  ============================================
-case                                       result
-=========================================  ============================================
-index 15 without the last flag             duplicate
-record not synced                          new sequence: exp_seq = seq, exp_index = 0
-*d* = 0, index below exp_index or bit set  duplicate
-*d* = 0 otherwise                          live, bit set, head if index = exp_index
-*d* = 1, bit set in next                   duplicate
-*d* = 1 otherwise                          parked, bit set in next
-*d* = 2 to 7                               parked, parked set
-*d* = 8 to 13 and record idle              new sequence
-*d* = 8 to 15 otherwise                    duplicate
-=========================================  ============================================
+==========================================  ==============================================================
+case                                        result
+==========================================  ==============================================================
+index 15 without the last flag              duplicate
+record not synced                           new sequence: exp_seq = seq, exp_index = 0, newest = seq
+overrun set, and *d* = 0 or *n* = 1 to 7    duplicate
+*d* = 0, index below exp_index or bit set   duplicate
+*d* = 0 otherwise                           live, bit set, head if index = exp_index
+*d* = 1, bit set in next                    duplicate
+*d* = 1 otherwise                           parked, bit set in next
+*d* = 2 to 7                                parked, parked set
+*d* = 8 to 15 and *n* = 1 to 7              duplicate, overrun set
+*d* = 8 to 15 otherwise                     duplicate
+==========================================  ==============================================================
 
 A new sequence makes the fragment live, and the head if its index is 0. A
-head with an index other than 0 takes the ring from the record. A duplicate
-slot becomes DEAD and is freed after its last beat. When a start finds the
-record idle, the stamp is set to the present time.
+head with an index other than 0 takes the ring from the record. A start that
+makes a fragment live or parks it sets newest to seq when *n* is 1 to 8. A
+duplicate slot becomes DEAD and is freed after its last beat. When a start
+finds the record idle, the stamp is set to the present time.
+
+A fragment 8 to 15 frames ahead of the current frame is taken for a copy of
+an earlier frame when it is not past the newest frame, and it changes
+nothing. An idle record keeps newest at exp_seq - 1 or exp_seq, so it drops
+every such fragment and keeps its expected sequence. A fragment 8 to 15
+frames ahead that is also 1 to 7 frames past the newest frame shows that the
+sender has run past the window, and it sets overrun. From then on the
+record takes only fragments of frames 1 to 7 ahead that are not past the
+newest frame, which are parked fragments started again and late fragments of
+parked frames. The end of the current frame, by its last release or by
+ageing, clears overrun.
 
 Closing access
 --------------
 
 A release advances the record past the fragment. For a fragment that is not
-the last, exp_index becomes index + 1, the fragment's bit is cleared, and
-the first fragment stores its ring in the record. In the same cycle the tags
-are searched for the live fragment of the same flow, frame and index + 1,
-which becomes the head and takes the ring. For the last fragment, exp_seq
-advances by one, current takes the bits of next, and exp_index, next,
-parked and ring are cleared. The search then drops every live fragment left
-of the frame (an index beyond the last, counted as a duplicate). Every
-parked fragment of the new current frame becomes live in the same search,
-and the one with index 0 becomes the head. Every other parked fragment of
-the flow starts again. Every release sets the stamp.
+the last, exp_index becomes index + 1, the fragment's bit is cleared, and the
+first fragment stores its ring in the record. In the same cycle the tags are
+searched for the live fragment of the same flow, frame and index + 1, which
+becomes the head and takes the ring. For the last fragment, exp_seq advances
+by one, current takes the bits of next, and exp_index, next, parked, overrun
+and ring are cleared. The search then drops every live fragment left of the
+frame (an index beyond the last, counted as a duplicate). Every parked
+fragment of the new current frame becomes live in the same search, and the
+one with index 0 becomes the head. Every other parked fragment of the flow
+starts again. Every release sets the stamp.
 
 The fragments of the next frame go live without a further access because
 two frames of a flow are normally in flight at a fragment start every 4
@@ -301,4 +317,5 @@ after a flow clear, the first frame is dropped as a duplicate. A copy of a
 fragment must arrive within eight frames of its original, or an idle flow
 takes it as a new frame. When a flow jumps more than seven frames ahead
 while it is open, its fragments are dropped until ageing abandons the
-current frame.
+current frame, or until the frame ends by its last release if none of it
+was lost. Only the fragments of frames already parked are still taken.

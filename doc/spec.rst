@@ -690,8 +690,11 @@ its hazards and the results of the protocol models.
   when its beats and its ring are both in.
 - Fragments of one flow are released in the order of (sequence, index). A
   frame ends at its last fragment, and the flow then expects the next
-  sequence number and index 0. A fragment of the next frame waits, and it is
-  never released into the current frame.
+  sequence number and index 0. A fragment of a later frame waits or is
+  dropped, and it is never released into the current frame, also when the
+  flow has run sixteen frames ahead and the sequence number has wrapped.
+  *Reassembly*, Start access, gives the window of sequence numbers, the
+  copies that it drops and the overrun bit that marks a flow run ahead.
 - Ageing uses the flow RAM's idle cycles. When the current frame of a flow is
   abandoned by ageing, the fragments of it still held are dropped, and if
   some of the frame already went out an error record is sent on its ring.
@@ -777,11 +780,12 @@ that rest on them are estimates. The kit ships no behavioural model of
      - hash bits 9:2, or TABLE word w
      - four table entries, entry 4w + i in bits 8i+7:8i
 
-The flow record holds the expected index (4 bits), the sequence number of the
-current frame (4), one bit for each fragment held (16), the ring and its valid
-bit (7), the age and an error bit. The descriptor holds the length (8), the
-last flag (1), the ring (6), the next-slot link (6) and an error bit (1).
-*Reassembly* gives the bit positions and the width of the age. The slot tags,
+The flow record holds the expected index (4 bits), the sequence numbers of the
+current frame and of the newest frame placed (4 each), one bit for each
+fragment of the current and of the next frame (16 each), the ring (6), the age
+(4) and the parked, synced and overrun bits. The descriptor holds the length
+(8), the last flag (1), the ring (6), the next-slot link (6) and an error bit
+(1). *Reassembly* gives the bit positions. The slot tags,
 about 25 bits for each of the 64 slots, are flops, so that the release engine
 finds the slot of the next fragment in one cycle.
 

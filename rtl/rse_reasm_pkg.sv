@@ -30,7 +30,9 @@ package rse_reasm_pkg;
 
   // flow record, one 64-bit word of the flow RAM
   typedef struct packed {
-    logic [11:0] reserved;
+    logic [6:0]  reserved;
+    logic        overrun;
+    logic [3:0]  newest;
     logic [15:0] next;
     logic        synced;
     logic        parked;
@@ -76,8 +78,8 @@ package rse_reasm_pkg;
   localparam int PARK_AHEAD = 7;
   // parked fragments this far ahead are kept in the record and go live at the frame end
   localparam int NEXT_AHEAD = 1;
-  // an idle flow takes a new sequence this far ahead, and drops older copies
-  localparam int RESYNC_AHEAD = 13;
+  // a start this far past the newest placed frame may move it on
+  localparam int NEWEST_AHEAD = 8;
   // quarters of the age limit after the last progress that make a frame stale
   localparam int STALE_QUARTERS = 5;
 

@@ -24,7 +24,9 @@ module rse_reasm_update
   logic [15:0] passed_mask;
   logic [15:0] next_mask;
   logic [15:0] park_mask;
-  logic [15:0] resync_mask;
+  logic [15:0] far_mask;
+  logic [15:0] beyond_mask;
+  logic [15:0] newer_mask;
   logic [3:0]  ahead;
   logic        malformed;
 
@@ -35,7 +37,9 @@ module rse_reasm_update
       passed_mask[e] = (index < 4'(e));
       next_mask[e] = (ahead == 4'(NEXT_AHEAD));
       park_mask[e] = (ahead > 4'(NEXT_AHEAD)) && (ahead <= 4'(PARK_AHEAD));
-      resync_mask[e] = (ahead > 4'(PARK_AHEAD)) && (ahead <= 4'(RESYNC_AHEAD));
+      far_mask[e] = (ahead > 4'(PARK_AHEAD));
+      beyond_mask[e] = (ahead != 4'd0) && (ahead <= 4'(PARK_AHEAD));
+      newer_mask[e] = (ahead != 4'd0) && (ahead <= 4'(NEWEST_AHEAD));
     end
   end
 
@@ -45,7 +49,11 @@ module rse_reasm_update
   logic same_seq;
   logic next_hit;
   logic park_hit;
-  logic resync_hit;
+  logic far;
+  logic beyond;
+  logic newer;
+  logic jump;
+  logic place_newest;
   logic empty;
   logic bit_set;
   logic next_set;
@@ -57,7 +65,9 @@ module rse_reasm_update
   assign same_seq = (record.exp_seq == seq);
   assign next_hit = next_mask[record.exp_seq];
   assign park_hit = park_mask[record.exp_seq];
-  assign resync_hit = resync_mask[record.exp_seq];
+  assign far = far_mask[record.exp_seq];
+  assign beyond = beyond_mask[record.newest];
+  assign newer = newer_mask[record.newest];
   assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && (record.next == 16'd0) && !record.parked;
   assign bit_set = |(record.current & index_mask);
   assign next_set = |(record.next & index_mask);
@@ -67,20 +77,30 @@ module rse_reasm_update
   assign expired = expired_mask[record.stamp];
   assign pending_before = record.synced && !empty;
 
+  // A start 8 to 15 frames ahead that is also 1 to 7 frames past the newest
+  // placed frame shows that the sender has run past the window. A copy is
+  // never past the newest frame, so it never sets the overrun bit.
+  assign jump = far && beyond;
+
+  // Move the newest frame on without waiting for the verdict. A start that
+  // is newer and within the window is always placed, so the result is the
+  // same and the path stays short.
+  assign place_newest = !record.synced || (newer && !far && !record.overrun);
+
   // classify a start against the sequence window
   always_comb begin
     if (malformed) begin
       verdict = VERDICT_DUPLICATE;
     end else if (!record.synced) begin
       verdict = VERDICT_RESYNC;
+    end else if (record.overrun && (same_seq || beyond)) begin
+      verdict = VERDICT_DUPLICATE;
     end else if (same_seq) begin
       verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
     end else if (next_hit) begin
       verdict = next_set ? VERDICT_DUPLICATE : VERDICT_PARK;
     end else if (park_hit) begin
       verdict = VERDICT_PARK;
-    end else if (empty && resync_hit) begin
-      verdict = VERDICT_RESYNC;
     end else begin
       verdict = VERDICT_DUPLICATE;
     end
@@ -96,6 +116,10 @@ module rse_reasm_update
     pending_after = pending_before;
     case (kind)
       KIND_START: begin
+        if (!malformed) begin
+          next_record.newest = place_newest ? seq : record.newest;
+          next_record.overrun = record.synced && (record.overrun || jump);
+        end
         case (verdict)
           VERDICT_RESYNC: begin
             next_record.synced = 1'b1;
@@ -137,6 +161,7 @@ module rse_reasm_update
           next_record.current = record.next;
           next_record.next = '0;
           next_record.parked = 1'b0;
+          next_record.overrun = 1'b0;
           next_record.ring = '0;
           pending_after = (record.next != 16'd0);
         end else begin
@@ -153,6 +178,7 @@ module rse_reasm_update
           next_record.current = record.next;
           next_record.next = '0;
           next_record.parked = 1'b0;
+          next_record.overrun = 1'b0;
           next_record.ring = '0;
           next_record.stamp = now;
           pending_after = (record.next != 16'd0);

@@ -56,6 +56,8 @@ type
     current: array[index_t] of boolean;
     next: array[index_t] of boolean;
     parked: boolean;
+    newest: seq_t;
+    overrun: boolean;
     ring: frame_t;
   end;
 
@@ -269,6 +271,7 @@ var f: flow_t;
     seq: seq_t;
     i: index_t;
     d: seq_t;
+    n: seq_t;
     verdict: verdict_t;
 begin
   f := tag[s].fragment.flow;
@@ -283,17 +286,22 @@ begin
       verdict := V_RESYNC;
     else
       d := distance(seq, r.exp_seq);
-      if d = 0 then
+      n := distance(seq, r.newest);
+      if r.overrun & (d = 0 | (n != 0 & n < SEQ / 2)) then
+        verdict := V_DUPLICATE;
+      elsif d = 0 then
         verdict := V_CURRENT;
       elsif d < SEQ / 2 then
         verdict := V_PARK;
         if d = 1 & r.next[i] then
           verdict := V_DUPLICATE;
         endif;
-      elsif record_idle(f) & d < SEQ - 2 then
-        verdict := V_RESYNC;
       else
         verdict := V_DUPLICATE;
+        -- past the newest frame, so the sender has run past the window
+        if n != 0 & n < SEQ / 2 then
+          r.overrun := true;
+        endif;
       endif;
     endif;
     if verdict = V_CURRENT & (i < r.exp_index | r.current[i]) then
@@ -308,6 +316,8 @@ begin
     case V_RESYNC:
       r.synced := true;
       r.exp_seq := seq;
+      r.newest := seq;
+      r.overrun := false;
       r.exp_index := 0;
       for k: index_t do
         r.current[k] := (k = i);
@@ -318,6 +328,9 @@ begin
       tag[s].head := (i = 0);
     case V_CURRENT:
       r.current[i] := true;
+      if n != 0 & n <= SEQ / 2 then
+        r.newest := seq;
+      endif;
       tag[s].state := T_LIVE;
       if i = r.exp_index then
         make_head(s);
@@ -327,6 +340,9 @@ begin
         endif;
       endif;
     case V_PARK:
+      if n != 0 & n <= SEQ / 2 then
+        r.newest := seq;
+      endif;
       if distance(seq, r.exp_seq) = 1 then
         r.next[i] := true;
       else
@@ -373,6 +389,7 @@ begin
         r.next[k] := false;
       end;
       r.parked := false;
+      r.overrun := false;
       undefine r.ring;
     else
       r.exp_index := i + 1;
@@ -417,6 +434,7 @@ begin
       r.next[k] := false;
     end;
     r.parked := false;
+    r.overrun := false;
     undefine r.ring;
   end;
   lossy := true;
@@ -478,6 +496,8 @@ begin
       flow_record[f].next[k] := false;
     end;
     flow_record[f].parked := false;
+    undefine flow_record[f].newest;
+    flow_record[f].overrun := false;
     undefine flow_record[f].ring;
     started[f] := 0;
     for frame: frame_t do
@@ -730,6 +750,16 @@ invariant "fragment bits match live tags"
          exists s: slot_t do tag[s].state = T_LIVE & tag[s].fragment.flow = f
            & tag[s].seq = flow_record[f].exp_seq & tag[s].fragment.index = i end)
   end end;
+
+-- The sender keeps two frames in flight and copies only those, so the
+-- newest frame stays in the window and the flow never overruns.
+invariant "the newest frame is in the window and the flow never overruns"
+  forall f: flow_t do
+    flow_record[f].synced ->
+      (!flow_record[f].overrun
+       & (distance(flow_record[f].newest, flow_record[f].exp_seq) < SEQ / 2
+          | distance(flow_record[f].newest, flow_record[f].exp_seq) = SEQ - 1))
+  end;
 
 invariant "every live tag is in the current frame"
   forall s: slot_t do

@@ -37,6 +37,8 @@ type
     current: array[index_t] of boolean;
     next: array[index_t] of boolean;
     parked: boolean;
+    newest: seq_t;
+    overrun: boolean;
     ring: ring_t;
   end;
 
@@ -179,6 +181,7 @@ end;
 procedure update_record(var r: record_t; var c: command_t; kind: kind_t; slot: slot_t; e: entry_t;
                         f: flow_t; expired: boolean; tag_ring: ring_t);
 var d: seq_t;
+    n: seq_t;
     i: index_t;
 begin
   c.valid := true;
@@ -195,6 +198,7 @@ begin
   c.error_record := false;
   i := entry_index(e);
   d := distance(entry_seq(e), r.exp_seq);
+  n := distance(entry_seq(e), r.newest);
 
   switch kind
   case K_START:
@@ -202,6 +206,8 @@ begin
       c.verdict := V_DUPLICATE;
     elsif !r.synced then
       c.verdict := V_RESYNC;
+    elsif r.overrun & (d = 0 | (n != 0 & n < SEQ / 2)) then
+      c.verdict := V_DUPLICATE;
     elsif d = 0 then
       c.verdict := V_CURRENT;
     elsif d < SEQ / 2 then
@@ -209,10 +215,11 @@ begin
       if d = 1 & r.next[i] then
         c.verdict := V_DUPLICATE;
       endif;
-    elsif record_idle(r) & d < SEQ - 2 then
-      c.verdict := V_RESYNC;
     else
       c.verdict := V_DUPLICATE;
+      if n != 0 & n < SEQ / 2 then
+        r.overrun := true;
+      endif;
     endif;
     if c.verdict = V_CURRENT & (i < r.exp_index | r.current[i]) then
       c.verdict := V_DUPLICATE;
@@ -221,6 +228,8 @@ begin
     case V_RESYNC:
       r.synced := true;
       r.exp_seq := entry_seq(e);
+      r.newest := entry_seq(e);
+      r.overrun := false;
       r.exp_index := 0;
       for k: index_t do
         r.current[k] := (k = i);
@@ -230,9 +239,15 @@ begin
       c.head := (i = 0);
     case V_CURRENT:
       r.current[i] := true;
+      if n != 0 & n <= SEQ / 2 then
+        r.newest := entry_seq(e);
+      endif;
       c.head := (i = r.exp_index);
       c.ring := r.ring;
     case V_PARK:
+      if n != 0 & n <= SEQ / 2 then
+        r.newest := entry_seq(e);
+      endif;
       if d = 1 then
         r.next[i] := true;
       else
@@ -255,6 +270,7 @@ begin
         r.next[k] := false;
       end;
       r.parked := false;
+      r.overrun := false;
       r.ring := 0;
     else
       r.exp_index := i + 1;
@@ -277,6 +293,7 @@ begin
         r.next[k] := false;
       end;
       r.parked := false;
+      r.overrun := false;
       r.ring := 0;
     endif;
   endswitch;
@@ -399,6 +416,8 @@ begin
       ram[f].next[k] := false;
     end;
     ram[f].parked := false;
+    ram[f].newest := 0;
+    ram[f].overrun := false;
     ram[f].ring := 0;
     reference[f] := ram[f];
   end;
