@@ -118,26 +118,24 @@ its predecessor, and an error record.
 Results
 -------
 
-The figures are from the runs of the models on 4 threads (``make model`` at
-commit 7c30487 with the cover fix of the following commit). The ``newest``
-and ``overrun`` fields of the record were added to both models later, and the
-models have not been run with them. The broken variants were run on the
-models before the ``next`` field was added.
+The figures are from ``make model`` on 2 threads, with the ``newest`` and
+``overrun`` fields of the record in both models, at commit 0e1015b.
+The broken variants were run on the same models.
 
 =================  ==========  ==========  =======
 model              states      rules       time
 =================  ==========  ==========  =======
-messages           10,360,773  43,138,764  107 s
-messages-live      204,971     731,517     5 s
-pipeline           1,597,583   19,880,616  104 s
+messages           10,408,429  43,302,469  184 s
+messages-live      205,370     732,579     6 s
+pipeline           1,598,558   19,883,503  167 s
 =================  ==========  ==========  =======
 
 ======================  =====================================================  ==========
 broken variant          change                                                 result
 ======================  =====================================================  ==========
-``broken-messages``     a dropped first fragment frees its slot before its     fails after 942 states:
-                        ring arrives                                           a queued ring belongs to a free slot
-``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 1,015 states:
+``broken-messages``     a dropped first fragment frees its slot before its     fails after 741 states:
+                        ring arrives                                           a queued ring belongs to a held slot
+``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 115 states:
                         instead of the one in the update stage                 the update stage reads a stale record
 ======================  =====================================================  ==========
 
