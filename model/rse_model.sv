@@ -38,6 +38,7 @@ package rse_model;
     fate_t fate;
     string cause;
     bit duplicate;
+    bit offered;
     bit marker_before;
     bit out;
     bit settled;
@@ -66,6 +67,7 @@ package rse_model;
     int next_index;
     bit started;
     bit retired;
+    bit jumped;
   endclass
 
   class rse_packet;
@@ -458,6 +460,7 @@ package rse_model;
 
     // a fragment offered on a port, with its fate
     static function void offer(rse_fragment fg, fate_t fate, string cause);
+      fg.offered = 1'b1;
       fg.fate = fate;
       fg.cause = cause;
       account(fg);
@@ -522,6 +525,52 @@ package rse_model;
       fs.current++;
       fs.next_index = 0;
       fs.started = 1'b0;
+      fs.jumped = 1'b0;
+    endfunction
+
+    // a record is open while part of its current frame went out or a fragment waits in it
+    static function bit flow_open(rse_flow fs);
+      if (fs.started) begin
+        return 1'b1;
+      end
+      for (int i = fs.current; i < fs.frames.size(); i++) begin
+        foreach (fs.frames[i].frags[j]) begin
+          rse_fragment fg;
+          fg = fs.frames[i].frags[j];
+          if (fg.offered && fg.fate != FATE_LOST && !fg.out && !fg.settled) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Fate of a fragment by the sequence window of its flow, from its frame's distance to the
+    // current frame. A copy or a late fragment up to eight frames behind is a duplicate, on
+    // an open or an idle record. A frame 1 to 7 ahead waits for the current one. A frame 8 to
+    // 15 ahead of an idle record is dropped. A frame 8 or more ahead of an open record is
+    // dropped, and so is every frame 8 or more ahead after it, until ageing abandons the
+    // current frame. Beyond these the record cannot tell a frame from one 16 apart, so the
+    // outcome is left open.
+    static function fate_t window_fate(rse_fragment fg);
+      rse_flow fs;
+      int distance;
+      fs = flows[fg.frame.flow];
+      distance = fg.frame.seq - fs.current;
+      if (fg.duplicate || distance < 0) begin
+        return (distance >= -8) ? FATE_LOST : FATE_MAYBE;
+      end
+      if (distance >= 8 && (fs.jumped || flow_open(fs))) begin
+        fs.jumped = 1'b1;
+        return FATE_LOST;
+      end
+      if (fs.jumped) begin
+        return FATE_MAYBE;
+      end
+      if (distance >= 16) begin
+        return FATE_MAYBE;
+      end
+      return (distance >= 8) ? FATE_LOST : FATE_DELIVER;
     endfunction
 
     static function string describe(rse_fragment fg);

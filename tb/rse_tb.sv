@@ -1139,6 +1139,142 @@ module rse_tb;
     expect_counter(EV_DROP_DUPLICATE, "copy of a fragment one frame ahead");
   endtask
 
+  // a fragment placed by the sequence window of its flow
+  function automatic void send_in_window(rse_fragment fg, int port);
+    fate_t fate;
+    fate = model::window_fate(fg);
+    send_fragment(fg, port, fate, (fate == FATE_DELIVER) ? "" : "duplicate");
+  endfunction
+
+  // A flow held open by a lost fragment while its sender runs 16 frames on. The frames 1 to 7
+  // ahead wait, the frames from 8 ahead on are dropped, the one 16 ahead included, and ageing
+  // then abandons the open frame and lets the waiting ones out in order.
+  task automatic jump_ahead_case(int flow);
+    rse_frame first;
+    rse_frame open;
+    rse_frame later[$];
+    rse_fragment bad;
+    logic [BEAT_BITS-1:0] header;
+    int bit_index;
+    int lengths[$];
+    int waited;
+    realtime t_sent;
+    write_age(8);
+
+    // send one frame, then a frame whose fragment 1 has a bad header
+    first = single_frame(flow, MIN_LENGTH);
+    send_in_window(first.frags[0], 0);
+    wait_out(first.frags[0], 2000);
+    lengths = '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH};
+    open = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+    send_in_window(open.frags[0], 0);
+    wait_out(open.frags[0], 2000);
+    bad = open.frags[1];
+    header = bad.link_beats[0];
+    bit_index = HDR_CHECK_LSB + traffic::range(0, 7);
+    header[bit_index] = !header[bit_index];
+    bad.link_beats[0] = header;
+    send_fragment(bad, 0, FATE_LOST, "bad_header");
+    needs_marker[0] = 1'b1;
+    send_in_window(open.frags[2], 0);
+
+    // run 16 frames on, the last with three fragments like the open one
+    for (int k = 1; k <= 16; k++) begin
+      if (k < 16) begin
+        later.push_back(single_frame(flow, MIN_LENGTH));
+      end else begin
+        later.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+      end
+      foreach (later[k - 1].frags[i]) begin
+        send_in_window(later[k - 1].frags[i], 0);
+      end
+    end
+    wait_port_quiet(0);
+    t_sent = $realtime;
+    note($sformatf("flow %0d: frame %0d open without fragment 1, frames %0d to %0d sent, sequence %0d again last",
+                   flow, open.seq, later[0].seq, later[15].seq, later[15].seq % 16));
+
+    // wait for the error record and the frames parked behind it
+    waited = 0;
+    while (!later[6].frags[0].out && waited < 6000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    for (int k = 0; k < 7; k++) begin
+      if (!later[k].frags[0].out) begin
+        model::fail($sformatf("%0s, parked %0d frames ahead, not out %0d cycles after the last frame was sent",
+                       model::describe(later[k].frags[0]), k + 1, waited));
+      end
+    end
+    if (sink.error_end[flow] < t_sent) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, open.seq));
+    end
+    drain(4000);
+    expect_counter(EV_DROP_AGED, "fragment 2 of the abandoned frame");
+    expect_counter(EV_DROP_DUPLICATE, "fragments of frames 8 to 16 ahead");
+    model::retire(flow);
+    write_age(2);
+  endtask
+
+  // A copy of a delivered fragment that reaches the idle record three frames later is a
+  // duplicate, and the record goes on expecting the next frame.
+  task automatic late_copy_case(int flow);
+    rse_frame frames[$];
+    rse_frame next;
+    rse_fragment copy;
+    for (int k = 0; k < 3; k++) begin
+      frames.push_back(single_frame(flow, MIN_LENGTH));
+      send_in_window(frames[k].frags[0], 0);
+      wait_out(frames[k].frags[0], 2000);
+    end
+    copy = traffic::copy_of(frames[0].frags[0]);
+    send_in_window(copy, 0);
+    next = single_frame(flow, MIN_LENGTH);
+    send_in_window(next.frags[0], 0);
+    note($sformatf("flow %0d: copy of frame %0d sent after frame %0d, then frame %0d", flow,
+                   frames[0].seq, frames[2].seq, next.seq));
+    wait_out(next.frags[0], 600);
+    expect_counter(EV_DROP_DUPLICATE, "copy of a fragment three frames back");
+  endtask
+
+  // A frame that lost fragment 1 is abandoned, and that fragment arrives after three more
+  // frames. It must not move the idle record back, so the frame behind it comes out at once.
+  task automatic late_fragment_case(int flow);
+    rse_frame old;
+    rse_frame frames[$];
+    rse_frame next;
+    rse_fragment late;
+    int lengths[$];
+    int waited;
+    start_flow(flow);
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    old = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+    model::offer(old.frags[1], FATE_LOST, "not_sent");
+    send_in_window(old.frags[0], 0);
+    wait_out(old.frags[0], 2000);
+    waited = 0;
+    while (sink.error_end[flow] < 0.0 && waited < 3000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (sink.error_end[flow] < 0.0) begin
+      model::fail($sformatf("flow %0d: frame %0d not abandoned", flow, old.seq));
+    end
+    for (int k = 0; k < 3; k++) begin
+      frames.push_back(single_frame(flow, MIN_LENGTH));
+      send_in_window(frames[k].frags[0], 0);
+      wait_out(frames[k].frags[0], 2000);
+    end
+    late = traffic::copy_of(old.frags[1]);
+    send_in_window(late, 0);
+    next = single_frame(flow, MIN_LENGTH);
+    send_in_window(next.frags[0], 0);
+    note($sformatf("flow %0d: fragment 1 of frame %0d sent after frame %0d, then frame %0d", flow,
+                   old.seq, frames[2].seq, next.seq));
+    wait_out(next.frags[0], 600);
+    expect_counter(EV_DROP_DUPLICATE, "late fragment of an abandoned frame");
+  endtask
+
   // index 15 without the last flag can only be a copy
   task automatic last_index_case();
     rse_frame fr;
@@ -1682,10 +1818,11 @@ module rse_tb;
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     if (part_name != "" && part_name != "links") begin
       model::fail($sformatf("unknown errors part %0s", part_name));
     end
+    reserved_flow[77] = 1'b1;
     wait_ready();
     configure(2, 63);
 
@@ -1748,6 +1885,9 @@ module rse_tb;
       lost_case(1);
       lost_case(0);
       duplicate_case(41);
+      jump_ahead_case(77);
+      late_copy_case(62);
+      late_fragment_case(fresh_flow());
       exhaustion_case();
 
       // discard fragments with ENABLE low
