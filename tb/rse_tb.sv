@@ -1717,6 +1717,98 @@ module rse_tb;
     note($sformatf("marker pairs with one copy broken on port %0d", port));
   endtask
 
+  // A one-lane fault on side of an idle, aligned port, next to a marker pair, then fragment
+  // A behind that pair, a second pair and fragment B. The fault is an IDLE read as an abort
+  // entry (kind 0) or as a poisoned data entry (1) right before the pair, a lost copy of a
+  // pair sent one symbol time before it (2), a copy read as an abort entry (3), or a data
+  // symbol of an earlier fragment read as a MARKER (4). The port must take no marker of the
+  // fault as a partner and must align on the pair sent in one symbol time. After a lost
+  // copy the lone partner stands in lock step beside the pair, so A may be lost there.
+  task automatic one_lane_case(int port, int side, int kind);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_frame fr;
+    rse_fragment early;
+    rse_fragment first;
+    rse_fragment second;
+    int beat;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    if (port == 0) begin
+      port0.send_marker();
+      port0.send_idle(4);
+    end else begin
+      port1.send_marker();
+      port1.send_idle(4);
+    end
+    wait_port_quiet(port);
+    core_cycles(20);
+
+    // place the fault
+    case (kind)
+      0, 1: begin
+        symbol = traffic::ordered_set(OS_IDLE);
+        symbol[131:128] = (kind == 0) ? 4'b0000 : SYNC_DATA ^ 4'(1 << traffic::range(0, 3));
+        lanes[side].push_back(symbol);
+        lanes[1 - side].push_back(traffic::ordered_set(OS_IDLE));
+        if (kind == 1 && side == 0) begin
+          model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+        end
+      end
+      2, 3: begin
+        symbol = traffic::ordered_set((kind == 2) ? OS_SKIP : OS_MARKER);
+        if (kind == 3) begin
+          symbol[131:128] = SYNC_OS ^ 4'b0011;
+        end
+        lanes[side].push_back(symbol);
+        lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+      end
+      default: begin
+        fr = single_frame(fresh_flow(), 95);
+        early = fr.frags[0];
+        beat = 4 + side;
+        early.link_beats[beat][7:0] = OS_MARKER;
+        early.sync_flip[beat] = 4'b1110;
+        send_fragment(early, port, FATE_LOST, "abort");
+        model::retire(fr.flow);
+      end
+    endcase
+    if (kind < 4) begin
+      if (port == 0) begin
+        port0.send_raw(lanes[0], lanes[1]);
+      end else begin
+        port1.send_raw(lanes[0], lanes[1]);
+      end
+    end
+
+    // send the pair and the two fragments behind it
+    fr = single_frame(fresh_flow(), 95);
+    first = fr.frags[0];
+    first.marker_before = 1'b1;
+    if (kind == 2) begin
+      send_fragment(first, port, FATE_MAYBE, "lost marker");
+      model::expect_event(EV_ABORT_P0 + port, 0, 1);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    end else begin
+      send_fragment(first, port);
+    end
+    model::retire(fr.flow);
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+    second = fr.frags[0];
+    second.marker_before = 1'b1;
+    send_fragment(second, port);
+    model::retire(fr.flow);
+    wait_out(second, 400);
+    if (kind != 2) begin
+      wait_out(first, 100);
+    end
+    note($sformatf("one-lane fault kind %0d on lane %0d of port %0d next to a marker pair", kind, side,
+                   port));
+    generate_on[port] = 1'b1;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -1870,6 +1962,11 @@ module rse_tb;
     #300.0;
     lone_marker_case(1);
     #300.0;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        one_lane_case(lane / 2, lane % 2, kind);
+      end
+    end
 
     // overflow each lane in turn with a skew beyond EB_DEPTH symbols
     overflow_case(1, 1);
