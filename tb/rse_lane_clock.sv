@@ -11,6 +11,7 @@ module rse_lane_clock (
   real spread_ppm = 0.0;
   real spread_period_ns = 10000.0;
   real phase_ns = 0.0;
+  real stretch_ns = 0.0;
   bit running = 1'b0;
 
   // period at a time, with a triangular down-spread
@@ -35,7 +36,10 @@ module rse_lane_clock (
       clk = 1'b1;
       #(period / 2.0);
       clk = 1'b0;
-      edge_time = edge_time + period;
+
+      // delay the next rising edge once, which moves the phase against other lanes
+      edge_time = edge_time + period + stretch_ns;
+      stretch_ns = 0.0;
     end
   end
 

@@ -2856,6 +2856,191 @@ module rse_tb;
     end
   endtask
 
+  // A lane reset on a port whose lane 1 runs lag_ns behind its lane 0, or ahead of it for a
+  // negative lag, with the skew measured on a pair first. The pin is held 50 to 80 ns and rises at a random phase,
+  // and the sender then sends a MARKER pair and a 48-byte fragment eight times, a pair every
+  // three symbol times, so that the reset lane misses the first pair or two. Every fragment
+  // behind the first pair that the reset lane takes from its sixth edge must come out whole.
+  localparam int SKEW_TRAIN = 8;
+
+  // time from the lane 0 copy to the lane 1 copy of a pair sent into empty buffers
+  task automatic measure_skew(input int port, output real skew_ns);
+    if (port == 0) begin
+      port0.forget_markers();
+      port0.send_marker();
+      port0.send_idle(4);
+    end else begin
+      port1.forget_markers();
+      port1.send_marker();
+      port1.send_idle(4);
+    end
+    wait_port_quiet(port);
+    core_cycles(20);
+    skew_ns = (port == 0) ? port0.marker_sent[1][0] - port0.marker_sent[0][0] :
+              port1.marker_sent[1][0] - port1.marker_sent[0][0];
+  endtask
+
+  int missed_pair_cases = 0;
+
+  task automatic skew_reset_case(int lane, real lag_ns, int lead, ref int clean[$]);
+    rse_fragment behind[SKEW_TRAIN];
+    rse_frame fr;
+    realtime t_lane0;
+    realtime t_lane1;
+    realtime t_fifth;
+    realtime t_pair;
+    real period;
+    real saved_ppm;
+    real skew_ns;
+    int port;
+    int side;
+    int first_taken;
+    int waited;
+    int lost;
+    int held [2];
+    int shift;
+    int pair_edge;
+    port = lane / 2;
+    side = lane % 2;
+    wait_port_quiet(port);
+
+    // run lane 1 at the rate of lane 0, lag_ns behind it
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    if (port == 0) begin
+      port0.clock1.offset_ppm = port0.clock0.offset_ppm;
+    end else begin
+      port1.clock1.offset_ppm = port1.clock0.offset_ppm;
+    end
+    wait_lane_edges(2 * port, 1);
+    t_lane0 = $realtime;
+    wait_lane_edges(2 * port + 1, 1);
+    t_lane1 = $realtime;
+    period = LANE_PERIOD_NS;
+    skew_ns = lag_ns - (t_lane1 - t_lane0);
+    skew_ns = skew_ns - period * $floor(skew_ns / period);
+    if (port == 0) begin
+      port0.clock1.stretch_ns = skew_ns;
+    end else begin
+      port1.clock1.stretch_ns = skew_ns;
+    end
+    wait_lane_edges(2 * port + 1, 4);
+
+    // The clocks now stand lag_ns apart, but each lane may carry its symbols whole symbol
+    // times later, so hold one lane back by whole symbols until a pair shows lag_ns.
+    held = '{0, 0};
+    for (int round = 0; round < 3; round++) begin
+      measure_skew(port, skew_ns);
+      shift = int'($floor((skew_ns - lag_ns) / LANE_PERIOD_NS + 0.5));
+      if (shift > 0) begin
+        held[0] += shift;
+      end else if (shift < 0) begin
+        held[1] -= shift;
+      end else begin
+        break;
+      end
+      if (port == 0) begin
+        port0.skew = held;
+      end else begin
+        port1.skew = held;
+      end
+    end
+    if (skew_ns - lag_ns > 1.0 || lag_ns - skew_ns > 1.0) begin
+      model::fail($sformatf("lanes of port %0d stand %0.2f ns apart, not %0.2f ns", port, skew_ns, lag_ns));
+    end
+
+    // reset the lane and release it at a random phase
+    if (port == 0) begin
+      port0.forget_markers();
+    end else begin
+      port1.forget_markers();
+    end
+    #(random_ns(LANE_PERIOD_NS));
+    lane_rst_n[lane] = 1'b0;
+    #(MIN_RESET_NS + random_ns(30.0));
+    lane_rst_n[lane] = 1'b1;
+    fork
+      begin
+        wait_lane_edges(lane, 5);
+        t_fifth = $realtime;
+      end
+    join_none
+
+    // queue the train so that its first pair falls near the fourth edge
+    if (lead > 0) begin
+      if (port == 0) begin
+        port0.send_idle(lead);
+      end else begin
+        port1.send_idle(lead);
+      end
+    end
+    for (int i = 0; i < SKEW_TRAIN; i++) begin
+      fr = single_frame(clean.pop_front(), MIN_LENGTH);
+      behind[i] = fr.frags[0];
+      behind[i].marker_before = 1'b1;
+      send_fragment(behind[i], port, FATE_MAYBE, "lane reset");
+    end
+    wait (behind[SKEW_TRAIN - 1].sent_last);
+
+    // find the first pair that the reset lane takes
+    first_taken = SKEW_TRAIN;
+    for (int i = 0; i < SKEW_TRAIN; i++) begin
+      t_pair = (port == 0) ? port0.marker_sent[side][i] : port1.marker_sent[side][i];
+      if (t_pair > t_fifth) begin
+        first_taken = i;
+        break;
+      end
+    end
+    if (first_taken > 2) begin
+      model::fail($sformatf("lane %0d: no marker pair in the first three from the sixth edge", lane));
+    end
+
+    // A first pair on the fourth or fifth edge is missed, and a fragment beat is the first
+    // entry that the reset lane writes.
+    t_pair = (port == 0) ? port0.marker_sent[side][0] : port1.marker_sent[side][0];
+    pair_edge = 6 + int'($floor((t_pair - t_fifth) / LANE_PERIOD_NS));
+    if (pair_edge == 4 || pair_edge == 5) begin
+      missed_pair_cases++;
+    end
+
+    // every fragment behind it must come out
+    lost = 0;
+    for (int i = first_taken; i < SKEW_TRAIN; i++) begin
+      waited = 0;
+      while (!behind[i].out && waited < 300) begin
+        core_cycles(4);
+        waited += 4;
+      end
+      if (!behind[i].out) begin
+        lost++;
+        if (lost == 1) begin
+          model::fail($sformatf("lane %0d reset, skew %0.2f ns: %0s lost, sent behind pair %0d, the first that the lane takes is %0d",
+                         lane, skew_ns, model::describe(behind[i]), i, first_taken));
+        end
+      end
+    end
+    if (lost > 0) begin
+      model::fail($sformatf("lane %0d reset, skew %0.2f ns: %0d of %0d fragments lost behind the pairs the lane takes",
+                     lane, skew_ns, lost, SKEW_TRAIN - first_taken));
+      void'(model::widen(port, behind[0].t_first - 0.1, behind[SKEW_TRAIN - 1].t_last + 0.1, "lane reset skew"));
+      model::expect_event(EV_ABORT_P0 + port, 0, SKEW_TRAIN);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, SKEW_TRAIN);
+    end
+    foreach (behind[i]) begin
+      if (model::frames_open(behind[i].frame.flow) == 0) begin
+        clean.push_back(behind[i].frame.flow);
+      end
+    end
+    note($sformatf("lane %0d reset with lane 1 of its port %0.2f ns behind lane 0, first pair on edge %0d, pairs from %0d taken",
+                   lane, skew_ns, pair_edge, first_taken));
+    if (port == 0) begin
+      port0.clock1.offset_ppm = saved_ppm;
+      port0.skew = '{0, 0};
+    end else begin
+      port1.clock1.offset_ppm = saved_ppm;
+      port1.skew = '{0, 0};
+    end
+  endtask
+
   // A lane reset on every lane, released at 48 phases of its lane clock against core_clk.
   // A flow whose frame was lost is not used again, because its record still waits for that
   // frame and would hold the next one until ageing.
@@ -2902,6 +3087,23 @@ module rse_tb;
     end
     if (clean.size() < 2) begin
       model::fail("the sweep ran out of flows whose frames all came out");
+    end
+
+    // lane resets on a port with a measured skew, one lane lagging or leading
+    missed_pair_cases = 0;
+    for (int lane = 0; lane < LANES && clean.size() >= 2 * SKEW_TRAIN; lane++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        skew_reset_case(lane, (lane % 2 == 0) ? 4.6 : -4.6, lead, clean);
+      end
+      skew_reset_case(lane, (0.3 + random_ns(6.0)) * (traffic::chance(50) ? 1.0 : -1.0),
+                      traffic::range(0, 2), clean);
+    end
+    if (clean.size() < SKEW_TRAIN) begin
+      model::fail("the skew cases ran out of flows whose frames all came out");
+    end
+    if (missed_pair_cases < LANES) begin
+      model::fail($sformatf("only %0d lane resets missed a first pair on the fourth or fifth edge",
+                     missed_pair_cases));
     end
     drain(4000);
     wait_ageing();
