@@ -2151,19 +2151,31 @@ module rse_tb;
     drain(4000);
   endtask
 
+  // accesses of each kind across a core reset whose core side had finished before it acted
+  int finished_cases [4] = '{0, 0, 0, 0};
+
   // Core reset in a chosen core cycle after a core-side access is offered: a TABLE read or
   // write, a counter read or a counter clear. The access must be neither accepted nor
-  // answered between the reset and READY.
+  // answered between the reset and READY. The same access is timed twice without a reset
+  // first. When it would have been answered by the third core_clk edge after the pin falls,
+  // its core side finished before the reset acted, because a cfg_clk register takes a core
+  // value only on the edge after it changed. That access must then complete at once.
   task automatic core_reset_access_case(int cycles, int kind);
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] old_word;
+    logic [31:0] reference_data;
     logic [AXIL_ADDR_BITS-1:0] addr;
     realtime t_release;
     realtime t_refused;
     realtime t_accepted;
     realtime t_answered;
+    realtime t_third;
+    realtime t_undisturbed;
     realtime last_offer;
+    real latency;
+    real sample_ns;
+    bit finished;
     bit write;
     int word;
     word = traffic::range(0, 255);
@@ -2178,17 +2190,62 @@ module rse_tb;
         value = 32'd1;
       end
     endcase
+
+    // time the access without a reset, a TABLE write with the word it holds
+    latency = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      side_access(write, addr, (kind == 1) ? old_word : value);
+      wait (side_done || axil.failures != 0);
+      if (axil.answer_seen_time - axil.offer_time > latency) begin
+        latency = axil.answer_seen_time - axil.offer_time;
+      end
+      reference_data = side_data;
+    end
+    if (kind == 3) begin
+      model::clear_counters();
+    end
+
+    // offer it again and reset the core in the chosen cycle
     last_offer = axil.offer_time;
     side_access(write, addr, value);
     wait (axil.offer_time != last_offer);
     core_cycles(cycles);
     #0.1;
+    t_third = 0.0;
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        t_third = $realtime;
+      end
+    join_none
     core_reset_pulse(MIN_RESET_NS);
     t_release = core_release_time;
     t_refused = reset_assert_time + 4.0 * core_period_ns;
     wait (side_done || axil.failures != 0);
     t_accepted = write ? axil.aw_seen_time : axil.ar_seen_time;
     t_answered = axil.answer_seen_time;
+
+    // The divider holds cfg_clk low for one cycle when the reset begins, so the response may
+    // wait for the cfg_clk edge after the third core_clk edge.
+    sample_ns = axil.sample_fraction * axil.period_ns;
+    t_undisturbed = axil.offer_time + latency;
+    finished = t_undisturbed <= t_third + sample_ns + 0.05;
+    if (finished) begin
+      finished_cases[kind]++;
+      if (!side_done) begin
+        model::fail($sformatf("access to %h whose core side finished %0d cycles into a core reset did not complete",
+                       addr, cycles));
+      end else if (t_answered > t_third + core_period_ns + sample_ns + 0.05) begin
+        model::fail($sformatf("access to %h whose core side finished before a core reset answered %0.1f ns after the third core_clk edge, %0.1f ns after the pin fell",
+                       addr, t_answered - t_third, t_answered - reset_assert_time));
+      end else if (side_resp !== RESP_OKAY) begin
+        model::fail($sformatf("access to %h whose core side finished before a core reset: response %0d",
+                       addr, side_resp));
+      end else if (kind == 2 && side_data !== reference_data) begin
+        model::fail($sformatf("counter read at %h whose core side finished before a core reset gave %h, expected %h",
+                       addr, side_data, reference_data));
+      end
+    end
     if (t_accepted > t_refused + 2.0 * core_period_ns &&
         t_accepted < t_release + real'(FLOW_CLEAR_CYCLES) * core_period_ns) begin
       model::fail($sformatf("core-side access to %h accepted %0.1f ns after the pin fell, before READY",
@@ -2209,13 +2266,18 @@ module rse_tb;
           model::fail($sformatf("TABLE %0d is %h after a write across a core reset, neither %h nor %h",
                          word, data, old_word, value));
         end
+        if (finished && data !== value) begin
+          model::fail($sformatf("TABLE %0d is %h after a write that finished before a core reset, written %h",
+                         word, data, value));
+        end
         model::note_table_write(word, $realtime, $realtime, data);
       end else if (data !== old_word) begin
         model::fail($sformatf("TABLE %0d is %h after a core reset, written %h", word, data, old_word));
       end
     end
-    note($sformatf("core reset %0d cycles after a %0s of %h was offered, taken %0.1f ns and answered %0.1f ns from the release",
-                   cycles, write ? "write" : "read", addr, t_accepted - t_release, t_answered - t_release));
+    note($sformatf("core reset %0d cycles after a %0s of %h was offered, taken %0.1f ns and answered %0.1f ns from the release, %0.1f ns without a reset",
+                   cycles, write ? "write" : "read", addr, t_accepted - t_release, t_answered - t_release,
+                   latency));
   endtask
 
   // A cfg-side access meets a core reset. The cfg domain runs through it, so the access is
@@ -2614,7 +2676,7 @@ module rse_tb;
   // buffer crossing to core_clk and its read pointer crossing back, then a TABLE access
   // crossing from cfg_clk to the core.
   task automatic test_reset_crossings();
-    watchdog_ns = 120000.0;
+    watchdog_ns = 140000.0;
     if (part_name != "" && part_name != "pointers" && part_name != "table") begin
       model::fail($sformatf("unknown reset_crossings part %0s", part_name));
     end
@@ -2657,15 +2719,25 @@ module rse_tb;
   endtask
 
   // Sweep core and cfg resets over a TABLE access crossing to the core. The core reset also
-  // meets a counter read and a COUNTER_CLEAR, which cross the same way.
+  // meets a counter read and a COUNTER_CLEAR, which cross the same way. The core reset runs
+  // four cycles past the others, up to the cycles in which the slowest access is answered.
   task automatic crossing_table();
-    for (int i = 0; i < 64; i++) begin
+    finished_cases = '{0, 0, 0, 0};
+    for (int i = 0; i < 80; i++) begin
       core_reset_access_case(i / 4, i % 4);
     end
+    foreach (finished_cases[kind]) begin
+      if (finished_cases[kind] == 0) begin
+        model::fail($sformatf("no core reset in the sweep met an access of kind %0d whose core side had finished",
+                       kind));
+      end
+    end
+    note($sformatf("core resets that met an access whose core side had finished: %0d TABLE reads, %0d TABLE writes, %0d counter reads, %0d counter clears",
+                   finished_cases[0], finished_cases[1], finished_cases[2], finished_cases[3]));
     for (int i = 0; i < 64; i++) begin
       cfg_reset_access_case(i / 4, i % 2, (i % 4 < 2) ? 1 : 2, 1'b1);
     end
-    note("core and cfg resets over 16 core cycles of a core-side access done");
+    note("core resets over 20 and cfg resets over 16 core cycles of a core-side access done");
   endtask
 
   // A lane reset in each core cycle of a sync error toggle crossing, on an idle port. The
