@@ -2952,7 +2952,7 @@ module rse_tb;
               port1.marker_sent[1][0] - port1.marker_sent[0][0];
   endtask
 
-  int missed_pair_cases = 0;
+  int missed_pair_cases [LANES] = '{0, 0, 0, 0};
 
   task automatic skew_reset_case(int lane, real lag_ns, int lead, ref int clean[$]);
     rse_fragment behind[SKEW_TRAIN];
@@ -3071,7 +3071,7 @@ module rse_tb;
     t_pair = (port == 0) ? port0.marker_sent[side][0] : port1.marker_sent[side][0];
     pair_edge = 6 + int'($floor((t_pair - t_fifth) / LANE_PERIOD_NS));
     if (pair_edge == 4 || pair_edge == 5) begin
-      missed_pair_cases++;
+      missed_pair_cases[lane]++;
     end
 
     // every fragment behind it must come out
@@ -3162,7 +3162,7 @@ module rse_tb;
     end
 
     // lane resets on a port with a measured skew, one lane lagging or leading
-    missed_pair_cases = 0;
+    missed_pair_cases = '{0, 0, 0, 0};
     for (int lane = 0; lane < LANES && clean.size() >= 2 * SKEW_TRAIN; lane++) begin
       for (int lead = 0; lead < 3; lead++) begin
         skew_reset_case(lane, (lane % 2 == 0) ? 4.6 : -4.6, lead, clean);
@@ -3173,9 +3173,11 @@ module rse_tb;
     if (clean.size() < SKEW_TRAIN) begin
       model::fail("the skew cases ran out of flows whose frames all came out");
     end
-    if (missed_pair_cases < LANES) begin
-      model::fail($sformatf("only %0d lane resets missed a first pair on the fourth or fifth edge",
-                     missed_pair_cases));
+    foreach (missed_pair_cases[lane]) begin
+      if (missed_pair_cases[lane] == 0) begin
+        model::fail($sformatf("no reset of lane %0d missed a first pair on the fourth or fifth edge",
+                       lane));
+      end
     end
     drain(4000);
     wait_ageing();
