@@ -2151,7 +2151,8 @@ module rse_tb;
     drain(4000);
   endtask
 
-  // accesses of each kind across a core reset whose core side had finished before it acted
+  // accesses of each kind whose core side finished before a core reset acted, and whose
+  // response was still to come when the pin fell
   int finished_cases [4] = '{0, 0, 0, 0};
 
   // Core reset in a chosen core cycle after a core-side access is offered: a TABLE read or
@@ -2230,8 +2231,10 @@ module rse_tb;
     sample_ns = axil.sample_fraction * axil.period_ns;
     t_undisturbed = axil.offer_time + latency;
     finished = t_undisturbed <= t_third + sample_ns + 0.05;
-    if (finished) begin
+    if (finished && t_undisturbed - sample_ns > reset_assert_time) begin
       finished_cases[kind]++;
+    end
+    if (finished) begin
       if (!side_done) begin
         model::fail($sformatf("access to %h whose core side finished %0d cycles into a core reset did not complete",
                        addr, cycles));
@@ -2728,11 +2731,11 @@ module rse_tb;
     end
     foreach (finished_cases[kind]) begin
       if (finished_cases[kind] == 0) begin
-        model::fail($sformatf("no core reset in the sweep met an access of kind %0d whose core side had finished",
+        model::fail($sformatf("no core reset in the sweep fell between the core side and the response of an access of kind %0d",
                        kind));
       end
     end
-    note($sformatf("core resets that met an access whose core side had finished: %0d TABLE reads, %0d TABLE writes, %0d counter reads, %0d counter clears",
+    note($sformatf("core resets between the core side and the response: %0d TABLE reads, %0d TABLE writes, %0d counter reads, %0d counter clears",
                    finished_cases[0], finished_cases[1], finished_cases[2], finished_cases[3]));
     for (int i = 0; i < 64; i++) begin
       cfg_reset_access_case(i / 4, i % 2, (i % 4 < 2) ? 1 : 2, 1'b1);
