@@ -97,10 +97,11 @@ Runs
      - 29 us
    * - ``errors``
      - Sync header errors, unknown ordered sets, bad headers, markers inside
-       and beside fragments, lone markers, an overflow of each lane, lost
-       fragments, slot exhaustion and ENABLE low. Part ``links`` leaves out
-       the reassembly cases.
-     - 26 us
+       and beside fragments, lone markers, one-lane faults next to a marker
+       pair (see One-lane faults), an overflow of each lane, lost fragments,
+       the sequence window (see Sequence window), slot exhaustion and ENABLE
+       low. Part ``links`` leaves out the reassembly cases.
+     - 60 us
    * - ``resets``
      - Each reset alone, during traffic and during accesses, every reset
        together, and random resets at the minimum length, released together
@@ -111,11 +112,12 @@ Runs
      - A reset in each core cycle of a transfer between clocks: the pointers
        of a lane buffer, a sync error toggle and a core-side access. Parts
        ``pointers`` and ``table``.
-     - 94 us
+     - 106 us
    * - ``lane_reset_phases``
      - A lane reset on every lane, released at 48 phases of its lane clock,
-       with marker pairs around the release.
-     - 142 us
+       with marker pairs around the release, then four resets of each lane
+       on a port with a measured skew.
+     - 105 us
    * - ``config``
      - Reset values, unmapped and read-only addresses, strobes, reserved
        bits, TABLE and counters during traffic, a read and a write of one
@@ -210,8 +212,9 @@ rate through a core reset. The outcome of each reset is that of
        reset in each of 8 core cycles of the write pointer crossing of lane
        0. A reset of lane 0 and of lane 3 in each of 16 core cycles after
        the lane edge that takes an IDLE with a sync error, on an idle port.
-       A core reset and a cfg reset in each of 16 core cycles after a TABLE
-       read or write, a counter read or a COUNTER_CLEAR is offered.
+       A core reset in each of 20 and a cfg reset in each of 16 core cycles
+       after a TABLE read or write, a counter read or a COUNTER_CLEAR is
+       offered (see Accesses across a core reset).
    * - Lane reset release phases
      - ``lane_reset_phases``
      - See below.
@@ -236,6 +239,63 @@ cycles of the last symbol, naming the lane, the phase and the edge of that
 pair. The scoreboard also checks the data of every fragment that comes out.
 Each case takes two flows whose earlier frames all came out, because the
 record of a flow whose frame was lost still waits for that frame.
+
+The run then resets each lane of a port whose lane 1 runs 4.6 ns behind lane
+0, or ahead of it when lane 1 is reset, three times, and once more at a
+random skew of 0.3 to 6.3 ns either way. A lane clock delays one edge to set
+the phase, one lane is held back by whole symbols until a pair into empty
+buffers shows the skew, the pin is held 50 to 80 ns and rises at a random
+phase, and the port then sends a MARKER pair and a 48-byte fragment eight
+times, a pair every three symbol times. Zero to two IDLEs ahead of the train
+put its first pair on the third to sixth lane edge. Every fragment behind the
+first pair that the reset lane takes from its sixth edge must come out, and
+each lane must have one reset whose first pair falls on the fourth or fifth
+edge, so that the lane's first written entry is a fragment beat.
+
+One-lane faults
+~~~~~~~~~~~~~~~
+
+On each lane of each port in turn, with the port idle and aligned, a pair
+into empty buffers measures the skew. One of five faults then meets a MARKER
+pair: an IDLE read as an abort entry (sync header ``4'b0000``) or as a
+poisoned data entry right before the pair, the lane's copy of a pair lost or
+read as an abort entry one symbol time before it, or a data symbol of an
+earlier fragment read as a MARKER. A 95-byte fragment follows the pair, then
+a second pair and another fragment. The port must align on the pair sent in
+one symbol time, so both fragments come out whole. After a lost copy the lone
+partner meets the pair in lock step, and only the second fragment is
+required. Part ``links`` includes the cases, so the depth-12 build runs them
+as well.
+
+Sequence window
+~~~~~~~~~~~~~~~
+
+The model places a fragment by the distance of its frame to the current frame
+of its flow. A copy or a late fragment up to eight frames behind is a
+duplicate, a frame 1 to 7 ahead waits, a frame 8 to 15 ahead of an idle record
+is dropped, and a frame 8 or more ahead of an open record is dropped, with
+every such frame after it, until ageing abandons the current frame. Flow 77,
+at an AGE_LIMIT of 8, loses fragment 1 of its second frame to a bad header
+while the sender runs 16 frames on, the last with three fragments like the
+open frame. The frames 1 to 7 ahead must leave in order after the error
+record, fragment 2 of the open frame counts in DROP_AGED and the fragments 8
+to 16 frames ahead in DROP_DUPLICATE. Flow 62 gets a copy of its first
+fragment after three frames, and another flow a late fragment 1 of an
+abandoned frame after three frames. Each counts in DROP_DUPLICATE, and the
+next frame must leave within 600 core cycles.
+
+Accesses across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case times the same access twice without a reset first. A cfg_clk
+register takes a core value only on the edge after it changed, so an access
+whose undisturbed response would rise by the third core_clk edge after the
+pin falls had finished its core side before the reset acted. That access must
+complete with OKAY by the cfg_clk edge after the third core_clk edge, because
+the divider holds cfg_clk low for one cycle as the reset begins. A counter
+read must return the value read just before, and a TABLE write must have
+taken effect. The sweep fails unless each access kind meets a reset that
+falls between its core side and its response.
 
 
 Errors and counters across a reset
@@ -483,7 +543,41 @@ gatesim and mutants slow.
 Misses
 ~~~~~~
 
-Every bench run passes on this RTL. The lane reset release phases
+The one-lane faults, the skew resets, the sequence window and the accesses
+across a core reset were added after that run and fail on the current RTL.
+Their first failures, at seed 1, are these. The failures of the one-lane
+faults fill the list of the ``errors`` run, which then reaches its watchdog
+at 60 us, so the sequence window cases were also run in a copy of the bench
+without the cases before them, which was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - First failure
+   * - One-lane faults, depth 6
+     - ``fragment 412 (flow 99 frame 0 index 0 length 95 port 0) not out 100
+       cycles after it was queued``, on the abort entry before a pair. The
+       lost copy and the false MARKER fail as well.
+   * - One-lane faults, depth 12
+     - ``fragment 407 (flow 99 frame 0 index 0 length 95 port 0): beat 0
+       tdata eb45...``, a packet with the lane 1 beats of the next fragment.
+   * - Skew resets
+     - ``fragment 777 (flow 9 frame 3 index 0 length 48 port 0): beat 0 tdata
+       9308...``, every fragment of the train mixed with the next after a
+       lane 0 reset whose first pair fell on edge 4.
+   * - Sequence window
+     - ``flow 77: packet index 1 length 48 (tuser 0830), expected fragment 503
+       (flow 77 frame 1 index 1 length 48 port 0)``, the copy of flow 62
+       delivered again, and the frame behind the late fragment held.
+   * - Accesses across a core reset
+     - ``access to 00c whose core side finished before a core reset answered
+       293.1 ns after the third core_clk edge``, and the same for a counter
+       read and a TABLE read and write. The synthesized netlist fails in the
+       same cases.
+
+Every other bench run passes on this RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the
 sixth lane edge in 14 of the 48 phases of lane 1 and 25 of lane 3 on the RTL
 before, with a discard of 31 core cycles and a fixed wait of 7 cycles for a
