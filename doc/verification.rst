@@ -250,7 +250,8 @@ times, a pair every three symbol times. Zero to two IDLEs ahead of the train
 put its first pair on the third to sixth lane edge. Every fragment behind the
 first pair that the reset lane takes from its sixth edge must come out, and
 each lane must have one reset whose first pair falls on the fourth or fifth
-edge, so that the lane's first written entry is a fragment beat.
+edge, so that the lane's first written entry is a fragment beat. Part
+``skew`` runs these resets alone, and the depth-12 build runs that part.
 
 One-lane faults
 ~~~~~~~~~~~~~~~

@@ -3116,9 +3116,10 @@ module rse_tb;
     end
   endtask
 
-  // A lane reset on every lane, released at 48 phases of its lane clock against core_clk.
-  // A flow whose frame was lost is not used again, because its record still waits for that
-  // frame and would hold the next one until ageing.
+  // A lane reset on every lane, released at 48 phases of its lane clock against core_clk,
+  // then the resets on a skewed port. Part skew runs the latter alone. A flow whose frame was
+  // lost is not used again, because its record still waits for that frame and would hold the
+  // next one until ageing.
   task automatic test_lane_reset_phases();
     int clean[$];
     int flows[2];
@@ -3126,6 +3127,9 @@ module rse_tb;
     int missed_phases;
     int earlier_misses;
     watchdog_ns = 250000.0;
+    if (part_name != "" && part_name != "skew") begin
+      model::fail($sformatf("unknown lane_reset_phases part %0s", part_name));
+    end
     note($sformatf("lane clock phases %0.3f %0.3f %0.3f %0.3f ns, offsets %0.0f %0.0f %0.0f %0.0f ppm",
                    port0.clock0.phase_ns, port0.clock1.phase_ns, port1.clock0.phase_ns, port1.clock1.phase_ns,
                    port0.clock0.offset_ppm, port0.clock1.offset_ppm, port1.clock0.offset_ppm,
@@ -3136,7 +3140,7 @@ module rse_tb;
     for (int f = 0; f < FLOWS; f++) begin
       clean.push_back(f);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES && part_name == ""; lane++) begin
       misses = '{0, 0};
       missed_phases = 0;
       for (int phase = 0; phase < RELEASE_PHASES && clean.size() >= 2; phase++) begin
