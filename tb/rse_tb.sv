@@ -1139,6 +1139,142 @@ module rse_tb;
     expect_counter(EV_DROP_DUPLICATE, "copy of a fragment one frame ahead");
   endtask
 
+  // a fragment placed by the sequence window of its flow
+  function automatic void send_in_window(rse_fragment fg, int port);
+    fate_t fate;
+    fate = model::window_fate(fg);
+    send_fragment(fg, port, fate, (fate == FATE_DELIVER) ? "" : "duplicate");
+  endfunction
+
+  // A flow held open by a lost fragment while its sender runs 16 frames on. The frames 1 to 7
+  // ahead wait, the frames from 8 ahead on are dropped, the one 16 ahead included, and ageing
+  // then abandons the open frame and lets the waiting ones out in order.
+  task automatic jump_ahead_case(int flow);
+    rse_frame first;
+    rse_frame open;
+    rse_frame later[$];
+    rse_fragment bad;
+    logic [BEAT_BITS-1:0] header;
+    int bit_index;
+    int lengths[$];
+    int waited;
+    realtime t_sent;
+    write_age(8);
+
+    // send one frame, then a frame whose fragment 1 has a bad header
+    first = single_frame(flow, MIN_LENGTH);
+    send_in_window(first.frags[0], 0);
+    wait_out(first.frags[0], 2000);
+    lengths = '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH};
+    open = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+    send_in_window(open.frags[0], 0);
+    wait_out(open.frags[0], 2000);
+    bad = open.frags[1];
+    header = bad.link_beats[0];
+    bit_index = HDR_CHECK_LSB + traffic::range(0, 7);
+    header[bit_index] = !header[bit_index];
+    bad.link_beats[0] = header;
+    send_fragment(bad, 0, FATE_LOST, "bad_header");
+    needs_marker[0] = 1'b1;
+    send_in_window(open.frags[2], 0);
+
+    // run 16 frames on, the last with three fragments like the open one
+    for (int k = 1; k <= 16; k++) begin
+      if (k < 16) begin
+        later.push_back(single_frame(flow, MIN_LENGTH));
+      end else begin
+        later.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+      end
+      foreach (later[k - 1].frags[i]) begin
+        send_in_window(later[k - 1].frags[i], 0);
+      end
+    end
+    wait_port_quiet(0);
+    t_sent = $realtime;
+    note($sformatf("flow %0d: frame %0d open without fragment 1, frames %0d to %0d sent, sequence %0d again last",
+                   flow, open.seq, later[0].seq, later[15].seq, later[15].seq % 16));
+
+    // wait for the error record and the frames parked behind it
+    waited = 0;
+    while (!later[6].frags[0].out && waited < 6000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    for (int k = 0; k < 7; k++) begin
+      if (!later[k].frags[0].out) begin
+        model::fail($sformatf("%0s, parked %0d frames ahead, not out %0d cycles after the last frame was sent",
+                       model::describe(later[k].frags[0]), k + 1, waited));
+      end
+    end
+    if (sink.error_end[flow] < t_sent) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, open.seq));
+    end
+    drain(4000);
+    expect_counter(EV_DROP_AGED, "fragment 2 of the abandoned frame");
+    expect_counter(EV_DROP_DUPLICATE, "fragments of frames 8 to 16 ahead");
+    model::retire(flow);
+    write_age(2);
+  endtask
+
+  // A copy of a delivered fragment that reaches the idle record three frames later is a
+  // duplicate, and the record goes on expecting the next frame.
+  task automatic late_copy_case(int flow);
+    rse_frame frames[$];
+    rse_frame next;
+    rse_fragment copy;
+    for (int k = 0; k < 3; k++) begin
+      frames.push_back(single_frame(flow, MIN_LENGTH));
+      send_in_window(frames[k].frags[0], 0);
+      wait_out(frames[k].frags[0], 2000);
+    end
+    copy = traffic::copy_of(frames[0].frags[0]);
+    send_in_window(copy, 0);
+    next = single_frame(flow, MIN_LENGTH);
+    send_in_window(next.frags[0], 0);
+    note($sformatf("flow %0d: copy of frame %0d sent after frame %0d, then frame %0d", flow,
+                   frames[0].seq, frames[2].seq, next.seq));
+    wait_out(next.frags[0], 600);
+    expect_counter(EV_DROP_DUPLICATE, "copy of a fragment three frames back");
+  endtask
+
+  // A frame that lost fragment 1 is abandoned, and that fragment arrives after three more
+  // frames. It must not move the idle record back, so the frame behind it comes out at once.
+  task automatic late_fragment_case(int flow);
+    rse_frame old;
+    rse_frame frames[$];
+    rse_frame next;
+    rse_fragment late;
+    int lengths[$];
+    int waited;
+    start_flow(flow);
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    old = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+    model::offer(old.frags[1], FATE_LOST, "not_sent");
+    send_in_window(old.frags[0], 0);
+    wait_out(old.frags[0], 2000);
+    waited = 0;
+    while (sink.error_end[flow] < 0.0 && waited < 3000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (sink.error_end[flow] < 0.0) begin
+      model::fail($sformatf("flow %0d: frame %0d not abandoned", flow, old.seq));
+    end
+    for (int k = 0; k < 3; k++) begin
+      frames.push_back(single_frame(flow, MIN_LENGTH));
+      send_in_window(frames[k].frags[0], 0);
+      wait_out(frames[k].frags[0], 2000);
+    end
+    late = traffic::copy_of(old.frags[1]);
+    send_in_window(late, 0);
+    next = single_frame(flow, MIN_LENGTH);
+    send_in_window(next.frags[0], 0);
+    note($sformatf("flow %0d: fragment 1 of frame %0d sent after frame %0d, then frame %0d", flow,
+                   old.seq, frames[2].seq, next.seq));
+    wait_out(next.frags[0], 600);
+    expect_counter(EV_DROP_DUPLICATE, "late fragment of an abandoned frame");
+  endtask
+
   // index 15 without the last flag can only be a copy
   task automatic last_index_case();
     rse_frame fr;
@@ -1581,6 +1717,98 @@ module rse_tb;
     note($sformatf("marker pairs with one copy broken on port %0d", port));
   endtask
 
+  // A one-lane fault on side of an idle, aligned port, next to a marker pair, then fragment
+  // A behind that pair, a second pair and fragment B. The fault is an IDLE read as an abort
+  // entry (kind 0) or as a poisoned data entry (1) right before the pair, a lost copy of a
+  // pair sent one symbol time before it (2), a copy read as an abort entry (3), or a data
+  // symbol of an earlier fragment read as a MARKER (4). The port must take no marker of the
+  // fault as a partner and must align on the pair sent in one symbol time. After a lost
+  // copy the lone partner stands in lock step beside the pair, so A may be lost there.
+  task automatic one_lane_case(int port, int side, int kind);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_frame fr;
+    rse_fragment early;
+    rse_fragment first;
+    rse_fragment second;
+    int beat;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    if (port == 0) begin
+      port0.send_marker();
+      port0.send_idle(4);
+    end else begin
+      port1.send_marker();
+      port1.send_idle(4);
+    end
+    wait_port_quiet(port);
+    core_cycles(20);
+
+    // place the fault
+    case (kind)
+      0, 1: begin
+        symbol = traffic::ordered_set(OS_IDLE);
+        symbol[131:128] = (kind == 0) ? 4'b0000 : SYNC_DATA ^ 4'(1 << traffic::range(0, 3));
+        lanes[side].push_back(symbol);
+        lanes[1 - side].push_back(traffic::ordered_set(OS_IDLE));
+        if (kind == 1 && side == 0) begin
+          model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+        end
+      end
+      2, 3: begin
+        symbol = traffic::ordered_set((kind == 2) ? OS_SKIP : OS_MARKER);
+        if (kind == 3) begin
+          symbol[131:128] = SYNC_OS ^ 4'b0011;
+        end
+        lanes[side].push_back(symbol);
+        lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+      end
+      default: begin
+        fr = single_frame(fresh_flow(), 95);
+        early = fr.frags[0];
+        beat = 4 + side;
+        early.link_beats[beat][7:0] = OS_MARKER;
+        early.sync_flip[beat] = 4'b1110;
+        send_fragment(early, port, FATE_LOST, "abort");
+        model::retire(fr.flow);
+      end
+    endcase
+    if (kind < 4) begin
+      if (port == 0) begin
+        port0.send_raw(lanes[0], lanes[1]);
+      end else begin
+        port1.send_raw(lanes[0], lanes[1]);
+      end
+    end
+
+    // send the pair and the two fragments behind it
+    fr = single_frame(fresh_flow(), 95);
+    first = fr.frags[0];
+    first.marker_before = 1'b1;
+    if (kind == 2) begin
+      send_fragment(first, port, FATE_MAYBE, "lost marker");
+      model::expect_event(EV_ABORT_P0 + port, 0, 1);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    end else begin
+      send_fragment(first, port);
+    end
+    model::retire(fr.flow);
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+    second = fr.frags[0];
+    second.marker_before = 1'b1;
+    send_fragment(second, port);
+    model::retire(fr.flow);
+    wait_out(second, 400);
+    if (kind != 2) begin
+      wait_out(first, 100);
+    end
+    note($sformatf("one-lane fault kind %0d on lane %0d of port %0d next to a marker pair", kind, side,
+                   port));
+    generate_on[port] = 1'b1;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -1682,10 +1910,11 @@ module rse_tb;
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     if (part_name != "" && part_name != "links") begin
       model::fail($sformatf("unknown errors part %0s", part_name));
     end
+    reserved_flow[77] = 1'b1;
     wait_ready();
     configure(2, 63);
 
@@ -1733,6 +1962,11 @@ module rse_tb;
     #300.0;
     lone_marker_case(1);
     #300.0;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        one_lane_case(lane / 2, lane % 2, kind);
+      end
+    end
 
     // overflow each lane in turn with a skew beyond EB_DEPTH symbols
     overflow_case(1, 1);
@@ -1748,6 +1982,9 @@ module rse_tb;
       lost_case(1);
       lost_case(0);
       duplicate_case(41);
+      jump_ahead_case(77);
+      late_copy_case(62);
+      late_fragment_case(fresh_flow());
       exhaustion_case();
 
       // discard fragments with ENABLE low
@@ -1914,19 +2151,32 @@ module rse_tb;
     drain(4000);
   endtask
 
+  // accesses of each kind whose core side finished before a core reset acted, and whose
+  // response was still to come when the pin fell
+  int finished_cases [4] = '{0, 0, 0, 0};
+
   // Core reset in a chosen core cycle after a core-side access is offered: a TABLE read or
   // write, a counter read or a counter clear. The access must be neither accepted nor
-  // answered between the reset and READY.
+  // answered between the reset and READY. The same access is timed twice without a reset
+  // first. When it would have been answered by the third core_clk edge after the pin falls,
+  // its core side finished before the reset acted, because a cfg_clk register takes a core
+  // value only on the edge after it changed. That access must then complete at once.
   task automatic core_reset_access_case(int cycles, int kind);
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] old_word;
+    logic [31:0] reference_data;
     logic [AXIL_ADDR_BITS-1:0] addr;
     realtime t_release;
     realtime t_refused;
     realtime t_accepted;
     realtime t_answered;
+    realtime t_third;
+    realtime t_undisturbed;
     realtime last_offer;
+    real latency;
+    real sample_ns;
+    bit finished;
     bit write;
     int word;
     word = traffic::range(0, 255);
@@ -1941,17 +2191,64 @@ module rse_tb;
         value = 32'd1;
       end
     endcase
+
+    // time the access without a reset, a TABLE write with the word it holds
+    latency = 0.0;
+    for (int i = 0; i < 2; i++) begin
+      side_access(write, addr, (kind == 1) ? old_word : value);
+      wait (side_done || axil.failures != 0);
+      if (axil.answer_seen_time - axil.offer_time > latency) begin
+        latency = axil.answer_seen_time - axil.offer_time;
+      end
+      reference_data = side_data;
+    end
+    if (kind == 3) begin
+      model::clear_counters();
+    end
+
+    // offer it again and reset the core in the chosen cycle
     last_offer = axil.offer_time;
     side_access(write, addr, value);
     wait (axil.offer_time != last_offer);
     core_cycles(cycles);
     #0.1;
+    t_third = 0.0;
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        t_third = $realtime;
+      end
+    join_none
     core_reset_pulse(MIN_RESET_NS);
     t_release = core_release_time;
     t_refused = reset_assert_time + 4.0 * core_period_ns;
     wait (side_done || axil.failures != 0);
     t_accepted = write ? axil.aw_seen_time : axil.ar_seen_time;
     t_answered = axil.answer_seen_time;
+
+    // The divider holds cfg_clk low for one cycle when the reset begins, so the response may
+    // wait for the cfg_clk edge after the third core_clk edge.
+    sample_ns = axil.sample_fraction * axil.period_ns;
+    t_undisturbed = axil.offer_time + latency;
+    finished = t_undisturbed <= t_third + sample_ns + 0.05;
+    if (finished && t_undisturbed - sample_ns > reset_assert_time) begin
+      finished_cases[kind]++;
+    end
+    if (finished) begin
+      if (!side_done) begin
+        model::fail($sformatf("access to %h whose core side finished %0d cycles into a core reset did not complete",
+                       addr, cycles));
+      end else if (t_answered > t_third + core_period_ns + sample_ns + 0.05) begin
+        model::fail($sformatf("access to %h whose core side finished before a core reset answered %0.1f ns after the third core_clk edge, %0.1f ns after the pin fell",
+                       addr, t_answered - t_third, t_answered - reset_assert_time));
+      end else if (side_resp !== RESP_OKAY) begin
+        model::fail($sformatf("access to %h whose core side finished before a core reset: response %0d",
+                       addr, side_resp));
+      end else if (kind == 2 && side_data !== reference_data) begin
+        model::fail($sformatf("counter read at %h whose core side finished before a core reset gave %h, expected %h",
+                       addr, side_data, reference_data));
+      end
+    end
     if (t_accepted > t_refused + 2.0 * core_period_ns &&
         t_accepted < t_release + real'(FLOW_CLEAR_CYCLES) * core_period_ns) begin
       model::fail($sformatf("core-side access to %h accepted %0.1f ns after the pin fell, before READY",
@@ -1972,13 +2269,18 @@ module rse_tb;
           model::fail($sformatf("TABLE %0d is %h after a write across a core reset, neither %h nor %h",
                          word, data, old_word, value));
         end
+        if (finished && data !== value) begin
+          model::fail($sformatf("TABLE %0d is %h after a write that finished before a core reset, written %h",
+                         word, data, value));
+        end
         model::note_table_write(word, $realtime, $realtime, data);
       end else if (data !== old_word) begin
         model::fail($sformatf("TABLE %0d is %h after a core reset, written %h", word, data, old_word));
       end
     end
-    note($sformatf("core reset %0d cycles after a %0s of %h was offered, taken %0.1f ns and answered %0.1f ns from the release",
-                   cycles, write ? "write" : "read", addr, t_accepted - t_release, t_answered - t_release));
+    note($sformatf("core reset %0d cycles after a %0s of %h was offered, taken %0.1f ns and answered %0.1f ns from the release, %0.1f ns without a reset",
+                   cycles, write ? "write" : "read", addr, t_accepted - t_release, t_answered - t_release,
+                   latency));
   endtask
 
   // A cfg-side access meets a core reset. The cfg domain runs through it, so the access is
@@ -2377,7 +2679,7 @@ module rse_tb;
   // buffer crossing to core_clk and its read pointer crossing back, then a TABLE access
   // crossing from cfg_clk to the core.
   task automatic test_reset_crossings();
-    watchdog_ns = 120000.0;
+    watchdog_ns = 140000.0;
     if (part_name != "" && part_name != "pointers" && part_name != "table") begin
       model::fail($sformatf("unknown reset_crossings part %0s", part_name));
     end
@@ -2420,15 +2722,25 @@ module rse_tb;
   endtask
 
   // Sweep core and cfg resets over a TABLE access crossing to the core. The core reset also
-  // meets a counter read and a COUNTER_CLEAR, which cross the same way.
+  // meets a counter read and a COUNTER_CLEAR, which cross the same way. The core reset runs
+  // four cycles past the others, up to the cycles in which the slowest access is answered.
   task automatic crossing_table();
-    for (int i = 0; i < 64; i++) begin
+    finished_cases = '{0, 0, 0, 0};
+    for (int i = 0; i < 80; i++) begin
       core_reset_access_case(i / 4, i % 4);
     end
+    foreach (finished_cases[kind]) begin
+      if (finished_cases[kind] == 0) begin
+        model::fail($sformatf("no core reset in the sweep fell between the core side and the response of an access of kind %0d",
+                       kind));
+      end
+    end
+    note($sformatf("core resets between the core side and the response: %0d TABLE reads, %0d TABLE writes, %0d counter reads, %0d counter clears",
+                   finished_cases[0], finished_cases[1], finished_cases[2], finished_cases[3]));
     for (int i = 0; i < 64; i++) begin
       cfg_reset_access_case(i / 4, i % 2, (i % 4 < 2) ? 1 : 2, 1'b1);
     end
-    note("core and cfg resets over 16 core cycles of a core-side access done");
+    note("core resets over 20 and cfg resets over 16 core cycles of a core-side access done");
   endtask
 
   // A lane reset in each core cycle of a sync error toggle crossing, on an idle port. The
@@ -2619,9 +2931,195 @@ module rse_tb;
     end
   endtask
 
-  // A lane reset on every lane, released at 48 phases of its lane clock against core_clk.
-  // A flow whose frame was lost is not used again, because its record still waits for that
-  // frame and would hold the next one until ageing.
+  // A lane reset on a port whose lane 1 runs lag_ns behind its lane 0, or ahead of it for a
+  // negative lag, with the skew measured on a pair first. The pin is held 50 to 80 ns and rises at a random phase,
+  // and the sender then sends a MARKER pair and a 48-byte fragment eight times, a pair every
+  // three symbol times, so that the reset lane misses the first pair or two. Every fragment
+  // behind the first pair that the reset lane takes from its sixth edge must come out whole.
+  localparam int SKEW_TRAIN = 8;
+
+  // time from the lane 0 copy to the lane 1 copy of a pair sent into empty buffers
+  task automatic measure_skew(input int port, output real skew_ns);
+    if (port == 0) begin
+      port0.forget_markers();
+      port0.send_marker();
+      port0.send_idle(4);
+    end else begin
+      port1.forget_markers();
+      port1.send_marker();
+      port1.send_idle(4);
+    end
+    wait_port_quiet(port);
+    core_cycles(20);
+    skew_ns = (port == 0) ? port0.marker_sent[1][0] - port0.marker_sent[0][0] :
+              port1.marker_sent[1][0] - port1.marker_sent[0][0];
+  endtask
+
+  int missed_pair_cases [LANES] = '{0, 0, 0, 0};
+
+  task automatic skew_reset_case(int lane, real lag_ns, int lead, ref int clean[$]);
+    rse_fragment behind[SKEW_TRAIN];
+    rse_frame fr;
+    realtime t_lane0;
+    realtime t_lane1;
+    realtime t_fifth;
+    realtime t_pair;
+    real period;
+    real saved_ppm;
+    real skew_ns;
+    int port;
+    int side;
+    int first_taken;
+    int waited;
+    int lost;
+    int held [2];
+    int shift;
+    int pair_edge;
+    port = lane / 2;
+    side = lane % 2;
+    wait_port_quiet(port);
+
+    // run lane 1 at the rate of lane 0, lag_ns behind it
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    if (port == 0) begin
+      port0.clock1.offset_ppm = port0.clock0.offset_ppm;
+    end else begin
+      port1.clock1.offset_ppm = port1.clock0.offset_ppm;
+    end
+    wait_lane_edges(2 * port, 1);
+    t_lane0 = $realtime;
+    wait_lane_edges(2 * port + 1, 1);
+    t_lane1 = $realtime;
+    period = LANE_PERIOD_NS;
+    skew_ns = lag_ns - (t_lane1 - t_lane0);
+    skew_ns = skew_ns - period * $floor(skew_ns / period);
+    if (port == 0) begin
+      port0.clock1.stretch_ns = skew_ns;
+    end else begin
+      port1.clock1.stretch_ns = skew_ns;
+    end
+    wait_lane_edges(2 * port + 1, 4);
+
+    // The clocks now stand lag_ns apart, but each lane may carry its symbols whole symbol
+    // times later, so hold one lane back by whole symbols until a pair shows lag_ns.
+    held = '{0, 0};
+    for (int round = 0; round < 3; round++) begin
+      measure_skew(port, skew_ns);
+      shift = int'($floor((skew_ns - lag_ns) / LANE_PERIOD_NS + 0.5));
+      if (shift > 0) begin
+        held[0] += shift;
+      end else if (shift < 0) begin
+        held[1] -= shift;
+      end else begin
+        break;
+      end
+      if (port == 0) begin
+        port0.skew = held;
+      end else begin
+        port1.skew = held;
+      end
+    end
+    if (skew_ns - lag_ns > 1.0 || lag_ns - skew_ns > 1.0) begin
+      model::fail($sformatf("lanes of port %0d stand %0.2f ns apart, not %0.2f ns", port, skew_ns, lag_ns));
+    end
+
+    // reset the lane and release it at a random phase
+    if (port == 0) begin
+      port0.forget_markers();
+    end else begin
+      port1.forget_markers();
+    end
+    #(random_ns(LANE_PERIOD_NS));
+    lane_rst_n[lane] = 1'b0;
+    #(MIN_RESET_NS + random_ns(30.0));
+    lane_rst_n[lane] = 1'b1;
+    fork
+      begin
+        wait_lane_edges(lane, 5);
+        t_fifth = $realtime;
+      end
+    join_none
+
+    // queue the train so that its first pair falls near the fourth edge
+    if (lead > 0) begin
+      if (port == 0) begin
+        port0.send_idle(lead);
+      end else begin
+        port1.send_idle(lead);
+      end
+    end
+    for (int i = 0; i < SKEW_TRAIN; i++) begin
+      fr = single_frame(clean.pop_front(), MIN_LENGTH);
+      behind[i] = fr.frags[0];
+      behind[i].marker_before = 1'b1;
+      send_fragment(behind[i], port, FATE_MAYBE, "lane reset");
+    end
+    wait (behind[SKEW_TRAIN - 1].sent_last);
+
+    // find the first pair that the reset lane takes
+    first_taken = SKEW_TRAIN;
+    for (int i = 0; i < SKEW_TRAIN; i++) begin
+      t_pair = (port == 0) ? port0.marker_sent[side][i] : port1.marker_sent[side][i];
+      if (t_pair > t_fifth) begin
+        first_taken = i;
+        break;
+      end
+    end
+    if (first_taken > 2) begin
+      model::fail($sformatf("lane %0d: no marker pair in the first three from the sixth edge", lane));
+    end
+
+    // A first pair on the fourth or fifth edge is missed, and a fragment beat is the first
+    // entry that the reset lane writes.
+    t_pair = (port == 0) ? port0.marker_sent[side][0] : port1.marker_sent[side][0];
+    pair_edge = 6 + int'($floor((t_pair - t_fifth) / LANE_PERIOD_NS));
+    if (pair_edge == 4 || pair_edge == 5) begin
+      missed_pair_cases[lane]++;
+    end
+
+    // every fragment behind it must come out
+    lost = 0;
+    for (int i = first_taken; i < SKEW_TRAIN; i++) begin
+      waited = 0;
+      while (!behind[i].out && waited < 300) begin
+        core_cycles(4);
+        waited += 4;
+      end
+      if (!behind[i].out) begin
+        lost++;
+        if (lost == 1) begin
+          model::fail($sformatf("lane %0d reset, skew %0.2f ns: %0s lost, sent behind pair %0d, the first that the lane takes is %0d",
+                         lane, skew_ns, model::describe(behind[i]), i, first_taken));
+        end
+      end
+    end
+    if (lost > 0) begin
+      model::fail($sformatf("lane %0d reset, skew %0.2f ns: %0d of %0d fragments lost behind the pairs the lane takes",
+                     lane, skew_ns, lost, SKEW_TRAIN - first_taken));
+      void'(model::widen(port, behind[0].t_first - 0.1, behind[SKEW_TRAIN - 1].t_last + 0.1, "lane reset skew"));
+      model::expect_event(EV_ABORT_P0 + port, 0, SKEW_TRAIN);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, SKEW_TRAIN);
+    end
+    foreach (behind[i]) begin
+      if (model::frames_open(behind[i].frame.flow) == 0) begin
+        clean.push_back(behind[i].frame.flow);
+      end
+    end
+    note($sformatf("lane %0d reset with lane 1 of its port %0.2f ns behind lane 0, first pair on edge %0d, pairs from %0d taken",
+                   lane, skew_ns, pair_edge, first_taken));
+    if (port == 0) begin
+      port0.clock1.offset_ppm = saved_ppm;
+      port0.skew = '{0, 0};
+    end else begin
+      port1.clock1.offset_ppm = saved_ppm;
+      port1.skew = '{0, 0};
+    end
+  endtask
+
+  // A lane reset on every lane, released at 48 phases of its lane clock against core_clk,
+  // then the resets on a skewed port. Part skew runs the latter alone. A flow whose frame was
+  // lost is not used again, because its record still waits for that frame and would hold the
+  // next one until ageing.
   task automatic test_lane_reset_phases();
     int clean[$];
     int flows[2];
@@ -2629,6 +3127,9 @@ module rse_tb;
     int missed_phases;
     int earlier_misses;
     watchdog_ns = 250000.0;
+    if (part_name != "" && part_name != "skew") begin
+      model::fail($sformatf("unknown lane_reset_phases part %0s", part_name));
+    end
     note($sformatf("lane clock phases %0.3f %0.3f %0.3f %0.3f ns, offsets %0.0f %0.0f %0.0f %0.0f ppm",
                    port0.clock0.phase_ns, port0.clock1.phase_ns, port1.clock0.phase_ns, port1.clock1.phase_ns,
                    port0.clock0.offset_ppm, port0.clock1.offset_ppm, port1.clock0.offset_ppm,
@@ -2639,7 +3140,7 @@ module rse_tb;
     for (int f = 0; f < FLOWS; f++) begin
       clean.push_back(f);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES && part_name == ""; lane++) begin
       misses = '{0, 0};
       missed_phases = 0;
       for (int phase = 0; phase < RELEASE_PHASES && clean.size() >= 2; phase++) begin
@@ -2665,6 +3166,25 @@ module rse_tb;
     end
     if (clean.size() < 2) begin
       model::fail("the sweep ran out of flows whose frames all came out");
+    end
+
+    // lane resets on a port with a measured skew, one lane lagging or leading
+    missed_pair_cases = '{0, 0, 0, 0};
+    for (int lane = 0; lane < LANES && clean.size() >= 2 * SKEW_TRAIN; lane++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        skew_reset_case(lane, (lane % 2 == 0) ? 4.6 : -4.6, lead, clean);
+      end
+      skew_reset_case(lane, (0.3 + random_ns(6.0)) * (traffic::chance(50) ? 1.0 : -1.0),
+                      traffic::range(0, 2), clean);
+    end
+    if (clean.size() < SKEW_TRAIN) begin
+      model::fail("the skew cases ran out of flows whose frames all came out");
+    end
+    foreach (missed_pair_cases[lane]) begin
+      if (missed_pair_cases[lane] == 0) begin
+        model::fail($sformatf("no reset of lane %0d missed a first pair on the fourth or fifth edge",
+                       lane));
+      end
     end
     drain(4000);
     wait_ageing();
