@@ -670,11 +670,10 @@ run again from the next edge.
        registers until READY. TABLE keeps its contents. An access to a
        core-side register that was accepted before the pin fell is answered
        after READY, and its read data, and whether a TABLE write took effect,
-       are not specified. The exception is an access whose core side
-       finished before the reset acted, which is no later than the first
-       core_clk edge after the pin falls. Its response is raised no later
-       than the third core_clk edge after the pin falls, and the fabric
-       takes it on the next cfg_clk edge. Lane symbols are discarded until READY, and each
+       are not specified. The exception is an access whose response would
+       rise no later than the third core_clk edge after the pin falls if
+       there were no reset. Its response rises on that edge as usual, and
+       the fabric takes it on the next cfg_clk edge. Lane symbols are discarded until READY, and each
        port then aligns on the next MARKER pair.
    * - ``cfg_rst_n`` alone
      - CTRL, AGE_LIMIT and KEY return to their reset values, so ENABLE is 0

@@ -866,12 +866,11 @@ At a shared edge a cfg_clk register takes the value from before the edge.
 The divider flop is written with a blocking assignment, so that RTL
 simulation gives this order too. A core-side acknowledge (``tbl_ack``,
 ``cnt_ack``) is therefore seen on the next cfg_clk edge after the core_clk
-edge that gives it. The core side gives none on the edge before a core reset
-acts (``core_rst_early`` high), because the next cfg_clk edge could come
-after the reset has cleared the read data and READY. With the divider set
-high at the start of the reset, every acknowledge given earlier is seen with
-READY still high, and its response is raised by the third core_clk edge
-after ``core_rst_n`` falls.
+edge that gives it. A core reset clears the read data and READY on the third
+core_clk edge after ``core_rst_n`` falls. The divider is set high at the
+start of the reset rather than held low, so no cfg_clk edge up to that
+third edge is lost, and an acknowledge that the cfg side would have seen by
+then is still seen with READY high.
 
 .. list-table::
    :header-rows: 1

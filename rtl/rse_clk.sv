@@ -11,10 +11,10 @@ module rse_clk (
   // divide core_clk by two
   // The divider runs through every reset, so that the cfg domain can take
   // its own reset while the core is held. It is set high for one cycle when
-  // a core reset begins, so that cfg_clk rises on the edge that the reset
-  // acts on or on the one before, and the cfg side sees every acknowledge
-  // given before the reset. It is held low for one cycle when the reset
-  // ends, which sets the phase. The first setting makes cfg_clk known
+  // a core reset begins, so that no cfg_clk edge up to the one the reset
+  // acts on is lost, and the cfg side still sees with READY high an
+  // acknowledge that it would have seen by then. It is held low for one
+  // cycle when the reset ends, which sets the phase. The first setting makes cfg_clk known
   // during a reset in a four-state simulation that starts with every
   // register unknown.
   logic core_rst_last;

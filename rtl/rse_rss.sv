@@ -3,7 +3,6 @@
 module rse_rss (
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic        core_rst_early,
   input  logic        scan_en,
   input  logic        hash_valid,
   input  logic [31:0] hash,
@@ -30,9 +29,7 @@ module rse_rss (
   assign tbl_ack = ack_q;
 
   // Take the request level as acknowledged in reset, so that neither side
-  // sees a request that the other never posted. No access is acknowledged
-  // on the edge before the reset acts, because the cfg side could first see
-  // that acknowledge after the reset has cleared the read data and READY.
+  // sees a request that the other never posted.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       request_q <= tbl_req;
@@ -45,7 +42,7 @@ module rse_rss (
       fetch_q <= tbl_req != request_q;
       ready_q <= fetch_q || (ready_q && !issue);
       reply_q <= issue;
-      if (reply_q && !core_rst_early) begin
+      if (reply_q) begin
         ack_q <= !ack_q;
       end
     end

@@ -5,7 +5,6 @@ module rse_stats
 (
   input  logic              core_clk,
   input  logic              core_rst,
-  input  logic              core_rst_early,
   input  logic              scan_en,
   input  logic [EVENTS-1:0] events,
   input  logic              cnt_req,
@@ -104,13 +103,11 @@ module rse_stats
   );
 
   // Take the request level as answered in reset, so that a request toggle
-  // left over from before the reset is never served. No read is answered
-  // on the edge before the reset acts, because the cfg side could first see
-  // that answer after the reset has cleared the read data and READY.
+  // left over from before the reset is never served.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       cnt_ack <= cnt_req;
-    end else if (read_q && !core_rst_early) begin
+    end else if (read_q) begin
       cnt_ack <= !cnt_ack;
     end
   end

@@ -421,21 +421,20 @@ module rse_top
   );
 
   rse_rss u_rss (
-    .core_clk       (branch_clk[BRANCH_RSS]),
-    .core_rst       (core_rst),
-    .core_rst_early (core_rst_early),
-    .scan_en        (scan_en),
-    .hash_valid     (hash_valid),
-    .hash           (hash),
-    .ring_valid     (ring_valid),
-    .ring           (ring),
-    .tbl_req        (tbl_req),
-    .tbl_write      (tbl_write),
-    .tbl_addr       (tbl_addr),
-    .tbl_wdata      (tbl_wdata),
-    .tbl_ack        (tbl_ack),
-    .tbl_rdata      (tbl_rdata),
-    .busy           (rss_busy)
+    .core_clk   (branch_clk[BRANCH_RSS]),
+    .core_rst   (core_rst),
+    .scan_en    (scan_en),
+    .hash_valid (hash_valid),
+    .hash       (hash),
+    .ring_valid (ring_valid),
+    .ring       (ring),
+    .tbl_req    (tbl_req),
+    .tbl_write  (tbl_write),
+    .tbl_addr   (tbl_addr),
+    .tbl_wdata  (tbl_wdata),
+    .tbl_ack    (tbl_ack),
+    .tbl_rdata  (tbl_rdata),
+    .busy       (rss_busy)
   );
 
   // reassembly, data banks and output
@@ -582,18 +581,17 @@ module rse_top
   );
 
   rse_stats u_stats (
-    .core_clk       (branch_clk[BRANCH_STATS]),
-    .core_rst       (core_rst),
-    .core_rst_early (core_rst_early),
-    .scan_en        (scan_en),
-    .events         (events),
-    .cnt_req        (cnt_req),
-    .cnt_addr       (cnt_addr),
-    .cnt_ack        (cnt_ack),
-    .cnt_rdata      (cnt_rdata),
-    .cnt_clear      (cnt_clear),
-    .clear_pending  (clear_pending),
-    .busy           (stats_busy)
+    .core_clk  (branch_clk[BRANCH_STATS]),
+    .core_rst  (core_rst),
+    .scan_en   (scan_en),
+    .events    (events),
+    .cnt_req   (cnt_req),
+    .cnt_addr  (cnt_addr),
+    .cnt_ack   (cnt_ack),
+    .cnt_rdata (cnt_rdata),
+    .cnt_clear (cnt_clear),
+    .clear_pending (clear_pending),
+    .busy      (stats_busy)
   );
 
   // synchronize the lane events at the root
