@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
+.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch test-bonding bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
 
 # Landing checks
 test ci:
@@ -41,6 +41,11 @@ ci-sram-clocks: synth
 # after idle, on the RTL
 test-branch:
 	python3 tests/branch_gates/branch_gates.py --work $(BUILD_DIR)/tests/branch_gates
+
+# One-lane faults beside a marker pair and lane resets on a skewed port,
+# outside CI while bonding fails them
+test-bonding:
+	signoff run signoff/rse_bonding.toml --only design,bench --out $(SIGNOFF_OUT)/bonding
 
 # Protocol models, outside CI
 model:

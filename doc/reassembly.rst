@@ -325,8 +325,14 @@ after a flow clear, the first frame is dropped as a duplicate. The first
 frame is that of the first fragment of the flow admitted after the clear,
 so this also happens when earlier frames of the flow were discarded or
 lost. A copy of a fragment must arrive within eight frames of its
-original, or an idle flow takes it as a new frame. When a flow jumps more
-than seven frames ahead while it is open, its fragments are dropped until
-ageing abandons the current frame, or until the frame ends by its last
-release if none of it was lost. Only the fragments of frames already parked
-are still taken.
+original, or an idle flow parks it as a frame 1 to 7 ahead. When a flow
+jumps more than seven frames ahead while it is open, its fragments are
+dropped until ageing abandons the current frame, or until the frame ends by
+its last release if none of it was lost. Only the fragments of frames
+already parked are still taken. The jump is seen only when a start 8 to 15
+frames ahead of the current frame is also 1 to 7 frames past the newest
+frame placed. A flow that reaches the block with nothing in between, for
+example while ENABLE is 0 or slots run out, is not seen to jump, and a
+start 16 frames on is then taken as the current frame. An idle flow drops
+the starts of frames 8 to 15 ahead as duplicates, so after losing 8 to 15
+whole frames it drops up to eight more before it takes one.

@@ -698,9 +698,11 @@ its hazards and the results of the protocol models.
   frame ends at its last fragment, and the flow then expects the next
   sequence number and index 0. A fragment of a later frame waits or is
   dropped, and it is never released into the current frame, also when the
-  flow has run sixteen frames ahead and the sequence number has wrapped.
-  *Reassembly*, Start access, gives the window of sequence numbers, the
-  copies that it drops and the overrun bit that marks a flow run ahead.
+  flow has run sixteen frames ahead and the sequence number has wrapped,
+  provided that the block saw a start of the flow 8 to 15 frames ahead that
+  was also 1 to 7 frames past the newest frame placed. *Reassembly*, Start
+  access, gives the window of sequence numbers, the copies that it drops
+  and the overrun bit that marks a flow run ahead.
 - Ageing uses the flow RAM's idle cycles. When the current frame of a flow is
   abandoned by ageing, the fragments of it still held are dropped, and if
   some of the frame already went out an error record is sent on its ring.

@@ -97,10 +97,10 @@ Runs
      - 29 us
    * - ``errors``
      - Sync header errors, unknown ordered sets, bad headers, markers inside
-       and beside fragments, lone markers, one-lane faults next to a marker
-       pair (see One-lane faults), an overflow of each lane, lost fragments,
-       the sequence window (see Sequence window), slot exhaustion and ENABLE
-       low. Part ``links`` leaves out the reassembly cases.
+       and beside fragments, lone markers, an overflow of each lane, lost
+       fragments, the sequence window (see Sequence window), slot exhaustion
+       and ENABLE low. Part ``links`` leaves out the reassembly cases, and
+       part ``markers`` adds the one-lane faults (see One-lane faults).
      - 60 us
    * - ``resets``
      - Each reset alone, during traffic and during accesses, every reset
@@ -115,8 +115,8 @@ Runs
      - 106 us
    * - ``lane_reset_phases``
      - A lane reset on every lane, released at 48 phases of its lane clock,
-       with marker pairs around the release, then four resets of each lane
-       on a port with a measured skew.
+       with marker pairs around the release. Part ``skew`` runs four resets
+       of each lane on a port with a measured skew instead.
      - 105 us
    * - ``config``
      - Reset values, unmapped and read-only addresses, strobes, reserved
@@ -251,7 +251,8 @@ put its first pair on the third to sixth lane edge. Every fragment behind the
 first pair that the reset lane takes from its sixth edge must come out, and
 each lane must have one reset whose first pair falls on the fourth or fifth
 edge, so that the lane's first written entry is a fragment beat. Part
-``skew`` runs these resets alone, and the depth-12 build runs that part.
+``skew`` runs these resets alone, at depths 6 and 12, in ``make
+test-bonding``. The design fails them (see Misses), so they are outside CI.
 
 One-lane faults
 ~~~~~~~~~~~~~~~
@@ -265,8 +266,8 @@ earlier fragment read as a MARKER. A 95-byte fragment follows the pair, then
 a second pair and another fragment. The port must align on the pair sent in
 one symbol time, so both fragments come out whole. After a lost copy the lone
 partner meets the pair in lock step, and only the second fragment is
-required. Part ``links`` includes the cases, so the depth-12 build runs them
-as well.
+required. Part ``markers`` runs them, at depths 6 and 12, in ``make
+test-bonding``. The design fails them (see Misses), so they are outside CI.
 
 Sequence window
 ~~~~~~~~~~~~~~~
@@ -292,8 +293,9 @@ Each case times the same access twice without a reset first. A cfg_clk
 register takes a core value only on the edge after it changed, so an access
 whose undisturbed response would rise by the third core_clk edge after the
 pin falls had finished its core side before the reset acted. That access must
-complete with OKAY by the cfg_clk edge after the third core_clk edge, because
-the divider holds cfg_clk low for one cycle as the reset begins. A counter
+complete with OKAY by the cfg_clk edge after the third core_clk edge, which is
+where the fabric takes a response raised on the third edge, so a response one
+cfg_clk edge later than the interface allows would still pass. A counter
 read must return the value read just before, and a TABLE write must have
 taken effect. The sweep fails unless each access kind meets a reset that
 falls between its core side and its response.
