@@ -45,7 +45,7 @@ test-branch:
 # One-lane faults beside a marker pair and lane resets on a skewed port,
 # outside CI while bonding fails them
 test-bonding:
-	signoff run signoff/rse_bonding.toml --only design,bench --out $(SIGNOFF_OUT)/bonding
+	tests/bonding/run.sh $(BUILD_DIR)/tests/bonding
 
 # Protocol models, outside CI
 model:

@@ -251,8 +251,8 @@ put its first pair on the third to sixth lane edge. Every fragment behind the
 first pair that the reset lane takes from its sixth edge must come out, and
 each lane must have one reset whose first pair falls on the fourth or fifth
 edge, so that the lane's first written entry is a fragment beat. Part
-``skew`` runs these resets alone, at depths 6 and 12, in ``make
-test-bonding``. The design fails them (see Misses), so they are outside CI.
+``skew`` runs these resets alone, at EB_DEPTH 6, in ``make test-bonding``.
+The design fails them (see Misses), so they are outside CI.
 
 One-lane faults
 ~~~~~~~~~~~~~~~
@@ -266,7 +266,7 @@ earlier fragment read as a MARKER. A 95-byte fragment follows the pair, then
 a second pair and another fragment. The port must align on the pair sent in
 one symbol time, so both fragments come out whole. After a lost copy the lone
 partner meets the pair in lock step, and only the second fragment is
-required. Part ``markers`` runs them, at depths 6 and 12, in ``make
+required. Part ``markers`` runs them, at EB_DEPTH 6, in ``make
 test-bonding``. The design fails them (see Misses), so they are outside CI.
 
 Sequence window
@@ -547,11 +547,15 @@ Misses
 ~~~~~~
 
 The one-lane faults, the skew resets, the sequence window and the accesses
-across a core reset were added after that run and fail on the current RTL.
-Their first failures, at seed 1, are these. The failures of the one-lane
-faults fill the list of the ``errors`` run, which then reaches its watchdog
-at 60 us, so the sequence window cases were also run in a copy of the bench
-without the cases before them, which was not kept.
+across a core reset were added after that run. Each failed on the RTL before
+its mend, with the first failures below at seed 1. The sequence window and
+the accesses across a core reset pass on the mended RTL, in the ``errors``,
+``resets`` and ``reset_crossings`` runs. Bonding has no mend yet, so the
+one-lane faults and the skew resets still fail, and ``make test-bonding``
+runs them outside CI. The failures of the one-lane faults filled the list of
+the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
+window cases were also run in a copy of the bench without the cases before
+them, which was not kept.
 
 .. list-table::
    :header-rows: 1
