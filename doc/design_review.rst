@@ -628,6 +628,66 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - None in the budget text. The measured breakdown replaces the
        estimate.
      - ``make measure-idle-breakdown`` (run 33)
+   * - R46
+     - A core reset whose pin falls so that cfg_clk rises on the first
+       core_clk edge after it: a counter or TABLE acknowledge given on the
+       second edge is seen by the cfg side only after the divider's held-low
+       phase, on the fourth edge, with READY already low, so the access waits
+       about 260 cycles for READY although its response would have risen on
+       the third edge. RTL simulation hid this, because cfg_clk registers
+       took the values of the shared edge.
+     - high
+     - The divider is set high, not held low, in the first cycle of a core
+       reset, and it is written with a blocking assignment so that RTL
+       simulation gives cfg_clk registers the values from before a shared
+       edge. The interface states the exception by the response time the
+       access would have had.
+     - ``reset_crossings`` and ``resets``, accesses across a core reset
+   * - R47
+     - A flow open on a lost fragment whose next starts reach the block only
+       16 frames on (frames 1 to 15 lost, discarded with ENABLE low or
+       refused for want of a slot): the start at distance 0 is taken as the
+       current frame, because a jump is seen only through a start 8 to 15
+       ahead that is also past the newest placed frame.
+     - high
+     - None in the RTL, because 4-bit sequence numbers cannot tell that
+       case from a copy. The Reassembly Limits state when a jump is seen.
+     - none
+   * - R48
+     - A flow with frames 1 to 7 parked that runs 16 or more frames ahead:
+       while the overrun bit is set, a start 17 to 23 frames ahead has the
+       sequence number of a parked frame and is parked beside it, and after
+       ageing a start 20 ahead can complete parked frame 4.
+     - high
+     - Open. The proposed fix takes only restarts of parked slots while the
+       bit is set and keeps it until the expected sequence has passed the
+       newest placed frame.
+     - none
+   * - R49
+     - A core-side read offered as ``core_rst_n`` falls: ``s_axil_arready``
+       is a registered pulse gated by READY, which is still high at the last
+       cfg_clk edge before the reset acts, so the handshake completes on the
+       next cfg_clk edge with the core already in reset. This was so before
+       R46 as well.
+     - medium
+     - Open. Taking the early output of the core reset synchronizer into
+       the ready condition would close it.
+     - none
+   * - R50
+     - A ``core_rst_n`` fall inside the setup window of the first plain flop
+       of the reset synchronizer acts one core_clk edge later than the
+       interface's edge counts, which give no such case for a fall.
+     - low
+     - Open in the interface.
+     - none
+   * - R51
+     - The Reassembly Limits said that an idle flow takes a copy more than
+       eight frames late as a new frame, where it parks it, and did not say
+       that an idle flow drops up to eight good frames after losing 8 to 15
+       whole frames.
+     - low
+     - The Limits say both.
+     - none
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

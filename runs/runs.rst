@@ -376,3 +376,23 @@ Runs
      - 0 router markers after 5 passes
      - not counted
      - not counted
+   * - 34 (`make signoff on the gated design, uninterrupted <034-gated-signoff-uninterrupted.rst>`_)
+     - 0e1015b
+     - ``make signoff``, uninterrupted; sign-off FAIL on drc and electrical
+     - +10.9 (func SS, sign-off)
+     - 0
+     - +0.4 (func FF, sign-off)
+     - 0, 24.91% used
+     - 0 router markers after 7 passes; 2 V1.S.2 markers at sign-off
+     - 88,812
+     - 12,930 cells, 6,759 macros
+   * - 35
+     - 9d62648
+     - ``make signoff``, stopped in detailed routing because the bench of its commit still ran the bonding cases that the design fails; run 36 repeats it
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not counted
+     - not counted
