@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch test-bonding bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
+.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch test-misses bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
 
 # Landing checks
 test ci:
@@ -42,10 +42,11 @@ ci-sram-clocks: synth
 test-branch:
 	python3 tests/branch_gates/branch_gates.py --work $(BUILD_DIR)/tests/branch_gates
 
-# One-lane faults beside a marker pair and lane resets on a skewed port,
-# outside CI while bonding fails them
-test-bonding:
-	tests/bonding/run.sh $(BUILD_DIR)/tests/bonding
+# The bench parts of listed misses, outside CI: one-lane faults beside a
+# marker pair, lane resets on a skewed port, and the rule on accesses that
+# finish before a core reset, which the netlists fail
+test-misses:
+	tests/misses/run.sh $(BUILD_DIR)/tests/misses
 
 # Protocol models, outside CI
 model:

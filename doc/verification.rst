@@ -251,7 +251,7 @@ put its first pair on the third to sixth lane edge. Every fragment behind the
 first pair that the reset lane takes from its sixth edge must come out, and
 each lane must have one reset whose first pair falls on the fourth or fifth
 edge, so that the lane's first written entry is a fragment beat. Part
-``skew`` runs these resets alone, at EB_DEPTH 6, in ``make test-bonding``.
+``skew`` runs these resets alone, at EB_DEPTH 6, in ``make test-misses``.
 The design fails them (see Misses), so they are outside CI.
 
 One-lane faults
@@ -267,7 +267,7 @@ a second pair and another fragment. The port must align on the pair sent in
 one symbol time, so both fragments come out whole. After a lost copy the lone
 partner meets the pair in lock step, and only the second fragment is
 required. Part ``markers`` runs them, at EB_DEPTH 6, in ``make
-test-bonding``. The design fails them (see Misses), so they are outside CI.
+test-misses``. The design fails them (see Misses), so they are outside CI.
 
 Sequence window
 ~~~~~~~~~~~~~~~
@@ -551,11 +551,17 @@ across a core reset were added after that run. Each failed on the RTL before
 its mend, with the first failures below at seed 1. The sequence window and
 the accesses across a core reset pass on the mended RTL, in the ``errors``,
 ``resets`` and ``reset_crossings`` runs. Bonding has no mend yet, so the
-one-lane faults and the skew resets still fail, and ``make test-bonding``
+one-lane faults and the skew resets still fail, and ``make test-misses``
 runs them outside CI. The failures of the one-lane faults filled the list of
 the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
 window cases were also run in a copy of the bench without the cases before
-them, which was not kept.
+them, which was not kept. The rule on accesses that
+finish before a core reset passes on the RTL but fails on the synthesized and
+final netlists of run 36, and in the mutant check's base run on the RTL as
+Yosys reads it ("access to 00c whose core side finished before a core reset
+answered 293.1 ns after the third core_clk edge"). The cause has not been
+found, and the ``reset_crossings`` run checks that rule only in its part
+``accesses``, which ``make test-misses`` runs on the RTL.
 
 .. list-table::
    :header-rows: 1
