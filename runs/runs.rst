@@ -396,3 +396,13 @@ Runs
      - not routed
      - not counted
      - not counted
+   * - 36 (`make signoff with the reassembly window and core reset repairs <036-mended-rtl-signoff.rst>`_)
+     - af266fa
+     - ``make signoff``, uninterrupted; sign-off FAIL on mutants, gatesim and electrical
+     - +9.4 (func SS, sign-off)
+     - 0
+     - +6.7 (func FF, sign-off)
+     - 0, 24.52% used
+     - 0 router markers after 5 passes; none at sign-off beyond a stock block's
+     - 88,788
+     - 12,882 cells, 6,759 macros

@@ -23,8 +23,10 @@ UNITS = [
     ("output", "#9467bd", ["u_out"]),
     ("configuration", "#ffd92f", ["u_cfg"]),
     ("statistics", "#c7e9c0", ["u_stats"]),
-    ("reset sync", "#3f3f3f", ["u_rst"]),
-    ("clock tree, buffers", "#b4b4b4", ["u_clk"]),
+    ("reset and event sync", "#3f3f3f", ["u_rst", "u_wake_sync", "u_error_sync"]),
+    ("clock tree, gates, buffers", "#b4b4b4", ["u_clk", "u_branch_bond0", "u_branch_bond1", "u_branch_merge",
+                                               "u_branch_parse", "u_branch_hash", "u_branch_rss", "u_branch_reasm",
+                                               "u_branch_banks", "u_branch_out", "u_branch_stats", "u_branch_cfg"]),
 ]
 
 # Colour the pins by interface
