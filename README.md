@@ -225,7 +225,13 @@ folders.
 
 ## Changes
 
-### 1.1
+### Since 1.0, not released
+- Reassembly sequence window with the newest placed frame and an overrun
+  bit; the cfg_clk divider set high at the start of a core reset and
+  written with a blocking assignment (see RTL freeze and later changes).
+- Checks: bench cases for the sequence window, accesses across a core
+  reset, one-lane faults beside a marker pair and lane resets on a skewed
+  port, the last two in `make test-misses`.
 - Branch clock gates at the root of core_clk and cfg_clk, with the
   always-on registers on the root nets (the specification's Power section,
   review rows R24 to R45).
