@@ -204,11 +204,14 @@ Open (`signoff/pending` lists every miss with its figure):
   by less than 3 core cycles since the port was last aligned. The
   specification states that condition; a skew of a full lane cycle leaves
   1 cycle of margin on lane 3 in the `lane_reset_phases` run.
-- One mutant survives, and the tool set one aside by its rule (mutant 94).
-  Mutant 10 (the elastic buffer's lap guard stuck open) acts only when a
-  lane writes 11 entries ahead of its copy of the read pointer, which needs
-  a lane clock about seven times the specified rate. Mutant 94 (slot 47's
-  dead flag stuck at 1) changes no output for legal inputs.
+- Four mutants survive in the landing check at commit 1db1283, within the
+  bars (26 of 30 and 14 of 20): 11, a constant bit of the reassembly
+  window's "past the newest frame" compare, which needs a better sequence
+  window test; 13, the elastic buffer's lap guard stuck open, which acts
+  only when a lane writes a whole lap ahead of its copy of the read pointer;
+  22, `flags_merge` stuck at 1, which the `gates` run of `make test-branch`
+  kills; and 93, slot 47's dead flag stuck at 1, which changes no output
+  for legal inputs.
 - The RTL check passes with 102 of its 44,433 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
