@@ -176,6 +176,58 @@ proc rse_swap_by_flavour {check setup_margin hold_margin} {
   puts "eco: $swapped cells swapped one flavour $direction for $check"
 }
 
+# Swap the driver of each net with a slew or capacitance miss one flavour
+# faster, as long as its hold slack stays above the margin or no worse. A
+# faster flavour drives harder in the same footprint, so the wires stand.
+# Run 36 ended with three bonding pins 0.9 ps over the slew limit, which
+# the timing swaps leave alone.
+proc rse_swap_slew_drivers {hold_margin} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[lsearch -exact $drivers [get_full_name $driver]] < 0} {
+          lappend drivers [get_full_name $driver]
+        }
+      }
+    }
+    puts "eco: slew round $round, [llength $drivers] drivers of nets over a limit"
+    if {![llength $drivers]} break
+    set progress 0
+    foreach name $drivers {
+      set pin [get_pins $name]
+      set cell [$pin instance]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match u_clk/* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      set old [[$inst getMaster] getName]
+      set other [rse_flavour $old faster]
+      if {$other eq "" || [$db findMaster $other] eq "NULL"} continue
+      set hold_before [get_property $pin slack_min]
+      if {![replace_cell $cell $other]} continue
+      set hold [get_property $pin slack_min]
+      set keep [expr {[string is double -strict $hold] && ($hold >= $hold_margin || $hold >= $hold_before)}]
+      puts [format "eco: %s %s to %s for slew, hold %s to %s ps, %s" [get_full_name $cell] $old $other \
+        $hold_before $hold [expr {$keep ? "kept" : "undone"}]]
+      if {!$keep} {
+        replace_cell $cell $old
+        continue
+      }
+      incr swapped
+      set progress 1
+    }
+    if {!$progress} break
+  }
+  puts "eco: $swapped drivers swapped one flavour faster for slew"
+}
+
 if {!$::env(RSE_ECO_REROUTE)} {
   set footprints [dict create]
   set wired {}
@@ -192,6 +244,7 @@ if {!$::env(RSE_ECO_REROUTE)} {
   # Swap flavours for setup at the setup corner, for hold at the others
   if {$::env(CORNERS) eq $::env(RSE_SETUP_CORNER)} {
     rse_swap_by_flavour setup $::env(RSE_ECO_SETUP_MARGIN) $::env(RSE_ECO_HOLD_MARGIN)
+    rse_swap_slew_drivers $::env(RSE_ECO_HOLD_MARGIN)
   } else {
     rse_swap_by_flavour hold $::env(RSE_ECO_SETUP_MARGIN) $::env(RSE_ECO_HOLD_MARGIN)
   }
