@@ -43,8 +43,7 @@ test-branch:
 	python3 tests/branch_gates/branch_gates.py --work $(BUILD_DIR)/tests/branch_gates
 
 # The bench parts of listed misses, outside CI: one-lane faults beside a
-# marker pair, lane resets on a skewed port, and the rule on accesses that
-# finish before a core reset, which the netlists fail
+# marker pair, and lane resets on a skewed port
 test-misses:
 	tests/misses/run.sh $(BUILD_DIR)/tests/misses
 

@@ -11,10 +11,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Scan is off, so every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# Configuration clock, defined on the gate after the divider flop so that
-# the tree builder sees one clock on that pin
+# Configuration clock, defined on the mux after the divider's clock gate so
+# that the tree builder sees one clock on that pin. It is high for the first
+# half of every second core_clk cycle.
 set bypass_out [get_pins -of_objects [get_cells u_clk/u_bypass] -filter "direction == output"]
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $bypass_out
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} $bypass_out
 set_clock_uncertainty -setup 50 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
 

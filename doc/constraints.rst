@@ -54,8 +54,10 @@ Clocks
 
 ``scan_mode`` is held at 0 in the functional mode and at 1 in shift, so the
 bypass mux passes exactly one clock and ``cfg_clk`` is defined once, on the
-mux output. Defining it there, on a gate after the divider flop, also keeps
-the tree builder away from a generated clock on a register output.
+mux output. Defining it there, on the gate after the divider's clock gate,
+keeps the tree builder away from a generated clock on the clock gate's own
+output. In the functional mode it has the edges 1, 2 and 5 of core_clk: it
+rises with core_clk, falls with it, and skips the next pulse.
 ``scan_en`` is held at 0 in the functional mode and at 1 in shift, where it
 opens every clock gate.
 

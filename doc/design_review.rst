@@ -638,10 +638,11 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        took the values of the shared edge.
      - high
      - The divider is set high, not held low, in the first cycle of a core
-       reset, and it is written with a blocking assignment so that RTL
-       simulation gives cfg_clk registers the values from before a shared
-       edge. The interface states the exception by the response time the
-       access would have had.
+       reset. cfg_clk is core_clk through a clock gate that passes every
+       second pulse, not a register output, so that every simulation, of the
+       RTL and of the netlists, gives cfg_clk registers the values from
+       before a shared edge. The interface states the exception by the
+       response time the access would have had.
      - ``reset_crossings`` and ``resets``, accesses across a core reset
    * - R47
      - A flow open on a lost fragment whose next starts reach the block only

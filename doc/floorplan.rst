@@ -611,9 +611,9 @@ at TT. The forwarded clock's buffer is hung on a cfg leaf that reaches the
 cfg_clk root through buffers alone, which is the tree of the always-on cfg
 registers, so ``cfg_clk_out`` runs in idle.
 
-The divider flop and the core_clk input of the bypass mux are held off the
-core_clk net during the build and then go on the root net, and the divider
-gets a buffer of its own beside it. On that net the tree builder would see
+The divider's clock gate and the core_clk input of the bypass mux are held
+off the core_clk net during the build and then go on the root net, and the
+divider's gate gets a buffer of its own beside it. On that net the tree builder would see
 the cfg_clk registers behind the bypass with no core_clk arrival and pad the
 root for them. The tree builder pads each group at the root, the ten branch
 gates and the tree of the always-on registers, by its own arrivals, which
@@ -758,7 +758,7 @@ clock. The session does three things:
 - It moves the bypass mux's core_clk input from the root to the core tree
   buffer whose output arrives later than the root by about the mean lead
   of cfg_clk over core_clk at the registers. Taken from the root, cfg_clk
-  skips the divider's clock-to-output and reached its registers about 90 ps
+  skips the divider's clock gate and reached its registers about 90 ps
   ahead of core_clk in shift on run 9's routed layout.
 - It repairs hold with a margin of 5 ps and legalizes. It runs once for
   each corner, with that corner alone loaded, and moves the bypass input

@@ -182,7 +182,7 @@ Clocks
      - 1.0625 GHz
      - asynchronous to the lanes
    * - ``cfg_clk``
-     - inside the block, core_clk divided by two
+     - inside the block, every second core_clk pulse
      - 531.25 MHz
      - synchronous to core_clk, paths timed both ways
    * - ``cfg_clk_out``
@@ -367,9 +367,10 @@ in any way and be released in any order (*Caliente-RSE interface*, Resets).
        domain, the counters and TABLE go on, and ``cfg_clk_out`` keeps
        running.
 
-``cfg_clk_out`` runs through every reset. A core reset holds it low for one
-or two core_clk cycles as the reset begins and again as it ends, which sets
-the phase of the division. Run 18's layout and every view built from it have
+``cfg_clk_out`` runs through every reset. It is high for the first half of
+every second core_clk cycle. A core reset lengthens the gap between two
+pulses by one core_clk cycle, or not at all, as the reset begins, and again
+as it ends, which sets the phase of the division. Run 18's layout and every view built from it have
 this behaviour. Views older than run 15 stopped the forwarded clock during a
 core reset, and their rule that a cfg reset overlapping a core reset must
 last until 50 ns after ``core_rst_n`` rises no longer applies. The fabric

@@ -713,22 +713,21 @@ clock of the output.
        fifth cfg_clk edge after it rises. Through a core or lane reset alone
        they follow the rules of Accesses.
    * - ``cfg_clk_out``
-     - Runs through every reset. When a core reset ends, its first rising
-       edge is on the sixth core_clk edge after ``core_rst_n`` rises, or the
-       seventh when the rise falls in the removal window. The low phase
-       before that edge lasts one or two core_clk cycles, which sets the
-       phase of the division. When a core reset begins, ``cfg_clk_out`` is
-       high after the third core_clk edge after ``core_rst_n`` falls, so
-       it rises on that edge or on the one before, and the high phase
-       then lasts one or two core_clk cycles. A cfg or lane reset does not
-       touch it.
+     - Runs through every reset. It is high for the first half of every
+       second core_clk cycle. When a core reset ends, its first rising edge
+       is on the sixth core_clk edge after ``core_rst_n`` rises, or the
+       seventh when the rise falls in the removal window, and the division
+       keeps that phase from then on. When a core reset begins, it rises on
+       the third core_clk edge after ``core_rst_n`` falls or on the one
+       before, and next on the fifth. A cfg or lane reset does not touch
+       it.
 
-The divider has no reset of its own. It is set high for one core_clk cycle
-when a core reset begins and held low for one when it ends, so after power-up
-it runs in either phase until the first core reset. This needs no order of the resets
+The divider has no reset of its own. Its phase is set when a core reset
+begins and again when it ends, so after power-up it runs in either phase
+until the first core reset. This needs no order of the resets
 in silicon. A four-state simulation that starts with every register unknown
-shows ``cfg_clk_out`` known from the third core_clk edge after
-``core_rst_n`` first falls, provided that ``core_rst_n`` was high for at
+shows ``cfg_clk_out`` known from the falling core_clk edge after the third
+rising edge after ``core_rst_n`` first falls, provided that ``core_rst_n`` was high for at
 least five core_clk edges before, so that the core reset synchronizer holds
 a known value. With every reset pin held low for its minimum length, every
 control output is then known before the pins rise, and stays known through

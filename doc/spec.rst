@@ -841,17 +841,20 @@ Clocks
      - 
 
 Hold uncertainty is 10 ps on all clocks. The lane clocks are asynchronous to
-each other and to core_clk. In ``u_clk`` a divider flop feeds the bypass mux
-``u_bypass``, whose output is cfg_clk, and the buffer ``u_forward`` drives
-``cfg_clk_out``. The divider toggles on every core_clk edge through all
+each other and to core_clk. In ``u_clk`` a clock gate (``u_divide``) passes
+every second core_clk pulse to the bypass mux ``u_bypass``, whose output is
+cfg_clk, and the buffer ``u_forward`` drives ``cfg_clk_out``. cfg_clk is
+therefore high for the first half of every second core_clk cycle. A phase
+flop decides which pulses pass: a pulse passes on the edge where the phase
+goes from low to high. The phase toggles on every core_clk edge through all
 resets, so the cfg domain can take its synchronous reset while the core is
-held. In the first cycle of a core reset the divider is set high instead,
+held. In the first cycle of a core reset the phase is set high instead,
 so cfg_clk rises on the edge that the reset acts on or on the one before.
 In the first cycle after the reset ends it is held low, so cfg_clk rises on
 the sixth core_clk edge after ``core_rst_n`` rises and the division has a
 known phase from then on. A flop (``core_rst_last``) keeps the core reset of
-the previous cycle for this. The divider has no other reset, so after power-up
-its phase is undefined until the first core reset begins. A four-state
+the previous cycle for this. The phase has no other reset, so after power-up
+it is undefined until the first core reset begins. A four-state
 simulation therefore shows cfg_clk unknown until then.
 The AXI4-Lite delays are given against ``cfg_clk_out`` at its pin, so the phase
 of the division does not matter outside the block.
@@ -865,11 +868,12 @@ which holds in either phase and across the stretched phases, so the
 timing of the crossing paths does not depend on the phase.
 
 At a shared edge a cfg_clk register takes the value from before the edge.
-The divider flop is written with a blocking assignment, so that RTL
-simulation gives this order too. A core-side acknowledge (``tbl_ack``,
+Because cfg_clk comes from core_clk through a clock gate rather than from a
+register output, every simulation, of the RTL or of a netlist, gives this
+order too. A core-side acknowledge (``tbl_ack``,
 ``cnt_ack``) is therefore seen on the next cfg_clk edge after the core_clk
 edge that gives it. A core reset clears the read data and READY on the third
-core_clk edge after ``core_rst_n`` falls. The divider is set high at the
+core_clk edge after ``core_rst_n`` falls. The phase is set high at the
 start of the reset rather than held low, so no cfg_clk edge up to that
 third edge is lost, and an acknowledge that the cfg side would have seen by
 then is still seen with READY high.

@@ -555,13 +555,16 @@ one-lane faults and the skew resets still fail, and ``make test-misses``
 runs them outside CI. The failures of the one-lane faults filled the list of
 the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
 window cases were also run in a copy of the bench without the cases before
-them, which was not kept. The rule on accesses that
-finish before a core reset passes on the RTL but fails on the synthesized and
-final netlists of run 36, and in the mutant check's base run on the RTL as
-Yosys reads it ("access to 00c whose core side finished before a core reset
-answered 293.1 ns after the third core_clk edge"). The cause has not been
-found, and the ``reset_crossings`` run checks that rule only in its part
-``accesses``, which ``make test-misses`` runs on the RTL.
+them, which was not kept. The rule on accesses that finish before a core
+reset passed on the RTL but failed on the synthesized and final netlists of
+run 36, and in the mutant check's base run on the RTL as Yosys reads it
+("access to 00c whose core side finished before a core reset answered 293.1
+ns after the third core_clk edge"). cfg_clk then came from a register output,
+so in any simulation of a netlist its edge followed the update of every
+core_clk register of the same edge. cfg_clk now comes from core_clk through a
+clock gate, and the sign-off gatesim passes all ten runs on the synthesized
+netlist of that RTL from every start, with the rule checked in every
+``reset_crossings`` run again.
 
 .. list-table::
    :header-rows: 1
@@ -587,8 +590,8 @@ found, and the ``reset_crossings`` run checks that rule only in its part
    * - Accesses across a core reset
      - ``access to 00c whose core side finished before a core reset answered
        293.1 ns after the third core_clk edge``, and the same for a counter
-       read and a TABLE read and write. The synthesized netlist fails in the
-       same cases.
+       read and a TABLE read and write, on the netlists of run 36 with the
+       divider flop.
 
 Every other bench run passes on this RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the

@@ -54,9 +54,8 @@ export DIE_AREA = 0 0 163.944 217.89
 export RSE_REGION_DENSITY = 0.45
 export PRE_FLOORPLAN_TCL = $(RSE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(RSE_FLOW)/pins.tcl
-# Synchronizers and the clock divider stay out of the scan chains. The
-# divider is clocked from the root of the core tree.
-export RSE_SCAN_EXCLUDE = /a?sync_stage|^u_clk/divide
+# Synchronizers stay out of the scan chains.
+export RSE_SCAN_EXCLUDE = /a?sync_stage
 export MACRO_PLACEMENT_TCL = $(RSE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(RSE_FLOW)/regions.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -85,6 +85,7 @@ proc rse_root_walk {root} {
       set inst [$pin getInst]
       set master [$inst getMaster]
       if {[$master isBlock]} continue
+      if {$inst eq $::rse_divider} continue
       if {[string match ICG* [$master getName]]} {
         lappend gates $pin
       } elseif {[rse_is_buffer $inst]} {
@@ -93,7 +94,7 @@ proc rse_root_walk {root} {
         dict set parent [$out getName] [$net getName]
         lappend taps $out
         lappend nets $out
-      } elseif {[$master isSequential] && $inst ne $::rse_divider} {
+      } elseif {[$master isSequential]} {
         lappend root_registers $pin
       }
     }

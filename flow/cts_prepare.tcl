@@ -17,11 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock: [llength $::rse_macro_clocks] SRAM clock pins held back from the tree"
 
-# Return the register that drives a net, through buffers and inverters
-proc rse_register_behind {net} {
+# Return the clock gate that drives a net, through buffers and inverters
+proc rse_gate_behind {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set inst [[$net getFirstOutput] getInst]
-    if {[[$inst getMaster] isSequential]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       return $inst
     }
     foreach pin [$inst getITerms] {
@@ -30,16 +30,16 @@ proc rse_register_behind {net} {
       }
     }
   }
-  error "clock: no register found behind [$net getName]"
+  error "clock: no clock gate found behind [$net getName]"
 }
 
-# Find the configuration clock divider and the bypass mux input that
-# carries core_clk in shift mode. Both are moved to the root of the core
+# Find the clock gate of the configuration clock divider and the bypass
+# mux input that carries core_clk in shift mode. Both are moved to the root of the core
 # tree once it is built, so that cfg_clk starts at about the same point in
 # either mode and its tree ends near the core tree's insertion delay.
 set block [ord::get_db_block]
 set bypass [$block findInst u_clk/u_bypass]
-set ::rse_divider [rse_register_behind [[$bypass findITerm B1] getNet]]
+set ::rse_divider [rse_gate_behind [[$bypass findITerm B1] getNet]]
 set ::rse_root_pins [list [$::rse_divider findITerm CLK] [$bypass findITerm A1]]
 set ::rse_core_root [[[$bypass findITerm A1] getNet] getName]
 
@@ -69,12 +69,15 @@ while {[set driver [[$net getFirstOutput] getInst]] ne $::rse_divider} {
   }
 }
 
-# Make the bypass mux SLVT. Its RVT cell took 68 ps at SS in the first tree
-# of the gated design, which left cfg_clk 1 ps inside its insertion limit.
-set bypass_master [[$bypass getMaster] getName]
-if {[regsub {_ASAP7_75t_[RL]$} $bypass_master {_ASAP7_75t_SL} fast_master]} {
-  replace_cell [$bypass getName] $fast_master
-  puts "clock: [$bypass getName] is now $fast_master, was $bypass_master"
+# Make the divider's gate and the bypass mux SLVT. The mux's RVT cell took
+# 68 ps at SS in the first tree of the gated design, which left cfg_clk 1 ps
+# inside its insertion limit.
+foreach inst [list $::rse_divider $bypass] {
+  set slow_master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[RL]$} $slow_master {_ASAP7_75t_SL} fast_master]} {
+    replace_cell [$inst getName] $fast_master
+    puts "clock: [$inst getName] is now $fast_master, was $slow_master"
+  }
 }
 
 # Take the buffer that drives cfg_clk_out off the tree root. It is hung on
@@ -209,7 +212,7 @@ set ::rse_branch_gates {}
 set ::rse_split_index 0
 set leaf_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $::rse_divider} continue
   if {[regexp {^u_branch_[a-z0-9]+/} [$inst getName]]} {
     $inst swapMaster $branch_master
     lappend ::rse_branch_gates $inst

@@ -50,6 +50,6 @@ foreach inst [$block getInsts] {
     incr other
   }
 }
-puts "scan: $swapped flops replaced by SDFH, $other flops and latches stay out of the chains, $kept of them in synchronizers and the clock divider"
+puts "scan: $swapped flops replaced by SDFH, $other flops and latches stay out of the chains, $kept of them in synchronizers"
 puts "scan: [llength [$block getInsts]] cells in the design"
 write_db $::env(RSE_DB)

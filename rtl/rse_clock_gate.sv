@@ -14,8 +14,9 @@ module rse_clock_gate #(
   // never sees a late enable. Callers give the enable one cycle ahead and
   // hold it high during reset, so that gated registers see their reset.
   // With DIRECT the enable goes straight to the gates' own latches and acts
-  // on the edge that ends its cycle. Only the lane inputs use it, because
-  // their enable settles about 3.5 ns before the end of a 6.6 ns lane cycle.
+  // on the edge that ends its cycle. The lane inputs use it, because their
+  // enable settles about 3.5 ns before the end of a 6.6 ns lane cycle, and so
+  // does the cfg_clk divider, whose enable comes from two registers.
   logic latch_enable;
 
   if (DIRECT) begin : g_direct

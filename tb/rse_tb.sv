@@ -2157,12 +2157,6 @@ module rse_tb;
   // response was still to come when the pin fell
   int finished_cases [4] = '{0, 0, 0, 0};
 
-  // The reset_crossings run checks the rule on accesses that finished before a core reset
-  // only in part accesses, because the netlists fail it (make test-misses).
-  function automatic bit access_rule();
-    return test_name != "reset_crossings" || part_name == "accesses";
-  endfunction
-
   // Core reset in a chosen core cycle after a core-side access is offered: a TABLE read or
   // write, a counter read or a counter clear. The access must be neither accepted nor
   // answered between the reset and READY. The same access is timed twice without a reset
@@ -2242,7 +2236,7 @@ module rse_tb;
     if (finished && t_undisturbed - sample_ns > reset_assert_time) begin
       finished_cases[kind]++;
     end
-    if (finished && access_rule()) begin
+    if (finished) begin
       if (!side_done) begin
         model::fail($sformatf("access to %h whose core side finished %0d cycles into a core reset did not complete",
                        addr, cycles));
@@ -2277,7 +2271,7 @@ module rse_tb;
           model::fail($sformatf("TABLE %0d is %h after a write across a core reset, neither %h nor %h",
                          word, data, old_word, value));
         end
-        if (finished && access_rule() && data !== value) begin
+        if (finished && data !== value) begin
           model::fail($sformatf("TABLE %0d is %h after a write that finished before a core reset, written %h",
                          word, data, value));
         end
@@ -2688,7 +2682,7 @@ module rse_tb;
   // crossing from cfg_clk to the core.
   task automatic test_reset_crossings();
     watchdog_ns = 140000.0;
-    if (part_name != "" && part_name != "pointers" && part_name != "table" && part_name != "accesses") begin
+    if (part_name != "" && part_name != "pointers" && part_name != "table") begin
       model::fail($sformatf("unknown reset_crossings part %0s", part_name));
     end
     wait_ready();
@@ -2738,7 +2732,7 @@ module rse_tb;
       core_reset_access_case(i / 4, i % 4);
     end
     foreach (finished_cases[kind]) begin
-      if (access_rule() && finished_cases[kind] == 0) begin
+      if (finished_cases[kind] == 0) begin
         model::fail($sformatf("no core reset in the sweep fell between the core side and the response of an access of kind %0d",
                        kind));
       end

@@ -38,7 +38,7 @@ while {[gets $stream line] >= 0} {
       dict set clocks [lindex $line 1] [lindex $line 2]
     }
     generated {
-      lassign $line - generated_name generated_source generated_divide
+      lassign $line - generated_name generated_source generated_waveform
     }
     latency {
       dict set latency [lindex $line 2] [lindex $line 3] [lindex $line 4]
@@ -102,7 +102,7 @@ link_design rse_check
 dict for {name period} $clocks {
   create_clock -name $name -period $period [get_ports $name]
 }
-create_generated_clock -name $generated_name -source [get_ports $generated_source] -divide_by $generated_divide \
+create_generated_clock -name $generated_name -source [get_ports $generated_source] {*}$generated_waveform \
   [get_pins u_block/$generated_name]
 set_propagated_clock [all_clocks]
 set_load $load [all_outputs]
@@ -167,7 +167,7 @@ foreach entry $ports {
 
 # Compare the forwarded clock's latency
 set driver [get_pins u_block/cfg_clk_out]
-set half_period [expr {[get_property [get_clocks $generated_name] period] / 2.0}]
+set half_period [expr {[get_property [get_clocks $generated_source] period] / 2.0}]
 foreach edge {rise fall} {
   set block [dict get $latency $edge max]
   set model [get_property $driver arrival_max_$edge]

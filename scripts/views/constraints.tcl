@@ -25,7 +25,7 @@ views_read_parasitics [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -group_path_count 1 > /dev/null
 set divide [expr {[get_property [get_clocks cfg_clk] period] / [get_property [get_clocks core_clk] period]}]
-set divide [expr {round($divide)}]
+set waveform [expr {round($divide) == 2 ? {-edges {1 2 5}} : {-divide_by 1}}]
 
 # Write them out resolved, one command to a line
 close [file tempfile resolved_file]
@@ -82,7 +82,7 @@ foreach line $commands {
     }
     create_generated_clock {
       if {[regexp {\-name cfg_clk_out } $line]} {
-        lappend clocks "create_generated_clock -name cfg_clk_out -source \[get_ports {core_clk}\] -divide_by $divide\
+        lappend clocks "create_generated_clock -name cfg_clk_out -source \[get_ports {core_clk}\] $waveform\
           \[get_ports {cfg_clk_out}\]"
       } else {
         dict incr dropped "$command on an inner pin"

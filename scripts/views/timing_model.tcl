@@ -19,7 +19,8 @@ if {![file exists $sdc_file]} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set divide [dict get {func 2 shift 1} $mode]
+# cfg_clk takes every second core_clk pulse in the functional mode
+set waveform [dict get {func {-edges {1 2 5}} shift {-divide_by 1}} $mode]
 
 # Time the whole session without derates. write_timing_model sets them
 # aside while it writes the model, so the forward clock's latency and the
@@ -55,7 +56,7 @@ if {[llength $forward_driver] != 1} {
 # relates a check only to a clock that is defined on a port, so without
 # this the AXI4-Lite ports and the cfg_clk scan chain get no arcs.
 delete_generated_clock [get_clocks {cfg_clk cfg_clk_out}]
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by $divide \
+create_generated_clock -name cfg_clk -source [get_ports core_clk] {*}$waveform \
   [list $bypass_out [get_ports cfg_clk_out]]
 set_propagated_clock [get_clocks cfg_clk]
 report_checks -path_delay min_max -group_path_count 1 > /dev/null
@@ -160,7 +161,7 @@ set text [string replace $text $pin_start $pin_end $pin_text]
 
 # Restore the block's own clocks for its timing at the boundary
 delete_generated_clock [get_clocks cfg_clk]
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by $divide $bypass_out
+create_generated_clock -name cfg_clk -source [get_ports core_clk] {*}$waveform $bypass_out
 create_generated_clock -name cfg_clk_out -source $bypass_out -divide_by 1 [get_ports cfg_clk_out]
 set_propagated_clock [get_clocks {cfg_clk cfg_clk_out}]
 foreach clock [all_clocks] {
@@ -197,9 +198,9 @@ report_checks -path_delay min_max -group_path_count 1 > /dev/null
 
 # Measure the forwarded clock's latency from the core_clk pin at the load,
 # which the arcs related to cfg_clk_out are shifted by below. A fall
-# arrives half a cfg_clk period after its rise.
+# arrives half a core_clk period after its rise, in either mode.
 set forward_latency [dict create]
-set half_period [expr {[get_property [get_clocks cfg_clk] period] / 2.0}]
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 foreach edge {rise fall} {
   foreach side {max min} {
     set value [get_property $forward_driver arrival_${side}_$edge]
@@ -425,7 +426,7 @@ puts $stream "load $load"
 foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
   puts $stream "clock $clock [get_property [get_clocks $clock] period]"
 }
-puts $stream "generated cfg_clk_out core_clk $divide"
+puts $stream [list generated cfg_clk_out core_clk $waveform]
 foreach edge {rise fall} {
   foreach side {max min} {
     puts $stream "latency cfg_clk_out $edge $side [dict get $forward_latency $edge $side]"

@@ -134,6 +134,15 @@ module rse_fourstate_tb;
     end
   end
 
+  // Sample in the high phase as well, since cfg_clk_out is core_clk through a
+  // clock gate and is low at every falling core_clk edge even when unknown
+  always @(posedge core_clk) begin
+    if (checking) begin
+      #(CORE_HALF_NS / 2.0);
+      check_controls();
+    end
+  end
+
   // Hold the pins of one phase low for the minimum length, then release them together.
   // Checking goes on through the assertion, since the outputs were known before it.
   task automatic reset_phase(string name, logic core, logic cfg, logic [LANES-1:0] lanes, real run_ns);

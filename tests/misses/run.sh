@@ -18,12 +18,12 @@ fi
 
 # run each part with the same command and plusargs
 status=0
-for part in "errors +part=markers" "lane_reset_phases +part=skew" "reset_crossings +part=accesses"; do
+for part in "errors +part=markers" "lane_reset_phases +part=skew"; do
   name=$(echo "$part" | tr ' =+' '___')
   command=$(sed "s/+test=errors/+test=$part/" "$command_file")
   echo "misses: running +test=$part"
   bash -c "$command" > "$out/$name.log" 2>&1
-  last=$(grep -v '^- \|^$' "$out/$name.log" | tail -1)
+  last=$(grep '^BENCH ' "$out/$name.log" | tail -1)
   if grep -q "BENCH FAIL" "$out/$name.log" || [ "$last" != "BENCH PASS" ]; then
     echo "misses: FAIL +test=$part: $(grep -m1 'BENCH FAIL' "$out/$name.log")"
     status=1
