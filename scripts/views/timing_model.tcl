@@ -115,8 +115,9 @@ foreach supply {VDD VSS} {
 }
 
 # Relate cfg_clk_out to core_clk. The model gives the port an arc from
-# itself, since cfg_clk is defined there. In func both edges of cfg_clk
-# follow a rising edge of core_clk, in shift each follows its own edge.
+# itself, since cfg_clk is defined there. cfg_clk is core_clk through a
+# clock gate or the bypass mux, so in either mode each of its edges follows
+# the same edge of core_clk.
 set groups [views_groups $text {pin\("cfg_clk_out"\)\s*\{}]
 if {[llength $groups] != 1} {
   views_fail "$new_file has no pin cfg_clk_out"
@@ -142,18 +143,10 @@ foreach {edge table} {rising cell_rise rising rise_transition falling cell_fall 
   }
 }
 set indent "\n      "
-if {$mode eq "func"} {
-  set arcs "${indent}timing() {${indent}  related_pin : \"core_clk\";${indent}  timing_type : rising_edge;"
-  foreach {edge table} {rising cell_rise rising rise_transition falling cell_fall falling fall_transition} {
-    append arcs \n[dict get $tables $edge $table]
-  }
-  append arcs "${indent}}"
-} else {
-  set arcs ""
-  foreach {edge first second} {rising cell_rise rise_transition falling cell_fall fall_transition} {
-    append arcs "${indent}timing() {${indent}  related_pin : \"core_clk\";${indent}  timing_type : ${edge}_edge;"
-    append arcs \n[dict get $tables $edge $first] \n[dict get $tables $edge $second] "${indent}}"
-  }
+set arcs ""
+foreach {edge first second} {rising cell_rise rise_transition falling cell_fall fall_transition} {
+  append arcs "${indent}timing() {${indent}  related_pin : \"core_clk\";${indent}  timing_type : ${edge}_edge;"
+  append arcs \n[dict get $tables $edge $first] \n[dict get $tables $edge $second] "${indent}}"
 }
 set first_timing [string first "timing()" $pin_text]
 set pin_text "[string trimright [string range $pin_text 0 [expr {$first_timing - 1}]]]$arcs\n    \}"
