@@ -370,8 +370,10 @@ in any way and be released in any order (*Caliente-RSE interface*, Resets).
 ``cfg_clk_out`` runs through every reset. It is high for the first half of
 every second core_clk cycle. A core reset lengthens the gap between two
 pulses by one core_clk cycle, or not at all, as the reset begins, and again
-as it ends, which sets the phase of the division. Run 18's layout and every view built from it have
-this behaviour. Views older than run 15 stopped the forwarded clock during a
+as it ends, which sets the phase of the division. Run 37's layout and the
+views built from it have this waveform. Views older than run 37 made a 50%
+duty cycle from a divider register, with the same edges at each rising
+edge, and views older than run 15 stopped the forwarded clock during a
 core reset, and their rule that a cfg reset overlapping a core reset must
 last until 50 ns after ``core_rst_n`` rises no longer applies. The fabric
 and the DMA engine are expected to be reset with the block. A fabric that is

@@ -406,3 +406,13 @@ Runs
      - 0 router markers after 5 passes; none at sign-off beyond a stock block's
      - 88,788
      - 12,882 cells, 6,759 macros
+   * - 37 (`make signoff with cfg_clk through a clock gate <037-clock-gate-divider-signoff.rst>`_)
+     - 0af0911
+     - ``make signoff``, uninterrupted; sign-off FAIL on drc (2 V1.S.2) and electrical (an empty pending row)
+     - +34.3 (func SS, sign-off)
+     - 0
+     - +3.1 (func FF, sign-off)
+     - 0, 24.74% used
+     - 0 router markers after 7 passes; 2 V1.S.2 at sign-off
+     - 88,919
+     - 12,928 cells, 6,759 macros

@@ -13,9 +13,9 @@ It is one flat ASAP7 block at 1.0625 GHz with seven SRAM macros, signed off
 at SS (0.63 V, 100 C) with hold also at FF, in functional and scan-shift modes.
 The specification is in `doc/` (start at `doc/index.rst`).
 
-![Layout of run 36](runs/routed.png)
+![Layout of run 37](runs/routed.png)
 
-The picture is run 36's layout, drawn by `make picture` from the
+The picture is run 37's layout, drawn by `make picture` from the
 ECO's final DEF: standard cells coloured by unit, clock, repair and hold
 buffers in grey, the seven SRAMs outlined and named, and the pins marked on
 their edges by interface, with the routing and the power grid left out. The
@@ -29,53 +29,54 @@ The design is **not signed off**. Release 1.0 (commit 0e8c393, run 20) is
 the last release: SIGNOFF PASS at `rse`, with idle power missing its limit
 at 53.5% at SS. No later release is declared.
 
-The current layout is run 36 (`runs/036-mended-rtl-signoff.rst`), `make
-signoff` from an empty build folder at commit af266fa without a stop
-(2 h 7 min). It has the branch clock gates, the reassembly sequence window
-repair and the cfg_clk divider repair for core resets. Later commits change
-only the bench's gating of one check, documents, records and the picture's
-unit list. Idle power now meets its limit. Its sign-off ends FAIL on three
-checks:
+The current layout is run 37 (`runs/037-clock-gate-divider-signoff.rst`),
+`make signoff` from an empty build folder at commit 0af0911 without a stop
+(2 h 12 min). It has the branch clock gates, the reassembly sequence window
+repair of run 36, and cfg_clk made from core_clk through a clock gate.
+Commit b62f83f then changed the timing models' arcs to `cfg_clk_out`
+(checked on run 37's database), and later commits change only documents and
+records. Its sign-off ends FAIL on two checks:
 
-- electrical: three data pins in bonding are 0.9 ps over the 0.32 ns slew
-  limit at SS.
-- gatesim and mutants: the rule on accesses that finish before a core reset
-  passes on the RTL but fails on the synthesized and final netlists and on
-  the RTL as Yosys reads it. The `reset_crossings` run now checks that rule
-  only in its part `accesses`, outside CI (`make test-misses`).
+- drc: two V1.S.2 markers (V1 corner-to-corner spacing) at the east edge of
+  the core, which no stock block has.
+- electrical: only because its pending row had nothing left to excuse. The
+  row is removed.
 
 Bonding still pairs markers by order, so a one-lane fault beside a marker
 pair and a lane reset on a skewed port can deliver fragments of two symbol
 times in one packet. Both stand as misses in `signoff/pending`, with their
-bench parts in `make test-misses`. `signoff/pending` lists every miss.
+bench parts in `make test-misses`. The reassembly sequence window still
+lets a frame 16 on complete an open frame after slot drops or while the
+overrun bit is set, and takes some copies for a run past the window (see
+Open). `signoff/pending` lists every miss.
 
-Figures name their run. Run 36's come from sign-off 1.6d, and the whole
+Figures name their run. Run 37's come from sign-off 1.6d, and the whole
 run's figures are in `runs/signoff.csv` (written by `signoff run --record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, func and shift | at least 0 ps | +9.4 ps (func SS) | run 36, `signoff run` |
-| hold slack, func and shift, SS and FF | at least 0 ps | +6.7 ps (func FF) | run 36, `signoff run` |
-| data slew | at most 0.32 ns | 0.3209 ns at three pins in bonding, at SS in both modes (miss) | run 36, `signoff run` |
-| clock slew, TT | at most 60 ps | 51.1 ps at most over every register and SRAM clock pin, both modes | run 36, `signoff run` and `make measure-clocks` |
-| clock skew, SS | at most 80 ps | core_clk 92.8 ps (miss), cfg_clk 24.0 ps, lanes 21.2 ps or less | run 36, `make measure-clocks` |
-| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 318.3 ps with the SRAM clock pins, cfg_clk 367.5 ps, lanes 138.9 ps or less | run 36, `make measure-clocks` |
-| Gray bus spread and launch, SS | 250 ps, 750 ps | 67.2 ps, 154.8 ps at most over the eight buses | run 36, `make measure-gray` |
-| idle power | at most 15% of full load | 13.2% at SS (1.949 against 14.812 mW), 7.2% at TT | run 36, `make measure-idle` |
-| gated flops | at least 90% | 98.6% | run 36, `make measure-gated` |
-| SLVT cells | at most 32% | 2.2% | run 36, `make measure-slvt` |
-| static IR drop | at most 3% per rail, 4 mW a macro | 2.70% | run 36, `signoff run` |
-| utilization at the fixed outline | 52% at freeze | 52.6% | run 36, `make measure-utilization` |
-| core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 36, `make measure-utilization` |
-| die area | at most 35,758 um2 | 35,722 um2 | run 36, `signoff run` (goals) |
-| DRC and LVS | no class of error beyond a stock block's | pass | run 36, `signoff run` |
-| detailed routing | no marker | 0 markers after 5 passes | run 36 |
-| equivalence, netlist against the RTL | every register | pass | run 36, `signoff run` |
-| scan shift through every chain | every chain | 27 of 27 | run 36, `make measure-scan` |
-| no unknown control output after reset | none | 0 on the routed netlist | run 36, `make measure-fourstate` |
-| bench on the RTL and netlists | every run | RTL pass; `reset_crossings` fails on both netlists (miss) | run 36, `signoff run` |
-| coverage | 90% of lines and branches | pass, and at `EB_DEPTH` 12 | run 36, `signoff run` and `make depth12` |
-| hand-off views against the layout | own checks pass | GDS, abstract, netlists, SDC and six timing models pass | run 36, `make views-check` |
+| setup slack, func and shift | at least 0 ps | +34.3 ps (func SS), +361 ps (shift) | run 37, `signoff run` |
+| hold slack, func and shift, SS and FF | at least 0 ps | +3.1 ps (func FF) | run 37, `signoff run` |
+| data slew | at most 0.32 ns | met in both modes at SS and FF | run 37, `signoff run` |
+| clock slew, TT | at most 60 ps | 45.9 ps at most over every register and SRAM clock pin, both modes | run 37, `signoff run` and `make measure-clocks` |
+| clock skew, SS | at most 80 ps | core_clk 57.9 ps, cfg_clk 24.7 ps, lanes 21.5 ps or less | run 37, `make measure-clocks` |
+| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 297.4 ps with the SRAM clock pins, cfg_clk 296.7 ps, lanes 139.2 ps or less | run 37, `make measure-clocks` |
+| Gray bus spread and launch, SS | 250 ps, 750 ps | 62.2 ps, 150.0 ps at most over the eight buses | run 37, `make measure-gray` |
+| idle power | at most 15% of full load | 12.4% at SS (1.846 against 14.870 mW), 6.7% at TT | run 37, `make measure-idle` |
+| gated flops | at least 90% | 98.6% | run 37, `make measure-gated` |
+| SLVT cells | at most 32% | 1.6% | run 37, `make measure-slvt` |
+| static IR drop | at most 3% per rail, 4 mW a macro | 2.70% (VDD), 1.61% (VSS) | run 37, `signoff run` |
+| utilization at the fixed outline | 52% at freeze | 52.6% | run 37, `make measure-utilization` |
+| core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 37, `make measure-utilization` |
+| die area | at most 35,758 um2 | 35,722 um2 | run 37, `signoff run` (goals) |
+| DRC and LVS | no class of error beyond a stock block's | LVS pass; DRC 2 V1.S.2 markers (miss) | run 37, `signoff run` |
+| detailed routing | no marker | 0 markers after 7 passes | run 37 |
+| equivalence, netlist against the RTL | every register | pass | run 37, `signoff run` |
+| scan shift through every chain | every chain | 27 of 27 | run 37, `make measure-scan` |
+| no unknown control output after reset | none | 0 on the routed netlist | run 37, `make measure-fourstate` |
+| bench on the RTL and netlists | every run | pass on the RTL and both netlists (20 of 20) | run 37, `signoff run` |
+| coverage | 90% of lines and branches | pass, and at `EB_DEPTH` 12 | run 37, `signoff run` and `make depth12` |
+| hand-off views against the layout | own checks pass | six timing models within 2.5 ps, with the arcs of commit b62f83f | run 37, `make views-lib views-check-lib` |
 
 ## Release 1.0
 
@@ -121,6 +122,11 @@ failing test:
   core reset, and written with a blocking assignment (commits f75238b and
   9d62648), because an access whose response would have risen by the third
   core_clk edge after the pin fell waited for READY (review row R46).
+- cfg_clk is core_clk through a clock gate that passes every second pulse
+  (commit 0af0911), in place of the divider register. The gate's phase
+  keeps the divider's reset rules cycle for cycle. Every simulation of the
+  RTL and of the netlists then gives a cfg_clk register the value from
+  before an edge that both clocks share, as the chip does.
 
 ## Closed and open
 
@@ -146,7 +152,7 @@ Closed:
   sign-off run on `flags_merge`. Each was seen to fail on a broken copy.
 - All ten bench runs pass on the current RTL (`make bench`), and the
   reassembly sequence window cases and accesses across a core reset pass on
-  the RTL. `resets`,
+  the RTL and on both netlists (run 37). `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
   traffic, an access in the first cycle after each reset, the resets at
   their minimum length alone, together and overlapping from a random start
@@ -154,7 +160,7 @@ Closed:
   covers fragments, resets, AXI4-Lite accesses, sync errors and AGE_LIMIT
   after a long idle, as the planned branch gates need (`doc/verification.rst`).
 - The four-state check releases every reset together and then each alone,
-  and finds no unknown control output on run 18's routed netlist.
+  and finds no unknown control output on run 37's routed netlist.
 - The flow to GDS, the leakage recovery stage and the ECO stage. Leakage
   recovery swaps cells one flavour slower by slack on the routed database
   and keeps a swap only while setup, hold, slew and capacitance hold in both
@@ -185,17 +191,15 @@ Open (`signoff/pending` lists every miss with its figure):
   one-lane fault beside a marker pair or a lane reset on a skewed port can
   mix two fragments in one packet. The bench parts that show it run in
   `make test-misses`, outside CI. No repair is in the design.
-- The rule on accesses that finish before a core reset passes on the RTL
-  and fails on the netlists (run 36). The cause has not been found.
 - Reassembly: a start 17 to 23 frames ahead can be parked beside a parked
   frame of the same sequence number while the overrun bit is set, and a
   flow whose frames 1 to 15 never reach the block is not seen to jump
   (review rows R47 and R48). R49 and R50 are open as well.
-- core_clk skew is 92.8 ps against 80 ps at SS on run 36, and three data
-  pins in bonding are 0.9 ps over the slew limit.
-- Run 36 inserted 4,156 hold buffers at FF and 227 in shift at the clock
+- Two V1.S.2 markers at sign-off on run 37 (run 34 had two, run 36
+  none), with no router marker. No repair stage for them is written.
+- Run 37 inserted 4,691 hold buffers at FF and 302 in shift at the clock
   tree stage. Release 1.0 counted 9,591, mostly on lane inputs and SRAM
-  pins (`make measure-hold-buffers`); run 36's have not been counted by
+  pins (`make measure-hold-buffers`); run 37's have not been counted by
   cause.
 - The ECO found nothing to swap on run 18. A swap that is undone leaves the
   session's own timing wrong (-232.6 ps of setup read at FF with no cell
@@ -204,15 +208,15 @@ Open (`signoff/pending` lists every miss with its figure):
   by less than 3 core cycles since the port was last aligned. The
   specification states that condition; a skew of a full lane cycle leaves
   1 cycle of margin on lane 3 in the `lane_reset_phases` run.
-- Four mutants survive in the landing check at commit 1db1283, within the
-  bars (26 of 30 and 14 of 20): 11, a constant bit of the reassembly
-  window's "past the newest frame" compare, which needs a better sequence
-  window test; 13, the elastic buffer's lap guard stuck open, which acts
-  only when a lane writes a whole lap ahead of its copy of the read pointer;
-  22, `flags_merge` stuck at 1, which the `gates` run of `make test-branch`
-  kills; and 93, slot 47's dead flag stuck at 1, which changes no output
-  for legal inputs.
-- The RTL check passes with 102 of its 44,433 compare points resting on
+- Five mutants survive in run 37's sign-off, within the bars: 10, a
+  constant bit of the reassembly window's "past the newest frame" compare;
+  12, the elastic buffer's lap guard stuck open, which acts only when a
+  lane writes a whole lap ahead of its copy of the read pointer; 17, the
+  divider gate's scan enable stuck at 0, which changes no output because
+  scan mode selects the bypass input; 22, `flags_merge` stuck at 1, which
+  the `gates` run of `make test-branch` kills; and 93, slot 47's dead flag
+  stuck at 1, which changes no output for legal inputs.
+- The RTL check passes with 98 of its 44,606 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
   scan-enable endpoints unconstrained (with a false path) or crossings into
@@ -221,7 +225,7 @@ Open (`signoff/pending` lists every miss with its figure):
   8's database, where its detailed routing was stopped at 10% of the first
   pass.
 - The sign-off's DRC deck draws 75 of the die's 374 windows in a run; the
-  others have not been checked on run 18.
+  others have not been checked on run 37.
 
 `design.json` is generated by `scripts/design_json.py` from the RTL and bench
 folders.
@@ -231,7 +235,11 @@ folders.
 ### Since 1.0, not released
 - Reassembly sequence window with the newest placed frame and an overrun
   bit; the cfg_clk divider set high at the start of a core reset and
-  written with a blocking assignment (see RTL freeze and later changes).
+  written with a blocking assignment, replaced by a clock gate that passes
+  every second core_clk pulse (see RTL freeze and later changes).
+- ECO: the swap-only step also swaps the driver of each net over the slew
+  or capacitance limit one flavour faster while its hold slack stays above
+  the margin.
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
   port, the last two in `make test-misses`.
@@ -281,7 +289,7 @@ models outside CI, the Debian package `rumur`.
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, flavour swaps only unless `RSE_ECO_REROUTE=1`), in the flow variant `eco`, whose database is the one handed off |
 | `make grt-spef` | global-route parasitics at each hold corner, for judging the clock trees before detailed routing |
 | `make test-branch` | the branch gate runs on the RTL (`gates`, and `skew`, a listed miss) |
-| `make test-misses` | the bench parts of listed misses, outside CI: one-lane faults beside a marker pair, lane resets on a skewed port, and accesses that finish before a core reset |
+| `make test-misses` | the bench parts of listed misses, outside CI: one-lane faults beside a marker pair and lane resets on a skewed port |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make measure` and the `measure-*` targets | the project's own figures (`doc/measurements.rst`); `measure-idle-breakdown` splits idle power by clock role, domain and unit |
 | `make views` and `make views-check` | GDS, LEF, netlists, SPEF, SDC and a Liberty view of the ports for each mode and corner, in `build/views`, and their checks against the layout |
