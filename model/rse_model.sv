@@ -68,6 +68,9 @@ package rse_model;
     bit started;
     bit retired;
     bit jumped;
+    bit unsynced;
+    bit lost;
+    int newest = -1;
   endclass
 
   class rse_packet;
@@ -460,10 +463,28 @@ package rse_model;
 
     // a fragment offered on a port, with its fate
     static function void offer(rse_fragment fg, fate_t fate, string cause);
+      rse_flow fs;
       fg.offered = 1'b1;
       fg.fate = fate;
       fg.cause = cause;
       account(fg);
+      fs = flows[fg.frame.flow];
+      if (fate == FATE_DELIVER && fg.frame.seq > fs.newest) begin
+        fs.newest = fg.frame.seq;
+      end
+      case (cause)
+        "no_slot", "disabled": fs.lost = 1'b1;
+        "", "duplicate", "poison", "abort": fs.lost = 1'b0;
+        default: begin
+        end
+      endcase
+    endfunction
+
+    // every flow may have lost a fragment while headers are discarded
+    static function void lose_all();
+      for (int f = 0; f < FLOWS; f++) begin
+        flows[f].lost = 1'b1;
+      end
     endfunction
 
     // fragments on a port whose symbols met a window become uncertain
@@ -525,7 +546,15 @@ package rse_model;
       fs.current++;
       fs.next_index = 0;
       fs.started = 1'b0;
-      fs.jumped = 1'b0;
+      frame_ended(fs);
+    endfunction
+
+    // a frame end with no frame placed ahead ends a jump, and the record takes a new sequence
+    static function void frame_ended(rse_flow fs);
+      if (fs.jumped && fs.current > fs.newest) begin
+        fs.jumped = 1'b0;
+        fs.unsynced = 1'b1;
+      end
     endfunction
 
     // a record is open while part of its current frame went out or a fragment waits in it
@@ -545,32 +574,52 @@ package rse_model;
       return 1'b0;
     endfunction
 
-    // Fate of a fragment by the sequence window of its flow, from its frame's distance to the
-    // current frame. A copy or a late fragment up to eight frames behind is a duplicate, on
-    // an open or an idle record. A frame 1 to 7 ahead waits for the current one. A frame 8 to
-    // 15 ahead of an idle record is dropped. A frame 8 or more ahead of an open record is
-    // dropped, and so is every frame 8 or more ahead after it, until ageing abandons the
-    // current frame. Beyond these the record cannot tell a frame from one 16 apart, so the
-    // outcome is left open.
+    // Fate of a fragment by the sequence window of its flow, from its frame's distance d to the
+    // current frame and n to the newest frame placed, both modulo 16. A copy or a late fragment
+    // up to eight frames behind is a duplicate. A frame 1 to 7 ahead waits for the current
+    // one, and one 8 to 15 ahead is dropped. A start with d = 8 to 15 and n = 1 is a jump,
+    // and so is any start of an open flow that lost a fragment at admission before it. After
+    // a jump every fragment is dropped until a frame end leaves no frame placed ahead, and the
+    // next fragment then sets the sequence anew. Beyond these the record cannot tell a frame
+    // from one 16 apart, so the outcome is left open.
     static function fate_t window_fate(rse_fragment fg);
       rse_flow fs;
       int distance;
+      int ahead;
+      int past;
       fs = flows[fg.frame.flow];
       distance = fg.frame.seq - fs.current;
-      if (fg.duplicate || distance < 0) begin
-        return (distance >= -8) ? FATE_LOST : FATE_MAYBE;
+      if (fs.unsynced) begin
+        fs.unsynced = 1'b0;
+        if (fg.duplicate || distance < 0 || fg.index != 0) begin
+          fs.retired = 1'b1;
+          return FATE_MAYBE;
+        end
+        fs.current = fg.frame.seq;
+        fs.next_index = 0;
+        fs.started = 1'b0;
+        return FATE_DELIVER;
       end
-      if (distance >= 8 && (fs.jumped || flow_open(fs))) begin
+      if (fs.jumped) begin
+        return FATE_LOST;
+      end
+      if (fs.lost && flow_open(fs)) begin
         fs.jumped = 1'b1;
         return FATE_LOST;
       end
-      if (fs.jumped) begin
+      if (distance < -8 || distance >= 16) begin
         return FATE_MAYBE;
       end
-      if (distance >= 16) begin
-        return FATE_MAYBE;
+      ahead = (distance + 16) % 16;
+      past = (fg.frame.seq - ((fs.newest >= fs.current) ? fs.newest : fs.current - 1) + 16) % 16;
+      if (ahead >= 8 && past == 1) begin
+        fs.jumped = 1'b1;
+        return FATE_LOST;
       end
-      return (distance >= 8) ? FATE_LOST : FATE_DELIVER;
+      if (fg.duplicate || distance >= 8) begin
+        return FATE_LOST;
+      end
+      return (distance < 0) ? FATE_LOST : FATE_DELIVER;
     endfunction
 
     static function string describe(rse_fragment fg);
@@ -689,6 +738,7 @@ package rse_model;
               fs.current++;
               fs.next_index = 0;
               fs.started = 1'b0;
+              frame_ended(fs);
             end
             return;
           end

@@ -322,6 +322,9 @@ module rse_tb;
   task automatic write_enable(bit value);
     reg_write(REG_CTRL, {31'b0, value});
     model::enable = value;
+    if (!value) begin
+      model::lose_all();
+    end
   endtask
 
   function automatic logic [31:0] random_word(int ring_mask);
@@ -1275,6 +1278,275 @@ module rse_tb;
     expect_counter(EV_DROP_DUPLICATE, "late fragment of an abandoned frame");
   endtask
 
+  // A flow held open by a lost fragment, with frames 1 to 7 ahead parked, runs 23 frames on.
+  // From the jump on, the block takes no fragment that reaches it: not those of frames 17 to
+  // 23 ahead, which carry the sequence numbers of parked frames, nor fragment 1 of frame 20
+  // ahead, sent once ageing has made frame 4 ahead current without its own fragment 1. The
+  // frames parked before the jump come out in order.
+  task automatic overrun_case();
+    rse_frame open;
+    rse_frame later[$];
+    int lengths[$];
+    int flow;
+    int waited;
+    flow = fresh_flow();
+    start_flow(flow);
+    write_age(4);
+
+    // build the open frame and 23 frames on, with two fragments in frames 4 and 20 ahead
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    open = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+    model::offer(open.frags[1], FATE_LOST, "not_sent");
+    for (int k = 1; k <= 23; k++) begin
+      if (k == 4 || k == 20) begin
+        later.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+      end else begin
+        later.push_back(single_frame(flow, MIN_LENGTH));
+      end
+    end
+    model::offer(later[3].frags[1], FATE_LOST, "not_sent");
+
+    // send fragment 0 of every frame
+    send_in_window(open.frags[0], 0);
+    wait_out(open.frags[0], 2000);
+    foreach (later[k]) begin
+      send_in_window(later[k].frags[0], 0);
+    end
+    wait_port_quiet(0);
+    note($sformatf("flow %0d: frame %0d open without fragment 1, frames %0d to %0d sent", flow,
+                   open.seq, later[0].seq, later[22].seq));
+
+    // wait for ageing to make frame 4 ahead current
+    waited = 0;
+    while (!later[3].frags[0].out && waited < 4000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (!later[3].frags[0].out) begin
+      model::fail($sformatf("%0s, parked 4 frames ahead, not out %0d cycles after the last frame was sent",
+                     model::describe(later[3].frags[0]), waited));
+    end
+
+    // offer the fragment that frame 4 ahead lacks, from frame 20 ahead
+    send_in_window(later[19].frags[1], 0);
+    note($sformatf("flow %0d: fragment 1 of frame %0d sent while frame %0d waits for its own",
+                   flow, later[19].seq, later[3].seq));
+    drain(4000);
+    expect_counter(EV_DROP_DUPLICATE, "fragments of frames 8 to 23 ahead");
+    write_age(2);
+  endtask
+
+  // An idle record whose newest frame takes every sequence number in turn drops a copy of
+  // that frame and a copy of one 1 to 7 frames older, then takes the next frame. On an idle
+  // record no copy directly follows the newest frame, so neither copy may set the overrun bit.
+  task automatic idle_copies_case();
+    rse_frame frames[$];
+    int flow;
+    int back;
+    flow = fresh_flow();
+    start_flow(flow);
+    frames.push_back(model::flows[flow].frames[0]);
+    for (int k = 1; k <= 23; k++) begin
+      frames.push_back(single_frame(flow, MIN_LENGTH));
+      send_in_window(frames[k].frags[0], 0);
+      wait_out(frames[k].frags[0], 600);
+      send_in_window(traffic::copy_of(frames[k].frags[0]), 0);
+      back = 1 + k % 7;
+      if (back <= k) begin
+        send_in_window(traffic::copy_of(frames[k - back].frags[0]), 0);
+      end
+    end
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+    send_in_window(frames[24].frags[0], 0);
+    wait_out(frames[24].frags[0], 600);
+    note($sformatf("flow %0d: copies sent behind frames %0d to %0d", flow, frames[1].seq,
+                   frames[23].seq));
+    expect_counter(EV_DROP_DUPLICATE, "copies on an idle record");
+  endtask
+
+  // Sixteen open flows, whose newest frames take the 16 sequence numbers, each see a start 8
+  // frames ahead of the current one and 7 past the newest, which a copy from 8 frames back
+  // also is. It is dropped as a copy, the frame 2 ahead then parks, and both frames ahead
+  // go out once ageing has abandoned the open frame. The first frames of each flow are never
+  // sent, so its first header sets the sequence number.
+  task automatic jump_window_case();
+    rse_frame open[16];
+    rse_frame ahead[16];
+    rse_frame probe[16];
+    rse_frame jump[16];
+    rse_frame skipped;
+    int flows[16];
+    int lengths[$];
+    int waited;
+    bit all_out;
+    write_age(4);
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+
+    // open each flow on its first fragment, so that its newest frame will be j
+    for (int j = 0; j < 16; j++) begin
+      flows[j] = fresh_flow();
+      for (int k = 0; k < (j + 15) % 16; k++) begin
+        skipped = single_frame(flows[j], MIN_LENGTH);
+        model::offer(skipped.frags[0], FATE_LOST, "not_sent");
+      end
+      open[j] = traffic::frame_of(flows[j], traffic::random_layout(MIN_LENGTH), lengths);
+      model::offer(open[j].frags[1], FATE_LOST, "not_sent");
+      send_fragment(open[j].frags[0], j % 2);
+    end
+    for (int j = 0; j < 16; j++) begin
+      wait_out(open[j].frags[0], 2000);
+    end
+
+    // park frame 1 ahead, send frame 8 ahead, then frame 2 ahead
+    for (int j = 0; j < 16; j++) begin
+      ahead[j] = single_frame(flows[j], MIN_LENGTH);
+      probe[j] = single_frame(flows[j], MIN_LENGTH);
+      for (int k = 3; k < 8; k++) begin
+        skipped = single_frame(flows[j], MIN_LENGTH);
+        model::offer(skipped.frags[0], FATE_LOST, "not_sent");
+      end
+      jump[j] = single_frame(flows[j], MIN_LENGTH);
+      send_in_window(ahead[j].frags[0], j % 2);
+      send_in_window(jump[j].frags[0], j % 2);
+      send_in_window(probe[j].frags[0], j % 2);
+    end
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    note($sformatf("flows %0d to %0d: starts 7 past newest frames 0 to 15 sent", flows[0],
+                   flows[15]));
+
+    // wait for the frames parked 1 and 2 ahead
+    waited = 0;
+    all_out = 1'b0;
+    while (!all_out && waited < 4000) begin
+      core_cycles(16);
+      waited += 16;
+      all_out = 1'b1;
+      foreach (ahead[j]) begin
+        all_out &= ahead[j].frags[0].out && probe[j].frags[0].out;
+      end
+    end
+    foreach (ahead[j]) begin
+      if (!ahead[j].frags[0].out || !probe[j].frags[0].out) begin
+        model::fail($sformatf("%0s or the frame after it, parked, not out %0d cycles after the starts 8 ahead",
+                       model::describe(ahead[j].frags[0]), waited));
+      end
+    end
+    drain(2000);
+    expect_counter(EV_DROP_DUPLICATE, "starts 8 frames ahead and 7 past the newest frame");
+    write_age(2);
+  endtask
+
+  // a fragment whose header check is wrong, which the port drops before a marker pair
+  function automatic void send_bad_header(rse_fragment fg, int port);
+    logic [BEAT_BITS-1:0] header;
+    int bit_index;
+    header = fg.link_beats[0];
+    bit_index = HDR_CHECK_LSB + traffic::range(0, 7);
+    header[bit_index] = !header[bit_index];
+    fg.link_beats[0] = header;
+    send_fragment(fg, port, FATE_LOST, "bad_header");
+    needs_marker[port] = 1'b1;
+  endfunction
+
+  // A flow loses frame 1 and fragment 1 of frame 3, parks frames 2 to 8 and runs on to frame
+  // 23. Frame 9 follows the newest frame 8 ahead of the current one, so every fragment from
+  // there on is dropped, also fragment 1 of frame 19, which has the sequence number of the
+  // parked frame 3. Frame 3 ends in an error record and frames 4 to 8 go out whole.
+  task automatic overrun_wrap_case();
+    rse_frame frames[$];
+    int lengths[$];
+    int flow;
+    int waited;
+    realtime t_sent;
+    flow = fresh_flow();
+    start_flow(flow);
+    write_age(16);
+
+    // build frames 1 to 23, with two fragments in frames 3 and 19
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    frames.push_back(model::flows[flow].frames[0]);
+    for (int k = 1; k <= 23; k++) begin
+      if (k == 3 || k == 19) begin
+        frames.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+      end else begin
+        frames.push_back(single_frame(flow, MIN_LENGTH));
+      end
+    end
+
+    // send them back to back, frame 1 and fragment 1 of frame 3 with a wrong header check
+    t_sent = $realtime;
+    send_bad_header(frames[1].frags[0], 0);
+    for (int k = 2; k <= 23; k++) begin
+      foreach (frames[k].frags[i]) begin
+        if (k == 3 && i == 1) begin
+          send_bad_header(frames[k].frags[i], 0);
+        end else begin
+          send_in_window(frames[k].frags[i], 0);
+        end
+      end
+    end
+    wait_port_quiet(0);
+    note($sformatf("flow %0d: frames %0d to %0d sent without frame %0d, sequence %0d again at frame %0d",
+                   flow, frames[2].seq, frames[23].seq, frames[1].seq, frames[19].seq % 16,
+                   frames[19].seq));
+
+    // wait for ageing to close frames 1 and 3 and let frames 4 to 8 out
+    waited = 0;
+    while (!frames[8].frags[0].out && waited < 16000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    for (int k = 4; k <= 8; k++) begin
+      if (!frames[k].frags[0].out) begin
+        model::fail($sformatf("%0s, parked behind lost frames, not out %0d cycles after the last frame was sent",
+                       model::describe(frames[k].frags[0]), waited));
+      end
+    end
+    if (sink.error_end[flow] < t_sent) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, frames[3].seq));
+    end
+    drain(2000);
+    expect_counter(EV_DROP_DUPLICATE, "fragments of frames 9 to 23");
+    model::retire(flow);
+    write_age(2);
+  endtask
+
+  // A copy of frame 0 arrives while frame 2 waits for its last fragment and frames 3 to 9 are
+  // parked. The copy is a duplicate, the last fragment completes frame 2, and frames 3 to 9
+  // follow at once.
+  task automatic copy_beside_parked_case();
+    rse_frame frames[$];
+    int lengths[$];
+    int flow;
+    flow = fresh_flow();
+    start_flow(flow);
+    write_age(8);
+    frames.push_back(model::flows[flow].frames[0]);
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+    send_in_window(frames[1].frags[0], 0);
+    wait_out(frames[1].frags[0], 2000);
+
+    // send fragment 0 of frame 2, then frames 3 to 9
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    frames.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+    send_in_window(frames[2].frags[0], 0);
+    wait_out(frames[2].frags[0], 2000);
+    for (int k = 3; k <= 9; k++) begin
+      frames.push_back(single_frame(flow, MIN_LENGTH));
+      send_in_window(frames[k].frags[0], 0);
+    end
+
+    // send the copy, then the last fragment of frame 2
+    send_in_window(traffic::copy_of(frames[0].frags[0]), 0);
+    send_in_window(frames[2].frags[1], 0);
+    note($sformatf("flow %0d: copy of frame %0d sent while frames %0d to %0d are parked", flow,
+                   frames[0].seq, frames[3].seq, frames[9].seq));
+    wait_out(frames[9].frags[0], 1000);
+    expect_counter(EV_DROP_DUPLICATE, "copy of frame 0 beside parked frames");
+    write_age(2);
+  endtask
+
   // index 15 without the last flag can only be a copy
   task automatic last_index_case();
     rse_frame fr;
@@ -1874,11 +2146,30 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
-  // more fragments than slots while tready stays low
+  // More fragments than slots while tready stays low. One flow has frame 1 open when the
+  // slots run out, and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17 then
+  // has the sequence number of frame 1 and arrives long before ageing could close it. It
+  // must not complete frame 1, which ends in an error record once ageing is on again.
   task automatic exhaustion_case();
     rse_frame fr;
+    rse_frame open;
+    rse_frame later[$];
+    int lengths[$];
+    int flow;
     int sent;
+    int waited;
+    realtime t_sent;
     write_age(0);
+
+    // open frame 1 of one flow
+    flow = fresh_flow();
+    start_flow(flow);
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    open = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+    send_in_window(open.frags[0], 0);
+    wait_out(open.frags[0], 2000);
+
+    // fill every slot with frames of other flows
     sink.mode = sink.READY_LOW;
     sent = 0;
     while (sent < 96) begin
@@ -1893,6 +2184,14 @@ module rse_tb;
     end
     wait_port_quiet(0);
     wait_port_quiet(1);
+
+    // send the rest of frame 1 and frames 2 to 16, which find no slot
+    send_fragment(open.frags[1], 0, FATE_LOST, "no_slot");
+    for (int k = 2; k <= 16; k++) begin
+      later.push_back(single_frame(flow, MIN_LENGTH));
+      send_fragment(later[k - 2].frags[0], 0, FATE_LOST, "no_slot");
+    end
+    wait_port_quiet(0);
     core_cycles(3000);
     sink.mark();
     sink.mode = sink.READY_ALWAYS;
@@ -1903,14 +2202,34 @@ module rse_tb;
                      SLOTS));
     end
     note($sformatf("%0d of 96 fragments kept with tready low", sink.packets));
+
+    // send frame 17, then let ageing close frame 1
+    later.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+    send_in_window(later[15].frags[0], 0);
+    send_in_window(later[15].frags[1], 0);
+    wait_port_quiet(0);
+    note($sformatf("flow %0d: frames %0d to %0d lost for lack of a slot, frame %0d sent with sequence %0d",
+                   flow, open.seq, later[14].seq, later[15].seq, later[15].seq % 16));
+    core_cycles(200);
+    t_sent = $realtime;
     write_age(2);
+    waited = 0;
+    while (sink.error_end[flow] < t_sent && waited < 3000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (sink.error_end[flow] < t_sent) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, open.seq));
+    end
+    expect_counter(EV_DROP_DUPLICATE, "frame 17 after frames lost for lack of a slot");
+    model::retire(flow);
   endtask
 
   // faults on the links, lost fragments, overflow and exhaustion
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 90000.0;
     if (part_name != "" && part_name != "links" && part_name != "markers") begin
       model::fail($sformatf("unknown errors part %0s", part_name));
     end
@@ -1987,6 +2306,11 @@ module rse_tb;
       jump_ahead_case(77);
       late_copy_case(62);
       late_fragment_case(fresh_flow());
+      overrun_case();
+      idle_copies_case();
+      jump_window_case();
+      overrun_wrap_case();
+      copy_beside_parked_case();
       exhaustion_case();
 
       // discard fragments with ENABLE low
