@@ -20,6 +20,7 @@
     "rtl/rse_reasm_ageing.sv",
     "rtl/rse_reasm_first.sv",
     "rtl/rse_reasm_flow.sv",
+    "rtl/rse_reasm_lost.sv",
     "rtl/rse_reasm_release.sv",
     "rtl/rse_reasm_ring.sv",
     "rtl/rse_reasm_tags.sv",

@@ -111,6 +111,7 @@ module rse_reasm
   // keep the slot tags
   logic             fresh_valid;
   logic [5:0]       fresh_slot;
+  logic             fresh_lost;
   tag_command_t     command;
   logic             command_next_own;
   logic [5:0]       command_next_slot;
@@ -174,6 +175,19 @@ module rse_reasm
     .working             (tags_working)
   );
 
+  // flag flows that lost a fragment at admission
+  rse_reasm_lost u_lost (
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .scan_en    (scan_en),
+    .enable     (enable),
+    .ready      (ready),
+    .admitted   (alloc_valid),
+    .no_slot    (ev_no_slot),
+    .flow       (alloc_flow),
+    .fresh_lost (fresh_lost)
+  );
+
   // update the flow records
   logic        desc_read;
   logic [5:0]  desc_read_slot;
@@ -208,6 +222,7 @@ module rse_reasm
     .release_ready       (release_ready),
     .fresh_valid         (fresh_valid),
     .fresh_slot          (fresh_slot),
+    .fresh_lost          (fresh_lost),
     .issue_slot          (issue_slot),
     .issue_tag_flow      (issue_flow),
     .issue_tag_seq       (issue_seq),

@@ -15,6 +15,7 @@ module rse_reasm_flow
   input  logic [SLOTS-1:0] release_ready,
   input  logic             fresh_valid,
   input  logic [5:0]       fresh_slot,
+  input  logic             fresh_lost,
   output logic [5:0]       issue_slot,
   input  logic [7:0]       issue_tag_flow,
   input  logic [3:0]       issue_tag_seq,
@@ -82,6 +83,8 @@ module rse_reasm_flow
   logic        pick_valid;
   kind_t       pick_kind;
   logic [5:0]  pick_slot;
+  logic        pick_fresh;
+  logic        pick_lost;
 
   logic        update_valid;
   kind_t       update_kind;
@@ -91,6 +94,8 @@ module rse_reasm_flow
   logic [3:0]  update_index;
   logic        update_last;
   logic [5:0]  update_ring;
+  logic        update_fresh;
+  logic        update_lost;
   logic        update_forward;
   logic [7:0]  update_length;
   logic [3:0]  update_beats;
@@ -125,6 +130,7 @@ module rse_reasm_flow
   logic             port_free;
   logic             fresh_q;
   logic [5:0]       fresh_slot_q;
+  logic             fresh_lost_q;
 
   logic             next_pick_valid;
   kind_t            next_pick_kind;
@@ -214,9 +220,12 @@ module rse_reasm_flow
   always_ff @(posedge core_clk) begin
     if (fresh_valid) begin
       fresh_slot_q <= fresh_slot;
+      fresh_lost_q <= fresh_lost;
     end
     pick_kind <= next_pick_kind;
     pick_slot <= next_pick_slot;
+    pick_fresh <= fresh_taken;
+    pick_lost <= fresh_lost_q;
   end
 
   // Issue. A picked slot keeps the access it was picked for, except a drop
@@ -288,6 +297,8 @@ module rse_reasm_flow
     update_index <= issue_tag_index;
     update_last <= issue_tag_last;
     update_ring <= issue_tag_ring;
+    update_fresh <= pick_fresh;
+    update_lost <= pick_lost;
     update_forward <= update_valid && (update_flow == issue_flow);
     update_length <= desc_rdata[7:0];
     update_beats <= desc_rdata[11:8];
@@ -310,6 +321,8 @@ module rse_reasm_flow
     .index          (update_index),
     .last           (update_last),
     .ring           (update_ring),
+    .fresh          (update_fresh),
+    .lost           (update_lost),
     .now            (now),
     .expired_mask   (expired_mask),
     .record         (record),

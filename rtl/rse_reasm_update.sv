@@ -8,6 +8,8 @@ module rse_reasm_update
   input  logic [3:0]   index,
   input  logic         last,
   input  logic [5:0]   ring,
+  input  logic         fresh,
+  input  logic         lost,
   input  logic [3:0]   now,
   input  logic [15:0]  expired_mask,
   input  flow_record_t record,
@@ -25,7 +27,6 @@ module rse_reasm_update
   logic [15:0] next_mask;
   logic [15:0] park_mask;
   logic [15:0] far_mask;
-  logic [15:0] beyond_mask;
   logic [15:0] newer_mask;
   logic [3:0]  ahead;
   logic        malformed;
@@ -38,7 +39,6 @@ module rse_reasm_update
       next_mask[e] = (ahead == 4'(NEXT_AHEAD));
       park_mask[e] = (ahead > 4'(NEXT_AHEAD)) && (ahead <= 4'(PARK_AHEAD));
       far_mask[e] = (ahead > 4'(PARK_AHEAD));
-      beyond_mask[e] = (ahead != 4'd0) && (ahead <= 4'(PARK_AHEAD));
       newer_mask[e] = (ahead != 4'd0) && (ahead <= 4'(NEWEST_AHEAD));
     end
   end
@@ -50,9 +50,12 @@ module rse_reasm_update
   logic next_hit;
   logic park_hit;
   logic far;
-  logic beyond;
+  logic after_newest;
   logic newer;
   logic jump;
+  logic lost_open;
+  logic refuse;
+  logic window_clear;
   logic place_newest;
   logic empty;
   logic bit_set;
@@ -66,7 +69,7 @@ module rse_reasm_update
   assign next_hit = next_mask[record.exp_seq];
   assign park_hit = park_mask[record.exp_seq];
   assign far = far_mask[record.exp_seq];
-  assign beyond = beyond_mask[record.newest];
+  assign after_newest = next_mask[record.newest];
   assign newer = newer_mask[record.newest];
   assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && (record.next == 16'd0) && !record.parked;
   assign bit_set = |(record.current & index_mask);
@@ -77,15 +80,29 @@ module rse_reasm_update
   assign expired = expired_mask[record.stamp];
   assign pending_before = record.synced && !empty;
 
-  // A start 8 to 15 frames ahead that is also 1 to 7 frames past the newest
-  // placed frame shows that the sender has run past the window. A copy is
-  // never past the newest frame, so it never sets the overrun bit.
-  assign jump = far && beyond;
+  // A start 8 to 15 frames ahead is a run past the window only when it
+  // directly follows the newest placed frame. A copy from exactly eight
+  // frames back, while the frame seven ahead is placed, looks the same and
+  // is taken for a run.
+  assign jump = far && after_newest;
+
+  // A fresh start of an open record after a fragment of its flow was lost
+  // at admission cannot be placed safely, because the sender may have moved
+  // on by any number of frames.
+  assign lost_open = fresh && lost && pending_before;
+
+  // Refuse every fresh start while overrun is set. Restarts of parked
+  // fragments are still placed, so that the parked frames go out.
+  assign refuse = fresh && (record.overrun || lost_open);
+
+  // A frame end that leaves nothing parked ends the overrun. The record
+  // stays synced, so that a late fragment of a closed frame is still seen
+  // as one.
+  assign window_clear = (record.next == 16'd0) && !record.parked;
 
   // Move the newest frame on without waiting for the verdict. A start that
-  // is newer and within the window is always placed, so the result is the
-  // same and the path stays short.
-  assign place_newest = !record.synced || (newer && !far && !record.overrun);
+  // is newer and within the window is placed unless it is refused.
+  assign place_newest = !record.synced || (newer && !far && !record.overrun && !lost_open);
 
   // classify a start against the sequence window
   always_comb begin
@@ -93,7 +110,7 @@ module rse_reasm_update
       verdict = VERDICT_DUPLICATE;
     end else if (!record.synced) begin
       verdict = VERDICT_RESYNC;
-    end else if (record.overrun && (same_seq || beyond)) begin
+    end else if (refuse) begin
       verdict = VERDICT_DUPLICATE;
     end else if (same_seq) begin
       verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
@@ -116,9 +133,9 @@ module rse_reasm_update
     pending_after = pending_before;
     case (kind)
       KIND_START: begin
+        next_record.overrun = record.synced && (record.overrun || lost_open || (jump && !malformed));
         if (!malformed) begin
           next_record.newest = place_newest ? seq : record.newest;
-          next_record.overrun = record.synced && (record.overrun || jump);
         end
         case (verdict)
           VERDICT_RESYNC: begin
@@ -161,7 +178,7 @@ module rse_reasm_update
           next_record.current = record.next;
           next_record.next = '0;
           next_record.parked = 1'b0;
-          next_record.overrun = 1'b0;
+          next_record.overrun = record.overrun && !window_clear;
           next_record.ring = '0;
           pending_after = (record.next != 16'd0);
         end else begin
@@ -178,7 +195,7 @@ module rse_reasm_update
           next_record.current = record.next;
           next_record.next = '0;
           next_record.parked = 1'b0;
-          next_record.overrun = 1'b0;
+          next_record.overrun = record.overrun && !window_clear;
           next_record.ring = '0;
           next_record.stamp = now;
           pending_after = (record.next != 16'd0);
