@@ -68,7 +68,6 @@ package rse_model;
     bit started;
     bit retired;
     bit jumped;
-    bit unsynced;
     bit lost;
     int newest = -1;
   endclass
@@ -549,11 +548,10 @@ package rse_model;
       frame_ended(fs);
     endfunction
 
-    // a frame end with no frame placed ahead ends a jump, and the record takes a new sequence
+    // a frame end with no frame placed ahead ends a jump
     static function void frame_ended(rse_flow fs);
-      if (fs.jumped && fs.current > fs.newest) begin
+      if (fs.current > fs.newest) begin
         fs.jumped = 1'b0;
-        fs.unsynced = 1'b1;
       end
     endfunction
 
@@ -579,9 +577,8 @@ package rse_model;
     // up to eight frames behind is a duplicate. A frame 1 to 7 ahead waits for the current
     // one, and one 8 to 15 ahead is dropped. A start with d = 8 to 15 and n = 1 is a jump,
     // and so is any start of an open flow that lost a fragment at admission before it. After
-    // a jump every fragment is dropped until a frame end leaves no frame placed ahead, and the
-    // next fragment then sets the sequence anew. Beyond these the record cannot tell a frame
-    // from one 16 apart, so the outcome is left open.
+    // a jump every fragment is dropped until a frame end leaves no frame placed ahead. Beyond
+    // these the record cannot tell a frame from one 16 apart, so the outcome is left open.
     static function fate_t window_fate(rse_fragment fg);
       rse_flow fs;
       int distance;
@@ -589,17 +586,6 @@ package rse_model;
       int past;
       fs = flows[fg.frame.flow];
       distance = fg.frame.seq - fs.current;
-      if (fs.unsynced) begin
-        fs.unsynced = 1'b0;
-        if (fg.duplicate || distance < 0 || fg.index != 0) begin
-          fs.retired = 1'b1;
-          return FATE_MAYBE;
-        end
-        fs.current = fg.frame.seq;
-        fs.next_index = 0;
-        fs.started = 1'b0;
-        return FATE_DELIVER;
-      end
       if (fs.jumped) begin
         return FATE_LOST;
       end

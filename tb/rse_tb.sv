@@ -1547,6 +1547,58 @@ module rse_tb;
     write_age(2);
   endtask
 
+  // Frame 1 waits for fragment 0 and frame 2 is parked when ENABLE goes low and high again,
+  // so fragment 1 of frame 2 sets overrun. Once ageing has closed both frames the overrun
+  // ends, and fragment 0 of frame 1 then arrives late. It must be dropped, and frame 3
+  // must be taken at once.
+  task automatic late_after_overrun_case();
+    rse_frame frames[$];
+    int lengths[$];
+    int flow;
+    int waited;
+    realtime t_sent;
+    flow = fresh_flow();
+    start_flow(flow);
+    write_age(8);
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    frames.push_back(model::flows[flow].frames[0]);
+    for (int k = 1; k <= 2; k++) begin
+      frames.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+    end
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+
+    // hold frame 1 open and park frame 2, then discard headers for a moment
+    frames[1].frags[0].fate = FATE_LOST;
+    send_in_window(frames[1].frags[1], 0);
+    send_in_window(frames[2].frags[0], 0);
+    wait_port_quiet(0);
+    core_cycles(50);
+    write_enable(1'b0);
+    write_enable(1'b1);
+    t_sent = $realtime;
+    send_in_window(frames[2].frags[1], 0);
+
+    // wait for ageing to close frame 1 and frame 2
+    waited = 0;
+    while (sink.error_end[flow] < t_sent && waited < 12000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (sink.error_end[flow] < t_sent) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, frames[2].seq));
+    end
+
+    // send the late fragment, then frame 3
+    send_in_window(frames[1].frags[0], 0);
+    send_in_window(frames[3].frags[0], 0);
+    note($sformatf("flow %0d: fragment 0 of frame %0d sent after an overrun ended, then frame %0d",
+                   flow, frames[1].seq, frames[3].seq));
+    wait_out(frames[3].frags[0], 600);
+    expect_counter(EV_DROP_DUPLICATE, "late fragment after an overrun");
+    model::retire(flow);
+    write_age(2);
+  endtask
+
   // index 15 without the last flag can only be a copy
   task automatic last_index_case();
     rse_frame fr;
@@ -2311,6 +2363,7 @@ module rse_tb;
       jump_window_case();
       overrun_wrap_case();
       copy_beside_parked_case();
+      late_after_overrun_case();
       exhaustion_case();
 
       // discard fragments with ENABLE low
