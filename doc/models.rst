@@ -26,10 +26,10 @@ target              what it runs                            deadlock check
 ``messages``        message model at full size              no state without a move
 ``messages-live``   message model with two frames a flow    every state can drain
 ``pipeline``        pipeline model                          slots drain within 48 cycles
-``broken``          both broken variants, which must fail   as in their model
+``broken``          the broken variants, which must fail    as in their model
 ==================  ======================================  ============================
 
-Use ``make -k broken`` to see both variants fail.
+Use ``make -k broken`` to see every variant fail.
 
 Message model
 -------------
@@ -44,7 +44,8 @@ any order. Each run allows one fault, chosen by the checker: a lost fragment
 (also a whole frame lost from its first fragment), a copy of a fragment of
 one of the two newest frames, a poisoned last beat, or an abort beat at any
 point after the header. A header that finds no free slot is a further loss
-that needs no fault.
+that needs no fault, and it sets the lost flag of the flow, which the next
+admitted header of the flow takes to its fresh start.
 
 The ring lookup answers every index-0 header in order, at any later time,
 with the number of the fragment's frame, so that a ring of the wrong frame is
@@ -67,9 +68,11 @@ The model checks these properties:
   frame exactly, every parked tag is known to its flow, and a live tag is the
   head exactly when it holds the expected fragment.
 * The newest frame of the record is at most one frame behind the current
-  frame and inside the parking window, and the flow never overruns, so no
-  copy sets the overrun bit.
+  frame and inside the parking window, and the overrun bit is set only on a
+  run in which a header found no free slot, so no copy sets it.
 * On a run without a fault, ageing or lost header, every frame is delivered.
+* A fresh start that carries the lost flag to an open record, and a record
+  with the overrun bit set, are reached (cover properties).
 * No state is left without a move except the quiet link at the end
   (``messages``), and from every state all slots can drain
   (``messages-live``).
@@ -109,7 +112,9 @@ The model checks these properties:
 * A picked start or release still has its slot at the issue.
 * Once the link is quiet, every slot is free within 48 cycles.
 
-The cover properties show that the model reaches the case of design review
+The pipeline model carries the fresh-start and lost-flag bits of each
+access to the update, as the RTL does. The cover properties show that the
+model reaches the case of design review
 R2 (fragment 1 starts first and is still open when fragment 0 is released),
 the case of R9 (fragment 1 reads the record after fragment 0 ended but before
 its ring), forwarding, a parked fragment of the next frame going live at the end of
@@ -118,26 +123,30 @@ its predecessor, and an error record.
 Results
 -------
 
-The figures are from ``make model`` on 2 threads, with the ``newest`` and
-``overrun`` fields of the record in both models, at commit 0e1015b.
-The broken variants were run on the same models.
+The figures are from ``make model`` and ``make -k broken`` on 4 threads,
+with the lost flags and the overrun rules of *Reassembly*, Start access, in
+both models.
 
 =================  ==========  ==========  =======
 model              states      rules       time
 =================  ==========  ==========  =======
-messages           10,408,429  43,302,469  184 s
-messages-live      205,370     732,579     6 s
-pipeline           1,598,558   19,883,503  167 s
+messages           15,724,890  64,875,956  147 s
+messages-live      221,847     782,941     5 s
+pipeline           1,621,723   19,991,381  87 s
 =================  ==========  ==========  =======
 
-======================  =====================================================  ==========
+======================  =====================================================  ==========================
 broken variant          change                                                 result
-======================  =====================================================  ==========
-``broken-messages``     a dropped first fragment frees its slot before its     fails after 741 states:
-                        ring arrives                                           a queued ring belongs to a held slot
-``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 115 states:
-                        instead of the one in the update stage                 the update stage reads a stale record
-======================  =====================================================  ==========
+======================  =====================================================  ==========================
+``broken-messages``     a dropped first fragment frees its slot before its     fails after 348 states:
+                        ring arrives                                           a queued ring belongs to a
+                                                                               held slot
+``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 991 states:
+                        instead of the one in the update stage                 the update stage reads a
+                                                                               stale record
+``broken-overrun``      the frame end that ends an overrun also clears         fails after 479,164 states:
+                        ``synced``                                             a frame starts out of order
+======================  =====================================================  ==========================
 
 What the models leave out
 -------------------------
@@ -145,13 +154,18 @@ What the models leave out
 The message model has one flow, so slots are contended only by the frames of
 that flow and by its copies. It has at most two fragments a frame, does not
 jump more than one frame ahead, and does not count events. Its sender never
-runs past the window, so a record with the overrun bit set is not explored.
+runs past the window, so the overrun bit is set only through the lost flag,
+and a start right after a newest frame at the far end of the window is not
+explored. Headers discarded while ENABLE is low are not modelled, since
+they set the same flags as a header that finds no slot.
 Its accesses are atomic, and ageing has no time. The full-size run checks for
 states without a move, and the search for states that cannot drain is made
 with two frames a flow, because with three it does not end in five minutes.
 
 The pipeline model has no copies, poison or losses, and one abort at most.
-Its flows stay inside the window, so the overrun bit is never set. It lets
+Its flows stay inside the window. With four fragments and three slots, a
+header that finds no slot is the last header of its flow, so the lost flag
+never reaches a start and the overrun bit is never set. It lets
 only one release or ageing access be in flight at a time, where the RTL keeps
 four places in the release queue. It writes the tag of a header in the header
 cycle, where the RTL writes it one cycle later together with the end of a
@@ -185,6 +199,14 @@ first, so the sender is assumed to start a flow with one frame alone.
 
 A dropped first fragment keeps its slot until its ring has arrived, which
 the broken message variant shows to be needed.
+
+An overrun ends at a frame end that leaves nothing parked, and the record
+stays synced. A version that also cleared ``synced`` there, so that the
+next fresh start would set the sequence anew, failed in the message model:
+ageing abandoned frame 1, which waited for fragment 0, and then frame 2,
+and fragment 0 of frame 1 arrived after that. It set the sequence and went
+out after frame 2. The record now stays idle at the frame after the last
+one it closed, where such a fragment is a duplicate.
 
 One forwarding source is enough. With one RAM port and the write two cycles
 after the read, only the access in the update stage can still have a write

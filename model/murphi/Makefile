@@ -23,7 +23,7 @@ define verify
 	  echo "model $(1): PASS"
 endef
 
-.PHONY: model messages messages-live pipeline broken broken-messages broken-pipeline clean
+.PHONY: model messages messages-live pipeline broken broken-messages broken-pipeline broken-overrun clean
 
 model: messages messages-live pipeline
 
@@ -48,9 +48,10 @@ pipeline: | $(BUILD)
 	$(RUMUR) --deadlock-detection off --output $(BUILD)/pipeline.c $(BUILD)/pipeline.m
 	$(call verify,pipeline)
 
-# Deliberately broken variants. Both must fail: the first frees a dropped
-# slot before its ring arrives, the second forwards from the oldest access.
-broken: broken-messages broken-pipeline
+# Deliberately broken variants. Each must fail: the first frees a dropped
+# slot before its ring arrives, the second forwards from the oldest access,
+# the third clears synced where an overrun ends.
+broken: broken-messages broken-pipeline broken-overrun
 
 broken-messages: | $(BUILD)
 	sed '/^-- no deadlock/,/^$$/d; s/tag\[s\]\.state = T_DEAD & tag\[s\]\.ended & (tag\[s\]\.fragment\.index != 0 | tag\[s\]\.ring_valid)/tag[s].state = T_DEAD \& tag[s].ended/' reasm_messages.m > $(BUILD)/broken-messages.m
@@ -63,6 +64,12 @@ broken-pipeline: | $(BUILD)
 	grep -q 'a\.forward := command\.valid' $(BUILD)/broken-pipeline.m || { echo "broken-pipeline: the change did not apply"; exit 1; }
 	$(RUMUR) --deadlock-detection off --output $(BUILD)/broken-pipeline.c $(BUILD)/broken-pipeline.m
 	$(call verify,broken-pipeline)
+
+broken-overrun: | $(BUILD)
+	sed '/^-- no deadlock/,/^$$/d; s/^\( *\)if !any_bit(r\.next) & !r\.parked then$$/\1if r.overrun \& !any_bit(r.next) \& !r.parked then r.synced := false; endif;\n&/' reasm_messages.m > $(BUILD)/broken-overrun.m
+	test $$(grep -c 'then r\.synced := false; endif;' $(BUILD)/broken-overrun.m) -eq 2 || { echo "broken-overrun: the change did not apply"; exit 1; }
+	$(RUMUR) --deadlock-detection stuck --output $(BUILD)/broken-overrun.c $(BUILD)/broken-overrun.m
+	$(call verify,broken-overrun)
 
 clean:
 	rm -rf $(BUILD)

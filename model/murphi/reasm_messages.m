@@ -36,6 +36,7 @@ type
   tag_t: record
     state: tag_state_t;
     fresh: boolean;
+    lost: boolean;
     fragment: fragment_t;
     seq: seq_t;
     head: boolean;
@@ -104,6 +105,7 @@ var
   sent: array[flow_t] of array[frame_t] of array[index_t] of send_t;
   fault_left: 0..1;
   lossy: boolean;
+  lost: array[flow_t] of boolean;
   observer: array[flow_t] of observer_t;
 
 -- sequence helpers
@@ -208,6 +210,7 @@ begin
       context[p].slot := s;
       tag[s].state := T_NEW;
       tag[s].fresh := true;
+      tag[s].lost := lost[f];
       tag[s].fragment := context[p].fragment;
       tag[s].seq := seq_of(frame);
       tag[s].head := false;
@@ -220,9 +223,12 @@ begin
       tag[s].read := false;
     endif;
   end;
-  if !found then
+  if found then
+    lost[f] := false;
+  else
     context[p].admitted := false;
     lossy := true;
+    lost[f] := true;
   endif;
 
   -- queue for the ring of an index-0 fragment
@@ -279,6 +285,11 @@ begin
   i := tag[s].fragment.index;
   alias r: flow_record[f] do
 
+    -- a fresh start after a header of its flow found no slot stops an open record
+    if tag[s].fresh & tag[s].lost & record_pending(f) then
+      r.overrun := true;
+    endif;
+
     -- classify against the sequence window
     if i = FRAGS - 1 & !tag[s].fragment.last then
       verdict := V_DUPLICATE;
@@ -287,7 +298,7 @@ begin
     else
       d := distance(seq, r.exp_seq);
       n := distance(seq, r.newest);
-      if r.overrun & (d = 0 | (n != 0 & n < SEQ / 2)) then
+      if tag[s].fresh & r.overrun then
         verdict := V_DUPLICATE;
       elsif d = 0 then
         verdict := V_CURRENT;
@@ -298,8 +309,8 @@ begin
         endif;
       else
         verdict := V_DUPLICATE;
-        -- past the newest frame, so the sender has run past the window
-        if n != 0 & n < SEQ / 2 then
+        -- right after the newest frame, so the sender has run past the window
+        if n = 1 then
           r.overrun := true;
         endif;
       endif;
@@ -310,6 +321,7 @@ begin
 
     -- update the record and the tag
     tag[s].fresh := false;
+    tag[s].lost := false;
     switch verdict
     case V_DUPLICATE:
       tag[s].state := T_DEAD;
@@ -382,6 +394,10 @@ begin
     assert r.synced & r.exp_seq = seq & r.exp_index = i "released fragment is not the expected one";
     assert r.current[i] "released fragment has no fragment bit";
     if tag[s].fragment.last then
+      -- a frame end that leaves nothing parked ends an overrun
+      if !any_bit(r.next) & !r.parked then
+        r.overrun := false;
+      endif;
       r.exp_seq := seq_plus_one(seq);
       r.exp_index := 0;
       for k: index_t do
@@ -389,7 +405,6 @@ begin
         r.next[k] := false;
       end;
       r.parked := false;
-      r.overrun := false;
       undefine r.ring;
     else
       r.exp_index := i + 1;
@@ -427,6 +442,9 @@ begin
       release_queue[release_count].ring := r.ring;
       release_count := release_count + 1;
     endif;
+    if !any_bit(r.next) & !r.parked then
+      r.overrun := false;
+    endif;
     r.exp_seq := seq_plus_one(seq);
     r.exp_index := 0;
     for k: index_t do
@@ -434,7 +452,6 @@ begin
       r.next[k] := false;
     end;
     r.parked := false;
-    r.overrun := false;
     undefine r.ring;
   end;
   lossy := true;
@@ -499,6 +516,7 @@ begin
     undefine flow_record[f].newest;
     flow_record[f].overrun := false;
     undefine flow_record[f].ring;
+    lost[f] := false;
     started[f] := 0;
     for frame: frame_t do
       frame_length[f][frame] := 0;
@@ -752,11 +770,12 @@ invariant "fragment bits match live tags"
   end end;
 
 -- The sender keeps two frames in flight and copies only those, so the
--- newest frame stays in the window and the flow never overruns.
-invariant "the newest frame is in the window and the flow never overruns"
+-- newest frame stays in the window, and only a header that found no slot
+-- can make the flow overrun.
+invariant "the newest frame is in the window and only a lost header sets overrun"
   forall f: flow_t do
     flow_record[f].synced ->
-      (!flow_record[f].overrun
+      ((!flow_record[f].overrun | lossy)
        & (distance(flow_record[f].newest, flow_record[f].exp_seq) < SEQ / 2
           | distance(flow_record[f].newest, flow_record[f].exp_seq) = SEQ - 1))
   end;
@@ -842,3 +861,11 @@ cover "a header finds no free slot"
 
 cover "a parked fragment is started again"
   exists s: slot_t do tag[s].state = T_NEW & !tag[s].fresh end;
+
+cover "a fresh start after a header that found no slot meets an open record"
+  exists s: slot_t do
+    tag[s].state = T_NEW & tag[s].fresh & tag[s].lost & record_pending(tag[s].fragment.flow)
+  end;
+
+cover "the overrun bit is set"
+  exists f: flow_t do flow_record[f].overrun end;

@@ -45,6 +45,7 @@ type
   tag_t: record
     state: tag_state_t;
     fresh: boolean;
+    lost: boolean;
     entry: entry_t;
     head: boolean;
     ended: boolean;
@@ -62,6 +63,8 @@ type
     entry: entry_t;
     expired: boolean;
     forward: boolean;
+    fresh: boolean;
+    lost: boolean;
   end;
 
   pick_t: record
@@ -70,6 +73,7 @@ type
     slot: slot_t;
     flow: flow_t;
     expired: boolean;
+    fresh: boolean;
   end;
 
   -- write-back register, written to the RAM in the cycle after the update
@@ -130,6 +134,7 @@ var
   release: release_entry_t;
   release_full: boolean;
   sent: array[entry_t] of boolean;
+  lost: array[flow_t] of boolean;
   gap: gap_t;
   abort_left: 0..1;
   scan: flow_t;
@@ -179,10 +184,13 @@ end;
 
 -- record update of one access, shared by the pipeline and the reference
 procedure update_record(var r: record_t; var c: command_t; kind: kind_t; slot: slot_t; e: entry_t;
-                        f: flow_t; expired: boolean; tag_ring: ring_t);
+                        f: flow_t; expired: boolean; tag_ring: ring_t; fresh: boolean;
+                        tag_lost: boolean);
 var d: seq_t;
     n: seq_t;
     i: index_t;
+    lost_open: boolean;
+    window_clear: boolean;
 begin
   c.valid := true;
   c.kind := kind;
@@ -199,14 +207,19 @@ begin
   i := entry_index(e);
   d := distance(entry_seq(e), r.exp_seq);
   n := distance(entry_seq(e), r.newest);
+  lost_open := fresh & tag_lost & record_pending(r);
+  window_clear := !r.next[0] & !r.next[1] & !r.parked;
 
   switch kind
   case K_START:
+    if lost_open then
+      r.overrun := true;
+    endif;
     if i = FRAGS - 1 & !entry_last(e) then
       c.verdict := V_DUPLICATE;
     elsif !r.synced then
       c.verdict := V_RESYNC;
-    elsif r.overrun & (d = 0 | (n != 0 & n < SEQ / 2)) then
+    elsif fresh & r.overrun then
       c.verdict := V_DUPLICATE;
     elsif d = 0 then
       c.verdict := V_CURRENT;
@@ -217,7 +230,7 @@ begin
       endif;
     else
       c.verdict := V_DUPLICATE;
-      if n != 0 & n < SEQ / 2 then
+      if n = 1 then
         r.overrun := true;
       endif;
     endif;
@@ -270,7 +283,7 @@ begin
         r.next[k] := false;
       end;
       r.parked := false;
-      r.overrun := false;
+      r.overrun := r.overrun & !window_clear;
       r.ring := 0;
     else
       r.exp_index := i + 1;
@@ -293,7 +306,7 @@ begin
         r.next[k] := false;
       end;
       r.parked := false;
-      r.overrun := false;
+      r.overrun := r.overrun & !window_clear;
       r.ring := 0;
     endif;
   endswitch;
@@ -345,6 +358,7 @@ begin
       found := true;
       a.kind := K_START;
       a.slot := s;
+      a.fresh := true;
     endif;
   end;
   for s: slot_t do
@@ -366,6 +380,9 @@ begin
   end;
   if found then
     a.valid := true;
+    if a.kind != K_START | !tag[a.slot].fresh then
+      a.fresh := false;
+    endif;
   elsif ageing & release_room() then
     a.valid := true;
     a.kind := K_AGE;
@@ -385,12 +402,16 @@ begin
     a.valid := true;
     a.kind := pick.kind;
     a.expired := false;
+    a.fresh := false;
+    a.lost := false;
     if pick.kind = K_AGE then
       a.flow := pick.flow;
       a.expired := pick.expired;
       a.slot := 0;
       a.entry := 0;
     else
+      a.fresh := pick.fresh;
+      a.lost := pick.fresh & tag[pick.slot].lost;
       assert pick.kind != K_START | start_ready(pick.slot) "a picked start lost its slot before the issue";
       assert pick.kind != K_RELEASE | release_ready(pick.slot) "a picked release lost its slot before the issue";
       a.slot := pick.slot;
@@ -420,6 +441,7 @@ begin
     ram[f].overrun := false;
     ram[f].ring := 0;
     reference[f] := ram[f];
+    lost[f] := false;
   end;
   undefine ram_out;
   undefine pick;
@@ -528,9 +550,9 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
       endif;
       assert data = reference[update.flow] "update stage read a stale record";
       update_record(data, next_command, update.kind, update.slot, update.entry, update.flow,
-                    update.expired, tag[update.slot].ring);
+                    update.expired, tag[update.slot].ring, update.fresh, update.lost);
       update_record(reference[update.flow], check, update.kind, update.slot, update.entry,
-                    update.flow, update.expired, tag[update.slot].ring);
+                    update.flow, update.expired, tag[update.slot].ring, update.fresh, update.lost);
       next_writeback.valid := true;
       next_writeback.flow := update.flow;
       next_writeback.data := data;
@@ -554,6 +576,7 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
           endif;
         endswitch;
         next_tag[command.slot].fresh := false;
+        next_tag[command.slot].lost := false;
       case K_DROP:
         if tag[command.slot].state = T_LIVE then
           next_tag[command.slot].state := T_DEAD;
@@ -678,6 +701,7 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
           context[p].slot := q;
           next_tag[q].state := T_NEW;
           next_tag[q].fresh := true;
+          next_tag[q].lost := lost[entry_flow(header)];
           next_tag[q].entry := header;
           next_tag[q].head := false;
           next_tag[q].ended := false;
@@ -686,8 +710,11 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
           undefine next_tag[q].ring;
         endif;
       end;
-      if !found then
+      if found then
+        lost[entry_flow(header)] := false;
+      else
         context[p].admitted := false;
+        lost[entry_flow(header)] := true;
       endif;
       if entry_index(header) = 0 then
         ring_queue[ring_count].discard := !found;
