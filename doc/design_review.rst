@@ -648,22 +648,25 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - A flow open on a lost fragment whose next starts reach the block only
        16 frames on (frames 1 to 15 lost, discarded with ENABLE low or
        refused for want of a slot): the start at distance 0 is taken as the
-       current frame, because a jump is seen only through a start 8 to 15
-       ahead that is also past the newest placed frame.
+       current frame, because a header that makes no access leaves no trace
+       in the record.
      - high
-     - None in the RTL, because 4-bit sequence numbers cannot tell that
-       case from a copy. The Reassembly Limits state when a jump is seen.
-     - none
+     - Each flow has a lost flag, set for the flow of a header that finds no
+       slot and for every flow while headers are discarded, and read and
+       cleared by the next admitted header of the flow. A fresh start that
+       carries the flag to an open record is dropped and sets overrun.
+     - ``errors``, frames lost for lack of a slot with tready low
    * - R48
      - A flow with frames 1 to 7 parked that runs 16 or more frames ahead:
        while the overrun bit is set, a start 17 to 23 frames ahead has the
        sequence number of a parked frame and is parked beside it, and after
        ageing a start 20 ahead can complete parked frame 4.
      - high
-     - Open. The proposed fix takes only restarts of parked slots while the
-       bit is set and keeps it until the expected sequence has passed the
-       newest placed frame.
-     - none
+     - While the bit is set, every fresh start is dropped and only restarts
+       of parked slots are placed. The bit is kept until a frame end leaves
+       nothing parked, and the record is then idle at the frame after it.
+     - ``errors``, a run past the window beside parked frames and a
+       fragment 20 frames ahead after ageing
    * - R49
      - A core-side read offered as ``core_rst_n`` falls: ``s_axil_arready``
        is a registered pulse gated by READY, which is still high at the last
@@ -689,6 +692,18 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - low
      - The Limits say both.
      - none
+   * - R52
+     - A copy of a fragment two frames late, while frames 1 to 7 ahead are
+       parked (*d* = 14, *n* = 7), was taken for a run past the window. It set
+       overrun, the last fragment of the current frame was dropped, and the
+       flow waited for ageing.
+     - high
+     - A start 8 to 15 frames ahead sets overrun only when it follows the
+       newest placed frame (*n* = 1). A copy from exactly eight frames back
+       while the frame 7 ahead is placed still does, which the Reassembly
+       Limits state.
+     - ``errors``, a copy beside parked frames and copies at every newest
+       frame
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

@@ -108,7 +108,7 @@ parked          34       fragments 2 to 7 frames ahead are parked
 synced          35       the record has taken a sequence number since the clear
 next            51:36    one bit for every fragment of the next frame that is parked
 newest          55:52    sequence number of the newest frame that a start has made live or parked
-overrun         56       the flow has run more than seven frames ahead of its current frame
+overrun         56       fresh starts are dropped until a frame end leaves nothing parked
 (zero)          63:57
 ==============  =======  =========================================================================
 
@@ -175,24 +175,26 @@ meet correctly in either order.
 Start access
 ------------
 
-The start classifies the fragment by its index, by the distance *d* = seq -
-exp_seq and by the distance *n* = seq - newest (both modulo 16). The first
-row that matches applies.
+A header's own start access is a *fresh* start. A parked fragment that starts
+again at a frame end makes a *restart*. The start classifies the fragment by
+its index, by the distance *d* = seq - exp_seq and by the distance
+*n* = seq - newest (both modulo 16). The first row that matches applies.
 
-==========================================  ==============================================================
-case                                        result
-==========================================  ==============================================================
-index 15 without the last flag              duplicate
-record not synced                           new sequence: exp_seq = seq, exp_index = 0, newest = seq
-overrun set, and *d* = 0 or *n* = 1 to 7    duplicate
-*d* = 0, index below exp_index or bit set   duplicate
-*d* = 0 otherwise                           live, bit set, head if index = exp_index
-*d* = 1, bit set in next                    duplicate
-*d* = 1 otherwise                           parked, bit set in next
-*d* = 2 to 7                                parked, parked set
-*d* = 8 to 15 and *n* = 1 to 7              duplicate, overrun set
-*d* = 8 to 15 otherwise                     duplicate
-==========================================  ==============================================================
+==============================================  ==============================================================
+case                                            result
+==============================================  ==============================================================
+index 15 without the last flag                  duplicate
+record not synced                               new sequence: exp_seq = seq, exp_index = 0, newest = seq
+fresh start, overrun set                        duplicate
+fresh start, lost flag set, record open         duplicate, overrun set
+*d* = 0, index below exp_index or bit set       duplicate
+*d* = 0 otherwise                               live, bit set, head if index = exp_index
+*d* = 1, bit set in next                        duplicate
+*d* = 1 otherwise                               parked, bit set in next
+*d* = 2 to 7                                    parked, parked set
+*d* = 8 to 15 and *n* = 1                       duplicate, overrun set
+*d* = 8 to 15 otherwise                         duplicate
+==============================================  ==============================================================
 
 A new sequence makes the fragment live, and the head if its index is 0. A
 head with an index other than 0 takes the ring from the record. A start that
@@ -200,16 +202,33 @@ makes a fragment live or parks it sets newest to seq when *n* is 1 to 8. A
 duplicate slot becomes DEAD and is freed after its last beat. When a start
 finds the record idle, the stamp is set to the present time.
 
-A fragment 8 to 15 frames ahead of the current frame is taken for a copy of
-an earlier frame when it is not past the newest frame, and it changes
-nothing. An idle record keeps newest at exp_seq - 1 or exp_seq, so it drops
-every such fragment and keeps its expected sequence. A fragment 8 to 15
-frames ahead that is also 1 to 7 frames past the newest frame shows that the
-sender has run past the window, and it sets overrun. From then on the
-record takes only fragments of frames 1 to 7 ahead that are not past the
-newest frame, which are parked fragments started again and late fragments of
-parked frames. The end of the current frame, by its last release or by
-ageing, clears overrun.
+A fragment 8 to 15 frames ahead of the current frame is dropped. It shows
+that the sender has run past the window only when it is the frame right
+after the newest frame placed (*n* = 1), which is then 7 frames ahead, and
+only then does it set overrun. With *m* = newest - exp_seq, a copy *k*
+frames behind the current frame has *d* = 16 - *k* and *n* = 16 - *k* -
+*m*, so a copy from up to eight frames back meets *n* = 1 only when it is
+exactly eight back and the frame 7 ahead is placed (see Limits). An idle
+record keeps newest at exp_seq - 1 or exp_seq, so it never sets overrun,
+drops every such fragment and keeps its expected sequence.
+
+A header that finds no free slot makes no access, and neither does a header
+discarded while ``enable`` or ``ready`` is low. The block therefore keeps a
+lost flag for each of the 256 flows. It is set for the flow of a header that
+finds no slot, and for every flow while headers are discarded. An admitted
+header reads and clears its flow's flag, and its fresh start carries the
+value. On an open record, the sender may have moved on by any number of
+frames, so such a start is dropped and sets overrun. On an idle record the
+flag changes nothing.
+
+While overrun is set, every fresh start is dropped. Restarts are classified
+as above, so the frames parked before the overrun still go out, and a
+parked frame that lacks a fragment is closed by ageing. A frame end, by the
+last release or by ageing, that leaves nothing in next and nothing parked
+clears overrun. The record is then idle, with newest at exp_seq - 1, so
+late fragments and copies of the frames before are still dropped, and the
+sender's next frame is taken, parked or dropped as on any idle record.
+Refused starts do not move newest.
 
 Closing access
 --------------
@@ -219,9 +238,10 @@ the last, exp_index becomes index + 1, the fragment's bit is cleared, and the
 first fragment stores its ring in the record. In the same cycle the tags are
 searched for the live fragment of the same flow, frame and index + 1, which
 becomes the head and takes the ring. For the last fragment, exp_seq advances
-by one, current takes the bits of next, and exp_index, next, parked, overrun
-and ring are cleared. The search then drops every live fragment left of the
-frame (an index beyond the last, counted as a duplicate). Every parked
+by one, current takes the bits of next, and exp_index, next, parked and ring
+are cleared. Overrun is cleared if next and parked were empty (see Start
+access). The search then drops every live fragment left of the frame (an
+index beyond the last, counted as a duplicate). Every parked
 fragment of the new current frame becomes live in the same search, and the
 one with index 0 becomes the head. Every other parked fragment of the flow
 starts again. Every release sets the stamp.
@@ -311,10 +331,12 @@ Clock gating
 The header fields of each slot load through a gate of their own, opened
 only by a header for that slot. The status fields of every four slots share
 a gate opened by any event for them, and by every release or ageing access,
-whose search can touch any slot. The pipeline registers, the release and
-ring queues and the time base have their own gates. On an idle link every
-gate of the unit is closed. In the synthesized unit 2,448 of 2,690 flops
-(91.0%) are gated.
+whose search can touch any slot. The lost flags are written a word of 16
+at a time. Each word has a gate, opened by a header of one of its flows and
+held open while headers are discarded. The pipeline registers, the release
+and ring queues and the time base have their own gates. On an idle link
+every gate of the unit is closed. In the synthesized unit 2,448 of 2,690
+flops (91.0%) are gated.
 
 Limits
 ------
@@ -324,15 +346,19 @@ the next frame reaches the block before any fragment of the first frame
 after a flow clear, the first frame is dropped as a duplicate. The first
 frame is that of the first fragment of the flow admitted after the clear,
 so this also happens when earlier frames of the flow were discarded or
-lost. A copy of a fragment must arrive within eight frames of its
-original, or an idle flow parks it as a frame 1 to 7 ahead. When a flow
-jumps more than seven frames ahead while it is open, its fragments are
-dropped until ageing abandons the current frame, or until the frame ends by
-its last release if none of it was lost. Only the fragments of frames
-already parked are still taken. The jump is seen only when a start 8 to 15
-frames ahead of the current frame is also 1 to 7 frames past the newest
-frame placed. A flow that reaches the block with nothing in between, for
-example while ENABLE is 0 or slots run out, is not seen to jump, and a
-start 16 frames on is then taken as the current frame. An idle flow drops
-the starts of frames 8 to 15 ahead as duplicates, so after losing 8 to 15
-whole frames it drops up to eight more before it takes one.
+lost.
+
+A copy of a fragment must arrive within eight frames of its original, or an
+idle flow parks it as a frame 1 to 7 ahead. A copy of a fragment of the
+frame eight behind the current one that arrives while a fragment of the
+frame 7 ahead is placed is taken for a run past the window. It is dropped
+and sets overrun, so the later fragments of the current and parked frames
+are dropped too, and those frames are closed by ageing.
+
+When a flow runs more than seven frames ahead while it is open, loses a
+fragment for lack of a slot while it is open, or is open while ``enable``
+is low, its fresh starts are dropped until its frames parked before have
+gone out or been abandoned. After ``enable`` is low this happens also to a
+flow that lost nothing. An idle flow drops the starts of frames 8 to 15
+ahead as duplicates, so after losing 8 to 15 whole frames, also during an
+overrun, it drops up to eight more before it takes one.

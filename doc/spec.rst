@@ -697,12 +697,10 @@ its hazards and the results of the protocol models.
 - Fragments of one flow are released in the order of (sequence, index). A
   frame ends at its last fragment, and the flow then expects the next
   sequence number and index 0. A fragment of a later frame waits or is
-  dropped, and it is never released into the current frame, also when the
-  flow has run sixteen frames ahead and the sequence number has wrapped,
-  provided that the block saw a start of the flow 8 to 15 frames ahead that
-  was also 1 to 7 frames past the newest frame placed. *Reassembly*, Start
-  access, gives the window of sequence numbers, the copies that it drops
-  and the overrun bit that marks a flow run ahead.
+  dropped, and it is never released into the current frame. *Reassembly*,
+  Start access, gives the window of sequence numbers, the copies that it
+  drops, and the overrun bit and lost flags that stop a flow after it has
+  run ahead or lost fragments at admission.
 - Ageing uses the flow RAM's idle cycles. When the current frame of a flow is
   abandoned by ageing, the fragments of it still held are dropped, and if
   some of the frame already went out an error record is sent on its ring.
@@ -795,7 +793,9 @@ fragment of the current and of the next frame (16 each), the ring (6), the age
 (8), the last flag (1), the ring (6), the next-slot link (6) and an error bit
 (1). *Reassembly* gives the bit positions. The slot tags,
 about 25 bits for each of the 64 slots, are flops, so that the release engine
-finds the slot of the next fragment in one cycle.
+finds the slot of the next fragment in one cycle. So are the 256 lost flags,
+one for each flow, which are written at a header and never by the flow
+pipeline.
 
 Flow and table RAM contents are not reset. After a core reset the flow RAM is
 cleared in 256 cycles. The table keeps its contents across all resets, and

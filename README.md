@@ -117,6 +117,13 @@ failing test:
   bit (commit 220afbe), because a flow held open while its sender ran 16
   frames on released a fragment of the later frame into the open frame, and
   an idle flow took a copy two to eight frames late as a new frame.
+- Reassembly keeps a lost flag for each flow and refuses every fresh start
+  while the overrun bit is set, and a start 8 to 15 frames ahead sets the
+  bit only when it directly follows the newest placed frame (review rows
+  R47, R48 and R52). A frame built from fragments of two frames came out
+  after slot drops and after a run of 16 frames past a parked frame, and a
+  copy two frames late held up the flow until ageing. This change is in
+  no layout yet.
 - The cfg_clk divider is set high, not held low, in the first cycle of a
   core reset, and written with a blocking assignment (commits f75238b and
   9d62648), because an access whose response would have risen by the third
@@ -130,8 +137,9 @@ Closed:
   and clock-tree changes, R22 and R23 from the reset runs, R24 to R33 from
   the review of the planned branch clock gates, R34 to R36 from their first
   runs through the flow, R37 to R45 from the review of the gated
-  design's clock plan and idle budget, and R46 to R51 from the review of the
-  reassembly window and core reset repairs.
+  design's clock plan and idle budget, R46 to R51 from the review of the
+  reassembly window and core reset repairs, and R52 from the sequence
+  window tests.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
@@ -187,10 +195,8 @@ Open (`signoff/pending` lists every miss with its figure):
   `make test-misses`, outside CI. No repair is in the design.
 - The rule on accesses that finish before a core reset passes on the RTL
   and fails on the netlists (run 36). The cause has not been found.
-- Reassembly: a start 17 to 23 frames ahead can be parked beside a parked
-  frame of the same sequence number while the overrun bit is set, and a
-  flow whose frames 1 to 15 never reach the block is not seen to jump
-  (review rows R47 and R48). R49 and R50 are open as well.
+- Review rows R49 and R50 (a core-side read as the core reset starts, and
+  a reset fall inside the synchronizer's setup window) are open.
 - core_clk skew is 92.8 ps against 80 ps at SS on run 36, and three data
   pins in bonding are 0.9 ps over the slew limit.
 - Run 36 inserted 4,156 hold buffers at FF and 227 in shift at the clock
@@ -229,8 +235,8 @@ folders.
 ## Changes
 
 ### Since 1.0, not released
-- Reassembly sequence window with the newest placed frame and an overrun
-  bit; the cfg_clk divider set high at the start of a core reset and
+- Reassembly sequence window with the newest placed frame, an overrun
+  bit and a lost flag for each flow; the cfg_clk divider set high at the start of a core reset and
   written with a blocking assignment (see RTL freeze and later changes).
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
