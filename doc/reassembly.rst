@@ -335,8 +335,8 @@ whose search can touch any slot. The lost flags are written a word of 16
 at a time. Each word has a gate, opened by a header of one of its flows and
 held open while headers are discarded. The pipeline registers, the release
 and ring queues and the time base have their own gates. On an idle link
-every gate of the unit is closed. In the synthesized unit 2,448 of 2,690
-flops (91.0%) are gated.
+every gate of the unit is closed. In the synthesized unit 2,734 of 3,012
+flops (90.8%) are gated by its own gates.
 
 Limits
 ------
