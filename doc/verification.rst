@@ -272,19 +272,48 @@ test-misses``. The design fails them (see Misses), so they are outside CI.
 Sequence window
 ~~~~~~~~~~~~~~~
 
-The model places a fragment by the distance of its frame to the current frame
-of its flow. A copy or a late fragment up to eight frames behind is a
-duplicate, a frame 1 to 7 ahead waits, a frame 8 to 15 ahead of an idle record
-is dropped, and a frame 8 or more ahead of an open record is dropped, with
-every such frame after it, until ageing abandons the current frame. Flow 77,
-at an AGE_LIMIT of 8, loses fragment 1 of its second frame to a bad header
-while the sender runs 16 frames on, the last with three fragments like the
-open frame. The frames 1 to 7 ahead must leave in order after the error
-record, fragment 2 of the open frame counts in DROP_AGED and the fragments 8
-to 16 frames ahead in DROP_DUPLICATE. Flow 62 gets a copy of its first
-fragment after three frames, and another flow a late fragment 1 of an
+The model places a fragment by the distance *d* of its frame to the current
+frame of its flow and *n* to the newest frame placed, both modulo 16. A copy
+or a late fragment up to eight frames behind is a duplicate, a frame 1 to 7
+ahead waits, and a frame 8 to 15 ahead is dropped. A start with *d* = 8 to
+15 and *n* = 1 is a run past the window, and so is a start of an open flow
+after a header of that flow found no slot or was discarded while ENABLE was
+low. After a run every fragment of the flow is dropped until a frame end
+leaves no frame placed ahead.
+
+Flow 77, at an AGE_LIMIT of 8, loses fragment 1 of its second frame to a bad
+header while the sender runs 16 frames on, the last with three fragments
+like the open frame. The frames 1 to 7 ahead must leave in order after the
+error record, fragment 2 of the open frame counts in DROP_AGED and the
+fragments 8 to 16 frames ahead in DROP_DUPLICATE. Flow 62 gets a copy of its
+first fragment after three frames, and another flow a late fragment 1 of an
 abandoned frame after three frames. Each counts in DROP_DUPLICATE, and the
-next frame must leave within 600 core cycles.
+next frame must leave within 600 core cycles. The cases after them are:
+
+* A flow open on a lost fragment runs 23 frames on, and fragment 1 of the
+  frame 20 ahead follows once ageing has made the frame 4 ahead current,
+  which lacks its own fragment 1. Only the frames 1 to 7 ahead may leave.
+* An idle flow gets a copy of its newest frame and of one 1 to 7 frames
+  older at each of the 16 sequence numbers, and must take the next frame.
+* Sixteen open flows, whose newest frames take the 16 sequence numbers, see
+  a start 8 ahead and 7 past the newest, as a copy from eight frames back
+  would be. The frames 1 and 2 ahead must leave after the error record.
+* A flow loses frame 1 and fragment 1 of frame 3 to bad headers, parks
+  frames 2 to 8 and runs on to frame 23 at an AGE_LIMIT of 16, so that
+  frame 19 has the sequence number of frame 3. Frame 3 must end in an error
+  record, frames 4 to 8 must leave whole, and frames 9 to 23 count in
+  DROP_DUPLICATE.
+* A copy of frame 0 arrives while frame 2 waits for its last fragment and
+  frames 3 to 9 are parked. Frame 9 must leave within 1,000 core cycles.
+* A flow holds frame 1 open and frame 2 parked while ENABLE goes low and
+  high again, so the next fragment of frame 2 is dropped. Once ageing has
+  closed both frames, fragment 0 of frame 1 arrives late and must count in
+  DROP_DUPLICATE, and frame 3 must leave within 600 core cycles.
+* In the exhaustion case one flow has frame 1 open when the slots run out,
+  and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17, which
+  has the sequence number of frame 1, follows once the output drains and
+  must be dropped, and frame 1 must end in an error record once ageing is
+  on again.
 
 Accesses across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,7 +584,9 @@ one-lane faults and the skew resets still fail, and ``make test-misses``
 runs them outside CI. The failures of the one-lane faults filled the list of
 the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
 window cases were also run in a copy of the bench without the cases before
-them, which was not kept. The rule on accesses that finish before a core
+them, which was not kept. The cases added at b62f83f were run in the same
+way, one at a time, on the RTL of that commit, and the late fragment after
+an overrun on the mended RTL with ``synced`` cleared where an overrun ends. The rule on accesses that finish before a core
 reset passed on the RTL but failed on the synthesized and final netlists of
 run 36, and in the mutant check's base run on the RTL as Yosys reads it
 ("access to 00c whose core side finished before a core reset answered 293.1
@@ -587,6 +618,24 @@ netlist of that RTL from every start, with the rule checked in every
      - ``flow 77: packet index 1 length 48 (tuser 0830), expected fragment 503
        (flow 77 frame 1 index 1 length 48 port 0)``, the copy of flow 62
        delivered again, and the frame behind the late fragment held.
+   * - Run of 23 frames past a parked frame, at b62f83f
+     - ``flow 108: packet index 1 length 48 (tuser 0a30), expected fragment
+       543 (flow 108 frame 5 index 1 length 48 port 0)``, fragment 1 of the
+       frame 20 ahead released into the frame 4 ahead.
+   * - Frame 19 with the sequence number of parked frame 3, at b62f83f
+     - ``flow 107: packet index 1 length 48 (tuser 0a30), expected fragment
+       491 (flow 107 frame 3 index 1 length 48 port 0)``
+   * - Copy of frame 0 beside parked frames, at b62f83f
+     - ``fragment 497 (flow 107 frame 9 index 0 length 48 port 0) not out
+       1000 cycles after it was queued``, then an error record for frame 2.
+   * - Frame 17 after slot drops, at b62f83f
+     - ``flow 107: packet index 1 length 48 (tuser 0a30), expected fragment
+       489 (flow 107 frame 1 index 1 length 48 port 0)``
+   * - Late fragment after an overrun, with synced cleared where the
+       overrun ends
+     - ``fragment 952 (flow 128 frame 3 index 0 length 48 port 0): tuser
+       0130, expected 0330``, fragment 0 of frame 1 released as a new
+       sequence in place of frame 3.
    * - Accesses across a core reset
      - ``access to 00c whose core side finished before a core reset answered
        293.1 ns after the third core_clk edge``, and the same for a counter
