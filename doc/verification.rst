@@ -584,9 +584,9 @@ one-lane faults and the skew resets still fail, and ``make test-misses``
 runs them outside CI. The failures of the one-lane faults filled the list of
 the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
 window cases were also run in a copy of the bench without the cases before
-them, which was not kept. The cases added at b62f83f were run in the same
-way, one at a time, on the RTL of that commit, and the late fragment after
-an overrun on the mended RTL with ``synced`` cleared where an overrun ends. The rule on accesses that finish before a core
+them, which was not kept. The later cases were run on the RTL of b62f83f
+in the same way, one at a time, and the late fragment after an overrun on
+the mended RTL with ``synced`` cleared where an overrun ends. The rule on accesses that finish before a core
 reset passed on the RTL but failed on the synthesized and final netlists of
 run 36, and in the mutant check's base run on the RTL as Yosys reads it
 ("access to 00c whose core side finished before a core reset answered 293.1
