@@ -118,6 +118,13 @@ failing test:
   bit (commit 220afbe), because a flow held open while its sender ran 16
   frames on released a fragment of the later frame into the open frame, and
   an idle flow took a copy two to eight frames late as a new frame.
+- Reassembly keeps a lost flag for each flow and refuses every fresh start
+  while the overrun bit is set, and a start 8 to 15 frames ahead sets the
+  bit only when it directly follows the newest placed frame (review rows
+  R47, R48 and R52). A frame built from fragments of two frames came out
+  after slot drops and after a run of 16 frames past a parked frame, and a
+  copy two frames late held up the flow until ageing. This change is in
+  no layout yet.
 - The cfg_clk divider is set high, not held low, in the first cycle of a
   core reset, and written with a blocking assignment (commits f75238b and
   9d62648), because an access whose response would have risen by the third
@@ -136,8 +143,9 @@ Closed:
   and clock-tree changes, R22 and R23 from the reset runs, R24 to R33 from
   the review of the planned branch clock gates, R34 to R36 from their first
   runs through the flow, R37 to R45 from the review of the gated
-  design's clock plan and idle budget, and R46 to R51 from the review of the
-  reassembly window and core reset repairs.
+  design's clock plan and idle budget, R46 to R51 from the review of the
+  reassembly window and core reset repairs, and R52 from the sequence
+  window tests.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
@@ -191,10 +199,8 @@ Open (`signoff/pending` lists every miss with its figure):
   one-lane fault beside a marker pair or a lane reset on a skewed port can
   mix two fragments in one packet. The bench parts that show it run in
   `make test-misses`, outside CI. No repair is in the design.
-- Reassembly: a start 17 to 23 frames ahead can be parked beside a parked
-  frame of the same sequence number while the overrun bit is set, and a
-  flow whose frames 1 to 15 never reach the block is not seen to jump
-  (review rows R47 and R48). R49 and R50 are open as well.
+- Review rows R49 and R50 (a core-side read as the core reset starts, and
+  a reset fall inside the synchronizer's setup window) are open.
 - Two V1.S.2 markers at sign-off on run 37 (run 34 had two, run 36
   none), with no router marker. No repair stage for them is written.
 - Run 37 inserted 4,691 hold buffers at FF and 302 in shift at the clock
@@ -233,10 +239,11 @@ folders.
 ## Changes
 
 ### Since 1.0, not released
-- Reassembly sequence window with the newest placed frame and an overrun
-  bit; the cfg_clk divider set high at the start of a core reset and
-  written with a blocking assignment, replaced by a clock gate that passes
-  every second core_clk pulse (see RTL freeze and later changes).
+- Reassembly sequence window with the newest placed frame, an overrun
+  bit and a lost flag for each flow; the cfg_clk divider set high at the
+  start of a core reset and written with a blocking assignment, replaced
+  by a clock gate that passes every second core_clk pulse (see RTL freeze
+  and later changes).
 - ECO: the swap-only step also swaps the driver of each net over the slew
   or capacitance limit one flavour faster while its hold slack stays above
   the margin.
