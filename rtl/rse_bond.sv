@@ -12,6 +12,7 @@ module rse_bond
   input  logic                        hold,
   input  logic [1:0]                  lane_rst,
   input  logic [1:0]                  rd_valid,
+  input  logic [1:0]                  write_pending,
   input  logic [1:0][ENTRY_BITS-1:0]  rd_entry,
   output logic [1:0]                  rd_pop,
   input  logic [1:0]                  overflow,
@@ -34,13 +35,19 @@ module rse_bond
   localparam int MARKER_WAIT = 7 * EB_DEPTH - 14;
   localparam int WAIT_BITS = $clog2(MARKER_WAIT + 1);
 
-  // Until a reset lane shows its first entry, a marker on its partner is
+  // Until a reset lane shows its first marker, a marker on its partner is
   // dropped once the reset lane's copy of it is overdue. The copy is expected
-  // at the skew measured in lock step, and the entry behind a missed marker
-  // comes one lane cycle (7 core cycles) later, so the copy is taken as
-  // overdue SILENT_MARGIN cycles after the expected time.
-  localparam int SILENT_MARGIN = 3;
-  localparam int SKEW_BITS = 4;
+  // at the skew measured in lock step, and the next pair comes at least one
+  // lane cycle (7 core cycles) later, so the copy is taken as overdue MARGIN
+  // cycles after the expected time. The same margin, half a lane cycle,
+  // tells a pair in step from one that is a symbol apart.
+  localparam int MARGIN = 3;
+  localparam int LANE_CYCLE = 7;
+
+  // Skew counts cover the skew tolerance and one symbol beyond it.
+  localparam int SKEW_BITS = $clog2(LANE_CYCLE * EB_DEPTH);
+  localparam int OFFSET_BITS = SKEW_BITS + 2;
+  localparam int LIMIT_BITS = ((SKEW_BITS > WAIT_BITS) ? SKEW_BITS : WAIT_BITS) + 1;
 
   // check the entries popped last cycle
   logic [1:0] popped;
@@ -72,7 +79,16 @@ module rse_bond
   logic skew_lane;
   logic waiting_lane;
   logic waiting_leads;
-  logic [WAIT_BITS-1:0] silent_limit;
+  logic [LIMIT_BITS-1:0] limit_lead;
+  logic [LIMIT_BITS-1:0] limit_lag;
+  logic [LIMIT_BITS-1:0] silent_limit;
+  logic next_only;
+  logic windowed;
+  logic [LIMIT_BITS-1:0] limit_kept_lead;
+  logic [LIMIT_BITS-1:0] limit_kept_lag;
+  logic [LIMIT_BITS-1:0] kept_limit;
+  logic next_missed;
+  logic partner_popped;
 
   assign discard_all = hold || (lane_rst != 2'b00);
   assign lost = discard_all || (overflow != 2'b00);
@@ -82,8 +98,11 @@ module rse_bond
   assign partner_silent = (found_now[0] && silent[1]) || (found_now[1] && silent[0]);
   assign waiting_lane = found_now[1];
   assign waiting_leads = skew_lane == waiting_lane;
-  assign silent_limit = waiting_leads ? WAIT_BITS'(SILENT_MARGIN) + WAIT_BITS'(skew_count) : (skew_count >= SKEW_BITS'(SILENT_MARGIN)) ? '0 : WAIT_BITS'(SILENT_MARGIN) - WAIT_BITS'(skew_count);
-  assign stale = one_found && ((wait_count == WAIT_BITS'(MARKER_WAIT)) || (partner_silent && (wait_count >= silent_limit)));
+  assign silent_limit = waiting_leads ? limit_lead : limit_lag;
+  assign partner_popped = found[0] ? popped[1] : popped[0];
+  assign next_missed = next_only && partner_popped && (found_now != 2'b11);
+  assign kept_limit = waiting_leads ? limit_kept_lead : limit_kept_lag;
+  assign stale = one_found && ((wait_count == WAIT_BITS'(MARKER_WAIT)) || (partner_silent && (LIMIT_BITS'(wait_count) >= silent_limit)) || (windowed && (LIMIT_BITS'(wait_count) >= kept_limit)) || next_missed);
   assign realign = !locked && (found_now == 2'b11) && !discard_all && !abort_pending;
 
   // pop in lock step, or each lane up to its marker
@@ -97,6 +116,31 @@ module rse_bond
   end
 
   assign rd_pop = locked ? {2{lock_pop}} : search_pop;
+
+  // A pair out of step that arrived into empty buffers shows by its arrival
+  // which lane is a symbol ahead. The marker beside it then pairs only with
+  // the next entry of the lane ahead. A pair in step is dropped whole, and a
+  // pair whose arrival fits neither keeps a lone marker unless an abort entry
+  // stands beside it.
+  logic pair_measured;
+  logic pair_in_step;
+  logic [1:0] pair_ahead;
+  logic step_timed;
+  logic [1:0] kept;
+
+  assign step_timed = pair_measured && !lock_pop && (pair_in_step || (pair_ahead != 2'b00));
+
+  always_comb begin
+    if (lost) begin
+      kept = 2'b00;
+    end else if (out_of_step && step_timed) begin
+      kept = seen_marker & {pair_ahead[0], pair_ahead[1]};
+    end else if (seen_abort != 2'b00) begin
+      kept = 2'b00;
+    end else begin
+      kept = seen_marker;
+    end
+  end
 
   // Losing alignment in lock step sends a break token through the staging
   // FIFO, which ends a fragment in progress with an abort beat.
@@ -117,21 +161,29 @@ module rse_bond
       popped <= 2'b00;
       wait_count <= '0;
       silent <= 2'b00;
+      next_only <= 1'b0;
+      windowed <= 1'b0;
     end else begin
       popped <= rd_pop;
       abort_pending <= (break_request || abort_pending) && !room;
 
       // Keep a lone marker that ends lock step, so that its partner can be
-      // found behind it. A marker beside an abort entry is not kept, because
-      // the abort entry may be its own partner.
+      // found behind it. Without a timed pair a marker beside an abort entry
+      // is not kept, because the abort entry may be its own partner.
       if (locked) begin
         locked <= !(lost || out_of_step);
-        found <= (lost || (seen_abort != 2'b00)) ? 2'b00 : seen_marker;
+        found <= kept;
+        next_only <= out_of_step && step_timed && (kept != 2'b00);
+        windowed <= out_of_step && !step_timed && (kept != 2'b00);
       end else if (realign) begin
         locked <= 1'b1;
         found <= 2'b00;
+        next_only <= 1'b0;
+        windowed <= 1'b0;
       end else if (discard_all || (overflow != 2'b00) || stale) begin
         found <= 2'b00;
+        next_only <= 1'b0;
+        windowed <= 1'b0;
       end else begin
         found <= found_now;
       end
@@ -142,13 +194,17 @@ module rse_bond
         wait_count <= '0;
       end
 
-      // mark lanes that have shown no entry since their reset
+      // mark lanes that have shown no marker since their reset
       // A core reset is left out, because bonding discards everything until
-      // the flow clear ends and both lanes then start together.
+      // the flow clear ends and both lanes then start together. A lane stays
+      // silent until its first marker is popped and seen, not merely
+      // visible, because the partner's marker is judged a cycle after it
+      // becomes visible and the reset lane's first entry may come in that
+      // cycle or earlier.
       if (hold) begin
         silent <= 2'b00;
       end else begin
-        silent <= lane_rst | (silent & ~(rd_valid & {2{!discard_all}}));
+        silent <= lane_rst | (silent & ~(seen_marker & {2{!discard_all}}));
       end
 
       if (realign) begin
@@ -161,42 +217,127 @@ module rse_bond
 
   // Measure the lane skew in lock step. A pair that arrives into empty
   // buffers shows its leading entry alone for as many cycles as the other
-  // lane lags. A pair found complete right after a pop or after a stall says
-  // nothing about the skew and is not measured.
+  // lane lags. Only such a pair is measured, and its count is kept once the
+  // popped pair is seen in step, because a pair out of step arrives a symbol
+  // off. A pair found complete right after a pop or after a stall, or whose
+  // leading entry came up behind a popped one, says nothing about the skew.
   logic [SKEW_BITS-1:0] lone_count;
   logic lone_lane;
+  logic lone_fresh;
   logic pair_complete;
   logic pair_left;
   logic pair_arrived;
+  logic [SKEW_BITS-1:0] pair_count;
+  logic pair_lane;
+  logic [SKEW_BITS-1:0] prior_count;
+  logic prior_lane;
+  logic skew_new;
+
+  // An entry counts as present from the cycle in which its write reaches the
+  // root synchronizer. That is the cycle in which a running branch shows it.
+  // A stopped branch passes its first edge two cycles later and shows the
+  // entry a cycle after that, so the first cycle is counted twice and the
+  // entry is held present until it is visible.
+  logic [1:0] present;
+  logic [1:0] landing;
+  logic [1:0] landed;
+  logic [1:0] late_start;
+
+  assign present = rd_valid | write_pending | landing | landed;
+  assign late_start = write_pending & ~rd_valid;
 
   assign pair_complete = locked && (rd_valid == 2'b11);
-  assign pair_arrived = pair_complete && !pair_left && (popped == 2'b00);
+  assign pair_arrived = pair_complete && !pair_left && (popped == 2'b00) && lone_fresh;
+
+  // compare the pair's arrival with the measured skew
+  logic signed [OFFSET_BITS-1:0] lone_offset;
+  logic signed [OFFSET_BITS-1:0] skew_offset;
+  logic signed [OFFSET_BITS-1:0] offset;
+
+  assign lone_offset = lone_lane ? -$signed({2'b00, lone_count}) : $signed({2'b00, lone_count});
+  assign skew_offset = skew_lane ? -$signed({2'b00, skew_count}) : $signed({2'b00, skew_count});
+  assign offset = lone_offset - skew_offset;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       lone_count <= '0;
       lone_lane <= 1'b0;
+      lone_fresh <= 1'b0;
+      landing <= 2'b00;
+      landed <= 2'b00;
       pair_left <= 1'b0;
+      pair_measured <= 1'b0;
+      pair_count <= '0;
+      pair_lane <= 1'b0;
+      pair_in_step <= 1'b0;
+      pair_ahead <= 2'b00;
       skew_count <= '0;
       skew_lane <= 1'b0;
+      prior_count <= '0;
+      prior_lane <= 1'b0;
+      skew_new <= 1'b0;
+      limit_lead <= LIMIT_BITS'(MARGIN);
+      limit_lag <= LIMIT_BITS'(MARGIN);
+      limit_kept_lead <= LIMIT_BITS'(MARGIN);
+      limit_kept_lag <= LIMIT_BITS'(MARGIN);
     end else begin
       pair_left <= pair_complete && !lock_pop;
+      landing <= late_start & ~lane_rst;
+      landed <= landing & ~rd_valid & ~lane_rst;
 
-      // count the cycles in which one lane shows its entry alone
-      if (locked && (rd_valid[0] != rd_valid[1])) begin
-        lone_lane <= rd_valid[1];
-        if (lone_count != '1) begin
+      // hold the arrival of the pair being popped
+      pair_measured <= pair_arrived && lock_pop;
+      pair_count <= lone_count;
+      pair_lane <= lone_lane;
+      pair_in_step <= (offset >= -OFFSET_BITS'(MARGIN)) && (offset <= OFFSET_BITS'(MARGIN));
+      pair_ahead[0] <= (offset > OFFSET_BITS'(MARGIN)) && (offset <= OFFSET_BITS'(LANE_CYCLE + MARGIN));
+      pair_ahead[1] <= (offset < -OFFSET_BITS'(MARGIN)) && (offset >= -OFFSET_BITS'(LANE_CYCLE + MARGIN));
+
+      // count the cycles in which one lane has its entry alone
+      // The count waits while both entries are present and not yet popped.
+      if (locked && (present[0] != present[1])) begin
+        lone_lane <= present[1];
+        if (lone_count == '0) begin
+          lone_count <= late_start[present[1]] ? SKEW_BITS'(2) : SKEW_BITS'(1);
+        end else if (lone_count != '1) begin
           lone_count <= lone_count + 1'b1;
         end
-      end else begin
+      end else if (!locked || (present != 2'b11) || lock_pop) begin
         lone_count <= '0;
       end
 
-      // keep the skew of the last measured pair
-      if (pair_arrived) begin
-        skew_count <= lone_count;
-        skew_lane <= lone_lane;
+      // note buffers that were both empty since the last pop
+      if (present == 2'b00) begin
+        lone_fresh <= 1'b1;
+      end else if (lock_pop) begin
+        lone_fresh <= 1'b0;
       end
+
+      // Keep the skew of the last measured pair in step, and go back to the
+      // one before when the next pair is out of step. A marker copy lost on
+      // one lane puts the next marker pair in step with the wrong copy, and
+      // only the pair behind it shows that.
+      if (pair_measured && !out_of_step) begin
+        prior_count <= skew_count;
+        prior_lane <= skew_lane;
+        skew_count <= pair_count;
+        skew_lane <= pair_lane;
+      end else if (skew_new && out_of_step) begin
+        skew_count <= prior_count;
+        skew_lane <= prior_lane;
+      end
+
+      if (pair_measured && !out_of_step) begin
+        skew_new <= 1'b1;
+      end else if (!locked || (popped != 2'b00)) begin
+        skew_new <= 1'b0;
+      end
+
+      // derive the overdue limits from the skew
+      limit_lead <= LIMIT_BITS'(MARGIN) + LIMIT_BITS'(skew_count);
+      limit_lag <= (skew_count >= SKEW_BITS'(MARGIN)) ? '0 : LIMIT_BITS'(MARGIN) - LIMIT_BITS'(skew_count);
+      limit_kept_lead <= (skew_count >= SKEW_BITS'(LANE_CYCLE)) ? LIMIT_BITS'(LANE_CYCLE + MARGIN) : LIMIT_BITS'(MARGIN) + LIMIT_BITS'(skew_count);
+      limit_kept_lag <= (skew_count >= SKEW_BITS'(MARGIN - 1)) ? LIMIT_BITS'(1) : LIMIT_BITS'(MARGIN) - LIMIT_BITS'(skew_count);
     end
   end
 
@@ -472,7 +613,7 @@ module rse_bond
   logic in_flight;
 
   assign resetting = core_rst || (lane_rst != 2'b00) || (hold && (silent != 2'b00));
-  assign waiting = (found != 2'b00) || (wait_count != '0) || (lone_count != '0) || pair_left || abort_pending || break_request;
+  assign waiting = (found != 2'b00) || (wait_count != '0) || (lone_count != '0) || (landing != 2'b00) || (landed != 2'b00) || pair_left || abort_pending || break_request;
   assign in_flight = (popped != 2'b00) || token_q || token_break_q || token_fresh_q || stage_valid || stage_break || stage_fresh;
 
   always_ff @(posedge core_clk) begin

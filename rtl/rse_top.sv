@@ -232,6 +232,7 @@ module rse_top
   logic [LANES-1:0] ev_overflow;
   logic [LANES-1:0] error_toggle;
   logic [LANES-1:0] wake_toggle;
+  logic [LANES-1:0] wake_pending;
   logic [LANES-1:0] lane_working;
 
   assign lane_data[0] = lane0_data;
@@ -327,6 +328,7 @@ module rse_top
     .hold          (!core_ready),
     .lane_rst      (lane_core_rst[1:0]),
     .rd_valid      (rd_valid[1:0]),
+    .write_pending (wake_pending[1:0]),
     .rd_entry      (rd_entry[1:0]),
     .rd_pop        (rd_pop[1:0]),
     .overflow      (ev_overflow[1:0]),
@@ -348,6 +350,7 @@ module rse_top
     .hold          (!core_ready),
     .lane_rst      (lane_core_rst[3:2]),
     .rd_valid      (rd_valid[3:2]),
+    .write_pending (wake_pending[3:2]),
     .rd_entry      (rd_entry[3:2]),
     .rd_pop        (rd_pop[3:2]),
     .overflow      (ev_overflow[3:2]),
@@ -619,7 +622,6 @@ module rse_top
   // Copy each synchronized toggle on the branch that takes its event. The
   // two differ from the moment the event reaches the root until that
   // branch has run an edge, so the event stays pending as a level.
-  logic [LANES-1:0] wake_pending;
   logic [LANES-1:0] error_taken;
   logic [LANES-1:0] error_pending;
 
