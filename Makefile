@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch test-misses bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
+.PHONY: test ci ci-function ci-place ci-early ci-floorplan ci-sram-clocks test-branch bench design model signoff signoff-layout signoff-views signoff-measure signoff-run picture depth12
 
 # Landing checks
 test ci:
@@ -41,11 +41,6 @@ ci-sram-clocks: synth
 # after idle, on the RTL
 test-branch:
 	python3 tests/branch_gates/branch_gates.py --work $(BUILD_DIR)/tests/branch_gates
-
-# The bench parts of listed misses, outside CI: one-lane faults beside a
-# marker pair, and lane resets on a skewed port
-test-misses:
-	tests/misses/run.sh $(BUILD_DIR)/tests/misses
 
 # Protocol models, outside CI
 model:

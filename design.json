@@ -120,7 +120,9 @@
       "+test=reset_crossings",
       "+test=lane_reset_phases",
       "+test=config",
-      "+test=wake"
+      "+test=wake",
+      "+test=errors +part=markers",
+      "+test=lane_reset_phases +part=skew"
     ]
   },
   "spec": "doc/spec.rst",

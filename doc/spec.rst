@@ -486,31 +486,85 @@ Port bonding
 ~~~~~~~~~~~~
 
 While a port is not aligned, bonding discards entries from the head of each of
-its buffers until a marker is at the head, and the port is aligned once both
-heads are markers. It then pops the marker pair and reads each later entry
+its buffers until a marker is at the head, and the port is aligned once a
+marker on each lane pairs by the rules below. It then reads each later entry
 pair as soon as both entries are visible, the lane 0 entry as beat 2j and the
 lane 1 entry as beat 2j+1. A marker pair between fragments keeps the port
 aligned. ``STATUS.PORTp_ALIGNED`` shows the state.
 
+Bonding takes the arrival of an entry from the cycle in which its write
+reaches the root synchronizer (see Waking). That is the cycle in which a
+running bonding branch sees the entry, so a pair that reaches a stopped branch
+is timed as on a running one, although it becomes visible three cycles later.
+
 While the port is aligned, bonding also measures the skew between its lanes.
-A pair that reaches empty buffers shows the entry of the leading lane alone
-for as many core cycles as the other lane lags, and bonding keeps that count
-and the leading lane from the last such pair. A pair that is complete as soon
-as the pair before it is popped, or that waits for room, is not measured. A
-skew of a whole lane cycle reads as 6 cycles, because the leading lane's next
-entry comes to the head as soon as the pair before is popped. The count is
-zero after a core reset.
+A pair that arrives after both buffers were empty shows the entry of the
+leading lane alone for as many core cycles as the other lane lags. Bonding
+keeps that count and the leading lane from the last such pair that was popped
+at once and was in step. A pair whose leading entry came up behind a popped
+one, or that waits for room, is not measured. When the pair right behind a
+measured pair is out of step, the skew goes back to the value before that
+measurement, because a marker copy lost on one lane puts the next marker pair
+in step with the wrong copy. The count saturates above 7 x ``EB_DEPTH``
+cycles and is zero after a core reset.
+
+A pair out of step, with a marker or an abort entry on one lane only, ends
+lock step. When the pair was measured, bonding compares its count with the
+skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Arrival against the skew
+     - Cause
+     - Action
+   * - Within 3 core cycles
+     - The two entries were sent in one symbol time and a fault changed one
+       of them.
+     - Both entries are dropped.
+   * - Lane x early by 4 to 10 core cycles
+     - Lane x holds an extra entry, or the other lane lost one.
+     - A marker on the other lane is kept and pairs only if the next entry
+       of lane x is a marker.
+   * - Otherwise, or not measured
+     - Unknown.
+     - A marker is kept unless an abort entry is beside it, because the
+       abort entry may be its own partner.
+
+A marker kept without a measured pair pairs only with a marker on the other
+lane that arrives soon enough after the pair was popped. When the kept
+marker's lane leads, the limit is the skew plus 3 core cycles, but at most 10
+cycles, because a partner more than a lane cycle behind was already on its
+way. When the kept marker's lane lags, the limit is 3 core cycles less the
+skew, but at least one cycle, which takes in a partner that was already
+waiting behind the pair. A marker found while searching waits 7 x
+``EB_DEPTH`` - 14 core cycles for the first marker on the other lane, which
+covers the skew tolerance. A marker that is not paired in time is dropped and
+its lane searches on.
+
+A one-lane fault next to a marker pair therefore realigns the port on the
+pair that was sent in one symbol time, as long as the pair that shows the
+fault arrives after both buffers were empty and the skew has changed by less
+than 3 core cycles since the last measured pair. This holds for an extra
+entry on one lane (an IDLE read as an abort entry or as a poisoned data
+entry), a marker copy read as an abort entry, and a data symbol read as a
+marker. After a lost marker copy, the port stays aligned on the remaining
+copy and the partner of the next pair, finds the pair after that out of
+step, and realigns on the next marker pair, so the fragment behind the lost
+copy is lost.
 
 After a reset of one lane, bonding discards both lanes while the lane's core
 side is in reset. The reset lane writes again from its sixth lane edge, and
 until then the partner lane goes on writing its copies of pairs that the reset
-lane missed. Until the reset lane shows its first entry, a marker on the
+lane missed. Until the reset lane shows its first marker, a marker on the
 partner lane waits for it for the measured skew plus 3 core cycles when the
 partner led, or for 3 core cycles less the skew (at least zero) when the reset
 lane led, and is then dropped. The reset lane's copy of the same pair arrives
 at the measured skew, give or take a core cycle for each crossing, and is
 kept. Its first entry after a missed pair arrives one lane cycle (7 core
-cycles) later than that, so the partner's copy of the missed pair is dropped.
+cycles) later than that, so the partner's copy of the missed pair is dropped,
+also when that entry becomes visible before the partner's marker is judged.
 
 The port therefore aligns on the first marker pair that the reset lane writes,
 as long as its two lanes are within one symbol time of each other and their
@@ -1128,10 +1182,11 @@ enable, so a macro is clocked on every edge for which it is given an access.
    * - ``u_bond0``, ``u_bond1``
      - bonding of the port, its staging FIFO, and the core side of the port's
        two elastic buffers
-     - on either lane an entry visible or an overflow seen; a marker
-       waiting for its partner or a lone entry being timed for the skew; a
-       pair or break token on its way to the framing stage; the staging FIFO
-       not empty; an event pulse; a lane reset of the port
+     - on either lane an entry visible, or seen at the root and not yet
+       visible, or an overflow seen; a marker waiting for its partner or a
+       lone entry being timed for the skew; a pair or break token on its way
+       to the framing stage; the staging FIFO not empty; an event pulse; a
+       lane reset of the port
      - a lane write on either lane of the port not yet taken, the port's lane
        resets
    * - ``u_merge``
@@ -1266,7 +1321,8 @@ same core edge at which a running bonding branch would see it through its
 write pointer synchronizer. The bonding branch then passes its first edge two
 cycles later, and its write pointer synchronizer takes the pointer again, so
 bonding sees its first entry three core cycles (2.8 ns) later than a running
-branch would. The entry waits in the elastic buffer. That lengthens the round
+branch would. Bonding times the entry from the pending event, not from its
+visibility (see Port bonding). The entry waits in the elastic buffer. That lengthens the round
 trip of the first entry after idle by at most one lane cycle, which matters
 only when the port's skew is under half a symbol time, so the occupancy stays
 within ``EB_DEPTH`` - 1 and the skew tolerance of ``EB_DEPTH`` - 4 holds. The

@@ -130,6 +130,14 @@ Runs
        have carried only IDLE and SKIP (see Wake-up after idle). Parts
        ``fragment``, ``resets``, ``access`` and ``events``.
      - 73 us
+   * - ``errors`` part ``markers``
+     - The faults of part ``links`` and the one-lane faults beside a marker
+       pair (see One-lane faults). Also at ``EB_DEPTH`` = 12.
+     - 23 us
+   * - ``lane_reset_phases`` part ``skew``
+     - The lane resets on a port with a measured skew (see Lane reset
+       release phases). Also at ``EB_DEPTH`` = 12.
+     - 15 us
    * - ``gates`` (``make test-branch``)
      - Three rounds of traffic on both ports, each followed by 800 ns of
        IDLE, SKIP and gaps, in its own harness that watches the branch
@@ -142,8 +150,7 @@ Runs
      - Lanes skewed by 3.5 and 2.5 core cycles, traffic, 2 us of idle, a
        lone MARKER pair and traffic again. Every skew that bonding measures
        must lie within one core cycle of the pins, and every beat is
-       checked. It fails on the branch gate RTL and stands in the pending
-       list.
+       checked.
      - 10 us
 
 
@@ -251,8 +258,8 @@ put its first pair on the third to sixth lane edge. Every fragment behind the
 first pair that the reset lane takes from its sixth edge must come out, and
 each lane must have one reset whose first pair falls on the fourth or fifth
 edge, so that the lane's first written entry is a fragment beat. Part
-``skew`` runs these resets alone, at EB_DEPTH 6, in ``make test-misses``.
-The design fails them (see Misses), so they are outside CI.
+``skew`` runs these resets alone, as a bench run of its own at ``EB_DEPTH``
+6 and 12.
 
 One-lane faults
 ~~~~~~~~~~~~~~~
@@ -266,8 +273,8 @@ earlier fragment read as a MARKER. A 95-byte fragment follows the pair, then
 a second pair and another fragment. The port must align on the pair sent in
 one symbol time, so both fragments come out whole. After a lost copy the lone
 partner meets the pair in lock step, and only the second fragment is
-required. Part ``markers`` runs them, at EB_DEPTH 6, in ``make
-test-misses``. The design fails them (see Misses), so they are outside CI.
+required. Part ``markers`` runs them, as a bench run of its own at
+``EB_DEPTH`` 6 and 12.
 
 Sequence window
 ~~~~~~~~~~~~~~~
@@ -550,9 +557,11 @@ The one-lane faults, the skew resets, the sequence window and the accesses
 across a core reset were added after that run. Each failed on the RTL before
 its mend, with the first failures below at seed 1. The sequence window and
 the accesses across a core reset pass on the mended RTL, in the ``errors``,
-``resets`` and ``reset_crossings`` runs. Bonding has no mend yet, so the
-one-lane faults and the skew resets still fail, and ``make test-misses``
-runs them outside CI. The failures of the one-lane faults filled the list of
+``resets`` and ``reset_crossings`` runs. The one-lane faults and the skew
+resets pass since bonding times a pair out of step against the measured skew
+and takes each arrival from the write event at the root (*Caliente-RSE
+specification*, Port bonding), at seeds 1 to 8 and 1 to 6 at both depths,
+and they now run in the bench. The failures of the one-lane faults filled the list of
 the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
 window cases were also run in a copy of the bench without the cases before
 them, which was not kept. The rule on accesses that finish before a core

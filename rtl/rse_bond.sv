@@ -27,24 +27,21 @@ module rse_bond
   output logic                        busy
 );
 
-  // A marker that waits this long for its partner is dropped, because the
-  // other lane missed it in a reset or the lanes are out of step. Within the
-  // skew tolerance of EB_DEPTH - 4 symbols (7 core cycles each) the partner
-  // shows up inside the wait, with 14 cycles to spare for the difference in
-  // latency between the lanes.
+  // A marker found while searching waits this long for its partner. Within
+  // the skew tolerance of EB_DEPTH - 4 symbols (7 core cycles each) the
+  // partner shows up inside the wait, with 14 cycles to spare for the
+  // difference in latency between the lanes.
   localparam int MARKER_WAIT = 7 * EB_DEPTH - 14;
   localparam int WAIT_BITS = $clog2(MARKER_WAIT + 1);
 
-  // Until a reset lane shows its first marker, a marker on its partner is
-  // dropped once the reset lane's copy of it is overdue. The copy is expected
-  // at the skew measured in lock step, and the next pair comes at least one
-  // lane cycle (7 core cycles) later, so the copy is taken as overdue MARGIN
-  // cycles after the expected time. The same margin, half a lane cycle,
-  // tells a pair in step from one that is a symbol apart.
+  // A partner copy is expected at the skew measured in lock step, and a copy
+  // of the next symbol time comes a lane cycle (7 core cycles) later. A copy
+  // is therefore overdue MARGIN cycles after the expected time, and the same
+  // margin tells a pair in step from one that is a symbol apart.
   localparam int MARGIN = 3;
   localparam int LANE_CYCLE = 7;
 
-  // Skew counts cover the skew tolerance and one symbol beyond it.
+  // size the skew counts for the skew tolerance and a symbol more
   localparam int SKEW_BITS = $clog2(LANE_CYCLE * EB_DEPTH);
   localparam int OFFSET_BITS = SKEW_BITS + 2;
   localparam int LIMIT_BITS = ((SKEW_BITS > WAIT_BITS) ? SKEW_BITS : WAIT_BITS) + 1;
@@ -117,11 +114,11 @@ module rse_bond
 
   assign rd_pop = locked ? {2{lock_pop}} : search_pop;
 
-  // A pair out of step that arrived into empty buffers shows by its arrival
-  // which lane is a symbol ahead. The marker beside it then pairs only with
-  // the next entry of the lane ahead. A pair in step is dropped whole, and a
-  // pair whose arrival fits neither keeps a lone marker unless an abort entry
-  // stands beside it.
+  // A pair out of step that was measured shows by its arrival which lane is a
+  // symbol ahead. The marker beside it then pairs only with the next entry of
+  // the lane ahead. A pair in step is dropped whole. Any other pair keeps a
+  // lone marker unless an abort entry, which may be its own partner, stands
+  // beside it, and that marker pairs only inside the skew window.
   logic pair_measured;
   logic pair_in_step;
   logic [1:0] pair_ahead;
@@ -167,9 +164,7 @@ module rse_bond
       popped <= rd_pop;
       abort_pending <= (break_request || abort_pending) && !room;
 
-      // Keep a lone marker that ends lock step, so that its partner can be
-      // found behind it. Without a timed pair a marker beside an abort entry
-      // is not kept, because the abort entry may be its own partner.
+      // keep a lone marker that ends lock step
       if (locked) begin
         locked <= !(lost || out_of_step);
         found <= kept;
@@ -197,10 +192,9 @@ module rse_bond
       // mark lanes that have shown no marker since their reset
       // A core reset is left out, because bonding discards everything until
       // the flow clear ends and both lanes then start together. A lane stays
-      // silent until its first marker is popped and seen, not merely
-      // visible, because the partner's marker is judged a cycle after it
-      // becomes visible and the reset lane's first entry may come in that
-      // cycle or earlier.
+      // silent until its first marker is seen, because the partner's marker
+      // is judged a cycle after it becomes visible, and the reset lane's
+      // first entry behind a missed pair may come up in that cycle or before.
       if (hold) begin
         silent <= 2'b00;
       end else begin
@@ -215,12 +209,11 @@ module rse_bond
     end
   end
 
-  // Measure the lane skew in lock step. A pair that arrives into empty
-  // buffers shows its leading entry alone for as many cycles as the other
-  // lane lags. Only such a pair is measured, and its count is kept once the
-  // popped pair is seen in step, because a pair out of step arrives a symbol
-  // off. A pair found complete right after a pop or after a stall, or whose
-  // leading entry came up behind a popped one, says nothing about the skew.
+  // Measure the lane skew in lock step. A pair that arrives after both
+  // buffers were empty shows its leading entry alone for as many cycles as
+  // the other lane lags. A pair found complete right after a pop or after a
+  // stall, or whose leading entry came up behind a popped one, says nothing
+  // about the skew and is not measured.
   logic [SKEW_BITS-1:0] lone_count;
   logic lone_lane;
   logic lone_fresh;
@@ -234,10 +227,10 @@ module rse_bond
   logic skew_new;
 
   // An entry counts as present from the cycle in which its write reaches the
-  // root synchronizer. That is the cycle in which a running branch shows it.
-  // A stopped branch passes its first edge two cycles later and shows the
-  // entry a cycle after that, so the first cycle is counted twice and the
-  // entry is held present until it is visible.
+  // root synchronizer, which is when a running branch shows it. A stopped
+  // branch passes its first edge two cycles later and shows the entry a cycle
+  // after that, so a count that starts on a write event alone starts at 2 and
+  // the entry stays present until it is visible.
   logic [1:0] present;
   logic [1:0] landing;
   logic [1:0] landed;
@@ -294,7 +287,7 @@ module rse_bond
       pair_ahead[1] <= (offset < -OFFSET_BITS'(MARGIN)) && (offset >= -OFFSET_BITS'(LANE_CYCLE + MARGIN));
 
       // count the cycles in which one lane has its entry alone
-      // The count waits while both entries are present and not yet popped.
+      // The count holds while both entries are present but not yet popped.
       if (locked && (present[0] != present[1])) begin
         lone_lane <= present[1];
         if (lone_count == '0) begin

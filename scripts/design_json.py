@@ -17,7 +17,8 @@ bench_packages = [p for p in bench_files if re.search(r"^package\s", p.read_text
 bench = ["model/rse_model.sv"] + [f"tb/{p.name}" for p in bench_packages] + [
     f"tb/{p.name}" for p in bench_files if p not in bench_packages and p.name != "rse_tb.sv"] + ["tb/rse_tb.sv"]
 
-runs = ["workload", "stress", "idle", "review", "errors", "resets", "reset_crossings", "lane_reset_phases", "config", "wake"]
+runs = ["workload", "stress", "idle", "review", "errors", "resets", "reset_crossings", "lane_reset_phases", "config", "wake",
+        "errors +part=markers", "lane_reset_phases +part=skew"]
 design = {
     "top": "rse_top",
     "files": files,

@@ -1963,7 +1963,6 @@ module rse_tb;
     lone_marker_case(1);
     #300.0;
     // Part markers alone sends the one-lane faults beside a marker pair.
-    // The design fails them, so they stay out of the runs that gate a change.
     for (int kind = 0; kind < 5 && part_name == "markers"; kind++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         one_lane_case(lane / 2, lane % 2, kind);
@@ -3171,8 +3170,7 @@ module rse_tb;
     end
 
     // Lane resets on a port with a measured skew, one lane lagging or
-    // leading, run in part skew alone. The design fails them, so they stay
-    // out of the runs that gate a change.
+    // leading, run in part skew alone.
     missed_pair_cases = '{0, 0, 0, 0};
     for (int lane = 0; lane < LANES && part_name == "skew" && clean.size() >= 2 * SKEW_TRAIN; lane++) begin
       for (int lead = 0; lead < 3; lead++) begin

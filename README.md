@@ -41,13 +41,14 @@ checks:
   limit at SS.
 - gatesim and mutants: the rule on accesses that finish before a core reset
   passes on the RTL but fails on the synthesized and final netlists and on
-  the RTL as Yosys reads it. The `reset_crossings` run now checks that rule
-  only in its part `accesses`, outside CI (`make test-misses`).
+  the RTL as Yosys reads it.
 
-Bonding still pairs markers by order, so a one-lane fault beside a marker
-pair and a lane reset on a skewed port can deliver fragments of two symbol
-times in one packet. Both stand as misses in `signoff/pending`, with their
-bench parts in `make test-misses`. `signoff/pending` lists every miss.
+Since run 36, bonding pairs a marker left over from lock step by the measured
+skew and times each entry from its write event at the root, so a one-lane
+fault beside a marker pair and a lane reset on a skewed port realign on the
+right pair. The bench runs both cases at `EB_DEPTH` 6 and 12, and the three
+bonding rows have left `signoff/pending`, which lists every miss. No layout
+has been run on this RTL.
 
 Figures name their run. Run 36's come from sign-off 1.6d, and the whole
 run's figures are in `runs/signoff.csv` (written by `signoff run --record`).
@@ -180,11 +181,6 @@ Closed:
   within 60 ps at TT.
 
 Open (`signoff/pending` lists every miss with its figure):
-- Bonding pairs markers by order and a long wait, not by the measured
-  skew, and a reset lane counts as silent one cycle too briefly, so a
-  one-lane fault beside a marker pair or a lane reset on a skewed port can
-  mix two fragments in one packet. The bench parts that show it run in
-  `make test-misses`, outside CI. No repair is in the design.
 - The rule on accesses that finish before a core reset passes on the RTL
   and fails on the netlists (run 36). The cause has not been found.
 - Reassembly: a start 17 to 23 frames ahead can be parked beside a parked
@@ -234,7 +230,11 @@ folders.
   written with a blocking assignment (see RTL freeze and later changes).
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
-  port, the last two in `make test-misses`.
+  port, the last two as bench runs of their own at both depths.
+- Bonding: a marker kept from lock step pairs only inside the measured
+  skew, each entry is timed from its write event at the root, and a reset
+  lane stays silent until its first marker (the specification's Port
+  bonding section).
 - Branch clock gates at the root of core_clk and cfg_clk, with the
   always-on registers on the root nets (the specification's Power section,
   review rows R24 to R45).
@@ -280,8 +280,7 @@ models outside CI, the Debian package `rumur`.
 | `make final RSE_ROUTE_ITERATIONS=1` | a trial to GDS with detailed routing stopped after two passes |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, flavour swaps only unless `RSE_ECO_REROUTE=1`), in the flow variant `eco`, whose database is the one handed off |
 | `make grt-spef` | global-route parasitics at each hold corner, for judging the clock trees before detailed routing |
-| `make test-branch` | the branch gate runs on the RTL (`gates`, and `skew`, a listed miss) |
-| `make test-misses` | the bench parts of listed misses, outside CI: one-lane faults beside a marker pair, lane resets on a skewed port, and accesses that finish before a core reset |
+| `make test-branch` | the branch gate runs on the RTL (`gates` and `skew`) |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make measure` and the `measure-*` targets | the project's own figures (`doc/measurements.rst`); `measure-idle-breakdown` splits idle power by clock role, domain and unit |
 | `make views` and `make views-check` | GDS, LEF, netlists, SPEF, SDC and a Liberty view of the ports for each mode and corner, in `build/views`, and their checks against the layout |
