@@ -208,6 +208,12 @@ Open (`signoff/pending` lists every miss with its figure):
   22, `flags_merge` stuck at 1, which the `gates` run of `make test-branch`
   kills; and 93, slot 47's dead flag stuck at 1, which changes no output
   for legal inputs.
+- The mutant check on the bonding mend (commit 9ef8886, 26 of 30 and 17 of
+  20 caught) adds two bonding survivors: 98, the undo of a skew
+  measurement followed by a pair out of step stuck off, which no run needs
+  because a marker kept from lock step waits at most 10 cycles; and 103,
+  `pair_complete && !pair_left` stuck at 1 in `pair_arrived`, which acts
+  only on a pair that waits for room. Both need better tests.
 - The RTL check passes with 102 of its 44,433 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
