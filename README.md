@@ -42,13 +42,11 @@ records. Its sign-off ends FAIL on two checks:
 - electrical: only because its pending row had nothing left to excuse. The
   row is removed.
 
-Bonding still pairs markers by order, so a one-lane fault beside a marker
-pair and a lane reset on a skewed port can deliver fragments of two symbol
-times in one packet. Both stand as misses in `signoff/pending`, with their
-bench parts in `make test-misses`. The reassembly sequence window still
-lets a frame 16 on complete an open frame after slot drops or while the
-overrun bit is set, and takes some copies for a run past the window (see
-Open). `signoff/pending` lists every miss.
+Since run 37, bonding pairs a marker left over from lock step by the
+measured skew and times each entry from its write event at the root, and
+reassembly keeps a lost flag for each flow and refuses fresh starts while
+the overrun bit is set. No layout has been run on this RTL.
+`signoff/pending` lists every miss.
 
 Figures name their run. Run 37's come from sign-off 1.6d, and the whole
 run's figures are in `runs/signoff.csv` (written by `signoff run --record`).
@@ -194,11 +192,6 @@ Closed:
   within 60 ps at TT.
 
 Open (`signoff/pending` lists every miss with its figure):
-- Bonding pairs markers by order and a long wait, not by the measured
-  skew, and a reset lane counts as silent one cycle too briefly, so a
-  one-lane fault beside a marker pair or a lane reset on a skewed port can
-  mix two fragments in one packet. The bench parts that show it run in
-  `make test-misses`, outside CI. No repair is in the design.
 - Review rows R49 and R50 (a core-side read as the core reset starts, and
   a reset fall inside the synchronizer's setup window) are open.
 - Two V1.S.2 markers at sign-off on run 37 (run 34 had two, run 36
@@ -222,6 +215,12 @@ Open (`signoff/pending` lists every miss with its figure):
   scan mode selects the bypass input; 22, `flags_merge` stuck at 1, which
   the `gates` run of `make test-branch` kills; and 93, slot 47's dead flag
   stuck at 1, which changes no output for legal inputs.
+- The mutant check on the bonding mend (commit 9ef8886, 26 of 30 and 17 of
+  20 caught) adds two bonding survivors: 98, the undo of a skew
+  measurement followed by a pair out of step stuck off, which no run needs
+  because a marker kept from lock step waits at most 10 cycles; and 103,
+  `pair_complete && !pair_left` stuck at 1 in `pair_arrived`, which acts
+  only on a pair that waits for room. Both need better tests.
 - The RTL check passes with 98 of its 44,606 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
@@ -249,7 +248,11 @@ folders.
   the margin.
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
-  port, the last two in `make test-misses`.
+  port, the last two as bench runs of their own at both depths.
+- Bonding: a marker kept from lock step pairs only inside the measured
+  skew, each entry is timed from its write event at the root, and a reset
+  lane stays silent until its first marker (the specification's Port
+  bonding section).
 - Branch clock gates at the root of core_clk and cfg_clk, with the
   always-on registers on the root nets (the specification's Power section,
   review rows R24 to R45).
@@ -295,8 +298,7 @@ models outside CI, the Debian package `rumur`.
 | `make final RSE_ROUTE_ITERATIONS=1` | a trial to GDS with detailed routing stopped after two passes |
 | `make eco` | the ECO on the routed database (`flow/eco.tcl`, flavour swaps only unless `RSE_ECO_REROUTE=1`), in the flow variant `eco`, whose database is the one handed off |
 | `make grt-spef` | global-route parasitics at each hold corner, for judging the clock trees before detailed routing |
-| `make test-branch` | the branch gate runs on the RTL (`gates`, and `skew`, a listed miss) |
-| `make test-misses` | the bench parts of listed misses, outside CI: one-lane faults beside a marker pair and lane resets on a skewed port |
+| `make test-branch` | the branch gate runs on the RTL (`gates` and `skew`) |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make measure` and the `measure-*` targets | the project's own figures (`doc/measurements.rst`); `measure-idle-breakdown` splits idle power by clock role, domain and unit |
 | `make views` and `make views-check` | GDS, LEF, netlists, SPEF, SDC and a Liberty view of the ports for each mode and corner, in `build/views`, and their checks against the layout |
