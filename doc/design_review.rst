@@ -263,7 +263,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        kept, so no discard length serves both.
      - medium
      - Bonding measures the lane skew in lock step, and until the reset lane
-       shows its first entry it drops a partner marker that has waited the
+       shows its first marker it drops a partner marker that has waited the
        skew plus 3 core cycles (*Caliente-RSE specification*, Port bonding).
        A first fix kept the 31-cycle discard and dropped a partner marker
        after a fixed 7 cycles. It failed where the partner led by most of a
@@ -704,6 +704,16 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        Limits state.
      - ``errors``, a copy beside parked frames and copies at every newest
        frame
+   * - R53
+     - The full ``lane_reset_phases`` run at seeds 5 and 7 loses fragments
+       after resets of lanes 2 and 3 (34 and 0 of 48 phases at seed 5, 27
+       and 8 at seed 7), where port 1's skew measures 10 core cycles, more
+       than one symbol time. The RTL before the bonding repair lost them in
+       48 of 48 phases.
+     - medium
+     - Open. Whether the bench's lane skew at those seeds is within the
+       interface's limits has not been traced. The gating bench runs seed 1.
+     - ``lane_reset_phases`` at seeds 5 and 7, outside the gating bench
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

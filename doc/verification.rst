@@ -687,6 +687,8 @@ Probe results
 Not run
 ~~~~~~~
 
-The bench with ``wake`` and the new reset cases has not been run on the
-netlists (gatesim) or at ``EB_DEPTH`` = 12, and ``wake`` has not run on RTL
-with branch gates, the RTL that it is written for.
+The gating bench runs every case at seed 1. Before they joined it, the
+bonding parts ``markers`` and ``skew`` ran at seeds 1 to 8 and 1 to 6 at
+``EB_DEPTH`` 6 and 12, and ``errors``, ``wake``, ``resets`` and
+``lane_reset_phases`` at seeds 2 to 4. No other seed has been run. The full
+``lane_reset_phases`` run fails at seeds 5 and 7 (*Design review*, R53).

@@ -194,6 +194,9 @@ Closed:
 Open (`signoff/pending` lists every miss with its figure):
 - Review rows R49 and R50 (a core-side read as the core reset starts, and
   a reset fall inside the synchronizer's setup window) are open.
+- The full `lane_reset_phases` run loses fragments after lane resets at
+  seeds 5 and 7, where port 1's skew measures 10 core cycles (review row
+  R53). The gating bench runs seed 1.
 - Two V1.S.2 markers at sign-off on run 37 (run 34 had two, run 36
   none), with no router marker. No repair stage for them is written.
 - Run 37 inserted 4,691 hold buffers at FF and 302 in shift at the clock
