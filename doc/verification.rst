@@ -133,7 +133,7 @@ Runs
    * - ``errors`` part ``markers``
      - The faults of part ``links`` and the one-lane faults beside a marker
        pair (see One-lane faults). Also at ``EB_DEPTH`` = 12.
-     - 23 us
+     - 24 us
    * - ``lane_reset_phases`` part ``skew``
      - The lane resets on a port with a measured skew (see Lane reset
        release phases). Also at ``EB_DEPTH`` = 12.
@@ -275,6 +275,15 @@ one symbol time, so both fragments come out whole. After a lost copy the lone
 partner meets the pair in lock step, and only the second fragment is
 required. Part ``markers`` runs them, as a bench run of its own at
 ``EB_DEPTH`` 6 and 12.
+
+After them, the copy of a MARKER pair is lost on each lane in turn, one
+symbol time ahead of the pair before fragment A. The next pair meets the
+remaining copy in lock step and moves the measured skew by a lane cycle, and
+the pair behind it is out of step, so the skew must go back to its value
+before. The port realigns on a third pair, and two IDLEs after it an IDLE on
+the other lane read as an abort entry leads a fourth pair by one symbol
+time. Only the restored skew shows that lane a symbol early, so fragment B
+behind the fourth pair must come out. Fragment A may be lost.
 
 Sequence window
 ~~~~~~~~~~~~~~~

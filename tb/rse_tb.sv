@@ -2133,6 +2133,76 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // A copy of a marker pair lost on side pairs the next pair in lock step with the wrong copy,
+  // which moves the measured skew by a lane cycle. The pair behind it is out of step and must
+  // put the skew back. The port then realigns on a third pair, and two IDLEs later, so that
+  // both buffers run empty with up to a symbol time of skew, an IDLE on the other lane read as
+  // an abort entry leads the fourth pair by one symbol time. Only the restored skew shows that
+  // lane as a symbol early, so its marker copy pairs and fragment B comes out. Fragment A,
+  // behind the lost copy, may be lost.
+  task automatic restored_skew_case(int port, int side);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_frame fr;
+    rse_fragment first;
+    rse_fragment second;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    if (port == 0) begin
+      port0.send_marker();
+      port0.send_idle(4);
+    end else begin
+      port1.send_marker();
+      port1.send_idle(4);
+    end
+    wait_port_quiet(port);
+    core_cycles(20);
+
+    // lose the copy on side of a pair one symbol time ahead of fragment A's pair
+    lanes[side].push_back(traffic::ordered_set(OS_SKIP));
+    lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+    if (port == 0) begin
+      port0.send_raw(lanes[0], lanes[1]);
+    end else begin
+      port1.send_raw(lanes[0], lanes[1]);
+    end
+    fr = single_frame(fresh_flow(), 95);
+    first = fr.frags[0];
+    first.marker_before = 1'b1;
+    send_fragment(first, port, FATE_MAYBE, "lost marker");
+    model::expect_event(EV_ABORT_P0 + port, 0, 1);
+    model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    model::retire(fr.flow);
+
+    // send a realigning pair, then the abort entry one symbol time ahead of fragment B's pair
+    lanes[0].delete();
+    lanes[1].delete();
+    symbol = traffic::ordered_set(OS_IDLE);
+    symbol[131:128] = 4'b0000;
+    for (int lane = 0; lane < 2; lane++) begin
+      lanes[lane].push_back(traffic::ordered_set(OS_MARKER));
+      lanes[lane].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[lane].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[lane].push_back((lane == side) ? traffic::ordered_set(OS_IDLE) : symbol);
+    end
+    if (port == 0) begin
+      port0.send_raw(lanes[0], lanes[1]);
+    end else begin
+      port1.send_raw(lanes[0], lanes[1]);
+    end
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, MAX_LENGTH));
+    second = fr.frags[0];
+    second.marker_before = 1'b1;
+    send_fragment(second, port);
+    model::retire(fr.flow);
+    wait_out(second, 500);
+    note($sformatf("lost copy on lane %0d of port %0d, then an abort entry on the other lane", side,
+                   port));
+    generate_on[port] = 1'b1;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -2338,6 +2408,9 @@ module rse_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         one_lane_case(lane / 2, lane % 2, kind);
       end
+    end
+    for (int lane = 0; lane < LANES && part_name == "markers"; lane++) begin
+      restored_skew_case(lane / 2, lane % 2);
     end
 
     // overflow each lane in turn with a skew beyond EB_DEPTH symbols
