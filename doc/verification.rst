@@ -692,6 +692,18 @@ Probe results
        pointer, and no run made such a write
      - No run within the specified lane rate reaches it, so it stays a
        survivor.
+   * - Surviving mutant 103, ``pair_complete && !pair_left`` stuck at 1 in
+       ``pair_arrived`` of bonding, measures a pair that waited for room in
+       the staging FIFO
+     - A pair waits for room only when the FIFO holds all six pairs. Both
+       lanes of a port hold a backlog only after a stretch in which both
+       wrote and bonding popped neither, which lock step allows only once
+       the FIFO is full, so pairs come no faster than the later lane writes.
+       A held burst then leaves a pair free (*Caliente-RSE specification*,
+       Throughput). In a copy of the RTL with a monitor, which was not kept,
+       no bench run took more than five pairs. Every run passes with the
+       mutant on both ports. No input within the specified lane rate reaches
+       it, so it stays a survivor.
 
 Not run
 ~~~~~~~
