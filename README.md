@@ -218,12 +218,15 @@ Open (`signoff/pending` lists every miss with its figure):
   scan mode selects the bypass input; 22, `flags_merge` stuck at 1, which
   the `gates` run of `make test-branch` kills; and 93, slot 47's dead flag
   stuck at 1, which changes no output for legal inputs.
-- The mutant check on the bonding mend (commit 9ef8886, 26 of 30 and 17 of
-  20 caught) adds two bonding survivors: 98, the undo of a skew
-  measurement followed by a pair out of step stuck off, which no run needs
-  because a marker kept from lock step waits at most 10 cycles; and 103,
-  `pair_complete && !pair_left` stuck at 1 in `pair_arrived`, which acts
-  only on a pair that waits for room. Both need better tests.
+- The mutant check on the bonding mend (commit 9ef8886) left two bonding
+  survivors. Mutant 98, the undo of a skew measurement followed by a pair
+  out of step stuck off, is now caught by part `markers` of the `errors`
+  run, where a lost marker copy moves the measured skew and an abort entry
+  after the realigning pair needs the skew put back. Mutant 103,
+  `pair_complete && !pair_left` stuck at 1 in `pair_arrived`, acts only on
+  a pair that waits for room in the staging FIFO, which the specified lane
+  rate never fills, so it stays a survivor. The check now catches 26 of 30
+  and 18 of 20.
 - The RTL check passes with 98 of its 44,606 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
