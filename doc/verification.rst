@@ -297,6 +297,12 @@ after a header of that flow found no slot or was discarded while ENABLE was
 low. After a run every fragment of the flow is dropped until a frame end
 leaves no frame placed ahead.
 
+The ``errors`` run opens with a two-fragment frame on each of the 256 flows,
+at an AGE_LIMIT of 8. Fragment 1 of each follows the headers of the other
+flows of its word, so a header that changed the lost flag of another flow
+would have it dropped. Every frame must complete without an error record, and
+a core reset then clears the flow records for the cases below.
+
 Flow 77, at an AGE_LIMIT of 8, loses fragment 1 of its second frame to a bad
 header while the sender runs 16 frames on, the last with three fragments
 like the open frame. The frames 1 to 7 ahead must leave in order after the

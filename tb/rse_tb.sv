@@ -2347,6 +2347,53 @@ module rse_tb;
     model::retire(flow);
   endtask
 
+  // Every flow holds a two-fragment frame open while the other flows of its word are admitted,
+  // and its fragment 1 then completes the frame. An admitted header must change no other
+  // flow's lost flag. Each word goes on one port with its second fragments in reverse order,
+  // so that every flow sees an even number of other headers of its word, and a flag bit that
+  // each of them inverts is left set.
+  task automatic lost_flags_case();
+    rse_frame frames[FLOWS];
+    int lengths[$];
+    int flow;
+    int errors;
+    realtime t_sent;
+
+    // The first flow of a word waits about 30 fragment times (420 core cycles) for its
+    // fragment 1, close to the 516 of an AGE_LIMIT of 2, so the case runs at 8.
+    write_age(8);
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    t_sent = $realtime;
+
+    // open the 16 flows of a word, then close them in reverse
+    for (int word = 0; word < FLOWS / 16; word++) begin
+      for (int b = 0; b < 16; b++) begin
+        flow = 16 * word + b;
+        frames[flow] = traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths);
+        send_fragment(frames[flow].frags[0], word % 2);
+      end
+      for (int b = 15; b >= 0; b--) begin
+        send_fragment(frames[16 * word + b].frags[1], word % 2);
+      end
+    end
+    drain(8000);
+
+    // check for error records
+    errors = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (sink.error_end[f] >= t_sent) begin
+        errors++;
+        if (errors <= 4) begin
+          model::fail($sformatf("flow %0d: error record while the other flows of its word were admitted", f));
+        end
+      end
+    end
+    note($sformatf("%0d flows: frames held open across the headers of their words, %0d error records",
+                   FLOWS, errors));
+    check_counters(1'b1);
+    write_age(2);
+  endtask
+
   // faults on the links, lost fragments, overflow and exhaustion
   task automatic test_errors();
     logic [31:0] status;
@@ -2358,6 +2405,15 @@ module rse_tb;
     reserved_flow[77] = 1'b1;
     wait_ready();
     configure(2, 63);
+
+    // Hold a frame open on every flow first. The cases after it need flows that have taken no
+    // sequence number, so a core reset then clears the flow records.
+    if (part_name == "") begin
+      align(3);
+      lost_flags_case();
+      core_reset_pulse(MIN_RESET_NS);
+      wait_ready();
+    end
 
     // send on port 1 without a marker after link-up
     align(1);
