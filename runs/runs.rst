@@ -416,3 +416,13 @@ Runs
      - 0 router markers after 7 passes; 2 V1.S.2 at sign-off
      - 88,919
      - 12,928 cells, 6,759 macros
+   * - 38 (`make signoff with the sequence window and bonding repairs <038-window-and-bonding-signoff.rst>`_)
+     - e4049ce
+     - ``make signoff``, uninterrupted; sign-off FAIL on drc only for an empty pending row, then drc PASS alone
+     - +13.4 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0, 25.01% used
+     - 0 router markers after 5 passes; none at sign-off beyond a stock block's
+     - 102,249 synthesized
+     - 13,377 cells, 6,759 macros

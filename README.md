@@ -13,9 +13,9 @@ It is one flat ASAP7 block at 1.0625 GHz with seven SRAM macros, signed off
 at SS (0.63 V, 100 C) with hold also at FF, in functional and scan-shift modes.
 The specification is in `doc/` (start at `doc/index.rst`).
 
-![Layout of run 37](runs/routed.png)
+![Layout of run 38](runs/routed.png)
 
-The picture is run 37's layout, drawn by `make picture` from the
+The picture is run 38's layout, drawn by `make picture` from the
 ECO's final DEF: standard cells coloured by unit, clock, repair and hold
 buffers in grey, the seven SRAMs outlined and named, and the pins marked on
 their edges by interface, with the routing and the power grid left out. The
@@ -29,52 +29,48 @@ The design is **not signed off**. Release 1.0 (commit 0e8c393, run 20) is
 the last release: SIGNOFF PASS at `rse`, with idle power missing its limit
 at 53.5% at SS. No later release is declared.
 
-The current layout is run 37 (`runs/037-clock-gate-divider-signoff.rst`),
-`make signoff` from an empty build folder at commit 0af0911 without a stop
-(2 h 12 min). It has the branch clock gates, the reassembly sequence window
-repair of run 36, and cfg_clk made from core_clk through a clock gate.
-Commit b62f83f then changed the timing models' arcs to `cfg_clk_out`
-(checked on run 37's database), and later commits change only documents and
-records. Its sign-off ends FAIL on two checks:
+The current layout is run 38 (`runs/038-window-and-bonding-signoff.rst`),
+`make signoff` from an empty build folder at commit e4049ce without a stop
+(2 h 39 min). It carries the branch clock gates, cfg_clk through a clock
+gate, the reassembly lost flags and overrun rules, and the bonding repair.
+Later commits add bench cases for two surviving mutants (run by the bench
+and the mutant check, not in a layout run), documents and records. Its
+sign-off failed only on DRC's pending row of run 37's markers, which had
+nothing left to excuse and was removed; `signoff run --only drc` on the
+same database then passed. The project's own scripts miss on two targets,
+so the design is not signed off:
 
-- drc: two V1.S.2 markers (V1 corner-to-corner spacing) at the east edge of
-  the core, which no stock block has.
-- electrical: only because its pending row had nothing left to excuse. The
-  row is removed.
+- core_clk skew is 86.6 ps at SS against 80 ps.
+- utilization of the final database is 53.6% against 51 to 53%.
 
-Since run 37, bonding pairs a marker left over from lock step by the
-measured skew and times each entry from its write event at the root, and
-reassembly keeps a lost flag for each flow and refuses fresh starts while
-the overrun bit is set. No layout has been run on this RTL.
-`signoff/pending` lists every miss.
-
-Figures name their run. Run 37's come from sign-off 1.6d, and the whole
-run's figures are in `runs/signoff.csv` (written by `signoff run --record`).
+`signoff/pending` lists both. Figures name their run. Run 38's come from
+sign-off 1.6d, and the whole run's figures are in `runs/signoff.csv`
+(written by `signoff run --record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, func and shift | at least 0 ps | +34.3 ps (func SS), +361 ps (shift) | run 37, `signoff run` |
-| hold slack, func and shift, SS and FF | at least 0 ps | +3.1 ps (func FF) | run 37, `signoff run` |
-| data slew | at most 0.32 ns | met in both modes at SS and FF | run 37, `signoff run` |
-| clock slew, TT | at most 60 ps | 45.9 ps at most over every register and SRAM clock pin, both modes | run 37, `signoff run` and `make measure-clocks` |
-| clock skew, SS | at most 80 ps | core_clk 57.9 ps, cfg_clk 24.7 ps, lanes 21.5 ps or less | run 37, `make measure-clocks` |
-| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 297.4 ps with the SRAM clock pins, cfg_clk 296.7 ps, lanes 139.2 ps or less | run 37, `make measure-clocks` |
-| Gray bus spread and launch, SS | 250 ps, 750 ps | 62.2 ps, 150.0 ps at most over the eight buses | run 37, `make measure-gray` |
-| idle power | at most 15% of full load | 12.4% at SS (1.846 against 14.870 mW), 6.7% at TT | run 37, `make measure-idle` |
-| gated flops | at least 90% | 98.6% | run 37, `make measure-gated` |
-| SLVT cells | at most 32% | 1.6% | run 37, `make measure-slvt` |
-| static IR drop | at most 3% per rail, 4 mW a macro | 2.70% (VDD), 1.61% (VSS) | run 37, `signoff run` |
-| utilization at the fixed outline | 52% at freeze | 52.6% | run 37, `make measure-utilization` |
-| core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 37, `make measure-utilization` |
-| die area | at most 35,758 um2 | 35,722 um2 | run 37, `signoff run` (goals) |
-| DRC and LVS | no class of error beyond a stock block's | LVS pass; DRC 2 V1.S.2 markers (miss) | run 37, `signoff run` |
-| detailed routing | no marker | 0 markers after 7 passes | run 37 |
-| equivalence, netlist against the RTL | every register | pass | run 37, `signoff run` |
-| scan shift through every chain | every chain | 27 of 27 | run 37, `make measure-scan` |
-| no unknown control output after reset | none | 0 on the routed netlist | run 37, `make measure-fourstate` |
-| bench on the RTL and netlists | every run | pass on the RTL and both netlists (20 of 20) | run 37, `signoff run` |
-| coverage | 90% of lines and branches | pass, and at `EB_DEPTH` 12 | run 37, `signoff run` and `make depth12` |
-| hand-off views against the layout | own checks pass | six timing models within 2.5 ps, with the arcs of commit b62f83f | run 37, `make views-lib views-check-lib` |
+| setup slack, func and shift | at least 0 ps | +13.4 ps | run 38, `signoff run` |
+| hold slack, func and shift, SS and FF | at least 0 ps | +5.6 ps | run 38, `signoff run` |
+| data slew | at most 0.32 ns | met in both modes at SS and FF | run 38, `signoff run` |
+| clock slew, TT | at most 60 ps | 49.6 ps at most over every register and SRAM clock pin, both modes | run 38, `make measure-clocks` |
+| clock skew, SS | at most 80 ps | core_clk 86.6 ps (miss), cfg_clk 21.3 ps, lanes 21.2 ps or less | run 38, `make measure-clocks` |
+| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 336.7 ps with the SRAM clock pins, cfg_clk 295.8 ps, lanes 140.3 ps or less | run 38, `make measure-clocks` |
+| Gray bus spread and launch, SS | 250 ps, 750 ps | 120.8 ps, 206.6 ps at most over the eight buses (lane 1 write) | run 38, `make measure-gray` |
+| idle power | at most 15% of full load | 12.4% at SS (1.942 against 15.691 mW), 6.7% at TT | run 38, `make measure-idle` |
+| gated flops | at least 90% | 98.6% | run 38, `make measure-gated` |
+| SLVT cells | at most 32% | 1.6% | run 38, `make measure-slvt` |
+| static IR drop | at most 3% per rail, 4 mW a macro | 2.69% (VDD), 1.57% (VSS) | run 38, `signoff run` |
+| utilization at the fixed outline | 52% at freeze | 53.6% (miss) | run 38, `make measure-utilization` |
+| core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 38, `make measure-utilization` |
+| die area | at most 35,758 um2 | 35,722 um2 | run 38, `signoff run` (goals) |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 75 of 374 windows) | run 38, `signoff run --only drc` |
+| detailed routing | no marker | 0 markers after 5 passes | run 38 |
+| equivalence, netlist against the RTL | every register | pass | run 38, `signoff run` |
+| scan shift through every chain | every chain | 27 of 27 | run 38, `make measure-scan` |
+| no unknown control output after reset | none | 0 on the routed netlist | run 38, `make measure-fourstate` |
+| bench on the RTL and netlists | every run | pass on the RTL and both netlists (24 of 24) | run 38, `signoff run` |
+| coverage | 90% of lines and branches | pass, and at `EB_DEPTH` 12 | run 38, `signoff run` and `make depth12` |
+| hand-off views against the layout | own checks pass | six timing models within 2.6 ps | run 38, `make views-check` |
 
 ## Release 1.0
 
@@ -121,8 +117,8 @@ failing test:
   bit only when it directly follows the newest placed frame (review rows
   R47, R48 and R52). A frame built from fragments of two frames came out
   after slot drops and after a run of 16 frames past a parked frame, and a
-  copy two frames late held up the flow until ageing. This change is in
-  no layout yet.
+  copy two frames late held up the flow until ageing (commit 0313608,
+  merged at 391a70b).
 - The cfg_clk divider is set high, not held low, in the first cycle of a
   core reset, and written with a blocking assignment (commits f75238b and
   9d62648), because an access whose response would have risen by the third
@@ -132,6 +128,14 @@ failing test:
   keeps the divider's reset rules cycle for cycle. Every simulation of the
   RTL and of the netlists then gives a cfg_clk register the value from
   before an edge that both clocks share, as the chip does.
+- Bonding pairs a marker left over from lock step only inside the measured
+  skew, times each entry from the cycle in which its write reaches the
+  root synchronizer, undoes a skew measurement that a pair out of step
+  follows, and keeps a reset lane silent until its first marker (commit
+  d1616c1, merged at e4049ce). A one-lane fault beside a marker pair and a
+  lane reset on a skewed port had paired markers of two symbol times and
+  delivered fragments of two in one packet, and a pair that reached a
+  stopped bonding branch was timed 2 to 3.5 cycles short.
 
 ## Closed and open
 
@@ -158,7 +162,7 @@ Closed:
   sign-off run on `flags_merge`. Each was seen to fail on a broken copy.
 - All ten bench runs pass on the current RTL (`make bench`), and the
   reassembly sequence window cases and accesses across a core reset pass on
-  the RTL and on both netlists (run 37). `resets`,
+  the RTL and on both netlists (run 38). `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
   traffic, an access in the first cycle after each reset, the resets at
   their minimum length alone, together and overlapping from a random start
@@ -166,7 +170,7 @@ Closed:
   covers fragments, resets, AXI4-Lite accesses, sync errors and AGE_LIMIT
   after a long idle, as the planned branch gates need (`doc/verification.rst`).
 - The four-state check releases every reset together and then each alone,
-  and finds no unknown control output on run 37's routed netlist.
+  and finds no unknown control output on run 38's routed netlist.
 - The flow to GDS, the leakage recovery stage and the ECO stage. Leakage
   recovery swaps cells one flavour slower by slack on the routed database
   and keeps a swap only while setup, hold, slew and capacitance hold in both
@@ -197,11 +201,11 @@ Open (`signoff/pending` lists every miss with its figure):
 - The full `lane_reset_phases` run loses fragments after lane resets at
   seeds 5 and 7, where port 1's skew measures 10 core cycles (review row
   R53). The gating bench runs seed 1.
-- Two V1.S.2 markers at sign-off on run 37 (run 34 had two, run 36
-  none), with no router marker. No repair stage for them is written.
-- Run 37 inserted 4,691 hold buffers at FF and 302 in shift at the clock
+- Run 37 had two V1.S.2 markers at sign-off and run 38 none, with no
+  router marker in either. No repair stage for them is written.
+- Run 38 inserted 5,141 hold buffers at FF and 465 in shift at the clock
   tree stage. Release 1.0 counted 9,591, mostly on lane inputs and SRAM
-  pins (`make measure-hold-buffers`); run 37's have not been counted by
+  pins (`make measure-hold-buffers`); run 38's have not been counted by
   cause.
 - The ECO found nothing to swap on run 18. A swap that is undone leaves the
   session's own timing wrong (-232.6 ps of setup read at FF with no cell
@@ -210,24 +214,18 @@ Open (`signoff/pending` lists every miss with its figure):
   by less than 3 core cycles since the port was last aligned. The
   specification states that condition; a skew of a full lane cycle leaves
   1 cycle of margin on lane 3 in the `lane_reset_phases` run.
-- Five mutants survive in run 37's sign-off, within the bars: 10, a
-  constant bit of the reassembly window's "past the newest frame" compare;
-  12, the elastic buffer's lap guard stuck open, which acts only when a
-  lane writes a whole lap ahead of its copy of the read pointer; 17, the
-  divider gate's scan enable stuck at 0, which changes no output because
-  scan mode selects the bypass input; 22, `flags_merge` stuck at 1, which
-  the `gates` run of `make test-branch` kills; and 93, slot 47's dead flag
-  stuck at 1, which changes no output for legal inputs.
-- The mutant check on the bonding mend (commit 9ef8886) left two bonding
-  survivors. Mutant 98, the undo of a skew measurement followed by a pair
-  out of step stuck off, is now caught by part `markers` of the `errors`
-  run, where a lost marker copy moves the measured skew and an abort entry
-  after the realigning pair needs the skew put back. Mutant 103,
-  `pair_complete && !pair_left` stuck at 1 in `pair_arrived`, acts only on
-  a pair that waits for room in the staging FIFO, which the specified lane
-  rate never fills, so it stays a survivor. The check now catches 26 of 30
-  and 18 of 20.
-- The RTL check passes with 98 of its 44,606 compare points resting on
+- Run 38's mutant check (at e4049ce) left seven survivors within the bars.
+  Bench cases added afterwards kill two of them in the mutant runs at
+  9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
+  word, and 98, the undo of a skew measurement. Five stay: 13, the elastic
+  buffer's lap guard stuck open, which acts only when a lane writes a whole
+  lap ahead of its copy of the read pointer; 18, the divider gate's scan
+  enable stuck at 0, which changes no output because scan mode selects the
+  bypass input; 23, `flags_merge` stuck at 1, which the `gates` run of
+  `make test-branch` kills; 93, slot 47's dead flag stuck at 1, which
+  changes no output for legal inputs; and 103, a measured pair that waits
+  for room, which the specified lane rate never causes.
+- The RTL check passes with 98 of its 45,841 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
   scan-enable endpoints unconstrained (with a false path) or crossings into
@@ -236,7 +234,7 @@ Open (`signoff/pending` lists every miss with its figure):
   8's database, where its detailed routing was stopped at 10% of the first
   pass.
 - The sign-off's DRC deck draws 75 of the die's 374 windows in a run; the
-  others have not been checked on run 37.
+  others have not been checked on run 38.
 
 `design.json` is generated by `scripts/design_json.py` from the RTL and bench
 folders.
