@@ -84,58 +84,27 @@ The RTL is frozen at commit 6e38540, and the outline with it: a core of
 161.784 x 215.730 um inside a die of 163.944 x 217.890 um, with the 1.08 um
 margin that holds the pins. These numbers stand in `flow/config.mk`, and
 `flow/outline.tcl` reports the utilization of each netlist against them.
-Each later RTL change has a reason from a report, a review row or a
-failing test:
+Later RTL changes are listed below with their commits. Each rule is stated
+once, in the specification section named, and the reasons are in the commit
+messages, the run records and the review table.
 
-- `m_axis_tlast` is a register with a reset beside `m_axis_tvalid`
-  (commit d63dd76), because the four-state check found it unknown from the
-  reset to the first beat.
+- `m_axis_tlast` is a register with a reset (commit d63dd76).
 - The cfg_clk divider runs through every reset and takes its phase when a
-  core reset begins and ends (commits 1d905b7 and d197440), and a
-  COUNTER_CLEAR access that a core reset overtakes waits for the core like
-  the other core-side registers (review row R23). The four-state check had
-  found the AXI4-Lite handshakes unknown after the release, because the
-  stopped cfg_clk kept the cfg registers from their reset, and the
-  interface had asked the integrator to hold the cfg reset 50 ns past the
-  core reset instead. That rule is gone.
-- After a lane reset, bonding no longer discards both lanes for 31 cycles.
-  Until the reset lane shows its first entry, a partner marker waits for it
-  for the skew measured when the port was last aligned, plus 3 cycles, and
-  is then dropped (commit 8882c76, review row R22). The `lane_reset_phases`
-  run had found fragments lost in 9 to 47 of 48 release phases on each lane.
-- The branch clock gates came back after release 1.0 (commit d3e4d16),
-  because 1.0 missed idle power at 53.5% at SS. Each unit of the core
-  stream and the AXI4-Lite slave sit behind a gate at the clock root with a
-  registered enable, and the always-on registers take the root nets. The
-  outline, the pins and the port budgets are those of 1.0.
+  core reset begins and ends, and a COUNTER_CLEAR access that a core reset
+  overtakes waits for the core (commits 1d905b7, d197440, f75238b and
+  9d62648). Since commit 0af0911, cfg_clk is core_clk through a clock gate
+  that passes every second pulse, with the same phase rules (*Caliente-RSE
+  specification*, Clocks).
+- The branch clock gates (commit d3e4d16): each unit of the core stream and
+  the AXI4-Lite slave sit behind a gate at the clock root with a registered
+  enable. The outline, the pins and the port budgets are those of release
+  1.0.
+- Bonding after a lane reset and after a one-lane fault (commits 8882c76
+  and d1616c1, merged at e4049ce), stated in *Caliente-RSE specification*,
+  Port bonding.
 - Reassembly's flow record keeps the newest placed frame and an overrun
-  bit (commit 220afbe), because a flow held open while its sender ran 16
-  frames on released a fragment of the later frame into the open frame, and
-  an idle flow took a copy two to eight frames late as a new frame.
-- Reassembly keeps a lost flag for each flow and refuses every fresh start
-  while the overrun bit is set, and a start 8 to 15 frames ahead sets the
-  bit only when it directly follows the newest placed frame (review rows
-  R47, R48 and R52). A frame built from fragments of two frames came out
-  after slot drops and after a run of 16 frames past a parked frame, and a
-  copy two frames late held up the flow until ageing (commit 0313608,
-  merged at 391a70b).
-- The cfg_clk divider is set high, not held low, in the first cycle of a
-  core reset, and written with a blocking assignment (commits f75238b and
-  9d62648), because an access whose response would have risen by the third
-  core_clk edge after the pin fell waited for READY (review row R46).
-- cfg_clk is core_clk through a clock gate that passes every second pulse
-  (commit 0af0911), in place of the divider register. The gate's phase
-  keeps the divider's reset rules cycle for cycle. Every simulation of the
-  RTL and of the netlists then gives a cfg_clk register the value from
-  before an edge that both clocks share, as the chip does.
-- Bonding pairs a marker left over from lock step only inside the measured
-  skew, times each entry from the cycle in which its write reaches the
-  root synchronizer, undoes a skew measurement that a pair out of step
-  follows, and keeps a reset lane silent until its first marker (commit
-  d1616c1, merged at e4049ce). A one-lane fault beside a marker pair and a
-  lane reset on a skewed port had paired markers of two symbol times and
-  delivered fragments of two in one packet, and a pair that reached a
-  stopped bonding branch was timed 2 to 3.5 cycles short.
+  bit, and each flow has a lost flag (commits 220afbe and 0313608, merged at
+  391a70b), stated in *Reassembly*, Start access and Limits.
 
 ## Closed and open
 
