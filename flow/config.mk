@@ -28,6 +28,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Carry constants and unused outputs across the kept module boundaries, so
+# that a tied input or an unread output is optimized inside its module.
+# Every module is instantiated once, so no port is shared between uses.
+export SYNTH_OPT_HIER = 1
+
 # Map adders as plain gates and leave all mapping to the one ABC pass
 # after the flops, which gives faster logic at this period.
 export ADDER_MAP_FILE =
