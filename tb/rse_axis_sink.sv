@@ -54,6 +54,10 @@ module rse_axis_sink
   realtime packet_end [FLOWS];
   realtime error_end [FLOWS];
 
+  // packets of one tid, kept for a case to look through
+  int keep_tid = -1;
+  rse_packet kept[$];
+
   // previous cycle for the stability rule
   logic held;
   logic [BEAT_BITS-1:0] held_data;
@@ -175,6 +179,9 @@ module rse_axis_sink
         error_end[tid] = $realtime;
       end else begin
         packet_end[tid] = $realtime;
+      end
+      if (tid == keep_tid) begin
+        kept.push_back(p);
       end
       model::check_packet(p);
     end

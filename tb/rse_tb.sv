@@ -1599,6 +1599,256 @@ module rse_tb;
     write_age(2);
   endtask
 
+  // position of a fragment's payload among the packets the sink kept, or -1
+  function automatic int kept_position(rse_fragment fg);
+    foreach (sink.kept[n]) begin
+      rse_packet p;
+      bit same;
+      p = sink.kept[n];
+      same = (p.data.size() == fg.payload.size());
+      for (int b = 0; b < fg.payload.size() && same; b++) begin
+        logic [15:0] keep;
+        logic [BEAT_BITS-1:0] mask;
+        keep = model::keep_of(fg.length, b, fg.payload.size());
+        for (int k = 0; k < 16; k++) begin
+          mask[8*k +: 8] = {8{keep[k]}};
+        end
+        same = ((p.data[b] & mask) === (fg.payload[b] & mask));
+      end
+      if (same) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Once a case has failed, let the block end what is left of its flow either way, so that
+  // the checks later in the run do not report the same fault again.
+  function automatic void leave_open(int flow, int fragments);
+    rse_flow fs;
+    int events[$];
+    fs = model::flows[flow];
+    for (int i = fs.current; i < fs.frames.size(); i++) begin
+      foreach (fs.frames[i].frags[j]) begin
+        if (fs.frames[i].frags[j].fate == FATE_DELIVER && !fs.frames[i].frags[j].out) begin
+          fs.frames[i].frags[j].fate = FATE_MAYBE;
+        end
+      end
+    end
+    events = '{EV_FRAG_OUT, EV_FRAME_OUT, EV_DROP_AGED, EV_DROP_DUPLICATE, EV_FRAME_ERROR};
+    foreach (events[n]) begin
+      model::expect_event(events[n], -fragments, fragments);
+    end
+    model::retire(flow);
+  endfunction
+
+  // Frame 1 of a flow loses fragment 1 on the link and holds fragment 2, and frames 2 to 8
+  // park. Frame 9 is lost on the link too, or frames 9 to 16 with lost_run set. Frame 17 has
+  // the sequence number of frame 1, and no fragment of it may complete frame 1. Frames 10 to
+  // 17 are dropped, ageing closes frame 1 with an error record, and frames 2 to 8 go out.
+  task automatic link_loss_case(bit lost_run);
+    rse_frame frames[$];
+    int lengths[$];
+    int flow;
+    int failures;
+    int fragments;
+    int waited;
+    int first;
+    int parked;
+    int position;
+    realtime t_open;
+    flow = fresh_flow();
+    start_flow(flow);
+    write_age(8);
+    failures = model::failures;
+
+    // build frames 1 to 17, with three fragments in frames 1 and 17
+    frames.push_back(model::flows[flow].frames[0]);
+    for (int k = 1; k <= 17; k++) begin
+      if (k == 1) begin
+        lengths = '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH};
+        frames.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+      end else if (k == 17) begin
+        lengths = '{64, 192, MIN_LENGTH};
+        frames.push_back(traffic::frame_of(flow, traffic::random_layout(64), lengths));
+      end else begin
+        frames.push_back(single_frame(flow, MIN_LENGTH));
+      end
+    end
+    sink.kept.delete();
+    sink.keep_tid = flow;
+
+    // open frame 1, lose its fragment 1 and hold fragment 2, then park frames 2 to 8
+    send_in_window(frames[1].frags[0], 0);
+    wait_out(frames[1].frags[0], 2000);
+    t_open = $realtime;
+    send_bad_header(frames[1].frags[1], 0);
+    send_in_window(frames[1].frags[2], 0);
+    for (int k = 2; k <= 8; k++) begin
+      send_in_window(frames[k].frags[0], 0);
+    end
+
+    // lose frame 9 or frames 9 to 16 on the link, and send frame 17 after them
+    for (int k = 9; k <= 16; k++) begin
+      if (k == 9 || lost_run) begin
+        send_bad_header(frames[k].frags[0], 0);
+      end else begin
+        send_fragment(frames[k].frags[0], 0, FATE_LOST, "duplicate");
+      end
+    end
+    foreach (frames[17].frags[i]) begin
+      send_fragment(frames[17].frags[i], 0, FATE_LOST, "duplicate");
+    end
+    wait_port_quiet(0);
+    note($sformatf("flow %0d: frame %0d open without fragment 1, frames %0d to %0d parked, %0s lost on the link, frame %0d sent with sequence %0d",
+                   flow, frames[1].seq, frames[2].seq, frames[8].seq,
+                   lost_run ? "frames 9 to 16" : "frame 9", frames[17].seq, frames[17].seq % 16));
+
+    // wait for the last parked frame
+    waited = 0;
+    while (kept_position(frames[8].frags[0]) < 0 && waited < 6000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+
+    // check that frame 17 stayed out of frame 1
+    first = kept_position(frames[1].frags[0]);
+    parked = kept_position(frames[2].frags[0]);
+    foreach (frames[17].frags[i]) begin
+      position = kept_position(frames[17].frags[i]);
+      if (position > first && (parked < 0 || position < parked)) begin
+        model::fail($sformatf("%0s came out as packet %0d of frame %0d",
+                       model::describe(frames[17].frags[i]), position - first + 1, frames[1].seq));
+      end else if (position >= 0) begin
+        model::fail($sformatf("%0s came out, but a frame 16 on must be dropped",
+                       model::describe(frames[17].frags[i])));
+      end
+    end
+
+    // check the error record and the parked frames
+    if (sink.error_end[flow] < t_open) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, frames[1].seq));
+    end
+    for (int k = 2; k <= 8; k++) begin
+      if (kept_position(frames[k].frags[0]) < 0) begin
+        model::fail($sformatf("%0s, parked behind frame %0d, not out %0d cycles after frame %0d was sent",
+                       model::describe(frames[k].frags[0]), frames[1].seq, waited, frames[17].seq));
+      end
+    end
+    sink.keep_tid = -1;
+
+    // count the drops, or leave the flow to the block once the case has failed
+    if (model::failures == failures) begin
+      drain(2000);
+      expect_counter(EV_DROP_AGED, "fragment 2 of the abandoned frame");
+      expect_counter(EV_DROP_DUPLICATE, "fragments of frames 10 to 17");
+      note($sformatf("flow %0d: frame %0d closed by ageing, frames %0d to %0d out",
+                     flow, frames[1].seq, frames[2].seq, frames[8].seq));
+      model::retire(flow);
+    end else begin
+      fragments = 0;
+      foreach (frames[k]) begin
+        fragments += frames[k].frags.size();
+      end
+      leave_open(flow, fragments);
+    end
+    write_age(2);
+  endtask
+
+  // Four flows hold frame 1 open after its fragment 0, and two of them have frame 2 parked,
+  // while ENABLE goes low and high again with no fragment on either port. Nothing of these
+  // flows was discarded, so fragment 1 of frame 1 and the two frames after it come out at
+  // once.
+  task automatic enable_toggle_case();
+    rse_frame frames[4][$];
+    rse_fragment pending[$];
+    int flows[4];
+    int lengths[$];
+    int failures;
+    int waited;
+    int word;
+    bit all_out;
+    write_age(16);
+    failures = model::failures;
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+
+    // start four flows on port 0 and open frame 1 of each
+    for (int j = 0; j < 4; j++) begin
+      flows[j] = fresh_flow();
+      frames[j].push_back(single_frame(flows[j], MIN_LENGTH));
+      frames[j].push_back(traffic::frame_of(flows[j], traffic::random_layout(MIN_LENGTH), lengths));
+      send_fragment(frames[j][0].frags[0], 0);
+      send_fragment(frames[j][1].frags[0], 0);
+    end
+    for (int j = 0; j < 4; j++) begin
+      wait_out(frames[j][1].frags[0], 2000);
+    end
+
+    // park frame 2 of every second flow
+    for (int j = 1; j < 4; j += 2) begin
+      frames[j].push_back(single_frame(flows[j], MIN_LENGTH));
+      send_fragment(frames[j][2].frags[0], 0);
+      pending.push_back(frames[j][2].frags[0]);
+    end
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+    core_cycles(50);
+
+    // toggle ENABLE around a TABLE read
+    write_enable(1'b0);
+    word = traffic::range(0, 255);
+    reg_expect(REG_TABLE + 12'(4 * word), model::table_word(word), "TABLE read with ENABLE low");
+    write_enable(1'b1);
+    note($sformatf("flows %0d to %0d: ENABLE toggled with frame 1 open, frame 2 parked on two",
+                   flows[0], flows[3]));
+
+    // send the rest of frame 1 and two more frames of each flow
+    for (int j = 0; j < 4; j++) begin
+      send_fragment(frames[j][1].frags[1], 0);
+      pending.push_back(frames[j][1].frags[1]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        frames[j].push_back(single_frame(flows[j], MIN_LENGTH));
+        send_fragment(frames[j][$].frags[0], 0);
+        pending.push_back(frames[j][$].frags[0]);
+      end
+    end
+    wait_port_quiet(0);
+
+    // wait a few hundred cycles for all of them
+    waited = 0;
+    all_out = 1'b0;
+    while (!all_out && waited < 400) begin
+      core_cycles(8);
+      waited += 8;
+      all_out = 1'b1;
+      foreach (pending[i]) begin
+        all_out &= pending[i].out;
+      end
+    end
+    foreach (pending[i]) begin
+      if (!pending[i].out) begin
+        model::fail($sformatf("%0s not out %0d cycles after the last was sent, with nothing lost in the ENABLE toggle",
+                       model::describe(pending[i]), waited));
+      end
+    end
+
+    // leave the flows to the block once the case has failed
+    if (model::failures == failures) begin
+      note($sformatf("flows %0d to %0d: %0d fragments out within %0d cycles after the toggle",
+                     flows[0], flows[3], pending.size(), waited));
+      for (int j = 0; j < 4; j++) begin
+        model::retire(flows[j]);
+      end
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        leave_open(flows[j], 2 * frames[j].size());
+      end
+    end
+    write_age(2);
+  endtask
+
   // index 15 without the last flag can only be a copy
   task automatic last_index_case();
     rse_frame fr;
@@ -2492,6 +2742,8 @@ module rse_tb;
       overrun_wrap_case();
       copy_beside_parked_case();
       late_after_overrun_case();
+      link_loss_case(1'b0);
+      link_loss_case(1'b1);
       exhaustion_case();
 
       // discard fragments with ENABLE low
@@ -4364,6 +4616,7 @@ module rse_tb;
       model::age_limit = int'(value);
     end
     write_age(2);
+    enable_toggle_case();
 
     // change the key with ENABLE low so that it applies exactly
     write_enable(1'b0);
