@@ -12,6 +12,7 @@
     "rtl/rse_gated_reg.sv",
     "rtl/rse_hash.sv",
     "rtl/rse_lane.sv",
+    "rtl/rse_link_loss.sv",
     "rtl/rse_merge.sv",
     "rtl/rse_out.sv",
     "rtl/rse_parse.sv",

@@ -70,6 +70,7 @@ package rse_model;
     bit jumped;
     bit lost;
     int newest = -1;
+    int generation;
   endclass
 
   class rse_packet;
@@ -103,6 +104,7 @@ package rse_model;
     static bit enable;
     static int age_limit;
     static int epoch;
+    static int link_units;
     static int next_fragment;
     static int next_frame;
     static int failures;
@@ -140,6 +142,7 @@ package rse_model;
       enable = 1'b0;
       age_limit = 16;
       epoch = 0;
+      link_units = 0;
       next_fragment = 0;
       next_frame = 0;
       failures = 0;
@@ -470,6 +473,7 @@ package rse_model;
       fs = flows[fg.frame.flow];
       if (fate == FATE_DELIVER && fg.frame.seq > fs.newest) begin
         fs.newest = fg.frame.seq;
+        fs.generation = link_units;
       end
       case (cause)
         "no_slot", "disabled": fs.lost = 1'b1;
@@ -477,13 +481,20 @@ package rse_model;
         default: begin
         end
       endcase
+
+      // count what a port discards, in halves of a fragment of the minimum length
+      case (cause)
+        "bad_header": link_units += 2 + fg.link_beats.size() / 2;
+        "unaligned": link_units += fg.link_beats.size() / 2;
+        "abort": link_units += 2;
+        default: begin
+        end
+      endcase
     endfunction
 
-    // every flow may have lost a fragment while headers are discarded
+    // A toggle of ENABLE loses nothing by itself. Headers discarded while it is low flag their
+    // own flows as they are offered.
     static function void lose_all();
-      for (int f = 0; f < FLOWS; f++) begin
-        flows[f].lost = 1'b1;
-      end
     endfunction
 
     // fragments on a port whose symbols met a window become uncertain
@@ -510,6 +521,9 @@ package rse_model;
           end
           widened++;
         end
+      end
+      if (cause != "cfg reset") begin
+        link_units += 16;
       end
       return widened;
     endfunction
@@ -575,15 +589,18 @@ package rse_model;
     // Fate of a fragment by the sequence window of its flow, from its frame's distance d to the
     // current frame and n to the newest frame placed, both modulo 16. A copy or a late fragment
     // up to eight frames behind is a duplicate. A frame 1 to 7 ahead waits for the current
-    // one, and one 8 to 15 ahead is dropped. A start with d = 8 to 15 and n = 1 is a jump,
-    // and so is any start of an open flow that lost a fragment at admission before it. After
-    // a jump every fragment is dropped until a frame end leaves no frame placed ahead. Beyond
-    // these the record cannot tell a frame from one 16 apart, so the outcome is left open.
+    // one, and one 8 to 15 ahead is dropped. A start with d = 8 to 15 and n = 1 to 7 is a jump,
+    // and so is any start of an open flow that lost a fragment at admission before it, and a
+    // start of an open flow behind its newest frame or 8 to 15 ahead once eight frames may
+    // have been lost on the link since its newest frame was placed. After a jump
+    // every fragment is dropped until a frame end leaves no frame placed ahead. Beyond these
+    // the record cannot tell a frame from one 16 apart, so the outcome is left open.
     static function fate_t window_fate(rse_fragment fg);
       rse_flow fs;
       int distance;
       int ahead;
       int past;
+      bit stale;
       fs = flows[fg.frame.flow];
       distance = fg.frame.seq - fs.current;
       if (fs.jumped) begin
@@ -593,12 +610,17 @@ package rse_model;
         fs.jumped = 1'b1;
         return FATE_LOST;
       end
+      ahead = ((distance % 16) + 16) % 16;
+      past = (fg.frame.seq - ((fs.newest >= fs.current) ? fs.newest : fs.current - 1) + 16) % 16;
+      stale = (link_units - fs.generation >= 16);
+      if (stale && flow_open(fs) && (ahead >= 8 || past >= 8)) begin
+        fs.jumped = 1'b1;
+        return FATE_LOST;
+      end
       if (distance < -8 || distance >= 16) begin
         return FATE_MAYBE;
       end
-      ahead = (distance + 16) % 16;
-      past = (fg.frame.seq - ((fs.newest >= fs.current) ? fs.newest : fs.current - 1) + 16) % 16;
-      if (ahead >= 8 && past == 1) begin
+      if (ahead >= 8 && past >= 1 && past <= 7) begin
         fs.jumped = 1'b1;
         return FATE_LOST;
       end

@@ -9,6 +9,7 @@ module rse_reasm
   input  logic                 scan_en,
   input  logic                 enable,
   input  logic [15:0]          age_limit,
+  input  logic [6:0]           generation,
   output logic                 ready,
 
   input  core_beat_t           in_beat,
@@ -51,6 +52,7 @@ module rse_reasm
   logic        ring_push_discard;
   logic        ev_frag_in;
   logic        ev_no_slot;
+  logic        refused;
 
   rse_reasm_admit u_admit (
     .core_clk          (core_clk),
@@ -80,7 +82,8 @@ module rse_reasm
     .wr_beat           (wr_beat),
     .wr_data           (wr_data),
     .ev_frag_in        (ev_frag_in),
-    .ev_no_slot        (ev_no_slot)
+    .ev_no_slot        (ev_no_slot),
+    .refused           (refused)
   );
 
   // queue ring results
@@ -180,10 +183,8 @@ module rse_reasm
     .core_clk   (core_clk),
     .core_rst   (core_rst),
     .scan_en    (scan_en),
-    .enable     (enable),
-    .ready      (ready),
     .admitted   (alloc_valid),
-    .no_slot    (ev_no_slot),
+    .refused    (refused),
     .flow       (alloc_flow),
     .fresh_lost (fresh_lost)
   );
@@ -223,6 +224,7 @@ module rse_reasm
     .fresh_valid         (fresh_valid),
     .fresh_slot          (fresh_slot),
     .fresh_lost          (fresh_lost),
+    .generation          (generation),
     .issue_slot          (issue_slot),
     .issue_tag_flow      (issue_flow),
     .issue_tag_seq       (issue_seq),

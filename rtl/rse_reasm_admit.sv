@@ -41,7 +41,8 @@ module rse_reasm_admit
   output logic [BEAT_BITS-1:0] wr_data,
 
   output logic                 ev_frag_in,
-  output logic                 ev_no_slot
+  output logic                 ev_no_slot,
+  output logic                 refused
 );
 
   // decode the header
@@ -74,6 +75,9 @@ module rse_reasm_admit
 
   assign ev_frag_in = header && !in_beat.eop && enable && ready;
   assign ev_no_slot = header && !in_beat.eop && enable && ready && !slot_available;
+
+  // A fragment refused for want of a slot or while enable is low flags its flow.
+  assign refused = header && !in_beat.eop && ready && !admitted;
 
   // one write context per port, because payload beats of the ports interleave
   logic [PORTS-1:0]      active;

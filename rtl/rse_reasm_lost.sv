@@ -4,12 +4,10 @@ module rse_reasm_lost (
   input  logic       core_clk,
   input  logic       core_rst,
   input  logic       scan_en,
-  input  logic       enable,
-  input  logic       ready,
 
   // header at admission
   input  logic       admitted,
-  input  logic       no_slot,
+  input  logic       refused,
   input  logic [7:0] flow,
 
   // flag of the admitted header, with its fresh start
@@ -19,22 +17,19 @@ module rse_reasm_lost (
   localparam int WORDS = 16;
 
   // register the header event
-  logic       discard;
-  logic       discard_q;
   logic       admitted_q;
+  logic       refused_q;
   logic [7:0] flow_q;
 
-  assign discard = core_rst || !enable || !ready;
-
   always_ff @(posedge core_clk) begin
-    discard_q <= discard;
     admitted_q <= admitted;
+    refused_q <= refused;
     flow_q <= flow;
   end
 
-  // Write a whole word one cycle after the header, through a gate that the
-  // header opens. While headers are discarded every flag is set, because
-  // nothing shows which flows lost a fragment.
+  // Write a word one cycle after the header, through a gate that the header
+  // opens. A core reset clears every flag, and the flow clear after it sets
+  // none, because every record then takes a new sequence at its next header.
   logic [WORDS-1:0][15:0] flags;
   logic [15:0]            bit_mask;
 
@@ -42,21 +37,25 @@ module rse_reasm_lost (
 
   for (genvar w = 0; w < WORDS; w++) begin : g_word
     logic        wake;
+    logic        own;
     logic [15:0] word_next;
 
-    assign wake = discard || ((admitted || no_slot) && (flow[7:4] == 4'(w)));
+    assign wake = (admitted || refused) && (flow[7:4] == 4'(w));
+    assign own = (flow_q[7:4] == 4'(w));
 
     always_comb begin
-      if (discard_q) begin
-        word_next = '1;
-      end else if (admitted_q) begin
+      word_next = flags[w];
+      if (own && admitted_q) begin
         word_next = flags[w] & ~bit_mask;
-      end else begin
+      end else if (own && refused_q) begin
         word_next = flags[w] | bit_mask;
       end
     end
 
-    rse_gated_reg #(.WIDTH(16)) u_word (
+    rse_gated_reg #(
+      .WIDTH      (16),
+      .RESETTABLE (1'b1)
+    ) u_word (
       .clk     (core_clk),
       .rst     (core_rst),
       .scan_en (scan_en),

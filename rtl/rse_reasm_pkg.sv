@@ -30,7 +30,7 @@ package rse_reasm_pkg;
 
   // flow record, one 64-bit word of the flow RAM
   typedef struct packed {
-    logic [6:0]  reserved;
+    logic [6:0]  generation;
     logic        overrun;
     logic [3:0]  newest;
     logic [15:0] next;
@@ -80,6 +80,8 @@ package rse_reasm_pkg;
   localparam int NEXT_AHEAD = 1;
   // a start this far past the newest placed frame may move it on
   localparam int NEWEST_AHEAD = 8;
+  // link loss units since the newest frame was placed that may hide eight lost frames
+  localparam int STALE_UNITS = 16;
   // quarters of the age limit after the last progress that make a frame stale
   localparam int STALE_QUARTERS = 5;
 

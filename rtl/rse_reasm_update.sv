@@ -10,6 +10,7 @@ module rse_reasm_update
   input  logic [5:0]   ring,
   input  logic         fresh,
   input  logic         lost,
+  input  logic [6:0]   generation,
   input  logic [3:0]   now,
   input  logic [15:0]  expired_mask,
   input  flow_record_t record,
@@ -27,6 +28,7 @@ module rse_reasm_update
   logic [15:0] next_mask;
   logic [15:0] park_mask;
   logic [15:0] far_mask;
+  logic [15:0] run_mask;
   logic [15:0] newer_mask;
   logic [3:0]  ahead;
   logic        malformed;
@@ -39,6 +41,7 @@ module rse_reasm_update
       next_mask[e] = (ahead == 4'(NEXT_AHEAD));
       park_mask[e] = (ahead > 4'(NEXT_AHEAD)) && (ahead <= 4'(PARK_AHEAD));
       far_mask[e] = (ahead > 4'(PARK_AHEAD));
+      run_mask[e] = (ahead != 4'd0) && (ahead <= 4'(PARK_AHEAD));
       newer_mask[e] = (ahead != 4'd0) && (ahead <= 4'(NEWEST_AHEAD));
     end
   end
@@ -54,6 +57,10 @@ module rse_reasm_update
   logic newer;
   logic jump;
   logic lost_open;
+  logic at_newest;
+  logic [6:0] link_units;
+  logic link_stale;
+  logic link_open;
   logic refuse;
   logic window_clear;
   logic place_newest;
@@ -69,7 +76,7 @@ module rse_reasm_update
   assign next_hit = next_mask[record.exp_seq];
   assign park_hit = park_mask[record.exp_seq];
   assign far = far_mask[record.exp_seq];
-  assign after_newest = next_mask[record.newest];
+  assign after_newest = run_mask[record.newest];
   assign newer = newer_mask[record.newest];
   assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && (record.next == 16'd0) && !record.parked;
   assign bit_set = |(record.current & index_mask);
@@ -80,10 +87,9 @@ module rse_reasm_update
   assign expired = expired_mask[record.stamp];
   assign pending_before = record.synced && !empty;
 
-  // A start 8 to 15 frames ahead is a run past the window only when it
-  // directly follows the newest placed frame. A copy from exactly eight
-  // frames back, while the frame seven ahead is placed, looks the same and
-  // is taken for a run.
+  // A start 8 to 15 frames ahead that is 1 to 7 frames past the newest
+  // placed frame is a run past the window. A copy of one of the eight newest
+  // frames that the sender has started is never 1 to 7 past the newest.
   assign jump = far && after_newest;
 
   // A fresh start of an open record after a fragment of its flow was lost
@@ -91,9 +97,19 @@ module rse_reasm_update
   // on by any number of frames.
   assign lost_open = fresh && lost && pending_before;
 
+  // A port that discards fragments cannot tell their flows, so the record
+  // keeps the link loss count at the placement of its newest frame. Once
+  // eight frames may have been lost since, a fresh start of an open record
+  // that is behind the newest frame, or 8 to 15 frames ahead of the current
+  // one, may be of a frame 16 later, so it is refused and sets overrun.
+  assign at_newest = (record.newest == seq) || after_newest;
+  assign link_units = generation - record.generation;
+  assign link_stale = (link_units >= 7'(STALE_UNITS));
+  assign link_open = fresh && pending_before && link_stale && (far || !at_newest);
+
   // Refuse every fresh start while overrun is set. Restarts of parked
   // fragments are still placed, so that the parked frames go out.
-  assign refuse = fresh && (record.overrun || lost_open);
+  assign refuse = fresh && (record.overrun || lost_open || link_open);
 
   // A frame end that leaves nothing parked ends the overrun. The record
   // stays synced, so that a late fragment of a closed frame is still seen
@@ -129,13 +145,13 @@ module rse_reasm_update
   // build the new record by kind
   always_comb begin
     next_record = record;
-    next_record.reserved = '0;
-    pending_after = pending_before;
+      pending_after = pending_before;
     case (kind)
       KIND_START: begin
-        next_record.overrun = record.synced && (record.overrun || lost_open || (jump && !malformed));
+        next_record.overrun = record.synced && (record.overrun || lost_open || link_open || (jump && !malformed));
         if (!malformed) begin
           next_record.newest = place_newest ? seq : record.newest;
+          next_record.generation = place_newest ? generation : record.generation;
         end
         case (verdict)
           VERDICT_RESYNC: begin

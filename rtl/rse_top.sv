@@ -378,6 +378,28 @@ module rse_top
     .busy       (merge_busy)
   );
 
+  // count link losses for reassembly
+  // The registers take the root clock, because a port may discard while
+  // the reassembly branch is stopped.
+  logic [6:0] link_generation;
+
+  rse_link_loss #(
+    .EB_DEPTH (EB_DEPTH)
+  ) u_link_loss (
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .aligned     (port_aligned),
+    .bad_header  (ev_bad_header),
+    .abort       (ev_abort),
+    .bond_enable (branch_enable[BRANCH_BOND1:BRANCH_BOND0]),
+    .rd_pop      (rd_pop),
+    .overflow    (ev_overflow),
+    .lane_rst    (lane_core_rst),
+    .head_valid  (head_valid),
+    .head_beat   (head_beat),
+    .generation  (link_generation)
+  );
+
   // parse, hash and ring lookup
   logic [TUPLE_BITS-1:0] tuple;
   logic [8:0] tuple_load;
@@ -467,6 +489,7 @@ module rse_top
     .scan_en    (scan_en),
     .enable     (ctrl_enable),
     .age_limit  (age_limit),
+    .generation (link_generation),
     .ready      (core_ready),
     .in_beat    (core_beat),
     .ring_valid (ring_valid),

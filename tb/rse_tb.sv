@@ -1397,7 +1397,8 @@ module rse_tb;
       wait_out(open[j].frags[0], 2000);
     end
 
-    // park frame 1 ahead, send frame 8 ahead, then frame 2 ahead
+    // Park frame 1 ahead, send frame 8 ahead, then frame 2 ahead. Frame 8 ahead is 1 to 7
+    // past the newest frame, so it sets overrun and frame 2 ahead is dropped.
     for (int j = 0; j < 16; j++) begin
       ahead[j] = single_frame(flows[j], MIN_LENGTH);
       probe[j] = single_frame(flows[j], MIN_LENGTH);
@@ -1415,7 +1416,7 @@ module rse_tb;
     note($sformatf("flows %0d to %0d: starts 7 past newest frames 0 to 15 sent", flows[0],
                    flows[15]));
 
-    // wait for the frames parked 1 and 2 ahead
+    // wait for the frames parked 1 ahead
     waited = 0;
     all_out = 1'b0;
     while (!all_out && waited < 4000) begin
@@ -1423,13 +1424,17 @@ module rse_tb;
       waited += 16;
       all_out = 1'b1;
       foreach (ahead[j]) begin
-        all_out &= ahead[j].frags[0].out && probe[j].frags[0].out;
+        all_out &= ahead[j].frags[0].out;
       end
     end
     foreach (ahead[j]) begin
-      if (!ahead[j].frags[0].out || !probe[j].frags[0].out) begin
-        model::fail($sformatf("%0s or the frame after it, parked, not out %0d cycles after the starts 8 ahead",
+      if (!ahead[j].frags[0].out) begin
+        model::fail($sformatf("%0s, parked, not out %0d cycles after the starts 8 ahead",
                        model::describe(ahead[j].frags[0]), waited));
+      end
+      if (probe[j].frags[0].out) begin
+        model::fail($sformatf("%0s came out after a run past the window",
+                       model::describe(probe[j].frags[0])));
       end
     end
     drain(2000);
@@ -1537,12 +1542,14 @@ module rse_tb;
       send_in_window(frames[k].frags[0], 0);
     end
 
-    // send the copy, then the last fragment of frame 2
+    // Send the copy, then the last fragment of frame 2. The copy is nine frames behind the
+    // newest frame that the sender started, so it reads as a run past the window: it sets
+    // overrun, the last fragment of frame 2 is dropped and ageing closes frame 2.
     send_in_window(traffic::copy_of(frames[0].frags[0]), 0);
     send_in_window(frames[2].frags[1], 0);
     note($sformatf("flow %0d: copy of frame %0d sent while frames %0d to %0d are parked", flow,
                    frames[0].seq, frames[3].seq, frames[9].seq));
-    wait_out(frames[9].frags[0], 1000);
+    wait_out(frames[9].frags[0], 6000);
     expect_counter(EV_DROP_DUPLICATE, "copy of frame 0 beside parked frames");
     write_age(2);
   endtask
@@ -1567,13 +1574,17 @@ module rse_tb;
     end
     frames.push_back(single_frame(flow, MIN_LENGTH));
 
-    // hold frame 1 open and park frame 2, then discard headers for a moment
+    // Hold frame 1 open and park frame 2, then discard a copy of frame 2's first fragment
+    // with ENABLE low. Only the flow of a discarded header loses its next fresh start.
     frames[1].frags[0].fate = FATE_LOST;
     send_in_window(frames[1].frags[1], 0);
     send_in_window(frames[2].frags[0], 0);
     wait_port_quiet(0);
     core_cycles(50);
     write_enable(1'b0);
+    send_fragment(traffic::copy_of(frames[2].frags[0]), 0, FATE_LOST, "disabled");
+    wait_port_quiet(0);
+    core_cycles(20);
     write_enable(1'b1);
     t_sent = $realtime;
     send_in_window(frames[2].frags[1], 0);
