@@ -37,9 +37,10 @@ messages: | $(BUILD)
 	$(call verify,messages)
 
 # Two frames a flow, so that the liveness search ends in time. No fragment
-# can then be two frames ahead, so the covers that need one are left out.
+# can then be two frames ahead or behind the newest frame, so the covers
+# that need one are left out.
 messages-live: | $(BUILD)
-	sed 's/^  FRAMES: 3;/  FRAMES: 2;/; /^cover "a fragment two frames ahead/,/^$$/d; /^cover "a parked fragment is started again"/,/^$$/d' reasm_messages.m > $(BUILD)/messages-live.m
+	sed 's/^  FRAMES: 3;/  FRAMES: 2;/; /^cover "a fragment two frames ahead/,/^$$/d; /^cover "a parked fragment is started again"/,/^$$/d; /^cover "a fresh start behind the newest frame/,/^$$/d' reasm_messages.m > $(BUILD)/messages-live.m
 	$(RUMUR) --deadlock-detection off --output $(BUILD)/messages-live.c $(BUILD)/messages-live.m
 	$(call verify,messages-live)
 

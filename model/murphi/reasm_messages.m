@@ -59,6 +59,7 @@ type
     parked: boolean;
     newest: seq_t;
     overrun: boolean;
+    generation: boolean;
     ring: frame_t;
   end;
 
@@ -106,6 +107,7 @@ var
   fault_left: 0..1;
   lossy: boolean;
   lost: array[flow_t] of boolean;
+  link_generation: boolean;
   observer: array[flow_t] of observer_t;
 
 -- sequence helpers
@@ -290,6 +292,13 @@ begin
       r.overrun := true;
     endif;
 
+    -- after enough link losses to hide a window of frames, a fresh start of an open record
+    -- is placed only when it is of the newest frame or past it within the window
+    if tag[s].fresh & record_pending(f) & r.generation != link_generation
+       & (distance(seq, r.exp_seq) >= SEQ / 2 | distance(seq, r.newest) >= SEQ / 2) then
+      r.overrun := true;
+    endif;
+
     -- classify against the sequence window
     if i = FRAGS - 1 & !tag[s].fragment.last then
       verdict := V_DUPLICATE;
@@ -309,8 +318,8 @@ begin
         endif;
       else
         verdict := V_DUPLICATE;
-        -- right after the newest frame, so the sender has run past the window
-        if n = 1 then
+        -- 1 to 3 frames past the newest frame, so the sender has run past the window
+        if n != 0 & n < SEQ / 2 then
           r.overrun := true;
         endif;
       endif;
@@ -329,6 +338,7 @@ begin
       r.synced := true;
       r.exp_seq := seq;
       r.newest := seq;
+      r.generation := link_generation;
       r.overrun := false;
       r.exp_index := 0;
       for k: index_t do
@@ -342,6 +352,7 @@ begin
       r.current[i] := true;
       if n != 0 & n <= SEQ / 2 then
         r.newest := seq;
+        r.generation := link_generation;
       endif;
       tag[s].state := T_LIVE;
       if i = r.exp_index then
@@ -354,6 +365,7 @@ begin
     case V_PARK:
       if n != 0 & n <= SEQ / 2 then
         r.newest := seq;
+        r.generation := link_generation;
       endif;
       if distance(seq, r.exp_seq) = 1 then
         r.next[i] := true;
@@ -515,6 +527,7 @@ begin
     flow_record[f].parked := false;
     undefine flow_record[f].newest;
     flow_record[f].overrun := false;
+    flow_record[f].generation := false;
     undefine flow_record[f].ring;
     lost[f] := false;
     started[f] := 0;
@@ -540,6 +553,7 @@ begin
   release_count := 0;
   fault_left := 1;
   lossy := false;
+  link_generation := false;
 end;
 
 -- Sender: frames in order, at most two of a flow in flight. The first frame
@@ -619,6 +633,18 @@ ruleset f: flow_t; n: 1..FRAGS; i: index_t do
     started[f] := started[f] + 1;
     lossy := true;
   end;
+end;
+
+-- The ports discard enough fragments of other flows to hide a window of
+-- frames. A fragment behind the newest frame may then be one of a later frame,
+-- so the flows of the model may lose frames too.
+rule "a long discard run on another flow"
+  fault_left > 0
+==>
+begin
+  fault_left := 0;
+  link_generation := !link_generation;
+  lossy := true;
 end;
 
 -- payload and end of a fragment
@@ -770,9 +796,8 @@ invariant "fragment bits match live tags"
   end end;
 
 -- The sender keeps two frames in flight and copies only those, so the
--- newest frame stays in the window, and only a header that found no slot
--- can make the flow overrun.
-invariant "the newest frame is in the window and only a lost header sets overrun"
+-- newest frame stays in the window, and only a loss can make the flow overrun.
+invariant "the newest frame is in the window and only a loss sets overrun"
   forall f: flow_t do
     flow_record[f].synced ->
       ((!flow_record[f].overrun | lossy)
@@ -869,3 +894,10 @@ cover "a fresh start after a header that found no slot meets an open record"
 
 cover "the overrun bit is set"
   exists f: flow_t do flow_record[f].overrun end;
+
+cover "a fresh start behind the newest frame meets an open record after a long link loss"
+  exists s: slot_t do
+    tag[s].state = T_NEW & tag[s].fresh & record_pending(tag[s].fragment.flow)
+    & flow_record[tag[s].fragment.flow].generation != link_generation
+    & distance(tag[s].seq, flow_record[tag[s].fragment.flow].newest) >= SEQ / 2
+  end;

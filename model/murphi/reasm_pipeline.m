@@ -39,6 +39,7 @@ type
     parked: boolean;
     newest: seq_t;
     overrun: boolean;
+    generation: boolean;
     ring: ring_t;
   end;
 
@@ -137,6 +138,7 @@ var
   lost: array[flow_t] of boolean;
   gap: gap_t;
   abort_left: 0..1;
+  link_generation: boolean;
   scan: flow_t;
   drain: 0..DRAIN_LIMIT;
 
@@ -185,11 +187,12 @@ end;
 -- record update of one access, shared by the pipeline and the reference
 procedure update_record(var r: record_t; var c: command_t; kind: kind_t; slot: slot_t; e: entry_t;
                         f: flow_t; expired: boolean; tag_ring: ring_t; fresh: boolean;
-                        tag_lost: boolean);
+                        tag_lost: boolean; generation: boolean);
 var d: seq_t;
     n: seq_t;
     i: index_t;
     lost_open: boolean;
+    link_open: boolean;
     window_clear: boolean;
 begin
   c.valid := true;
@@ -208,11 +211,14 @@ begin
   d := distance(entry_seq(e), r.exp_seq);
   n := distance(entry_seq(e), r.newest);
   lost_open := fresh & tag_lost & record_pending(r);
+  -- after enough link losses to hide a window of frames, only the newest frame or one
+  -- past it within the window is placed
+  link_open := fresh & record_pending(r) & r.generation != generation & (d >= SEQ / 2 | n >= SEQ / 2);
   window_clear := !r.next[0] & !r.next[1] & !r.parked;
 
   switch kind
   case K_START:
-    if lost_open then
+    if lost_open | link_open then
       r.overrun := true;
     endif;
     if i = FRAGS - 1 & !entry_last(e) then
@@ -230,7 +236,7 @@ begin
       endif;
     else
       c.verdict := V_DUPLICATE;
-      if n = 1 then
+      if n != 0 & n < SEQ / 2 then
         r.overrun := true;
       endif;
     endif;
@@ -242,6 +248,7 @@ begin
       r.synced := true;
       r.exp_seq := entry_seq(e);
       r.newest := entry_seq(e);
+      r.generation := generation;
       r.overrun := false;
       r.exp_index := 0;
       for k: index_t do
@@ -254,12 +261,14 @@ begin
       r.current[i] := true;
       if n != 0 & n <= SEQ / 2 then
         r.newest := entry_seq(e);
+        r.generation := generation;
       endif;
       c.head := (i = r.exp_index);
       c.ring := r.ring;
     case V_PARK:
       if n != 0 & n <= SEQ / 2 then
         r.newest := entry_seq(e);
+        r.generation := generation;
       endif;
       if d = 1 then
         r.next[i] := true;
@@ -439,6 +448,7 @@ begin
     ram[f].parked := false;
     ram[f].newest := 0;
     ram[f].overrun := false;
+    ram[f].generation := false;
     ram[f].ring := 0;
     reference[f] := ram[f];
     lost[f] := false;
@@ -469,6 +479,7 @@ begin
   end;
   gap := HEADER_GAP - 1;
   abort_left := 1;
+  link_generation := false;
   scan := 0;
   drain := 0;
 end;
@@ -550,9 +561,10 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
       endif;
       assert data = reference[update.flow] "update stage read a stale record";
       update_record(data, next_command, update.kind, update.slot, update.entry, update.flow,
-                    update.expired, tag[update.slot].ring, update.fresh, update.lost);
+                    update.expired, tag[update.slot].ring, update.fresh, update.lost, link_generation);
       update_record(reference[update.flow], check, update.kind, update.slot, update.entry,
-                    update.flow, update.expired, tag[update.slot].ring, update.fresh, update.lost);
+                    update.flow, update.expired, tag[update.slot].ring, update.fresh, update.lost,
+                    link_generation);
       next_writeback.valid := true;
       next_writeback.flow := update.flow;
       next_writeback.data := data;
@@ -637,8 +649,11 @@ ruleset header: choice_t; end0: end_t; end1: end_t; ring_in: boolean; take: bool
         endif;
         undefine context[p];
         context[p].active := false;
+        -- The abort beat stands for a discard run long enough to hide a window of
+        -- frames, so that the link loss count reaches the records.
         if ends[p] = E_ABORT then
           abort_left := 0;
+          link_generation := !link_generation;
         endif;
       elsif context[p].active & context[p].age < MIN_PAYLOAD then
         context[p].age := context[p].age + 1;
@@ -789,3 +804,8 @@ cover "a parked fragment goes live at the end of its frame's predecessor"
 
 cover "an ageing access sends an error record"
   release_full & release.error_record;
+
+cover "a fresh start meets an open record after a link loss"
+  update.valid & update.kind = K_START & update.fresh
+  & record_pending(reference[update.flow])
+  & reference[update.flow].generation != link_generation;
