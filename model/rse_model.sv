@@ -466,14 +466,15 @@ package rse_model;
     // a fragment offered on a port, with its fate
     static function void offer(rse_fragment fg, fate_t fate, string cause);
       rse_flow fs;
+      bit was_open;
+      fs = flows[fg.frame.flow];
+      was_open = flow_open(fs);
       fg.offered = 1'b1;
       fg.fate = fate;
       fg.cause = cause;
       account(fg);
-      fs = flows[fg.frame.flow];
       if (fate == FATE_DELIVER && fg.frame.seq > fs.newest) begin
         fs.newest = fg.frame.seq;
-        fs.generation = link_units;
       end
       case (cause)
         "no_slot", "disabled": fs.lost = 1'b1;
@@ -481,6 +482,12 @@ package rse_model;
         default: begin
         end
       endcase
+
+      // keep the link loss count from the start that opens the flow
+      if (!was_open && cause != "bad_header" && cause != "unaligned" && cause != "disabled" &&
+          cause != "no_slot" && cause != "not_sent") begin
+        fs.generation = link_units;
+      end
 
       // count what a port discards, in halves of a fragment of the minimum length
       case (cause)
@@ -591,8 +598,8 @@ package rse_model;
     // up to eight frames behind is a duplicate. A frame 1 to 7 ahead waits for the current
     // one, and one 8 to 15 ahead is dropped. A start with d = 8 to 15 and n = 1 to 7 is a jump,
     // and so is any start of an open flow that lost a fragment at admission before it, and a
-    // start of an open flow behind its newest frame or 8 to 15 ahead once eight frames may
-    // have been lost on the link since its newest frame was placed. After a jump
+    // start of an open flow behind its newest frame or 8 to 15 ahead once the ports have
+    // discarded 12 units since the flow opened. After a jump
     // every fragment is dropped until a frame end leaves no frame placed ahead. Beyond these
     // the record cannot tell a frame from one 16 apart, so the outcome is left open.
     static function fate_t window_fate(rse_fragment fg);
@@ -612,7 +619,7 @@ package rse_model;
       end
       ahead = ((distance % 16) + 16) % 16;
       past = (fg.frame.seq - ((fs.newest >= fs.current) ? fs.newest : fs.current - 1) + 16) % 16;
-      stale = (link_units - fs.generation >= 16);
+      stale = (link_units - fs.generation >= 12);
       if (stale && flow_open(fs) && (ahead >= 8 || past >= 8)) begin
         fs.jumped = 1'b1;
         return FATE_LOST;

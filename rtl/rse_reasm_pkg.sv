@@ -80,8 +80,9 @@ package rse_reasm_pkg;
   localparam int NEXT_AHEAD = 1;
   // a start this far past the newest placed frame may move it on
   localparam int NEWEST_AHEAD = 8;
-  // link loss units since the newest frame was placed that may hide eight lost frames
-  localparam int STALE_UNITS = 16;
+  // link loss units since a record opened that may hide eight lost frames of
+  // its flow, with two frames to spare for the skew between the ports
+  localparam int STALE_UNITS = 12;
   // quarters of the age limit after the last progress that make a frame stale
   localparam int STALE_QUARTERS = 5;
 

@@ -98,10 +98,11 @@ module rse_reasm_update
   assign lost_open = fresh && lost && pending_before;
 
   // A port that discards fragments cannot tell their flows, so the record
-  // keeps the link loss count at the placement of its newest frame. Once
-  // eight frames may have been lost since, a fresh start of an open record
-  // that is behind the newest frame, or 8 to 15 frames ahead of the current
-  // one, may be of a frame 16 later, so it is refused and sets overrun.
+  // keeps the link loss count from the fresh start that opened it. Once the
+  // frames of the flow lost since may be eight, a fresh start of an open
+  // record that is behind the newest frame, or 8 to 15 frames ahead of the
+  // current one, may be of a frame 16 later, so it is refused and sets
+  // overrun.
   assign at_newest = (record.newest == seq) || after_newest;
   assign link_units = generation - record.generation;
   assign link_stale = (link_units >= 7'(STALE_UNITS));
@@ -151,8 +152,8 @@ module rse_reasm_update
         next_record.overrun = record.synced && (record.overrun || lost_open || link_open || (jump && !malformed));
         if (!malformed) begin
           next_record.newest = place_newest ? seq : record.newest;
-          next_record.generation = place_newest ? generation : record.generation;
         end
+        next_record.generation = (fresh && !pending_before) ? generation : record.generation;
         case (verdict)
           VERDICT_RESYNC: begin
             next_record.synced = 1'b1;

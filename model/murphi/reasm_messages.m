@@ -292,11 +292,15 @@ begin
       r.overrun := true;
     endif;
 
-    -- after enough link losses to hide a window of frames, a fresh start of an open record
-    -- is placed only when it is of the newest frame or past it within the window
+    -- After enough link losses since the record opened to hide a window of frames, a
+    -- fresh start of an open record is placed only when it is of the newest frame or
+    -- past it within the window. A fresh start that finds the record idle keeps the count.
     if tag[s].fresh & record_pending(f) & r.generation != link_generation
        & (distance(seq, r.exp_seq) >= SEQ / 2 | distance(seq, r.newest) >= SEQ / 2) then
       r.overrun := true;
+    endif;
+    if tag[s].fresh & !record_pending(f) then
+      r.generation := link_generation;
     endif;
 
     -- classify against the sequence window
@@ -338,7 +342,6 @@ begin
       r.synced := true;
       r.exp_seq := seq;
       r.newest := seq;
-      r.generation := link_generation;
       r.overrun := false;
       r.exp_index := 0;
       for k: index_t do
@@ -352,7 +355,6 @@ begin
       r.current[i] := true;
       if n != 0 & n <= SEQ / 2 then
         r.newest := seq;
-        r.generation := link_generation;
       endif;
       tag[s].state := T_LIVE;
       if i = r.exp_index then
@@ -365,7 +367,6 @@ begin
     case V_PARK:
       if n != 0 & n <= SEQ / 2 then
         r.newest := seq;
-        r.generation := link_generation;
       endif;
       if distance(seq, r.exp_seq) = 1 then
         r.next[i] := true;

@@ -211,8 +211,8 @@ begin
   d := distance(entry_seq(e), r.exp_seq);
   n := distance(entry_seq(e), r.newest);
   lost_open := fresh & tag_lost & record_pending(r);
-  -- after enough link losses to hide a window of frames, only the newest frame or one
-  -- past it within the window is placed
+  -- after enough link losses since the record opened to hide a window of frames, only
+  -- the newest frame or one past it within the window is placed
   link_open := fresh & record_pending(r) & r.generation != generation & (d >= SEQ / 2 | n >= SEQ / 2);
   window_clear := !r.next[0] & !r.next[1] & !r.parked;
 
@@ -220,6 +220,9 @@ begin
   case K_START:
     if lost_open | link_open then
       r.overrun := true;
+    endif;
+    if fresh & !record_pending(r) then
+      r.generation := generation;
     endif;
     if i = FRAGS - 1 & !entry_last(e) then
       c.verdict := V_DUPLICATE;
@@ -248,7 +251,6 @@ begin
       r.synced := true;
       r.exp_seq := entry_seq(e);
       r.newest := entry_seq(e);
-      r.generation := generation;
       r.overrun := false;
       r.exp_index := 0;
       for k: index_t do
@@ -261,14 +263,12 @@ begin
       r.current[i] := true;
       if n != 0 & n <= SEQ / 2 then
         r.newest := entry_seq(e);
-        r.generation := generation;
       endif;
       c.head := (i = r.exp_index);
       c.ring := r.ring;
     case V_PARK:
       if n != 0 & n <= SEQ / 2 then
         r.newest := entry_seq(e);
-        r.generation := generation;
       endif;
       if d = 1 then
         r.next[i] := true;
