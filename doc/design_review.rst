@@ -652,9 +652,9 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        in the record.
      - high
      - Each flow has a lost flag, set for the flow of a header that finds no
-       slot and for every flow while headers are discarded, and read and
-       cleared by the next admitted header of the flow. A fresh start that
-       carries the flag to an open record is dropped and sets overrun.
+       slot or is discarded while ENABLE is 0, and read and cleared by the
+       next admitted header of the flow. A fresh start that carries the flag
+       to an open record is dropped and sets overrun.
      - ``errors``, frames lost for lack of a slot with tready low
    * - R48
      - A flow with frames 1 to 7 parked that runs 16 or more frames ahead:
@@ -698,10 +698,11 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        overrun, the last fragment of the current frame was dropped, and the
        flow waited for ageing.
      - high
-     - A start 8 to 15 frames ahead sets overrun only when it follows the
-       newest placed frame (*n* = 1). A copy from exactly eight frames back
-       while the frame 7 ahead is placed still does, which the Reassembly
-       Limits state.
+     - A start 8 to 15 frames ahead sets overrun only when it is 1 to 7
+       frames past the newest placed frame. The copy in this case came nine
+       frames after its original, so it broke the copy limit as read from
+       the sender's side. A copy of one of the eight newest frames that its
+       sender has started has *n* of 0 or 9 to 15 (R54).
      - ``errors``, a copy beside parked frames and copies at every newest
        frame
    * - R53
@@ -714,6 +715,41 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - Open. Whether the bench's lane skew at those seeds is within the
        interface's limits has not been traced. The gating bench runs seed 1.
      - ``lane_reset_phases`` at seeds 5 and 7, outside the gating bench
+   * - R54
+     - Frame 1 of a flow open without fragment 1, frames 2 to 8 parked,
+       frame 9 lost on the link by a wrong header check, then frames 10 to
+       17. Frame 10 has *d* = 9 and *n* = 2, so with the run test at *n* = 1
+       no overrun was set, and frame 17's fragment 1 came out as fragment 1
+       of frame 1.
+     - high
+     - The run test is again *n* = 1 to 7. Frames 10 to 17 are dropped,
+       ageing closes frame 1 with an error record and frames 2 to 8 go out.
+     - ``errors``, frame 9 lost on the link
+   * - R55
+     - As R54, but frames 9 to 16 are all lost on the link. Frame 17 has
+       *d* = 0 and *n* = 9, and a discarded fragment made no access, so
+       frame 17's fragment 1 completed frame 1 with either run test.
+     - high
+     - The link loss monitor counts what the ports may have discarded, in
+       halves of a minimum fragment, and the fresh start that opens a record
+       stores the count in spare bits of the flow record. Once the count has
+       grown by 12 (six frames, two fewer than eight for the skew between the
+       ports), a fresh start of an open record behind its newest frame or 8
+       to 15 ahead is dropped and sets overrun. A flow that lost nothing is
+       held up only by such a fragment after that much loss.
+     - ``errors``, frames 9 to 16 lost on the link, and the Murphi models
+       with a long discard run on another flow
+   * - R56
+     - Four flows each open on frame 1, two with frame 2 parked, while
+       CTRL.ENABLE is written 0 and 1 around a TABLE read with no fragment
+       sent: every flag was set while ENABLE was 0, so the next fragment of
+       each flow was dropped, overrun was set and the flows waited about
+       5,400 cycles for ageing.
+     - high
+     - A header discarded while ENABLE is 0 sets only its own flow's flag,
+       as a header that finds no slot does. A core reset clears every flag
+       and the flow clear sets none, because every record is then zero.
+     - ``config``, the ENABLE toggle with flows held open
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

@@ -564,7 +564,8 @@ Where requests meet
        returns the new value.
    * - CTRL.ENABLE cleared while fragments are held
      - Fragments admitted before go on and are released or dropped as usual.
-       New fragments are discarded.
+       New fragments are discarded. A flow that loses no fragment this way
+       goes on as before once ENABLE is set again.
    * - Two accesses to one flow record in flight, such as fragments of one
        flow on both ports
      - Each access sees the result of every access that started before it,

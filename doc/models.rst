@@ -42,8 +42,9 @@ and one 4 to 7 frames ahead is dropped. The sender keeps at most two
 frames of the flow in flight and may send their fragments on either port in
 any order. Each run allows one fault, chosen by the checker: a lost fragment
 (also a whole frame lost from its first fragment), a copy of a fragment of
-one of the two newest frames, a poisoned last beat, or an abort beat at any
-point after the header. A header that finds no free slot is a further loss
+one of the two newest frames, a poisoned last beat, an abort beat at any
+point after the header, or a discard run on another flow long enough to
+hide a window of frames. A header that finds no free slot is a further loss
 that needs no fault, and it sets the lost flag of the flow, which the next
 admitted header of the flow takes to its fresh start.
 
@@ -69,10 +70,11 @@ The model checks these properties:
   head exactly when it holds the expected fragment.
 * The newest frame of the record is at most one frame behind the current
   frame and inside the parking window, and the overrun bit is set only on a
-  run in which a header found no free slot, so no copy sets it.
+  run with a loss, so no copy sets it.
 * On a run without a fault, ageing or lost header, every frame is delivered.
-* A fresh start that carries the lost flag to an open record, and a record
-  with the overrun bit set, are reached (cover properties).
+* A fresh start that carries the lost flag to an open record, a fresh start
+  behind the newest frame of an open record after a long discard run, and a
+  record with the overrun bit set, are reached (cover properties).
 * No state is left without a move except the quiet link at the end
   (``messages``), and from every state all slots can drain
   (``messages-live``).
@@ -113,7 +115,9 @@ The model checks these properties:
 * Once the link is quiet, every slot is free within 48 cycles.
 
 The pipeline model carries the fresh-start and lost-flag bits of each
-access to the update, as the RTL does. The cover properties show that the
+access to the update, as the RTL does, and the record carries the link loss
+count from when it opened through the forwarding path. The abort beat also
+stands for a discard run long enough to change that count. The cover properties show that the
 model reaches the case of design review
 R2 (fragment 1 starts first and is still open when fragment 0 is released),
 the case of R9 (fragment 1 reads the record after fragment 0 ended but before
@@ -124,27 +128,27 @@ Results
 -------
 
 The figures are from ``make model`` and ``make -k broken`` on 4 threads,
-with the lost flags and the overrun rules of *Reassembly*, Start access, in
-both models.
+with the lost flags, the link loss count and the overrun rules of
+*Reassembly*, Start access, in both models.
 
 =================  ==========  ==========  =======
 model              states      rules       time
 =================  ==========  ==========  =======
-messages           15,724,890  64,875,956  147 s
-messages-live      221,847     782,941     5 s
-pipeline           1,621,723   19,991,381  87 s
+messages           17,133,151  70,630,691  168 s
+messages-live      240,993     849,635     6 s
+pipeline           2,909,442   32,430,721  159 s
 =================  ==========  ==========  =======
 
 ======================  =====================================================  ==========================
 broken variant          change                                                 result
 ======================  =====================================================  ==========================
-``broken-messages``     a dropped first fragment frees its slot before its     fails after 348 states:
+``broken-messages``     a dropped first fragment frees its slot before its     fails after 468 states:
                         ring arrives                                           a queued ring belongs to a
                                                                                held slot
-``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 991 states:
+``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 864 states:
                         instead of the one in the update stage                 the update stage reads a
                                                                                stale record
-``broken-overrun``      the frame end that ends an overrun also clears         fails after 479,164 states:
+``broken-overrun``      the frame end that ends an overrun also clears         fails after 4,980,069 states:
                         ``synced``                                             a frame starts out of order
 ======================  =====================================================  ==========================
 
@@ -154,15 +158,21 @@ What the models leave out
 The message model has one flow, so slots are contended only by the frames of
 that flow and by its copies. It has at most two fragments a frame, does not
 jump more than one frame ahead, and does not count events. Its sender never
-runs past the window, so the overrun bit is set only through the lost flag,
-and a start right after a newest frame at the far end of the window is not
-explored. Headers discarded while ENABLE is low are not modelled, since
+runs past the window, so the overrun bit is set only through the lost flag
+or a long discard run, and a start right after a newest frame at the far end
+of the window is not explored. The link loss count is one bit that a long
+discard run flips, and with frame numbers modulo 8 and three frames no
+fragment can be taken for one of a frame a full sequence later. The models
+therefore check that the refusals after a long discard run keep order and
+let every slot drain, and the ``errors`` run checks that they keep a later
+frame out of the current one. Headers discarded while ENABLE is low are not modelled, since
 they set the same flags as a header that finds no slot.
 Its accesses are atomic, and ageing has no time. The full-size run checks for
 states without a move, and the search for states that cannot drain is made
 with two frames a flow, because with three it does not end in five minutes.
 
-The pipeline model has no copies, poison or losses, and one abort at most.
+The pipeline model has no copies, poison or losses, and one abort at most,
+which is also its only discard run.
 Its flows stay inside the window. With four fragments and three slots, a
 header that finds no slot is the last header of its flow, so the lost flag
 never reaches a start and the overrun bit is never set. It lets
@@ -250,3 +260,14 @@ design review R2                                      fragment 1 (16 beats) on p
 design review R9                                      64-byte fragment 0 with its ring at edge 10 and fragment 1
                                                       of the same frame in the next 4-cycle slot
 ====================================================  ============================================================
+
+A fragment that a port discards has no known flow, so a loss on the link
+marks every record. A first version refused, after any discard run, every
+fresh start of an open record that was not of its newest frame or past it.
+The message model failed its invariant that only a loss sets overrun: frame
+1 of the flow had its fragment 0 placed and frame 2 placed after it, a
+fragment of another flow was lost, and fragment 1 of frame 1, which the
+sender may send after frame 2, was refused. Such a fragment is only
+ambiguous once eight frames of the flow may have been lost, so the block
+now counts what the ports discard and refuses it only after 12 units since
+the record opened.

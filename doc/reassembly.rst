@@ -20,6 +20,7 @@ port                                      dir    use
 ========================================  =====  ==============================================================
 ``enable``                                in     CTRL.ENABLE, headers are discarded without a count while low
 ``age_limit[15:0]``                       in     AGE_LIMIT (see Ageing), 0 turns ageing off
+``generation[6:0]``                       in     link loss count from ``u_link_loss`` (see Start access)
 ``ready``                                 out    low during core reset and the flow clear that follows it
 ``in_beat``                               in     core stream beat (``core_beat_t``)
 ``ring_valid``, ``ring[5:0]``             in     ring lookup result, one for every index-0 header, in order
@@ -109,7 +110,7 @@ synced          35       the record has taken a sequence number since the clear
 next            51:36    one bit for every fragment of the next frame that is parked
 newest          55:52    sequence number of the newest frame that a start has made live or parked
 overrun         56       fresh starts are dropped until a frame end leaves nothing parked
-(zero)          63:57
+generation      63:57    link loss count at the fresh start that opened the record
 ==============  =======  =========================================================================
 
 A record is *open* when it is synced and has a live fragment, a parked
@@ -180,21 +181,22 @@ again at a frame end makes a *restart*. The start classifies the fragment by
 its index, by the distance *d* = seq - exp_seq and by the distance
 *n* = seq - newest (both modulo 16). The first row that matches applies.
 
-==============================================  ==============================================================
-case                                            result
-==============================================  ==============================================================
-index 15 without the last flag                  duplicate
-record not synced                               new sequence: exp_seq = seq, exp_index = 0, newest = seq
-fresh start, overrun set                        duplicate
-fresh start, lost flag set, record open         duplicate, overrun set
-*d* = 0, index below exp_index or bit set       duplicate
-*d* = 0 otherwise                               live, bit set, head if index = exp_index
-*d* = 1, bit set in next                        duplicate
-*d* = 1 otherwise                               parked, bit set in next
-*d* = 2 to 7                                    parked, parked set
-*d* = 8 to 15 and *n* = 1                       duplicate, overrun set
-*d* = 8 to 15 otherwise                         duplicate
-==============================================  ==============================================================
+========================================================  ========================================================
+case                                                      result
+========================================================  ========================================================
+index 15 without the last flag                            duplicate
+record not synced                                         new sequence: exp_seq = seq, exp_index = 0, newest = seq
+fresh start, overrun set                                  duplicate
+fresh start, lost flag set, record open                   duplicate, overrun set
+fresh start, link stale, record open, *d* or *n* 8 to 15  duplicate, overrun set
+*d* = 0, index below exp_index or bit set                 duplicate
+*d* = 0 otherwise                                         live, bit set, head if index = exp_index
+*d* = 1, bit set in next                                  duplicate
+*d* = 1 otherwise                                         parked, bit set in next
+*d* = 2 to 7                                              parked, parked set
+*d* = 8 to 15 and *n* = 1 to 7                            duplicate, overrun set
+*d* = 8 to 15 otherwise                                   duplicate
+========================================================  ========================================================
 
 A new sequence makes the fragment live, and the head if its index is 0. A
 head with an index other than 0 takes the ring from the record. A start that
@@ -202,24 +204,62 @@ makes a fragment live or parks it sets newest to seq when *n* is 1 to 8. A
 duplicate slot becomes DEAD and is freed after its last beat. When a start
 finds the record idle, the stamp is set to the present time.
 
+A fresh start that finds the record idle or not synced stores the present
+link loss count in the record's generation field.
+
 A fragment 8 to 15 frames ahead of the current frame is dropped. It shows
-that the sender has run past the window only when it is the frame right
-after the newest frame placed (*n* = 1), which is then 7 frames ahead, and
-only then does it set overrun. With *m* = newest - exp_seq, a copy *k*
-frames behind the current frame has *d* = 16 - *k* and *n* = 16 - *k* -
-*m*, so a copy from up to eight frames back meets *n* = 1 only when it is
-exactly eight back and the frame 7 ahead is placed (see Limits). An idle
+that the sender has run past the window when it is 1 to 7 frames past the
+newest frame placed, and then it sets overrun. With *m* = newest - exp_seq
+(0 to 7 on an open record), a copy *k* frames behind the current frame has
+*d* = 16 - *k* and *n* = 16 - *k* - *m*. A copy of one of the eight newest
+frames that the sender has started is at most 7 frames behind newest, so its
+*n* is 0 or 9 to 15 and it is dropped without holding up the flow. An idle
 record keeps newest at exp_seq - 1 or exp_seq, so it never sets overrun,
 drops every such fragment and keeps its expected sequence.
 
 A header that finds no free slot makes no access, and neither does a header
-discarded while ``enable`` or ``ready`` is low. The block therefore keeps a
-lost flag for each of the 256 flows. It is set for the flow of a header that
-finds no slot, and for every flow while headers are discarded. An admitted
-header reads and clears its flow's flag, and its fresh start carries the
-value. On an open record, the sender may have moved on by any number of
-frames, so such a start is dropped and sets overrun. On an idle record the
-flag changes nothing.
+discarded while ``enable`` is low. The block therefore keeps a lost flag for
+each of the 256 flows, which is set for the flow of each such header. An
+admitted header reads and clears its flow's flag, and its fresh start
+carries the value. On an open record, the sender may have moved on by any
+number of frames, so such a start is dropped and sets overrun. On an idle
+record the flag changes nothing. A core reset clears every flag, and the
+flow clear sets none, because every record is zero afterwards and the next
+header of each flow takes a new sequence.
+
+A fragment that a port discards (a header that fails its check, the rest of
+the discard run up to the next marker, and whatever is lost while the port
+realigns) makes no access either, and its flow is not known. A fragment
+whose header has passed reaches reassembly, and one that ends badly is
+started and dropped like any other. A fragment in flight is of one of the
+sender's eight newest frames (see Limits), so a fragment of a frame 16
+later than one the record holds leaves at least eight frames of the flow
+behind it that never arrived, each sent after that frame. The link loss
+monitor ``u_link_loss`` therefore counts, in units of half a fragment of the
+minimum length, what the ports may have discarded. It follows each port's
+discard run, which starts at a header that fails its check, at an abort
+beat and when the port loses alignment, and ends at the first header that
+reaches the head of the port's staging FIFO after that FIFO has run empty.
+
+==========================================  ======
+event                                       units
+==========================================  ======
+a cycle in which a port in a run pops       1
+the start of a run                          2
+an overflow of a lane's buffer              ``EB_DEPTH``
+the start of a lane reset                   ``EB_DEPTH``
+==========================================  ======
+
+A record is *link stale* when the count, less its generation field, is 12
+or more (modulo 128). That is six lost frames, which leaves two of the
+eight for fragments that the skew between the ports lets pass the one that
+opened the record. A fresh start of an open, link stale record is placed
+only when it is of the newest frame or of a frame 1 to 7 past it within the
+window. Any other fresh start
+is dropped and sets overrun, because it may be of a frame 16 later. A flow
+that lost nothing is held up this way only by a fragment that arrives
+behind its newest frame after the ports have discarded 12 units since the
+record opened.
 
 While overrun is set, every fresh start is dropped. Restarts are classified
 as above, so the frames parked before the overrun still go out, and a
@@ -332,9 +372,10 @@ The header fields of each slot load through a gate of their own, opened
 only by a header for that slot. The status fields of every four slots share
 a gate opened by any event for them, and by every release or ageing access,
 whose search can touch any slot. The lost flags are written a word of 16
-at a time. Each word has a gate, opened by a header of one of its flows and
-held open while headers are discarded. The pipeline registers, the release
-and ring queues and the time base have their own gates. On an idle link
+at a time. Each word has a gate, opened by a header of one of its flows.
+The link loss monitor has 19 flops on the root clock, because a port can
+discard while the reassembly branch is stopped. The pipeline registers, the
+release and ring queues and the time base have their own gates. On an idle link
 every gate of the unit is closed. In the synthesized unit 2,734 of 3,012
 flops (90.8%) are gated by its own gates.
 
@@ -348,17 +389,14 @@ frame is that of the first fragment of the flow admitted after the clear,
 so this also happens when earlier frames of the flow were discarded or
 lost.
 
-A copy of a fragment must arrive within eight frames of its original, or an
-idle flow parks it as a frame 1 to 7 ahead. A copy of a fragment of the
-frame eight behind the current one that arrives while a fragment of the
-frame 7 ahead is placed is taken for a run past the window. It is dropped
-and sets overrun, so the later fragments of the current and parked frames
-are dropped too, and those frames are closed by ageing.
+A copy of a fragment must be of one of the eight newest frames that its
+sender has started, or an idle flow parks it as a frame 1 to 7 ahead.
 
-When a flow runs more than seven frames ahead while it is open, loses a
-fragment for lack of a slot while it is open, or is open while ``enable``
-is low, its fresh starts are dropped until its frames parked before have
-gone out or been abandoned. After ``enable`` is low this happens also to a
-flow that lost nothing. An idle flow drops the starts of frames 8 to 15
-ahead as duplicates, so after losing 8 to 15 whole frames, also during an
-overrun, it drops up to eight more before it takes one.
+When a flow runs more than seven frames ahead while it is open, or loses a
+fragment at admission while it is open, its fresh starts are dropped until
+its frames parked before have gone out or been abandoned. So are those of an
+open flow whose record is link stale when a fragment arrives behind its
+newest frame. An idle flow
+drops the starts of frames 8 to 15 ahead as duplicates, so after losing 8 to
+15 whole frames, also during an overrun, it drops up to eight more before it
+takes one.

@@ -298,6 +298,12 @@ interface*, Counters).
 A poisoned header beat is checked like any other. If its check passes, the
 fragment goes on and is dropped in reassembly.
 
+A port that discards up to the next marker cannot tell the flows of what it
+discards. Reassembly therefore counts what the ports discard, and once that
+count could hide eight lost frames of an open flow, a fragment of it behind
+its newest frame may be one of a frame 16 later and is dropped (*Reassembly*,
+Start access).
+
 
 Throughput
 ----------
@@ -753,8 +759,9 @@ its hazards and the results of the protocol models.
   sequence number and index 0. A fragment of a later frame waits or is
   dropped, and it is never released into the current frame. *Reassembly*,
   Start access, gives the window of sequence numbers, the copies that it
-  drops, and the overrun bit and lost flags that stop a flow after it has
-  run ahead or lost fragments at admission.
+  drops, and the overrun bit, lost flags and link loss count that stop
+  a flow after it has run ahead or lost fragments at admission or on the
+  link.
 - Ageing uses the flow RAM's idle cycles. When the current frame of a flow is
   abandoned by ageing, the fragments of it still held are dropped, and if
   some of the frame already went out an error record is sent on its ring.
@@ -843,8 +850,8 @@ that rest on them are estimates. The kit ships no behavioural model of
 The flow record holds the expected index (4 bits), the sequence numbers of the
 current frame and of the newest frame placed (4 each), one bit for each
 fragment of the current and of the next frame (16 each), the ring (6), the age
-(4) and the parked, synced and overrun bits. The descriptor holds the length
-(8), the last flag (1), the ring (6), the next-slot link (6) and an error bit
+(4), the link loss count from when it opened (7) and the parked, synced and
+overrun bits. The descriptor holds the length (8), the last flag (1), the ring (6), the next-slot link (6) and an error bit
 (1). *Reassembly* gives the bit positions. The slot tags,
 about 25 bits for each of the 64 slots, are flops, so that the release engine
 finds the slot of the next fragment in one cycle. So are the 256 lost flags,

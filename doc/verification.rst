@@ -292,10 +292,14 @@ The model places a fragment by the distance *d* of its frame to the current
 frame of its flow and *n* to the newest frame placed, both modulo 16. A copy
 or a late fragment up to eight frames behind is a duplicate, a frame 1 to 7
 ahead waits, and a frame 8 to 15 ahead is dropped. A start with *d* = 8 to
-15 and *n* = 1 is a run past the window, and so is a start of an open flow
-after a header of that flow found no slot or was discarded while ENABLE was
-low. After a run every fragment of the flow is dropped until a frame end
-leaves no frame placed ahead.
+15 and *n* = 1 to 7 is a run past the window, and so is a start of an open
+flow after a header of that flow found no slot or was discarded while ENABLE
+was low. Once the ports have discarded 12 units since an open flow opened
+(the model counts half the beats of each fragment lost on the link, two
+more for each bad header or abort, and 16 for a lane reset or an
+overflow), a start behind its newest frame or 8 to 15 ahead is one too.
+After a run every fragment of the flow is dropped until a frame end leaves
+no frame placed ahead.
 
 The ``errors`` run opens with a two-fragment frame on each of the 256 flows,
 at an AGE_LIMIT of 8. Fragment 1 of each follows the headers of the other
@@ -318,18 +322,23 @@ next frame must leave within 600 core cycles. The cases after them are:
 * An idle flow gets a copy of its newest frame and of one 1 to 7 frames
   older at each of the 16 sequence numbers, and must take the next frame.
 * Sixteen open flows, whose newest frames take the 16 sequence numbers, see
-  a start 8 ahead and 7 past the newest, as a copy from eight frames back
-  would be. The frames 1 and 2 ahead must leave after the error record.
+  a start 8 ahead and 7 past the newest, which is a run past the window. The
+  frame 1 ahead must leave after the error record, and the frame 2 ahead,
+  sent after the run, must not.
 * A flow loses frame 1 and fragment 1 of frame 3 to bad headers, parks
   frames 2 to 8 and runs on to frame 23 at an AGE_LIMIT of 16, so that
   frame 19 has the sequence number of frame 3. Frame 3 must end in an error
   record, frames 4 to 8 must leave whole, and frames 9 to 23 count in
   DROP_DUPLICATE.
 * A copy of frame 0 arrives while frame 2 waits for its last fragment and
-  frames 3 to 9 are parked. Frame 9 must leave within 1,000 core cycles.
-* A flow holds frame 1 open and frame 2 parked while ENABLE goes low and
-  high again, so the next fragment of frame 2 is dropped. Once ageing has
-  closed both frames, fragment 0 of frame 1 arrives late and must count in
+  frames 3 to 9 are parked. The copy is nine frames behind the newest frame
+  that the sender started, so it reads as a run past the window: the last
+  fragment of frame 2 is dropped, ageing closes frame 2, and frame 9 must
+  leave within 6,000 core cycles.
+* A flow holds frame 1 open and frame 2 parked while a copy of frame 2's
+  first fragment is discarded with ENABLE low, so the next fragment of
+  frame 2 is dropped. Once ageing has closed both frames, fragment 0 of
+  frame 1 arrives late and must count in
   DROP_DUPLICATE, and frame 3 must leave within 600 core cycles.
 * In the exhaustion case one flow has frame 1 open when the slots run out,
   and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17, which

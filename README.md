@@ -105,6 +105,11 @@ messages, the run records and the review table.
 - Reassembly's flow record keeps the newest placed frame and an overrun
   bit, and each flow has a lost flag (commits 220afbe and 0313608, merged at
   391a70b), stated in *Reassembly*, Start access and Limits.
+- Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
+  to 15 ahead as a run past the window, counts what the ports discard and
+  keeps the count from when a flow record opens, and sets the lost
+  flag only of the flow of a discarded header (commit bac9742), stated in
+  *Reassembly*, Start access and Limits. No layout run carries it yet.
 
 ## Closed and open
 
@@ -115,8 +120,8 @@ Closed:
   the review of the planned branch clock gates, R34 to R36 from their first
   runs through the flow, R37 to R45 from the review of the gated
   design's clock plan and idle budget, R46 to R51 from the review of the
-  reassembly window and core reset repairs, and R52 from the sequence
-  window tests.
+  reassembly window and core reset repairs, R52 from the sequence
+  window tests, and R54 to R56 from the link loss and ENABLE cases.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
