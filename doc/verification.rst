@@ -121,9 +121,10 @@ Runs
    * - ``config``
      - Reset values, unmapped and read-only addresses, strobes, reserved
        bits, TABLE and counters during traffic, a read and a write of one
-       register in one cycle, a key change with ENABLE low, and the cfg_clk
+       register in one cycle, an ENABLE toggle while flows hold frames open
+       (see Sequence window), a key change with ENABLE low, and the cfg_clk
        bypass in scan mode.
-     - 11 us
+     - 13 us
    * - ``wake``
      - First fragments, line rate, a reset of each domain, register
        accesses, split writes, sync errors and ageing, each after the links
@@ -340,11 +341,24 @@ next frame must leave within 600 core cycles. The cases after them are:
   frame 2 is dropped. Once ageing has closed both frames, fragment 0 of
   frame 1 arrives late and must count in
   DROP_DUPLICATE, and frame 3 must leave within 600 core cycles.
+* Frame 1 of a flow loses fragment 1 to a bad header and holds fragment 2,
+  frames 2 to 8 park, and frame 9 is lost to a bad header too, at an
+  AGE_LIMIT of 8. Frames 10 to 16 follow, then frame 17 with three fragments
+  and the sequence number of frame 1. A second flow loses frames 9 to 16
+  instead. The sink keeps the packets of the flow, and none may carry the
+  payload of a fragment of frame 17. Frame 1 must end in an error record and
+  frames 2 to 8 must leave whole.
 * In the exhaustion case one flow has frame 1 open when the slots run out,
   and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17, which
   has the sequence number of frame 1, follows once the output drains and
   must be dropped, and frame 1 must end in an error record once ageing is
   on again.
+
+The ``config`` run holds frame 1 open on four flows of port 0 at an
+AGE_LIMIT of 16, with frame 2 parked on two of them. It then writes ENABLE
+to 0, reads a TABLE word and writes ENABLE to 1 while no fragment arrives.
+Nothing of these flows was discarded, so the last fragment of frame 1 and
+the next two frames of each flow must leave within 400 core cycles.
 
 Accesses across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,6 +644,15 @@ clock gate, and the sign-off gatesim passes all ten runs on the synthesized
 netlist of that RTL from every start, with the rule checked in every
 ``reset_crossings`` run again.
 
+The cases of frames lost on the link past the window and of an ENABLE toggle
+with flows held open fail on the RTL as it stands, so the ``errors`` and
+``config`` runs fail with the lines below. In the link cases the model then
+reports every later packet of the flow against the missing fragment 1 of
+frame 1. A copy of that RTL with the run test at *n* = 1 to 7, which was not
+kept, passes the case with frame 9 lost and still fails the one with frames
+9 to 16 lost. A copy that sets the lost flag only for the flow of each header
+discarded while ENABLE is low passes the toggle.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -669,6 +692,17 @@ netlist of that RTL from every start, with the rule checked in every
      - ``fragment 952 (flow 128 frame 3 index 0 length 48 port 0): tuser
        0130, expected 0330``, fragment 0 of frame 1 released as a new
        sequence in place of frame 3.
+   * - Frame 17 after frame 9 lost on the link
+     - ``flow 129: packet index 1 length 192 (tuser 08c0), expected fragment
+       1462 (flow 129 frame 1 index 1 length 48 port 0)``, then ``fragment
+       1480 (flow 129 frame 17 index 1 length 192 port 0) came out as packet
+       2 of frame 1`` and ``flow 129: no error record for frame 1``.
+   * - Frame 17 after frames 9 to 16 lost on the link
+     - The same on flow 130, with fragment 1502.
+   * - ENABLE toggle with flows held open
+     - ``fragment 108 (flow 65 frame 2 index 0 length 48 port 0) not out 400
+       cycles after the last was sent, with nothing lost in the ENABLE
+       toggle``, and the same for the other 13 fragments of the four flows.
    * - Accesses across a core reset
      - ``access to 00c whose core side finished before a core reset answered
        293.1 ns after the third core_clk edge``, and the same for a counter
