@@ -645,13 +645,14 @@ netlist of that RTL from every start, with the rule checked in every
 ``reset_crossings`` run again.
 
 The cases of frames lost on the link past the window and of an ENABLE toggle
-with flows held open fail on the RTL as it stands, so the ``errors`` and
-``config`` runs fail with the lines below. In the link cases the model then
-reports every later packet of the flow against the missing fragment 1 of
-frame 1. A copy of that RTL with the run test at *n* = 1 to 7, which was not
-kept, passes the case with frame 9 lost and still fails the one with frames
-9 to 16 lost. A copy that sets the lost flag only for the flow of each header
-discarded while ENABLE is low passes the toggle.
+with flows held open failed on the RTL of 8dd15ef with the lines below. In
+the link cases the model then reported every later packet of the flow
+against the missing fragment 1 of frame 1. A copy of that RTL with the run
+test at *n* = 1 to 7, which was not kept, passed the case with frame 9 lost
+and still failed the one with frames 9 to 16 lost. A copy that set the lost
+flag only for the flow of each header discarded while ENABLE was low passed
+the toggle. All three pass since the link loss count and the per-flow lost
+flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
 
 .. list-table::
    :header-rows: 1
