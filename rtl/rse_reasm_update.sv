@@ -110,7 +110,7 @@ module rse_reasm_update
 
   // Refuse every fresh start while overrun is set. Restarts of parked
   // fragments are still placed, so that the parked frames go out.
-  assign refuse = fresh && (record.overrun || lost_open || link_open);
+  assign refuse = fresh && (record.overrun || lost_open);
 
   // A frame end that leaves nothing parked ends the overrun. The record
   // stays synced, so that a late fragment of a closed frame is still seen
@@ -122,23 +122,30 @@ module rse_reasm_update
   assign place_newest = !record.synced || (newer && !far && !record.overrun && !lost_open);
 
   // classify a start against the sequence window
+  verdict_t window_verdict;
+
   always_comb begin
     if (malformed) begin
-      verdict = VERDICT_DUPLICATE;
+      window_verdict = VERDICT_DUPLICATE;
     end else if (!record.synced) begin
-      verdict = VERDICT_RESYNC;
+      window_verdict = VERDICT_RESYNC;
     end else if (refuse) begin
-      verdict = VERDICT_DUPLICATE;
+      window_verdict = VERDICT_DUPLICATE;
     end else if (same_seq) begin
-      verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
+      window_verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
     end else if (next_hit) begin
-      verdict = next_set ? VERDICT_DUPLICATE : VERDICT_PARK;
+      window_verdict = next_set ? VERDICT_DUPLICATE : VERDICT_PARK;
     end else if (park_hit) begin
-      verdict = VERDICT_PARK;
+      window_verdict = VERDICT_PARK;
     end else begin
-      verdict = VERDICT_DUPLICATE;
+      window_verdict = VERDICT_DUPLICATE;
     end
   end
+
+  // A start refused after link losses leaves the record as it is but for
+  // overrun. The refusal is applied last, so that the subtraction of the
+  // link loss counts runs beside the rest of the update, not in front of it.
+  assign verdict = link_open ? VERDICT_DUPLICATE : window_verdict;
 
   assign head = ((verdict == VERDICT_CURRENT) && at_head) || ((verdict == VERDICT_RESYNC) && (index == 4'd0));
   assign stale = pending_before && head_missing && expired;
@@ -146,15 +153,15 @@ module rse_reasm_update
   // build the new record by kind
   always_comb begin
     next_record = record;
-      pending_after = pending_before;
+    pending_after = pending_before;
     case (kind)
       KIND_START: begin
-        next_record.overrun = record.synced && (record.overrun || lost_open || link_open || (jump && !malformed));
+        next_record.overrun = record.synced && (record.overrun || lost_open || (jump && !malformed));
         if (!malformed) begin
           next_record.newest = place_newest ? seq : record.newest;
         end
         next_record.generation = (fresh && !pending_before) ? generation : record.generation;
-        case (verdict)
+        case (window_verdict)
           VERDICT_RESYNC: begin
             next_record.synced = 1'b1;
             next_record.parked = 1'b0;
@@ -221,6 +228,14 @@ module rse_reasm_update
       default: begin
       end
     endcase
+
+    // refuse a start after link losses
+    if ((kind == KIND_START) && link_open) begin
+      next_record = record;
+      next_record.overrun = 1'b1;
+      next_record.newest = (place_newest && !malformed) ? seq : record.newest;
+      pending_after = pending_before;
+    end
   end
 
 endmodule
