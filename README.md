@@ -108,7 +108,8 @@ messages, the run records and the review table.
 - Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
   to 15 ahead as a run past the window, counts what the ports discard and
   keeps the count from when a flow record opens, and sets the lost flag
-  only of the flow of a discarded header (commits bac9742 and c0ccf99),
+  only of the flow of a discarded header (commits bac9742, c0ccf99 and
+  64b7cbe),
   stated in *Reassembly*, Start access and Limits. No layout run carries it
   yet.
 
