@@ -193,11 +193,14 @@ Open (`signoff/pending` lists every miss with its figure):
 - Run 38's mutant check (at e4049ce) left seven survivors within the bars.
   Bench cases added afterwards kill two of them in the mutant runs at
   9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
-  word, and 98, the undo of a skew measurement. Five stay: 13, the elastic
-  buffer's lap guard stuck open, which acts only when a lane writes a whole
-  lap ahead of its copy of the read pointer; 18, the divider gate's scan
-  enable stuck at 0, which changes no output because scan mode selects the
-  bypass input; 23, `flags_merge` stuck at 1, which the `gates` run of
+  word, and 98, the undo of a skew measurement. The mutant check at c0ccf99,
+  with the link loss count, leaves six: 13, the elastic buffer's lap guard
+  stuck open, which acts only when a lane writes a whole lap ahead of its
+  copy of the read pointer; 18, the divider gate's scan enable stuck at 0,
+  which changes no output because scan mode selects the bypass input; 23,
+  lane 0's reset edge register of the link loss count reset to 1, which
+  only drops a count during the flow clear, before any record can store
+  one; 24, `flags_merge` stuck at 1, which the `gates` run of
   `make test-branch` kills; 93, slot 47's dead flag stuck at 1, which
   changes no output for legal inputs; and 103, a measured pair that waits
   for room, which the specified lane rate never causes.
