@@ -121,9 +121,10 @@ Runs
    * - ``config``
      - Reset values, unmapped and read-only addresses, strobes, reserved
        bits, TABLE and counters during traffic, a read and a write of one
-       register in one cycle, a key change with ENABLE low, and the cfg_clk
+       register in one cycle, an ENABLE toggle while flows hold frames open
+       (see Sequence window), a key change with ENABLE low, and the cfg_clk
        bypass in scan mode.
-     - 11 us
+     - 13 us
    * - ``wake``
      - First fragments, line rate, a reset of each domain, register
        accesses, split writes, sync errors and ageing, each after the links
@@ -292,10 +293,14 @@ The model places a fragment by the distance *d* of its frame to the current
 frame of its flow and *n* to the newest frame placed, both modulo 16. A copy
 or a late fragment up to eight frames behind is a duplicate, a frame 1 to 7
 ahead waits, and a frame 8 to 15 ahead is dropped. A start with *d* = 8 to
-15 and *n* = 1 is a run past the window, and so is a start of an open flow
-after a header of that flow found no slot or was discarded while ENABLE was
-low. After a run every fragment of the flow is dropped until a frame end
-leaves no frame placed ahead.
+15 and *n* = 1 to 7 is a run past the window, and so is a start of an open
+flow after a header of that flow found no slot or was discarded while ENABLE
+was low. Once the ports have discarded 12 units since an open flow opened
+(the model counts half the beats of each fragment lost on the link, two
+more for each bad header or abort, and 16 for a lane reset or an
+overflow), a start behind its newest frame or 8 to 15 ahead is one too.
+After a run every fragment of the flow is dropped until a frame end leaves
+no frame placed ahead.
 
 The ``errors`` run opens with a two-fragment frame on each of the 256 flows,
 at an AGE_LIMIT of 8. Fragment 1 of each follows the headers of the other
@@ -318,24 +323,42 @@ next frame must leave within 600 core cycles. The cases after them are:
 * An idle flow gets a copy of its newest frame and of one 1 to 7 frames
   older at each of the 16 sequence numbers, and must take the next frame.
 * Sixteen open flows, whose newest frames take the 16 sequence numbers, see
-  a start 8 ahead and 7 past the newest, as a copy from eight frames back
-  would be. The frames 1 and 2 ahead must leave after the error record.
+  a start 8 ahead and 7 past the newest, which is a run past the window. The
+  frame 1 ahead must leave after the error record, and the frame 2 ahead,
+  sent after the run, must not.
 * A flow loses frame 1 and fragment 1 of frame 3 to bad headers, parks
   frames 2 to 8 and runs on to frame 23 at an AGE_LIMIT of 16, so that
   frame 19 has the sequence number of frame 3. Frame 3 must end in an error
   record, frames 4 to 8 must leave whole, and frames 9 to 23 count in
   DROP_DUPLICATE.
 * A copy of frame 0 arrives while frame 2 waits for its last fragment and
-  frames 3 to 9 are parked. Frame 9 must leave within 1,000 core cycles.
-* A flow holds frame 1 open and frame 2 parked while ENABLE goes low and
-  high again, so the next fragment of frame 2 is dropped. Once ageing has
-  closed both frames, fragment 0 of frame 1 arrives late and must count in
+  frames 3 to 9 are parked. The copy is nine frames behind the newest frame
+  that the sender started, so it reads as a run past the window: the last
+  fragment of frame 2 is dropped, ageing closes frame 2, and frame 9 must
+  leave within 6,000 core cycles.
+* A flow holds frame 1 open and frame 2 parked while a copy of frame 2's
+  first fragment is discarded with ENABLE low, so the next fragment of
+  frame 2 is dropped. Once ageing has closed both frames, fragment 0 of
+  frame 1 arrives late and must count in
   DROP_DUPLICATE, and frame 3 must leave within 600 core cycles.
+* Frame 1 of a flow loses fragment 1 to a bad header and holds fragment 2,
+  frames 2 to 8 park, and frame 9 is lost to a bad header too, at an
+  AGE_LIMIT of 8. Frames 10 to 16 follow, then frame 17 with three fragments
+  and the sequence number of frame 1. A second flow loses frames 9 to 16
+  instead. The sink keeps the packets of the flow, and none may carry the
+  payload of a fragment of frame 17. Frame 1 must end in an error record and
+  frames 2 to 8 must leave whole.
 * In the exhaustion case one flow has frame 1 open when the slots run out,
   and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17, which
   has the sequence number of frame 1, follows once the output drains and
   must be dropped, and frame 1 must end in an error record once ageing is
   on again.
+
+The ``config`` run holds frame 1 open on four flows of port 0 at an
+AGE_LIMIT of 16, with frame 2 parked on two of them. It then writes ENABLE
+to 0, reads a TABLE word and writes ENABLE to 1 while no fragment arrives.
+Nothing of these flows was discarded, so the last fragment of frame 1 and
+the next two frames of each flow must leave within 400 core cycles.
 
 Accesses across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,6 +644,16 @@ clock gate, and the sign-off gatesim passes all ten runs on the synthesized
 netlist of that RTL from every start, with the rule checked in every
 ``reset_crossings`` run again.
 
+The cases of frames lost on the link past the window and of an ENABLE toggle
+with flows held open failed on the RTL of 8dd15ef with the lines below. In
+the link cases the model then reported every later packet of the flow
+against the missing fragment 1 of frame 1. A copy of that RTL with the run
+test at *n* = 1 to 7, which was not kept, passed the case with frame 9 lost
+and still failed the one with frames 9 to 16 lost. A copy that set the lost
+flag only for the flow of each header discarded while ENABLE was low passed
+the toggle. All three pass since the link loss count and the per-flow lost
+flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -660,6 +693,17 @@ netlist of that RTL from every start, with the rule checked in every
      - ``fragment 952 (flow 128 frame 3 index 0 length 48 port 0): tuser
        0130, expected 0330``, fragment 0 of frame 1 released as a new
        sequence in place of frame 3.
+   * - Frame 17 after frame 9 lost on the link
+     - ``flow 129: packet index 1 length 192 (tuser 08c0), expected fragment
+       1462 (flow 129 frame 1 index 1 length 48 port 0)``, then ``fragment
+       1480 (flow 129 frame 17 index 1 length 192 port 0) came out as packet
+       2 of frame 1`` and ``flow 129: no error record for frame 1``.
+   * - Frame 17 after frames 9 to 16 lost on the link
+     - The same on flow 130, with fragment 1502.
+   * - ENABLE toggle with flows held open
+     - ``fragment 108 (flow 65 frame 2 index 0 length 48 port 0) not out 400
+       cycles after the last was sent, with nothing lost in the ENABLE
+       toggle``, and the same for the other 13 fragments of the four flows.
    * - Accesses across a core reset
      - ``access to 00c whose core side finished before a core reset answered
        293.1 ns after the third core_clk edge``, and the same for a counter

@@ -10,6 +10,7 @@ module rse_reasm_update
   input  logic [5:0]   ring,
   input  logic         fresh,
   input  logic         lost,
+  input  logic [6:0]   generation,
   input  logic [3:0]   now,
   input  logic [15:0]  expired_mask,
   input  flow_record_t record,
@@ -27,6 +28,7 @@ module rse_reasm_update
   logic [15:0] next_mask;
   logic [15:0] park_mask;
   logic [15:0] far_mask;
+  logic [15:0] run_mask;
   logic [15:0] newer_mask;
   logic [3:0]  ahead;
   logic        malformed;
@@ -39,6 +41,7 @@ module rse_reasm_update
       next_mask[e] = (ahead == 4'(NEXT_AHEAD));
       park_mask[e] = (ahead > 4'(NEXT_AHEAD)) && (ahead <= 4'(PARK_AHEAD));
       far_mask[e] = (ahead > 4'(PARK_AHEAD));
+      run_mask[e] = (ahead != 4'd0) && (ahead <= 4'(PARK_AHEAD));
       newer_mask[e] = (ahead != 4'd0) && (ahead <= 4'(NEWEST_AHEAD));
     end
   end
@@ -54,6 +57,10 @@ module rse_reasm_update
   logic newer;
   logic jump;
   logic lost_open;
+  logic at_newest;
+  logic [6:0] link_units;
+  logic link_stale;
+  logic link_open;
   logic refuse;
   logic window_clear;
   logic place_newest;
@@ -69,7 +76,7 @@ module rse_reasm_update
   assign next_hit = next_mask[record.exp_seq];
   assign park_hit = park_mask[record.exp_seq];
   assign far = far_mask[record.exp_seq];
-  assign after_newest = next_mask[record.newest];
+  assign after_newest = run_mask[record.newest];
   assign newer = newer_mask[record.newest];
   assign empty = (record.exp_index == 4'd0) && (record.current == 16'd0) && (record.next == 16'd0) && !record.parked;
   assign bit_set = |(record.current & index_mask);
@@ -80,16 +87,26 @@ module rse_reasm_update
   assign expired = expired_mask[record.stamp];
   assign pending_before = record.synced && !empty;
 
-  // A start 8 to 15 frames ahead is a run past the window only when it
-  // directly follows the newest placed frame. A copy from exactly eight
-  // frames back, while the frame seven ahead is placed, looks the same and
-  // is taken for a run.
+  // A start 8 to 15 frames ahead that is 1 to 7 frames past the newest
+  // placed frame is a run past the window. A copy of one of the eight newest
+  // frames that the sender has started is never 1 to 7 past the newest.
   assign jump = far && after_newest;
 
   // A fresh start of an open record after a fragment of its flow was lost
   // at admission cannot be placed safely, because the sender may have moved
   // on by any number of frames.
   assign lost_open = fresh && lost && pending_before;
+
+  // A port that discards fragments cannot tell their flows, so the record
+  // keeps the link loss count from the fresh start that opened it. Once the
+  // frames of the flow lost since may be eight, a fresh start of an open
+  // record that is behind the newest frame, or 8 to 15 frames ahead of the
+  // current one, may be of a frame 16 later, so it is refused and sets
+  // overrun.
+  assign at_newest = (record.newest == seq) || after_newest;
+  assign link_units = generation - record.generation;
+  assign link_stale = (link_units >= 7'(STALE_UNITS));
+  assign link_open = fresh && pending_before && link_stale && (far || !at_newest);
 
   // Refuse every fresh start while overrun is set. Restarts of parked
   // fragments are still placed, so that the parked frames go out.
@@ -105,23 +122,30 @@ module rse_reasm_update
   assign place_newest = !record.synced || (newer && !far && !record.overrun && !lost_open);
 
   // classify a start against the sequence window
+  verdict_t window_verdict;
+
   always_comb begin
     if (malformed) begin
-      verdict = VERDICT_DUPLICATE;
+      window_verdict = VERDICT_DUPLICATE;
     end else if (!record.synced) begin
-      verdict = VERDICT_RESYNC;
+      window_verdict = VERDICT_RESYNC;
     end else if (refuse) begin
-      verdict = VERDICT_DUPLICATE;
+      window_verdict = VERDICT_DUPLICATE;
     end else if (same_seq) begin
-      verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
+      window_verdict = (passed || bit_set) ? VERDICT_DUPLICATE : VERDICT_CURRENT;
     end else if (next_hit) begin
-      verdict = next_set ? VERDICT_DUPLICATE : VERDICT_PARK;
+      window_verdict = next_set ? VERDICT_DUPLICATE : VERDICT_PARK;
     end else if (park_hit) begin
-      verdict = VERDICT_PARK;
+      window_verdict = VERDICT_PARK;
     end else begin
-      verdict = VERDICT_DUPLICATE;
+      window_verdict = VERDICT_DUPLICATE;
     end
   end
+
+  // A start refused after link losses leaves the record as it is but for
+  // overrun. The refusal is applied last, so that the subtraction of the
+  // link loss counts runs beside the rest of the update, not in front of it.
+  assign verdict = link_open ? VERDICT_DUPLICATE : window_verdict;
 
   assign head = ((verdict == VERDICT_CURRENT) && at_head) || ((verdict == VERDICT_RESYNC) && (index == 4'd0));
   assign stale = pending_before && head_missing && expired;
@@ -129,7 +153,6 @@ module rse_reasm_update
   // build the new record by kind
   always_comb begin
     next_record = record;
-    next_record.reserved = '0;
     pending_after = pending_before;
     case (kind)
       KIND_START: begin
@@ -137,7 +160,8 @@ module rse_reasm_update
         if (!malformed) begin
           next_record.newest = place_newest ? seq : record.newest;
         end
-        case (verdict)
+        next_record.generation = (fresh && !pending_before) ? generation : record.generation;
+        case (window_verdict)
           VERDICT_RESYNC: begin
             next_record.synced = 1'b1;
             next_record.parked = 1'b0;
@@ -204,6 +228,14 @@ module rse_reasm_update
       default: begin
       end
     endcase
+
+    // refuse a start after link losses
+    if ((kind == KIND_START) && link_open) begin
+      next_record = record;
+      next_record.overrun = 1'b1;
+      next_record.newest = (place_newest && !malformed) ? seq : record.newest;
+      pending_after = pending_before;
+    end
   end
 
 endmodule

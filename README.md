@@ -105,6 +105,13 @@ messages, the run records and the review table.
 - Reassembly's flow record keeps the newest placed frame and an overrun
   bit, and each flow has a lost flag (commits 220afbe and 0313608, merged at
   391a70b), stated in *Reassembly*, Start access and Limits.
+- Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
+  to 15 ahead as a run past the window, counts what the ports discard and
+  keeps the count from when a flow record opens, and sets the lost flag
+  only of the flow of a discarded header (commits bac9742, c0ccf99 and
+  64b7cbe),
+  stated in *Reassembly*, Start access and Limits. No layout run carries it
+  yet.
 
 ## Closed and open
 
@@ -115,8 +122,8 @@ Closed:
   the review of the planned branch clock gates, R34 to R36 from their first
   runs through the flow, R37 to R45 from the review of the gated
   design's clock plan and idle budget, R46 to R51 from the review of the
-  reassembly window and core reset repairs, and R52 from the sequence
-  window tests.
+  reassembly window and core reset repairs, R52 from the sequence
+  window tests, and R54 to R56 from the link loss and ENABLE cases.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
@@ -186,11 +193,14 @@ Open (`signoff/pending` lists every miss with its figure):
 - Run 38's mutant check (at e4049ce) left seven survivors within the bars.
   Bench cases added afterwards kill two of them in the mutant runs at
   9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
-  word, and 98, the undo of a skew measurement. Five stay: 13, the elastic
-  buffer's lap guard stuck open, which acts only when a lane writes a whole
-  lap ahead of its copy of the read pointer; 18, the divider gate's scan
-  enable stuck at 0, which changes no output because scan mode selects the
-  bypass input; 23, `flags_merge` stuck at 1, which the `gates` run of
+  word, and 98, the undo of a skew measurement. The mutant check at c0ccf99,
+  with the link loss count, leaves six: 13, the elastic buffer's lap guard
+  stuck open, which acts only when a lane writes a whole lap ahead of its
+  copy of the read pointer; 18, the divider gate's scan enable stuck at 0,
+  which changes no output because scan mode selects the bypass input; 23,
+  lane 0's reset edge register of the link loss count reset to 1, which
+  only drops a count during the flow clear, before any record can store
+  one; 24, `flags_merge` stuck at 1, which the `gates` run of
   `make test-branch` kills; 93, slot 47's dead flag stuck at 1, which
   changes no output for legal inputs; and 103, a measured pair that waits
   for room, which the specified lane rate never causes.
