@@ -97,6 +97,9 @@ export RSE_LEAF_GATE_LARGE_CELL = ICGx8DC_ASAP7_75t_L
 export RSE_LEAF_GATE_SMALL_SINKS = 12
 export RSE_LEAF_GATE_MAX_SINKS = 40
 export RSE_LEAF_GATE_MAX_SPAN = 35
+# Width of the window in ps that each core_clk branch is compacted into
+# after the build, on the placed wires
+export RSE_BRANCH_SPREAD = 40
 # A register further than this from its clock driver gets a buffer, um
 export RSE_CLOCK_SINK_REACH = 60
 # The tree builder's delay buffers below the clock gates are taken out

@@ -217,6 +217,168 @@ proc rse_groups {root} {
   return [list $groups $tap_arrivals]
 }
 
+# Return the clock sinks below a branch gate, each as a list of its
+# name, its arrival and the clock input pins of the tree cells above it,
+# the highest first. SRAM clock pins count as sinks.
+proc rse_branch_sinks {gate} {
+  set sinks {}
+  set stack [list [list [[rse_output $gate] getNet] {}]]
+  while {[llength $stack]} {
+    set stack [lassign $stack entry]
+    lassign $entry net path
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        if {[$master isBlock] && [[$pin getMTerm] getName] ne "clk"} continue
+        set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        lappend sinks [list $name [rse_arrival $pin] $path]
+        continue
+      }
+      if {[rse_is_buffer $inst] || [string match ICG* [$master getName]]} {
+        if {[$pin getMTerm] ne [[rse_clock_input $inst] getMTerm]} continue
+        set out [rse_output $inst]
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+        lappend stack [list [$out getNet] [concat $path [list $pin]]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Compact each branch
+# The tree builder balances a unit's leaf gates and its ungated registers
+# by its own estimate of each gate's delay to its flops, and pads them
+# with delay buffers to match. On run 38 that left the reassembly branch
+# 87 ps wide: six delay buffers above its ungated registers and up to four
+# above some leaf gates put those 80 ps after the flow pipeline's write
+# gate. Each branch is timed here on the placed wires, and the window of
+# RSE_BRANCH_SPREAD ps that holds the most of its sinks is found. A delay
+# buffer above late sinks is taken out where no sink below it then falls
+# out of the window, and an early sink gets a buffer in front of the
+# highest pin above it that keeps every sink below inside. The branches
+# are timed again after each pass.
+set window $::env(RSE_BRANCH_SPREAD)
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set pad_delay 18.0
+set pad_index 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changes 0
+  foreach gate $::rse_branch_gates {
+    set gate_name [$gate getName]
+    set sinks [lsort -real -index 1 [rse_branch_sinks $gate]]
+    if {[llength $sinks] < 2} continue
+
+    # Find the window that holds the most sinks
+    set arrivals [lmap sink $sinks {lindex $sink 1}]
+    set best_count 0
+    set low_index 0
+    for {set first 0} {$first < [llength $arrivals]} {incr first} {
+      while {$low_index < [llength $arrivals] && [lindex $arrivals $low_index] <= [lindex $arrivals $first] + $window} {
+        incr low_index
+      }
+      if {$low_index - $first > $best_count} {
+        set best_count [expr {$low_index - $first}]
+        set low [lindex $arrivals $first]
+      }
+    }
+    set high [expr {$low + $window}]
+    puts [format "branch: pass %d, %s, %d sinks from %.1f to %.1f ps, %d within %.1f to %.1f ps" \
+      $pass $gate_name [llength $sinks] [lindex $arrivals 0] [lindex $arrivals end] $best_count $low $high]
+    if {$best_count == [llength $sinks]} continue
+
+    # Gather the earliest and latest sink below each pin
+    set below_low [dict create]
+    set below_high [dict create]
+    foreach sink $sinks {
+      lassign $sink name arrival path
+      foreach pin $path {
+        if {![dict exists $below_low $pin] || $arrival < [dict get $below_low $pin]} {
+          dict set below_low $pin $arrival
+        }
+        if {![dict exists $below_high $pin] || $arrival > [dict get $below_high $pin]} {
+          dict set below_high $pin $arrival
+        }
+      }
+    }
+
+    # Take out delay buffers above late sinks, the lowest first
+    set moved [dict create]
+    set removals {}
+    foreach sink [lreverse $sinks] {
+      lassign $sink name arrival path
+      if {$arrival <= $high} break
+      if {[dict exists $moved $name]} continue
+      foreach pin [lreverse $path] {
+        set inst [$pin getInst]
+        if {![string match *delaybuf_* [$inst getName]] || ![rse_is_buffer $inst]} continue
+        set delay [expr {[rse_arrival [rse_output $inst]] - [rse_arrival $pin]}]
+        if {[dict get $below_low $pin] - $delay < $low} continue
+        lappend removals [list $inst $delay]
+        foreach other $sinks {
+          if {$pin in [lindex $other 2]} {
+            dict set moved [lindex $other 0] 1
+          }
+        }
+        break
+      }
+    }
+
+    # Pad early sinks in front of the highest pin that keeps them inside
+    set pads {}
+    foreach sink $sinks {
+      lassign $sink name arrival path
+      if {$arrival >= $low} break
+      if {[dict exists $moved $name]} continue
+      foreach pin $path {
+        if {[dict get $below_high $pin] + $pad_delay > $high} continue
+        set clash 0
+        foreach other $sinks {
+          if {$pin in [lindex $other 2] && [dict exists $moved [lindex $other 0]]} {
+            set clash 1
+            break
+          }
+        }
+        if {$clash} continue
+        lappend pads $pin
+        foreach other $sinks {
+          if {$pin in [lindex $other 2]} {
+            dict set moved [lindex $other 0] 1
+          }
+        }
+        break
+      }
+    }
+
+    # Apply both
+    foreach entry $removals {
+      lassign $entry inst delay
+      set input_net [[rse_clock_input $inst] getNet]
+      set output_net [[rse_output $inst] getNet]
+      foreach pin [$output_net getITerms] {
+        if {[$pin getInst] eq $inst} continue
+        $pin disconnect
+        $pin connect $input_net
+      }
+      puts [format "branch: %s, %s taken out, %.1f ps" $gate_name [$inst getName] $delay]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr changes
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach pin $pads {
+      lassign [[$pin getInst] getLocation] x y
+      rse_clock_buffer $pin pad_$pad_index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+      incr pad_index
+      incr changes
+    }
+  }
+  puts "branch: pass $pass, $changes changes"
+  if {!$changes} break
+  estimate_parasitics -placement
+}
+
 # Balance the groups at the root
 # The tree builder pads each group at the root, the branch gates and the
 # tree of the root registers, with a delay chain sized by its own
