@@ -1013,6 +1013,17 @@ and the top of the always-on branch, to the point of the root's delay chains
 that brings the middle of its registers to one common arrival, so the skew
 limit of 80 ps covers every core_clk register whichever branch it is on.
 
+The root balance brings only the middles of the branches together, so each
+branch must be narrow on its own. The tree builder pads a unit's leaf gates
+and its ungated registers with delay buffers by its own estimate of each
+gate's delay to its flops, and that estimate can leave a branch wider than
+the whole skew limit. Before the root balance the flow times each branch on
+the placed wires and finds the 40 ps window that holds most of its register
+and SRAM clock pins. It takes out a delay buffer above pins that arrive after
+the window, where no pin below the buffer then arrives before it, and puts
+a buffer in front of the highest clock pin above an early one that keeps
+every pin below inside the window.
+
 Leaf gates drive their flops directly, with no buffer below them, in every
 domain. An SRAM clock pin hangs on a leaf of its own unit's tree that
 reaches the branch gate through buffers alone, so the clock path of every

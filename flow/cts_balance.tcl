@@ -260,7 +260,6 @@ proc rse_branch_sinks {gate} {
 # highest pin above it that keeps every sink below inside. The branches
 # are timed again after each pass.
 set window $::env(RSE_BRANCH_SPREAD)
-set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set pad_delay 18.0
 set pad_index 0
 for {set pass 1} {$pass <= 4} {incr pass} {
