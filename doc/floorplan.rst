@@ -696,7 +696,9 @@ always-on registers and the nearer units only.
 A unit's ungated registers hang on its tree beside its leaf gates and would
 arrive one leaf gate delay, 28 to 43 ps, ahead of the gated flops. The tree
 builder's latency balance pads them with delay buffers below the branch
-gate, and these stay. It also pads the root groups with chains, which
+gate by its own estimate, and ``flow/cts_balance.tcl`` trims or adds
+buffers there until each branch fits a 40 ps window (*Caliente-RSE
+specification*, Clock tree). The builder also pads the root groups with chains, which
 ``flow/cts_balance.tcl`` then uses as taps. Taking every delay buffer below
 the gates out widened the branches to 63 to 82 ps, and the balance then set
 the common arrival about 60 ps later when the gates were held fixed during
