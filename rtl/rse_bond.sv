@@ -27,24 +27,27 @@ module rse_bond
   output logic                        busy
 );
 
-  // A marker found while searching waits this long for its partner. Within
-  // the skew tolerance of EB_DEPTH - 4 symbols (7 core cycles each) the
-  // partner shows up inside the wait, with 14 cycles to spare for the
-  // difference in latency between the lanes.
+  // A marker found without a measured skew pairs with a marker on the other
+  // lane that arrived up to this many cycles before or after it. That covers
+  // the skew tolerance of EB_DEPTH - 4 symbols (7 core cycles each) with 14
+  // cycles to spare.
   localparam int MARKER_WAIT = 7 * EB_DEPTH - 14;
-  localparam int WAIT_BITS = $clog2(MARKER_WAIT + 1);
 
-  // A partner copy is expected at the skew measured in lock step, and a copy
-  // of the next symbol time comes a lane cycle (7 core cycles) later. A copy
-  // is therefore overdue MARGIN cycles after the expected time, and the same
-  // margin tells a pair in step from one that is a symbol apart.
+  // Arrivals of a pair sent in one symbol time differ by the skew give or
+  // take a cycle for each crossing, and arrivals a symbol apart by 7 cycles
+  // more or less.
   localparam int MARGIN = 3;
-  localparam int LANE_CYCLE = 7;
 
-  // size the skew counts for the skew tolerance and a symbol more
-  localparam int SKEW_BITS = $clog2(LANE_CYCLE * EB_DEPTH);
-  localparam int OFFSET_BITS = SKEW_BITS + 2;
-  localparam int LIMIT_BITS = ((SKEW_BITS > WAIT_BITS) ? SKEW_BITS : WAIT_BITS) + 1;
+  // After this many markers dropped in a row the skew is taken as lost and
+  // the wide window is used again, because a SKIP on one lane while the port
+  // searches moves the skew by a symbol.
+  localparam int DROP_LIMIT = 8;
+
+  // Arrival times wrap, and the widest difference compared is a marker that
+  // waited out the wide window against an entry that waited in a full buffer.
+  localparam int TIME_BITS = $clog2(14 * EB_DEPTH) + 1;
+
+  typedef logic signed [TIME_BITS-1:0] time_t;
 
   // check the entries popped last cycle
   logic [1:0] popped;
@@ -56,51 +59,156 @@ module rse_bond
     assign seen_abort[x] = popped[x] && rd_entry[x][ENTRY_MARKER] && rd_entry[x][ENTRY_POISON];
   end
 
+  // count core cycles
+  time_t now;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  // Stamp each entry with the cycle in which its write reached the root
+  // synchronizer. A write seen while the head is not yet visible came to a
+  // stopped branch, which passes its first edge two cycles after the write
+  // reached the root.
+  logic [1:0] written;
+  logic [1:0][EB_DEPTH-1:0] write_slot;
+  logic [1:0][EB_DEPTH-1:0] read_slot;
+  logic [1:0] stamp_empty;
+  time_t [1:0] stamp_q;
+  time_t [1:0] popped_time;
+
+  for (genvar x = 0; x < 2; x++) begin : g_stamp
+    logic [EB_DEPTH-1:0][TIME_BITS-1:0] stamp;
+    logic [EB_DEPTH-1:0] popped_slot;
+    logic popped_empty;
+    logic [TIME_BITS-1:0] slot_time;
+
+    assign written[x] = write_pending[x] && !lane_rst[x];
+    assign stamp_empty[x] = read_slot[x] == write_slot[x];
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || lane_rst[x]) begin
+        write_slot[x] <= EB_DEPTH'(1);
+        read_slot[x] <= EB_DEPTH'(1);
+      end else begin
+        if (written[x]) begin
+          write_slot[x] <= {write_slot[x][EB_DEPTH-2:0], write_slot[x][EB_DEPTH-1]};
+        end
+        if (overflow[x]) begin
+          read_slot[x] <= write_slot[x];
+        end else if (rd_pop[x]) begin
+          read_slot[x] <= {read_slot[x][EB_DEPTH-2:0], read_slot[x][EB_DEPTH-1]};
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (written[x]) begin
+        stamp_q[x] <= rd_valid[x] ? now : now - time_t'(2);
+      end
+    end
+
+    // write each stamp a cycle after it is taken
+    for (genvar k = 0; k < EB_DEPTH; k++) begin : g_slot
+      logic slot_clk;
+
+      rse_clock_gate u_gate (
+        .clk     (core_clk),
+        .enable  (written[x] && write_slot[x][k]),
+        .scan_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stamp[k] <= stamp_q[x];
+      end
+    end
+
+    // read the stamp of the entry popped last cycle
+    // An entry popped in the cycle of its write has no stamp stored yet, and
+    // one seen before its write event has none at all. Both take the cycle
+    // of the pop instead.
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        popped_slot <= '0;
+        popped_empty <= 1'b1;
+      end else if (rd_pop[x]) begin
+        popped_slot <= read_slot[x];
+        popped_empty <= stamp_empty[x];
+      end
+    end
+
+    always_comb begin
+      slot_time = '0;
+      for (int k = 0; k < EB_DEPTH; k++) begin
+        slot_time = slot_time | (stamp[k] & {TIME_BITS{popped_slot[k]}});
+      end
+    end
+
+    assign popped_time[x] = popped_empty ? now - time_t'(1) : time_t'(slot_time);
+  end
+
   // decide alignment
   logic locked;
   logic [1:0] found;
   logic [1:0] found_now;
+  time_t [1:0] found_time;
+  time_t [1:0] arrival;
+  time_t difference;
+  time_t lower;
+  time_t upper;
+  time_t late_limit;
   logic fresh;
   logic abort_pending;
-  logic [WAIT_BITS-1:0] wait_count;
   logic room;
   logic discard_all;
   logic lost;
   logic out_of_step;
-  logic one_found;
-  logic stale;
+  logic both_found;
+  logic too_late;
+  logic too_early;
+  logic [1:0] stale;
+  logic [1:0] dropped;
   logic realign;
-  logic [1:0] silent;
-  logic partner_silent;
-  logic [SKEW_BITS-1:0] skew_count;
-  logic skew_lane;
-  logic waiting_lane;
-  logic waiting_leads;
-  logic [LIMIT_BITS-1:0] limit_lead;
-  logic [LIMIT_BITS-1:0] limit_lag;
-  logic [LIMIT_BITS-1:0] silent_limit;
-  logic next_only;
-  logic windowed;
-  logic [LIMIT_BITS-1:0] limit_kept_lead;
-  logic [LIMIT_BITS-1:0] limit_kept_lag;
-  logic [LIMIT_BITS-1:0] kept_limit;
-  logic next_missed;
-  logic partner_popped;
 
   assign discard_all = hold || (lane_rst != 2'b00);
   assign lost = discard_all || (overflow != 2'b00);
   assign out_of_step = locked && ((seen_marker[0] != seen_marker[1]) || (seen_abort != 2'b00));
   assign found_now = found | seen_marker;
-  assign one_found = found_now[0] != found_now[1];
-  assign partner_silent = (found_now[0] && silent[1]) || (found_now[1] && silent[0]);
-  assign waiting_lane = found_now[1];
-  assign waiting_leads = skew_lane == waiting_lane;
-  assign silent_limit = waiting_leads ? limit_lead : limit_lag;
-  assign partner_popped = found[0] ? popped[1] : popped[0];
-  assign next_missed = next_only && partner_popped && (found_now != 2'b11);
-  assign kept_limit = waiting_leads ? limit_kept_lead : limit_kept_lag;
-  assign stale = one_found && ((wait_count == WAIT_BITS'(MARKER_WAIT)) || (partner_silent && (LIMIT_BITS'(wait_count) >= silent_limit)) || (windowed && (LIMIT_BITS'(wait_count) >= kept_limit)) || next_missed);
-  assign realign = !locked && (found_now == 2'b11) && !discard_all && !abort_pending;
+  assign both_found = found_now == 2'b11;
+
+  // compare the arrivals of two markers, lane 1 against lane 0
+  for (genvar x = 0; x < 2; x++) begin : g_arrival
+    assign arrival[x] = found[x] ? found_time[x] : popped_time[x];
+  end
+
+  assign difference = arrival[1] - arrival[0];
+  assign too_late = difference > upper;
+  assign too_early = difference < lower;
+
+  // drop a marker whose partner is overdue
+  // The partner is overdue once the other lane has nothing left to pop and
+  // the window has passed. An older marker behind that lane's entries is
+  // judged against them instead.
+  logic [1:0] other_idle;
+
+  assign other_idle[0] = !rd_valid[1] && !popped[1];
+  assign other_idle[1] = !rd_valid[0] && !popped[0];
+  assign stale[0] = found[0] && !found_now[1] && other_idle[0] && (time_t'(now - found_time[0]) > upper);
+  assign stale[1] = found[1] && !found_now[0] && other_idle[1] && (time_t'(now - found_time[1]) > late_limit);
+
+  assign realign = !locked && both_found && !too_late && !too_early && !discard_all && !abort_pending;
+
+  always_comb begin
+    dropped = stale;
+    if (!locked && both_found && !discard_all) begin
+      dropped = {too_early, too_late};
+    end
+  end
 
   // pop in lock step, or each lane up to its marker
   logic lock_pop;
@@ -114,31 +222,6 @@ module rse_bond
 
   assign rd_pop = locked ? {2{lock_pop}} : search_pop;
 
-  // A pair out of step that was measured shows by its arrival which lane is a
-  // symbol ahead. The marker beside it then pairs only with the next entry of
-  // the lane ahead. A pair in step is dropped whole. Any other pair keeps a
-  // lone marker unless an abort entry, which may be its own partner, stands
-  // beside it, and that marker pairs only inside the skew window.
-  logic pair_measured;
-  logic pair_in_step;
-  logic [1:0] pair_ahead;
-  logic step_timed;
-  logic [1:0] kept;
-
-  assign step_timed = pair_measured && !lock_pop && (pair_in_step || (pair_ahead != 2'b00));
-
-  always_comb begin
-    if (lost) begin
-      kept = 2'b00;
-    end else if (out_of_step && step_timed) begin
-      kept = seen_marker & {pair_ahead[0], pair_ahead[1]};
-    end else if (seen_abort != 2'b00) begin
-      kept = 2'b00;
-    end else begin
-      kept = seen_marker;
-    end
-  end
-
   // Losing alignment in lock step sends a break token through the staging
   // FIFO, which ends a fragment in progress with an abort beat.
   logic break_request;
@@ -149,6 +232,9 @@ module rse_bond
   assign break_token = (break_request || abort_pending) && room;
   assign token = lock_pop || break_token;
 
+  // A pair out of step ends lock step and keeps each marker in it. A marker
+  // beside an abort entry is kept too, and if the abort entry was its own
+  // partner, no later marker arrives in its window.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       locked <= 1'b0;
@@ -156,49 +242,20 @@ module rse_bond
       fresh <= 1'b0;
       abort_pending <= 1'b0;
       popped <= 2'b00;
-      wait_count <= '0;
-      silent <= 2'b00;
-      next_only <= 1'b0;
-      windowed <= 1'b0;
     end else begin
       popped <= rd_pop;
       abort_pending <= (break_request || abort_pending) && !room;
 
-      // keep a lone marker that ends lock step
       if (locked) begin
         locked <= !(lost || out_of_step);
-        found <= kept;
-        next_only <= out_of_step && step_timed && (kept != 2'b00);
-        windowed <= out_of_step && !step_timed && (kept != 2'b00);
+        found <= (lost || !out_of_step) ? 2'b00 : seen_marker;
       end else if (realign) begin
         locked <= 1'b1;
         found <= 2'b00;
-        next_only <= 1'b0;
-        windowed <= 1'b0;
-      end else if (discard_all || (overflow != 2'b00) || stale) begin
+      end else if (lost) begin
         found <= 2'b00;
-        next_only <= 1'b0;
-        windowed <= 1'b0;
       end else begin
-        found <= found_now;
-      end
-
-      if (!locked && one_found && !stale && !discard_all) begin
-        wait_count <= wait_count + 1'b1;
-      end else begin
-        wait_count <= '0;
-      end
-
-      // mark lanes that have shown no marker since their reset
-      // A core reset is left out, because bonding discards everything until
-      // the flow clear ends and both lanes then start together. A lane stays
-      // silent until its first marker is seen, because the partner's marker
-      // is judged a cycle after it becomes visible, and the reset lane's
-      // first entry behind a missed pair may come up in that cycle or before.
-      if (hold) begin
-        silent <= 2'b00;
-      end else begin
-        silent <= lane_rst | (silent & ~(seen_marker & {2{!discard_all}}));
+        found <= found_now & ~dropped;
       end
 
       if (realign) begin
@@ -209,130 +266,100 @@ module rse_bond
     end
   end
 
-  // Measure the lane skew in lock step. A pair that arrives after both
-  // buffers were empty shows its leading entry alone for as many cycles as
-  // the other lane lags. A pair found complete right after a pop or after a
-  // stall, or whose leading entry came up behind a popped one, says nothing
-  // about the skew and is not measured.
-  logic [SKEW_BITS-1:0] lone_count;
-  logic lone_lane;
-  logic lone_fresh;
-  logic pair_complete;
-  logic pair_left;
-  logic pair_arrived;
-  logic [SKEW_BITS-1:0] pair_count;
-  logic pair_lane;
-  logic [SKEW_BITS-1:0] prior_count;
-  logic prior_lane;
-  logic skew_new;
+  always_ff @(posedge core_clk) begin
+    for (int x = 0; x < 2; x++) begin
+      if (!found[x]) begin
+        found_time[x] <= popped_time[x];
+      end
+    end
+  end
 
-  // An entry counts as present from the cycle in which its write reaches the
-  // root synchronizer, which is when a running branch shows it. A stopped
-  // branch passes its first edge two cycles later and shows the entry a cycle
-  // after that, so a count that starts on a write event alone starts at 2 and
-  // the entry stays present until it is visible.
-  logic [1:0] present;
-  logic [1:0] landing;
-  logic [1:0] landed;
-  logic [1:0] late_start;
+  // Measure the skew at every pair read in lock step, because a SKIP on one
+  // lane moves it by a symbol. An entry extra on one lane also moves it by a
+  // symbol until the next marker shows the fault, so the skew of the last
+  // marker pair is kept beside it, and a marker pairs inside the window
+  // around either. A marker pair takes effect only once the pair behind it
+  // is in step, because after a lost copy the next pair meets the wrong
+  // copy in lock step and only the pair behind shows that.
+  logic measured;
+  logic [$clog2(DROP_LIMIT)-1:0] drop_count;
+  logic give_up;
+  logic pair_read;
+  logic marker_read;
+  logic marker_pending;
+  time_t step_skew;
+  time_t marker_skew;
+  time_t pending_skew;
+  time_t skew_low;
+  time_t skew_high;
 
-  assign present = rd_valid | write_pending | landing | landed;
-  assign late_start = write_pending & ~rd_valid;
-
-  assign pair_complete = locked && (rd_valid == 2'b11);
-  assign pair_arrived = pair_complete && !pair_left && (popped == 2'b00) && lone_fresh;
-
-  // compare the pair's arrival with the measured skew
-  logic signed [OFFSET_BITS-1:0] lone_offset;
-  logic signed [OFFSET_BITS-1:0] skew_offset;
-  logic signed [OFFSET_BITS-1:0] offset;
-
-  assign lone_offset = lone_lane ? -$signed({2'b00, lone_count}) : $signed({2'b00, lone_count});
-  assign skew_offset = skew_lane ? -$signed({2'b00, skew_count}) : $signed({2'b00, skew_count});
-  assign offset = lone_offset - skew_offset;
+  assign pair_read = locked && (popped == 2'b11) && !out_of_step && !lost;
+  assign marker_read = pair_read && (seen_marker == 2'b11);
+  assign give_up = (dropped != 2'b00) && (drop_count == '1);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      lone_count <= '0;
-      lone_lane <= 1'b0;
-      lone_fresh <= 1'b0;
-      landing <= 2'b00;
-      landed <= 2'b00;
-      pair_left <= 1'b0;
-      pair_measured <= 1'b0;
-      pair_count <= '0;
-      pair_lane <= 1'b0;
-      pair_in_step <= 1'b0;
-      pair_ahead <= 2'b00;
-      skew_count <= '0;
-      skew_lane <= 1'b0;
-      prior_count <= '0;
-      prior_lane <= 1'b0;
-      skew_new <= 1'b0;
-      limit_lead <= LIMIT_BITS'(MARGIN);
-      limit_lag <= LIMIT_BITS'(MARGIN);
-      limit_kept_lead <= LIMIT_BITS'(MARGIN);
-      limit_kept_lag <= LIMIT_BITS'(MARGIN);
+      measured <= 1'b0;
+      marker_pending <= 1'b0;
+      drop_count <= '0;
+      step_skew <= '0;
+      marker_skew <= '0;
+      pending_skew <= '0;
+      lower <= -time_t'(MARKER_WAIT);
+      upper <= time_t'(MARKER_WAIT);
+      late_limit <= time_t'(MARKER_WAIT);
     end else begin
-      pair_left <= pair_complete && !lock_pop;
-      landing <= late_start & ~lane_rst;
-      landed <= landing & ~rd_valid & ~lane_rst;
-
-      // hold the arrival of the pair being popped
-      pair_measured <= pair_arrived && lock_pop;
-      pair_count <= lone_count;
-      pair_lane <= lone_lane;
-      pair_in_step <= (offset >= -OFFSET_BITS'(MARGIN)) && (offset <= OFFSET_BITS'(MARGIN));
-      pair_ahead[0] <= (offset > OFFSET_BITS'(MARGIN)) && (offset <= OFFSET_BITS'(LANE_CYCLE + MARGIN));
-      pair_ahead[1] <= (offset < -OFFSET_BITS'(MARGIN)) && (offset >= -OFFSET_BITS'(LANE_CYCLE + MARGIN));
-
-      // count the cycles in which one lane has its entry alone
-      // The count holds while both entries are present but not yet popped.
-      if (locked && (present[0] != present[1])) begin
-        lone_lane <= present[1];
-        if (lone_count == '0) begin
-          lone_count <= late_start[present[1]] ? SKEW_BITS'(2) : SKEW_BITS'(1);
-        end else if (lone_count != '1) begin
-          lone_count <= lone_count + 1'b1;
+      if (realign) begin
+        step_skew <= difference;
+        marker_skew <= difference;
+      end else if (pair_read) begin
+        step_skew <= difference;
+        if (marker_pending) begin
+          marker_skew <= pending_skew;
         end
-      end else if (!locked || (present != 2'b11) || lock_pop) begin
-        lone_count <= '0;
+      end else if (out_of_step && marker_pending) begin
+        step_skew <= marker_skew;
       end
 
-      // note buffers that were both empty since the last pop
-      if (present == 2'b00) begin
-        lone_fresh <= 1'b1;
-      end else if (lock_pop) begin
-        lone_fresh <= 1'b0;
+      if (marker_read) begin
+        pending_skew <= difference;
       end
 
-      // Keep the skew of the last measured pair in step, and go back to the
-      // one before when the next pair is out of step. A marker copy lost on
-      // one lane puts the next marker pair in step with the wrong copy, and
-      // only the pair behind it shows that.
-      if (pair_measured && !out_of_step) begin
-        prior_count <= skew_count;
-        prior_lane <= skew_lane;
-        skew_count <= pair_count;
-        skew_lane <= pair_lane;
-      end else if (skew_new && out_of_step) begin
-        skew_count <= prior_count;
-        skew_lane <= prior_lane;
+      if (realign || lost || out_of_step) begin
+        marker_pending <= 1'b0;
+      end else if (pair_read) begin
+        marker_pending <= marker_read;
       end
 
-      if (pair_measured && !out_of_step) begin
-        skew_new <= 1'b1;
-      end else if (!locked || (popped != 2'b00)) begin
-        skew_new <= 1'b0;
+      // forget the skew after an overflow or many unpaired markers
+      // An overflow means that the skew went past the tolerance.
+      if (hold || (overflow != 2'b00) || give_up) begin
+        measured <= 1'b0;
+      end else if (realign) begin
+        measured <= 1'b1;
       end
 
-      // derive the overdue limits from the skew
-      limit_lead <= LIMIT_BITS'(MARGIN) + LIMIT_BITS'(skew_count);
-      limit_lag <= (skew_count >= SKEW_BITS'(MARGIN)) ? '0 : LIMIT_BITS'(MARGIN) - LIMIT_BITS'(skew_count);
-      limit_kept_lead <= (skew_count >= SKEW_BITS'(LANE_CYCLE)) ? LIMIT_BITS'(LANE_CYCLE + MARGIN) : LIMIT_BITS'(MARGIN) + LIMIT_BITS'(skew_count);
-      limit_kept_lag <= (skew_count >= SKEW_BITS'(MARGIN - 1)) ? LIMIT_BITS'(1) : LIMIT_BITS'(MARGIN) - LIMIT_BITS'(skew_count);
+      if (locked || realign) begin
+        drop_count <= '0;
+      end else if (dropped != 2'b00) begin
+        drop_count <= drop_count + 1'b1;
+      end
+
+      // derive the window from the skews
+      if (measured) begin
+        lower <= skew_low - time_t'(MARGIN);
+        upper <= skew_high + time_t'(MARGIN);
+        late_limit <= time_t'(MARGIN) - skew_low;
+      end else begin
+        lower <= -time_t'(MARKER_WAIT);
+        upper <= time_t'(MARKER_WAIT);
+        late_limit <= time_t'(MARKER_WAIT);
+      end
     end
   end
+
+  assign skew_low = (step_skew < marker_skew) ? step_skew : marker_skew;
+  assign skew_high = (step_skew < marker_skew) ? marker_skew : step_skew;
 
   // follow each token to the framing stage
   logic token_q;
@@ -599,14 +626,14 @@ module rse_bond
   assign aligned = locked;
 
   // register the busy flag for the branch clock
-  // A marker waiting for its partner and a lone entry being timed keep
-  // their counters running while no entry moves, so both count as work.
+  // A marker waiting for its partner is judged against the cycle count
+  // while no entry moves, so it counts as work.
   logic resetting;
   logic waiting;
   logic in_flight;
 
-  assign resetting = core_rst || (lane_rst != 2'b00) || (hold && (silent != 2'b00));
-  assign waiting = (found != 2'b00) || (wait_count != '0) || (lone_count != '0) || (landing != 2'b00) || (landed != 2'b00) || pair_left || abort_pending || break_request;
+  assign resetting = core_rst || (lane_rst != 2'b00);
+  assign waiting = (found != 2'b00) || abort_pending || break_request;
   assign in_flight = (popped != 2'b00) || token_q || token_break_q || token_fresh_q || stage_valid || stage_break || stage_fresh;
 
   always_ff @(posedge core_clk) begin
