@@ -349,7 +349,7 @@ in any way and be released in any order (*Caliente-RSE interface*, Resets).
        progress on its port ends with an abort and is not delivered. The
        port realigns on the first MARKER pair after the release, as long as
        the lane skew has changed by less than 3 core cycles since the port
-       was last aligned. The other port, the registers, reassembly and the
+       last read a pair in lock step. The other port, the registers, reassembly and the
        stream go on.
    * - ``core_rst_n``
      - The core domain and both sides of every elastic buffer are reset,

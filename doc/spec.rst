@@ -492,84 +492,62 @@ pair as soon as both entries are visible, the lane 0 entry as beat 2j and the
 lane 1 entry as beat 2j+1. A marker pair between fragments keeps the port
 aligned. ``STATUS.PORTp_ALIGNED`` shows the state.
 
-Bonding takes the arrival of an entry from the cycle in which its write
-reaches the root synchronizer (see Waking). That is the cycle in which a
-running bonding branch sees the entry, so a pair that reaches a stopped branch
-is timed as on a running one, although it becomes visible three cycles later.
+Bonding pairs markers by their arrival, the core cycle in which the write of
+an entry reaches the root synchronizer (see Waking). That is the cycle in
+which a running bonding branch sees the entry, so an entry that reaches a
+stopped branch gets the same arrival, although it becomes visible three
+cycles later. Each lane keeps the arrivals of the entries in its buffer in a
+queue of ``EB_DEPTH`` stamps, so an entry that waits in its buffer behind
+others keeps its own arrival.
 
-While the port is aligned, bonding also measures the skew between its lanes.
-A pair that arrives after both buffers were empty shows the entry of the
-leading lane alone for as many core cycles as the other lane lags. Bonding
-keeps that count and the leading lane from the last such pair that was popped
-at once and was in step. A pair whose leading entry came up behind a popped
-one, or that waits for room, is not measured. When the pair right behind a
-measured pair is out of step, the skew goes back to the value before that
-measurement, because a marker copy lost on one lane puts the next marker pair
-in step with the wrong copy. The count saturates above 7 x ``EB_DEPTH``
-cycles and is zero after a core reset.
+The skew of a port is the arrival of the lane 1 entry of a pair less the
+arrival of the lane 0 entry. Bonding measures it at every pair that it reads
+in lock step, which follows the symbol time that a SKIP on one lane adds.
+That pair skew also moves by a symbol time when one lane holds an extra entry
+that no marker has shown yet, so bonding also keeps the skew of the last
+marker pair read in lock step. A marker pair's skew stands once the pair
+behind it is read in step. If that pair is out of step, the pair skew goes
+back to the marker skew, because after a lost marker copy the next pair meets
+the wrong copy in lock step and only the pair behind shows that.
+
+Two markers, one on each lane, pair when their arrivals differ by either
+skew within 3 core cycles. Copies of one symbol time arrive at the skew, give
+or take a core cycle for each crossing, and symbols one symbol time apart
+arrive 7 core cycles further apart. The rule is the same wherever a marker is
+found: while searching, in a pair out of step and after a lane reset. When
+both lanes hold a marker outside that window, the marker that arrived earlier
+is dropped and its lane searches on. A marker is also dropped when its
+partner is overdue, that is when the other lane has nothing left to read and
+the window has passed.
 
 A pair out of step, with a marker or an abort entry on one lane only, ends
-lock step. When the pair was measured, bonding compares its count with the
-skew.
+lock step, and each marker in it is kept and pairs by the rule above. A
+marker whose partner was read as an abort entry or lost therefore finds no
+partner and is dropped. After every one-lane fault (an IDLE read as an abort
+entry or as a poisoned data entry, a lost or corrupted marker copy, or a data
+symbol read as a marker) the port realigns on the next marker pair that was
+sent in one symbol time, whatever lies between the fault and the pair. After
+a lost marker copy, the remaining copy pairs in lock step with the partner of
+the next pair, and the fragment behind that pair is lost.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Arrival against the skew
-     - Cause
-     - Action
-   * - Within 3 core cycles
-     - The two entries were sent in one symbol time and a fault changed one
-       of them.
-     - Both entries are dropped.
-   * - Lane x early by 4 to 10 core cycles
-     - Lane x holds an extra entry, or the other lane lost one.
-     - A marker on the other lane is kept and pairs only if the next entry
-       of lane x is a marker.
-   * - Otherwise, or not measured
-     - Unknown.
-     - A marker is kept unless an abort entry is beside it, because the
-       abort entry may be its own partner.
-
-A marker kept without a measured pair pairs only with a marker on the other
-lane that arrives soon enough after the pair was popped. When the kept
-marker's lane leads, the limit is the skew plus 3 core cycles, but at most 10
-cycles, because a partner more than a lane cycle behind was already on its
-way. When the kept marker's lane lags, the limit is 3 core cycles less the
-skew, but at least one cycle, which takes in a partner that was already
-waiting behind the pair. A marker found while searching waits 7 x
-``EB_DEPTH`` - 14 core cycles for the first marker on the other lane, which
-covers the skew tolerance. A marker that is not paired in time is dropped and
-its lane searches on.
-
-A one-lane fault next to a marker pair therefore realigns the port on the
-pair that was sent in one symbol time, as long as the pair that shows the
-fault arrives after both buffers were empty and the skew has changed by less
-than 3 core cycles since the last measured pair. This holds for an extra
-entry on one lane (an IDLE read as an abort entry or as a poisoned data
-entry), a marker copy read as an abort entry, and a data symbol read as a
-marker. After a lost marker copy, the port stays aligned on the remaining
-copy and the partner of the next pair, finds the pair after that out of
-step, and realigns on the next marker pair, so the fragment behind the lost
-copy is lost.
+A port has no measured skew after a core reset, during the flow clear and
+after an overflow, because an overflow means that the skew went past the
+tolerance. Its markers then pair when their arrivals lie within 7 x
+``EB_DEPTH`` - 14 core cycles of each other, which covers the skew tolerance,
+and the first pair sets both skews. The same holds after 16 markers in a row
+are dropped unpaired, which is how a port recovers when a SKIP on one lane
+moves the skew while the port is not aligned.
 
 After a reset of one lane, bonding discards both lanes while the lane's core
-side is in reset. The reset lane writes again from its sixth lane edge, and
-until then the partner lane goes on writing its copies of pairs that the reset
-lane missed. Until the reset lane shows its first marker, a marker on the
-partner lane waits for it for the measured skew plus 3 core cycles when the
-partner led, or for 3 core cycles less the skew (at least zero) when the reset
-lane led, and is then dropped. The reset lane's copy of the same pair arrives
-at the measured skew, give or take a core cycle for each crossing, and is
-kept. Its first entry after a missed pair arrives one lane cycle (7 core
-cycles) later than that, so the partner's copy of the missed pair is dropped,
-also when that entry becomes visible before the partner's marker is judged.
-
-The port therefore aligns on the first marker pair that the reset lane writes,
-as long as its two lanes are within one symbol time of each other and their
-skew has changed by less than 3 core cycles since the last measured pair. A
-port that has not been aligned since the core reset uses a skew of zero.
+side is in reset. The reset lane writes again from its sixth lane edge. Until
+then the partner lane goes on writing its copies of pairs that the reset lane
+missed, and these find no partner in the window and are dropped. The port
+aligns on the first marker pair that the reset lane writes, as long as the
+skew has changed by less than 3 core cycles since the last pair read in lock
+step. The copies of missed pairs arrive at least a symbol time away from any
+marker of the reset lane, so they pair with none at any skew within the
+tolerance. A port that has not been aligned since the core reset uses the
+wide window above.
 
 Bonding checks each header beat (see Faults), counts 1 + ceil(length / 16)
 beats for the fragment and discards the filler after an odd count. It holds
@@ -1183,8 +1161,8 @@ enable, so a macro is clocked on every edge for which it is given an access.
      - bonding of the port, its staging FIFO, and the core side of the port's
        two elastic buffers
      - on either lane an entry visible, or seen at the root and not yet
-       visible, or an overflow seen; a marker waiting for its partner or a
-       lone entry being timed for the skew; a pair or break token on its way
+       visible, or an overflow seen; a marker waiting for its partner; a
+       pair or break token on its way
        to the framing stage; the staging FIFO not empty; an event pulse; a
        lane reset of the port
      - a lane write on either lane of the port not yet taken, the port's lane

@@ -602,9 +602,9 @@ across a core reset were added after that run. Each failed on the RTL before
 its mend, with the first failures below at seed 1. The sequence window and
 the accesses across a core reset pass on the mended RTL, in the ``errors``,
 ``resets`` and ``reset_crossings`` runs. The one-lane faults and the skew
-resets pass since bonding times a pair out of step against the measured skew
-and takes each arrival from the write event at the root (*Caliente-RSE
-specification*, Port bonding), at seeds 1 to 8 and 1 to 6 at both depths,
+resets pass since bonding pairs markers by the arrivals of their entries
+against the measured skew (*Caliente-RSE specification*, Port bonding), at
+seeds 1 to 8 and 1 to 6 at both depths,
 and they now run in the bench. The failures of the one-lane faults filled the list of
 the ``errors`` run, which then reached its watchdog at 60 us, so the sequence
 window cases were also run in a copy of the bench without the cases before

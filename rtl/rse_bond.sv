@@ -41,7 +41,7 @@ module rse_bond
   // After this many markers dropped in a row the skew is taken as lost and
   // the wide window is used again, because a SKIP on one lane while the port
   // searches moves the skew by a symbol.
-  localparam int DROP_LIMIT = 8;
+  localparam int DROP_LIMIT = 16;
 
   // Arrival times wrap, and the widest difference compared is a marker that
   // waited out the wide window against an entry that waited in a full buffer.
@@ -73,13 +73,21 @@ module rse_bond
   // Stamp each entry with the cycle in which its write reached the root
   // synchronizer. A write seen while the head is not yet visible came to a
   // stopped branch, which passes its first edge two cycles after the write
-  // reached the root.
+  // reached the root. The count stood still in between, so such a write is
+  // stamped one count back. On the next edge an entry can still be hidden
+  // by the restarting pointer synchronizer, but its write is on time.
   logic [1:0] written;
+  logic [1:0] late;
+  logic restart;
   logic [1:0][EB_DEPTH-1:0] write_slot;
   logic [1:0][EB_DEPTH-1:0] read_slot;
   logic [1:0] stamp_empty;
   time_t [1:0] stamp_q;
   time_t [1:0] popped_time;
+
+  always_ff @(posedge core_clk) begin
+    restart <= (written & late) != 2'b00;
+  end
 
   for (genvar x = 0; x < 2; x++) begin : g_stamp
     logic [EB_DEPTH-1:0][TIME_BITS-1:0] stamp;
@@ -88,6 +96,7 @@ module rse_bond
     logic [TIME_BITS-1:0] slot_time;
 
     assign written[x] = write_pending[x] && !lane_rst[x];
+    assign late[x] = !rd_valid[x] && !restart;
     assign stamp_empty[x] = read_slot[x] == write_slot[x];
 
     always_ff @(posedge core_clk) begin
@@ -108,7 +117,7 @@ module rse_bond
 
     always_ff @(posedge core_clk) begin
       if (written[x]) begin
-        stamp_q[x] <= rd_valid[x] ? now : now - time_t'(2);
+        stamp_q[x] <= late[x] ? now - time_t'(1) : now;
       end
     end
 

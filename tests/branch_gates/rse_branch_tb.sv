@@ -468,21 +468,26 @@ module rse_branch_tb;
     end
   endtask
 
-  // measured skew of each port at every pair that bonding times
+  // measured skew of each port at every pair read in lock step
   real pin_skew [PORTS];
   int lead_lane [PORTS];
   bit judge_skew = 1'b0;
   int skew_checked [PORTS] = '{0, 0};
   int skew_missed [PORTS] = '{0, 0};
   logic [1:0] arrived;
-  logic [3:0] lone_count [PORTS];
-  logic [1:0] lone_lane;
+  int skew_count [PORTS];
+  int skew_lane [PORTS];
 
+  // take the arrival difference of each pair that bonding reads in lock step
   always @(negedge core_clk) begin
-    arrived = {dut.u_bond1.pair_arrived, dut.u_bond0.pair_arrived};
-    lone_count[0] = dut.u_bond0.lone_count;
-    lone_count[1] = dut.u_bond1.lone_count;
-    lone_lane = {dut.u_bond1.lone_lane, dut.u_bond0.lone_lane};
+    int difference [PORTS];
+    arrived = {dut.u_bond1.pair_read, dut.u_bond0.pair_read};
+    difference[0] = int'(dut.u_bond0.difference);
+    difference[1] = int'(dut.u_bond1.difference);
+    for (int p = 0; p < PORTS; p++) begin
+      skew_count[p] = (difference[p] < 0) ? -difference[p] : difference[p];
+      skew_lane[p] = (difference[p] < 0) ? 1 : 0;
+    end
   end
 
   function automatic void skew_taken(int p);
@@ -491,11 +496,11 @@ module rse_branch_tb;
       return;
     end
     skew_checked[p]++;
-    error = real'(lone_count[p]) - pin_skew[p];
-    if (error > 1.0 || error < -1.0 || (lone_count[p] != 0 && lone_lane[p] != lead_lane[p])) begin
+    error = real'(skew_count[p]) - pin_skew[p];
+    if (error > 1.0 || error < -1.0 || (skew_count[p] != 0 && skew_lane[p] != lead_lane[p])) begin
       skew_missed[p]++;
       fail($sformatf("port %0d measured a skew of %0d cycles with lane %0d leading, the pins give %0.2f cycles with lane %0d leading",
-                     p, lone_count[p], lone_lane[p], pin_skew[p], lead_lane[p]));
+                     p, skew_count[p], skew_lane[p], pin_skew[p], lead_lane[p]));
     end
   endfunction
 

@@ -222,9 +222,9 @@ folders.
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
   port, the last two as bench runs of their own at both depths.
-- Bonding: a marker kept from lock step pairs only inside the measured
-  skew, each entry is timed from its write event at the root, and a reset
-  lane stays silent until its first marker (the specification's Port
+- Bonding: each entry is stamped with the arrival of its write at the root,
+  and two markers pair only when their arrivals differ by the measured skew
+  within 3 core cycles, wherever they are found (the specification's Port
   bonding section).
 - Branch clock gates at the root of core_clk and cfg_clk, with the
   always-on registers on the root nets (the specification's Power section,
