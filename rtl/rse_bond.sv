@@ -75,9 +75,11 @@ module rse_bond
   // stopped branch, which passes its first edge two cycles after the write
   // reached the root. The count stood still in between, so such a write is
   // stamped one count back. On the next edge an entry can still be hidden
-  // by the restarting pointer synchronizer, but its write is on time.
+  // by the restarting pointer synchronizer, but its write is on time. Every
+  // stamp is one count ahead, so that an entry popped without a stored
+  // stamp takes the count of the next cycle as it is.
   logic [1:0] written;
-  logic [1:0] late;
+  logic [1:0] hidden;
   logic restart;
   logic [1:0][EB_DEPTH-1:0] write_slot;
   logic [1:0][EB_DEPTH-1:0] read_slot;
@@ -86,7 +88,11 @@ module rse_bond
   time_t [1:0] popped_time;
 
   always_ff @(posedge core_clk) begin
-    restart <= (written & late) != 2'b00;
+    if (core_rst) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= (written & hidden) != 2'b00;
+    end
   end
 
   for (genvar x = 0; x < 2; x++) begin : g_stamp
@@ -96,7 +102,7 @@ module rse_bond
     logic [TIME_BITS-1:0] slot_time;
 
     assign written[x] = write_pending[x] && !lane_rst[x];
-    assign late[x] = !rd_valid[x] && !restart;
+    assign hidden[x] = !rd_valid[x] && !restart;
     assign stamp_empty[x] = read_slot[x] == write_slot[x];
 
     always_ff @(posedge core_clk) begin
@@ -117,7 +123,7 @@ module rse_bond
 
     always_ff @(posedge core_clk) begin
       if (written[x]) begin
-        stamp_q[x] <= late[x] ? now - time_t'(1) : now;
+        stamp_q[x] <= hidden[x] ? now : now + 1'b1;
       end
     end
 
@@ -158,7 +164,7 @@ module rse_bond
       end
     end
 
-    assign popped_time[x] = popped_empty ? now - time_t'(1) : time_t'(slot_time);
+    assign popped_time[x] = popped_empty ? now : time_t'(slot_time);
   end
 
   // decide alignment
@@ -170,7 +176,7 @@ module rse_bond
   time_t difference;
   time_t lower;
   time_t upper;
-  time_t late_limit;
+  time_t [1:0] wait_limit;
   logic fresh;
   logic abort_pending;
   logic room;
@@ -207,8 +213,9 @@ module rse_bond
 
   assign other_idle[0] = !rd_valid[1] && !popped[1];
   assign other_idle[1] = !rd_valid[0] && !popped[0];
-  assign stale[0] = found[0] && !found_now[1] && other_idle[0] && (time_t'(now - found_time[0]) > upper);
-  assign stale[1] = found[1] && !found_now[0] && other_idle[1] && (time_t'(now - found_time[1]) > late_limit);
+  for (genvar x = 0; x < 2; x++) begin : g_stale
+    assign stale[x] = found[x] && !found_now[1 - x] && other_idle[x] && (time_t'(now - found_time[x]) >= wait_limit[x]);
+  end
 
   assign realign = !locked && both_found && !too_late && !too_early && !discard_all && !abort_pending;
 
@@ -316,7 +323,7 @@ module rse_bond
       pending_skew <= '0;
       lower <= -time_t'(MARKER_WAIT);
       upper <= time_t'(MARKER_WAIT);
-      late_limit <= time_t'(MARKER_WAIT);
+      wait_limit <= {2{time_t'(MARKER_WAIT)}};
     end else begin
       if (realign) begin
         step_skew <= difference;
@@ -358,11 +365,12 @@ module rse_bond
       if (measured) begin
         lower <= skew_low - time_t'(MARGIN);
         upper <= skew_high + time_t'(MARGIN);
-        late_limit <= time_t'(MARGIN) - skew_low;
+        wait_limit[0] <= skew_high + time_t'(MARGIN);
+        wait_limit[1] <= time_t'(MARGIN) - skew_low;
       end else begin
         lower <= -time_t'(MARKER_WAIT);
         upper <= time_t'(MARKER_WAIT);
-        late_limit <= time_t'(MARKER_WAIT);
+        wait_limit <= {2{time_t'(MARKER_WAIT)}};
       end
     end
   end
