@@ -17,7 +17,8 @@ module rse_port_driver
   output logic                   lane1_valid
 );
 
-  // tag -1 marks a tracked symbol outside any fragment, -2 an IDLE or SKIP
+  // tag -1 marks a tracked symbol outside any fragment, -2 an IDLE or SKIP, -3 a cycle
+  // with valid low
   typedef struct packed {
     logic [SYMBOL_BITS-1:0] symbol;
     int tag;
@@ -26,6 +27,7 @@ module rse_port_driver
 
   localparam int TAG_OTHER = -1;
   localparam int TAG_FILL = -2;
+  localparam int TAG_GAP = -3;
 
   rse_lane_clock clock0 (.clk(lane0_clk));
   rse_lane_clock clock1 (.clk(lane1_clk));
@@ -59,6 +61,13 @@ module rse_port_driver
     s.symbol = traffic::ordered_set(code);
     s.tag = TAG_FILL;
     s.beat = 0;
+    return s;
+  endfunction
+
+  function automatic lane_symbol_t gap();
+    lane_symbol_t s;
+    s = fill(OS_IDLE);
+    s.tag = TAG_GAP;
     return s;
   endfunction
 
@@ -96,6 +105,14 @@ module rse_port_driver
     item = new;
     item.kind = ITEM_IDLE;
     item.count = count;
+    items.push_back(item);
+  endfunction
+
+  // one symbol time with valid low on both lanes
+  function automatic void send_gap();
+    rse_item item;
+    item = new;
+    item.kind = ITEM_GAP;
     items.push_back(item);
   endfunction
 
@@ -170,6 +187,11 @@ module rse_port_driver
         if (position >= current.count) begin
           current = null;
         end
+      end
+      ITEM_GAP: begin
+        queues[0].push_back(gap());
+        queues[1].push_back(gap());
+        current = null;
       end
       default: begin
         foreach (current.first_lane[i]) begin
@@ -249,8 +271,10 @@ module rse_port_driver
     end else begin
       next_symbol(0);
       lane0_data = picked.symbol;
-      lane0_valid = 1'b1;
-      emit(0, picked);
+      lane0_valid = picked.tag != TAG_GAP;
+      if (picked.tag != TAG_GAP) begin
+        emit(0, picked);
+      end
     end
   end
 
@@ -262,8 +286,10 @@ module rse_port_driver
     end else begin
       next_symbol(1);
       lane1_data = picked.symbol;
-      lane1_valid = 1'b1;
-      emit(1, picked);
+      lane1_valid = picked.tag != TAG_GAP;
+      if (picked.tag != TAG_GAP) begin
+        emit(1, picked);
+      end
     end
   end
 

@@ -2203,6 +2203,221 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // raw symbols, a gap and a marker pair on one port
+  task automatic port_raw(int port, logic [SYMBOL_BITS-1:0] first[$], logic [SYMBOL_BITS-1:0] second[$]);
+    if (port == 0) begin
+      port0.send_raw(first, second);
+    end else begin
+      port1.send_raw(first, second);
+    end
+  endtask
+
+  task automatic port_gap(int port);
+    if (port == 0) begin
+      port0.send_gap();
+    end else begin
+      port1.send_gap();
+    end
+  endtask
+
+  task automatic port_marker(int port);
+    if (port == 0) begin
+      port0.send_marker();
+    end else begin
+      port1.send_marker();
+    end
+  endtask
+
+  // The model prints only its first 25 failures, and a bonding case that fails also fails the
+  // scoreboard, so the verdict of each case is printed here as well.
+  function automatic void case_fail(string text);
+    if (model::failures >= 25) begin
+      $display("BENCH FAIL: %0.1f ns: %s", $realtime, text);
+    end
+    model::fail(text);
+  endfunction
+
+  // Wait for the fragments of a case and count those that did not come out. A lost fragment
+  // is widened, so that the run goes on.
+  task automatic wait_case(int port, rse_fragment sent[$], output int lost);
+    int waited;
+    lost = 0;
+    foreach (sent[i]) begin
+      wait (sent[i].sent_last);
+      waited = 0;
+      while (!sent[i].out && waited < 300) begin
+        core_cycles(4);
+        waited += 4;
+      end
+      if (!sent[i].out) begin
+        lost++;
+        void'(model::widen(port, sent[i].t_first - 0.1, sent[i].t_last + 0.1, "bonding case"));
+      end
+    end
+    if (lost > 0) begin
+      model::expect_event(EV_ABORT_P0 + port, 0, sent.size());
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, sent.size());
+    end
+  endtask
+
+  // An IDLE read as an abort entry on one side of an idle, aligned port whose lanes stand
+  // within 2 ns, one symbol time ahead of a MARKER pair. The symbol time between carries an
+  // IDLE pair (filler 0), a SKIP on the other lane alone (1) or valid low on both lanes (2).
+  // An 80-byte fragment, a pair, a 71-byte fragment and a pair follow. The port must realign
+  // on the first pair, so both fragments come out whole.
+  int abort_ahead_misses = 0;
+
+  task automatic abort_ahead_case(int port, int side, int filler);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string between;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, random_ns(4.0) - 2.0, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+
+    // send the abort entry, the filler and the pair
+    symbol = traffic::ordered_set(OS_IDLE);
+    symbol[131:128] = 4'b1100;
+    lanes[side].push_back(symbol);
+    lanes[1 - side].push_back(traffic::ordered_set(OS_IDLE));
+    case (filler)
+      0: begin
+        lanes[0].push_back(traffic::ordered_set(OS_IDLE));
+        lanes[1].push_back(traffic::ordered_set(OS_IDLE));
+        between = "an IDLE pair";
+      end
+      1: begin
+        lanes[1 - side].push_back(traffic::ordered_set(OS_SKIP));
+        between = "a SKIP on the other lane";
+      end
+      default: begin
+        between = "valid low";
+      end
+    endcase
+    port_raw(port, lanes[0], lanes[1]);
+    if (filler == 2) begin
+      port_gap(port);
+    end
+    port_marker(port);
+
+    // send the two fragments between pairs
+    fr = single_frame(fresh_flow(), 80);
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    model::retire(fr.flow);
+    port_marker(port);
+    fr = single_frame(fresh_flow(), 71);
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    model::retire(fr.flow);
+    port_marker(port);
+
+    // A SKIP on the abort side puts the lanes back in step after a SKIP on the other lane.
+    if (filler == 1) begin
+      lanes[0].delete();
+      lanes[1].delete();
+      lanes[side].push_back(traffic::ordered_set(OS_SKIP));
+      port_raw(port, lanes[0], lanes[1]);
+    end
+
+    wait_case(port, sent, lost);
+    if (lost > 0 || model::failures + sink.failures != failures) begin
+      abort_ahead_misses++;
+      case_fail($sformatf("abort entry on lane %0d of port %0d a symbol time ahead of a marker pair, %0s between, skew %0.2f ns: %0d of 2 fragments lost, %0d scoreboard failures",
+                          side, port, between, skew_ns, lost, model::failures + sink.failures - failures));
+    end
+    note($sformatf("abort entry on lane %0d of port %0d a symbol time ahead of a marker pair, %0s between, skew %0.2f ns",
+                   side, port, between, skew_ns));
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = 1'b1;
+  endtask
+
+  // An extra entry on one lane of an idle, aligned port whose lanes stand 3 to 6.5 ns apart:
+  // an IDLE on lane 0 with the data sync header (kind 0) or one bit off it (1) and a wrong
+  // header check, or an IDLE read as an abort entry on lane 0 (2) or lane 1 (3). The fragment
+  // behind it is discarded. Fragments A and B then follow, each behind a MARKER pair, and a
+  // last pair. The port must realign on the first pair, so A and B come out whole.
+  int extra_entry_misses = 0;
+
+  task automatic extra_entry_case(int port, int kind);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    logic [3:0] unclassified [6];
+    rse_fragment sent[$];
+    rse_frame fr;
+    real saved_ppm;
+    real skew_ns;
+    int side;
+    int failures;
+    int lost;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, (3.0 + random_ns(3.5)) * (traffic::chance(50) ? 1.0 : -1.0), skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+
+    // send the extra entry
+    side = (kind == 3) ? 1 : 0;
+    symbol = traffic::ordered_set(OS_IDLE);
+    if (kind < 2) begin
+      symbol[131:128] = (kind == 0) ? SYNC_DATA : SYNC_DATA ^ 4'(1 << traffic::range(0, 3));
+      symbol[HDR_CHECK_LSB +: 8] = ~header_check(symbol[BEAT_BITS-1:0]);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 1, 1);
+    end else begin
+      unclassified = '{4'b0000, 4'b0011, 4'b0110, 4'b1001, 4'b1100, 4'b1111};
+      symbol[131:128] = unclassified[traffic::range(0, 5)];
+    end
+    lanes[side].push_back(symbol);
+    lanes[1 - side].push_back(traffic::ordered_set(OS_IDLE));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // An abort entry on lane 1 may meet the header beat in one pair, so the discarded
+    // fragment may also end with an abort beat.
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+    if (kind == 3) begin
+      send_fragment(fr.frags[0], port, FATE_LOST, "discarded");
+      model::expect_event(EV_ABORT_P0 + port, 0, 1);
+    end else begin
+      send_fragment(fr.frags[0], port, FATE_LOST, "unaligned");
+    end
+    model::retire(fr.flow);
+
+    // send A and B behind pairs, then the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = 1'b1;
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    wait_case(port, sent, lost);
+    if (lost > 0 || model::failures + sink.failures != failures) begin
+      extra_entry_misses++;
+      case_fail($sformatf("extra entry kind %0d on lane %0d of port %0d, skew %0.2f ns, then a discarded fragment: %0d of 2 fragments behind the next pairs lost, %0d scoreboard failures",
+                          kind, side, port, skew_ns, lost, model::failures + sink.failures - failures));
+    end
+    note($sformatf("extra entry kind %0d on lane %0d of port %0d, skew %0.2f ns, then a discarded fragment and two pairs with fragments",
+                   kind, side, port, skew_ns));
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = 1'b1;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -2467,6 +2682,20 @@ module rse_tb;
     end
     for (int lane = 0; lane < LANES && part_name == "markers"; lane++) begin
       restored_skew_case(lane / 2, lane % 2);
+    end
+
+    // Part markers also sends one-lane entries ahead of the pair that realigns the port.
+    for (int filler = 0; filler < 3 && part_name == "markers"; filler++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        abort_ahead_case(lane / 2, lane % 2, filler);
+      end
+    end
+    for (int i = 0; i < 8 && part_name == "markers"; i++) begin
+      extra_entry_case(i % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("one-lane entries ahead of a realigning pair: %0d of 12 abort entry cases and %0d of 8 extra entry cases lost or mixed a fragment",
+                     abort_ahead_misses, extra_entry_misses));
     end
 
     // overflow each lane in turn with a skew beyond EB_DEPTH symbols
@@ -3462,32 +3691,16 @@ module rse_tb;
               port1.marker_sent[1][0] - port1.marker_sent[0][0];
   endtask
 
-  int missed_pair_cases [LANES] = '{0, 0, 0, 0};
-
-  task automatic skew_reset_case(int lane, real lag_ns, int lead, ref int clean[$]);
-    rse_fragment behind[SKEW_TRAIN];
-    rse_frame fr;
+  // Run lane 1 of a port at the rate of its lane 0, lag_ns behind it or ahead of it for a
+  // negative lag. The caller keeps the old rate and puts it back with free_lane_lag.
+  task automatic hold_lane_lag(int port, real lag_ns, output real skew_ns);
     realtime t_lane0;
     realtime t_lane1;
-    realtime t_fifth;
-    realtime t_pair;
     real period;
-    real saved_ppm;
-    real skew_ns;
-    int port;
-    int side;
-    int first_taken;
-    int waited;
-    int lost;
     int held [2];
     int shift;
-    int pair_edge;
-    port = lane / 2;
-    side = lane % 2;
-    wait_port_quiet(port);
 
-    // run lane 1 at the rate of lane 0, lag_ns behind it
-    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    // run lane 1 at the rate of lane 0
     if (port == 0) begin
       port0.clock1.offset_ppm = port0.clock0.offset_ppm;
     end else begin
@@ -3529,6 +3742,41 @@ module rse_tb;
     if (skew_ns - lag_ns > 1.0 || lag_ns - skew_ns > 1.0) begin
       model::fail($sformatf("lanes of port %0d stand %0.2f ns apart, not %0.2f ns", port, skew_ns, lag_ns));
     end
+  endtask
+
+  // give lane 1 of a port its own rate again and end the held symbols
+  task automatic free_lane_lag(int port, real saved_ppm);
+    if (port == 0) begin
+      port0.clock1.offset_ppm = saved_ppm;
+      port0.skew = '{0, 0};
+    end else begin
+      port1.clock1.offset_ppm = saved_ppm;
+      port1.skew = '{0, 0};
+    end
+  endtask
+
+  int missed_pair_cases [LANES] = '{0, 0, 0, 0};
+
+  task automatic skew_reset_case(int lane, real lag_ns, int lead, ref int clean[$]);
+    rse_fragment behind[SKEW_TRAIN];
+    rse_frame fr;
+    realtime t_fifth;
+    realtime t_pair;
+    real saved_ppm;
+    real skew_ns;
+    int port;
+    int side;
+    int first_taken;
+    int waited;
+    int lost;
+    int pair_edge;
+    port = lane / 2;
+    side = lane % 2;
+    wait_port_quiet(port);
+
+    // run lane 1 at the rate of lane 0, lag_ns behind it
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
 
     // reset the lane and release it at a random phase
     if (port == 0) begin
@@ -3614,13 +3862,7 @@ module rse_tb;
     end
     note($sformatf("lane %0d reset with lane 1 of its port %0.2f ns behind lane 0, first pair on edge %0d, pairs from %0d taken",
                    lane, skew_ns, pair_edge, first_taken));
-    if (port == 0) begin
-      port0.clock1.offset_ppm = saved_ppm;
-      port0.skew = '{0, 0};
-    end else begin
-      port1.clock1.offset_ppm = saved_ppm;
-      port1.skew = '{0, 0};
-    end
+    free_lane_lag(port, saved_ppm);
   endtask
 
   // A lane reset on every lane, released at 48 phases of its lane clock against core_clk,
@@ -3685,6 +3927,7 @@ module rse_tb;
       skew_reset_case(lane, (0.3 + random_ns(6.0)) * (traffic::chance(50) ? 1.0 : -1.0),
                       traffic::range(0, 2), clean);
     end
+
     if (clean.size() < SKEW_TRAIN) begin
       model::fail("the skew cases ran out of flows whose frames all came out");
     end

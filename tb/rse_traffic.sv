@@ -21,7 +21,8 @@ package rse_traffic;
     ITEM_FRAGMENT,
     ITEM_MARKER,
     ITEM_IDLE,
-    ITEM_RAW
+    ITEM_RAW,
+    ITEM_GAP
   } item_kind_t;
 
   class rse_item;
