@@ -3865,6 +3865,111 @@ module rse_tb;
     free_lane_lag(port, saved_ppm);
   endtask
 
+  // A reset of the leading lane of a port whose lanes stand 4.3 to 6.6 symbol times apart,
+  // while the sender sends a MARKER pair and a 48- to 64-byte fragment every three or four
+  // symbol times without a break. The pin is held 50 to 80 ns and rises at a random phase.
+  // From the eighth lane edge after the reset lane writes again, twelve more pairs follow,
+  // each with a fragment. No packet may carry beats of two fragments, and the port must come
+  // back, so the twelve come out.
+  localparam int LATER_PAIRS = 12;
+
+  task automatic leading_reset_case(int lane, ref int clean[$]);
+    rse_fragment train[$];
+    rse_fragment later[$];
+    rse_fragment head[$];
+    rse_fragment tail[$];
+    rse_fragment fg;
+    rse_frame fr;
+    realtime t_release;
+    real saved_ppm;
+    real lag_ns;
+    real skew_ns;
+    bit back;
+    int port;
+    int side;
+    int failures;
+    int settled;
+    int lost;
+    int tail_lost;
+    port = lane / 2;
+    side = lane % 2;
+    wait_port_quiet(port);
+
+    // let the reset lane lead and measure the skew on a pair into empty buffers
+    lag_ns = LANE_PERIOD_NS * (4.3 + random_ns(2.3)) * ((side == 0) ? 1.0 : -1.0);
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    failures = model::failures + sink.failures;
+
+    // reset the lane a few pairs into the train
+    back = 1'b0;
+    fork
+      begin
+        #(real'(traffic::range(4, 6)) * 3.5 * LANE_PERIOD_NS + random_ns(LANE_PERIOD_NS));
+        lane_rst_n[lane] = 1'b0;
+        #(MIN_RESET_NS + random_ns(30.0));
+        lane_rst_n[lane] = 1'b1;
+        t_release = $realtime;
+        wait_lane_edges(lane, 6 + 8);
+        back = 1'b1;
+      end
+    join_none
+
+    // keep pairs and fragments coming until the twelve later ones are queued
+    while (later.size() < LATER_PAIRS) begin
+      if (backlog_of(port) < 2) begin
+        fr = single_frame(clean.pop_front(), traffic::range(MIN_LENGTH, 64));
+        fg = fr.frags[0];
+        fg.marker_before = 1'b1;
+        if (back) begin
+          send_fragment(fg, port);
+          later.push_back(fg);
+        end else begin
+          send_fragment(fg, port, FATE_MAYBE, "lane reset");
+          train.push_back(fg);
+        end
+      end
+      #2.0;
+    end
+    model::expect_event(EV_ABORT_P0 + port, 0, 1);
+
+    // The last four later fragments show whether the port came back, because the packets of
+    // a port come out in order.
+    for (int i = 0; i < LATER_PAIRS; i++) begin
+      if (i < LATER_PAIRS - 4) begin
+        head.push_back(later[i]);
+      end else begin
+        tail.push_back(later[i]);
+      end
+    end
+    wait_case(port, head, lost);
+    settled = model::failures + sink.failures;
+    wait_case(port, tail, tail_lost);
+    settled = model::failures + sink.failures - settled;
+    failures = model::failures + sink.failures - failures;
+    foreach (train[i]) begin
+      if (model::frames_open(train[i].frame.flow) == 0) begin
+        clean.push_back(train[i].frame.flow);
+      end
+    end
+    foreach (later[i]) begin
+      if (model::frames_open(later[i].frame.flow) == 0) begin
+        clean.push_back(later[i].frame.flow);
+      end
+    end
+    if (tail_lost > 0 || settled > 0) begin
+      case_fail($sformatf("port %0d did not come back after a reset of its leading lane %0d, skew %0.2f ns: of the last 4 of %0d later fragments, %0d lost, %0d scoreboard failures",
+                          port, lane, skew_ns, LATER_PAIRS, tail_lost, settled));
+    end
+    if (lost + tail_lost > 0 || failures > 0) begin
+      case_fail($sformatf("reset of leading lane %0d, skew %0.2f ns: %0d of %0d later fragments lost, %0d scoreboard failures on the %0d fragments around and after it",
+                          lane, skew_ns, lost + tail_lost, LATER_PAIRS, failures, train.size() + LATER_PAIRS));
+    end
+    note($sformatf("reset of leading lane %0d, skew %0.2f ns, released %0.1f ns into the train of %0d pairs, %0d of %0d later fragments out",
+                   lane, skew_ns, t_release - train[0].t_first, train.size(), LATER_PAIRS - lost - tail_lost, LATER_PAIRS));
+    free_lane_lag(port, saved_ppm);
+  endtask
+
   // A lane reset on every lane, released at 48 phases of its lane clock against core_clk,
   // then the resets on a skewed port. Part skew runs the latter alone. A flow whose frame was
   // lost is not used again, because its record still waits for that frame and would hold the
@@ -3928,6 +4033,11 @@ module rse_tb;
                       traffic::range(0, 2), clean);
     end
 
+    // Resets of the leading lane at several symbol times of skew need the tolerance of
+    // EB_DEPTH 12.
+    for (int port = 0; port < PORTS && part_name == "skew" && EB_DEPTH >= 12 && clean.size() >= 40; port++) begin
+      leading_reset_case((port == 0) ? 1 : 2, clean);
+    end
     if (clean.size() < SKEW_TRAIN) begin
       model::fail("the skew cases ran out of flows whose frames all came out");
     end
