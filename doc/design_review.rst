@@ -714,6 +714,35 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - Open. Whether the bench's lane skew at those seeds is within the
        interface's limits has not been traced. The gating bench runs seed 1.
      - ``lane_reset_phases`` at seeds 5 and 7, outside the gating bench
+   * - R54
+     - Bonding paired markers of different symbol times. An IDLE read as an
+       abort entry on one lane, one symbol time ahead of a MARKER pair, was
+       popped in lock step beside the other lane's marker, which was dropped
+       because the two arrivals lay two lane cycles apart. The remaining
+       marker then waited 7 x ``EB_DEPTH`` - 14 core cycles and paired with
+       the next pair's marker, so a fragment was lost and a packet carried
+       the lane 1 beats of the next one. On lanes 3 to 6.5 ns apart, an
+       extra entry and a discarded fragment ahead of a pair made the pair
+       that ended lock step look measured and in step, because its lane 0
+       entry had waited behind the pair popped before, and both markers were
+       dropped. After a reset of the leading lane at 4.3 symbol times of skew
+       or more (depth 12), several markers of each lane were in flight within
+       the wait, and each pair out of step kept a marker that paired with the
+       next marker of the other lane, so every later fragment was lost or
+       mixed.
+     - high
+     - Each lane stamps its entries with their arrival at the root, in a
+       queue beside its buffer, so an entry that waits keeps its arrival.
+       Two markers pair only when their arrivals differ by the measured skew
+       within 3 core cycles, while searching, after a pair out of step and
+       after a lane reset alike. The skew is measured at every pair read in
+       lock step, and the skew of the last marker pair is kept beside it.
+       Only a port without a measured skew (after a core reset, the flow
+       clear, an overflow or 16 unpaired markers) uses the wide window.
+     - ``errors`` part ``markers``, an abort entry a symbol time ahead of a
+       pair and an extra entry with a discarded fragment on skewed lanes, and
+       ``lane_reset_phases`` part ``skew`` at depth 12, a reset of the
+       leading lane during a train of pairs
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

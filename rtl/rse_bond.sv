@@ -34,9 +34,12 @@ module rse_bond
   localparam int MARKER_WAIT = 7 * EB_DEPTH - 14;
 
   // Arrivals of a pair sent in one symbol time differ by the skew give or
-  // take a cycle for each crossing, and arrivals a symbol apart by 7 cycles
-  // more or less.
+  // take a cycle for each crossing. A SKIP on one lane after the last pair
+  // read moves the skew by a lane cycle, so two markers pair within that and
+  // the margin of the skew. Pairs sent back to back are the only ones closer.
   localparam int MARGIN = 3;
+  localparam int LANE_CYCLE = 7;
+  localparam int WINDOW = LANE_CYCLE + MARGIN;
 
   // After this many markers dropped in a row the skew is taken as lost and
   // the wide window is used again, because a SKIP on one lane while the port
@@ -84,7 +87,7 @@ module rse_bond
   logic [1:0][EB_DEPTH-1:0] write_slot;
   logic [1:0][EB_DEPTH-1:0] read_slot;
   logic [1:0] stamp_empty;
-  time_t [1:0] stamp_q;
+  logic [1:0] hidden_q;
   time_t [1:0] popped_time;
 
   always_ff @(posedge core_clk) begin
@@ -100,6 +103,7 @@ module rse_bond
     logic [EB_DEPTH-1:0] popped_slot;
     logic popped_empty;
     logic [TIME_BITS-1:0] slot_time;
+    time_t next_stamp;
 
     assign written[x] = write_pending[x] && !lane_rst[x];
     assign hidden[x] = !rd_valid[x] && !restart;
@@ -123,11 +127,13 @@ module rse_bond
 
     always_ff @(posedge core_clk) begin
       if (written[x]) begin
-        stamp_q[x] <= hidden[x] ? now : now + 1'b1;
+        hidden_q[x] <= hidden[x];
       end
     end
 
-    // write each stamp a cycle after it is taken
+    // write each stamp in the cycle after the write, when the count is ahead
+    assign next_stamp = hidden_q[x] ? now - 1'b1 : now;
+
     for (genvar k = 0; k < EB_DEPTH; k++) begin : g_slot
       logic slot_clk;
 
@@ -138,9 +144,13 @@ module rse_bond
         .gclk    (slot_clk)
       );
 
+      logic [TIME_BITS-1:0] held;
+
       always_ff @(posedge slot_clk) begin
-        stamp[k] <= stamp_q[x];
+        held <= next_stamp;
       end
+
+      assign stamp[k] = held;
     end
 
     // read the stamp of the entry popped last cycle
@@ -176,7 +186,11 @@ module rse_bond
   time_t difference;
   time_t lower;
   time_t upper;
-  time_t [1:0] wait_limit;
+  time_t lag_limit;
+  time_t marker_lower;
+  time_t marker_upper;
+  logic measured;
+  logic own_partner;
   logic fresh;
   logic abort_pending;
   logic room;
@@ -213,9 +227,8 @@ module rse_bond
 
   assign other_idle[0] = !rd_valid[1] && !popped[1];
   assign other_idle[1] = !rd_valid[0] && !popped[0];
-  for (genvar x = 0; x < 2; x++) begin : g_stale
-    assign stale[x] = found[x] && !found_now[1 - x] && other_idle[x] && (time_t'(now - found_time[x]) >= wait_limit[x]);
-  end
+  assign stale[0] = found[0] && !found_now[1] && other_idle[0] && (time_t'(now - found_time[0]) >= upper);
+  assign stale[1] = found[1] && !found_now[0] && other_idle[1] && (time_t'(now - found_time[1]) >= lag_limit);
 
   assign realign = !locked && both_found && !too_late && !too_early && !discard_all && !abort_pending;
 
@@ -248,9 +261,11 @@ module rse_bond
   assign break_token = (break_request || abort_pending) && room;
   assign token = lock_pop || break_token;
 
-  // A pair out of step ends lock step and keeps each marker in it. A marker
-  // beside an abort entry is kept too, and if the abort entry was its own
-  // partner, no later marker arrives in its window.
+  // A pair out of step ends lock step and keeps each marker in it, unless
+  // the pair arrived at the skew of the last marker pair. The other entry
+  // was then sent in the same symbol time and was the marker's own partner.
+  assign own_partner = measured && (difference >= marker_lower) && (difference <= marker_upper);
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       locked <= 1'b0;
@@ -264,7 +279,7 @@ module rse_bond
 
       if (locked) begin
         locked <= !(lost || out_of_step);
-        found <= (lost || !out_of_step) ? 2'b00 : seen_marker;
+        found <= (lost || !out_of_step || own_partner) ? 2'b00 : seen_marker;
       end else if (realign) begin
         locked <= 1'b1;
         found <= 2'b00;
@@ -293,58 +308,37 @@ module rse_bond
   // Measure the skew at every pair read in lock step, because a SKIP on one
   // lane moves it by a symbol. An entry extra on one lane also moves it by a
   // symbol until the next marker shows the fault, so the skew of the last
-  // marker pair is kept beside it, and a marker pairs inside the window
-  // around either. A marker pair takes effect only once the pair behind it
-  // is in step, because after a lost copy the next pair meets the wrong
-  // copy in lock step and only the pair behind shows that.
-  logic measured;
+  // marker pair is kept beside it. A marker pairs inside the window around
+  // either, and a pair out of step is judged against the marker pair's.
   logic [$clog2(DROP_LIMIT)-1:0] drop_count;
   logic give_up;
   logic pair_read;
-  logic marker_read;
-  logic marker_pending;
   time_t step_skew;
   time_t marker_skew;
-  time_t pending_skew;
   time_t skew_low;
   time_t skew_high;
 
   assign pair_read = locked && (popped == 2'b11) && !out_of_step && !lost;
-  assign marker_read = pair_read && (seen_marker == 2'b11);
   assign give_up = (dropped != 2'b00) && (drop_count == '1);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       measured <= 1'b0;
-      marker_pending <= 1'b0;
       drop_count <= '0;
       step_skew <= '0;
       marker_skew <= '0;
-      pending_skew <= '0;
+      marker_lower <= '0;
+      marker_upper <= '0;
       lower <= -time_t'(MARKER_WAIT);
       upper <= time_t'(MARKER_WAIT);
-      wait_limit <= {2{time_t'(MARKER_WAIT)}};
+      lag_limit <= time_t'(MARKER_WAIT);
     end else begin
-      if (realign) begin
+      if (realign || pair_read) begin
         step_skew <= difference;
+      end
+
+      if (realign || (pair_read && (seen_marker == 2'b11))) begin
         marker_skew <= difference;
-      end else if (pair_read) begin
-        step_skew <= difference;
-        if (marker_pending) begin
-          marker_skew <= pending_skew;
-        end
-      end else if (out_of_step && marker_pending) begin
-        step_skew <= marker_skew;
-      end
-
-      if (marker_read) begin
-        pending_skew <= difference;
-      end
-
-      if (realign || lost || out_of_step) begin
-        marker_pending <= 1'b0;
-      end else if (pair_read) begin
-        marker_pending <= marker_read;
       end
 
       // forget the skew after an overflow or many unpaired markers
@@ -361,16 +355,17 @@ module rse_bond
         drop_count <= drop_count + 1'b1;
       end
 
-      // derive the window from the skews
+      // derive the windows from the skews
+      marker_lower <= marker_skew - time_t'(MARGIN);
+      marker_upper <= marker_skew + time_t'(MARGIN);
       if (measured) begin
-        lower <= skew_low - time_t'(MARGIN);
-        upper <= skew_high + time_t'(MARGIN);
-        wait_limit[0] <= skew_high + time_t'(MARGIN);
-        wait_limit[1] <= time_t'(MARGIN) - skew_low;
+        lower <= skew_low - time_t'(WINDOW);
+        upper <= skew_high + time_t'(WINDOW);
+        lag_limit <= time_t'(WINDOW) - skew_low;
       end else begin
         lower <= -time_t'(MARKER_WAIT);
         upper <= time_t'(MARKER_WAIT);
-        wait_limit <= {2{time_t'(MARKER_WAIT)}};
+        lag_limit <= time_t'(MARKER_WAIT);
       end
     end
   end
