@@ -734,9 +734,11 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - Each lane stamps its entries with their arrival at the root, in a
        queue beside its buffer, so an entry that waits keeps its arrival.
        Two markers pair only when their arrivals differ by the measured skew
-       within 3 core cycles, while searching, after a pair out of step and
-       after a lane reset alike. The skew is measured at every pair read in
-       lock step, and the skew of the last marker pair is kept beside it.
+       within 10 core cycles (a SKIP on one lane and 3 cycles), while
+       searching, after a pair out of step and after a lane reset alike. The
+       skew is measured at every pair read in lock step, and the skew of the
+       last marker pair is kept beside it. A pair out of step that arrives at
+       the marker skew within 3 cycles drops its marker.
        Only a port without a measured skew (after a core reset, the flow
        clear, an overflow or 16 unpaired markers) uses the wide window.
      - ``errors`` part ``markers``, an abort entry a symbol time ahead of a

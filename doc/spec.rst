@@ -505,27 +505,27 @@ arrival of the lane 0 entry. Bonding measures it at every pair that it reads
 in lock step, which follows the symbol time that a SKIP on one lane adds.
 That pair skew also moves by a symbol time when one lane holds an extra entry
 that no marker has shown yet, so bonding also keeps the skew of the last
-marker pair read in lock step. A marker pair's skew stands once the pair
-behind it is read in step. If that pair is out of step, the pair skew goes
-back to the marker skew, because after a lost marker copy the next pair meets
-the wrong copy in lock step and only the pair behind shows that.
+marker pair that it read in lock step or aligned on.
 
 Two markers, one on each lane, pair when their arrivals differ by either
-skew within 3 core cycles. Copies of one symbol time arrive at the skew, give
-or take a core cycle for each crossing, and symbols one symbol time apart
-arrive 7 core cycles further apart. The rule is the same wherever a marker is
-found: while searching, in a pair out of step and after a lane reset. When
-both lanes hold a marker outside that window, the marker that arrived earlier
-is dropped and its lane searches on. A marker is also dropped when its
-partner is overdue, that is when the other lane has nothing left to read and
-the window has passed.
+skew within 10 core cycles. Copies of one symbol time arrive at the skew,
+give or take a core cycle for each crossing, and a SKIP on one lane since the
+last pair read adds a lane cycle (7 core cycles). Markers of pairs sent two
+or more symbol times apart never pair, so only marker pairs sent back to back
+come closer than the window. The rule is the same wherever a marker is found:
+while searching, in a pair out of step and after a lane reset. When both
+lanes hold a marker outside the window, the marker that arrived earlier is
+dropped and its lane searches on. A marker is also dropped when its partner
+is overdue, that is when the other lane has nothing left to read and the
+window has passed.
 
 A pair out of step, with a marker or an abort entry on one lane only, ends
-lock step, and each marker in it is kept and pairs by the rule above. A
-marker whose partner was read as an abort entry or lost therefore finds no
-partner and is dropped. After every one-lane fault (an IDLE read as an abort
-entry or as a poisoned data entry, a lost or corrupted marker copy, or a data
-symbol read as a marker) the port realigns on the next marker pair that was
+lock step. When its arrivals differ by the marker skew within 3 core cycles,
+its two entries were sent in one symbol time and a fault changed one of them,
+so both are dropped. Otherwise each marker in it is kept and pairs by the
+rule above. After every one-lane fault (an IDLE read as an abort entry or as
+a poisoned data entry, a lost or corrupted marker copy, or a data symbol read
+as a marker) the port therefore realigns on the next marker pair that was
 sent in one symbol time, whatever lies between the fault and the pair. After
 a lost marker copy, the remaining copy pairs in lock step with the partner of
 the next pair, and the fragment behind that pair is lost.
@@ -535,19 +535,19 @@ after an overflow, because an overflow means that the skew went past the
 tolerance. Its markers then pair when their arrivals lie within 7 x
 ``EB_DEPTH`` - 14 core cycles of each other, which covers the skew tolerance,
 and the first pair sets both skews. The same holds after 16 markers in a row
-are dropped unpaired, which is how a port recovers when a SKIP on one lane
-moves the skew while the port is not aligned.
+are dropped unpaired, which is how a port recovers when SKIPs move the skew
+by more than the window while the port is not aligned.
 
 After a reset of one lane, bonding discards both lanes while the lane's core
 side is in reset. The reset lane writes again from its sixth lane edge. Until
 then the partner lane goes on writing its copies of pairs that the reset lane
 missed, and these find no partner in the window and are dropped. The port
 aligns on the first marker pair that the reset lane writes, as long as the
-skew has changed by less than 3 core cycles since the last pair read in lock
-step. The copies of missed pairs arrive at least a symbol time away from any
-marker of the reset lane, so they pair with none at any skew within the
-tolerance. A port that has not been aligned since the core reset uses the
-wide window above.
+skew has changed by less than 10 core cycles since the last pair read in
+lock step. A copy of a missed pair pairs with no marker of the reset lane at
+any skew within the tolerance, unless the sender sent the two pairs back to
+back. A port that has not been aligned since the core reset uses the wide
+window above.
 
 Bonding checks each header beat (see Faults), counts 1 + ceil(length / 16)
 beats for the fragment and discards the filler after an odd count. It holds

@@ -224,7 +224,7 @@ folders.
   port, the last two as bench runs of their own at both depths.
 - Bonding: each entry is stamped with the arrival of its write at the root,
   and two markers pair only when their arrivals differ by the measured skew
-  within 3 core cycles, wherever they are found (the specification's Port
+  within 10 core cycles, wherever they are found (the specification's Port
   bonding section).
 - Branch clock gates at the root of core_clk and cfg_clk, with the
   always-on registers on the root nets (the specification's Power section,
