@@ -222,13 +222,24 @@ module rse_bond
   // drop a marker whose partner is overdue
   // The partner is overdue once the other lane has nothing left to pop and
   // the window has passed. An older marker behind that lane's entries is
-  // judged against them instead.
+  // judged against them instead. While the other lane has shown no marker
+  // since its reset, the window closes a SKIP earlier, so that the copy of
+  // a pair that the lane missed is gone before the lane's first marker, even
+  // when the skew has drifted since it was measured.
+  logic [1:0] silent;
   logic [1:0] other_idle;
+  time_t [1:0] overdue;
+  time_t [1:0] waited;
 
   assign other_idle[0] = !rd_valid[1] && !popped[1];
   assign other_idle[1] = !rd_valid[0] && !popped[0];
-  assign stale[0] = found[0] && !found_now[1] && other_idle[0] && (time_t'(now - found_time[0]) >= upper);
-  assign stale[1] = found[1] && !found_now[0] && other_idle[1] && (time_t'(now - found_time[1]) >= lag_limit);
+  assign overdue[0] = silent[1] ? upper - time_t'(MARGIN) : upper;
+  assign overdue[1] = silent[0] ? lag_limit - time_t'(MARGIN) : lag_limit;
+
+  for (genvar x = 0; x < 2; x++) begin : g_stale
+    assign waited[x] = now - found_time[x];
+    assign stale[x] = found[x] && !found_now[1 - x] && other_idle[x] && (waited[x] >= overdue[x]);
+  end
 
   assign realign = !locked && both_found && !too_late && !too_early && !discard_all && !abort_pending;
 
@@ -273,6 +284,7 @@ module rse_bond
       fresh <= 1'b0;
       abort_pending <= 1'b0;
       popped <= 2'b00;
+      silent <= 2'b00;
     end else begin
       popped <= rd_pop;
       abort_pending <= (break_request || abort_pending) && !room;
@@ -293,6 +305,13 @@ module rse_bond
         fresh <= 1'b1;
       end else if (lock_pop) begin
         fresh <= 1'b0;
+      end
+
+      // mark lanes that have shown no marker since their reset
+      if (hold) begin
+        silent <= 2'b00;
+      end else begin
+        silent <= lane_rst | (silent & ~(seen_marker & {2{!discard_all}}));
       end
     end
   end
@@ -644,7 +663,7 @@ module rse_bond
   logic waiting;
   logic in_flight;
 
-  assign resetting = core_rst || (lane_rst != 2'b00);
+  assign resetting = core_rst || (lane_rst != 2'b00) || (hold && (silent != 2'b00));
   assign waiting = (found != 2'b00) || abort_pending || break_request;
   assign in_flight = (popped != 2'b00) || token_q || token_break_q || token_fresh_q || stage_valid || stage_break || stage_fresh;
 
