@@ -348,7 +348,7 @@ in any way and be released in any order (*Caliente-RSE interface*, Resets).
      - Lane N and both sides of its elastic buffer are reset. A fragment in
        progress on its port ends with an abort and is not delivered. The
        port realigns on the first MARKER pair after the release, as long as
-       the lane skew has changed by less than 10 core cycles since the port
+       the lane skew has changed by less than 7 core cycles since the port
        last read a pair in lock step. The other port, the registers, reassembly and the
        stream go on.
    * - ``core_rst_n``

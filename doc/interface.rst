@@ -654,12 +654,11 @@ run again from the next edge.
        registers, the counters, reassembly and the stream go on. Lane N's
        symbols are written again from the sixth laneN_clk edge after the pin
        rises, and the port aligns on the first MARKER pair after that, as
-       long as the skew of its two lanes has changed by less than 10 core
-       cycles since the port last read a pair in lock step (*Caliente-RSE
+       long as the skew of its two lanes has changed by less than 7 core
+       cycles since the port last read a pair in lock step and the pair
+       before it was sent at least a symbol time earlier (*Caliente-RSE
        specification*, Port bonding). A pair that arrives earlier may be
-       missed, and the port then aligns on a later one. The partner lane's
-       copy of a missed pair pairs with a later marker only if the two pairs
-       were sent back to back.
+       missed, and the port then aligns on a later one.
    * - ``core_rst_n`` alone
      - The core domain and both sides of every elastic buffer are reset. All
        fragments in the block are lost without a count, the counters read 0,

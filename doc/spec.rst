@@ -541,13 +541,16 @@ by more than the window while the port is not aligned.
 After a reset of one lane, bonding discards both lanes while the lane's core
 side is in reset. The reset lane writes again from its sixth lane edge. Until
 then the partner lane goes on writing its copies of pairs that the reset lane
-missed, and these find no partner in the window and are dropped. The port
-aligns on the first marker pair that the reset lane writes, as long as the
-skew has changed by less than 10 core cycles since the last pair read in
-lock step. A copy of a missed pair pairs with no marker of the reset lane at
-any skew within the tolerance, unless the sender sent the two pairs back to
-back. A port that has not been aligned since the core reset uses the wide
-window above.
+missed, and these find no partner. Until the reset lane shows its first
+marker, a marker on the partner lane is dropped 7 core cycles after the
+arrival that the skew gives its partner, rather than 10, because the skew may
+have drifted while the port carried no pairs. The port aligns on the first
+marker pair that the reset lane writes, as long as the skew has changed by
+less than 7 core cycles since the last pair read in lock step and the sender
+left at least one symbol time between that pair and the pair before it. A
+copy of a missed pair pairs with no marker of the reset lane at any skew
+within the tolerance. A port that has not been aligned since the core reset
+uses the wide window above.
 
 Bonding checks each header beat (see Faults), counts 1 + ceil(length / 16)
 beats for the fragment and discards the filler after an odd count. It holds
