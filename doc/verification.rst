@@ -257,9 +257,14 @@ times, a pair every three symbol times. Zero to two IDLEs ahead of the train
 put its first pair on the third to sixth lane edge. Every fragment behind the
 first pair that the reset lane takes from its sixth edge must come out, and
 each lane must have one reset whose first pair falls on the fourth or fifth
-edge, so that the lane's first written entry is a fragment beat. Part
-``skew`` runs these resets alone, as a bench run of its own at ``EB_DEPTH``
-6 and 12.
+edge, so that the lane's first written entry is a fragment beat. At
+``EB_DEPTH`` 12 the run also resets the leading lane of each port while its
+lanes stand 4.3 to 6.6 symbol times apart and the port sends a MARKER pair
+and a 48- to 64-byte fragment every three or four symbol times. The twelve
+pairs that follow from the eighth edge after the reset lane writes again must
+each bring their fragment out, and no packet may carry beats of two
+fragments. Part ``skew`` runs these resets alone, as a bench run of its own
+at ``EB_DEPTH`` 6 and 12.
 
 One-lane faults
 ~~~~~~~~~~~~~~~
@@ -279,11 +284,20 @@ required. Part ``markers`` runs them, as a bench run of its own at
 After them, the copy of a MARKER pair is lost on each lane in turn, one
 symbol time ahead of the pair before fragment A. The next pair meets the
 remaining copy in lock step and moves the measured skew by a lane cycle, and
-the pair behind it is out of step, so the skew must go back to its value
-before. The port realigns on a third pair, and two IDLEs after it an IDLE on
-the other lane read as an abort entry leads a fourth pair by one symbol
-time. Only the restored skew shows that lane a symbol early, so fragment B
-behind the fourth pair must come out. Fragment A may be lost.
+the pair behind it is out of step. The port realigns on a third pair, and
+two IDLEs after it an IDLE on the other lane read as an abort entry leads a
+fourth pair by one symbol time. Fragment B behind the fourth pair must come
+out. Fragment A may be lost.
+
+Then, on a port whose lanes stand a random skew apart, an IDLE read as an
+abort entry (sync header ``4'b1100``) on one lane leads a MARKER pair by one
+symbol time, with an IDLE pair, a SKIP on the other lane or a symbol time of
+valid low between, on each lane of each port. An 80-byte and a 71-byte
+fragment follow, each behind a pair. Last, on lanes 3 to 6.5 ns apart, an
+IDLE read as a data entry with a wrong header check, or as an abort entry,
+adds an entry on one lane ahead of a fragment that is discarded, and two
+pairs with fragments follow. In both, every fragment behind the first pair
+must come out whole.
 
 Sequence window
 ~~~~~~~~~~~~~~~
