@@ -711,8 +711,15 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        than one symbol time. The RTL before the bonding repair lost them in
        48 of 48 phases.
      - medium
-     - Open. Whether the bench's lane skew at those seeds is within the
-       interface's limits has not been traced. The gating bench runs seed 1.
+     - Open. With the pairing of R54 the run passes at seeds 1 to 3 and
+       still loses fragments at seed 5 (22 of 48 phases of lane 2) and seed
+       7 (48 of lane 2, 16 of lane 3). Port 1's lanes there differ by 117 and
+       111 ppm, and the port carries no pairs for the 44 us of the lane 0 and
+       1 sweeps, so its skew drifts by about 6 core cycles, and more during
+       the sweep, past the 7 cycles that the specification allows after a
+       lane reset (*Caliente-RSE specification*, Port bonding). Once a case
+       pairs markers a train step apart, the skews are wrong and the port
+       waits for 16 unpaired markers. The gating bench runs seed 1.
      - ``lane_reset_phases`` at seeds 5 and 7, outside the gating bench
    * - R54
      - Bonding paired markers of different symbol times. An IDLE read as an
