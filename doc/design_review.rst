@@ -717,9 +717,9 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        111 ppm, and the port carries no pairs for the 44 us of the lane 0 and
        1 sweeps, so its skew drifts by about 6 core cycles, and more during
        the sweep, past the 7 cycles that the specification allows after a
-       lane reset (*Caliente-RSE specification*, Port bonding). Once a case
-       pairs markers a train step apart, the skews are wrong and the port
-       waits for 16 unpaired markers. The gating bench runs seed 1.
+       lane reset (*Caliente-RSE specification*, Port bonding). Whether the
+       later losses at seed 7 follow from a first wrong pairing has not been
+       traced. The gating bench runs seed 1.
      - ``lane_reset_phases`` at seeds 5 and 7, outside the gating bench
    * - R54
      - Bonding paired markers of different symbol times. An IDLE read as an
