@@ -715,7 +715,7 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        still loses fragments at seed 5 (22 of 48 phases of lane 2) and seed
        7 (48 of lane 2, 16 of lane 3). Port 1's lanes there differ by 117 and
        111 ppm, and the port carries no pairs for the 44 us of the lane 0 and
-       1 sweeps, so its skew drifts by about 6 core cycles, and more during
+       1 sweeps, so its skew drifts by 5 to 6 core cycles, and more during
        the sweep, past the 7 cycles that the specification allows after a
        lane reset (*Caliente-RSE specification*, Port bonding). Whether the
        later losses at seed 7 follow from a first wrong pairing has not been
