@@ -180,9 +180,10 @@ Open (`signoff/pending` lists every miss with its figure):
   session's own timing wrong (-232.6 ps of setup read at FF with no cell
   changed, on run 15's database), which has not been diagnosed.
 - The bonding rule after a lane reset holds while the lane skew has changed
-  by less than 3 core cycles since the port was last aligned. The
-  specification states that condition; a skew of a full lane cycle leaves
-  1 cycle of margin on lane 3 in the `lane_reset_phases` run.
+  by less than 7 core cycles since the port last read a pair in lock step.
+  The specification states that condition. A port idle for 44 us with its
+  lanes 111 to 117 ppm apart drifts past it, and the `lane_reset_phases`
+  run at seeds 5 and 7 then loses fragments (review row R53).
 - Run 38's mutant check (at e4049ce) left seven survivors within the bars.
   Bench cases added afterwards kill two of them in the mutant runs at
   9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
@@ -193,7 +194,9 @@ Open (`signoff/pending` lists every miss with its figure):
   bypass input; 23, `flags_merge` stuck at 1, which the `gates` run of
   `make test-branch` kills; 93, slot 47's dead flag stuck at 1, which
   changes no output for legal inputs; and 103, a measured pair that waits
-  for room, which the specified lane rate never causes.
+  for room, which the specified lane rate never causes. Mutants 98 and 103
+  were in bonding logic that the pairing by arrival has replaced, and the
+  mutant check has not been run on the new bonding RTL.
 - The RTL check passes with 98 of its 45,841 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
