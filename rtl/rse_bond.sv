@@ -42,8 +42,8 @@ module rse_bond
   localparam int WINDOW = LANE_CYCLE + MARGIN;
 
   // After this many markers dropped in a row the skew is taken as lost and
-  // the wide window is used again, because a SKIP on one lane while the port
-  // searches moves the skew by a symbol.
+  // the wide window is used again, because SKIPs or drift while the port
+  // carries no pairs can move the skew past the window.
   localparam int DROP_LIMIT = 16;
 
   // Arrival times wrap, and the widest difference compared is a marker that
