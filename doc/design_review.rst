@@ -712,8 +712,15 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        than one symbol time. The RTL before the bonding repair lost them in
        48 of 48 phases.
      - medium
-     - Open. Whether the bench's lane skew at those seeds is within the
-       interface's limits has not been traced. The gating bench runs seed 1.
+     - Open. With the pairing of R57 the run passes at seeds 1 to 3 and
+       still loses fragments at seed 5 (22 of 48 phases of lane 2) and seed
+       7 (48 of lane 2, 16 of lane 3). Port 1's lanes there differ by 117 and
+       111 ppm, and the port carries no pairs for the 44 us of the lane 0 and
+       1 sweeps, so its skew drifts by 5 to 6 core cycles, and more during
+       the sweep, past the 7 cycles that the specification allows after a
+       lane reset (*Caliente-RSE specification*, Port bonding). Whether the
+       later losses at seed 7 follow from a first wrong pairing has not been
+       traced. The gating bench runs seed 1.
      - ``lane_reset_phases`` at seeds 5 and 7, outside the gating bench
    * - R54
      - Frame 1 of a flow open without fragment 1, frames 2 to 8 parked,
@@ -750,6 +757,37 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        as a header that finds no slot does. A core reset clears every flag
        and the flow clear sets none, because every record is then zero.
      - ``config``, the ENABLE toggle with flows held open
+   * - R57
+     - Bonding paired markers of different symbol times. An IDLE read as an
+       abort entry on one lane, one symbol time ahead of a MARKER pair, was
+       popped in lock step beside the other lane's marker, which was dropped
+       because the two arrivals lay two lane cycles apart. The remaining
+       marker then waited 7 x ``EB_DEPTH`` - 14 core cycles and paired with
+       the next pair's marker, so a fragment was lost and a packet carried
+       the lane 1 beats of the next one. On lanes 3 to 6.5 ns apart, an
+       extra entry and a discarded fragment ahead of a pair made the pair
+       that ended lock step look measured and in step, because its lane 0
+       entry had waited behind the pair popped before, and both markers were
+       dropped. After a reset of the leading lane at 4.3 symbol times of skew
+       or more (depth 12), several markers of each lane were in flight within
+       the wait, and each pair out of step kept a marker that paired with the
+       next marker of the other lane, so every later fragment was lost or
+       mixed.
+     - high
+     - Each lane stamps its entries with their arrival at the root, in a
+       queue beside its buffer, so an entry that waits keeps its arrival.
+       Two markers pair only when their arrivals differ by the measured skew
+       within 10 core cycles (a SKIP on one lane and 3 cycles), while
+       searching, after a pair out of step and after a lane reset alike. The
+       skew is measured at every pair read in lock step, and the skew of the
+       last marker pair is kept beside it. A pair out of step that arrives at
+       the marker skew within 3 cycles drops its marker.
+       Only a port without a measured skew (after a core reset, the flow
+       clear, an overflow or 16 unpaired markers) uses the wide window.
+     - ``errors`` part ``markers``, an abort entry a symbol time ahead of a
+       pair and an extra entry with a discarded fragment on skewed lanes, and
+       ``lane_reset_phases`` part ``skew`` at depth 12, a reset of the
+       leading lane during a train of pairs
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

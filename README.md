@@ -123,7 +123,7 @@ Closed:
   runs through the flow, R37 to R45 from the review of the gated
   design's clock plan and idle budget, R46 to R51 from the review of the
   reassembly window and core reset repairs, R52 from the sequence
-  window tests, and R54 to R56 from the link loss and ENABLE cases.
+  window tests, and R54 to R56 from the link loss and ENABLE cases, and R57 from the bonding cases.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
@@ -187,9 +187,10 @@ Open (`signoff/pending` lists every miss with its figure):
   session's own timing wrong (-232.6 ps of setup read at FF with no cell
   changed, on run 15's database), which has not been diagnosed.
 - The bonding rule after a lane reset holds while the lane skew has changed
-  by less than 3 core cycles since the port was last aligned. The
-  specification states that condition; a skew of a full lane cycle leaves
-  1 cycle of margin on lane 3 in the `lane_reset_phases` run.
+  by less than 7 core cycles since the port last read a pair in lock step.
+  The specification states that condition. A port idle for 44 us with its
+  lanes 111 to 117 ppm apart drifts past it, and the `lane_reset_phases`
+  run at seeds 5 and 7 then loses fragments (review row R53).
 - Run 38's mutant check (at e4049ce) left seven survivors within the bars.
   Bench cases added afterwards kill two of them in the mutant runs at
   9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
@@ -203,7 +204,9 @@ Open (`signoff/pending` lists every miss with its figure):
   one; 24, `flags_merge` stuck at 1, which the `gates` run of
   `make test-branch` kills; 93, slot 47's dead flag stuck at 1, which
   changes no output for legal inputs; and 103, a measured pair that waits
-  for room, which the specified lane rate never causes.
+  for room, which the specified lane rate never causes. Mutants 98 and 103
+  were in bonding logic that the pairing by arrival has replaced, and the
+  mutant check has not been run on the new bonding RTL.
 - The RTL check passes with 98 of its 45,841 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
@@ -232,9 +235,9 @@ folders.
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
   port, the last two as bench runs of their own at both depths.
-- Bonding: a marker kept from lock step pairs only inside the measured
-  skew, each entry is timed from its write event at the root, and a reset
-  lane stays silent until its first marker (the specification's Port
+- Bonding: each entry is stamped with the arrival of its write at the root,
+  and two markers pair only when their arrivals differ by the measured skew
+  within 10 core cycles, wherever they are found (the specification's Port
   bonding section).
 - Branch clock gates at the root of core_clk and cfg_clk, with the
   always-on registers on the root nets (the specification's Power section,
