@@ -123,7 +123,8 @@ Closed:
   runs through the flow, R37 to R45 from the review of the gated
   design's clock plan and idle budget, R46 to R51 from the review of the
   reassembly window and core reset repairs, R52 from the sequence
-  window tests, and R54 to R56 from the link loss and ENABLE cases, and R57 from the bonding cases.
+  window tests, R54 to R56 from the link loss and ENABLE cases, and R57
+  from the bonding cases.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
