@@ -137,7 +137,7 @@ Closed:
   `make test-branch` checks that every branch stops within four edges of
   the last beat and wakes in time, which kills the surviving mutant of the
   sign-off run on `flags_merge`. Each was seen to fail on a broken copy.
-- All ten bench runs pass on the current RTL (`make bench`), and the
+- All twelve bench runs pass on the current RTL (`make bench`), and the
   reassembly sequence window cases and accesses across a core reset pass on
   the RTL and on both netlists (run 38). `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
@@ -175,9 +175,6 @@ Closed:
 Open (`signoff/pending` lists every miss with its figure):
 - Review rows R49 and R50 (a core-side read as the core reset starts, and
   a reset fall inside the synchronizer's setup window) are open.
-- The full `lane_reset_phases` run loses fragments after lane resets at
-  seeds 5 and 7, where port 1's skew measures 10 core cycles (review row
-  R53). The gating bench runs seed 1.
 - Run 37 had two V1.S.2 markers at sign-off and run 38 none, with no
   router marker in either. No repair stage for them is written.
 - Run 38 inserted 5,141 hold buffers at FF and 465 in shift at the clock
@@ -191,7 +188,21 @@ Open (`signoff/pending` lists every miss with its figure):
   by less than 7 core cycles since the port last read a pair in lock step.
   The specification states that condition. A port idle for 44 us with its
   lanes 111 to 117 ppm apart drifts past it, and the `lane_reset_phases`
-  run at seeds 5 and 7 then loses fragments (review row R53).
+  run at seeds 5 and 7 then loses fragments (review row R53). The gating
+  bench runs seed 1.
+- The link loss count of reassembly wraps at 128 units, so a flow record
+  that stays open while the ports discard 128 or more units can read as not
+  link stale, and a frame 16 later can then join its open frame. The margin
+  of two frames for the skew between the ports is a judgement, not a limit
+  of the specification. Fragments sent while both lanes of a port are in
+  reset are counted only as the two flushed buffers. No bench case covers
+  these.
+- Bonding: a SKIP on one lane followed by a marker copy read as an abort
+  entry before the next marker pair can lose one more fragment, because the
+  pair out of step then meets a stale marker skew. A wrong pairing in the
+  wide window after a core reset is left only after 16 unpaired markers.
+  Marker pairs sent back to back can pair a symbol time apart. No bench
+  case covers these.
 - Run 38's mutant check (at e4049ce) left seven survivors within the bars.
   Bench cases added afterwards kill two of them in the mutant runs at
   9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
