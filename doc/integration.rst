@@ -387,7 +387,7 @@ KEY9 and the 256 TABLE words, and set ``CTRL.ENABLE``.
 Scan
 ----
 
-The block has 27 scan chains, each inside one clock domain, so no chain needs
+The block has 28 scan chains, each inside one clock domain, so no chain needs
 a lockup latch. The reset synchronizers are in none of them.
 
 .. list-table::

@@ -105,6 +105,9 @@ messages, the run records and the review table.
 - Reassembly's flow record keeps the newest placed frame and an overrun
   bit, and each flow has a lost flag (commits 220afbe and 0313608, merged at
   391a70b), stated in *Reassembly*, Start access and Limits.
+- A 28th scan chain and its `scan_in` and `scan_out` bits on the north
+  edge, because core_clk now has more than 18 chains of 600 flops (stated
+  in *Caliente-RSE specification*, Modes and scan).
 - Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
   to 15 ahead as a run past the window, counts what the ports discard and
   keeps the count from when a flow record opens, and sets the lost flag
