@@ -298,7 +298,11 @@ fragment follow, each behind a pair. Last, on lanes 3 to 6.5 ns apart, an
 IDLE read as a data entry with a wrong header check, or as an abort entry,
 adds an entry on one lane ahead of a fragment that is discarded, and two
 pairs with fragments follow. In both, every fragment behind the first pair
-must come out whole.
+must come out whole. Four more cases, on each lane of each port, move lane 1
+2.5 core cycles later after the pair that measures the skew, read one copy of
+the next pair as an abort entry and send a second pair right behind it, and
+both fragments that follow must come out whole, because the faulty pair lies
+within 3 core cycles of the marker skew and is dropped.
 
 Sequence window
 ~~~~~~~~~~~~~~~

@@ -2679,6 +2679,71 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // A MARKER pair whose copy on side is read as an abort entry, sent back to back with a
+  // second pair, then fragment A, a pair, fragment B and a last pair. The lanes of the idle,
+  // aligned port stand a whole number of core cycles apart at the pair that measures the skew,
+  // and lane 1 then moves 2.5 core cycles later, so the faulty pair arrives 2 or 3 cycles above
+  // the marker skew. Both of its entries must be dropped, because the kept copy would pair
+  // with the second pair's other copy and put the lanes a symbol apart. A and B come out whole.
+  int moved_phase_misses = 0;
+
+  task automatic moved_phase_case(int port, int side, int cycles);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, real'(cycles) * core_period_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+
+    // move lane 1 later by 2.5 core cycles
+    if (port == 0) begin
+      port0.clock1.stretch_ns = 2.5 * core_period_ns;
+    end else begin
+      port1.clock1.stretch_ns = 2.5 * core_period_ns;
+    end
+    wait_lane_edges(2 * port + 1, 2);
+
+    // send the faulty pair and the pair behind it
+    symbol = traffic::ordered_set(OS_MARKER);
+    symbol[131:128] = SYNC_OS ^ 4'b0011;
+    lanes[side].push_back(symbol);
+    lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send A, a pair, B and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    wait_case(port, sent, lost);
+    if (lost > 0 || model::failures + sink.failures != failures) begin
+      moved_phase_misses++;
+      case_fail($sformatf("abort entry on lane %0d of port %0d in a pair 2.5 core cycles above the marker skew of %0.2f ns, a second pair behind it: %0d of 2 fragments lost, %0d scoreboard failures",
+                          side, port, skew_ns, lost, model::failures + sink.failures - failures));
+    end
+    note($sformatf("abort entry on lane %0d of port %0d in a pair 2.5 core cycles above the marker skew of %0.2f ns, a second pair behind it",
+                   side, port, skew_ns));
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = 1'b1;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -2957,6 +3022,16 @@ module rse_tb;
     if (part_name == "markers") begin
       note($sformatf("one-lane entries ahead of a realigning pair: %0d of 12 abort entry cases and %0d of 8 extra entry cases lost or mixed a fragment",
                      abort_ahead_misses, extra_entry_misses));
+    end
+
+    // Part markers also moves the phase of lane 1 between a pair and a faulty pair. The lanes
+    // stand 0 and -1 core cycles apart, so the marker skew plus 3 has its bit 1 set.
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      moved_phase_case(1 - i / 2, i % 2, -(i % 2));
+    end
+    if (part_name == "markers") begin
+      note($sformatf("faulty pairs above the marker skew: %0d of 4 cases lost or mixed a fragment",
+                     moved_phase_misses));
     end
 
     // overflow each lane in turn with a skew beyond EB_DEPTH symbols
