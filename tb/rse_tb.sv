@@ -3024,8 +3024,9 @@ module rse_tb;
                      abort_ahead_misses, extra_entry_misses));
     end
 
-    // Part markers also moves the phase of lane 1 between a pair and a faulty pair. The lanes
-    // stand 0 and -1 core cycles apart, so the marker skew plus 3 has its bit 1 set.
+    // move lane 1 between a pair and a faulty pair
+    // The faulty pair then arrives 2 to 3 core cycles above the marker skew,
+    // inside the window in which both of its entries are dropped.
     for (int i = 0; i < 4 && part_name == "markers"; i++) begin
       moved_phase_case(1 - i / 2, i % 2, -(i % 2));
     end
