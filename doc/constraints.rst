@@ -163,8 +163,8 @@ flops of a domain, rounded up.
      - 1
      - 8
    * - ``core_clk``
-     - 18
-     - 9 to 26
+     - 19
+     - 9 to 27
 
 The stitcher warns and the floorplan check fails when the flop counts of a
 layout ask for another allotment, so the table, the scan ports and the chains

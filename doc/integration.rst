@@ -405,8 +405,8 @@ a lockup latch. The reset synchronizers are in none of them.
      - 1
      - ``scan_in[8]``
    * - ``core_clk``
-     - 18
-     - ``scan_in[26:9]``
+     - 19
+     - ``scan_in[27:9]``
 
 ``scan_out[K]`` closes chain K. For shift, set ``scan_mode`` and ``scan_en``
 high and run all five clock pins at 100 MHz.

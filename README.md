@@ -33,8 +33,10 @@ The current layout is run 38 (`runs/038-window-and-bonding-signoff.rst`),
 `make signoff` from an empty build folder at commit e4049ce without a stop
 (2 h 39 min). It carries the branch clock gates, cfg_clk through a clock
 gate, the reassembly lost flags and overrun rules, and the bonding repair.
-Later commits add bench cases for two surviving mutants (run by the bench
-and the mutant check, not in a layout run), documents and records. Its
+No layout carries the RTL and flow commits after e4049ce. They are the
+bonding by arrival, the link loss count and the 28th scan chain (listed
+under RTL freeze and later changes), synthesis across module boundaries
+(3842b5b) and the compaction of the core_clk branches (295d2b2). Its
 sign-off failed only on DRC's pending row of run 37's markers, which had
 nothing left to excuse and was removed; `signoff run --only drc` on the
 same database then passed. The project's own scripts miss on two targets,
@@ -106,7 +108,8 @@ messages, the run records and the review table.
   bit, and each flow has a lost flag (commits 220afbe and 0313608, merged at
   391a70b), stated in *Reassembly*, Start access and Limits.
 - A 28th scan chain and its `scan_in` and `scan_out` bits on the north
-  edge, because core_clk now has more than 18 chains of 600 flops (stated
+  edge (commit 3db038f), because core_clk now has more than 18 chains of
+  600 flops (stated
   in *Caliente-RSE specification*, Modes and scan).
 - Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
   to 15 ahead as a run past the window, counts what the ports discard and
