@@ -623,7 +623,15 @@ moves one group at a time, the one furthest from a common middle arrival, to
 the tap of the root chains that brings the middle of its registers nearest
 it. It times the trees again after each move, because the move changes the
 load of both taps, and removes chain buffers that are left without a load.
-The script prints each step and the groups as they end.
+The common arrival is the largest, over the groups, of the earliest tap's
+arrival plus the group's wire from its own tap plus the offset of its
+registers' middle behind its input, and it never falls. A tap is chosen by
+the group's present wire, but a distant tap brings a longer one, so a move
+that raises the common arrival by more than 5 ps is undone and the tap is
+not tried again for that group. A late group that finds no tap without
+such a rise takes the tap that raised it least, where that still brings
+its registers earlier. The script prints each step and the groups as
+they end.
 
 Latency plan
 ~~~~~~~~~~~~

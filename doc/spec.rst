@@ -999,11 +999,13 @@ branch must be narrow on its own. The tree builder pads a unit's leaf gates
 and its ungated registers with delay buffers by its own estimate of each
 gate's delay to its flops, and that estimate can leave a branch wider than
 the whole skew limit. Before the root balance the flow times each branch on
-the placed wires and finds the 40 ps window that holds most of its register
-and SRAM clock pins. It takes out a delay buffer above pins that arrive after
-the window, where no pin below the buffer then arrives before it, and puts
-a buffer in front of the highest clock pin above an early one that keeps
-every pin below inside the window.
+the placed wires and places a 40 ps window at the earliest arrival that
+every register and SRAM clock pin of the branch reaches once the delay
+buffers above it are taken out. It takes out a delay buffer above pins that
+arrive after the window, where no pin below the buffer then arrives before
+it, and puts a buffer in front of the highest clock pin above an early one
+that keeps every pin below inside the window. A branch is therefore never
+padded late to match its own latest pins.
 
 Leaf gates drive their flops directly, with no buffer below them, in every
 domain. An SRAM clock pin hangs on a leaf of its own unit's tree that

@@ -250,39 +250,53 @@ proc rse_branch_sinks {gate} {
 # Compact each branch
 # The tree builder balances a unit's leaf gates and its ungated registers
 # by its own estimate of each gate's delay to its flops, and pads them
-# with delay buffers to match. On run 38 that left the reassembly branch
-# 87 ps wide: six delay buffers above its ungated registers and up to four
-# above some leaf gates put those 80 ps after the flow pipeline's write
-# gate. Each branch is timed here on the placed wires, and the window of
-# RSE_BRANCH_SPREAD ps that holds the most of its sinks is found. A delay
-# buffer above late sinks is taken out where no sink below it then falls
-# out of the window, and an early sink gets a buffer in front of the
-# highest pin above it that keeps every sink below inside. The branches
-# are timed again after each pass.
+# with delay buffers to match. Nearly every reassembly register sits below
+# such buffers, and without them the branch would arrive 75 ps earlier.
+# Each branch is timed here on the placed wires, and the window of
+# RSE_BRANCH_SPREAD ps is placed at the earliest arrival that every sink
+# reaches once the delay buffers above it are taken out. A delay buffer
+# above late sinks is taken out where no sink below it then falls out of
+# the window, and an early sink gets a buffer in front of the highest pin
+# above it that keeps every sink below inside. A window placed where most
+# sinks already lie padded the whole reassembly branch late instead. The
+# branches are timed again after each pass, and a chain of delay buffers
+# loses one a pass.
 set window $::env(RSE_BRANCH_SPREAD)
 set pad_delay 18.0
 set pad_index 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   set changes 0
   foreach gate $::rse_branch_gates {
     set gate_name [$gate getName]
     set sinks [lsort -real -index 1 [rse_branch_sinks $gate]]
     if {[llength $sinks] < 2} continue
 
-    # Find the window that holds the most sinks
+    # Find the earliest window that every sink reaches once the delay
+    # buffers above it are taken out
     set arrivals [lmap sink $sinks {lindex $sink 1}]
-    set best_count 0
-    set low_index 0
-    for {set first 0} {$first < [llength $arrivals]} {incr first} {
-      while {$low_index < [llength $arrivals] && [lindex $arrivals $low_index] <= [lindex $arrivals $first] + $window} {
-        incr low_index
+    set delays [dict create]
+    set floors {}
+    foreach sink $sinks {
+      lassign $sink name arrival path
+      set floor $arrival
+      foreach pin $path {
+        set inst [$pin getInst]
+        if {![string match *delaybuf_* [$inst getName]] || ![rse_is_buffer $inst]} continue
+        if {![dict exists $delays $pin]} {
+          dict set delays $pin [expr {[rse_arrival [rse_output $inst]] - [rse_arrival $pin]}]
+        }
+        set floor [expr {$floor - [dict get $delays $pin]}]
       }
-      if {$low_index - $first > $best_count} {
-        set best_count [expr {$low_index - $first}]
-        set low [lindex $arrivals $first]
+      lappend floors $floor
+    }
+    set low [expr {max([tcl::mathfunc::max {*}$floors] - $window, [tcl::mathfunc::min {*}$floors])}]
+    set high [expr {$low + $window}]
+    set best_count 0
+    foreach arrival $arrivals {
+      if {$arrival >= $low && $arrival <= $high} {
+        incr best_count
       }
     }
-    set high [expr {$low + $window}]
     puts [format "branch: pass %d, %s, %d sinks from %.1f to %.1f ps, %d within %.1f to %.1f ps" \
       $pass $gate_name [llength $sinks] [lindex $arrivals 0] [lindex $arrivals end] $best_count $low $high]
     if {$best_count == [llength $sinks]} continue
@@ -312,7 +326,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       foreach pin [lreverse $path] {
         set inst [$pin getInst]
         if {![string match *delaybuf_* [$inst getName]] || ![rse_is_buffer $inst]} continue
-        set delay [expr {[rse_arrival [rse_output $inst]] - [rse_arrival $pin]}]
+        set delay [dict get $delays $pin]
         if {[dict get $below_low $pin] - $delay < $low} continue
         lappend removals [list $inst $delay]
         foreach other $sinks {
@@ -387,15 +401,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # group moves at a time, the one furthest from that arrival that a tap
 # brings nearer, and the tree is timed again after each move, since a
 # moved pin changes the load and wire of its old and new tap. The common
-# arrival is the earliest that the slowest group reaches from the earliest
-# tap, and it only rises as the early taps take more load. A group never
-# goes back to a tap that it has left, since the expected
-# arrival on a distant tap can be wrong by the wire, and two such taps
-# would take turns.
+# arrival is the largest over the groups of the earliest tap's arrival,
+# the group's wire from its own tap and the offset of its registers
+# behind its input, and it only rises.
+#
+# A tap is chosen by the group's present wire, but the wire is measured
+# again after the move. A move to a distant tap therefore raises the
+# common arrival for every group, so a move that raises it by more than
+# the margin is undone and that tap is not tried again. Where every tap
+# that a late group tries raises it, the group takes the one that raised
+# it least, provided that this still brings its registers earlier. A
+# group never goes back to a tap that it has left either, or two distant
+# taps would take turns.
 set margin 5.0
 set target ""
 set left [dict create]
-for {set step 1} {$step <= 30} {incr step} {
+set fallback [dict create]
+for {set step 1} {$step <= 40} {incr step} {
   lassign [rse_groups $root] groups tap_arrivals
   set earliest [lindex [lsort -real -index 1 $tap_arrivals] 0 1]
   foreach group $groups {
@@ -426,17 +448,52 @@ for {set step 1} {$step <= 30} {incr step} {
         set best_error $moved_error
       }
     }
+    set forced 0
+    if {$best eq "NULL" && [dict exists $fallback $name]} {
+      lassign [dict get $fallback $name] tap_name reach
+      dict unset fallback $name
+      set best [$block findNet $tap_name]
+      if {$best ne "NULL"} {
+        set best_error [expr {abs($reach - $target)}]
+        set forced 1
+      }
+    }
     if {$best eq "NULL"} continue
     if {$worst eq "" || $error > [lindex $worst 1]} {
-      set worst [list $input $error $best $best_error]
+      set worst [list $input $error $best $best_error $forced [expr {($low + $high) / 2.0}]]
     }
   }
   puts [format "balance: step %d, target %.1f ps, registers %.1f to %.1f ps" $step $target $first $last]
   if {$worst eq ""} break
-  lassign $worst input error best best_error
-  dict set left [[$input getInst] getName] [[$input getNet] getName] 1
+  lassign $worst input error best best_error forced middle
+  set name [[$input getInst] getName]
+  set old [$input getNet]
+  dict set left $name [$old getName] 1
   $input disconnect
   $input connect $best
+  estimate_parasitics -placement
+
+  # Undo a move that raises the target
+  lassign [rse_groups $root] groups tap_arrivals
+  set earliest [lindex [lsort -real -index 1 $tap_arrivals] 0 1]
+  set reach $target
+  foreach group $groups {
+    lassign $group group_input offset wire
+    set reach [expr {max($reach, $earliest + $wire + $offset)}]
+  }
+  if {!$forced && $reach > $target + $margin} {
+    $input disconnect
+    $input connect $old
+    dict unset left $name [$old getName]
+    dict set left $name [$best getName] 1
+    if {$reach < $middle - $margin && (![dict exists $fallback $name] || $reach < [lindex [dict get $fallback $name] 1])} {
+      dict set fallback $name [list [$best getName] $reach]
+    }
+    puts [format "balance: step %d, %s kept on %s, since %s would raise the target to %.1f ps" \
+      $step $name [$old getName] [$best getName] $reach]
+    estimate_parasitics -placement
+    continue
+  }
   set removed [rse_remove_dangling $root]
   puts [format "balance: step %d, %s from %.1f to an expected %.1f ps off the target on %s, %d chain buffers removed" \
     $step [[$input getInst] getName] $error $best_error [$best getName] $removed]
