@@ -22,7 +22,7 @@ through the targets of ``flow/flow.mk``, which the top Makefile includes:
      - Runs
      - Database in ``build/rse/results/asap7/rse/base``
    * - ``synth``
-     - synthesis at the slow corner
+     - synthesis at the slow corner, with ABC's area script
      - ``1_synth.odb``, netlist ``1_2_yosys.v``
    * - ``floorplan``
      - outline, pins, scan flops, macros, regions, taps, power grid
@@ -86,8 +86,9 @@ and the rows cut by the macros, since the taps are placed after the outline.
 :math:`W` is rounded to the site width (0.054 um) and :math:`H` to the row
 height (0.27 um). A core margin of 1.08 um holds the pins.
 
-The outline is redrawn at every synthesis until RTL freeze. The last run
-gave these figures:
+The outline was fixed at RTL freeze at 161.784 x 215.730 um, and later
+netlists are held to it. The floorplan database of the current RTL gives
+these figures:
 
 .. list-table::
    :header-rows: 1
@@ -95,23 +96,56 @@ gave these figures:
 
    * - Part
      - Area, um2
-   * - Standard cells, without dead logic and synthesis buffers
-     - 10,057
-   * - Growth to scan flops (14,425 flops)
-     - 1,052
-   * - Tap cells (4,897 placed)
+   * - Standard cells, with the flops at their scan twins (15,236 flops)
+     - 11,439
+   * - Tap cells (4,913 placed)
      - 143
    * - Macros
      - 6,759
-   * - Core, at 52%
-     - 34,655
-   * - Width x height, um
-     - 161.24 x 214.92
+   * - Core
+     - 34,902
+   * - Utilization
+     - 52.55%
 
-The floorplan step removes dead logic and the buffers that synthesis left,
-as global placement would, before the outline is taken, so that the outline
-counts the cells that are placed. The floorplan then measured 52.4%, the
-difference being the gates that its timing repair sized up.
+Two steps keep the logic small. Synthesis maps with ABC's area script
+(``ABC_AREA = 1`` in ``flow/config.mk``). The speed script repeats SOP
+balancing and mapping five times and then sizes up against the synthesis
+period, which duplicates logic that the placed design does not need for
+timing. With the area script the standard cells took 171 um2 less, and
+the setup slack after global placement did not get worse (see the table
+below). Then ``flow/outline.tcl``, before the outline is taken, removes
+dead logic and the buffers that synthesis left, as global placement would,
+and folds inverter pairs (906 inverters, 48 um2 on the current RTL): where an inverter drives another one, the loads
+of the second move to the input of the first, and the first goes once it
+drives nothing. ABC leaves such pairs where it wanted a stronger copy of a
+signal, and global placement's repair buffers those nets where their load
+needs it. The floorplan's own setup repair then sizes up a few gates (a
+few um2). At 52.55% the database is still over the half point above 52%
+that ``make check_floorplan`` accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis and outline step
+     - Utilization
+     - Worst core_clk setup slack after global placement, ps
+     - core_clk endpoints within 100 ps
+   * - Speed script
+     - 53.18%
+     - -158
+     - 102
+   * - Area script
+     - 52.71%
+     - -40
+     - 71
+   * - Area script, inverter pairs folded
+     - 52.55%
+     - -79
+     - 50
+
+The slack is read at SS on placement parasitics, with ideal clocks. The
+worst paths in all three end at ``u_link_loss/generation``.
 
 
 Regions

@@ -38,6 +38,11 @@ export SYNTH_OPT_HIER = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Map with ABC's area script (choices, then delay-bounded mapping with area
+# recovery) rather than the speed script, whose repeated SOP balancing
+# duplicates logic on paths that placement times with slack to spare.
+export ABC_AREA = 1
+
 # Timing corners, with the typical-only macro views in both
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RSE_MACRO_LIBS)

@@ -11,6 +11,50 @@ set scan_exclude $::env(RSE_SCAN_EXCLUDE)
 eliminate_dead_logic
 remove_buffers
 
+# Return the output or input signal pin of an inverter
+proc inverter_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Fold inverter pairs. ABC puts a second inverter behind a first where it
+# wants a stronger copy of a signal. Its loads go to the first one's input
+# instead, and the placer's repair buffers that net where its load needs it.
+set folded 0
+foreach second [$block getInsts] {
+  if {![string match INVx* [[$second getMaster] getName]]} continue
+  set input [[inverter_pin $second INPUT] getNet]
+  set output [[inverter_pin $second OUTPUT] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+  set first ""
+  foreach iterm [$input getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set first [$iterm getInst]
+    }
+  }
+  if {$first eq "" || ![string match INVx* [[$first getMaster] getName]]} continue
+  set source [[inverter_pin $first INPUT] getNet]
+  if {$source eq "NULL"} continue
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $second} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $output
+  incr folded
+}
+puts "outline: $folded inverters folded into their pairs"
+
+# Remove the inverters that drive nothing now
+eliminate_dead_logic
+
 # Sum cell and macro areas, counting each flop at its scan twin
 set cell_area 0.0
 set scan_area 0.0
