@@ -111,41 +111,14 @@ Two steps keep the logic small. Synthesis maps with ABC's area script
 (``ABC_AREA = 1`` in ``flow/config.mk``). The speed script repeats SOP
 balancing and mapping five times and then sizes up against the synthesis
 period, which duplicates logic that the placed design does not need for
-timing. With the area script the standard cells took 171 um2 less, and
-the setup slack after global placement did not get worse (see the table
-below). Then ``flow/outline.tcl``, before the outline is taken, removes
+timing. Then ``flow/outline.tcl``, before the outline is taken, removes
 dead logic and the buffers that synthesis left, as global placement would,
-and folds inverter pairs (906 inverters, 48 um2 on the current RTL): where an inverter drives another one, the loads
+and folds inverter pairs: where an inverter drives another one, the loads
 of the second move to the input of the first, and the first goes once it
 drives nothing. ABC leaves such pairs where it wanted a stronger copy of a
 signal, and global placement's repair buffers those nets where their load
 needs it. The floorplan's own setup repair then sizes up a few gates (a
-few um2). At 52.55% the database is still over the half point above 52%
-that ``make check_floorplan`` accepts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Synthesis and outline step
-     - Utilization
-     - Worst core_clk setup slack after global placement, ps
-     - core_clk endpoints within 100 ps
-   * - Speed script
-     - 53.18%
-     - -158
-     - 102
-   * - Area script
-     - 52.71%
-     - -40
-     - 71
-   * - Area script, inverter pairs folded
-     - 52.55%
-     - -79
-     - 50
-
-The slack is read at SS on placement parasitics, with ideal clocks. The
-worst paths in all three end at ``u_link_loss/generation``.
+few um2).
 
 
 Regions
