@@ -2744,6 +2744,148 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // A MARKER pair whose copy on side has the type of an IDLE, so that lane drops it, then gap
+  // IDLE pairs, a pair, fragment F, a pair, fragment G and a last pair. The lanes of the idle,
+  // aligned port stand lag_ns apart. The remaining copy must not pair with the next pair's
+  // marker, so the port realigns on a whole pair, G comes out whole and nothing is mixed. F
+  // may be lost. The fragment sent ahead of the fault must come out as well. Every fragment
+  // that must come out is a frame of the one flow given, so that the cases do not use up the
+  // fresh flows.
+  int lost_copy_misses = 0;
+
+  task automatic lost_copy_case(int port, int side, int gap, real lag_ns, int flow);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    rse_fragment sent[$];
+    rse_frame fr;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    logic [31:0] status;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+
+    // send a fragment ahead of the fault
+    fr = single_frame(flow, traffic::range(MIN_LENGTH, 96));
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+
+    // send the pair with one copy dropped and the IDLE pairs behind it
+    lanes[side].push_back(traffic::ordered_set(OS_IDLE));
+    lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+    for (int i = 0; i < gap; i++) begin
+      lanes[0].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[1].push_back(traffic::ordered_set(OS_IDLE));
+    end
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send F and G behind pairs, then the last pair
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+    fr.frags[0].marker_before = 1'b1;
+    send_fragment(fr.frags[0], port, FATE_MAYBE, "lost marker");
+    model::expect_event(EV_ABORT_P0 + port, 0, 1);
+    model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    model::retire(fr.flow);
+    fr = single_frame(flow, traffic::range(MIN_LENGTH, 128));
+    fr.frags[0].marker_before = 1'b1;
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    port_marker(port);
+
+    wait_case(port, sent, lost);
+    wait_port_quiet(port);
+    reg_read(REG_STATUS, status);
+    if (!status[1 + port]) begin
+      lost++;
+      needs_marker[port] = 1'b1;
+    end
+    if (lost > 0 || model::failures + sink.failures != failures) begin
+      lost_copy_misses++;
+      case_fail($sformatf("marker copy lost on lane %0d of port %0d, %0d IDLE pairs behind it, skew %0.2f ns: %0d of 2 fragments lost or port not aligned, %0d scoreboard failures",
+                          side, port, gap, skew_ns, lost, model::failures + sink.failures - failures));
+    end
+    note($sformatf("marker copy lost on lane %0d of port %0d, %0d IDLE pairs behind it, skew %0.2f ns",
+                   side, port, gap, skew_ns));
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = 1'b1;
+  endtask
+
+  // A SKIP on skip_side ahead of fragment A moves the pair skew by a lane cycle after the last
+  // marker pair. A MARKER pair whose copy on abort_side is read as an abort entry follows A,
+  // with a whole pair back to back behind it, then fragment B, a pair, fragment C and a last
+  // pair. Both entries of the faulty pair must be dropped, so A, B and C come out whole. They
+  // are frames of the one flow given.
+  int skip_abort_misses = 0;
+
+  task automatic skip_abort_case(int port, int skip_side, int abort_side, int flow);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, random_ns(4.0) - 2.0, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+
+    // send the SKIP and A
+    lanes[skip_side].push_back(traffic::ordered_set(OS_SKIP));
+    port_raw(port, lanes[0], lanes[1]);
+    fr = single_frame(flow, traffic::range(MIN_LENGTH, 128));
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+
+    // send the faulty pair and the pair behind it
+    lanes[0].delete();
+    lanes[1].delete();
+    symbol = traffic::ordered_set(OS_MARKER);
+    symbol[131:128] = SYNC_OS ^ 4'b0011;
+    lanes[abort_side].push_back(symbol);
+    lanes[1 - abort_side].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send B, a pair, C and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(flow, traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+    end
+    port_marker(port);
+
+    // put the lanes back in step
+    lanes[0].delete();
+    lanes[1].delete();
+    lanes[1 - skip_side].push_back(traffic::ordered_set(OS_SKIP));
+    port_raw(port, lanes[0], lanes[1]);
+
+    wait_case(port, sent, lost);
+    if (lost > 0 || model::failures + sink.failures != failures) begin
+      skip_abort_misses++;
+      case_fail($sformatf("SKIP on lane %0d of port %0d, then a marker copy on lane %0d read as an abort entry, skew %0.2f ns: %0d of 3 fragments lost, %0d scoreboard failures",
+                          skip_side, port, abort_side, skew_ns, lost, model::failures + sink.failures - failures));
+    end
+    note($sformatf("SKIP on lane %0d of port %0d, then a marker copy on lane %0d read as an abort entry, skew %0.2f ns",
+                   skip_side, port, abort_side, skew_ns));
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = 1'b1;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -2939,6 +3081,7 @@ module rse_tb;
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
+    int case_flow;
     watchdog_ns = 90000.0;
     if (part_name != "" && part_name != "links" && part_name != "markers") begin
       model::fail($sformatf("unknown errors part %0s", part_name));
@@ -3033,6 +3176,26 @@ module rse_tb;
     if (part_name == "markers") begin
       note($sformatf("faulty pairs above the marker skew: %0d of 4 cases lost or mixed a fragment",
                      moved_phase_misses));
+    end
+
+    // lose one copy of a pair ahead of 0 to 3 IDLE pairs, with the lanes apart and in step
+    if (part_name == "markers") begin
+      case_flow = fresh_flow();
+    end
+    for (int i = 0; i < 32 && part_name == "markers"; i++) begin
+      lost_copy_case((i / 2) % 2, i % 2, (i / 4) % 4, (i < 16) ? random_ns(13.0) - 6.5 : 0.0, case_flow);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("lost marker copies: %0d of 32 cases lost or mixed a fragment", lost_copy_misses));
+    end
+
+    // read a marker copy as an abort entry after a SKIP on one lane
+    for (int i = 0; i < 8 && part_name == "markers"; i++) begin
+      skip_abort_case(i % 2, (i / 2) % 2, i / 4, case_flow);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("abort entries after a SKIP: %0d of 8 cases lost or mixed a fragment", skip_abort_misses));
+      model::retire(case_flow);
     end
 
     // overflow each lane in turn with a skew beyond EB_DEPTH symbols
