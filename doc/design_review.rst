@@ -781,13 +781,33 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        searching, after a pair out of step and after a lane reset alike. The
        skew is measured at every pair read in lock step, and the skew of the
        last marker pair is kept beside it. A pair out of step that arrives at
-       the marker skew within 3 cycles drops its marker.
+       the marker skew within 3 cycles drops its marker, and so does one with
+       an abort entry that arrives at the pair skew within 3 cycles (R58).
        Only a port without a measured skew (after a core reset, the flow
        clear, an overflow or 16 unpaired markers) uses the wide window.
      - ``errors`` part ``markers``, an abort entry a symbol time ahead of a
        pair and an extra entry with a discarded fragment on skewed lanes, and
        ``lane_reset_phases`` part ``skew`` at depth 12, a reset of the
        leading lane during a train of pairs
+   * - R58
+     - A MARKER pair whose copy on one lane was dropped as an IDLE, then 1 to
+       3 IDLE pairs and the next pair. The remaining copy was read in lock
+       step beside the next pair's other copy, because a pair of two markers
+       counted as in step whatever its arrivals, and both skews moved by 2 to
+       4 lane cycles. True pairs then fell outside the window until 16 drops,
+       and markers of different pairs paired: the fragment two pairs on was
+       lost in 23 to 28 of 32 cases and 8 to 20 packets mixed two fragments.
+       A SKIP on one lane then a copy read as an abort entry met the stale
+       marker skew in the same way.
+     - high
+     - A marker pair read in lock step or aligned on is judged by the pair
+       read right behind it. A marker on one lane there beside an entry sent a
+       symbol time later, by the skew from before the marker pair, withdraws
+       the pair's skews and measured state and drops the marker. A pair out
+       of step with an abort entry is dropped whole at the pair skew within 3
+       cycles.
+     - ``errors`` part ``markers``, a lost copy ahead of 0 to 3 IDLE pairs on
+       each lane at random and zero skew, and an abort entry after a SKIP
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

@@ -517,24 +517,47 @@ Two markers, one on each lane, pair when their arrivals differ by either
 skew within 10 core cycles. Copies of one symbol time arrive at the skew,
 give or take a core cycle for each crossing, and a SKIP on one lane since the
 last pair read adds a lane cycle (7 core cycles). Markers of pairs sent two
-or more symbol times apart never pair, so only marker pairs sent back to back
-come closer than the window. The rule is the same wherever a marker is found:
-while searching, in a pair out of step and after a lane reset. When both
+or more symbol times apart never pair while the port searches, so only marker
+pairs sent back to back come closer than the window. The rule is the same
+wherever a marker is found: while searching, in a pair out of step and after
+a lane reset. When both
 lanes hold a marker outside the window, the marker that arrived earlier is
 dropped and its lane searches on. A marker is also dropped when its partner
 is overdue, that is when the other lane has nothing left to read and the
 window has passed.
 
 A pair out of step, with a marker or an abort entry on one lane only, ends
-lock step. When its arrivals differ by the marker skew within 3 core cycles,
-its two entries were sent in one symbol time and a fault changed one of them,
-so both are dropped. Otherwise each marker in it is kept and pairs by the
-rule above. After every one-lane fault (an IDLE read as an abort entry or as
-a poisoned data entry, a lost or corrupted marker copy, or a data symbol read
-as a marker) the port therefore realigns on the next marker pair that was
-sent in one symbol time, whatever lies between the fault and the pair. After
-a lost marker copy, the remaining copy pairs in lock step with the partner of
-the next pair, and the fragment behind that pair is lost.
+lock step. Its two entries were sent in one symbol time, and a fault changed
+one of them, when its arrivals differ by the marker skew within 3 core
+cycles, or by the pair skew within 3 core cycles for a pair that holds an
+abort entry. Both entries are then dropped. The pair skew serves for an abort
+entry because it follows a SKIP on one lane, and an extra abort entry always
+arrives a symbol time off it. A data entry is judged against the marker
+skew, because an extra entry on one lane moves the pair skew. Otherwise each
+marker in the pair is kept and pairs by the rule above.
+
+A marker pair of two symbol times arrives exactly like a pair of one symbol
+time that SKIPs on one lane have moved, so bonding judges every marker pair
+that it reads in lock step or aligns on by the pair that it reads right
+behind it. When that pair holds a marker on one lane only, and the entry on
+the other lane arrived more than 3 core cycles after the marker by the pair
+skew from before the marker pair, the marker's own partner was read in the
+marker pair with an older marker. A pair aligned on in the wide window (see
+below) has no earlier skew, and any marker on one lane alone right behind it
+counts as such. Bonding then ends lock step, drops the marker and puts back
+both skews, and the measured state, from before the marker pair. After a
+lost or corrupted marker copy, a skew measured on markers of two symbol
+times is therefore withdrawn before any marker pairs by it.
+
+After every one-lane fault (an IDLE read as an abort entry or as a poisoned
+data entry, a lost or corrupted marker copy, or a data symbol read as a
+marker) the port realigns on the next marker pair that was sent in one
+symbol time, whatever lies between the fault and the pair. A lost or
+corrupted marker copy costs at most one fragment: the fragment that follows
+the faulty pair or, after a lost copy that only IDLE pairs (or none) separate
+from the next marker pair, the fragment that follows that next pair. A
+corrupted copy followed right away by a whole pair costs nothing. Every later fragment
+comes out whole.
 
 A port has no measured skew after a core reset, during the flow clear and
 after an overflow, because an overflow means that the skew went past the

@@ -304,6 +304,18 @@ the next pair as an abort entry and send a second pair right behind it, and
 both fragments that follow must come out whole, because the faulty pair lies
 within 3 core cycles of the marker skew and is dropped.
 
+Then the copy of a MARKER pair on one lane has the type of an IDLE, so that
+lane drops it, and 0 to 3 IDLE pairs, a pair, fragment F, a pair, fragment G
+and a last pair follow. The 32 cases take each lane of each port with each
+count of IDLE pairs, once on lanes a random skew of up to 6.5 ns apart and
+once at zero skew, and a fragment of 48 to 96 bytes goes ahead of each fault.
+That fragment and G must come out whole, with no packet mixing fragments,
+and the port must be aligned after the last pair. F may be lost. Last, eight
+cases send a SKIP on one lane ahead of a fragment, so that the pair skew moves
+by a lane cycle after the last marker pair, then a pair whose copy on either
+lane is read as an abort entry with a whole pair right behind it, and two
+more fragments behind pairs. All three fragments must come out whole.
+
 Sequence window
 ~~~~~~~~~~~~~~~
 

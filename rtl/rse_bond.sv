@@ -189,6 +189,8 @@ module rse_bond
   time_t lag_limit;
   time_t marker_lower;
   time_t marker_upper;
+  time_t step_lower;
+  time_t step_upper;
   logic measured;
   logic own_partner;
   logic fresh;
@@ -273,9 +275,18 @@ module rse_bond
   assign token = lock_pop || break_token;
 
   // A pair out of step ends lock step and keeps each marker in it, unless
-  // the pair arrived at the skew of the last marker pair. The other entry
-  // was then sent in the same symbol time and was the marker's own partner.
-  assign own_partner = measured && (difference >= marker_lower) && (difference <= marker_upper);
+  // the other entry was sent in the same symbol time and was the marker's
+  // own partner. A data entry is judged against the skew of the last marker
+  // pair, because an extra entry on one lane moves the pair skew. An abort
+  // entry is judged against the pair skew, which follows a SKIP on one lane,
+  // because an extra abort entry is always a symbol time off that skew.
+  always_comb begin
+    if (seen_abort != 2'b00) begin
+      own_partner = measured && (difference >= step_lower) && (difference <= step_upper);
+    end else begin
+      own_partner = measured && (difference >= marker_lower) && (difference <= marker_upper);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -291,7 +302,7 @@ module rse_bond
 
       if (locked) begin
         locked <= !(lost || out_of_step);
-        found <= (lost || !out_of_step || own_partner) ? 2'b00 : seen_marker;
+        found <= (lost || !out_of_step || own_partner || withdraw) ? 2'b00 : seen_marker;
       end else if (realign) begin
         locked <= 1'b1;
         found <= 2'b00;
@@ -332,17 +343,37 @@ module rse_bond
   logic [$clog2(DROP_LIMIT)-1:0] drop_count;
   logic give_up;
   logic pair_read;
+  logic marker_read;
+  logic unconfirmed;
+  logic withdraw;
+  logic prior_measured;
   time_t step_skew;
   time_t marker_skew;
+  time_t prior_lower;
+  time_t prior_upper;
+  logic entry_later;
   time_t skew_low;
   time_t skew_high;
 
   assign pair_read = locked && (popped == 2'b11) && !out_of_step && !lost;
+  assign marker_read = pair_read && (seen_marker == 2'b11);
+
+  // A marker pair of two symbol times arrives like a true pair after SKIPs on
+  // one lane, so the pair read right behind it decides. A marker on one lane
+  // alone there, beside an entry sent a symbol time after it by the skew from
+  // before the pair, shows that the marker's own partner was read in that
+  // pair with an older marker. The pair's skews are withdrawn and the marker
+  // is dropped. An entry sent a symbol time before the marker is an extra
+  // entry instead, and the pair stands. A pair found in the wide window has
+  // no earlier skew to judge by and is always withdrawn.
+  assign entry_later = seen_marker[1] ? (difference < prior_lower) : (difference > prior_upper);
+  assign withdraw = locked && unconfirmed && !lost && (seen_abort == 2'b00) && (seen_marker[0] != seen_marker[1]) && (entry_later || !prior_measured);
   assign give_up = (dropped != 2'b00) && (drop_count == '1);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       measured <= 1'b0;
+      unconfirmed <= 1'b0;
       drop_count <= '0;
       step_skew <= '0;
       marker_skew <= '0;
@@ -354,10 +385,20 @@ module rse_bond
     end else begin
       if (realign || pair_read) begin
         step_skew <= difference;
+      end else if (withdraw) begin
+        step_skew <= prior_lower + time_t'(MARGIN);
       end
 
-      if (realign || (pair_read && (seen_marker == 2'b11))) begin
+      if (realign || marker_read) begin
         marker_skew <= difference;
+      end else if (withdraw) begin
+        marker_skew <= prior_lower + time_t'(MARGIN);
+      end
+
+      if (realign || marker_read) begin
+        unconfirmed <= 1'b1;
+      end else if (lost || (locked && (popped == 2'b11))) begin
+        unconfirmed <= 1'b0;
       end
 
       // forget the skew after an overflow or many unpaired markers
@@ -366,6 +407,8 @@ module rse_bond
         measured <= 1'b0;
       end else if (realign) begin
         measured <= 1'b1;
+      end else if (withdraw) begin
+        measured <= prior_measured;
       end
 
       if (locked || realign) begin
@@ -386,6 +429,21 @@ module rse_bond
         upper <= time_t'(MARKER_WAIT);
         lag_limit <= time_t'(MARKER_WAIT);
       end
+    end
+  end
+
+  // derive the partner window of an abort entry
+  always_ff @(posedge core_clk) begin
+    step_lower <= step_skew - time_t'(MARGIN);
+    step_upper <= step_skew + time_t'(MARGIN);
+  end
+
+  // keep the skews from before each marker pair until a pair behind it
+  always_ff @(posedge core_clk) begin
+    if (realign || marker_read) begin
+      prior_lower <= step_lower;
+      prior_upper <= step_upper;
+      prior_measured <= measured;
     end
   end
 
