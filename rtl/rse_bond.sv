@@ -193,6 +193,7 @@ module rse_bond
   time_t step_upper;
   logic measured;
   logic own_partner;
+  logic withdraw;
   logic fresh;
   logic abort_pending;
   logic room;
@@ -345,7 +346,6 @@ module rse_bond
   logic pair_read;
   logic marker_read;
   logic unconfirmed;
-  logic withdraw;
   logic prior_measured;
   time_t step_skew;
   time_t marker_skew;
