@@ -1766,6 +1766,202 @@ module rse_tb;
     write_age(2);
   endtask
 
+  // Frame 1 of a flow sends fragment 0, loses fragment 1 on the link and holds fragment 2.
+  // With parked set, frame 2 parks fragment 0 and loses fragment 1. The 15 frames after the
+  // last open frame are lost on the link too, and the frame 16 after it follows. None of its
+  // fragments may join the open frame of its sequence number, and ageing closes the open
+  // frames with error records.
+  task automatic long_loss_case(int flow, int port, bit parked);
+    rse_frame frames[$];
+    int lengths[$];
+    int failures;
+    int fragments;
+    int waited;
+    int last_open;
+    int target;
+    int position;
+    realtime t_open;
+    realtime t_parked;
+    write_age(8);
+    failures = model::failures;
+    last_open = parked ? 2 : 1;
+    target = last_open + 16;
+
+    // build frame 0, the open frames, the lost frames and the frame 16 on
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+    for (int k = 1; k <= target; k++) begin
+      if (k == 1) begin
+        lengths = '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH};
+      end else if (k == last_open || k == target) begin
+        lengths = parked ? '{MIN_LENGTH, MIN_LENGTH} : '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH};
+      end else begin
+        lengths = '{MIN_LENGTH};
+      end
+      frames.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+    end
+    sink.kept.delete();
+    sink.keep_tid = flow;
+
+    // deliver frame 0 and fragment 0 of frame 1
+    send_fragment(frames[0].frags[0], port);
+    wait_out(frames[0].frags[0], 2000);
+    send_in_window(frames[1].frags[0], port);
+    wait_out(frames[1].frags[0], 2000);
+    t_open = $realtime;
+
+    // lose fragment 1 of the open frames and every frame up to the one 16 on
+    send_bad_header(frames[1].frags[1], port);
+    send_in_window(frames[1].frags[2], port);
+    if (parked) begin
+      send_in_window(frames[2].frags[0], port);
+      send_bad_header(frames[2].frags[1], port);
+    end
+    for (int k = last_open + 1; k < target; k++) begin
+      send_bad_header(frames[k].frags[0], port);
+    end
+    foreach (frames[target].frags[i]) begin
+      send_fragment(frames[target].frags[i], port, FATE_LOST, "duplicate");
+    end
+    wait_port_quiet(port);
+    note($sformatf("flow %0d: frames %0d to %0d open, frames %0d to %0d lost on port %0d, frame %0d sent with sequence %0d",
+                   flow, frames[1].seq, frames[last_open].seq, frames[last_open + 1].seq,
+                   frames[target - 1].seq, port, frames[target].seq, frames[target].seq % 16));
+
+    // wait for ageing to close the open frames
+    waited = 0;
+    while (sink.error_end[flow] < t_open && waited < 8000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (parked) begin
+      while (!frames[2].frags[0].out && waited < 8000) begin
+        core_cycles(16);
+        waited += 16;
+      end
+      t_parked = $realtime;
+      while (sink.error_end[flow] < t_parked && waited < 12000) begin
+        core_cycles(16);
+        waited += 16;
+      end
+    end
+
+    // check that no fragment of the frame 16 on came out
+    foreach (frames[target].frags[i]) begin
+      position = kept_position(frames[target].frags[i]);
+      if (position >= 0) begin
+        model::fail($sformatf("%0s came out as packet %0d of flow %0d, but a frame 16 on must be dropped",
+                       model::describe(frames[target].frags[i]), position + 1, flow));
+      end
+    end
+    if (sink.error_end[flow] < t_open) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", flow, frames[1].seq));
+    end
+    if (parked && (!frames[2].frags[0].out || sink.error_end[flow] < t_parked)) begin
+      model::fail($sformatf("flow %0d: parked frame %0d not closed by ageing", flow, frames[2].seq));
+    end
+    sink.keep_tid = -1;
+
+    // count the drops, or leave the flow to the block once the case has failed
+    if (model::failures == failures) begin
+      drain(2000);
+      expect_counter(EV_DROP_AGED, "fragment 2 of the abandoned frame");
+      expect_counter(EV_DROP_DUPLICATE, "fragments of the frame 16 on");
+      note($sformatf("flow %0d: frame %0d dropped, %0d open frames closed by ageing", flow,
+                     frames[target].seq, last_open));
+      model::retire(flow);
+    end else begin
+      fragments = 0;
+      foreach (frames[k]) begin
+        fragments += frames[k].frags.size();
+      end
+      leave_open(flow, fragments);
+    end
+    write_age(2);
+  endtask
+
+  // Four flows lose nothing while the ports discard two long fragments of other flows, about
+  // 22 units. Each flow has frame 1 open after fragment 0 and frame 2 parked when the last
+  // fragment of frame 1 arrives. That loss cannot hold a run of 15 frames past the window,
+  // so the fragment is placed, and it and frames 2 to 4 come out in order.
+  task automatic short_loss_case(int flows[4]);
+    rse_frame frames[4][$];
+    rse_frame other;
+    rse_fragment pending[$];
+    int lengths[$];
+    int failures;
+    int waited;
+    int discard_port;
+    bit all_out;
+    write_age(16);
+    failures = model::failures;
+    for (int j = 0; j < 4; j++) begin
+      discard_port = j % 2;
+
+      // deliver frame 0 and fragment 0 of frame 1
+      frames[j].push_back(single_frame(flows[j], traffic::range(MIN_LENGTH, 64)));
+      lengths = '{traffic::range(MIN_LENGTH, 64), traffic::range(MIN_LENGTH, 64)};
+      frames[j].push_back(traffic::frame_of(flows[j], traffic::random_layout(lengths[0]), lengths));
+      for (int k = 2; k <= 4; k++) begin
+        frames[j].push_back(single_frame(flows[j], traffic::range(MIN_LENGTH, 64)));
+      end
+      send_fragment(frames[j][0].frags[0], 0);
+      wait_out(frames[j][0].frags[0], 2000);
+      send_fragment(frames[j][1].frags[0], 0);
+      wait_out(frames[j][1].frags[0], 2000);
+
+      // discard two long fragments of another flow, then park frame 2
+      for (int i = 0; i < 2; i++) begin
+        other = single_frame(fresh_flow(), traffic::range(224, 240));
+        send_bad_header(other.frags[0], discard_port);
+        model::retire(other.flow);
+      end
+      wait_port_quiet(discard_port);
+      send_fragment(frames[j][2].frags[0], 1);
+      wait_port_quiet(1);
+      core_cycles(100);
+
+      // send the last fragment of frame 1, then frames 3 and 4
+      send_fragment(frames[j][1].frags[1], 0);
+      send_fragment(frames[j][3].frags[0], 0);
+      send_fragment(frames[j][4].frags[0], 0);
+      pending = '{frames[j][1].frags[1], frames[j][2].frags[0], frames[j][3].frags[0],
+                  frames[j][4].frags[0]};
+      wait_port_quiet(0);
+
+      // wait for all four
+      waited = 0;
+      all_out = 1'b0;
+      while (!all_out && waited < 2000) begin
+        core_cycles(8);
+        waited += 8;
+        all_out = 1'b1;
+        foreach (pending[i]) begin
+          all_out &= pending[i].out;
+        end
+      end
+      foreach (pending[i]) begin
+        if (!pending[i].out) begin
+          model::fail($sformatf("%0s not out %0d cycles after it was sent, with nothing of its flow lost and two fragments discarded on port %0d",
+                         model::describe(pending[i]), waited, discard_port));
+        end
+      end
+      note($sformatf("flow %0d: discards on port %0d, frame %0d parked, %0d of 4 fragments out within %0d cycles",
+                     flows[j], discard_port, frames[j][2].seq,
+                     int'(pending[0].out) + int'(pending[1].out) + int'(pending[2].out) + int'(pending[3].out),
+                     waited));
+    end
+
+    // leave the flows to the block once the case has failed
+    for (int j = 0; j < 4; j++) begin
+      if (model::failures == failures) begin
+        model::retire(flows[j]);
+      end else begin
+        leave_open(flows[j], 2 * frames[j].size());
+      end
+    end
+    write_age(2);
+  endtask
+
   // Four flows hold frame 1 open after its fragment 0, and two of them have frame 2 parked,
   // while ENABLE goes low and high again with no fragment on either port. Nothing of these
   // flows was discarded, so fragment 1 of frame 1 and the two frames after it come out at
@@ -2944,6 +3140,11 @@ module rse_tb;
       model::fail($sformatf("unknown errors part %0s", part_name));
     end
     reserved_flow[77] = 1'b1;
+    reserved_flow[81] = 1'b1;
+    reserved_flow[83] = 1'b1;
+    for (int f = 140; f < 144; f++) begin
+      reserved_flow[f] = 1'b1;
+    end
     wait_ready();
     configure(2, 63);
 
@@ -3060,6 +3261,9 @@ module rse_tb;
       late_after_overrun_case();
       link_loss_case(1'b0);
       link_loss_case(1'b1);
+      long_loss_case(81, 0, 1'b0);
+      long_loss_case(83, 1, 1'b1);
+      short_loss_case('{140, 141, 142, 143});
       exhaustion_case();
 
       // discard fragments with ENABLE low
