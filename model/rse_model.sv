@@ -597,9 +597,10 @@ package rse_model;
     // current frame and n to the newest frame placed, both modulo 16. A copy or a late fragment
     // up to eight frames behind is a duplicate. A frame 1 to 7 ahead waits for the current
     // one, and one 8 to 15 ahead is dropped. A start with d = 8 to 15 and n = 1 to 7 is a jump,
-    // and so is any start of an open flow that lost a fragment at admission before it, and a
-    // start of an open flow behind its newest frame or 8 to 15 ahead once the ports have
-    // discarded 12 units since the flow opened. After a jump
+    // and so is any start of an open flow that lost a fragment at admission before it. A start
+    // of an open flow n frames past its newest (negative behind it) is also one once the ports
+    // have discarded 26 + 2n units since the flow opened, and a start 8 to 15 ahead once they
+    // have discarded 10. After a jump
     // every fragment is dropped until a frame end leaves no frame placed ahead. Beyond these
     // the record cannot tell a frame from one 16 apart, so the outcome is left open.
     static function fate_t window_fate(rse_fragment fg);
@@ -607,6 +608,7 @@ package rse_model;
       int distance;
       int ahead;
       int past;
+      int units;
       bit stale;
       fs = flows[fg.frame.flow];
       distance = fg.frame.seq - fs.current;
@@ -619,8 +621,9 @@ package rse_model;
       end
       ahead = ((distance % 16) + 16) % 16;
       past = (fg.frame.seq - ((fs.newest >= fs.current) ? fs.newest : fs.current - 1) + 16) % 16;
-      stale = (link_units - fs.generation >= 12);
-      if (stale && flow_open(fs) && (ahead >= 8 || past >= 8)) begin
+      units = link_units - fs.generation;
+      stale = (ahead >= 8) ? (units >= 10) : (units >= 26 + 2 * ((past >= 8) ? past - 16 : past));
+      if (stale && flow_open(fs)) begin
         fs.jumped = 1'b1;
         return FATE_LOST;
       end

@@ -19,6 +19,9 @@ module rse_link_loss
   input  logic [PORTS-1:0]       head_valid,
   input  core_beat_t [PORTS-1:0] head_beat,
 
+  // reassembly holds no open record and has nothing in flight
+  input  logic                   clear,
+
   output logic [6:0]             generation
 );
 
@@ -26,6 +29,10 @@ module rse_link_loss
   // has four beats, so two entries on each lane.
   localparam int RUN_UNITS = 2;
   localparam int BUFFER_UNITS = EB_DEPTH;
+  // A lane writes at most once in 7.01 core cycles, so a port with both
+  // lanes in reset is given one unit every 7 cycles.
+  localparam int RESET_CYCLES = 7;
+  localparam int LIMIT = 127;
 
   // follow the discard run of each port
   // A run starts at a header that fails its check, at an abort beat, and
@@ -65,13 +72,36 @@ module rse_link_loss
     bond_open <= bond_enable;
   end
 
+  // time a reset of both lanes of a port
+  logic [PORTS-1:0] port_reset;
+  logic [2:0]       reset_cycles;
+  logic             reset_tick;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_reset[p] = lane_rst[2*p] && lane_rst[2*p+1];
+    end
+  end
+
+  assign reset_tick = (reset_cycles == 3'(RESET_CYCLES - 1));
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || (port_reset == '0) || reset_tick) begin
+      reset_cycles <= '0;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
   // count the units that may have been lost
   // An entry popped in a run is discarded. The fragment whose fault starts
   // a run was popped before, so each start adds a fragment. A buffer seen
   // full is skipped whole, and a lane reset empties its buffer, so each
-  // adds a full buffer.
+  // adds a full buffer. A port with both lanes in reset also counts the
+  // fragments that could have been sent meanwhile.
   logic [LANES-1:0] was_reset;
   logic [6:0]       units;
+  logic [7:0]       total;
 
   always_comb begin
     units = '0;
@@ -82,6 +112,9 @@ module rse_link_loss
       if (starting[p] && !running[p]) begin
         units = units + 7'(RUN_UNITS);
       end
+      if (port_reset[p] && reset_tick) begin
+        units = units + 7'd1;
+      end
     end
     for (int l = 0; l < LANES; l++) begin
       if (overflow[l] || (lane_rst[l] && !was_reset[l])) begin
@@ -89,6 +122,11 @@ module rse_link_loss
       end
     end
   end
+
+  // The count saturates instead of wrapping, so a record that has seen a
+  // large loss stays stale. It restarts from 0 once no record is open and
+  // no access is in flight, because only open records compare against it.
+  assign total = {1'b0, generation} + {1'b0, units};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -102,7 +140,13 @@ module rse_link_loss
       was_reset <= lane_rst;
       running <= running_next;
       drained <= drained_next;
-      generation <= generation + units;
+      if (clear) begin
+        generation <= '0;
+      end else if (total > 8'(LIMIT)) begin
+        generation <= 7'(LIMIT);
+      end else begin
+        generation <= total[6:0];
+      end
     end
   end
 

@@ -80,9 +80,11 @@ package rse_reasm_pkg;
   localparam int NEXT_AHEAD = 1;
   // a start this far past the newest placed frame may move it on
   localparam int NEWEST_AHEAD = 8;
-  // link loss units since a record opened that may hide eight lost frames of
-  // its flow, with two frames to spare for the skew between the ports
-  localparam int STALE_UNITS = 12;
+  // link loss units that could hold a run past the window to a start at the
+  // newest frame (two more for each frame past it, two fewer for each frame
+  // behind it), and to a start 8 to 15 frames ahead
+  localparam int LINK_RUN_UNITS = 26;
+  localparam int LINK_FAR_UNITS = 10;
   // quarters of the age limit after the last progress that make a frame stale
   localparam int STALE_QUARTERS = 5;
 

@@ -57,9 +57,9 @@ module rse_reasm_update
   logic newer;
   logic jump;
   logic lost_open;
-  logic at_newest;
+  logic [3:0] newest_distance;
   logic [6:0] link_units;
-  logic link_stale;
+  logic [6:0] link_limit;
   logic link_open;
   logic refuse;
   logic window_clear;
@@ -98,15 +98,17 @@ module rse_reasm_update
   assign lost_open = fresh && lost && pending_before;
 
   // A port that discards fragments cannot tell their flows, so the record
-  // keeps the link loss count from the fresh start that opened it. Once the
-  // frames of the flow lost since may be eight, a fresh start of an open
-  // record that is behind the newest frame, or 8 to 15 frames ahead of the
-  // current one, may be of a frame 16 later, so it is refused and sets
-  // overrun.
-  assign at_newest = (record.newest == seq) || after_newest;
-  assign link_units = generation - record.generation;
-  assign link_stale = (link_units >= 7'(STALE_UNITS));
-  assign link_open = fresh && pending_before && link_stale && (far || !at_newest);
+  // keeps the link loss count from the fresh start that opened it. A fresh
+  // start of an open record is refused and sets overrun once that loss could
+  // hold a run of the flow past the window to it. A start in the window n
+  // frames past the newest (n below 0 behind it) needs the 15 + n frames
+  // between the newest and its own frame 16 on, that is 26 + 2n units with
+  // two frames to spare for the skew between the ports. A start 8 to 15
+  // frames ahead needs the 7 frames after the newest, 10 units.
+  assign newest_distance = seq - record.newest;
+  assign link_units = (generation == 7'h7f) ? 7'h7f : generation - record.generation;
+  assign link_limit = far ? 7'(LINK_FAR_UNITS) : 7'(LINK_RUN_UNITS) + {{2{newest_distance[3]}}, newest_distance, 1'b0};
+  assign link_open = fresh && pending_before && (link_units >= link_limit);
 
   // Refuse every fresh start while overrun is set. Restarts of parked
   // fragments are still placed, so that the parked frames go out.
@@ -233,7 +235,6 @@ module rse_reasm_update
     if ((kind == KIND_START) && link_open) begin
       next_record = record;
       next_record.overrun = 1'b1;
-      next_record.newest = (place_newest && !malformed) ? seq : record.newest;
       pending_after = pending_before;
     end
   end

@@ -382,6 +382,11 @@ module rse_top
   // The registers take the root clock, because a port may discard while
   // the reassembly branch is stopped.
   logic [6:0] link_generation;
+  logic frames_open;
+  logic reasm_busy;
+  logic link_clear;
+
+  assign link_clear = !frames_open && !reasm_busy;
 
   rse_link_loss #(
     .EB_DEPTH (EB_DEPTH)
@@ -397,6 +402,7 @@ module rse_top
     .lane_rst    (lane_core_rst),
     .head_valid  (head_valid),
     .head_beat   (head_beat),
+    .clear       (link_clear),
     .generation  (link_generation)
   );
 
@@ -478,8 +484,6 @@ module rse_top
   logic free_valid;
   logic [5:0] free_slot;
   logic [8:0] reasm_events;
-  logic frames_open;
-  logic reasm_busy;
   logic banks_busy;
   logic out_busy;
 
