@@ -739,11 +739,9 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - high
      - The link loss monitor counts what the ports may have discarded, in
        halves of a minimum fragment, and the fresh start that opens a record
-       stores the count in spare bits of the flow record. Once the count has
-       grown by 12 (six frames, two fewer than eight for the skew between the
-       ports), a fresh start of an open record behind its newest frame or 8
-       to 15 ahead is dropped and sets overrun. A flow that lost nothing is
-       held up only by such a fragment after that much loss.
+       stores the count in spare bits of the flow record. A fresh start of an
+       open record is dropped and sets overrun once the count has grown by
+       the limit of *Reassembly*, Start access (R58).
      - ``errors``, frames 9 to 16 lost on the link, and the Murphi models
        with a long discard run on another flow
    * - R56
@@ -788,6 +786,27 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        pair and an extra entry with a discarded fragment on skewed lanes, and
        ``lane_reset_phases`` part ``skew`` at depth 12, a reset of the
        leading lane during a train of pairs
+   * - R58
+     - With the limit of R55 (12 units, then only starts behind the newest
+       frame or 8 to 15 ahead refused), a flow open on frame 1 that lost
+       fragment 1 and then its next 15 frames on the link took fragment 1 of
+       frame 17, which is at the newest frame, as fragment 1 of frame 1, and
+       the same with frame 2 parked. The 7-bit count wrapped at 128, and a
+       reset of both lanes of a port counted as two buffers at any length.
+       Four flows that lost nothing, each with frame 2 parked, lost frames 1
+       to 4 after the ports discarded two long fragments of another flow
+       (about 22 units).
+     - high
+     - A fresh start of an open record is refused from 26 + 2 x *s* units,
+       *s* being its distance past the newest frame (negative behind it),
+       and a start 8 to 15 frames ahead from 10 units, because a run past
+       the window to it needs the 15 + *s* frames after the newest to be
+       lost (*Reassembly*, Start access). The count saturates at 127 and
+       returns to 0 when no record is open, and a port with both lanes in
+       reset adds a unit every 7 cycles.
+     - ``errors``, a frame 16 on after long losses, at the current frame and
+       behind a parked frame, and four flows behind short losses on either
+       port
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

@@ -268,6 +268,8 @@ The message model failed its invariant that only a loss sets overrun: frame
 1 of the flow had its fragment 0 placed and frame 2 placed after it, a
 fragment of another flow was lost, and fragment 1 of frame 1, which the
 sender may send after frame 2, was refused. Such a fragment is only
-ambiguous once eight frames of the flow may have been lost, so the block
-now counts what the ports discard and refuses it only after 12 units since
-the record opened.
+ambiguous once the ports may have lost every frame of a run past the window
+to it, so the block counts what the ports discard and refuses a fresh start
+of an open record only from the limit of *Reassembly*, Start access. In both
+models the long discard run stands for a loss at the limit of every start,
+so after it every fresh start of an open record is refused.

@@ -188,7 +188,7 @@ index 15 without the last flag                            duplicate
 record not synced                                         new sequence: exp_seq = seq, exp_index = 0, newest = seq
 fresh start, overrun set                                  duplicate
 fresh start, lost flag set, record open                   duplicate, overrun set
-fresh start, link stale, record open, *d* or *n* 8 to 15  duplicate, overrun set
+fresh start, record open, link loss at the start's limit  duplicate, overrun set
 *d* = 0, index below exp_index or bit set                 duplicate
 *d* = 0 otherwise                                         live, bit set, head if index = exp_index
 *d* = 1, bit set in next                                  duplicate
@@ -204,8 +204,66 @@ makes a fragment live or parks it sets newest to seq when *n* is 1 to 8. A
 duplicate slot becomes DEAD and is freed after its last beat. When a start
 finds the record idle, the stamp is set to the present time.
 
-A fresh start that finds the record idle or not synced stores the present
-link loss count in the record's generation field.
+A fragment that a port discards (a header that fails its check, the rest of
+the discard run up to the next marker, and whatever is lost while the port
+realigns) makes no access either, and its flow is not known. A fragment
+whose header has passed reaches reassembly, and one that ends badly is
+started and dropped like any other. The link loss monitor ``u_link_loss``
+therefore counts, in units of half a fragment of the minimum length, what
+the ports may have discarded. It follows each port's discard run, which
+starts at a header that fails its check, at an abort beat and when the port
+loses alignment, and ends at the first header that reaches the head of the
+port's staging FIFO after that FIFO has run empty.
+
+==========================================================  ============
+event                                                       units
+==========================================================  ============
+a cycle in which a port in a run pops                       1
+the start of a run                                          2
+an overflow of a lane's buffer                              ``EB_DEPTH``
+the start of a lane reset                                   ``EB_DEPTH``
+every 7 cycles while both lanes of a port are in reset      1
+==========================================================  ============
+
+A lane writes at most one entry in 7.01 core cycles, so the last row counts
+at least the fragments that the sender could have sent during the reset.
+While only one lane of a port is in reset, the other lane's entries are
+popped in the run or skipped as overflows, and so are counted by the rows
+above. The count saturates at 127. It returns to 0 when no record is open
+and reassembly has no access in flight, because only open records compare
+against it.
+
+A fresh start that finds the record idle or not synced stores the count in
+the record's generation field. The *link loss* of an open record is the
+count less that field, or 127 while the count is saturated. A fresh start of
+an open record is dropped and sets overrun when the link loss has reached
+the start's limit:
+
+==========================================  ================
+fresh start                                 limit (units)
+==========================================  ================
+*d* = 0 to 7, *n* = 0 to 7                  26 + 2 x *n*
+*d* = 0 to 7, *n* = 9 to 15 (behind)        26 - 2 x (16 - *n*)
+*d* = 8 to 15                               10
+==========================================  ================
+
+These limits follow from the sequence window. A fragment in flight is of one
+of the sender's eight newest frames (see Limits). Take a fresh start that
+would join frame *f* of the record but is of frame *f* + 16, and let *s* be
+its distance past the newest frame (*n*, or *n* - 16 behind it). The sender
+has sent the 15 + *s* frames from newest + 1 to *f* + 15 before it. A
+fragment of one of the seven frames after the newest would have parked,
+which moves newest on, or been 8 to 15 ahead and 1 to 7 past the newest,
+which sets overrun. Those seven frames were therefore lost, 14 units, and
+a later frame that arrived was a start 8 to 15 ahead that found at least 10
+units and set overrun. So every one of the 15 + *s* frames was lost, at
+least 2 x (15 + *s*) units. Two frames (4 units) are left for fragments that
+the skew between the ports lets a port discard before the start that opened
+the record, which gives 26 + 2 x *s*. The start's own lost original is not
+counted, because it can precede the fragment that opened the record. For a
+fragment of the current frame with the newest frame *m* ahead, the limit is
+26 - 2 x *m* units. Where the link loss could hold such a run, the block
+cannot tell the fragment from one 16 frames later, so it refuses it.
 
 A fragment 8 to 15 frames ahead of the current frame is dropped. It shows
 that the sender has run past the window when it is 1 to 7 frames past the
@@ -213,9 +271,10 @@ newest frame placed, and then it sets overrun. With *m* = newest - exp_seq
 (0 to 7 on an open record), a copy *k* frames behind the current frame has
 *d* = 16 - *k* and *n* = 16 - *k* - *m*. A copy of one of the eight newest
 frames that the sender has started is at most 7 frames behind newest, so its
-*n* is 0 or 9 to 15 and it is dropped without holding up the flow. An idle
-record keeps newest at exp_seq - 1 or exp_seq, so it never sets overrun,
-drops every such fragment and keeps its expected sequence.
+*n* is 0 or 9 to 15, and below its link loss limit it is dropped without
+holding up the flow. An idle record keeps newest at exp_seq - 1 or exp_seq,
+so it never sets overrun, drops every such fragment and keeps its expected
+sequence.
 
 A header that finds no free slot makes no access, and neither does a header
 discarded while ``enable`` is low. The block therefore keeps a lost flag for
@@ -226,40 +285,6 @@ number of frames, so such a start is dropped and sets overrun. On an idle
 record the flag changes nothing. A core reset clears every flag, and the
 flow clear sets none, because every record is zero afterwards and the next
 header of each flow takes a new sequence.
-
-A fragment that a port discards (a header that fails its check, the rest of
-the discard run up to the next marker, and whatever is lost while the port
-realigns) makes no access either, and its flow is not known. A fragment
-whose header has passed reaches reassembly, and one that ends badly is
-started and dropped like any other. A fragment in flight is of one of the
-sender's eight newest frames (see Limits), so a fragment of a frame 16
-later than one the record holds leaves at least eight frames of the flow
-behind it that never arrived, each sent after that frame. The link loss
-monitor ``u_link_loss`` therefore counts, in units of half a fragment of the
-minimum length, what the ports may have discarded. It follows each port's
-discard run, which starts at a header that fails its check, at an abort
-beat and when the port loses alignment, and ends at the first header that
-reaches the head of the port's staging FIFO after that FIFO has run empty.
-
-==========================================  ======
-event                                       units
-==========================================  ======
-a cycle in which a port in a run pops       1
-the start of a run                          2
-an overflow of a lane's buffer              ``EB_DEPTH``
-the start of a lane reset                   ``EB_DEPTH``
-==========================================  ======
-
-A record is *link stale* when the count, less its generation field, is 12
-or more (modulo 128). That is six lost frames, which leaves two of the
-eight for fragments that the skew between the ports lets pass the one that
-opened the record. A fresh start of an open, link stale record is placed
-only when it is of the newest frame or of a frame 1 to 7 past it within the
-window. Any other fresh start
-is dropped and sets overrun, because it may be of a frame 16 later. A flow
-that lost nothing is held up this way only by a fragment that arrives
-behind its newest frame after the ports have discarded 12 units since the
-record opened.
 
 While overrun is set, every fresh start is dropped. Restarts are classified
 as above, so the frames parked before the overrun still go out, and a
@@ -373,7 +398,7 @@ only by a header for that slot. The status fields of every four slots share
 a gate opened by any event for them, and by every release or ageing access,
 whose search can touch any slot. The lost flags are written a word of 16
 at a time. Each word has a gate, opened by a header of one of its flows.
-The link loss monitor has 19 flops on the root clock, because a port can
+The link loss monitor has 22 flops on the root clock, because a port can
 discard while the reassembly branch is stopped. The pipeline registers, the
 release and ring queues and the time base have their own gates. On an idle link
 every gate of the unit is closed. In the synthesized unit 2,734 of 3,012
@@ -395,8 +420,13 @@ sender has started, or an idle flow parks it as a frame 1 to 7 ahead.
 When a flow runs more than seven frames ahead while it is open, or loses a
 fragment at admission while it is open, its fresh starts are dropped until
 its frames parked before have gone out or been abandoned. So are those of an
-open flow whose record is link stale when a fragment arrives behind its
-newest frame. An idle flow
-drops the starts of frames 8 to 15 ahead as duplicates, so after losing 8 to
+open flow after a fresh start that finds its link loss at the start's limit.
+The link loss count saturates at 127 units, and then every open record is
+at the limit of every start until reassembly holds no open record, so
+under sustained traffic with no idle moment a long series of link faults
+costs each open flow a frame at its next late or out-of-order fragment.
+The link loss limits hold only while the skew between the ports lets a port
+discard at most two fragments of a flow before the fresh start that opened
+its record. An idle flow drops the starts of frames 8 to 15 ahead as duplicates, so after losing 8 to
 15 whole frames, also during an overrun, it drops up to eight more before it
 takes one.

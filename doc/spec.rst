@@ -299,10 +299,11 @@ A poisoned header beat is checked like any other. If its check passes, the
 fragment goes on and is dropped in reassembly.
 
 A port that discards up to the next marker cannot tell the flows of what it
-discards. Reassembly therefore counts what the ports discard, and once that
-count could hide eight lost frames of an open flow, a fragment of it behind
-its newest frame may be one of a frame 16 later and is dropped (*Reassembly*,
-Start access).
+discards. Reassembly therefore counts what the ports discard, a reset of both
+lanes of a port by its length, and drops a fragment of an open flow once the
+count since the flow's record opened could hold every frame of a run of that
+flow past the window to it, because the fragment may then be one of a frame
+16 later (*Reassembly*, Start access).
 
 
 Throughput

@@ -292,11 +292,10 @@ begin
       r.overrun := true;
     endif;
 
-    -- After enough link losses since the record opened to hide a window of frames, a
-    -- fresh start of an open record is placed only when it is of the newest frame or
-    -- past it within the window. A fresh start that finds the record idle keeps the count.
-    if tag[s].fresh & record_pending(f) & r.generation != link_generation
-       & (distance(seq, r.exp_seq) >= SEQ / 2 | distance(seq, r.newest) >= SEQ / 2) then
+    -- A long discard run since the record opened could hold a run past the window to
+    -- any start, so every fresh start of the open record is refused. A fresh start that
+    -- finds the record idle keeps the count.
+    if tag[s].fresh & record_pending(f) & r.generation != link_generation then
       r.overrun := true;
     endif;
     if tag[s].fresh & !record_pending(f) then

@@ -211,9 +211,9 @@ begin
   d := distance(entry_seq(e), r.exp_seq);
   n := distance(entry_seq(e), r.newest);
   lost_open := fresh & tag_lost & record_pending(r);
-  -- after enough link losses since the record opened to hide a window of frames, only
-  -- the newest frame or one past it within the window is placed
-  link_open := fresh & record_pending(r) & r.generation != generation & (d >= SEQ / 2 | n >= SEQ / 2);
+  -- a long link loss since the record opened could hold a run past the window to any
+  -- start, so every fresh start of the open record is refused
+  link_open := fresh & record_pending(r) & r.generation != generation;
   window_clear := !r.next[0] & !r.next[1] & !r.parked;
 
   switch kind
