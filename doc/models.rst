@@ -134,21 +134,21 @@ with the lost flags, the link loss count and the overrun rules of
 =================  ==========  ==========  =======
 model              states      rules       time
 =================  ==========  ==========  =======
-messages           17,133,151  70,630,691  168 s
-messages-live      240,993     849,635     6 s
-pipeline           2,909,442   32,430,721  159 s
+messages           18,651,739  76,461,860  175 s
+messages-live      255,559     894,975     6 s
+pipeline           3,351,328   36,568,504  167 s
 =================  ==========  ==========  =======
 
 ======================  =====================================================  ==========================
 broken variant          change                                                 result
 ======================  =====================================================  ==========================
-``broken-messages``     a dropped first fragment frees its slot before its     fails after 468 states:
+``broken-messages``     a dropped first fragment frees its slot before its     fails after 361 states:
                         ring arrives                                           a queued ring belongs to a
                                                                                held slot
-``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 864 states:
+``broken-pipeline``     forwarding compares with the oldest access in flight   fails after 1,264 states:
                         instead of the one in the update stage                 the update stage reads a
                                                                                stale record
-``broken-overrun``      the frame end that ends an overrun also clears         fails after 4,980,069 states:
+``broken-overrun``      the frame end that ends an overrun also clears         fails after 6,644,643 states:
                         ``synced``                                             a frame starts out of order
 ======================  =====================================================  ==========================
 
