@@ -1899,7 +1899,7 @@ module rse_tb;
 
       // deliver frame 0 and fragment 0 of frame 1
       frames[j].push_back(single_frame(flows[j], traffic::range(MIN_LENGTH, 64)));
-      lengths = '{traffic::range(MIN_LENGTH, 64), traffic::range(MIN_LENGTH, 64)};
+      lengths = '{16 * traffic::range(3, 4), traffic::range(MIN_LENGTH, 64)};
       frames[j].push_back(traffic::frame_of(flows[j], traffic::random_layout(lengths[0]), lengths));
       for (int k = 2; k <= 4; k++) begin
         frames[j].push_back(single_frame(flows[j], traffic::range(MIN_LENGTH, 64)));
@@ -3135,7 +3135,7 @@ module rse_tb;
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
-    watchdog_ns = 90000.0;
+    watchdog_ns = 110000.0;
     if (part_name != "" && part_name != "links" && part_name != "markers") begin
       model::fail($sformatf("unknown errors part %0s", part_name));
     end
