@@ -112,12 +112,18 @@ messages, the run records and the review table.
   600 flops (stated
   in *Caliente-RSE specification*, Modes and scan).
 - Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
-  to 15 ahead as a run past the window, counts what the ports discard and
-  keeps the count from when a flow record opens, and sets the lost flag
-  only of the flow of a discarded header (commits bac9742, c0ccf99 and
-  64b7cbe),
-  stated in *Reassembly*, Start access and Limits. No layout run carries it
-  yet.
+  to 15 ahead as a run past the window, and sets the lost flag only of the
+  flow of a discarded header (commits bac9742, c0ccf99 and 64b7cbe). It
+  counts what the ports may have discarded, with a count that saturates and
+  clears when no record is open and a unit a symbol time for a port with
+  both lanes in reset, and refuses a fresh start of an open record only
+  from the loss that could hold a run past the window to it (commit
+  93ee6cf, merged at 51c6692). Both are stated in *Reassembly*, Start
+  access and Limits.
+- Bonding judges each marker pair read in lock step or aligned on by the
+  pair read behind it, and a pair out of step with an abort entry by the
+  step skew (commits 5850c43 and 70eb369, merged at 77c2f98), stated in
+  *Caliente-RSE specification*, Port bonding.
 
 ## Closed and open
 
@@ -129,8 +135,9 @@ Closed:
   runs through the flow, R37 to R45 from the review of the gated
   design's clock plan and idle budget, R46 to R51 from the review of the
   reassembly window and core reset repairs, R52 from the sequence
-  window tests, R54 to R56 from the link loss and ENABLE cases, and R57
-  from the bonding cases.
+  window tests, R54 to R56 from the link loss and ENABLE cases, R57
+  from the bonding cases, R58 from the lost marker copy cases and R59
+  from the link loss limits.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
@@ -196,19 +203,25 @@ Open (`signoff/pending` lists every miss with its figure):
   lanes 111 to 117 ppm apart drifts past it, and the `lane_reset_phases`
   run at seeds 5 and 7 then loses fragments (review row R53). The gating
   bench runs seed 1.
-- The link loss count of reassembly wraps at 128 units, so a flow record
-  that stays open while the ports discard 128 or more units can read as not
-  link stale, and a frame 16 later can then join its open frame. The margin
-  of two frames for the skew between the ports is a judgement, not a limit
-  of the specification. Fragments sent while both lanes of a port are in
-  reset are counted only as the two flushed buffers. No bench case covers
-  these.
-- Bonding: a SKIP on one lane followed by a marker copy read as an abort
-  entry before the next marker pair can lose one more fragment, because the
-  pair out of step then meets a stale marker skew. A wrong pairing in the
-  wide window after a core reset is left only after 16 unpaired markers.
-  Marker pairs sent back to back can pair a symbol time apart. No bench
-  case covers these.
+- The link loss count of reassembly saturates at 127 units and returns to
+  0 only when no flow record is open. Under sustained traffic with no idle
+  moment, every open flow is then refused its next late or out-of-order
+  fragment once 127 units of link faults have been counted. The margin of
+  two frames for the skew between the ports is a judgement, not a limit of
+  the specification.
+- Bonding: after a lost marker copy with a marker pair right behind it, the
+  remaining copy still pairs with that pair's other copy, because the
+  arrivals match a pair that a SKIP on one lane has moved. The pair read
+  behind them withdraws the pairing and its skews, and the fragment behind
+  the second pair is lost, as *Caliente-RSE specification*, Port bonding
+  states. A wrong pairing in the wide window after a core reset is
+  withdrawn at the pair behind it, but one followed by a pair in step is
+  left only after 16 unpaired markers. No bench case covers the wide
+  window. The withdrawal judges against the skew from before the marker
+  pair, so a fault right after a lone pair at a new skew (after a long idle
+  drift, say) could withdraw a true pair. When a second pair is read in the
+  cycle in which a pair out of step is judged, the marker kept from it loses
+  the entry that follows it, which the RTL does not handle.
 - Run 38's mutant check (at e4049ce) left seven survivors within the bars.
   Bench cases added afterwards kill two of them in the mutant runs at
   9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
