@@ -46,8 +46,8 @@ reason = "scan chains are stitched after placement; the ports stand in the RTL w
 # Ports that the interface fixes
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tuser[15]", "s_axil_bresp[0]"]
-reason = "tuser bit 15 is always 0, and a write response is OKAY or SLVERR, whose low bit is 0 (Caliente-RSE interface, AXI4-Stream output and Accesses)"
+names = ["m_axis_tuser[15]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "tuser bit 15 is always 0, and a read or write response is OKAY or SLVERR, whose low bit is 0 (Caliente-RSE interface, AXI4-Stream output and Accesses)"
 
 [[allow]]
 what = "unread_input"
