@@ -107,7 +107,7 @@ Runs
        together, and random resets at the minimum length, released together
        or overlapping, each followed by an access in the first cfg_clk
        cycle. Parts ``lane``, ``core``, ``cfg`` and ``random``.
-     - 68 us
+     - 91 us
    * - ``reset_crossings``
      - A reset in each core cycle of a transfer between clocks: the pointers
        of a lane buffer, a sync error toggle and a core-side access. Parts
@@ -180,7 +180,8 @@ rate through a core reset. The outcome of each reset is that of
        alone)
      - The fragment in progress is aborted and counted in ABORT_Pp, the
        other port goes on, every fragment sent after the realigning marker
-       is delivered, and the counters stay within the model's bounds.
+       is delivered unless the link loss count may refuse it (see Sequence
+       window), and the counters stay within the model's bounds.
    * - Each reset alone while the links carry only IDLE and SKIP
      - ``wake``: ``resets`` (each lane, cfg and core, each after 1 us of
        idle and released into idle), ``events`` (lanes 1 and 2 after three
@@ -325,12 +326,25 @@ or a late fragment up to eight frames behind is a duplicate, a frame 1 to 7
 ahead waits, and a frame 8 to 15 ahead is dropped. A start with *d* = 8 to
 15 and *n* = 1 to 7 is a run past the window, and so is a start of an open
 flow after a header of that flow found no slot or was discarded while ENABLE
-was low. Once the ports have discarded 12 units since an open flow opened
-(the model counts half the beats of each fragment lost on the link, two
-more for each bad header or abort, and 16 for a lane reset or an
-overflow), a start behind its newest frame or 8 to 15 ahead is one too.
-After a run every fragment of the flow is dropped until a frame end leaves
-no frame placed ahead.
+was low. The model counts what the ports discard as half the beats of each
+fragment lost on the link, two more for each bad header or abort, and 16 for
+a lane reset or an overflow. A start of an open flow *s* frames past its
+newest frame (negative behind it) is a run too once that count has grown by
+26 + 2 x *s* units since the flow opened, and a start 8 to 15 frames ahead
+once it has grown by 10. After a run every fragment of the flow is dropped
+until a frame end leaves no frame placed ahead.
+
+A port that loses alignment in traffic adds a unit for each cycle in which
+it pops until it realigns, which the model cannot follow. The count can then
+pass the limits of flows that were open across the fault, and saturate, so
+that the records opened before it returns to 0 are at their limits too. In
+part ``random`` of the ``resets`` run, a lane reset without a core reset
+therefore makes uncertain every fragment not sent whole by 150 ns before the
+reset, and every one offered later, that belongs to an open flow or to a
+frame of several fragments. Such a fragment may come out or be dropped as a
+duplicate, and its frame may end in an error record. The case then waits for
+ageing to close every record, which returns the count to 0, and later
+fragments are exact again.
 
 The ``errors`` run opens with a two-fragment frame on each of the 256 flows,
 at an AGE_LIMIT of 8. Fragment 1 of each follows the headers of the other

@@ -105,6 +105,7 @@ package rse_model;
     static int age_limit;
     static int epoch;
     static int link_units;
+    static bit link_unknown;
     static int next_fragment;
     static int next_frame;
     static int failures;
@@ -143,6 +144,7 @@ package rse_model;
       age_limit = 16;
       epoch = 0;
       link_units = 0;
+      link_unknown = 1'b0;
       next_fragment = 0;
       next_frame = 0;
       failures = 0;
@@ -445,6 +447,12 @@ package rse_model;
           lo = 1;
           hi = 1;
         end
+        "link loss": begin
+          expect_event(EV_FRAG_IN, 1, 1);
+          expect_event(EV_DROP_DUPLICATE, 0, 1);
+          lo = 1;
+          hi = 1;
+        end
         "unaligned", "not_sent": begin
         end
         default: begin
@@ -533,6 +541,34 @@ package rse_model;
         link_units += 16;
       end
       return widened;
+    endfunction
+
+    // A port that loses alignment in mid-traffic counts link loss by the cycles in which it pops
+    // until it realigns, which the model cannot follow. From such a fault until every record has
+    // been idle, a fresh start of an open record may be refused, and the count may have saturated
+    // for records opened meanwhile. Every fragment not yet sent whole, and every one offered later,
+    // that may be such a start is uncertain: one of an open flow or of a frame of several fragments.
+    static function void link_lost(realtime t_from);
+      link_unknown = 1'b1;
+      foreach (registry[id]) begin
+        rse_fragment fg;
+        fg = registry[id];
+        if (fg.fate == FATE_DELIVER && !fg.out && (!fg.sent_last || fg.t_last >= t_from) &&
+            link_may_refuse(fg)) begin
+          fg.fate = FATE_MAYBE;
+          fg.cause = "link loss";
+          expect_event(EV_DROP_DUPLICATE, 0, 1);
+        end
+      end
+    endfunction
+
+    // the link loss count has returned to 0 with no record open
+    static function void link_settled();
+      link_unknown = 1'b0;
+    endfunction
+
+    static function bit link_may_refuse(rse_fragment fg);
+      return link_unknown && (fg.frame.frags.size() > 1 || flow_open(flows[fg.frame.flow]));
     endfunction
 
     static function void retire(int flow);

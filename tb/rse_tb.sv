@@ -426,6 +426,10 @@ module rse_tb;
       fate = FATE_LOST;
       cause = "disabled";
     end
+    if (fate == FATE_DELIVER && model::link_may_refuse(fg)) begin
+      fate = FATE_MAYBE;
+      cause = "link loss";
+    end
     model::offer(fg, fate, cause);
     if (port == 0) begin
       port0.send(fg);
@@ -4005,6 +4009,9 @@ module rse_tb;
           model::expect_event(EV_ABORT_P0 + port, 0, 1);
         end
       end
+      if (reset_ports != 0) begin
+        model::link_lost(t_assert - 150.0);
+      end
       if (cfg) begin
         void'(model::widen(-1, t_assert - 400.0, $realtime, "cfg reset", 1'b1));
       end
@@ -4019,6 +4026,13 @@ module rse_tb;
     #400.0;
     traffic_off();
     drain(6000);
+
+    // let ageing close every record, so that the link loss count returns to 0
+    if (model::link_unknown) begin
+      wait_ageing();
+      model::link_settled();
+      note("link loss count settled");
+    end
   endtask
 
   // One group of reset cases. Each case task is called from one place in a loop over the
