@@ -215,16 +215,20 @@ starts at a header that fails its check, at an abort beat and when the port
 loses alignment, and ends at the first header that reaches the head of the
 port's staging FIFO after that FIFO has run empty.
 
-==========================================================  ============
-event                                                       units
-==========================================================  ============
-a cycle in which a port in a run pops                       1
-the start of a run                                          2
-an overflow of a lane's buffer                              ``EB_DEPTH``
-the start of a lane reset                                   ``EB_DEPTH``
-every 7 cycles while both lanes of a port are in reset      1
-==========================================================  ============
+============================================================  ============
+event                                                         units
+============================================================  ============
+a pop in a run that leaves its lane level or ahead            1
+the start of a run                                            2
+an overflow of a lane's buffer                                ``EB_DEPTH``
+the start of a lane reset                                     ``EB_DEPTH``
+every 7 cycles while both lanes of a port are in reset        1
+============================================================  ============
 
+A pair of entries is one unit, and a port that searches pops the two
+entries of a pair in different cycles, so a run counts the larger of its
+two lanes' pops (a pop on both lanes at once counts one unit). The lead of
+one lane over the other saturates at 15 entries, which can only count more.
 A lane writes at most one entry in 7.01 core cycles, so the last row counts
 at least the fragments that the sender could have sent during the reset.
 While only one lane of a port is in reset, the other lane's entries are

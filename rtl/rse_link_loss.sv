@@ -93,6 +93,42 @@ module rse_link_loss
     end
   end
 
+  // follow which lane of a port has popped more in a run
+  // A pair is one unit, and while a port searches its lanes pop the two
+  // entries of a pair in different cycles. A pop counts only where its lane
+  // draws level or ahead, so a run counts the larger of the two lanes' pops.
+  // The lead saturates, which can only count more.
+  logic [PORTS-1:0]      pop_counts;
+  logic signed [4:0]     lead [PORTS];
+  logic signed [4:0]     lead_next [PORTS];
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      pop_counts[p] = 1'b0;
+      lead_next[p] = lead[p];
+      if (starting[p] && !running[p]) begin
+        lead_next[p] = '0;
+      end else if (running[p] && bond_open[p]) begin
+        case (rd_pop[2*p +: 2])
+          2'b11: pop_counts[p] = 1'b1;
+          2'b01: begin
+            pop_counts[p] = (lead[p] >= 0);
+            if (lead[p] < 5'sd15) begin
+              lead_next[p] = lead[p] + 5'sd1;
+            end
+          end
+          2'b10: begin
+            pop_counts[p] = (lead[p] <= 0);
+            if (lead[p] > -5'sd15) begin
+              lead_next[p] = lead[p] - 5'sd1;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
   // count the units that may have been lost
   // An entry popped in a run is discarded. The fragment whose fault starts
   // a run was popped before, so each start adds a fragment. A buffer seen
@@ -106,7 +142,7 @@ module rse_link_loss
   always_comb begin
     units = '0;
     for (int p = 0; p < PORTS; p++) begin
-      if (running[p] && bond_open[p] && (rd_pop[2*p +: 2] != 2'b00)) begin
+      if (pop_counts[p]) begin
         units = units + 7'd1;
       end
       if (starting[p] && !running[p]) begin
@@ -134,10 +170,16 @@ module rse_link_loss
       was_reset <= '0;
       running <= '0;
       drained <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        lead[p] <= '0;
+      end
       generation <= '0;
     end else begin
       was_aligned <= aligned;
       was_reset <= lane_rst;
+      for (int p = 0; p < PORTS; p++) begin
+        lead[p] <= lead_next[p];
+      end
       running <= running_next;
       drained <= drained_next;
       if (clear) begin
