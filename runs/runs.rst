@@ -426,3 +426,13 @@ Runs
      - 0 router markers after 5 passes; none at sign-off beyond a stock block's
      - 102,249 synthesized
      - 13,377 cells, 6,759 macros
+   * - 41 (`the branch compaction and synthesis across module boundaries <041-compaction-and-opt-hier-layout.rst>`_)
+     - d1ad969
+     - ``make signoff``, uninterrupted; sign-off FAIL on structure (``s_axil_rresp[0]`` constant) and hold at FF (-1.0 ps)
+     - +21.5 (sign-off)
+     - 0
+     - -1.0 (sign-off, FF)
+     - 0, 25.31% used
+     - 0 router markers after 5 passes; DRC PASS at sign-off
+     - 76,251 synthesized
+     - 10,990 cells, 6,759 macros (synthesized)
