@@ -222,22 +222,18 @@ Open (`signoff/pending` lists every miss with its figure):
   drift, say) could withdraw a true pair. When a second pair is read in the
   cycle in which a pair out of step is judged, the marker kept from it loses
   the entry that follows it, which the RTL does not handle.
-- Run 38's mutant check (at e4049ce) left seven survivors within the bars.
-  Bench cases added afterwards kill two of them in the mutant runs at
-  9ca5197 and 6ab362a: 0, an inverted bit in the clear of one lost-flag
-  word, and 98, the undo of a skew measurement. The mutant check at c0ccf99,
-  with the link loss count, leaves six: 13, the elastic buffer's lap guard
-  stuck open, which acts only when a lane writes a whole lap ahead of its
-  copy of the read pointer; 18, the divider gate's scan enable stuck at 0,
-  which changes no output because scan mode selects the bypass input; 23,
-  lane 0's reset edge register of the link loss count reset to 1, which
-  only drops a count during the flow clear, before any record can store
-  one; 24, `flags_merge` stuck at 1, which the `gates` run of
-  `make test-branch` kills; 93, slot 47's dead flag stuck at 1, which
-  changes no output for legal inputs; and 103, a measured pair that waits
-  for room, which the specified lane rate never causes. Mutants 98 and 103
-  were in bonding logic that the pairing by arrival has replaced, and the
-  mutant check has not been run on the new bonding RTL.
+- The mutant check on the RTL of commit 809b587 catches 26 of 30 mutants
+  over all modules and 19 of 20 in control logic, within the bars, and
+  leaves five survivors: 1, bit 1 of the upper marker margin of port 1
+  stuck at 0, which the moved-phase cases caught before the pairing was
+  judged by the pair behind it; 13, the elastic buffer's lap guard stuck
+  open, which acts only when a lane writes a whole lap ahead of its copy
+  of the read pointer; 17, port 0's both-lanes-in-reset term of the link
+  loss count true with only lane 0 in reset, which adds units that no bench
+  case brings to a limit; 19, the divider gate's scan enable stuck at 0,
+  which changes no output because scan mode selects the bypass input; and
+  92, slot 47's dead flag stuck at 1, which changes no output for legal
+  inputs. Survivors 1 and 17 have no case that kills them yet.
 - The RTL check passes with 98 of its 45,841 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
