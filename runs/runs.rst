@@ -436,3 +436,13 @@ Runs
      - 0 router markers after 5 passes; DRC PASS at sign-off
      - 76,251 synthesized
      - 10,990 cells, 6,759 macros (synthesized)
+   * - 42 (`the earliest branch windows and ABC's area script <042-earliest-window-area-script-layout.rst>`_)
+     - 51c6692
+     - ``make signoff``, uninterrupted; sign-off FAIL on the bench's two runs, structure, one V1.S.2 marker and 18 slew pins
+     - +32.4 (sign-off)
+     - 0
+     - +2.5 (sign-off, FF)
+     - 0, 23.17% used
+     - 0 router markers after 5 passes; 1 V1.S.2 marker at sign-off
+     - 79,481 synthesized
+     - 10,793 cells, 6,759 macros (synthesized)
