@@ -392,6 +392,15 @@ next frame must leave within 600 core cycles. The cases after them are:
   instead. The sink keeps the packets of the flow, and none may carry the
   payload of a fragment of frame 17. Frame 1 must end in an error record and
   frames 2 to 8 must leave whole.
+* A flow on port 1 holds frame 1 open after its fragment 0, with frame 2
+  parked, at an AGE_LIMIT of 32, while lane 0 alone is held in reset for
+  2 us on an idle port 0. That reset adds only the flushed buffer and the
+  pops of lane 1 while port 0 searches, far below the limit of 24 units of a
+  start one frame behind the newest. Once port 0 has realigned on a MARKER
+  pair, the last fragment of frame 1 and frame 2 must leave in order within
+  2,000 core cycles, with no error record. A count that also gave a unit for
+  every 7 core cycles of a one-lane reset would saturate and refuse that
+  fragment.
 * In the exhaustion case one flow has frame 1 open when the slots run out,
   and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17, which
   has the sequence number of frame 1, follows once the output drains and

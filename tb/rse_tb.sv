@@ -1966,6 +1966,91 @@ module rse_tb;
     write_age(2);
   endtask
 
+  // A flow on port 1 holds frame 1 open after its fragment 0, with frame 2 parked, while lane
+  // 0 alone is held in reset for 2 us on an idle port 0. That reset loses only the flushed
+  // buffer and what the other lane pops while the port searches, far below the limit of a
+  // start behind the newest frame. Port 0 then realigns, and fragment 1 of frame 1 and frame
+  // 2 must come out in order with no error record.
+  task automatic lane_loss_case();
+    rse_frame frames[$];
+    rse_fragment pending[$];
+    int lengths[$];
+    int flow;
+    int failures;
+    int waited;
+    int position[$];
+    bit all_out;
+    realtime t_open;
+    write_age(32);
+    failures = model::failures;
+    flow = fresh_flow();
+
+    // build frame 0, frame 1 of two fragments and frame 2
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+    lengths = '{MIN_LENGTH, MIN_LENGTH};
+    frames.push_back(traffic::frame_of(flow, traffic::random_layout(MIN_LENGTH), lengths));
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+    sink.kept.delete();
+    sink.keep_tid = flow;
+
+    // deliver frame 0 and fragment 0 of frame 1, then park frame 2
+    send_fragment(frames[0].frags[0], 1);
+    wait_out(frames[0].frags[0], 2000);
+    send_fragment(frames[1].frags[0], 1);
+    wait_out(frames[1].frags[0], 2000);
+    t_open = $realtime;
+    send_fragment(frames[2].frags[0], 1);
+    wait_port_quiet(1);
+    core_cycles(100);
+
+    // hold lane 0 in reset with port 0 idle, then realign port 0
+    wait_port_quiet(0);
+    reset_pulse(1'b0, 1'b0, LANES'(1), 2000.0);
+    relink(1);
+    note($sformatf("flow %0d: frame %0d open, frame %0d parked, lane 0 reset for 2000 ns and port 0 realigned",
+                   flow, frames[1].seq, frames[2].seq));
+
+    // send the last fragment of frame 1 and wait for it and frame 2
+    send_fragment(frames[1].frags[1], 1);
+    pending = '{frames[1].frags[1], frames[2].frags[0]};
+    wait_port_quiet(1);
+    waited = 0;
+    all_out = 1'b0;
+    while (!all_out && waited < 2000) begin
+      core_cycles(8);
+      waited += 8;
+      all_out = pending[0].out && pending[1].out;
+    end
+
+    // check the order and that no error record came
+    foreach (pending[i]) begin
+      if (!pending[i].out) begin
+        model::fail($sformatf("%0s not out %0d cycles after it was sent, after a reset of lane 0 alone on an idle port 0",
+                       model::describe(pending[i]), waited));
+      end
+    end
+    position = '{kept_position(frames[1].frags[0]), kept_position(frames[1].frags[1]),
+                 kept_position(frames[2].frags[0])};
+    if (all_out && !(position[0] >= 0 && position[0] < position[1] && position[1] < position[2])) begin
+      model::fail($sformatf("flow %0d: fragments out as packets %0d, %0d and %0d, not in order",
+                     flow, position[0], position[1], position[2]));
+    end
+    if (sink.error_end[flow] >= t_open) begin
+      model::fail($sformatf("flow %0d: error record after a reset of lane 0 alone", flow));
+    end
+    sink.keep_tid = -1;
+    note($sformatf("flow %0d: %0d of 2 fragments out within %0d cycles of the lane 0 reset",
+                   flow, int'(pending[0].out) + int'(pending[1].out), waited));
+
+    // leave the flow to the block once the case has failed
+    if (model::failures == failures) begin
+      model::retire(flow);
+    end else begin
+      leave_open(flow, 4);
+    end
+    write_age(2);
+  endtask
+
   // Four flows hold frame 1 open after its fragment 0, and two of them have frame 2 parked,
   // while ENABLE goes low and high again with no fragment on either port. Nothing of these
   // flows was discarded, so fragment 1 of frame 1 and the two frames after it come out at
@@ -3431,6 +3516,7 @@ module rse_tb;
       long_loss_case(81, 0, 1'b0);
       long_loss_case(83, 1, 1'b1);
       short_loss_case('{140, 141, 142, 143});
+      lane_loss_case();
       exhaustion_case();
 
       // discard fragments with ENABLE low
