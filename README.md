@@ -229,11 +229,11 @@ Open (`signoff/pending` lists every miss with its figure):
   judged by the pair behind it; 13, the elastic buffer's lap guard stuck
   open, which acts only when a lane writes a whole lap ahead of its copy
   of the read pointer; 17, port 0's both-lanes-in-reset term of the link
-  loss count true with only lane 0 in reset, which adds units that no bench
-  case brings to a limit; 19, the divider gate's scan enable stuck at 0,
+  loss count true with only lane 0 in reset, which the one-lane reset case
+  of the errors run, added after that check, kills on a hand-mutated build; 19, the divider gate's scan enable stuck at 0,
   which changes no output because scan mode selects the bypass input; and
   92, slot 47's dead flag stuck at 1, which changes no output for legal
-  inputs. Survivors 1 and 17 have no case that kills them yet.
+  inputs. Survivor 1 has no case that kills it yet.
 - The RTL check passes with 98 of its 45,841 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
