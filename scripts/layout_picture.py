@@ -18,7 +18,7 @@ UNITS = [
     ("parse", "#e377c2", ["u_parse"]),
     ("hash", "#d62728", ["u_hash"]),
     ("RSS indirection", "#ff7f0e", ["u_rss"]),
-    ("reassembly", "#2ca02c", ["u_reasm"]),
+    ("reassembly", "#2ca02c", ["u_reasm", "u_link_loss"]),
     ("data banks", "#bcbd22", ["u_banks"]),
     ("output", "#9467bd", ["u_out"]),
     ("configuration", "#ffd92f", ["u_cfg"]),
