@@ -87,8 +87,8 @@ and the rows cut by the macros, since the taps are placed after the outline.
 height (0.27 um). A core margin of 1.08 um holds the pins.
 
 The outline was fixed at RTL freeze at 161.784 x 215.730 um, and later
-netlists are held to it. The floorplan database of the current RTL gives
-these figures:
+netlists are held to it. The floorplan database of run 43 (commit 809b587)
+gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -96,16 +96,16 @@ these figures:
 
    * - Part
      - Area, um2
-   * - Standard cells, with the flops at their scan twins (15,236 flops)
-     - 11,439
-   * - Tap cells (4,913 placed)
+   * - Standard cells, with the flops at their scan twins (15,317 flops)
+     - 11,540
+   * - Tap cells
      - 143
    * - Macros
      - 6,759
    * - Core
      - 34,902
    * - Utilization
-     - 52.55%
+     - 52.8%
 
 Two steps keep the logic small. Synthesis maps with ABC's area script
 (``ABC_AREA = 1`` in ``flow/config.mk``). The speed script repeats SOP
