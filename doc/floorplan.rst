@@ -592,6 +592,14 @@ below such gates put their flops a level after the rest, 108 ps of skew on
 global routes (``runs/021-gated-clock-trees.rst``). The rule holds in every
 domain, so the lane and cfg leaf gates lose their buffers too.
 
+The tree builder gathers up to 50 um of sinks on one leaf buffer. In run 43
+one leaf of the always-on core_clk registers drove 13 registers on both
+sides of the bonding units, and 9 of them had 77.6 ps of clock slew at TT.
+``flow/cts_repair.tcl`` therefore splits each leaf buffer whose sinks span
+more than 35 um (``RSE_LEAF_BUFFER_MAX_SPAN``) in the same way as a leaf
+gate. The new buffer takes its input from the first one's net and is placed
+at the centre of its half, so its sinks stay at the same depth of the tree.
+
 The tree builder clones a gate whose sinks form distant groups, and it names
 the clone with the hierarchy divider in it, which the SPEF readers take for a
 path, so ``flow/cts_repair.tcl`` renames each clone. It also takes out the
@@ -817,16 +825,21 @@ detailed routing found no path to some pins of it and of the flow RAM
 their nets open after its first pass (run 7). A gap of less than 0.1 um
 counts as flush in the floorplan check.
 
-Global routing uses M2 to M7 with the platform's 0.25 adjustment and repairs
-timing again on its parasitics. Detailed routing follows on 14 threads, then
-filler cells. In run 9 it took 3 h 39 min over 64 passes, 46, 67 and 49
-minutes for the first three, and left one marker. For a trial,
-``make final RSE_ROUTE_ITERATIONS=1`` stops it after those two passes, with
-the markers left in, so that the GDS and sign-off come sooner.
-The kit's technology LEF has no antenna rules and the library no diode, so
-antenna repair is skipped and ``check_antennas`` runs only as a check. The
-final stage gives M8 and M9 the extraction rules' resistance, extracts the
-parasitics with OpenRCX and streams out the GDS.
+Global routing uses M2 to M7, with the capacity of M2 and M3 cut by 60% and
+50% (``flow/route_prepare.tcl``), and repairs slew and timing again on its
+parasitics. Slew is repaired to 20% under the Liberty limits
+(``RSE_GRT_SLEW_MARGIN``), because the routed wires of long nets are slower
+than their global routes. On run 43 the bank read select nets, up to 68
+loads on one buffer, passed the repair without a margin, and sign-off found
+34 of their pins at up to 0.340 ns of slew at FF, against 0.32 ns. Detailed
+routing follows on 14 threads, then filler cells. In run 9 it took 3 h 39
+min over 64 passes, 46, 67 and 49 minutes for the first three, and left one
+marker. For a trial, ``make final RSE_ROUTE_ITERATIONS=1`` stops it after
+those two passes, with the markers left in, so that the GDS and sign-off
+come sooner. The kit's technology LEF has no antenna rules and the library
+no diode, so antenna repair is skipped and ``check_antennas`` runs only as a
+check. The final stage gives M8 and M9 the extraction rules' resistance,
+extracts the parasitics with OpenRCX and streams out the GDS.
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -887,16 +900,19 @@ session a corner, hold at FF first and then setup at SS, each session
 working on the last one's database. With both corners loaded, the divided
 clock's latency mixed them, and run 15's two-corner session saw 180 ps of
 hold misses in the cfg_clk domain that sign-off does not have. With
-``RSE_ECO_REROUTE`` at 0, the default, it only swaps cells between the
-SLVT, RVT and LVT flavours, which share their footprint and pins, so every
-wire stands. For each endpoint within the margin it walks the data cells of
-the path from the launch and swaps each cell whose slack is still short by
-one flavour, faster for setup and slower for hold. A swap stays only if it
+``RSE_ECO_REROUTE`` at 0, the default, it only swaps cells between the SLVT,
+RVT and LVT flavours, which share their footprint and pins, so every wire
+stands. For each endpoint within the margin it walks the data cells of the
+path from the launch and swaps each cell whose slack is still short by one
+flavour, faster for setup and slower for hold. A swap stays only if it
 improves the slack it was made for and keeps the other check above its
 margin, or no worse. Clock network cells and the divider's cells are left
-alone. The swaps use ``replace_cell``, since ``repair_timing`` takes the
-wires off each net of a cell that it changes. The stage stops if any cell
-is new or has changed its footprint, or if any net has lost its wires.
+alone. Each session then swaps the driver of every net over a slew or
+capacitance limit at its corner one flavour faster, where its hold slack
+stays above the margin or gets no worse. The swaps use ``replace_cell``,
+since ``repair_timing`` takes the wires off each net of a cell that it
+changes. The stage stops if any cell is new or has changed its footprint, or
+if any net has lost its wires.
 
 On run 10's routed database the stage took setup from -1.30 ps to +5.6 ps
 with one swap (an INVx6 in the flow unit, RVT to SLVT). Its 41 hold

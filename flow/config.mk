@@ -102,6 +102,8 @@ export RSE_LEAF_GATE_LARGE_CELL = ICGx8DC_ASAP7_75t_L
 export RSE_LEAF_GATE_SMALL_SINKS = 12
 export RSE_LEAF_GATE_MAX_SINKS = 40
 export RSE_LEAF_GATE_MAX_SPAN = 35
+# The same for a leaf buffer of the tree, um
+export RSE_LEAF_BUFFER_MAX_SPAN = 35
 # Width of the window in ps that each core_clk branch is compacted into
 # after the build, on the placed wires
 export RSE_BRANCH_SPREAD = 40
@@ -131,6 +133,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RSE_FLOW)/grt_prepare.tcl
 export RSE_PIN_CLEARANCE = 3.78
 export POST_GLOBAL_ROUTE_TCL = $(RSE_FLOW)/pin_clearance_remove.tcl
+# Slew margin of the repair after global routing, percent under the
+# Liberty limits, for the rise in slew from global to detailed routes
+export RSE_GRT_SLEW_MARGIN = 20
 
 # The kit's technology LEF has no antenna rules and no diode cell, so
 # antenna repair has nothing to do. check_antennas still runs after

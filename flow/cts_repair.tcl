@@ -72,6 +72,84 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $removed delay buffers below the leaf gates removed"
 
+# Split a leaf buffer whose sinks span more than RSE_LEAF_BUFFER_MAX_SPAN
+# um, halving its sinks along the longer side, as for the leaf gates. The
+# tree builder clusters sinks up to 50 um across, and in run 43 one leaf
+# buffer of the root registers drove 13 sinks on both sides of the bonding
+# units with 77.6 ps of clock slew at TT on 9 of them. Each new buffer
+# takes its input from the first one's net, so its sinks stay at the same
+# depth. Return the buffers as pairs of buffer and output net.
+proc rse_split_buffer {inst net} {
+  if {[rse_sink_span $inst $net] <= $::env(RSE_LEAF_BUFFER_MAX_SPAN)} {
+    return [list [list $inst $net]]
+  }
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend sinks [list $pin $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    return [list [list $inst $net]]
+  }
+  set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+  # Copy the buffer on the same input net
+  incr ::rse_buffer_split_index
+  set name clkbuf_split_$::rse_buffer_split_index
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  [$clone findITerm A] connect [rse_buffer_input $inst]
+  [$clone findITerm VDD] connect [$block findNet VDD]
+  [$clone findITerm VSS] connect [$block findNet VSS]
+  set clone_net [odb::dbNet_create $block clknet_split_$::rse_buffer_split_index]
+  $clone_net setSigType CLOCK
+  [$clone findITerm Y] connect $clone_net
+  foreach entry $moved {
+    set pin [lindex $entry 0]
+    $pin disconnect
+    $pin connect $clone_net
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $clone
+  }
+  return [concat [rse_split_buffer $inst $net] [rse_split_buffer $clone $clone_net]]
+}
+
+set ::rse_buffer_split_index 0
+set spread {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} continue
+  set leaf 1
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isSequential]} {
+      set leaf 0
+    }
+  }
+  if {$leaf && [rse_sink_span $inst $net] > $::env(RSE_LEAF_BUFFER_MAX_SPAN)} {
+    lappend spread [list $inst $net]
+  }
+}
+foreach entry $spread {
+  lassign $entry inst net
+  set span [rse_sink_span $inst $net]
+  set parts [rse_split_buffer $inst $net]
+  foreach part $parts {
+    rse_to_centre {*}$part
+  }
+  puts [format "clock: leaf buffer %s split in %d, its sinks spanned %.1f um" [$inst getName] [llength $parts] $span]
+}
+puts "clock: [llength $spread] leaf buffers split, $::rse_buffer_split_index buffers added"
+
 # Return 1 when a tree net reaches the root net through buffers and
 # inverters alone, so that no clock gate lies between them
 proc rse_ungated_below {net root} {

@@ -241,13 +241,14 @@ if {!$::env(RSE_ECO_REROUTE)} {
     }
   }
 
-  # Swap flavours for setup at the setup corner, for hold at the others
+  # Swap flavours for setup at the setup corner, for hold at the others,
+  # then swap the drivers of slew misses at each corner
   if {$::env(CORNERS) eq $::env(RSE_SETUP_CORNER)} {
     rse_swap_by_flavour setup $::env(RSE_ECO_SETUP_MARGIN) $::env(RSE_ECO_HOLD_MARGIN)
-    rse_swap_slew_drivers $::env(RSE_ECO_HOLD_MARGIN)
   } else {
     rse_swap_by_flavour hold $::env(RSE_ECO_SETUP_MARGIN) $::env(RSE_ECO_HOLD_MARGIN)
   }
+  rse_swap_slew_drivers $::env(RSE_ECO_HOLD_MARGIN)
 
   # Stop on any net that lost its wires
   set lost {}

@@ -13,3 +13,9 @@ if {[info commands rse_repair_timing_both] eq ""} {
     rse_repair_timing_both -setup {*}$args
   }
 }
+
+# Repair slew on the global routes with a margin. The routed wires of long
+# nets come out slower than their global routes. On run 43 the bank read
+# select nets, up to 68 loads on one buffer, passed this repair and then
+# had 34 pins at up to 0.340 ns of slew at FF in sign-off, against 0.32.
+set ::env(SLEW_MARGIN) $::env(RSE_GRT_SLEW_MARGIN)
