@@ -121,6 +121,22 @@ proc rse_split_buffer {inst net} {
   return [concat [rse_split_buffer $inst $net] [rse_split_buffer $clone $clone_net]]
 }
 
+# Return 1 for a dummy load of the tree builder, a cell whose output
+# drives nothing
+proc rse_dummy_load {inst} {
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# A leaf net drives registers and gates, and the tree builder's dummy
+# loads, which left one leaf of run 44 unsplit with 78.4 ps of slew at TT
 set ::rse_buffer_split_index 0
 set spread {}
 foreach net [$block getNets] {
@@ -131,7 +147,9 @@ foreach net [$block getNets] {
   if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst findITerm A] eq "NULL"} continue
   set leaf 1
   foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isSequential]} {
+    if {![$pin isInputSignal]} continue
+    set load [$pin getInst]
+    if {![[$load getMaster] isSequential] && ![rse_dummy_load $load]} {
       set leaf 0
     }
   }
