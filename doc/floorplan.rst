@@ -597,8 +597,10 @@ one leaf of the always-on core_clk registers drove 13 registers on both
 sides of the bonding units, and 9 of them had 77.6 ps of clock slew at TT.
 ``flow/cts_repair.tcl`` therefore splits each leaf buffer whose sinks span
 more than 35 um (``RSE_LEAF_BUFFER_MAX_SPAN``) in the same way as a leaf
-gate. The new buffer takes its input from the first one's net and is placed
-at the centre of its half, so its sinks stay at the same depth of the tree.
+gate. A leaf net is one that drives only registers, gates and the tree
+builder's dummy loads (inverters whose outputs drive nothing). The new
+buffer takes its input from the first one's net and is placed at the centre
+of its half, so its sinks stay at the same depth of the tree.
 
 The tree builder clones a gate whose sinks form distant groups, and it names
 the clone with the hierarchy divider in it, which the SPEF readers take for a
