@@ -446,3 +446,13 @@ Runs
      - 0 router markers after 5 passes; 1 V1.S.2 marker at sign-off
      - 79,481 synthesized
      - 10,793 cells, 6,759 macros (synthesized)
+   * - 44 (`leaf buffer split and the slew margin after global routing <044-leaf-split-grt-slew-margin-signoff.rst>`_)
+     - c99ccf9
+     - ``make route`` then ``make signoff``, uninterrupted; sign-off FAIL on one clock pin at 78.3 ps (TT) and hold at FF (-6.1 ps, ``scan_in[14]``)
+     - +30.7 (sign-off)
+     - 0
+     - -6.1 (sign-off, FF)
+     - 0, 23.11% used
+     - 0 router markers after 7 passes; DRC PASS at sign-off
+     - 79,281 synthesized
+     - 12,991 cells, 6,759 macros (final)
