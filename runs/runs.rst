@@ -456,3 +456,13 @@ Runs
      - 0 router markers after 7 passes; DRC PASS at sign-off
      - 79,281 synthesized
      - 12,991 cells, 6,759 macros (final)
+   * - 45 (`leaf buffer split with the tree builder's dummy loads <045-dummy-load-leaf-split-signoff.rst>`_)
+     - 1448f12
+     - ``make grt``, ``make route`` then ``make signoff``, uninterrupted; sign-off FAIL on hold at FF alone (-0.081 ps, ``scan_in[3]``)
+     - +17.6 (sign-off)
+     - 0
+     - -0.1 (sign-off, FF)
+     - 0, 23.14% used
+     - 0 router markers after 5 passes; DRC PASS at sign-off
+     - 79,281 synthesized
+     - 13,055 cells, 6,759 macros (final)
