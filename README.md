@@ -13,9 +13,9 @@ It is one flat ASAP7 block at 1.0625 GHz with seven SRAM macros, signed off
 at SS (0.63 V, 100 C) with hold also at FF, in functional and scan-shift modes.
 The specification is in `doc/` (start at `doc/index.rst`).
 
-![Layout of run 38](runs/routed.png)
+![Layout of run 45](runs/routed.png)
 
-The picture is run 38's layout, drawn by `make picture` from the
+The picture is run 45's layout, drawn by `make picture` from the
 ECO's final DEF: standard cells coloured by unit, clock, repair and hold
 buffers in grey, the seven SRAMs outlined and named, and the pins marked on
 their edges by interface, with the routing and the power grid left out. The
@@ -29,50 +29,54 @@ The design is **not signed off**. Release 1.0 (commit 0e8c393, run 20) is
 the last release: SIGNOFF PASS at `rse`, with idle power missing its limit
 at 53.5% at SS. No later release is declared.
 
-The current layout is run 38 (`runs/038-window-and-bonding-signoff.rst`),
-`make signoff` from an empty build folder at commit e4049ce without a stop
-(2 h 39 min). It carries the branch clock gates, cfg_clk through a clock
-gate, the reassembly lost flags and overrun rules, and the bonding repair.
-No layout carries the RTL and flow commits after e4049ce. They are the
-bonding by arrival, the link loss count and the 28th scan chain (listed
-under RTL freeze and later changes), synthesis across module boundaries
-(3842b5b) and the compaction of the core_clk branches (295d2b2). Its
-sign-off failed only on DRC's pending row of run 37's markers, which had
-nothing left to excuse and was removed; `signoff run --only drc` on the
-same database then passed. The project's own scripts miss on two targets,
-so the design is not signed off:
+The current layout is run 45 (`runs/045-dummy-load-leaf-split-signoff.rst`),
+`make grt`, `make route` and then `make signoff` from an empty build folder
+at commit 1448f12, without a stop. Its RTL is that of commit 809b587, the
+last RTL change listed under RTL freeze and later changes. It carries the
+leaf buffer split (commits c99ccf9 and 1448f12), the slew margin of the
+repair after global routing and the ECO's slew swaps at every corner. Every
+clock pin of a register or SRAM is within 60 ps at TT, and every data pin
+within 0.32 ns at every corner. Its sign-off failed on one hold endpoint
+alone, and the project's own scripts miss core_clk skew, so two targets are
+missed:
 
-- core_clk skew is 86.6 ps at SS against 80 ps.
-- utilization of the final database is 53.6% against 51 to 53%.
+- hold at FF is -0.081 ps, from `scan_in[3]` through its port buffer to a
+  lane 1 elastic buffer register. The swap-only ECO cannot slow an RVT
+  buffer, and nothing else lies on the path.
+- core_clk skew is 92.0 ps at SS against 80 ps. The registers alone span
+  73.0 ps, and the descriptor RAM's clock pin arrives 55.2 ps after their
+  mean, since the SRAM clock pins hang on the nearest leaf and the leaf
+  buffer split has changed the leaves. Run 44, at commit c99ccf9 with fewer
+  leaves split, met it at 78.1 ps and missed clock slew on one pin.
 
-`signoff/pending` lists both. Figures name their run. Run 38's come from
-sign-off 1.6d, and the whole run's figures are in `runs/signoff.csv`
-(written by `signoff run --record`).
+`signoff/pending` lists each miss with its figure. Figures name their run.
+Run 45's come from sign-off 1.6d, and the whole run's figures are in
+`runs/signoff.csv` (written by `signoff run --record`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack, func and shift | at least 0 ps | +13.4 ps | run 38, `signoff run` |
-| hold slack, func and shift, SS and FF | at least 0 ps | +5.6 ps | run 38, `signoff run` |
-| data slew | at most 0.32 ns | met in both modes at SS and FF | run 38, `signoff run` |
-| clock slew, TT | at most 60 ps | 49.6 ps at most over every register and SRAM clock pin, both modes | run 38, `make measure-clocks` |
-| clock skew, SS | at most 80 ps | core_clk 86.6 ps (miss), cfg_clk 21.3 ps, lanes 21.2 ps or less | run 38, `make measure-clocks` |
-| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 336.7 ps with the SRAM clock pins, cfg_clk 295.8 ps, lanes 140.3 ps or less | run 38, `make measure-clocks` |
-| Gray bus spread and launch, SS | 250 ps, 750 ps | 120.8 ps, 206.6 ps at most over the eight buses (lane 1 write) | run 38, `make measure-gray` |
-| idle power | at most 15% of full load | 12.4% at SS (1.942 against 15.691 mW), 6.7% at TT | run 38, `make measure-idle` |
-| gated flops | at least 90% | 98.6% | run 38, `make measure-gated` |
-| SLVT cells | at most 32% | 1.6% | run 38, `make measure-slvt` |
-| static IR drop | at most 3% per rail, 4 mW a macro | 2.69% (VDD), 1.57% (VSS) | run 38, `signoff run` |
-| utilization at the fixed outline | 52% at freeze | 53.6% (miss) | run 38, `make measure-utilization` |
-| core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 38, `make measure-utilization` |
-| die area | at most 35,758 um2 | 35,722 um2 | run 38, `signoff run` (goals) |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 75 of 374 windows) | run 38, `signoff run --only drc` |
-| detailed routing | no marker | 0 markers after 5 passes | run 38 |
-| equivalence, netlist against the RTL | every register | pass | run 38, `signoff run` |
-| scan shift through every chain | every chain | 27 of 27 | run 38, `make measure-scan` |
-| no unknown control output after reset | none | 0 on the routed netlist | run 38, `make measure-fourstate` |
-| bench on the RTL and netlists | every run | pass on the RTL and both netlists (24 of 24) | run 38, `signoff run` |
-| coverage | 90% of lines and branches | pass, and at `EB_DEPTH` 12 | run 38, `signoff run` and `make depth12` |
-| hand-off views against the layout | own checks pass | six timing models within 2.6 ps | run 38, `make views-check` |
+| setup slack, func and shift | at least 0 ps | +17.6 ps | run 45, `signoff run` |
+| hold slack, func and shift, SS and FF | at least 0 ps | -0.081 ps at FF (miss), +16.8 ps at SS | run 45, `signoff run` |
+| data slew | at most 0.32 ns | met in both modes at SS, TT and FF | run 45, `signoff run` |
+| clock slew, TT | at most 60 ps | 57.5 ps at most over every register and SRAM clock pin, both modes | run 45, `signoff run` and `make measure-clocks` |
+| clock skew, SS | at most 80 ps | core_clk 92.0 ps (miss), cfg_clk 39.1 ps, lanes 22.8 ps or less | run 45, `make measure-clocks` |
+| insertion delay, SS | 350 ps, 420 ps for cfg_clk | core_clk 325.9 ps with the SRAM clock pins, cfg_clk 296.9 ps, lanes 142.9 ps or less | run 45, `make measure-clocks` |
+| Gray bus spread and launch, SS | 250 ps, 750 ps | 119.0 ps, 206.1 ps at most over the eight buses (lane 1 write) | run 45, `make measure-gray` |
+| idle power | at most 15% of full load | 13.4% at SS (2.240 against 16.679 mW), 7.7% at TT | run 45, `make measure-idle` |
+| gated flops | at least 90% | 98.4% | run 45, `make measure-gated` |
+| SLVT cells | at most 32% | 2.3% | run 45, `make measure-slvt` |
+| static IR drop | at most 3% per rail, 4 mW a macro | 2.70% (VDD), 1.54% (VSS) | run 45, `signoff run` |
+| utilization at the fixed outline | 52% at freeze | 52.8% on the floorplan database (band 51 to 53%) | run 45, `make measure-utilization` |
+| core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 45, `make measure-utilization` |
+| die area | at most 35,758 um2 | 35,722 um2 | run 45, `signoff run` (goals) |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 75 of 374 windows) | run 45, `signoff run` |
+| detailed routing | no marker | 0 markers after 5 passes | run 45 |
+| equivalence, netlist against the RTL | every register | pass | run 45, `signoff run` |
+| scan shift through every chain | every chain | 28 of 28 | run 45, `make measure-scan` |
+| no unknown control output after reset | none | 0 on the routed netlist | run 45, `make measure-fourstate` |
+| bench on the RTL and netlists | every run | pass on the RTL and both netlists (24 of 24) | run 45, `signoff run` |
+| coverage | 90% of lines and branches | pass, and at `EB_DEPTH` 12 | run 45, `signoff run` and `make depth12` |
+| hand-off views against the layout | own checks pass | six timing models within 3.0 ps | run 45, `make views-check` |
 
 ## Release 1.0
 
@@ -152,7 +156,7 @@ Closed:
   sign-off run on `flags_merge`. Each was seen to fail on a broken copy.
 - All twelve bench runs pass on the current RTL (`make bench`), and the
   reassembly sequence window cases and accesses across a core reset pass on
-  the RTL and on both netlists (run 38). `resets`,
+  the RTL and on both netlists (run 45). `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
   traffic, an access in the first cycle after each reset, the resets at
   their minimum length alone, together and overlapping from a random start
@@ -160,7 +164,7 @@ Closed:
   covers fragments, resets, AXI4-Lite accesses, sync errors and AGE_LIMIT
   after a long idle, as the planned branch gates need (`doc/verification.rst`).
 - The four-state check releases every reset together and then each alone,
-  and finds no unknown control output on run 38's routed netlist.
+  and finds no unknown control output on run 45's routed netlist.
 - The flow to GDS, the leakage recovery stage and the ECO stage. Leakage
   recovery swaps cells one flavour slower by slack on the routed database
   and keeps a swap only while setup, hold, slew and capacitance hold in both
@@ -168,7 +172,8 @@ Closed:
   standard-cell leakage at SS from 2.726 to 1.454 mW. The ECO swaps
   flavours with `replace_cell` in one session a corner and keeps every
   wire and router patch. Detailed routing ends with no marker in five
-  passes (1 h 10 min), and the whole `make signoff` takes about 2 h 45 min.
+  passes (32 min on run 45), and the whole flow with `make signoff` takes
+  about 3 h.
 - Every SRAM has straps over its power pins on M5 to M7 and an M8 strap,
   and the floorplan check counts at least 158 cuts on V4 and V5 and 110 on
   V6 and V7 from each SRAM to M8 a rail. The IR drop fell from 6.47% and
@@ -182,14 +187,16 @@ Closed:
   pass on run 18's ECO database, with every timing model within 2.6 ps of
   the layout's own port checks, and each check fails on its bad input
   (`make views-check-bad`).
-- The divider's clock pin has a buffer of its own, and every clock pin is
-  within 60 ps at TT.
+- The divider's clock pin has a buffer of its own, and spread leaf
+  buffers are split like leaf gates, so every register and SRAM clock pin
+  is within 60 ps at TT (57.5 ps at most on run 45).
 
 Open (`signoff/pending` lists every miss with its figure):
 - Review rows R49 and R50 (a core-side read as the core reset starts, and
   a reset fall inside the synchronizer's setup window) are open.
-- Run 37 had two V1.S.2 markers at sign-off and run 38 none, with no
-  router marker in either. No repair stage for them is written.
+- Runs 37 and 42 had V1.S.2 markers at sign-off (two and one) and runs
+  38, 44 and 45 none, with no router marker in any. No repair stage for
+  them is written.
 - Run 38 inserted 5,141 hold buffers at FF and 465 in shift at the clock
   tree stage. Release 1.0 counted 9,591, mostly on lane inputs and SRAM
   pins (`make measure-hold-buffers`); run 38's have not been counted by
@@ -222,28 +229,40 @@ Open (`signoff/pending` lists every miss with its figure):
   drift, say) could withdraw a true pair. When a second pair is read in the
   cycle in which a pair out of step is judged, the marker kept from it loses
   the entry that follows it, which the RTL does not handle.
-- The mutant check on the RTL of commit 809b587 catches 26 of 30 mutants
-  over all modules and 19 of 20 in control logic, within the bars, and
-  leaves five survivors: 1, bit 1 of the upper marker margin of port 1
-  stuck at 0, which the moved-phase cases caught before the pairing was
-  judged by the pair behind it; 13, the elastic buffer's lap guard stuck
-  open, which acts only when a lane writes a whole lap ahead of its copy
-  of the read pointer; 17, port 0's both-lanes-in-reset term of the link
-  loss count true with only lane 0 in reset, which the one-lane reset case
-  of the errors run, added after that check, kills on a hand-mutated build; 19, the divider gate's scan enable stuck at 0,
-  which changes no output because scan mode selects the bypass input; and
-  92, slot 47's dead flag stuck at 1, which changes no output for legal
-  inputs. Survivor 1 has no case that kills it yet.
+- The mutant check of run 45's sign-off catches 27 of 30 mutants over all
+  modules and 19 of 20 in control logic, within the bars, and leaves four
+  survivors: 1, bit 1 of the upper marker margin of port 1 stuck at 0,
+  which the moved-phase cases caught before the pairing was judged by the
+  pair behind it; 13, the elastic buffer's lap guard stuck open, which acts
+  only when a lane writes a whole lap ahead of its copy of the read
+  pointer; 19, the divider gate's scan enable stuck at 0, which changes no
+  output because scan mode selects the bypass input; and 92, slot 47's dead
+  flag stuck at 1, which changes no output for legal inputs. Survivor 1 has
+  no case that kills it yet.
 - The RTL check passes with 98 of its 45,841 compare points resting on
   20,000 random cycles and not on a proof.
 - The flow keeps `scan_en` under case analysis. Left free, it made 29,423
   scan-enable endpoints unconstrained (with a false path) or crossings into
   the lane domains unbounded.
+- Scan inputs that reach a scan input through their port buffer alone sit
+  at the hold limit at FF, since the port buffer is RVT already and the
+  swap-only ECO has nothing to slow (run 44: -6.1 ps from `scan_in[14]`,
+  run 45: -0.081 ps from `scan_in[3]`). On run 44 the ECO's own timing
+  read +0.32 ps on the `scan_in[14]` path, because the constraints that it
+  reads name a reference register 6.4 ps later than the one that sign-off
+  picks on the final layout. No delay is inserted on these paths yet.
+- Each SRAM clock pin hangs on the nearest ungated leaf of its branch,
+  chosen by distance and not by arrival. On run 45 the descriptor RAM
+  arrives 55.2 ps after the core_clk register mean. The leaf buffer split
+  also leaves long parent wires where a leaf spanned more than 100 um, and
+  the input of `clkbuf_split_2` reads 135.5 ps of slew at TT. That pin is
+  no register or SRAM clock pin, so no limit applies, but its delay adds
+  to the skew.
 - The ECO stage's rerouting mode (`RSE_ECO_REROUTE=1`) has run only on run
   8's database, where its detailed routing was stopped at 10% of the first
   pass.
 - The sign-off's DRC deck draws 75 of the die's 374 windows in a run; the
-  others have not been checked on run 38.
+  others have not been checked on run 45.
 
 `design.json` is generated by `scripts/design_json.py` from the RTL and bench
 folders.
@@ -258,7 +277,10 @@ folders.
   and later changes).
 - ECO: the swap-only step also swaps the driver of each net over the slew
   or capacitance limit one flavour faster while its hold slack stays above
-  the margin.
+  the margin, in the session of each corner.
+- Clock trees: a leaf buffer whose sinks span more than 35 um is split like
+  a leaf gate. Global routing's repair fixes slew to 20% under the Liberty
+  limits.
 - Checks: bench cases for the sequence window, accesses across a core
   reset, one-lane faults beside a marker pair and lane resets on a skewed
   port, the last two as bench runs of their own at both depths.
