@@ -153,6 +153,25 @@ proc rse_to_centre {inst net {leave_fence 0}} {
   return $count
 }
 
+# Return the sink pins of a net in the upper half of their order along the
+# longer side of their box, or nothing for fewer than two sinks
+proc rse_upper_half {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend sinks [list $pin $x $y]
+  }
+  if {[llength $sinks] < 2} {
+    return {}
+  }
+  set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  return [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 0}]
+}
+
 # Split a leaf gate whose flops span more than RSE_LEAF_GATE_MAX_SPAN um,
 # halving its flops along the longer side until each part lies within the
 # span. Each new gate shares the enable and test enable of the first, so
@@ -163,20 +182,10 @@ proc rse_split {inst net} {
     return [list [list $inst $net]]
   }
   set block [ord::get_db_block]
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    lassign [[$pin getInst] getLocation] x y
-    lappend sinks [list $pin $x $y]
-  }
-  if {[llength $sinks] < 2} {
+  set moved [rse_upper_half $net]
+  if {![llength $moved]} {
     return [list [list $inst $net]]
   }
-  set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
-  set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
 
   # Copy the gate with every input on its nets
   incr ::rse_split_index
@@ -190,8 +199,7 @@ proc rse_split {inst net} {
   set clone_net [odb::dbNet_create $block ${name}_gclk]
   $clone_net setSigType CLOCK
   [$clone findITerm GCLK] connect $clone_net
-  foreach entry $moved {
-    set pin [lindex $entry 0]
+  foreach pin $moved {
     $pin disconnect
     $pin connect $clone_net
   }

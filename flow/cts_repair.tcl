@@ -84,20 +84,10 @@ proc rse_split_buffer {inst net} {
     return [list [list $inst $net]]
   }
   set block [ord::get_db_block]
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    lassign [[$pin getInst] getLocation] x y
-    lappend sinks [list $pin $x $y]
-  }
-  if {[llength $sinks] < 2} {
+  set moved [rse_upper_half $net]
+  if {![llength $moved]} {
     return [list [list $inst $net]]
   }
-  set xs [lsort -integer [lmap entry $sinks {lindex $entry 1}]]
-  set ys [lsort -integer [lmap entry $sinks {lindex $entry 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
 
   # Copy the buffer on the same input net
   incr ::rse_buffer_split_index
@@ -109,8 +99,7 @@ proc rse_split_buffer {inst net} {
   set clone_net [odb::dbNet_create $block clknet_split_$::rse_buffer_split_index]
   $clone_net setSigType CLOCK
   [$clone findITerm Y] connect $clone_net
-  foreach entry $moved {
-    set pin [lindex $entry 0]
+  foreach pin $moved {
     $pin disconnect
     $pin connect $clone_net
   }
