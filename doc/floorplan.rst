@@ -87,8 +87,8 @@ and the rows cut by the macros, since the taps are placed after the outline.
 height (0.27 um). A core margin of 1.08 um holds the pins.
 
 The outline was fixed at RTL freeze at 161.784 x 215.730 um, and later
-netlists are held to it. The floorplan database of run 43 (commit 809b587)
-gives these figures:
+netlists are held to it. The floorplan database of run 45 (commit 1448f12,
+with the RTL of commit 809b587) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +592,10 @@ below such gates put their flops a level after the rest, 108 ps of skew on
 global routes (``runs/021-gated-clock-trees.rst``). The rule holds in every
 domain, so the lane and cfg leaf gates lose their buffers too.
 
-The tree builder gathers up to 50 um of sinks on one leaf buffer. In run 43
-one leaf of the always-on core_clk registers drove 13 registers on both
-sides of the bonding units, and 9 of them had 77.6 ps of clock slew at TT.
+The tree builder gathers up to 50 um of sinks on one leaf buffer, and the
+far sinks of a wide leaf go over the 60 ps clock slew limit at TT. In run
+44 the one leaf left unsplit, of the always-on core_clk registers, had its
+register ``u_link_loss/bond_open[1]`` 38 um from the driver at 78.3 ps.
 ``flow/cts_repair.tcl`` therefore splits each leaf buffer whose sinks span
 more than 35 um (``RSE_LEAF_BUFFER_MAX_SPAN``) in the same way as a leaf
 gate. A leaf net is one that drives only registers, gates and the tree
@@ -831,9 +832,11 @@ Global routing uses M2 to M7, with the capacity of M2 and M3 cut by 60% and
 50% (``flow/route_prepare.tcl``), and repairs slew and timing again on its
 parasitics. Slew is repaired to 20% under the Liberty limits
 (``RSE_GRT_SLEW_MARGIN``), because the routed wires of long nets are slower
-than their global routes. On run 43 the bank read select nets, up to 68
-loads on one buffer, passed the repair without a margin, and sign-off found
-34 of their pins at up to 0.340 ns of slew at FF, against 0.32 ns. Detailed
+than their global routes. The bank read select nets drive up to 68 loads
+from one buffer, and their slew is set by the wire at every corner. In run
+45 the repair found 12 slew violations at this margin and inserted 21
+buffers on 11 nets, and sign-off found every data pin within 0.32 ns at
+every corner. Detailed
 routing follows on 14 threads, then filler cells. In run 9 it took 3 h 39
 min over 64 passes, 46, 67 and 49 minutes for the first three, and left one
 marker. For a trial, ``make final RSE_ROUTE_ITERATIONS=1`` stops it after

@@ -122,8 +122,9 @@ messages, the run records and the review table.
   clears when no record is open and a unit a symbol time for a port with
   both lanes in reset, and refuses a fresh start of an open record only
   from the loss that could hold a run past the window to it (commit
-  93ee6cf, merged at 51c6692). Both are stated in *Reassembly*, Start
-  access and Limits.
+  93ee6cf, merged at 51c6692). A discard run counts the larger of its two
+  lanes' pops (commit 809b587). These rules are stated in *Reassembly*,
+  Start access and Limits.
 - Bonding judges each marker pair read in lock step or aligned on by the
   pair read behind it, and a pair out of step with an abort entry by the
   step skew (commits 5850c43 and 70eb369, merged at 77c2f98), stated in
