@@ -141,6 +141,15 @@ than the lane tree's insertion delay plus the hold time. The lane trees are
 kept shallow inside their fences for that reason, and hold repair adds the
 rest.
 
+The budgets count from the register at the mean clock arrival, and that
+register and its arrival change once the trees are routed. A chain input
+that reaches its flop through the port buffer alone has no other cell that
+the ECO could slow, and in run 45 one missed hold at FF by 0.081 ps after
+the flow's 10 ps margin. The flow's hold sessions therefore give the chain
+inputs a minimum input delay of -20 ps (``RSE_SCAN_HOLD_MARGIN``, through
+``::rse_scan_hold_margin`` in ``rse_scan.tcl``). Sign-off, the views and the
+ECO read the constraints with 0.
+
 
 Scan chains
 -----------

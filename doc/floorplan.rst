@@ -724,7 +724,13 @@ arrive one leaf gate delay, 28 to 43 ps, ahead of the gated flops. The tree
 builder's latency balance pads them with delay buffers below the branch
 gate by its own estimate, and ``flow/cts_balance.tcl`` trims or adds
 buffers there until each branch fits a 40 ps window (*Caliente-RSE
-specification*, Clock tree). The builder also pads the root groups with chains, which
+specification*, Clock tree). The SRAM clock pins do not place the window.
+An SRAM pin that lies outside it has its buffer moved once, to the leaf of
+the branch within 60 um (``RSE_CLOCK_SINK_REACH``) whose driver's arrival,
+plus the pin's present delay behind its own leaf driver, comes nearest the
+middle of the window. The nearest leaf by distance can be a late one, and in
+run 45 it put the descriptor RAM 55.2 ps after the core_clk register mean.
+The builder also pads the root groups with chains, which
 ``flow/cts_balance.tcl`` then uses as taps. Taking every delay buffer below
 the gates out widened the branches to 63 to 82 ps, and the balance then set
 the common arrival about 60 ps later when the gates were held fixed during

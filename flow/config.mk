@@ -127,6 +127,11 @@ export RSE_SETUP_CORNER = slow
 # found those met on run 9 without any repair, so a wide margin only buys
 # buffers.
 export RSE_SHIFT_HOLD_MARGIN = 5
+# Extra hold margin of the chain inputs in every hold session, ps. Their
+# budget counts from the register at the mean clock arrival, which moves
+# once the tree is routed, and an input that reaches its flop through the
+# port buffer alone has no other cell that the ECO could slow.
+export RSE_SCAN_HOLD_MARGIN = 20
 
 # Global and detailed routing
 export SKIP_REPORT_METRICS = 1

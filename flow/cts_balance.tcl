@@ -247,6 +247,51 @@ proc rse_branch_sinks {gate} {
   return $sinks
 }
 
+# Return the leaf nets below a branch gate that no other gate lies above,
+# those that drive registers or leaf gates through buffers alone
+proc rse_branch_leaves {gate} {
+  set leaves {}
+  set nets [list [[rse_output $gate] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set sinks 0
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[rse_is_buffer $inst]} {
+        set out [rse_output $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      } elseif {[$master isSequential]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Return 1 for a net that drives an SRAM clock buffer
+proc rse_drives_macro_buffer {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match clkbuf_macro_* [[$pin getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return 1 for the clock pin of an SRAM
+proc rse_is_macro_sink {name} {
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+
 # Compact each branch
 # The tree builder balances a unit's leaf gates and its ungated registers
 # by its own estimate of each gate's delay to its flops, and pads them
@@ -260,8 +305,10 @@ proc rse_branch_sinks {gate} {
 # above it that keeps every sink below inside. A window placed where most
 # sinks already lie padded the whole reassembly branch late instead. The
 # branches are timed again after each pass, and a chain of delay buffers
-# loses one a pass.
+# loses one a pass. SRAM clock pins do not place the window, since their
+# buffers can move to another leaf.
 set window $::env(RSE_BRANCH_SPREAD)
+set ::rse_macro_moves [dict create]
 set pad_delay 18.0
 set pad_index 0
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -278,6 +325,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set floors {}
     foreach sink $sinks {
       lassign $sink name arrival path
+      if {[rse_is_macro_sink $name]} continue
       set floor $arrival
       foreach pin $path {
         set inst [$pin getInst]
@@ -301,6 +349,52 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       $pass $gate_name [llength $sinks] [lindex $arrivals 0] [lindex $arrivals end] $best_count $low $high]
     if {$best_count == [llength $sinks]} continue
 
+    # Hang an SRAM clock pin that lies outside the window on the leaf of the
+    # branch, within reach of its buffer, that brings it nearest the middle
+    # of the window. Each SRAM buffer takes the nearest leaf first, and on
+    # run 45 that leaf put the descriptor RAM 55 ps after the register
+    # mean. The pin keeps its present offset from the leaf driver's output,
+    # and it moves once. A leaf takes one SRAM buffer at most, since each
+    # buffer adds its wire to the leaf's load and slew.
+    set moved [dict create]
+    set middle [expr {($low + $high) / 2.0}]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach sink $sinks {
+      lassign $sink name arrival path
+      if {$arrival >= $low && $arrival <= $high} continue
+      if {![rse_is_macro_sink $name] || [dict exists $::rse_macro_moves $name]} continue
+      dict set ::rse_macro_moves $name 1
+      set buffer_pin [lindex $path end]
+      set leaf [$buffer_pin getNet]
+      set leaves [rse_branch_leaves $gate]
+      if {$leaf ni $leaves} continue
+      set offset [expr {$arrival - [rse_arrival [$leaf getFirstOutput]]}]
+      lassign [[$buffer_pin getInst] getLocation] buffer_x buffer_y
+      set best $leaf
+      set best_arrival $arrival
+      foreach net $leaves {
+        if {[rse_drives_macro_buffer $net]} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        if {$distance > $::env(RSE_CLOCK_SINK_REACH)} continue
+        set expected [expr {[rse_arrival [$net getFirstOutput]] + $offset}]
+        if {abs($expected - $middle) < abs($best_arrival - $middle)} {
+          set best $net
+          set best_arrival $expected
+        }
+      }
+      if {$best eq $leaf} {
+        puts [format "branch: %s, %s stays on %s at %.1f ps" $gate_name $name [$leaf getName] $arrival]
+        continue
+      }
+      $buffer_pin disconnect
+      $buffer_pin connect $best
+      dict set moved $name 1
+      puts [format "branch: %s, %s from %s at %.1f ps to %s, expected %.1f ps" \
+        $gate_name $name [$leaf getName] $arrival [$best getName] $best_arrival]
+      incr changes
+    }
+
     # Gather the earliest and latest sink below each pin
     set below_low [dict create]
     set below_high [dict create]
@@ -317,7 +411,6 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
 
     # Take out delay buffers above late sinks, the lowest first
-    set moved [dict create]
     set removals {}
     foreach sink [lreverse $sinks] {
       lassign $sink name arrival path
@@ -379,7 +472,6 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       odb::dbNet_destroy $output_net
       incr changes
     }
-    set dbu [$block getDbUnitsPerMicron]
     foreach pin $pads {
       lassign [[$pin getInst] getLocation] x y
       rse_clock_buffer $pin pad_$pad_index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]

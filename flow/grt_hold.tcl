@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
+set ::rse_scan_hold_margin $::env(RSE_SCAN_HOLD_MARGIN)
 load_design 5_1_grt.odb 4_func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]

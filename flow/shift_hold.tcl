@@ -14,6 +14,7 @@
 source $::env(RSE_FLOW)/shift_views.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
+set ::rse_scan_hold_margin $::env(RSE_SCAN_HOLD_MARGIN)
 load_design 4_cts.odb 4_shift.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
