@@ -132,10 +132,13 @@ module rse_link_loss
   // count the units that may have been lost
   // An entry popped in a run is discarded. The fragment whose fault starts
   // a run was popped before, so each start adds a fragment. A buffer seen
-  // full is skipped whole, and a lane reset empties its buffer, so each
-  // adds a full buffer. A port with both lanes in reset also counts the
-  // fragments that could have been sent meanwhile.
-  logic [LANES-1:0] was_reset;
+  // full is skipped whole, so it adds a full buffer. A port whose two lanes
+  // are both in reset empties both buffers, which hold a full buffer of
+  // pairs, and also counts the fragments that could have been sent
+  // meanwhile. A lane in reset alone adds nothing, because the other entry
+  // of each pair that it loses is popped in the run or skipped as an
+  // overflow on the partner lane.
+  logic [PORTS-1:0] was_port_reset;
   logic [6:0]       units;
   logic [7:0]       total;
 
@@ -151,9 +154,12 @@ module rse_link_loss
       if (port_reset[p] && reset_tick) begin
         units = units + 7'd1;
       end
+      if (port_reset[p] && !was_port_reset[p]) begin
+        units = units + 7'(BUFFER_UNITS);
+      end
     end
     for (int l = 0; l < LANES; l++) begin
-      if (overflow[l] || (lane_rst[l] && !was_reset[l])) begin
+      if (overflow[l]) begin
         units = units + 7'(BUFFER_UNITS);
       end
     end
@@ -167,7 +173,7 @@ module rse_link_loss
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       was_aligned <= '0;
-      was_reset <= '0;
+      was_port_reset <= '0;
       running <= '0;
       drained <= '0;
       for (int p = 0; p < PORTS; p++) begin
@@ -176,7 +182,7 @@ module rse_link_loss
       generation <= '0;
     end else begin
       was_aligned <= aligned;
-      was_reset <= lane_rst;
+      was_port_reset <= port_reset;
       for (int p = 0; p < PORTS; p++) begin
         lead[p] <= lead_next[p];
       end
