@@ -7,6 +7,7 @@ module rse_link_loss
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst,
+  input  logic                   scan_en,
 
   // port bonding
   input  logic [PORTS-1:0]       aligned,
@@ -19,10 +20,16 @@ module rse_link_loss
   input  logic [PORTS-1:0]       head_valid,
   input  core_beat_t [PORTS-1:0] head_beat,
 
-  // reassembly holds no open record and has nothing in flight
-  input  logic                   clear,
+  output logic [6:0]             generation,
 
-  output logic [6:0]             generation
+  // reassembly flow accesses
+  input  logic                   open_next,
+  input  logic [7:0]             open_next_flow,
+  input  logic                   open,
+  input  logic [7:0]             open_flow,
+  input  logic [7:0]             read_flow,
+  output logic                   read_young,
+  output logic                   read_stale
 );
 
   // A unit is half a fragment of the minimum length: a fragment of 48 bytes
@@ -32,7 +39,10 @@ module rse_link_loss
   // A lane writes at most once in 7.01 core cycles, so a port with both
   // lanes in reset is given one unit every 7 cycles.
   localparam int RESET_CYCLES = 7;
-  localparam int LIMIT = 127;
+  // The count moves by at most 63 units a cycle, so that it crosses at
+  // most one multiple of 64 in a cycle and never in two cycles running.
+  localparam int STEP_LIMIT = 63;
+  localparam int WORDS = 16;
 
   // follow the discard run of each port
   // A run starts at a header that fails its check, at an abort beat, and
@@ -141,6 +151,11 @@ module rse_link_loss
   logic [PORTS-1:0] was_port_reset;
   logic [6:0]       units;
   logic [7:0]       total;
+  logic [6:0]       step;
+  logic [6:0]       backlog;
+  logic [6:0]       generation_next;
+  logic             crossing;
+  logic             crossing_q;
 
   always_comb begin
     units = '0;
@@ -165,10 +180,12 @@ module rse_link_loss
     end
   end
 
-  // The count saturates instead of wrapping, so a record that has seen a
-  // large loss stays stale. It restarts from 0 once no record is open and
-  // no access is in flight, because only open records compare against it.
-  assign total = {1'b0, generation} + {1'b0, units};
+  // The count wraps modulo 128. Units over the step limit wait for the next
+  // cycle, which needs overflows to meet the start of a port reset.
+  assign total = {1'b0, units} + {1'b0, backlog};
+  assign step = (total > 8'(STEP_LIMIT)) ? 7'(STEP_LIMIT) : total[6:0];
+  assign generation_next = generation + step;
+  assign crossing = generation_next[6] != generation[6];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -180,6 +197,8 @@ module rse_link_loss
         lead[p] <= '0;
       end
       generation <= '0;
+      backlog <= '0;
+      crossing_q <= 1'b0;
     end else begin
       was_aligned <= aligned;
       was_port_reset <= port_reset;
@@ -188,14 +207,64 @@ module rse_link_loss
       end
       running <= running_next;
       drained <= drained_next;
-      if (clear) begin
-        generation <= '0;
-      end else if (total > 8'(LIMIT)) begin
-        generation <= 7'(LIMIT);
-      end else begin
-        generation <= total[6:0];
-      end
+      generation <= generation_next;
+      backlog <= 7'(total - {1'b0, step});
+      crossing_q <= crossing;
     end
   end
+
+  // age the flows against the count
+  // Each flow has two bits: young, opened since the count last crossed a
+  // multiple of 64, and stale, crossed twice since it opened. A crossing is
+  // applied one cycle after the count moves, because a word's gate opens
+  // one cycle after its wake, so readers see it through crossing_q.
+  // Reassembly opens a flow in the write stage of the fresh start that
+  // stores the count in its record. A crossing in that cycle came after the
+  // count was taken, so the flow is not young then.
+  logic [WORDS-1:0][15:0] young;
+  logic [WORDS-1:0][15:0] stale;
+  logic [15:0]            open_mask;
+
+  assign open_mask = open ? (16'(1) << open_flow[3:0]) : 16'd0;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    logic        wake;
+    logic        own;
+    logic [15:0] young_next;
+    logic [15:0] stale_next;
+
+    assign wake = crossing || (open_next && (open_next_flow[7:4] == 4'(w)));
+    assign own = (open_flow[7:4] == 4'(w));
+
+    always_comb begin
+      young_next = young[w] & {16{!crossing_q}};
+      stale_next = stale[w] | ({16{crossing_q}} & ~young[w]);
+      if (own) begin
+        young_next = (young_next & ~open_mask) | (open_mask & {16{!crossing_q}});
+        stale_next = stale_next & ~open_mask;
+      end
+    end
+
+    rse_gated_reg #(
+      .WIDTH (32)
+    ) u_word (
+      .clk     (core_clk),
+      .rst     (1'b0),
+      .scan_en (scan_en),
+      .wake    (wake),
+      .load    (1'b1),
+      .d       ({stale_next, young_next}),
+      .q       ({stale[w], young[w]})
+    );
+  end
+
+  // read the bits of an issued access with a pending crossing applied
+  logic read_young_raw;
+  logic read_stale_raw;
+
+  assign read_young_raw = young[read_flow[7:4]][read_flow[3:0]];
+  assign read_stale_raw = stale[read_flow[7:4]][read_flow[3:0]];
+  assign read_young = read_young_raw && !crossing_q;
+  assign read_stale = read_stale_raw || (crossing_q && !read_young_raw);
 
 endmodule

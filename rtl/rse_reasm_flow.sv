@@ -17,6 +17,13 @@ module rse_reasm_flow
   input  logic [5:0]       fresh_slot,
   input  logic             fresh_lost,
   input  logic [6:0]       generation,
+  output logic             open_next,
+  output logic [7:0]       open_next_flow,
+  output logic             open,
+  output logic [7:0]       open_flow,
+  output logic [7:0]       read_flow,
+  input  logic             read_young,
+  input  logic             read_stale,
   output logic [5:0]       issue_slot,
   input  logic [7:0]       issue_tag_flow,
   input  logic [3:0]       issue_tag_seq,
@@ -98,11 +105,15 @@ module rse_reasm_flow
   logic        update_fresh;
   logic        update_lost;
   logic        update_forward;
+  logic        update_young;
+  logic        update_stale;
+  logic        update_epoch;
   logic [7:0]  update_length;
   logic [3:0]  update_beats;
 
   logic        write_valid;
   logic [7:0]  write_flow;
+  logic        write_open;
   logic [31:0] write_low;
   logic [31:0] write_high;
   flow_record_t write_data;
@@ -301,6 +312,9 @@ module rse_reasm_flow
     update_fresh <= pick_fresh;
     update_lost <= pick_lost;
     update_forward <= update_valid && (update_flow == issue_flow);
+    update_young <= read_young;
+    update_stale <= read_stale;
+    update_epoch <= generation[6];
     update_length <= desc_rdata[7:0];
     update_beats <= desc_rdata[11:8];
   end
@@ -316,6 +330,19 @@ module rse_reasm_flow
 
   assign record = update_forward ? write_data : flow_record_t'(flow_rdata);
 
+  // read the age bits of the flow at the issue
+  // The bits were read one cycle early. A crossing of the count since then
+  // makes a flow that was not young stale. A record forwarded from the
+  // access ahead, which has just opened it, is not stale, although the bits
+  // show that open only from the next cycle.
+  logic link_crossed;
+  logic link_stale;
+  logic opened;
+
+  assign read_flow = issue_flow;
+  assign link_crossed = generation[6] != update_epoch;
+  assign link_stale = !(update_forward && open) && (update_stale || (link_crossed && !update_young));
+
   rse_reasm_update u_update (
     .kind           (update_kind),
     .seq            (update_seq),
@@ -325,6 +352,7 @@ module rse_reasm_flow
     .fresh          (update_fresh),
     .lost           (update_lost),
     .generation     (generation),
+    .link_stale     (link_stale),
     .now            (now),
     .expired_mask   (expired_mask),
     .record         (record),
@@ -383,10 +411,20 @@ module rse_reasm_flow
     end
   end
 
+  // A fresh start that finds the record idle or not synced stores the count
+  // in it, and opens the age bits of its flow one cycle later.
+  assign opened = (update_kind == KIND_START) && update_fresh && !open_before;
+
   always_ff @(posedge write_clk[0]) begin
     write_flow <= update_flow;
+    write_open <= opened;
     write_low <= next_record[31:0];
   end
+
+  assign open_next = update_valid && (update_kind == KIND_START) && update_fresh;
+  assign open_next_flow = update_flow;
+  assign open = write_valid && write_open;
+  assign open_flow = write_flow;
 
   always_ff @(posedge write_clk[1]) begin
     write_high <= next_record[63:32];

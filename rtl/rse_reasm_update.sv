@@ -11,6 +11,7 @@ module rse_reasm_update
   input  logic         fresh,
   input  logic         lost,
   input  logic [6:0]   generation,
+  input  logic         link_stale,
   input  logic [3:0]   now,
   input  logic [15:0]  expired_mask,
   input  flow_record_t record,
@@ -104,9 +105,11 @@ module rse_reasm_update
   // frames past the newest (n below 0 behind it) needs the 15 + n frames
   // between the newest and its own frame 16 on, that is 26 + 2n units with
   // two frames to spare for the skew between the ports. A start 8 to 15
-  // frames ahead needs the 7 frames after the newest, 10 units.
+  // frames ahead needs the 7 frames after the newest, 10 units. The count
+  // wraps, and a record that has seen it cross two multiples of 64 is stale,
+  // with a loss over every limit.
   assign newest_distance = seq - record.newest;
-  assign link_units = (generation == 7'h7f) ? 7'h7f : generation - record.generation;
+  assign link_units = link_stale ? 7'h7f : generation - record.generation;
   assign link_limit = far ? 7'(LINK_FAR_UNITS) : 7'(LINK_RUN_UNITS) + {{2{newest_distance[3]}}, newest_distance, 1'b0};
   assign link_open = fresh && pending_before && (link_units >= link_limit);
 

@@ -384,26 +384,37 @@ module rse_top
   logic [6:0] link_generation;
   logic frames_open;
   logic reasm_busy;
-  logic link_clear;
-
-  assign link_clear = !frames_open && !reasm_busy;
+  logic link_open_next;
+  logic [7:0] link_open_next_flow;
+  logic link_open;
+  logic [7:0] link_open_flow;
+  logic [7:0] link_read_flow;
+  logic link_read_young;
+  logic link_read_stale;
 
   rse_link_loss #(
     .EB_DEPTH (EB_DEPTH)
   ) u_link_loss (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .aligned     (port_aligned),
-    .bad_header  (ev_bad_header),
-    .abort       (ev_abort),
-    .bond_enable (branch_enable[BRANCH_BOND1:BRANCH_BOND0]),
-    .rd_pop      (rd_pop),
-    .overflow    (ev_overflow),
-    .lane_rst    (lane_core_rst),
-    .head_valid  (head_valid),
-    .head_beat   (head_beat),
-    .clear       (link_clear),
-    .generation  (link_generation)
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .aligned        (port_aligned),
+    .bad_header     (ev_bad_header),
+    .abort          (ev_abort),
+    .bond_enable    (branch_enable[BRANCH_BOND1:BRANCH_BOND0]),
+    .rd_pop         (rd_pop),
+    .overflow       (ev_overflow),
+    .lane_rst       (lane_core_rst),
+    .head_valid     (head_valid),
+    .head_beat      (head_beat),
+    .generation     (link_generation),
+    .open_next      (link_open_next),
+    .open_next_flow (link_open_next_flow),
+    .open           (link_open),
+    .open_flow      (link_open_flow),
+    .read_flow      (link_read_flow),
+    .read_young     (link_read_young),
+    .read_stale     (link_read_stale)
   );
 
   // parse, hash and ring lookup
@@ -488,28 +499,35 @@ module rse_top
   logic out_busy;
 
   rse_reasm u_reasm (
-    .core_clk   (branch_clk[BRANCH_REASM]),
-    .core_rst   (core_rst),
-    .scan_en    (scan_en),
-    .enable     (ctrl_enable),
-    .age_limit  (age_limit),
-    .generation (link_generation),
-    .ready      (core_ready),
-    .in_beat    (core_beat),
-    .ring_valid (ring_valid),
-    .ring       (ring),
-    .wr_valid   (wr_valid),
-    .wr_slot    (wr_slot),
-    .wr_beat    (wr_beat),
-    .wr_data    (wr_data),
-    .rel_valid  (rel_valid),
-    .rel_ready  (rel_ready),
-    .rel_desc   (rel_desc),
-    .free_valid (free_valid),
-    .free_slot  (free_slot),
-    .events     (reasm_events),
-    .frames_open (frames_open),
-    .busy       (reasm_busy)
+    .core_clk       (branch_clk[BRANCH_REASM]),
+    .core_rst       (core_rst),
+    .scan_en        (scan_en),
+    .enable         (ctrl_enable),
+    .age_limit      (age_limit),
+    .generation     (link_generation),
+    .open_next      (link_open_next),
+    .open_next_flow (link_open_next_flow),
+    .open           (link_open),
+    .open_flow      (link_open_flow),
+    .read_flow      (link_read_flow),
+    .read_young     (link_read_young),
+    .read_stale     (link_read_stale),
+    .ready          (core_ready),
+    .in_beat        (core_beat),
+    .ring_valid     (ring_valid),
+    .ring           (ring),
+    .wr_valid       (wr_valid),
+    .wr_slot        (wr_slot),
+    .wr_beat        (wr_beat),
+    .wr_data        (wr_data),
+    .rel_valid      (rel_valid),
+    .rel_ready      (rel_ready),
+    .rel_desc       (rel_desc),
+    .free_valid     (free_valid),
+    .free_slot      (free_slot),
+    .events         (reasm_events),
+    .frames_open    (frames_open),
+    .busy           (reasm_busy)
   );
 
   rse_banks u_banks (
