@@ -387,7 +387,7 @@ KEY9 and the 256 TABLE words, and set ``CTRL.ENABLE``.
 Scan
 ----
 
-The block has 28 scan chains, each inside one clock domain, so no chain needs
+The block has 29 scan chains, each inside one clock domain, so no chain needs
 a lockup latch. The reset synchronizers are in none of them.
 
 .. list-table::
@@ -405,8 +405,8 @@ a lockup latch. The reset synchronizers are in none of them.
      - 1
      - ``scan_in[8]``
    * - ``core_clk``
-     - 19
-     - ``scan_in[27:9]``
+     - 20
+     - ``scan_in[28:9]``
 
 ``scan_out[K]`` closes chain K. For shift, set ``scan_mode`` and ``scan_en``
 high and run all five clock pins at 100 MHz.

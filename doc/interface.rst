@@ -238,11 +238,11 @@ Scan
      - feeds cfg_clk from core_clk, 0 in func
    * - ``scan_in``
      - in
-     - 28
+     - 29
      - chain inputs
    * - ``scan_out``
      - out
-     - 28
+     - 29
      - chain outputs, tied low in the RTL and stitched after placement
 
 Scan ports are timed at 40% of their chain's clock period in both modes. In

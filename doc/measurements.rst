@@ -350,7 +350,7 @@ its bit of ``scan_in`` and ``scan_out`` and DOMAIN is one of ``core_clk``,
 chain's flops one per line, from the one next to ``scan_in`` to the one next
 to ``scan_out``. A name is the instance as the netlist spells it, without the
 backslash and trailing space of an escaped identifier, with ``/`` between
-hierarchy levels. Every index below ``SCAN_CHAINS`` (28) appears once, no
+hierarchy levels. Every index below ``SCAN_CHAINS`` (29) appears once, no
 chain is empty, and no flop appears twice::
 
     # written after stitching

@@ -1136,7 +1136,7 @@ through ``u_bypass``, and ``scan_en`` opens all clock gates through the test
 input of the gate wrapper. In func both are held at 0.
 
 ASAP7 scan flops have no asynchronous reset, which is why all registers but
-the reset synchronizers use a synchronous one. There are 28 chains
+the reset synchronizers use a synchronous one. There are 29 chains
 (``SCAN_CHAINS``), about one for every 600 flops, rounded up within each
 domain. No chain mixes clock domains, so no lockup latch is needed. The scan
 ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched

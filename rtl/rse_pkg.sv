@@ -14,7 +14,7 @@ package rse_pkg;
   localparam int KEY_BITS = 320;
   localparam int TUPLE_BITS = 288;
   localparam int AXIL_ADDR_BITS = 12;
-  localparam int SCAN_CHAINS = 28;
+  localparam int SCAN_CHAINS = 29;
 
   // elastic buffer depth, 6 to 12
 `ifdef RSE_EB_DEPTH
