@@ -21,6 +21,10 @@ port                                      dir    use
 ``enable``                                in     CTRL.ENABLE, headers are discarded without a count while low
 ``age_limit[15:0]``                       in     AGE_LIMIT (see Ageing), 0 turns ageing off
 ``generation[6:0]``                       in     link loss count from ``u_link_loss`` (see Start access)
+``open_next``, ``open_next_flow[7:0]``    out    fresh start in the update stage, and its flow
+``open``, ``open_flow[7:0]``              out    one cycle later, that start stored the count
+``read_flow[7:0]``                        out    flow of the access at the issue
+``read_young``, ``read_stale``            in     age bits of ``read_flow`` from ``u_link_loss``
 ``ready``                                 out    low during core reset and the flow clear that follows it
 ``in_beat``                               in     core stream beat (``core_beat_t``)
 ``ring_valid``, ``ring[5:0]``             in     ring lookup result, one for every index-0 header, in order
@@ -33,8 +37,9 @@ port                                      dir    use
 ========================================  =====  ==============================================================
 
 Every output is driven from a register except ``wr_*``, which follow the
-stream beat through the port's write context, and ``rel_desc``, which is the
-head of the release queue.
+stream beat through the port's write context, ``rel_desc``, which is the
+head of the release queue, and ``read_flow``, which is the flow that the
+issue reads from the flow RAM.
 
 Slot life
 ---------
@@ -221,7 +226,7 @@ event                                                         units
 a pop in a run that leaves its lane level or ahead            1
 the start of a run                                            2
 an overflow of a lane's buffer                                ``EB_DEPTH``
-the start of a lane reset                                     ``EB_DEPTH``
+the start of a reset of both lanes of a port                  ``EB_DEPTH``
 every 7 cycles while both lanes of a port are in reset        1
 ============================================================  ============
 
@@ -231,17 +236,28 @@ two lanes' pops (a pop on both lanes at once counts one unit). The lead of
 one lane over the other saturates at 15 entries, which can only count more.
 A lane writes at most one entry in 7.01 core cycles, so the last row counts
 at least the fragments that the sender could have sent during the reset.
-While only one lane of a port is in reset, the other lane's entries are
-popped in the run or skipped as overflows, and so are counted by the rows
-above. The count saturates at 127. It returns to 0 when no record is open
-and reassembly has no access in flight, because only open records compare
-against it.
+A reset of one lane alone adds nothing, because every pair that the reset
+lane loses has its other entry popped in the run or skipped as an overflow
+on the other lane, and so is counted by the rows above.
+
+The count wraps modulo 128 and is never cleared. It moves by at most 63
+units in a cycle, and units beyond that are added in the next cycle. A cycle
+can give more than 63 units only at an ``EB_DEPTH`` of 10 or more, when
+overflows meet the start of a reset of both lanes of a port.
 
 A fresh start that finds the record idle or not synced stores the count in
-the record's generation field. The *link loss* of an open record is the
-count less that field, or 127 while the count is saturated. A fresh start of
-an open record is dropped and sets overrun when the link loss has reached
-the start's limit:
+the record's generation field. Each of the 256 flows has two age bits in
+flops, young and stale. The store makes its flow young and not stale, and
+the flow stays young until the count crosses a multiple of 64 after the
+value stored. Each crossing makes every flow that is not young stale. The
+*link loss* of an open record is 127 when its flow is stale, and otherwise
+the count less the generation field, modulo 128. A record that is not stale
+has seen at most one crossing since the store, so its loss is below 128 and
+is read exactly. A stale record has seen two, so its loss is more than 64
+units, above every limit. An update sees the age bits and the count of its
+own cycle, with the store of the access ahead of it. A fresh start of an
+open record is dropped and sets overrun when the link loss has
+reached the start's limit:
 
 ==========================================  ================
 fresh start                                 limit (units)
@@ -402,9 +418,12 @@ only by a header for that slot. The status fields of every four slots share
 a gate opened by any event for them, and by every release or ageing access,
 whose search can touch any slot. The lost flags are written a word of 16
 at a time. Each word has a gate, opened by a header of one of its flows.
-The link loss monitor has 22 flops on the root clock, because a port can
-discard while the reassembly branch is stopped. The pipeline registers, the
-release and ring queues and the time base have their own gates. On an idle link
+The link loss monitor is on the root clock, because a port can discard
+while the reassembly branch is stopped. Its age bits are written 16 flows
+at a time, through one gate for each word, which a crossing of the count
+opens for every word and a fresh start in the update stage for its own.
+The pipeline registers, the release and ring queues and the time base have
+their own gates. On an idle link
 every gate of the unit is closed. In the synthesized unit 2,734 of 3,012
 flops (90.8%) are gated by its own gates.
 
@@ -425,10 +444,6 @@ When a flow runs more than seven frames ahead while it is open, or loses a
 fragment at admission while it is open, its fresh starts are dropped until
 its frames parked before have gone out or been abandoned. So are those of an
 open flow after a fresh start that finds its link loss at the start's limit.
-The link loss count saturates at 127 units, and then every open record is
-at the limit of every start until reassembly holds no open record, so
-under sustained traffic with no idle moment a long series of link faults
-costs each open flow a frame at its next late or out-of-order fragment.
 The link loss limits hold only while the skew between the ports lets a port
 discard at most two fragments of a flow before the fresh start that opened
 its record. An idle flow drops the starts of frames 8 to 15 ahead as duplicates, so after losing 8 to
