@@ -99,8 +99,10 @@ Runs
      - Sync header errors, unknown ordered sets, bad headers, markers inside
        and beside fragments, lone markers, an overflow of each lane, lost
        fragments, the sequence window (see Sequence window), slot exhaustion
-       and ENABLE low. Part ``links`` leaves out the reassembly cases, and
-       part ``markers`` adds the one-lane faults (see One-lane faults).
+       and ENABLE low. Part ``links`` leaves out the reassembly cases but
+       for the flows that lose nothing while the ports discard (see Sequence
+       window), and runs also at ``EB_DEPTH`` = 12. Part ``markers`` adds
+       the one-lane faults (see One-lane faults).
      - 60 us
    * - ``resets``
      - Each reset alone, during traffic and during accesses, every reset
@@ -407,6 +409,23 @@ next frame must leave within 600 core cycles. The cases after them are:
   must be dropped, and frame 1 must end in an error record once ageing is
   on again.
 
+Between the overflows and the case of flow 77, the run waits for ageing to
+close every record and then sends flows that lose nothing while the ports
+discard. Part ``links`` runs them too, so they also run at ``EB_DEPTH`` 12.
+
+* At an AGE_LIMIT of 64, flow A holds frame 1 open on port 0 after its
+  fragment 1 fails its header check, and port 1 then discards 16 fragments
+  of 224 to 240 bytes of other flows to bad headers, each followed by an
+  IDLE pair and a MARKER pair. While A is still open, new flow B sends
+  frames of one, three and two fragments in order on port 0, and new flow C
+  sends frame 0 and fragment 0 of frame 1 on port 1, frame 2 on port 0,
+  where it parks, and fragment 1 of frame 1 on port 1. Nothing was lost
+  since B and C opened, so all ten of their fragments must come out within
+  1,000 core cycles. The last fragment of A's frame then follows and must be
+  dropped, because the loss since A opened could hold a run past the
+  window, and the frame must end in an error record once AGE_LIMIT is back
+  at 2. The case runs again with three discarded fragments.
+
 The ``config`` run holds frame 1 open on four flows of port 0 at an
 AGE_LIMIT of 16, with frame 2 parked on two of them. It then writes ENABLE
 to 0, reads a TABLE word and writes ENABLE to 1 while no fragment arrives.
@@ -707,6 +726,12 @@ flag only for the flow of each header discarded while ENABLE was low passed
 the toggle. All three pass since the link loss count and the per-flow lost
 flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
 
+The cases of flows that lose nothing while the ports discard fail on the RTL
+of ba39def, in the ``errors`` run at ``EB_DEPTH`` 6 and in its part ``links``
+at 12, and they stay in the bench as misses. After 16 discarded fragments
+only frame 0 and fragment 0 of frame 1 of B, and the same of C, come out at
+either depth. With three, all ten come out.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -757,6 +782,11 @@ flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
      - ``fragment 108 (flow 65 frame 2 index 0 length 48 port 0) not out 400
        cycles after the last was sent, with nothing lost in the ENABLE
        toggle``, and the same for the other 13 fragments of the four flows.
+   * - Flows opened after 16 discarded fragments
+     - ``fragment 522 (flow 57 frame 1 index 1 length 96 port 0) not out
+       1000 cycles after it was sent, with nothing of its flow lost and 16
+       fragments discarded on port 1 before it opened``, at ``EB_DEPTH`` 12,
+       and the same for the other five fragments and at 6.
    * - Accesses across a core reset
      - ``access to 00c whose core side finished before a core reset answered
        293.1 ns after the third core_clk edge``, and the same for a counter

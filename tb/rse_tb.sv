@@ -2051,6 +2051,152 @@ module rse_tb;
     write_age(2);
   endtask
 
+  // a frame of count fragments of 48 to 96 bytes, all but the last a multiple of 16
+  function automatic rse_frame short_frame(int flow, int count);
+    layout_t layout;
+    int lengths[$];
+    layout = traffic::random_layout(MIN_LENGTH);
+    traffic::random_lengths(count, traffic::header_bytes(layout), MIN_LENGTH, 96, lengths);
+    return traffic::frame_of(flow, layout, lengths);
+  endfunction
+
+  // Flow A holds frame 1 open on a fragment lost on the link while port 1 discards long
+  // fragments of other flows in the same way. Flows B and C open after that and lose
+  // nothing, so every fragment of theirs must come out however much the ports discarded
+  // before. The last fragment of A then follows, and the loss since A opened could hold a
+  // run past the window, so it must be dropped. The case runs with sixteen discarded
+  // fragments, over 200 units, and with three. They are frames of the fourth flow.
+  task automatic saturated_loss_case(int faults, int flows[4]);
+    rse_frame held[$];
+    rse_frame ordered[$];
+    rse_frame parked[$];
+    rse_frame other;
+    rse_fragment pending[$];
+    int lengths[$];
+    int failures;
+    int waited;
+    int out_count;
+    bit all_out;
+    realtime t_open;
+    write_age(64);
+    failures = model::failures;
+
+    // build frames 0 and 1 of A, 0 to 2 of B and 0 to 2 of C
+    held.push_back(single_frame(flows[0], MIN_LENGTH));
+    lengths = '{MIN_LENGTH, MIN_LENGTH, MIN_LENGTH};
+    held.push_back(traffic::frame_of(flows[0], traffic::random_layout(MIN_LENGTH), lengths));
+    ordered.push_back(short_frame(flows[1], 1));
+    ordered.push_back(short_frame(flows[1], 3));
+    ordered.push_back(short_frame(flows[1], 2));
+    parked.push_back(short_frame(flows[2], 1));
+    parked.push_back(short_frame(flows[2], 2));
+    parked.push_back(short_frame(flows[2], 1));
+
+    // open frame 1 of A and lose its fragment 1 on the link
+    send_fragment(held[0].frags[0], 0);
+    wait_out(held[0].frags[0], 2000);
+    send_fragment(held[1].frags[0], 0);
+    wait_out(held[1].frags[0], 2000);
+    t_open = $realtime;
+    send_bad_header(held[1].frags[1], 0);
+    port0.send_idle(1);
+    port_marker(0);
+    needs_marker[0] = 1'b0;
+
+    // discard long fragments of another flow on port 1, each up to its marker pair
+    for (int i = 0; i < faults; i++) begin
+      other = single_frame(flows[3], traffic::range(224, 240));
+      send_bad_header(other.frags[0], 1);
+      port1.send_idle(1);
+      port_marker(1);
+      needs_marker[1] = 1'b0;
+    end
+    model::retire(flows[3]);
+    wait_port_quiet(0);
+    wait_port_quiet(1);
+
+    // send B in order on port 0
+    foreach (ordered[k]) begin
+      foreach (ordered[k].frags[i]) begin
+        send_fragment(ordered[k].frags[i], 0);
+        pending.push_back(ordered[k].frags[i]);
+      end
+    end
+    wait_port_quiet(0);
+
+    // send C over both ports, with frame 2 parked ahead of fragment 1 of frame 1
+    send_fragment(parked[0].frags[0], 1);
+    send_fragment(parked[1].frags[0], 1);
+    wait_out(parked[1].frags[0], 2000);
+    send_fragment(parked[2].frags[0], 0);
+    wait_port_quiet(0);
+    core_cycles(50);
+    send_fragment(parked[1].frags[1], 1);
+    pending.push_back(parked[0].frags[0]);
+    pending.push_back(parked[1].frags[0]);
+    pending.push_back(parked[2].frags[0]);
+    pending.push_back(parked[1].frags[1]);
+    wait_port_quiet(1);
+    note($sformatf("flow %0d: frame %0d open without fragment 1, %0d fragments of other flows discarded on port 1, flows %0d and %0d sent",
+                   held[0].flow, held[1].seq, faults, ordered[0].flow, parked[0].flow));
+
+    // wait for every fragment of B and C
+    waited = 0;
+    all_out = 1'b0;
+    while (!all_out && waited < 1000) begin
+      core_cycles(8);
+      waited += 8;
+      all_out = 1'b1;
+      foreach (pending[i]) begin
+        all_out &= pending[i].out;
+      end
+    end
+    out_count = 0;
+    foreach (pending[i]) begin
+      if (pending[i].out) begin
+        out_count++;
+      end else begin
+        model::fail($sformatf("%0s not out %0d cycles after it was sent, with nothing of its flow lost and %0d fragments discarded on port 1 before it opened",
+                       model::describe(pending[i]), waited, faults));
+      end
+    end
+    if (sink.error_end[held[0].flow] >= t_open) begin
+      model::fail($sformatf("flow %0d: frame %0d closed before flows %0d and %0d were checked",
+                     held[0].flow, held[1].seq, ordered[0].flow, parked[0].flow));
+    end
+    note($sformatf("flows %0d and %0d: %0d of 10 fragments out within %0d cycles, with flow %0d open after %0d discards",
+                   ordered[0].flow, parked[0].flow, out_count, waited, held[0].flow, faults));
+
+    // send the last fragment of A, which must be dropped
+    send_in_window(held[1].frags[2], 0);
+    if (held[1].frags[2].fate != FATE_LOST) begin
+      model::fail($sformatf("%0s is not a run past the window to the model after %0d discards",
+                     model::describe(held[1].frags[2]), faults));
+    end
+
+    // leave B and C to the block once the case has failed, and close frame 1 of A by ageing
+    if (model::failures == failures) begin
+      model::retire(ordered[0].flow);
+      model::retire(parked[0].flow);
+    end else begin
+      leave_open(ordered[0].flow, 6);
+      leave_open(parked[0].flow, 4);
+    end
+    write_age(2);
+    waited = 0;
+    while (sink.error_end[held[0].flow] < t_open && waited < 6000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    if (sink.error_end[held[0].flow] < t_open) begin
+      model::fail($sformatf("flow %0d: no error record for frame %0d", held[0].flow, held[1].seq));
+    end
+    model::retire(held[0].flow);
+    if (model::failures != failures) begin
+      wait_ageing();
+    end
+  endtask
+
   // Four flows hold frame 1 open after its fragment 0, and two of them have frame 2 parked,
   // while ENABLE goes low and high again with no fragment on either port. Nothing of these
   // flows was discarded, so fragment 1 of frame 1 and the two frames after it come out at
@@ -3496,6 +3642,13 @@ module rse_tb;
     #300.0;
     traffic_off();
     drain(6000);
+
+    // lose nothing of a flow while the ports discard, from a settled link loss count
+    if (part_name != "markers") begin
+      wait_ageing();
+      saturated_loss_case(3, '{52, 53, 54, 55});
+      saturated_loss_case(16, '{56, 57, 58, 59});
+    end
 
     // lose fragments, send a duplicate and run out of slots
     if (part_name == "") begin
