@@ -179,7 +179,8 @@ rate through a core reset. The outcome of each reset is that of
      - ``resets``: ``lane`` (each lane during a header burst and in its
        payload), ``core`` (three resets into a 16-beat fragment), ``cfg``
        (traffic on both ports through the reset) and ``random`` (each pin
-       alone)
+       alone). ``errors``: lanes 3 and 0 with a flow open over both ports
+       (see Sequence window).
      - The fragment in progress is aborted and counted in ABORT_Pp, the
        other port goes on, every fragment sent after the realigning marker
        is delivered unless the link loss count may refuse it (see Sequence
@@ -413,6 +414,18 @@ Between the overflows and the case of flow 77, the run waits for ageing to
 close every record and then sends flows that lose nothing while the ports
 discard. Part ``links`` runs them too, so they also run at ``EB_DEPTH`` 12.
 
+* At an AGE_LIMIT of 16, a flow has fragments 0 to 2 of frame 1 out over
+  both ports and frame 2 parked on port 1, while lane 3 alone is held in
+  reset for 50 ns from the first symbol of a 192-byte fragment that follows
+  a 240-byte one on port 1, with two 240-byte fragments on port 0. Once
+  port 1 has realigned on a MARKER pair, fragment 3 of frame 1, a start one
+  frame behind the newest, and the rest of frames 1 to 3 must come out
+  within 2,000 core cycles over both ports, with no error record. The port
+  loses only what lane 2 pops while it searches, well below the limit of 24
+  units of that start.
+* The same with lane 0 reset in a 240-byte fragment on port 0 and no frame
+  parked, so that fragment 3 is a start at the newest frame, with a limit
+  of 26 units.
 * At an AGE_LIMIT of 64, flow A holds frame 1 open on port 0 after its
   fragment 1 fails its header check, and port 1 then discards 16 fragments
   of 224 to 240 bytes of other flows to bad headers, each followed by an
@@ -730,7 +743,9 @@ The cases of flows that lose nothing while the ports discard fail on the RTL
 of ba39def, in the ``errors`` run at ``EB_DEPTH`` 6 and in its part ``links``
 at 12, and they stay in the bench as misses. After 16 discarded fragments
 only frame 0 and fragment 0 of frame 1 of B, and the same of C, come out at
-either depth. With three, all ten come out.
+either depth. With three, all ten come out. After the reset of lane 3 or of
+lane 0 alone, fragment 3 and every later fragment of the flow are dropped
+at ``EB_DEPTH`` 12. At 6 both lane reset cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -782,8 +797,16 @@ either depth. With three, all ten come out.
      - ``fragment 108 (flow 65 frame 2 index 0 length 48 port 0) not out 400
        cycles after the last was sent, with nothing lost in the ENABLE
        toggle``, and the same for the other 13 fragments of the four flows.
+   * - Lane 3 reset alone with frame 2 parked, depth 12
+     - ``fragment 503 (flow 44 frame 1 index 3 length 64 port 1) not out
+       2000 cycles after it was sent, after a reset of lane 3 alone``, and
+       the same for the other five fragments.
+   * - Lane 0 reset alone, depth 12
+     - ``fragment 517 (flow 48 frame 1 index 3 length 96 port 0) not out
+       2000 cycles after it was sent, after a reset of lane 0 alone``, and
+       the same for the other five fragments.
    * - Flows opened after 16 discarded fragments
-     - ``fragment 522 (flow 57 frame 1 index 1 length 96 port 0) not out
+     - ``fragment 550 (flow 57 frame 1 index 1 length 80 port 0) not out
        1000 cycles after it was sent, with nothing of its flow lost and 16
        fragments discarded on port 1 before it opened``, at ``EB_DEPTH`` 12,
        and the same for the other five fragments and at 6.

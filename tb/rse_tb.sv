@@ -2197,6 +2197,135 @@ module rse_tb;
     end
   endtask
 
+  // Flow X holds frame 1 open over both ports, with frame 2 parked when ahead is set, while
+  // one lane alone is reset for the minimum length in traffic on both ports. The port then
+  // loses what its other lane pops until the next marker pair, well below the limit of X's
+  // next start. Fragment 3 of frame 1 and the frames after it must come out in order.
+  // The first flow is X, the next two send on the port of the lane and the last beside it.
+  task automatic lane_reset_loss_case(int lane, bit ahead, int length, int flows[4]);
+    rse_frame frames[$];
+    rse_frame fr;
+    rse_fragment queued[$];
+    rse_fragment pending[$];
+    rse_fragment next_start;
+    rse_fragment interrupted;
+    int port;
+    int other;
+    int flow;
+    int failures;
+    int waited;
+    int out_count;
+    bit all_out;
+    realtime t_open;
+    realtime t_assert;
+    port = lane / 2;
+    other = 1 - port;
+    write_age(16);
+    failures = model::failures;
+    flow = flows[0];
+
+    // build frame 0, frame 1 of five fragments and frames 2 and 3 of two
+    frames.push_back(single_frame(flow, MIN_LENGTH));
+    frames.push_back(short_frame(flow, 5));
+    frames.push_back(short_frame(flow, 2));
+    frames.push_back(short_frame(flow, 2));
+
+    // deliver frame 0 and fragments 0 to 2 of frame 1 over both ports
+    send_fragment(frames[0].frags[0], other);
+    wait_out(frames[0].frags[0], 2000);
+    for (int i = 0; i < 3; i++) begin
+      send_fragment(frames[1].frags[i], (i == 1) ? port : other);
+    end
+    wait_out(frames[1].frags[2], 2000);
+    t_open = $realtime;
+    if (ahead) begin
+      send_fragment(frames[2].frags[0], port);
+      pending.push_back(frames[2].frags[0]);
+    end
+    wait_port_quiet(port);
+    core_cycles(200);
+
+    // keep both ports busy and reset the lane in the second fragment on its port
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(flows[1 + i], (i == 0) ? MAX_LENGTH : length);
+      send_fragment(fr.frags[0], port);
+      queued.push_back(fr.frags[0]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(flows[3], MAX_LENGTH);
+      send_fragment(fr.frags[0], other);
+      queued.push_back(fr.frags[0]);
+    end
+    interrupted = queued[1];
+    wait (interrupted.sent_first);
+    t_assert = $realtime;
+    reset_pulse(1'b0, 1'b0, LANES'(1 << lane), MIN_RESET_NS);
+
+    // realign the port, and leave what met the reset uncertain
+    wait_port_quiet(port);
+    relink(1 << port);
+    void'(model::widen(port, t_assert - 150.0, $realtime, "lane reset"));
+    model::expect_event(EV_ABORT_P0 + port, 0, 1);
+    foreach (queued[i]) begin
+      model::retire(queued[i].frame.flow);
+    end
+
+    note($sformatf("flow %0d: lane %0d reset for %0.0f ns in traffic with frame %0d open%0s, port %0d realigned",
+                   flow, lane, MIN_RESET_NS, frames[1].seq,
+                   ahead ? $sformatf(" and frame %0d parked", frames[2].seq) : "", port));
+
+    // Send fragment 3 of frame 1 and the rest over both ports, each once the one before has
+    // started, so that no start is made further behind the newest frame than fragment 3.
+    for (int k = 1; k < frames.size(); k++) begin
+      foreach (frames[k].frags[i]) begin
+        if ((k == 1 && i < 3) || (ahead && k == 2 && i == 0)) begin
+          continue;
+        end
+        next_start = frames[k].frags[i];
+        send_fragment(next_start, (i == 0 || i == 3) ? port : other);
+        pending.push_back(next_start);
+        wait (next_start.sent_last);
+        core_cycles(30);
+      end
+    end
+
+    // wait for fragment 3 and everything after it
+    waited = 0;
+    all_out = 1'b0;
+    while (!all_out && waited < 2000) begin
+      core_cycles(8);
+      waited += 8;
+      all_out = 1'b1;
+      foreach (pending[i]) begin
+        all_out &= pending[i].out;
+      end
+    end
+    out_count = 0;
+    foreach (pending[i]) begin
+      if (pending[i].out) begin
+        out_count++;
+      end else begin
+        model::fail($sformatf("%0s not out %0d cycles after it was sent, after a reset of lane %0d alone",
+                       model::describe(pending[i]), waited, lane));
+      end
+    end
+    if (sink.error_end[flow] >= t_open) begin
+      model::fail($sformatf("flow %0d: error record after a reset of lane %0d alone", flow, lane));
+    end
+    note($sformatf("flow %0d: %0d of %0d fragments out within %0d cycles of the realignment",
+                   flow, out_count, pending.size(), waited));
+
+    // leave the flow to the block once the case has failed
+    if (model::failures == failures) begin
+      model::retire(flow);
+      write_age(2);
+    end else begin
+      leave_open(flow, 10);
+      write_age(2);
+      wait_ageing();
+    end
+  endtask
+
   // Four flows hold frame 1 open after its fragment 0, and two of them have frame 2 parked,
   // while ENABLE goes low and high again with no fragment on either port. Nothing of these
   // flows was discarded, so fragment 1 of frame 1 and the two frames after it come out at
@@ -3646,6 +3775,8 @@ module rse_tb;
     // lose nothing of a flow while the ports discard, from a settled link loss count
     if (part_name != "markers") begin
       wait_ageing();
+      lane_reset_loss_case(3, 1'b1, 192, '{44, 45, 46, 47});
+      lane_reset_loss_case(0, 1'b0, MAX_LENGTH, '{48, 49, 50, 51});
       saturated_loss_case(3, '{52, 53, 54, 55});
       saturated_loss_case(16, '{56, 57, 58, 59});
     end
