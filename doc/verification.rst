@@ -339,15 +339,14 @@ until a frame end leaves no frame placed ahead.
 
 A port that loses alignment in traffic adds a unit for each cycle in which
 it pops until it realigns, which the model cannot follow. The count can then
-pass the limits of flows that were open across the fault, and saturate, so
-that the records opened before it returns to 0 are at their limits too. In
-part ``random`` of the ``resets`` run, a lane reset without a core reset
+pass the limits of flows that were open across the fault. In part
+``random`` of the ``resets`` run, a lane reset without a core reset
 therefore makes uncertain every fragment not sent whole by 150 ns before the
 reset, and every one offered later, that belongs to an open flow or to a
 frame of several fragments. Such a fragment may come out or be dropped as a
 duplicate, and its frame may end in an error record. The case then waits for
-ageing to close every record, which returns the count to 0, and later
-fragments are exact again.
+ageing to close every record, so that no flow is open across the fault, and
+later fragments are exact again.
 
 The ``errors`` run opens with a two-fragment frame on each of the 256 flows,
 at an AGE_LIMIT of 8. Fragment 1 of each follows the headers of the other
@@ -397,13 +396,13 @@ next frame must leave within 600 core cycles. The cases after them are:
   frames 2 to 8 must leave whole.
 * A flow on port 1 holds frame 1 open after its fragment 0, with frame 2
   parked, at an AGE_LIMIT of 32, while lane 0 alone is held in reset for
-  2 us on an idle port 0. That reset adds only the flushed buffer and the
-  pops of lane 1 while port 0 searches, far below the limit of 24 units of a
-  start one frame behind the newest. Once port 0 has realigned on a MARKER
+  2 us on an idle port 0. That reset loses at most what lane 1 pops while
+  port 0 searches, far below the limit of 24 units of a start one frame
+  behind the newest. Once port 0 has realigned on a MARKER
   pair, the last fragment of frame 1 and frame 2 must leave in order within
   2,000 core cycles, with no error record. A count that also gave a unit for
-  every 7 core cycles of a one-lane reset would saturate and refuse that
-  fragment.
+  every 7 core cycles of a one-lane reset would pass the limit and refuse
+  that fragment.
 * In the exhaustion case one flow has frame 1 open when the slots run out,
   and the rest of frame 1 and frames 2 to 16 find no slot. Frame 17, which
   has the sequence number of frame 1, follows once the output drains and
