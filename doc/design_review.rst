@@ -821,12 +821,33 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        *s* being its distance past the newest frame (negative behind it),
        and a start 8 to 15 frames ahead from 10 units, because a run past
        the window to it needs the 15 + *s* frames after the newest to be
-       lost (*Reassembly*, Start access). The count saturates at 127 and
-       returns to 0 when no record is open, and a port with both lanes in
-       reset adds a unit every 7 cycles.
+       lost (*Reassembly*, Start access). A port with both lanes in reset
+       adds a unit every 7 cycles, and the count is read as in R60.
      - ``errors``, a frame 16 on after long losses, at the current frame and
        behind a parked frame, and four flows behind short losses on either
        port
+   * - R60
+     - A flow open on frame 1 with a lost fragment waiting for ageing while
+       port 1 discarded sixteen fragments of 224 to 240 bytes with bad
+       headers. The count saturated at 127 and stayed there while that record
+       was open, so a flow that opened afterwards and lost nothing read a link
+       loss of 127, and its in-order fragment 1 of frame 1 was refused and set
+       overrun. At depth 12 a reset of lane 3 alone counted its buffer twice
+       (12 for the reset, 2 for the run and 14 pops, 28 units), so the next
+       fragment of the current frame of a flow with its next frame parked
+       (limit 24) was refused, and that frame was lost.
+     - high
+     - The count wraps modulo 128, is never cleared and moves by at most 63
+       units a cycle. Each flow has a young and a stale bit in flops. A fresh
+       start that opens a record makes its flow young, and a crossing of a
+       multiple of 64 makes every flow that is not young stale. A stale record
+       reads a link loss of 127, any other the count less its own field
+       modulo 128 (*Reassembly*, Start access). A port adds ``EB_DEPTH`` once
+       when both of its lanes are in reset, and nothing for one lane alone.
+     - ``errors`` at depth 6 and part ``links`` at depth 12, flows that lose
+       nothing opening while another stays open after 3 and 16 discarded
+       fragments, and lane 3 or lane 0 reset alone while a flow holds a
+       frame open
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for
