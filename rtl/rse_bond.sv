@@ -56,10 +56,12 @@ module rse_bond
   logic [1:0] popped;
   logic [1:0] seen_marker;
   logic [1:0] seen_abort;
+  logic [1:0] seen_skip;
 
   for (genvar x = 0; x < 2; x++) begin : g_seen
     assign seen_marker[x] = popped[x] && rd_entry[x][ENTRY_MARKER] && !rd_entry[x][ENTRY_POISON];
     assign seen_abort[x] = popped[x] && rd_entry[x][ENTRY_MARKER] && rd_entry[x][ENTRY_POISON];
+    assign seen_skip[x] = popped[x] && rd_entry[x][ENTRY_SKIP];
   end
 
   // count core cycles
@@ -184,6 +186,9 @@ module rse_bond
   time_t [1:0] found_time;
   time_t [1:0] arrival;
   time_t difference;
+  time_t shift;
+  time_t moved;
+  logic in_step;
   time_t lower;
   time_t upper;
   time_t lag_limit;
@@ -222,6 +227,18 @@ module rse_bond
   assign too_late = difference > upper;
   assign too_early = difference < lower;
 
+  // take out the lane cycle that a SKIP on one lane added to the pair
+  always_comb begin
+    case (seen_skip)
+      2'b10: shift = time_t'(LANE_CYCLE);
+      2'b01: shift = -time_t'(LANE_CYCLE);
+      default: shift = '0;
+    endcase
+  end
+
+  assign moved = difference - shift;
+  assign in_step = (moved >= step_lower) && (moved <= step_upper);
+
   // drop a marker whose partner is overdue
   // The partner is overdue once the other lane has nothing left to pop and
   // the window has passed. An older marker behind that lane's entries is
@@ -257,7 +274,10 @@ module rse_bond
   logic lock_pop;
   logic [1:0] search_pop;
 
-  assign lock_pop = locked && (rd_valid == 2'b11) && room && !lost;
+  // Read at most every second cycle, so that each pair is judged by the
+  // skews and windows of the pair before it, and a pair out of step ends
+  // lock step before the entry behind a kept marker is read.
+  assign lock_pop = locked && (rd_valid == 2'b11) && (popped == 2'b00) && room && !lost;
 
   for (genvar x = 0; x < 2; x++) begin : g_search
     assign search_pop[x] = !locked && rd_valid[x] && !found_now[x];
@@ -277,15 +297,16 @@ module rse_bond
 
   // A pair out of step ends lock step and keeps each marker in it, unless
   // the other entry was sent in the same symbol time and was the marker's
-  // own partner. A data entry is judged against the skew of the last marker
-  // pair, because an extra entry on one lane moves the pair skew. An abort
-  // entry is judged against the pair skew, which follows a SKIP on one lane,
-  // because an extra abort entry is always a symbol time off that skew.
+  // own partner. A data entry is judged against the marker skew, because an
+  // extra entry on one lane moves the pair skew. An abort entry is judged
+  // against the pair skew, because an extra abort entry is always a symbol
+  // time off that skew. Both are judged after taking out a SKIP flagged on
+  // either entry, which moved the lanes after the skew was measured.
   always_comb begin
     if (seen_abort != 2'b00) begin
-      own_partner = measured && (difference >= step_lower) && (difference <= step_upper);
+      own_partner = measured && in_step;
     end else begin
-      own_partner = measured && (difference >= marker_lower) && (difference <= marker_upper);
+      own_partner = measured && (moved >= marker_lower) && (moved <= marker_upper);
     end
   end
 
@@ -338,9 +359,10 @@ module rse_bond
 
   // Measure the skew at every pair read in lock step, because a SKIP on one
   // lane moves it by a symbol. An entry extra on one lane also moves it by a
-  // symbol until the next marker shows the fault, so the skew of the last
-  // marker pair is kept beside it. A marker pairs inside the window around
-  // either, and a pair out of step is judged against the marker pair's.
+  // symbol until the next marker shows the fault, so the marker skew is kept
+  // beside it. The marker skew is measured at each marker pair and follows
+  // only the moves that SKIPs flagged on the pair explain. A marker pairs
+  // inside the window around either skew.
   logic [$clog2(DROP_LIMIT)-1:0] drop_count;
   logic give_up;
   logic pair_read;
@@ -351,6 +373,7 @@ module rse_bond
   time_t marker_skew;
   time_t prior_lower;
   time_t prior_upper;
+  time_t restored;
   logic entry_later;
   time_t skew_low;
   time_t skew_high;
@@ -359,14 +382,16 @@ module rse_bond
   assign marker_read = pair_read && (seen_marker == 2'b11);
 
   // A marker pair of two symbol times arrives like a true pair after SKIPs on
-  // one lane, so the pair read right behind it decides. A marker on one lane
-  // alone there, beside an entry sent a symbol time after it by the skew from
-  // before the pair, shows that the marker's own partner was read in that
-  // pair with an older marker. The pair's skews are withdrawn and the marker
-  // is dropped. An entry sent a symbol time before the marker is an extra
-  // entry instead, and the pair stands. A pair found in the wide window has
-  // no earlier skew to judge by and is always withdrawn.
-  assign entry_later = seen_marker[1] ? (difference < prior_lower) : (difference > prior_upper);
+  // one lane, so the first pair read behind it that is no marker pair
+  // decides. A marker on one lane alone there, beside an entry sent a symbol
+  // time after it by the skew from before the first marker pair, shows that
+  // the marker's own partner was read in a marker pair with an older marker.
+  // The skews are withdrawn and the marker is dropped. An entry sent a
+  // symbol time before the marker is an extra entry instead, and the pairs
+  // stand. A pair found in the wide window has no earlier skew to judge by
+  // and is always withdrawn.
+  assign entry_later = seen_marker[1] ? (moved < prior_lower) : (moved > prior_upper);
+  assign restored = prior_lower + time_t'(MARGIN) + shift;
   assign withdraw = locked && unconfirmed && !lost && (seen_abort == 2'b00) && (seen_marker[0] != seen_marker[1]) && (entry_later || !prior_measured);
   assign give_up = (dropped != 2'b00) && (drop_count == '1);
 
@@ -386,13 +411,15 @@ module rse_bond
       if (realign || pair_read) begin
         step_skew <= difference;
       end else if (withdraw) begin
-        step_skew <= prior_lower + time_t'(MARGIN);
+        step_skew <= restored;
       end
 
       if (realign || marker_read) begin
         marker_skew <= difference;
+      end else if (pair_read && in_step) begin
+        marker_skew <= marker_skew + difference - step_skew;
       end else if (withdraw) begin
-        marker_skew <= prior_lower + time_t'(MARGIN);
+        marker_skew <= restored;
       end
 
       if (realign || marker_read) begin
@@ -438,12 +465,22 @@ module rse_bond
     step_upper <= step_skew + time_t'(MARGIN);
   end
 
-  // keep the skews from before each marker pair until a pair behind it
+  // keep the skews from before the first marker pair until a pair behind it
+  // Marker pairs read back to back keep the window from before the first,
+  // moved by the SKIPs flagged on them, so that a wrong pairing is not
+  // confirmed by the marker pairs that follow it.
   always_ff @(posedge core_clk) begin
-    if (realign || marker_read) begin
+    if (realign) begin
       prior_lower <= step_lower;
       prior_upper <= step_upper;
       prior_measured <= measured;
+    end else if (marker_read && !unconfirmed) begin
+      prior_lower <= step_lower + shift;
+      prior_upper <= step_upper + shift;
+      prior_measured <= measured;
+    end else if (marker_read) begin
+      prior_lower <= prior_lower + shift;
+      prior_upper <= prior_upper + shift;
     end
   end
 
@@ -552,8 +589,8 @@ module rse_bond
   assign header_ok = check_ok && length_ok;
   assign header_rest = inspect_length[7:4] + 4'(inspect_length[3:0] != 4'h0) - 4'd1;
 
-  // A pair out of step also ends lock step, but the pair popped right behind
-  // it still arrives here and must be discarded as well.
+  // A pair out of step ends lock step, so the next pair that arrives here is
+  // the first one of a realignment.
   logic in_fragment;
   logic discard;
   logic [3:0] beats_left;

@@ -176,15 +176,17 @@ module rse_elastic_buffer
     end
   end
 
-  // Register the marker and poison flags at the pop, so that bonding takes
-  // its alignment decisions from flops and not from the wide read mux.
-  logic [1:0] head_flags;
-  logic [1:0] popped_flags;
+  // Register the flags at the pop, so that bonding takes its alignment
+  // decisions from flops and not from the wide read mux.
+  localparam int FLAG_BITS = ENTRY_BITS - BEAT_BITS;
+
+  logic [FLAG_BITS-1:0] head_flags;
+  logic [FLAG_BITS-1:0] popped_flags;
 
   always_comb begin
     head_flags = '0;
     for (int k = 0; k < EB_DEPTH; k++) begin
-      head_flags = head_flags | (entry[k][ENTRY_BITS-1:BEAT_BITS] & {2{read_slot[k]}});
+      head_flags = head_flags | (entry[k][ENTRY_BITS-1:BEAT_BITS] & {FLAG_BITS{read_slot[k]}});
     end
   end
 

@@ -60,6 +60,18 @@ module rse_lane
   assign symbol_poison = (data_class && header_error) || (!data_class && !set_class) || (set_class && set_unknown);
   assign symbol_error = lane_valid && (header_error || (set_class && set_unknown));
 
+  // Flag the next entry after a SKIP or a cycle with valid low, because
+  // either moves this lane a lane cycle against the other lane of the port.
+  logic skipped;
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_rst || write_request) begin
+      skipped <= 1'b0;
+    end else if (!lane_valid || (set_class && set_skip)) begin
+      skipped <= 1'b1;
+    end
+  end
+
   // Register the symbol only for a write request, so that IDLE and SKIP
   // leave the input register still. The pins give no earlier warning, so
   // its gates take the request in its own cycle.
@@ -69,7 +81,7 @@ module rse_lane
   logic [ENTRY_BITS-1:0] symbol_entry;
   logic [SYMBOL_CLONES-1:0] symbol_clk;
 
-  assign symbol_next = {symbol_poison, symbol_marker, lane_data[BEAT_BITS-1:0]};
+  assign symbol_next = {skipped, symbol_poison, symbol_marker, lane_data[BEAT_BITS-1:0]};
 
   rse_clock_gate #(
     .CLONES (SYMBOL_CLONES),

@@ -7,7 +7,7 @@ package rse_pkg;
   localparam int PORTS = 2;
   localparam int SYMBOL_BITS = 132;
   localparam int BEAT_BITS = 128;
-  localparam int ENTRY_BITS = 130;
+  localparam int ENTRY_BITS = 131;
   localparam int SLOTS = 64;
   localparam int FLOWS = 256;
   localparam int RINGS = 64;
@@ -38,6 +38,7 @@ package rse_pkg;
   // elastic buffer entry bits
   localparam int ENTRY_MARKER = 128;
   localparam int ENTRY_POISON = 129;
+  localparam int ENTRY_SKIP = 130;
 
   // fragment header fields, bit positions in the header beat
   localparam int HDR_HOPID_LSB = 0;
