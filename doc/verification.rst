@@ -317,6 +317,18 @@ by a lane cycle after the last marker pair, then a pair whose copy on either
 lane is read as an abort entry with a whole pair right behind it, and two
 more fragments behind pairs. All three fragments must come out whole.
 
+The cases from here on run after the overflow cases, behind a core reset
+that frees the flows, and each fragment is a frame of its own flow. In
+seventeen cases a SKIP on one lane follows fragment e, so that the pair skew
+last measured misses it, and a MARKER pair whose copy on one lane has a sync
+header at distance 2 follows with a whole pair right behind it, then fragment
+f, a pair, fragment g and a last pair. The first case has lane 1 of port 0
+leading by 5.7 ns, the SKIP on lane 1 and the corrupted copy on lane 0. The
+others put the SKIP and the corrupted copy on either lane, lead by 5.0 to
+5.7 ns on either lane in steps of a quarter core cycle, and have zero or one
+IDLE pair after the SKIP. e, f and g must come out whole, and the port must
+be aligned after the last pair.
+
 Sequence window
 ~~~~~~~~~~~~~~~
 
@@ -762,8 +774,15 @@ flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
        293.1 ns after the third core_clk edge``, and the same for a counter
        read and a TABLE read and write, on the netlists of run 36 with the
        divider flop.
+   * - Faulty pair after a SKIP since the last pair read, on the current RTL
+     - ``SKIP on lane 1 of port 0, 0 IDLE pairs, then a marker copy on lane 0
+       at distance 2 with a whole pair behind it, skew -5.70 ns: lost f, port
+       aligned, 0 scoreboard failures``, at both depths. 9 of the 17 cases
+       lose f, each with the SKIP and the corrupted copy on different lanes.
 
-Every other bench run passes on this RTL. The lane reset release phases
+The faulty pairs after a SKIP still fail, so part ``markers`` fails at both
+depths and stands in ``signoff/pending``. Every other bench run passes on this
+RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the
 sixth lane edge in 14 of the 48 phases of lane 1 and 25 of lane 3 on the RTL
 before, with a discard of 31 core cycles and a fixed wait of 7 cycles for a

@@ -3171,6 +3171,102 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // Fragment e on an idle, aligned port whose lane 1 stands lag_ns behind lane 0 (ahead for a
+  // negative lag), then a SKIP on skip_side alone, idles IDLE pairs, a MARKER pair whose copy
+  // on fault_side has a sync header at distance 2, a whole pair right behind it, fragment f, a
+  // pair, fragment g and a last pair. The pair skew was last measured on e, before the SKIP
+  // moved one lane by a symbol time. The faulty pair must cost nothing, so e, f and g come
+  // out whole and the port stays aligned.
+  int skip_fault_misses = 0;
+
+  task automatic skip_fault_case(int port, real lag_ns, int skip_side, int fault_side, int idles);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    logic [31:0] status;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    string missing;
+    string names;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    bit generating;
+    names = "efg";
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+    title = $sformatf("SKIP on lane %0d of port %0d, %0d IDLE pairs, then a marker copy on lane %0d at distance 2 with a whole pair behind it, skew %0.2f ns",
+                      skip_side, port, idles, fault_side, skew_ns);
+    note($sformatf("%0s: sending", title));
+
+    // send e
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    model::retire(fr.flow);
+
+    // send the SKIP, the IDLE pairs, the faulty pair and the whole pair
+    symbol = traffic::ordered_set(OS_MARKER);
+    symbol[131:128] = SYNC_OS ^ 4'b0011;
+    lanes[skip_side].push_back(traffic::ordered_set(OS_SKIP));
+    for (int i = 0; i < idles; i++) begin
+      lanes[0].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[1].push_back(traffic::ordered_set(OS_IDLE));
+    end
+    lanes[fault_side].push_back(symbol);
+    lanes[1 - fault_side].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send f, a pair, g and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    // put the lanes back in step
+    lanes[0].delete();
+    lanes[1].delete();
+    lanes[1 - skip_side].push_back(traffic::ordered_set(OS_SKIP));
+    port_raw(port, lanes[0], lanes[1]);
+
+    wait_case(port, sent, lost);
+    wait_port_quiet(port);
+    reg_read(REG_STATUS, status);
+    if (!status[1 + port]) begin
+      needs_marker[port] = 1'b1;
+    end
+    missing = "";
+    foreach (sent[i]) begin
+      if (!sent[i].out) begin
+        missing = {missing, " ", names.substr(i, i)};
+      end
+    end
+    if (lost > 0 || !status[1 + port] || model::failures + sink.failures != failures) begin
+      skip_fault_misses++;
+      case_fail($sformatf("%0s: lost%0s, port %0saligned, %0d scoreboard failures", title,
+                          (lost > 0) ? missing : " none", status[1 + port] ? "" : "not ",
+                          model::failures + sink.failures - failures));
+    end else begin
+      note($sformatf("%0s: e, f and g out whole", title));
+    end
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -3366,6 +3462,7 @@ module rse_tb;
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
+    real lead_ns;
     int case_flow;
     watchdog_ns = 110000.0;
     if (part_name != "" && part_name != "links" && part_name != "markers") begin
@@ -3496,6 +3593,31 @@ module rse_tb;
     #300.0;
     traffic_off();
     drain(6000);
+
+    // The cases below take a fresh flow for each fragment, so a core reset first clears the
+    // flow records and frees the fresh flows.
+    if (part_name == "markers") begin
+      core_reset_pulse(MIN_RESET_NS);
+      wait_ready();
+    end
+
+    // Put a SKIP on one lane between fragment e and a faulty pair with a whole pair behind it.
+    // The first case leads by 5.7 ns on lane 1 of port 0, with the SKIP on lane 1 and the
+    // corrupted copy on lane 0. The rest vary the sides, the leading lane and the IDLE pair,
+    // with leads a quarter core cycle apart.
+    for (int i = -1; i < 16 && part_name == "markers"; i++) begin
+      if (i < 0) begin
+        skip_fault_case(0, -5.7, 1, 0, 0);
+      end else begin
+        lead_ns = 5.7 - 0.235 * real'((i + i / 4) % 4);
+        skip_fault_case((i / 2 + i / 8) % 2, ((i / 4) % 2 == 1) ? lead_ns : -lead_ns, i % 2, (i / 2) % 2,
+                        (i / 8) % 2);
+      end
+    end
+    if (part_name == "markers") begin
+      note($sformatf("faulty pairs after a SKIP on one lane since the last pair read: %0d of 17 cases lost or mixed a fragment",
+                     skip_fault_misses));
+    end
 
     // lose fragments, send a duplicate and run out of slots
     if (part_name == "") begin
