@@ -329,6 +329,18 @@ others put the SKIP and the corrupted copy on either lane, lead by 5.0 to
 IDLE pair after the SKIP. e, f and g must come out whole, and the port must
 be aligned after the last pair.
 
+Sixteen cases then move the lanes of an idle, aligned port apart after
+fragment e, as a drift during a long idle would, with no pair read since the
+skew was measured. Either lane moves later by 4.5 ns, which keeps the new
+skew within the window of the old one, or by 11 ns, which does not. Its clock
+takes one edge late, and for 11 ns the lane is also held back by a symbol. A
+lone MARKER pair meets the new skew, and right behind it, after zero or one
+IDLE pair, comes a pair whose copy on either lane is read as an abort entry
+or as a poisoned data entry (sync header ``4'b1011``), then a whole pair,
+fragment f, a pair, fragment g and a last pair. The lone pair must show the
+move within 1 ns. e, f and g must come out whole and the port must be
+aligned after the last pair.
+
 Sequence window
 ~~~~~~~~~~~~~~~
 
@@ -779,9 +791,16 @@ flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
        at distance 2 with a whole pair behind it, skew -5.70 ns: lost f, port
        aligned, 0 scoreboard failures``, at both depths. 9 of the 17 cases
        lose f, each with the SKIP and the corrupted copy on different lanes.
+   * - Faulty pair behind a lone pair at a moved skew, on the current RTL
+     - ``lanes of port 0 moved 11.00 ns from a skew of -5.50 ns, a lone pair,
+       0 IDLE pairs, a marker copy on lane 1 read as a poisoned data entry, a
+       whole pair: lost f g, port not aligned, 0 scoreboard failures``, and
+       the same for a move of -11 ns with the copy on lane 0, at both depths.
+       The other 14 cases pass.
 
-The faulty pairs after a SKIP still fail, so part ``markers`` fails at both
-depths and stands in ``signoff/pending``. Every other bench run passes on this
+The faulty pairs after a SKIP or behind a lone pair at a moved skew still
+fail, so part ``markers`` fails at both depths and stands in
+``signoff/pending``. Every other bench run passes on this
 RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the
 sixth lane edge in 14 of the 48 phases of lane 1 and 25 of lane 3 on the RTL

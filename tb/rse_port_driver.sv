@@ -49,6 +49,9 @@ module rse_port_driver
   // emit times of the marker symbols on each lane
   realtime marker_sent [2][$];
 
+  // SKIPs that each lane sent because its queue ran dry
+  int dry_skips [2] = '{0, 0};
+
   initial begin
     lane0_data = '0;
     lane0_valid = 1'b0;
@@ -234,6 +237,9 @@ module rse_port_driver
       return;
     end
     from_queue = queues[lane].size() > 0;
+    if (!from_queue) begin
+      dry_skips[lane]++;
+    end
     if (skip_per_10k[lane] > 0 && traffic::range(0, 9999) < skip_per_10k[lane]) begin
       from_queue = 1'b0;
     end

@@ -3171,6 +3171,33 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // Print the verdict of a bonding case whose fragments, named by one letter each, must all
+  // come out whole, and after which the port must be aligned.
+  task automatic judge_case(int port, string title, string names, rse_fragment sent[$], int lost,
+                            int failures, output bit missed);
+    logic [31:0] status;
+    string missing;
+    wait_port_quiet(port);
+    reg_read(REG_STATUS, status);
+    if (!status[1 + port]) begin
+      needs_marker[port] = 1'b1;
+    end
+    missing = "";
+    foreach (sent[i]) begin
+      if (!sent[i].out) begin
+        missing = {missing, " ", names.substr(i, i)};
+      end
+    end
+    missed = lost > 0 || !status[1 + port] || model::failures + sink.failures != failures;
+    if (missed) begin
+      case_fail($sformatf("%0s: lost%0s, port %0saligned, %0d scoreboard failures", title,
+                          (lost > 0) ? missing : " none", status[1 + port] ? "" : "not ",
+                          model::failures + sink.failures - failures));
+    end else begin
+      note($sformatf("%0s: every fragment out whole", title));
+    end
+  endtask
+
   // Fragment e on an idle, aligned port whose lane 1 stands lag_ns behind lane 0 (ahead for a
   // negative lag), then a SKIP on skip_side alone, idles IDLE pairs, a MARKER pair whose copy
   // on fault_side has a sync header at distance 2, a whole pair right behind it, fragment f, a
@@ -3182,18 +3209,15 @@ module rse_tb;
   task automatic skip_fault_case(int port, real lag_ns, int skip_side, int fault_side, int idles);
     logic [SYMBOL_BITS-1:0] lanes [2][$];
     logic [SYMBOL_BITS-1:0] symbol;
-    logic [31:0] status;
     rse_fragment sent[$];
     rse_frame fr;
     string title;
-    string missing;
-    string names;
     real saved_ppm;
     real skew_ns;
     int failures;
     int lost;
+    bit missed;
     bit generating;
-    names = "efg";
     generating = generate_on[port];
     generate_on[port] = 1'b0;
     wait_port_quiet(port);
@@ -3244,25 +3268,147 @@ module rse_tb;
     port_raw(port, lanes[0], lanes[1]);
 
     wait_case(port, sent, lost);
-    wait_port_quiet(port);
-    reg_read(REG_STATUS, status);
-    if (!status[1 + port]) begin
-      needs_marker[port] = 1'b1;
+    judge_case(port, title, "efg", sent, lost, failures, missed);
+    skip_fault_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
+  // Move the lanes of an idle port apart by move_ns, lane 1 later for a positive move, as a
+  // drift during a long idle would. The later lane's clock takes one edge late, and for a
+  // move of more than a lane cycle that lane is also held back by a symbol, so it sends a
+  // SKIP. A lane that runs dry meanwhile sends a SKIP of its own, and the other lane is then
+  // held back by as many symbols.
+  task automatic move_lanes(int port, real move_ns);
+    real step_ns;
+    int late;
+    int dry [2];
+    int held [2];
+    int extra;
+    late = (move_ns > 0.0) ? 1 : 0;
+    step_ns = (move_ns > 0.0) ? move_ns : -move_ns;
+    dry = (port == 0) ? port0.dry_skips : port1.dry_skips;
+    held = (port == 0) ? port0.skew : port1.skew;
+    if (step_ns > LANE_PERIOD_NS) begin
+      held[late]++;
+      step_ns -= LANE_PERIOD_NS;
     end
-    missing = "";
-    foreach (sent[i]) begin
-      if (!sent[i].out) begin
-        missing = {missing, " ", names.substr(i, i)};
-      end
-    end
-    if (lost > 0 || !status[1 + port] || model::failures + sink.failures != failures) begin
-      skip_fault_misses++;
-      case_fail($sformatf("%0s: lost%0s, port %0saligned, %0d scoreboard failures", title,
-                          (lost > 0) ? missing : " none", status[1 + port] ? "" : "not ",
-                          model::failures + sink.failures - failures));
+    if (port == 0 && late == 0) begin
+      port0.clock0.stretch_ns = step_ns;
+    end else if (port == 0) begin
+      port0.clock1.stretch_ns = step_ns;
+    end else if (late == 0) begin
+      port1.clock0.stretch_ns = step_ns;
     end else begin
-      note($sformatf("%0s: e, f and g out whole", title));
+      port1.clock1.stretch_ns = step_ns;
     end
+    wait_lane_edges(2 * port + late, 4);
+    for (int round = 0; round < 3; round++) begin
+      extra = ((port == 0) ? port0.dry_skips[1 - late] : port1.dry_skips[1 - late]) - dry[1 - late] -
+              (((port == 0) ? port0.dry_skips[late] : port1.dry_skips[late]) - dry[late]);
+      dry = (port == 0) ? port0.dry_skips : port1.dry_skips;
+      if (extra > 0) begin
+        held[late] += extra;
+      end else begin
+        held[1 - late] -= extra;
+      end
+      if (port == 0) begin
+        port0.skew = held;
+      end else begin
+        port1.skew = held;
+      end
+      wait_lane_edges(2 * port + late, 4);
+    end
+  endtask
+
+  // On an idle, aligned port whose lane 1 stands lag_ns behind lane 0, fragment e goes
+  // through, and the lanes then move apart by move_ns while the port is idle. A lone MARKER
+  // pair meets the new skew, and right behind it, after gap IDLE pairs, comes a pair whose
+  // copy on fault_side is read as an abort entry (kind 0) or as a poisoned data entry (1), a
+  // whole pair, fragment f, a pair, fragment g and a last pair. The lone pair is a true pair
+  // and the corrupted copy has a whole pair right behind it, so e, f and g come out whole.
+  int moved_skew_misses = 0;
+
+  task automatic moved_skew_case(int port, real lag_ns, real move_ns, int fault_side, int kind, int gap);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    real moved_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers and send e
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    model::retire(fr.flow);
+    wait_port_quiet(port);
+    core_cycles(20);
+
+    // move the lanes apart, then send the lone pair, the faulty pair and the whole pair
+    move_lanes(port, move_ns);
+    if (port == 0) begin
+      port0.forget_markers();
+    end else begin
+      port1.forget_markers();
+    end
+    symbol = traffic::ordered_set(OS_MARKER);
+    symbol[131:128] = (kind == 0) ? SYNC_OS ^ 4'b0011 : SYNC_DATA ^ 4'b0001;
+    if (kind == 1) begin
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    end
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    for (int i = 0; i < gap; i++) begin
+      lanes[0].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[1].push_back(traffic::ordered_set(OS_IDLE));
+    end
+    lanes[fault_side].push_back(symbol);
+    lanes[1 - fault_side].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send f, a pair, g and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    // The lone pair is the first marker on each lane since the lanes moved.
+    while (((port == 0) ? port0.marker_sent[1].size() : port1.marker_sent[1].size()) == 0 ||
+           ((port == 0) ? port0.marker_sent[0].size() : port1.marker_sent[0].size()) == 0) begin
+      #2.0;
+    end
+    moved_ns = ((port == 0) ? port0.marker_sent[1][0] - port0.marker_sent[0][0] :
+                port1.marker_sent[1][0] - port1.marker_sent[0][0]) - skew_ns;
+    title = $sformatf("lanes of port %0d moved %0.2f ns from a skew of %0.2f ns, a lone pair, %0d IDLE pairs, a marker copy on lane %0d read as %0s, a whole pair",
+                      port, moved_ns, skew_ns, gap, fault_side, (kind == 0) ? "an abort entry" : "a poisoned data entry");
+    note($sformatf("%0s: sent", title));
+    if (moved_ns - move_ns > 1.0 || move_ns - moved_ns > 1.0) begin
+      case_fail($sformatf("lanes of port %0d moved %0.2f ns, not %0.2f ns", port, moved_ns, move_ns));
+    end
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, "efg", sent, lost, failures, missed);
+    moved_skew_misses += missed;
     free_lane_lag(port, saved_ppm);
     generate_on[port] = generating;
   endtask
@@ -3463,6 +3609,7 @@ module rse_tb;
     logic [31:0] status;
     rse_frame fr;
     real lead_ns;
+    real move_ns;
     int case_flow;
     watchdog_ns = 110000.0;
     if (part_name != "" && part_name != "links" && part_name != "markers") begin
@@ -3618,6 +3765,22 @@ module rse_tb;
       note($sformatf("faulty pairs after a SKIP on one lane since the last pair read: %0d of 17 cases lost or mixed a fragment",
                      skip_fault_misses));
     end
+
+    // Move the lanes apart while the port is idle, then send a lone pair with a faulty pair and
+    // a whole pair right behind it. Moves of 4.5 ns leave the new skew within the window of
+    // the old one, and moves of 11 ns put it outside.
+    for (int i = 0; i < 16 && part_name == "markers"; i++) begin
+      move_ns = ((i / 2) % 2 == 1) ? 11.0 : 4.5;
+      if ((i / 4) % 2 == 1) begin
+        move_ns = -move_ns;
+      end
+      moved_skew_case((i + i / 8) % 2, -move_ns / 2.0, move_ns, i % 2, (i / 8) % 2, (i / 2 + i / 8) % 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("faulty pairs right behind a lone pair at a moved skew: %0d of 16 cases lost or mixed a fragment",
+                     moved_skew_misses));
+    end
+
 
     // lose fragments, send a duplicate and run out of slots
     if (part_name == "") begin
