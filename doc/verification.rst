@@ -341,6 +341,15 @@ fragment f, a pair, fragment g and a last pair. The lone pair must show the
 move within 1 ns. e, f and g must come out whole and the port must be
 aligned after the last pair.
 
+Four cases put an IDLE read as an abort entry or as a data entry with a
+wrong header check on one lane between two MARKER pairs, on lanes 5 ns
+apart, then fragment f, a pair, fragment g and a last pair. The pair read
+behind the first pair is out of step, and the other lane's copy of the
+second pair is kept and must pair with its own partner, so f and g must
+come out whole. A pair read in the cycle that judges the pair out of step
+would take the entry behind the kept copy, but no run reaches that cycle
+(see Probe results).
+
 Sequence window
 ~~~~~~~~~~~~~~~
 

@@ -3413,6 +3413,73 @@ module rse_tb;
     generate_on[port] = generating;
   endtask
 
+  // On an idle, aligned port whose lane 1 stands lag_ns behind lane 0, MARKER pair A, then an
+  // IDLE on side read as an abort entry (kind 0) or as a data entry with a wrong header check
+  // (1), then pair B, fragment f, a pair, fragment g and a last pair. The pair read behind A
+  // is out of step, with the extra entry beside the other lane's copy of B, which is kept and
+  // pairs with its own partner. A pair read in the cycle that judges it would take the entry
+  // behind the kept copy, so f and g must come out whole.
+  int second_pair_misses = 0;
+
+  task automatic second_pair_case(int port, real lag_ns, int side, int kind);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+    title = $sformatf("an extra %0s entry on lane %0d of port %0d between two marker pairs, skew %0.2f ns",
+                      (kind == 0) ? "abort" : "data", side, port, skew_ns);
+    note($sformatf("%0s: sending", title));
+
+    // send A, the extra entry and B
+    symbol = traffic::ordered_set(OS_IDLE);
+    if (kind == 0) begin
+      symbol[131:128] = 4'b1001;
+    end else begin
+      symbol[131:128] = SYNC_DATA;
+      symbol[HDR_CHECK_LSB +: 8] = ~header_check(symbol[BEAT_BITS-1:0]);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    end
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[side].push_back(symbol);
+    lanes[1 - side].push_back(traffic::ordered_set(OS_IDLE));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send f, a pair, g and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, "fg", sent, lost, failures, missed);
+    second_pair_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -3779,6 +3846,15 @@ module rse_tb;
     if (part_name == "markers") begin
       note($sformatf("faulty pairs right behind a lone pair at a moved skew: %0d of 16 cases lost or mixed a fragment",
                      moved_skew_misses));
+    end
+
+    // put an extra entry on one lane between two marker pairs
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      second_pair_case(i % 2, (i % 2 == 1) ? 5.0 : -5.0, i % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("extra entries between two marker pairs: %0d of 4 cases lost or mixed a fragment",
+                     second_pair_misses));
     end
 
 
