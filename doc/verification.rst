@@ -350,6 +350,16 @@ come out whole. A pair read in the cycle that judges the pair out of step
 would take the entry behind the kept copy, but no run reaches that cycle
 (see Probe results).
 
+Last, four cases lose the copy of MARKER pair A on one lane right after a
+core reset, while no skew is measured and markers pair in the wide window.
+A 48-byte fragment F0 or nothing lies between A and the next pair B, so the
+remaining copy can pair with B's other copy and the pair read behind it
+holds data or markers on both lanes. Fragments F1 and F2 follow, each
+behind a pair, and a last pair. The fragment right behind the lost copy
+(F0, or F1 when nothing lies between) may be lost. Every later fragment
+must come out whole, no packet may mix fragments, and the port must be
+aligned after the last pair.
+
 Sequence window
 ~~~~~~~~~~~~~~~
 
@@ -806,10 +816,15 @@ flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
        whole pair: lost f g, port not aligned, 0 scoreboard failures``, and
        the same for a move of -11 ns with the copy on lane 0, at both depths.
        The other 14 cases pass.
+   * - Lost marker copy in the wide window, on the current RTL
+     - ``fragment 1681 (flow 64 frame 0 index 0 length 48 port 1): tdest 7,
+       expected ring 35``, F0 mixed with F1, then ``lost 1 2, port not
+       aligned``. Both cases with F0 between the pairs fail at both depths,
+       and the two with nothing between pass.
 
-The faulty pairs after a SKIP or behind a lone pair at a moved skew still
-fail, so part ``markers`` fails at both depths and stands in
-``signoff/pending``. Every other bench run passes on this
+The faulty pairs after a SKIP or behind a lone pair at a moved skew and the
+lost copies in the wide window still fail, so part ``markers`` fails at both
+depths and stands in ``signoff/pending``. Every other bench run passes on this
 RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the
 sixth lane edge in 14 of the 48 phases of lane 1 and 25 of lane 3 on the RTL

@@ -3413,6 +3413,81 @@ module rse_tb;
     generate_on[port] = generating;
   endtask
 
+  // After a core reset no skew is measured, so markers pair in the wide window. The copy on
+  // side of MARKER pair A has the type of an IDLE and is dropped, so the remaining copy can
+  // pair with the other copy of pair B. With between 0, fragment F0 of 48 bytes lies between
+  // A and B, and the pair read behind such a pairing holds data on both lanes. With between
+  // 1, A, B and C come back to back, and the pair read behind it holds markers on both lanes.
+  // Fragments F1 and F2 follow, each behind a pair, and a last pair. The fragment right behind
+  // the lost copy (F0, or F1 behind B and C) may be lost. Every later fragment must come out
+  // whole, no packet may mix fragments and the port must be aligned after the last pair.
+  int wide_window_misses = 0;
+
+  task automatic wide_window_case(int port, int side, int between);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // set the skew, then clear it in bonding with a core reset
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, random_ns(4.0) - 2.0, skew_ns);
+    core_reset_pulse(MIN_RESET_NS);
+    wait_ready();
+    title = $sformatf("after a core reset, marker copy lost on lane %0d of port %0d with %0s before the next pair, skew %0.2f ns",
+                      side, port, (between == 0) ? "a 48-byte fragment" : "nothing", skew_ns);
+    note($sformatf("%0s: sending", title));
+    failures = model::failures + sink.failures;
+
+    // send A with one copy dropped, then F0 and B, or B and C
+    lanes[side].push_back(traffic::ordered_set(OS_IDLE));
+    lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+    if (between == 1) begin
+      for (int i = 0; i < 2; i++) begin
+        lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+        lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+      end
+    end
+    port_raw(port, lanes[0], lanes[1]);
+    if (between == 0) begin
+      fr = single_frame(fresh_flow(), 48);
+      send_fragment(fr.frags[0], port, FATE_MAYBE, "lost marker");
+      model::retire(fr.flow);
+      port_marker(port);
+    end
+
+    // send F1, a pair, F2 and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      if (i == 0 && between == 1) begin
+        send_fragment(fr.frags[0], port, FATE_MAYBE, "lost marker");
+      end else begin
+        sent.push_back(fr.frags[0]);
+        send_fragment(fr.frags[0], port);
+      end
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+    model::expect_event(EV_ABORT_P0 + port, 0, 1);
+    model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, (between == 0) ? "12" : "2", sent, lost, failures, missed);
+    wide_window_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
   // On an idle, aligned port whose lane 1 stands lag_ns behind lane 0, MARKER pair A, then an
   // IDLE on side read as an abort entry (kind 0) or as a data entry with a wrong header check
   // (1), then pair B, fragment f, a pair, fragment g and a last pair. The pair read behind A
@@ -3857,6 +3932,14 @@ module rse_tb;
                      second_pair_misses));
     end
 
+    // lose a marker copy after a core reset, while the wide window is open
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      wide_window_case(i % 2, (i / 2 + i) % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("lost marker copies in the wide window: %0d of 4 cases lost or mixed a fragment",
+                     wide_window_misses));
+    end
 
     // lose fragments, send a duplicate and run out of slots
     if (part_name == "") begin
