@@ -317,6 +317,49 @@ by a lane cycle after the last marker pair, then a pair whose copy on either
 lane is read as an abort entry with a whole pair right behind it, and two
 more fragments behind pairs. All three fragments must come out whole.
 
+The cases from here on run after the overflow cases, behind a core reset
+that frees the flows, and each fragment is a frame of its own flow. In
+seventeen cases a SKIP on one lane follows fragment e, so that the pair skew
+last measured misses it, and a MARKER pair whose copy on one lane has a sync
+header at distance 2 follows with a whole pair right behind it, then fragment
+f, a pair, fragment g and a last pair. The first case has lane 1 of port 0
+leading by 5.7 ns, the SKIP on lane 1 and the corrupted copy on lane 0. The
+others put the SKIP and the corrupted copy on either lane, lead by 5.0 to
+5.7 ns on either lane in steps of a quarter core cycle, and have zero or one
+IDLE pair after the SKIP. e, f and g must come out whole, and the port must
+be aligned after the last pair.
+
+Sixteen cases then move the lanes of an idle, aligned port apart after
+fragment e, as a drift during a long idle would, with no pair read since the
+skew was measured. Either lane moves later by 4.5 ns, which keeps the new
+skew within the window of the old one, or by 11 ns, which does not. Its clock
+takes one edge late, and for 11 ns the lane is also held back by a symbol. A
+lone MARKER pair meets the new skew, and right behind it, after zero or one
+IDLE pair, comes a pair whose copy on either lane is read as an abort entry
+or as a poisoned data entry (sync header ``4'b1011``), then a whole pair,
+fragment f, a pair, fragment g and a last pair. The lone pair must show the
+move within 1 ns. e, f and g must come out whole and the port must be
+aligned after the last pair.
+
+Four cases put an IDLE read as an abort entry or as a data entry with a
+wrong header check on one lane between two MARKER pairs, on lanes 5 ns
+apart, then fragment f, a pair, fragment g and a last pair. The pair read
+behind the first pair is out of step, and the other lane's copy of the
+second pair is kept and must pair with its own partner, so f and g must
+come out whole. A pair read in the cycle that judges the pair out of step
+would take the entry behind the kept copy, but no run reaches that cycle
+(see Probe results).
+
+Last, four cases lose the copy of MARKER pair A on one lane right after a
+core reset, while no skew is measured and markers pair in the wide window.
+A 48-byte fragment F0 or nothing lies between A and the next pair B, so the
+remaining copy can pair with B's other copy and the pair read behind it
+holds data or markers on both lanes. Fragments F1 and F2 follow, each
+behind a pair, and a last pair. The fragment right behind the lost copy
+(F0, or F1 when nothing lies between) may be lost. Every later fragment
+must come out whole, no packet may mix fragments, and the port must be
+aligned after the last pair.
+
 Sequence window
 ~~~~~~~~~~~~~~~
 
@@ -762,8 +805,27 @@ flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
        293.1 ns after the third core_clk edge``, and the same for a counter
        read and a TABLE read and write, on the netlists of run 36 with the
        divider flop.
+   * - Faulty pair after a SKIP since the last pair read, on the current RTL
+     - ``SKIP on lane 1 of port 0, 0 IDLE pairs, then a marker copy on lane 0
+       at distance 2 with a whole pair behind it, skew -5.70 ns: lost f, port
+       aligned, 0 scoreboard failures``, at both depths. 9 of the 17 cases
+       lose f, each with the SKIP and the corrupted copy on different lanes.
+   * - Faulty pair behind a lone pair at a moved skew, on the current RTL
+     - ``lanes of port 0 moved 11.00 ns from a skew of -5.50 ns, a lone pair,
+       0 IDLE pairs, a marker copy on lane 1 read as a poisoned data entry, a
+       whole pair: lost f g, port not aligned, 0 scoreboard failures``, and
+       the same for a move of -11 ns with the copy on lane 0, at both depths.
+       The other 14 cases pass.
+   * - Lost marker copy in the wide window, on the current RTL
+     - ``fragment 1681 (flow 64 frame 0 index 0 length 48 port 1): tdest 7,
+       expected ring 35``, F0 mixed with F1, then ``lost 1 2, port not
+       aligned``. Both cases with F0 between the pairs fail at both depths,
+       and the two with nothing between pass.
 
-Every other bench run passes on this RTL. The lane reset release phases
+The faulty pairs after a SKIP or behind a lone pair at a moved skew and the
+lost copies in the wide window still fail, so part ``markers`` fails at both
+depths and stands in ``signoff/pending``. Every other bench run passes on this
+RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the
 sixth lane edge in 14 of the 48 phases of lane 1 and 25 of lane 3 on the RTL
 before, with a discard of 31 core cycles and a fixed wait of 7 cycles for a

@@ -3171,6 +3171,390 @@ module rse_tb;
     generate_on[port] = 1'b1;
   endtask
 
+  // Print the verdict of a bonding case whose fragments, named by one letter each, must all
+  // come out whole, and after which the port must be aligned.
+  task automatic judge_case(int port, string title, string names, rse_fragment sent[$], int lost,
+                            int failures, output bit missed);
+    logic [31:0] status;
+    string missing;
+    wait_port_quiet(port);
+    reg_read(REG_STATUS, status);
+    if (!status[1 + port]) begin
+      needs_marker[port] = 1'b1;
+    end
+    missing = "";
+    foreach (sent[i]) begin
+      if (!sent[i].out) begin
+        missing = {missing, " ", names.substr(i, i)};
+      end
+    end
+    missed = lost > 0 || !status[1 + port] || model::failures + sink.failures != failures;
+    if (missed) begin
+      case_fail($sformatf("%0s: lost%0s, port %0saligned, %0d scoreboard failures", title,
+                          (lost > 0) ? missing : " none", status[1 + port] ? "" : "not ",
+                          model::failures + sink.failures - failures));
+    end else begin
+      note($sformatf("%0s: every fragment out whole", title));
+    end
+  endtask
+
+  // Fragment e on an idle, aligned port whose lane 1 stands lag_ns behind lane 0 (ahead for a
+  // negative lag), then a SKIP on skip_side alone, idles IDLE pairs, a MARKER pair whose copy
+  // on fault_side has a sync header at distance 2, a whole pair right behind it, fragment f, a
+  // pair, fragment g and a last pair. The pair skew was last measured on e, before the SKIP
+  // moved one lane by a symbol time. The faulty pair must cost nothing, so e, f and g come
+  // out whole and the port stays aligned.
+  int skip_fault_misses = 0;
+
+  task automatic skip_fault_case(int port, real lag_ns, int skip_side, int fault_side, int idles);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+    title = $sformatf("SKIP on lane %0d of port %0d, %0d IDLE pairs, then a marker copy on lane %0d at distance 2 with a whole pair behind it, skew %0.2f ns",
+                      skip_side, port, idles, fault_side, skew_ns);
+    note($sformatf("%0s: sending", title));
+
+    // send e
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    model::retire(fr.flow);
+
+    // send the SKIP, the IDLE pairs, the faulty pair and the whole pair
+    symbol = traffic::ordered_set(OS_MARKER);
+    symbol[131:128] = SYNC_OS ^ 4'b0011;
+    lanes[skip_side].push_back(traffic::ordered_set(OS_SKIP));
+    for (int i = 0; i < idles; i++) begin
+      lanes[0].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[1].push_back(traffic::ordered_set(OS_IDLE));
+    end
+    lanes[fault_side].push_back(symbol);
+    lanes[1 - fault_side].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send f, a pair, g and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    // put the lanes back in step
+    lanes[0].delete();
+    lanes[1].delete();
+    lanes[1 - skip_side].push_back(traffic::ordered_set(OS_SKIP));
+    port_raw(port, lanes[0], lanes[1]);
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, "efg", sent, lost, failures, missed);
+    skip_fault_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
+  // Move the lanes of an idle port apart by move_ns, lane 1 later for a positive move, as a
+  // drift during a long idle would. The later lane's clock takes one edge late, and for a
+  // move of more than a lane cycle that lane is also held back by a symbol, so it sends a
+  // SKIP. A lane that runs dry meanwhile sends a SKIP of its own, and the other lane is then
+  // held back by as many symbols.
+  task automatic move_lanes(int port, real move_ns);
+    real step_ns;
+    int late;
+    int dry [2];
+    int held [2];
+    int extra;
+    late = (move_ns > 0.0) ? 1 : 0;
+    step_ns = (move_ns > 0.0) ? move_ns : -move_ns;
+    dry = (port == 0) ? port0.dry_skips : port1.dry_skips;
+    held = (port == 0) ? port0.skew : port1.skew;
+    if (step_ns > LANE_PERIOD_NS) begin
+      held[late]++;
+      step_ns -= LANE_PERIOD_NS;
+    end
+    if (port == 0 && late == 0) begin
+      port0.clock0.stretch_ns = step_ns;
+    end else if (port == 0) begin
+      port0.clock1.stretch_ns = step_ns;
+    end else if (late == 0) begin
+      port1.clock0.stretch_ns = step_ns;
+    end else begin
+      port1.clock1.stretch_ns = step_ns;
+    end
+    wait_lane_edges(2 * port + late, 4);
+    for (int round = 0; round < 3; round++) begin
+      extra = ((port == 0) ? port0.dry_skips[1 - late] : port1.dry_skips[1 - late]) - dry[1 - late] -
+              (((port == 0) ? port0.dry_skips[late] : port1.dry_skips[late]) - dry[late]);
+      dry = (port == 0) ? port0.dry_skips : port1.dry_skips;
+      if (extra > 0) begin
+        held[late] += extra;
+      end else begin
+        held[1 - late] -= extra;
+      end
+      if (port == 0) begin
+        port0.skew = held;
+      end else begin
+        port1.skew = held;
+      end
+      wait_lane_edges(2 * port + late, 4);
+    end
+  endtask
+
+  // On an idle, aligned port whose lane 1 stands lag_ns behind lane 0, fragment e goes
+  // through, and the lanes then move apart by move_ns while the port is idle. A lone MARKER
+  // pair meets the new skew, and right behind it, after gap IDLE pairs, comes a pair whose
+  // copy on fault_side is read as an abort entry (kind 0) or as a poisoned data entry (1), a
+  // whole pair, fragment f, a pair, fragment g and a last pair. The lone pair is a true pair
+  // and the corrupted copy has a whole pair right behind it, so e, f and g come out whole.
+  int moved_skew_misses = 0;
+
+  task automatic moved_skew_case(int port, real lag_ns, real move_ns, int fault_side, int kind, int gap);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    real moved_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers and send e
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+    fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+    sent.push_back(fr.frags[0]);
+    send_fragment(fr.frags[0], port);
+    model::retire(fr.flow);
+    wait_port_quiet(port);
+    core_cycles(20);
+
+    // move the lanes apart, then send the lone pair, the faulty pair and the whole pair
+    move_lanes(port, move_ns);
+    if (port == 0) begin
+      port0.forget_markers();
+    end else begin
+      port1.forget_markers();
+    end
+    symbol = traffic::ordered_set(OS_MARKER);
+    symbol[131:128] = (kind == 0) ? SYNC_OS ^ 4'b0011 : SYNC_DATA ^ 4'b0001;
+    if (kind == 1) begin
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    end
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    for (int i = 0; i < gap; i++) begin
+      lanes[0].push_back(traffic::ordered_set(OS_IDLE));
+      lanes[1].push_back(traffic::ordered_set(OS_IDLE));
+    end
+    lanes[fault_side].push_back(symbol);
+    lanes[1 - fault_side].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send f, a pair, g and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    // The lone pair is the first marker on each lane since the lanes moved.
+    while (((port == 0) ? port0.marker_sent[1].size() : port1.marker_sent[1].size()) == 0 ||
+           ((port == 0) ? port0.marker_sent[0].size() : port1.marker_sent[0].size()) == 0) begin
+      #2.0;
+    end
+    moved_ns = ((port == 0) ? port0.marker_sent[1][0] - port0.marker_sent[0][0] :
+                port1.marker_sent[1][0] - port1.marker_sent[0][0]) - skew_ns;
+    title = $sformatf("lanes of port %0d moved %0.2f ns from a skew of %0.2f ns, a lone pair, %0d IDLE pairs, a marker copy on lane %0d read as %0s, a whole pair",
+                      port, moved_ns, skew_ns, gap, fault_side, (kind == 0) ? "an abort entry" : "a poisoned data entry");
+    note($sformatf("%0s: sent", title));
+    if (moved_ns - move_ns > 1.0 || move_ns - moved_ns > 1.0) begin
+      case_fail($sformatf("lanes of port %0d moved %0.2f ns, not %0.2f ns", port, moved_ns, move_ns));
+    end
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, "efg", sent, lost, failures, missed);
+    moved_skew_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
+  // After a core reset no skew is measured, so markers pair in the wide window. The copy on
+  // side of MARKER pair A has the type of an IDLE and is dropped, so the remaining copy can
+  // pair with the other copy of pair B. With between 0, fragment F0 of 48 bytes lies between
+  // A and B, and the pair read behind such a pairing holds data on both lanes. With between
+  // 1, A, B and C come back to back, and the pair read behind it holds markers on both lanes.
+  // Fragments F1 and F2 follow, each behind a pair, and a last pair. The fragment right behind
+  // the lost copy (F0, or F1 behind B and C) may be lost. Every later fragment must come out
+  // whole, no packet may mix fragments and the port must be aligned after the last pair.
+  int wide_window_misses = 0;
+
+  task automatic wide_window_case(int port, int side, int between);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // set the skew, then clear it in bonding with a core reset
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, random_ns(4.0) - 2.0, skew_ns);
+    core_reset_pulse(MIN_RESET_NS);
+    wait_ready();
+    title = $sformatf("after a core reset, marker copy lost on lane %0d of port %0d with %0s before the next pair, skew %0.2f ns",
+                      side, port, (between == 0) ? "a 48-byte fragment" : "nothing", skew_ns);
+    note($sformatf("%0s: sending", title));
+    failures = model::failures + sink.failures;
+
+    // send A with one copy dropped, then F0 and B, or B and C
+    lanes[side].push_back(traffic::ordered_set(OS_IDLE));
+    lanes[1 - side].push_back(traffic::ordered_set(OS_MARKER));
+    if (between == 1) begin
+      for (int i = 0; i < 2; i++) begin
+        lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+        lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+      end
+    end
+    port_raw(port, lanes[0], lanes[1]);
+    if (between == 0) begin
+      fr = single_frame(fresh_flow(), 48);
+      send_fragment(fr.frags[0], port, FATE_MAYBE, "lost marker");
+      model::retire(fr.flow);
+      port_marker(port);
+    end
+
+    // send F1, a pair, F2 and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      if (i == 0 && between == 1) begin
+        send_fragment(fr.frags[0], port, FATE_MAYBE, "lost marker");
+      end else begin
+        sent.push_back(fr.frags[0]);
+        send_fragment(fr.frags[0], port);
+      end
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+    model::expect_event(EV_ABORT_P0 + port, 0, 1);
+    model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, (between == 0) ? "12" : "2", sent, lost, failures, missed);
+    wide_window_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
+  // On an idle, aligned port whose lane 1 stands lag_ns behind lane 0, MARKER pair A, then an
+  // IDLE on side read as an abort entry (kind 0) or as a data entry with a wrong header check
+  // (1), then pair B, fragment f, a pair, fragment g and a last pair. The pair read behind A
+  // is out of step, with the extra entry beside the other lane's copy of B, which is kept and
+  // pairs with its own partner. A pair read in the cycle that judges it would take the entry
+  // behind the kept copy, so f and g must come out whole.
+  int second_pair_misses = 0;
+
+  task automatic second_pair_case(int port, real lag_ns, int side, int kind);
+    logic [SYMBOL_BITS-1:0] lanes [2][$];
+    logic [SYMBOL_BITS-1:0] symbol;
+    rse_fragment sent[$];
+    rse_frame fr;
+    string title;
+    real saved_ppm;
+    real skew_ns;
+    int failures;
+    int lost;
+    bit missed;
+    bit generating;
+    generating = generate_on[port];
+    generate_on[port] = 1'b0;
+    wait_port_quiet(port);
+
+    // measure the skew on a pair into empty buffers
+    saved_ppm = (port == 0) ? port0.clock1.offset_ppm : port1.clock1.offset_ppm;
+    hold_lane_lag(port, lag_ns, skew_ns);
+    needs_marker[port] = 1'b0;
+    failures = model::failures + sink.failures;
+    title = $sformatf("an extra %0s entry on lane %0d of port %0d between two marker pairs, skew %0.2f ns",
+                      (kind == 0) ? "abort" : "data", side, port, skew_ns);
+    note($sformatf("%0s: sending", title));
+
+    // send A, the extra entry and B
+    symbol = traffic::ordered_set(OS_IDLE);
+    if (kind == 0) begin
+      symbol[131:128] = 4'b1001;
+    end else begin
+      symbol[131:128] = SYNC_DATA;
+      symbol[HDR_CHECK_LSB +: 8] = ~header_check(symbol[BEAT_BITS-1:0]);
+      model::expect_event(EV_BAD_HEADER_P0 + port, 0, 1);
+    end
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[side].push_back(symbol);
+    lanes[1 - side].push_back(traffic::ordered_set(OS_IDLE));
+    lanes[0].push_back(traffic::ordered_set(OS_MARKER));
+    lanes[1].push_back(traffic::ordered_set(OS_MARKER));
+    port_raw(port, lanes[0], lanes[1]);
+
+    // send f, a pair, g and the last pair
+    for (int i = 0; i < 2; i++) begin
+      fr = single_frame(fresh_flow(), traffic::range(MIN_LENGTH, 128));
+      fr.frags[0].marker_before = (i == 1);
+      sent.push_back(fr.frags[0]);
+      send_fragment(fr.frags[0], port);
+      model::retire(fr.flow);
+    end
+    port_marker(port);
+
+    wait_case(port, sent, lost);
+    judge_case(port, title, "fg", sent, lost, failures, missed);
+    second_pair_misses += missed;
+    free_lane_lag(port, saved_ppm);
+    generate_on[port] = generating;
+  endtask
+
   // a fragment lost on the link, then the next frame of the flow
   task automatic lost_case(int missing);
     rse_frame fr;
@@ -3366,6 +3750,8 @@ module rse_tb;
   task automatic test_errors();
     logic [31:0] status;
     rse_frame fr;
+    real lead_ns;
+    real move_ns;
     int case_flow;
     watchdog_ns = 110000.0;
     if (part_name != "" && part_name != "links" && part_name != "markers") begin
@@ -3496,6 +3882,64 @@ module rse_tb;
     #300.0;
     traffic_off();
     drain(6000);
+
+    // The cases below take a fresh flow for each fragment, so a core reset first clears the
+    // flow records and frees the fresh flows.
+    if (part_name == "markers") begin
+      core_reset_pulse(MIN_RESET_NS);
+      wait_ready();
+    end
+
+    // Put a SKIP on one lane between fragment e and a faulty pair with a whole pair behind it.
+    // The first case leads by 5.7 ns on lane 1 of port 0, with the SKIP on lane 1 and the
+    // corrupted copy on lane 0. The rest vary the sides, the leading lane and the IDLE pair,
+    // with leads a quarter core cycle apart.
+    for (int i = -1; i < 16 && part_name == "markers"; i++) begin
+      if (i < 0) begin
+        skip_fault_case(0, -5.7, 1, 0, 0);
+      end else begin
+        lead_ns = 5.7 - 0.235 * real'((i + i / 4) % 4);
+        skip_fault_case((i / 2 + i / 8) % 2, ((i / 4) % 2 == 1) ? lead_ns : -lead_ns, i % 2, (i / 2) % 2,
+                        (i / 8) % 2);
+      end
+    end
+    if (part_name == "markers") begin
+      note($sformatf("faulty pairs after a SKIP on one lane since the last pair read: %0d of 17 cases lost or mixed a fragment",
+                     skip_fault_misses));
+    end
+
+    // Move the lanes apart while the port is idle, then send a lone pair with a faulty pair and
+    // a whole pair right behind it. Moves of 4.5 ns leave the new skew within the window of
+    // the old one, and moves of 11 ns put it outside.
+    for (int i = 0; i < 16 && part_name == "markers"; i++) begin
+      move_ns = ((i / 2) % 2 == 1) ? 11.0 : 4.5;
+      if ((i / 4) % 2 == 1) begin
+        move_ns = -move_ns;
+      end
+      moved_skew_case((i + i / 8) % 2, -move_ns / 2.0, move_ns, i % 2, (i / 8) % 2, (i / 2 + i / 8) % 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("faulty pairs right behind a lone pair at a moved skew: %0d of 16 cases lost or mixed a fragment",
+                     moved_skew_misses));
+    end
+
+    // put an extra entry on one lane between two marker pairs
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      second_pair_case(i % 2, (i % 2 == 1) ? 5.0 : -5.0, i % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("extra entries between two marker pairs: %0d of 4 cases lost or mixed a fragment",
+                     second_pair_misses));
+    end
+
+    // lose a marker copy after a core reset, while the wide window is open
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      wide_window_case(i % 2, (i / 2 + i) % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("lost marker copies in the wide window: %0d of 4 cases lost or mixed a fragment",
+                     wide_window_misses));
+    end
 
     // lose fragments, send a duplicate and run out of slots
     if (part_name == "") begin
