@@ -827,6 +827,32 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
      - ``errors``, a frame 16 on after long losses, at the current frame and
        behind a parked frame, and four flows behind short losses on either
        port
+   * - R60
+     - Port 0 with lane 1 leading by 5.7 ns: fragment e, a SKIP on lane 1
+       alone, a MARKER pair whose lane 0 copy is read as an abort entry, a
+       whole pair right behind it and fragment f. No pair was read between
+       the SKIP and the faulty pair, so it arrived a lane cycle off the pair
+       skew and lane 1's copy was kept. That copy paired with the whole
+       pair's lane 0 copy, the pair behind (f's header beside lane 1's
+       copy) was dropped at the marker skew, and f was lost (9 of 17 such
+       cases). A lone pair after the lanes moved 11 ns, one symbol of it a
+       SKIP, was withdrawn by a poisoned copy right behind it and the skew
+       put back outside the window, so f and g were lost.
+     - high
+     - Each lane flags the entry after a SKIP or a cycle with valid low.
+       Bonding takes the flagged lane cycle out of a pair's arrival
+       difference wherever it compares a pair read in lock step with a
+       skew, and the window that a withdrawal puts back moves with the
+       flags. The marker skew follows the pair skew where the flags explain
+       the move. Marker pairs read back to back are judged together against
+       the skew from before the first, and lock step reads a pair at most
+       every second cycle, so a kept marker never loses the entry behind
+       it. A lost copy in the wide window with a fragment before the next
+       pair still mixes that fragment and loses the next ones (open).
+     - ``errors`` part ``markers`` at both depths: faulty pairs after a SKIP
+       since the last pair read, faulty pairs behind a lone pair at a moved
+       skew, an extra entry between two marker pairs, and lost copies in the
+       wide window after a core reset (two of four fail)
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for

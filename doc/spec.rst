@@ -172,8 +172,10 @@ The type of an ordered set is payload byte 0. Its other bytes are ignored.
 
 A symbol in a data slot is never dropped, because that would put the two lanes
 of a port out of step. A symbol counts at most one sync error. An elastic
-buffer entry has 130 bits, with the poison flag in bit 129, the marker flag in
-bit 128 and the payload in bits 127:0. An abort entry has both flags set.
+buffer entry has 131 bits, with the gap flag in bit 130, the poison flag in
+bit 129, the marker flag in bit 128 and the payload in bits 127:0. An abort
+entry has the marker and poison flags set. The gap flag is set when the lane
+had a SKIP or a cycle with ``laneN_valid`` low since its previous entry.
 
 Port stream
 ~~~~~~~~~~~
@@ -347,7 +349,7 @@ Lane receiver and elastic buffer
 
 The lane side classifies each valid symbol at the pins (see Symbols),
 registers it only when it is a data, marker or abort symbol, and writes it
-into one of ``EB_DEPTH`` entries of 130 bits.
+into one of ``EB_DEPTH`` entries of 131 bits.
 SKIP and IDLE are dropped, and nothing is written while the lane side is in
 reset. The write and read pointers count modulo 2 x ``EB_DEPTH`` in a cyclic
 Gray sequence, in which each write and each read changes one bit. Such a
@@ -495,9 +497,10 @@ Port bonding
 While a port is not aligned, bonding discards entries from the head of each of
 its buffers until a marker is at the head, and the port is aligned once a
 marker on each lane pairs by the rules below. It then reads each later entry
-pair as soon as both entries are visible, the lane 0 entry as beat 2j and the
-lane 1 entry as beat 2j+1. A marker pair between fragments keeps the port
-aligned. ``STATUS.PORTp_ALIGNED`` shows the state.
+pair as soon as both entries are visible, but never in two consecutive core
+cycles, the lane 0 entry as beat 2j and the lane 1 entry as beat 2j+1. A
+marker pair between fragments keeps the port aligned.
+``STATUS.PORTp_ALIGNED`` shows the state.
 
 Bonding pairs markers by their arrival, the core cycle in which the write of
 an entry reaches the root synchronizer (see Waking). That is the cycle in
@@ -511,8 +514,17 @@ The skew of a port is the arrival of the lane 1 entry of a pair less the
 arrival of the lane 0 entry. Bonding measures it at every pair that it reads
 in lock step, which follows the symbol time that a SKIP on one lane adds.
 That pair skew also moves by a symbol time when one lane holds an extra entry
-that no marker has shown yet, so bonding also keeps the skew of the last
-marker pair that it read in lock step or aligned on.
+that no marker has shown yet, so bonding also keeps a marker skew. The
+marker skew is measured at every marker pair that bonding reads in lock step
+or aligns on. At any other pair read in lock step it moves with the pair skew
+when the gap flags of the pair explain the move within 3 core cycles, and
+otherwise it stays.
+
+A gap flag on one entry of a pair alone means that its lane moved by a lane
+cycle (7 core cycles) since the pair before. Where a rule below compares a
+pair read in lock step with a skew, it uses the corrected difference: the
+arrival difference less 7 core cycles for a flag on the lane 1 entry alone,
+or plus 7 for a flag on the lane 0 entry alone.
 
 Two markers, one on each lane, pair when their arrivals differ by either
 skew within 10 core cycles. Copies of one symbol time arrive at the skew,
@@ -529,26 +541,29 @@ window has passed.
 
 A pair out of step, with a marker or an abort entry on one lane only, ends
 lock step. Its two entries were sent in one symbol time, and a fault changed
-one of them, when its arrivals differ by the marker skew within 3 core
-cycles, or by the pair skew within 3 core cycles for a pair that holds an
+one of them, when its corrected difference is the marker skew within 3 core
+cycles, or the pair skew within 3 core cycles for a pair that holds an
 abort entry. Both entries are then dropped. The pair skew serves for an abort
-entry because it follows a SKIP on one lane, and an extra abort entry always
-arrives a symbol time off it. A data entry is judged against the marker
-skew, because an extra entry on one lane moves the pair skew. Otherwise each
-marker in the pair is kept and pairs by the rule above.
+entry because an extra abort entry always arrives a symbol time off it. A
+data entry is judged against the marker skew, because an extra entry on one
+lane moves the pair skew. Otherwise each marker in the pair is kept and
+pairs by the rule above, and the entry behind it stays in its buffer.
 
 A marker pair of two symbol times arrives exactly like a pair of one symbol
-time that SKIPs on one lane have moved, so bonding judges every marker pair
-that it reads in lock step or aligns on by the pair that it reads right
-behind it. When that pair holds a marker on one lane only, and the entry on
-the other lane arrived more than 3 core cycles after the marker by the pair
-skew from before the marker pair, the marker's own partner was read in the
-marker pair with an older marker. A pair aligned on in the wide window (see
-below) has no earlier skew, and any marker on one lane alone right behind it
-counts as such. Bonding then ends lock step, drops the marker and puts back
-both skews, and the measured state, from before the marker pair. After a
-lost or corrupted marker copy, a skew measured on markers of two symbol
-times is therefore withdrawn before any marker pairs by it.
+time that the lanes' drift has moved, so bonding judges every marker pair
+that it reads in lock step or aligns on by the first pair behind it that is
+no marker pair. Marker pairs read back to back are judged together, against
+the pair skew from before the first of them, moved by the lane cycles that
+their gap flags show. When the pair behind them holds a marker on one lane
+only, and by the corrected difference the entry on the other lane arrived
+more than 3 core cycles after the marker at that skew, the marker's own
+partner was read in a marker pair with an older marker. A pair aligned on in
+the wide window (see below) has no earlier skew, and any marker on one lane
+alone behind it counts as such. Bonding then ends lock step, drops the
+marker and puts back both skews, and the measured state, from before the
+first marker pair, moved by the lane cycles flagged since. After a lost or
+corrupted marker copy, a skew measured on markers of two symbol times is
+therefore withdrawn before any marker pairs by it.
 
 After every one-lane fault (an IDLE read as an abort entry or as a poisoned
 data entry, a lost or corrupted marker copy, or a data symbol read as a
@@ -557,8 +572,14 @@ symbol time, whatever lies between the fault and the pair. A lost or
 corrupted marker copy costs at most one fragment: the fragment that follows
 the faulty pair or, after a lost copy that only IDLE pairs (or none) separate
 from the next marker pair, the fragment that follows that next pair. A
-corrupted copy followed right away by a whole pair costs nothing. Every later fragment
-comes out whole.
+corrupted copy followed right away by a whole pair costs nothing. Every later
+fragment comes out whole. These costs hold while the lanes drift apart by at
+most a core cycle, beyond the lane cycles that gap flags show, between a pair
+read in lock step and the next. A larger drift shows at the next pair read.
+When that is a lone marker pair with a one-lane fault right behind it, the
+pair can be withdrawn. That costs only the fault's own fragment, and the
+port realigns on the next marker pair as long as the drift not shown by gap
+flags stays within 7 core cycles.
 
 A port has no measured skew after a core reset, during the flow clear and
 after an overflow, because an overflow means that the skew went past the
@@ -566,7 +587,14 @@ tolerance. Its markers then pair when their arrivals lie within 7 x
 ``EB_DEPTH`` - 14 core cycles of each other, which covers the skew tolerance,
 and the first pair sets both skews. The same holds after 16 markers in a row
 are dropped unpaired, which is how a port recovers when SKIPs move the skew
-by more than the window while the port is not aligned.
+by more than the window while the port is not aligned. In the wide window a
+marker whose copy on the other lane was lost can pair with the other copy of
+the next pair. A marker on one lane alone behind such a pairing, also after
+further marker pairs read back to back, withdraws it. When a fragment lies
+between the two pairs, the pairs read behind them are in step. That
+fragment then comes out with the next fragment's lane 1 beats, and the port
+keeps the wrong skew, and loses the fragments behind it, until 16 markers in
+a row are dropped.
 
 After a reset of one lane, bonding discards both lanes while the lane's core
 side is in reset. The reset lane writes again from its sixth lane edge. Until
@@ -1670,7 +1698,7 @@ Size
      - 7,000
 
 That is about 14,000 flops and 55,000 cells at depth 8. Each step of
-``EB_DEPTH`` moves about 780 cells (four entries of 130 flops and their read
+``EB_DEPTH`` moves about 780 cells (four entries of 131 flops and their read
 mux), so depth 6 comes nearest the planned 50,000 at about 53,400. The depth is
 set at the first synthesis within 6 to 12. If the count is still off, the
 planned size is corrected, and the design is neither padded nor cut. The runs
