@@ -869,6 +869,17 @@ Probe results
        no bench run took more than five pairs. Every run passes with the
        mutant on both ports. No input within the specified lane rate reaches
        it, so it stays a survivor.
+   * - A pair read in the cycle that judges a pair out of step takes the
+       entry behind the marker kept from it
+     - In a copy of the bench with a monitor on both bonding units, which
+       was not kept, none of the twelve runs nor the four runs at
+       ``EB_DEPTH`` 12 popped a pair in that cycle at seed 1. Two lock-step pops in consecutive cycles came only once on each
+       port, in ``stress``, whose lanes run at 4 core cycles a symbol, right
+       after the first alignment. At the specified lane rate each lane
+       writes one entry in 7 core cycles and lock step pops a pair as soon as
+       both entries are visible, so the later lane holds nothing after a pop.
+       The four cases with an extra entry between two marker pairs therefore
+       do not reach that cycle, and no bench case shows what it costs.
 
 Not run
 ~~~~~~~
