@@ -3275,43 +3275,42 @@ module rse_tb;
   endtask
 
   // Move the lanes of an idle port apart by move_ns, lane 1 later for a positive move, as a
-  // drift during a long idle would. The later lane's clock takes one edge late, and for a
-  // move of more than a lane cycle that lane is also held back by a symbol, so it sends a
-  // SKIP. A lane that runs dry meanwhile sends a SKIP of its own, and the other lane is then
-  // held back by as many symbols.
-  task automatic move_lanes(int port, real move_ns);
-    real step_ns;
+  // drift during a long idle would. The later lane's clock takes one edge late by the whole
+  // move, so no SKIP marks it. A lane that runs dry meanwhile sends a SKIP of its own, and the
+  // other lane is then held back by as many symbols, which sends a SKIP there. Returns the
+  // number of such SKIPs.
+  task automatic move_lanes(int port, real move_ns, output int skips);
     int late;
     int dry [2];
     int held [2];
     int extra;
     late = (move_ns > 0.0) ? 1 : 0;
-    step_ns = (move_ns > 0.0) ? move_ns : -move_ns;
+    skips = 0;
     dry = (port == 0) ? port0.dry_skips : port1.dry_skips;
     held = (port == 0) ? port0.skew : port1.skew;
-    if (step_ns > LANE_PERIOD_NS) begin
-      held[late]++;
-      step_ns -= LANE_PERIOD_NS;
-    end
     if (port == 0 && late == 0) begin
-      port0.clock0.stretch_ns = step_ns;
+      port0.clock0.stretch_ns = -move_ns;
     end else if (port == 0) begin
-      port0.clock1.stretch_ns = step_ns;
+      port0.clock1.stretch_ns = move_ns;
     end else if (late == 0) begin
-      port1.clock0.stretch_ns = step_ns;
+      port1.clock0.stretch_ns = -move_ns;
     end else begin
-      port1.clock1.stretch_ns = step_ns;
+      port1.clock1.stretch_ns = move_ns;
     end
     wait_lane_edges(2 * port + late, 4);
     for (int round = 0; round < 3; round++) begin
       extra = ((port == 0) ? port0.dry_skips[1 - late] : port1.dry_skips[1 - late]) - dry[1 - late] -
               (((port == 0) ? port0.dry_skips[late] : port1.dry_skips[late]) - dry[late]);
       dry = (port == 0) ? port0.dry_skips : port1.dry_skips;
+      if (extra == 0) begin
+        break;
+      end
       if (extra > 0) begin
         held[late] += extra;
       end else begin
         held[1 - late] -= extra;
       end
+      skips += (extra > 0) ? extra : -extra;
       if (port == 0) begin
         port0.skew = held;
       end else begin
@@ -3338,6 +3337,7 @@ module rse_tb;
     real saved_ppm;
     real skew_ns;
     real moved_ns;
+    int skips;
     int failures;
     int lost;
     bit missed;
@@ -3359,7 +3359,7 @@ module rse_tb;
     core_cycles(20);
 
     // move the lanes apart, then send the lone pair, the faulty pair and the whole pair
-    move_lanes(port, move_ns);
+    move_lanes(port, move_ns, skips);
     if (port == 0) begin
       port0.forget_markers();
     end else begin
@@ -3399,8 +3399,8 @@ module rse_tb;
     end
     moved_ns = ((port == 0) ? port0.marker_sent[1][0] - port0.marker_sent[0][0] :
                 port1.marker_sent[1][0] - port1.marker_sent[0][0]) - skew_ns;
-    title = $sformatf("lanes of port %0d moved %0.2f ns from a skew of %0.2f ns, a lone pair, %0d IDLE pairs, a marker copy on lane %0d read as %0s, a whole pair",
-                      port, moved_ns, skew_ns, gap, fault_side, (kind == 0) ? "an abort entry" : "a poisoned data entry");
+    title = $sformatf("lanes of port %0d moved %0.2f ns from a skew of %0.2f ns with %0d SKIPs, a lone pair, %0d IDLE pairs, a marker copy on lane %0d read as %0s, a whole pair",
+                      port, moved_ns, skew_ns, skips, gap, fault_side, (kind == 0) ? "an abort entry" : "a poisoned data entry");
     note($sformatf("%0s: sent", title));
     if (moved_ns - move_ns > 1.0 || move_ns - moved_ns > 1.0) begin
       case_fail($sformatf("lanes of port %0d moved %0.2f ns, not %0.2f ns", port, moved_ns, move_ns));
