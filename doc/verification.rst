@@ -132,9 +132,11 @@ Runs
        ``fragment``, ``resets``, ``access`` and ``events``.
      - 73 us
    * - ``errors`` part ``markers``
-     - The faults of part ``links`` and the one-lane faults beside a marker
-       pair (see One-lane faults). Also at ``EB_DEPTH`` = 12.
-     - 24 us
+     - The faults of part ``links``, the one-lane faults beside a marker
+       pair and, behind a core reset, the faulty pairs after a SKIP or a
+       moved skew and the lost copies in the wide window (see One-lane
+       faults). Also at ``EB_DEPTH`` = 12.
+     - 61 us
    * - ``lane_reset_phases`` part ``skew``
      - The lane resets on a port with a measured skew (see Lane reset
        release phases). Also at ``EB_DEPTH`` = 12.
