@@ -847,12 +847,16 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        the move. Marker pairs read back to back are judged together against
        the skew from before the first, and lock step reads a pair at most
        every second cycle, so a kept marker never loses the entry behind
-       it. A lost copy in the wide window with a fragment before the next
-       pair still mixes that fragment and loses the next ones (open).
+       it. Open: a lost copy in the wide window with a fragment before the
+       next pair still mixes that fragment and loses the next ones, and a
+       lone pair after an unmarked move of more than 7 core cycles, withdrawn
+       by a one-lane fault right behind it, puts back a skew outside the
+       window and loses the fragments up to 16 dropped markers.
      - ``errors`` part ``markers`` at both depths: faulty pairs after a SKIP
-       since the last pair read, faulty pairs behind a lone pair at a moved
-       skew, an extra entry between two marker pairs, and lost copies in the
-       wide window after a core reset (two of four fail)
+       since the last pair read, an extra entry between two marker pairs,
+       faulty pairs behind a lone pair at a moved skew (the two moves of 11
+       ns that no SKIP marks, with a poisoned copy, still fail) and lost
+       copies in the wide window after a core reset (two of four fail)
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for
