@@ -579,7 +579,8 @@ read in lock step and the next. A larger drift shows at the next pair read.
 When that is a lone marker pair with a one-lane fault right behind it, the
 pair can be withdrawn. That costs only the fault's own fragment, and the
 port realigns on the next marker pair as long as the drift not shown by gap
-flags stays within 7 core cycles.
+flags stays within 7 core cycles. After a larger one it realigns only once
+16 markers in a row are dropped, and the fragments until then are lost.
 
 A port has no measured skew after a core reset, during the flow clear and
 after an overflow, because an overflow means that the skew went past the
