@@ -848,6 +848,36 @@ Runs marked depth 12 use the second bench build with ``RSE_EB_DEPTH`` = 12.
        nothing opening while another stays open after 3 and 16 discarded
        fragments, and lane 3 or lane 0 reset alone while a flow holds a
        frame open
+   * - R61
+     - Port 0 with lane 1 leading by 5.7 ns: fragment e, a SKIP on lane 1
+       alone, a MARKER pair whose lane 0 copy is read as an abort entry, a
+       whole pair right behind it and fragment f. No pair was read between
+       the SKIP and the faulty pair, so it arrived a lane cycle off the pair
+       skew and lane 1's copy was kept. That copy paired with the whole
+       pair's lane 0 copy, the pair behind (f's header beside lane 1's
+       copy) was dropped at the marker skew, and f was lost (9 of 17 such
+       cases). A lone pair after the lanes moved 11 ns, one symbol of it a
+       SKIP, was withdrawn by a poisoned copy right behind it and the skew
+       put back outside the window, so f and g were lost.
+     - high
+     - Each lane flags the entry after a SKIP or a cycle with valid low.
+       Bonding takes the flagged lane cycle out of a pair's arrival
+       difference wherever it compares a pair read in lock step with a
+       skew, and the window that a withdrawal puts back moves with the
+       flags. The marker skew follows the pair skew where the flags explain
+       the move. Marker pairs read back to back are judged together against
+       the skew from before the first, and lock step reads a pair at most
+       every second cycle, so a kept marker never loses the entry behind
+       it. Open: a lost copy in the wide window with a fragment before the
+       next pair still mixes that fragment and loses the next ones, and a
+       lone pair after an unmarked move of more than 7 core cycles, withdrawn
+       by a one-lane fault right behind it, puts back a skew outside the
+       window and loses the fragments up to 16 dropped markers.
+     - ``errors`` part ``markers`` at both depths: faulty pairs after a SKIP
+       since the last pair read, an extra entry between two marker pairs,
+       faulty pairs behind a lone pair at a moved skew (the two moves of 11
+       ns that no SKIP marks, with a poisoned copy, still fail) and lost
+       copies in the wide window after a core reset (two of four fail)
 
 The first review also recomputed and found sound the port budgets (441, 486
 and 802 ps), the link rate of 4/7 beat per core cycle, the bank mapping, for
