@@ -334,16 +334,16 @@ be aligned after the last pair.
 Sixteen cases then move the lanes of an idle, aligned port apart after
 fragment e, as a drift during a long idle would, with no pair read since the
 skew was measured. Either lane moves later by 4.5 ns, which keeps the new
-skew within the window of the old one, or by 11 ns, which does not. Its clock
-takes one edge late by the whole move, so no SKIP marks it. Where the port
-driver then sends a SKIP on the other lane to keep the lanes in step, the
-moving lane is held back by a symbol as well, and the case prints the
-count of such SKIPs. A lone MARKER pair meets the new skew, and right behind it, after zero or one
-IDLE pair, comes a pair whose copy on either lane is read as an abort entry
-or as a poisoned data entry (sync header ``4'b1011``), then a whole pair,
-fragment f, a pair, fragment g and a last pair. The lone pair must show the
-move within 1 ns. e, f and g must come out whole and the port must be
-aligned after the last pair.
+skew within the window of the old one, or by 11 ns, which does not. Its
+clock takes one edge late by the whole move, so no SKIP marks it. Where the
+port driver then sends a SKIP on the other lane to keep the lanes in step,
+the moving lane is held back by a symbol as well, and the case prints the
+count of such SKIPs. A lone MARKER pair meets the new skew, and right behind
+it, after zero or one IDLE pair, comes a pair whose copy on either lane is
+read as an abort entry or as a poisoned data entry (sync header
+``4'b1011``), then a whole pair, fragment f, a pair, fragment g and a last
+pair. The lone pair must show the move within 1 ns. e, f and g must come out
+whole and the port must be aligned after the last pair.
 
 Four cases put an IDLE read as an abort entry or as a data entry with a
 wrong header check on one lane between two MARKER pairs, on lanes 5 ns
