@@ -136,7 +136,7 @@ Runs
        pair and, behind a core reset, the faulty pairs after a SKIP or a
        moved skew and the lost copies in the wide window (see One-lane
        faults). Also at ``EB_DEPTH`` = 12.
-     - 61 us
+     - 64 us
    * - ``lane_reset_phases`` part ``skew``
      - The lane resets on a port with a measured skew (see Lane reset
        release phases). Also at ``EB_DEPTH`` = 12.
@@ -319,17 +319,29 @@ by a lane cycle after the last marker pair, then a pair whose copy on either
 lane is read as an abort entry with a whole pair right behind it, and two
 more fragments behind pairs. All three fragments must come out whole.
 
-The cases from here on run after the overflow cases, behind a core reset
-that frees the flows, and each fragment is a frame of its own flow. In
-seventeen cases a SKIP on one lane follows fragment e, so that the pair skew
-last measured misses it, and a MARKER pair whose copy on one lane has a sync
-header at distance 2 follows with a whole pair right behind it, then fragment
-f, a pair, fragment g and a last pair. The first case has lane 1 of port 0
-leading by 5.7 ns, the SKIP on lane 1 and the corrupted copy on lane 0. The
-others put the SKIP and the corrupted copy on either lane, lead by 5.0 to
-5.7 ns on either lane in steps of a quarter core cycle, and have zero or one
-IDLE pair after the SKIP. e, f and g must come out whole, and the port must
-be aligned after the last pair.
+The cases from here on run after the overflow cases, once the counters and
+the model have been checked, because a core reset clears both. Each fragment
+is a frame of its own flow.
+
+Four cases lose the copy of MARKER pair A on one lane right after a core
+reset, while no skew is measured and markers pair in the wide window. A
+48-byte fragment F0 or nothing lies between A and the next pair B, so the
+remaining copy can pair with B's other copy and the pair read behind it
+holds data or markers on both lanes. Fragments F1 and F2 follow, each behind
+a pair, and a last pair. The fragment right behind the lost copy (F0, or F1
+when nothing lies between) may be lost. Every later fragment must come out
+whole, no packet may mix fragments, and the port must be aligned after the
+last pair.
+
+In seventeen cases a SKIP on one lane follows fragment e, so that the pair
+skew last measured misses it, and a MARKER pair whose copy on one lane has a
+sync header at distance 2 follows with a whole pair right behind it, then
+fragment f, a pair, fragment g and a last pair. The first case has lane 1 of
+port 0 leading by 5.7 ns, the SKIP on lane 1 and the corrupted copy on lane
+0. The others put the SKIP and the corrupted copy on either lane, lead by
+5.0 to 5.7 ns on either lane in steps of a quarter core cycle, and have zero
+or one IDLE pair after the SKIP. e, f and g must come out whole, and the
+port must be aligned after the last pair.
 
 Sixteen cases then move the lanes of an idle, aligned port apart after
 fragment e, as a drift during a long idle would, with no pair read since the
@@ -353,16 +365,6 @@ second pair is kept and must pair with its own partner, so f and g must
 come out whole. A pair read in the cycle that judges the pair out of step
 would take the entry behind the kept copy, but no run reaches that cycle
 (see Probe results).
-
-Last, four cases lose the copy of MARKER pair A on one lane right after a
-core reset, while no skew is measured and markers pair in the wide window.
-A 48-byte fragment F0 or nothing lies between A and the next pair B, so the
-remaining copy can pair with B's other copy and the pair read behind it
-holds data or markers on both lanes. Fragments F1 and F2 follow, each
-behind a pair, and a last pair. The fragment right behind the lost copy
-(F0, or F1 when nothing lies between) may be lost. Every later fragment
-must come out whole, no packet may mix fragments, and the port must be
-aligned after the last pair.
 
 Sequence window
 ~~~~~~~~~~~~~~~

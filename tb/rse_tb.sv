@@ -3883,11 +3883,22 @@ module rse_tb;
     traffic_off();
     drain(6000);
 
-    // The cases below take a fresh flow for each fragment, so a core reset first clears the
-    // flow records and frees the fresh flows.
+    // The cases below take a fresh flow for each fragment. The wide window cases come first,
+    // and their core resets clear the flow records and free the fresh flows. A core reset
+    // also clears the counters, so check them and what the model still holds before.
     if (part_name == "markers") begin
-      core_reset_pulse(MIN_RESET_NS);
-      wait_ready();
+      wait_ageing();
+      model::final_check(1'b1);
+      check_counters(1'b1);
+    end
+
+    // lose a marker copy after a core reset, while the wide window is open
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      wide_window_case(i % 2, (i / 2 + i) % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("lost marker copies in the wide window: %0d of 4 cases lost or mixed a fragment",
+                     wide_window_misses));
     end
 
     // Put a SKIP on one lane between fragment e and a faulty pair with a whole pair behind it.
@@ -3930,15 +3941,6 @@ module rse_tb;
     if (part_name == "markers") begin
       note($sformatf("extra entries between two marker pairs: %0d of 4 cases lost or mixed a fragment",
                      second_pair_misses));
-    end
-
-    // lose a marker copy after a core reset, while the wide window is open
-    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
-      wide_window_case(i % 2, (i / 2 + i) % 2, i / 2);
-    end
-    if (part_name == "markers") begin
-      note($sformatf("lost marker copies in the wide window: %0d of 4 cases lost or mixed a fragment",
-                     wide_window_misses));
     end
 
     // lose fragments, send a duplicate and run out of slots
