@@ -136,7 +136,7 @@ Runs
        pair and, behind a core reset, the faulty pairs after a SKIP or a
        moved skew and the lost copies in the wide window (see One-lane
        faults). Also at ``EB_DEPTH`` = 12.
-     - 64 us
+     - 66 us
    * - ``lane_reset_phases`` part ``skew``
      - The lane resets on a port with a measured skew (see Lane reset
        release phases). Also at ``EB_DEPTH`` = 12.
@@ -346,16 +346,17 @@ port must be aligned after the last pair.
 Sixteen cases then move the lanes of an idle, aligned port apart after
 fragment e, as a drift during a long idle would, with no pair read since the
 skew was measured. Either lane moves later by 4.5 ns, which keeps the new
-skew within the window of the old one, or by 11 ns, which does not. Its
-clock takes one edge late by the whole move, so no SKIP marks it. Where the
-port driver then sends a SKIP on the other lane to keep the lanes in step,
-the moving lane is held back by a symbol as well, and the case prints the
-count of such SKIPs. A lone MARKER pair meets the new skew, and right behind
-it, after zero or one IDLE pair, comes a pair whose copy on either lane is
-read as an abort entry or as a poisoned data entry (sync header
-``4'b1011``), then a whole pair, fragment f, a pair, fragment g and a last
-pair. The lone pair must show the move within 1 ns. e, f and g must come out
-whole and the port must be aligned after the last pair.
+skew within the window of the old one, or by 10.4 to 11.9 ns in steps of 0.5
+ns, which does not. Its clock takes one edge late by the whole move, so no
+SKIP marks it. Where the port driver then sends a SKIP on the other lane to
+keep the lanes in step, the moving lane is held back by a symbol as well,
+and the case prints the count of such SKIPs. A lone MARKER pair meets the
+new skew, and right behind it, after zero or one IDLE pair, comes a pair
+whose copy on either lane is read as an abort entry or as a poisoned data
+entry (sync header ``4'b1011``), then a whole pair, fragment f, a pair,
+fragment g and a last pair. Six of the cases put a poisoned data copy on the
+lane that moved later. The lone pair must show the move within 1 ns. e, f
+and g must come out whole and the port must be aligned after the last pair.
 
 Four cases put an IDLE read as an abort entry or as a data entry with a
 wrong header check on one lane between two MARKER pairs, on lanes 5 ns
@@ -817,11 +818,12 @@ flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
        aligned, 0 scoreboard failures``, at both depths. 9 of the 17 cases
        lose f, each with the SKIP and the corrupted copy on different lanes.
    * - Faulty pair behind a lone pair at a moved skew, on the current RTL
-     - ``lanes of port 1 moved -11.00 ns from a skew of 5.50 ns with 0 SKIPs,
+     - ``lanes of port 1 moved -10.40 ns from a skew of 5.20 ns with 0 SKIPs,
        a lone pair, 0 IDLE pairs, a marker copy on lane 0 read as a poisoned
        data entry, a whole pair: lost f g, port not aligned, 0 scoreboard
-       failures``, and the same for a move of 11 ns with the copy on lane 1,
-       at both depths. The other 14 cases pass.
+       failures``. 5 of the 6 cases with a poisoned data copy on the lane
+       that moved later fail at depth 6 and all 6 at depth 12. The other 10
+       cases pass.
    * - Lost marker copy in the wide window, on the current RTL
      - ``fragment 1681 (flow 64 frame 0 index 0 length 48 port 1): tdest 7,
        expected ring 35``, F0 mixed with F1, then ``lost 1 2, port not

@@ -3921,13 +3921,18 @@ module rse_tb;
 
     // Move the lanes apart while the port is idle, then send a lone pair with a faulty pair and
     // a whole pair right behind it. Moves of 4.5 ns leave the new skew within the window of
-    // the old one, and moves of 11 ns put it outside.
+    // the old one, and moves of 10.4 to 11.9 ns put it outside, in steps of about half a core
+    // cycle for the poisoned data copies.
     for (int i = 0; i < 16 && part_name == "markers"; i++) begin
-      move_ns = ((i / 2) % 2 == 1) ? 11.0 : 4.5;
-      if ((i / 4) % 2 == 1) begin
+      move_ns = (i < 4) ? 4.5 : (i < 8) ? 11.0 : 10.4 + 0.5 * real'((i - 8) / 2);
+      if (i % 2 == 1) begin
         move_ns = -move_ns;
       end
-      moved_skew_case((i + i / 8) % 2, -move_ns / 2.0, move_ns, i % 2, (i / 8) % 2, (i / 2 + i / 8) % 2);
+      if (i < 8) begin
+        moved_skew_case((i + i / 4) % 2, -move_ns / 2.0, move_ns, (i / 2) % 2, (i < 4) ? (i / 2) % 2 : 0, (i / 4) % 2);
+      end else begin
+        moved_skew_case(i % 2, -move_ns / 2.0, move_ns, ((i < 14) == (move_ns > 0.0)) ? 1 : 0, 1, (i < 14) ? 0 : 1);
+      end
     end
     if (part_name == "markers") begin
       note($sformatf("faulty pairs right behind a lone pair at a moved skew: %0d of 16 cases lost or mixed a fragment",
