@@ -4167,11 +4167,22 @@ module rse_tb;
       saturated_loss_case(16, '{56, 57, 58, 59});
     end
 
-    // The cases below take a fresh flow for each fragment, so a core reset first clears the
-    // flow records and frees the fresh flows.
+    // The cases below take a fresh flow for each fragment. The wide window cases come first,
+    // and their core resets clear the flow records and free the fresh flows. A core reset
+    // also clears the counters, so check them and what the model still holds before.
     if (part_name == "markers") begin
-      core_reset_pulse(MIN_RESET_NS);
-      wait_ready();
+      wait_ageing();
+      model::final_check(1'b1);
+      check_counters(1'b1);
+    end
+
+    // lose a marker copy after a core reset, while the wide window is open
+    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
+      wide_window_case(i % 2, (i / 2 + i) % 2, i / 2);
+    end
+    if (part_name == "markers") begin
+      note($sformatf("lost marker copies in the wide window: %0d of 4 cases lost or mixed a fragment",
+                     wide_window_misses));
     end
 
     // Put a SKIP on one lane between fragment e and a faulty pair with a whole pair behind it.
@@ -4194,13 +4205,18 @@ module rse_tb;
 
     // Move the lanes apart while the port is idle, then send a lone pair with a faulty pair and
     // a whole pair right behind it. Moves of 4.5 ns leave the new skew within the window of
-    // the old one, and moves of 11 ns put it outside.
+    // the old one, and moves of 10.4 to 11.9 ns put it outside, in steps of about half a core
+    // cycle for the poisoned data copies.
     for (int i = 0; i < 16 && part_name == "markers"; i++) begin
-      move_ns = ((i / 2) % 2 == 1) ? 11.0 : 4.5;
-      if ((i / 4) % 2 == 1) begin
+      move_ns = (i < 4) ? 4.5 : (i < 8) ? 11.0 : 10.4 + 0.5 * real'((i - 8) / 2);
+      if (i % 2 == 1) begin
         move_ns = -move_ns;
       end
-      moved_skew_case((i + i / 8) % 2, -move_ns / 2.0, move_ns, i % 2, (i / 8) % 2, (i / 2 + i / 8) % 2);
+      if (i < 8) begin
+        moved_skew_case((i + i / 4) % 2, -move_ns / 2.0, move_ns, (i / 2) % 2, (i < 4) ? (i / 2) % 2 : 0, (i / 4) % 2);
+      end else begin
+        moved_skew_case(i % 2, -move_ns / 2.0, move_ns, ((i < 14) == (move_ns > 0.0)) ? 1 : 0, 1, (i < 14) ? 0 : 1);
+      end
     end
     if (part_name == "markers") begin
       note($sformatf("faulty pairs right behind a lone pair at a moved skew: %0d of 16 cases lost or mixed a fragment",
@@ -4214,15 +4230,6 @@ module rse_tb;
     if (part_name == "markers") begin
       note($sformatf("extra entries between two marker pairs: %0d of 4 cases lost or mixed a fragment",
                      second_pair_misses));
-    end
-
-    // lose a marker copy after a core reset, while the wide window is open
-    for (int i = 0; i < 4 && part_name == "markers"; i++) begin
-      wide_window_case(i % 2, (i / 2 + i) % 2, i / 2);
-    end
-    if (part_name == "markers") begin
-      note($sformatf("lost marker copies in the wide window: %0d of 4 cases lost or mixed a fragment",
-                     wide_window_misses));
     end
 
     // lose fragments, send a duplicate and run out of slots
