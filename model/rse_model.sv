@@ -545,9 +545,9 @@ package rse_model;
 
     // A port that loses alignment in mid-traffic counts link loss by the cycles in which it pops
     // until it realigns, which the model cannot follow. From such a fault until every record has
-    // been idle, a fresh start of an open record may be refused, and the count may have saturated
-    // for records opened meanwhile. Every fragment not yet sent whole, and every one offered later,
-    // that may be such a start is uncertain: one of an open flow or of a frame of several fragments.
+    // been idle, a fresh start of an open record may be refused. Every fragment not yet sent whole,
+    // and every one offered later, that may be such a start is uncertain: one of an open flow or of
+    // a frame of several fragments.
     static function void link_lost(realtime t_from);
       link_unknown = 1'b1;
       foreach (registry[id]) begin

@@ -4848,7 +4848,7 @@ module rse_tb;
     traffic_off();
     drain(6000);
 
-    // let ageing close every record, so that the link loss count returns to 0
+    // let ageing close every record, so that no open record reads the loss from before
     if (model::link_unknown) begin
       wait_ageing();
       model::link_settled();
