@@ -366,9 +366,9 @@ wrong header check on one lane between two MARKER pairs, on lanes 5 ns
 apart, then fragment f, a pair, fragment g and a last pair. The pair read
 behind the first pair is out of step, and the other lane's copy of the
 second pair is kept and must pair with its own partner, so f and g must
-come out whole. A pair read in the cycle that judges the pair out of step
-would take the entry behind the kept copy, but no run reaches that cycle
-(see Probe results).
+come out whole. Lock step reads a pair at most every second cycle, so no
+pair is read in the cycle that judges a pair out of step, and no run
+reached that cycle on the RTL before either (see Probe results).
 
 Sequence window
 ~~~~~~~~~~~~~~~
@@ -788,9 +788,11 @@ flag only for the flow of each header discarded while ENABLE was low passed
 the toggle. All three pass since the link loss count and the per-flow lost
 flags (commit c0ccf99), in the ``errors`` and ``config`` runs at seed 1.
 
-The cases of flows that lose nothing while the ports discard fail on the RTL
-of ba39def, in the ``errors`` run at ``EB_DEPTH`` 6 and in its part ``links``
-at 12, and they stay in the bench as misses. After 16 discarded fragments
+The cases of flows that lose nothing while the ports discard failed on the
+RTL of ba39def, in the ``errors`` run at ``EB_DEPTH`` 6 and in its part
+``links`` at 12, and pass since the count wraps with two age bits a flow and
+counts a port's buffers once when both its lanes are in reset (commits
+8abdd48 and 3cb9f54). On ba39def, after 16 discarded fragments
 only frame 0 and fragment 0 of frame 1 of B, and the same of C, come out at
 either depth. With three, all ten come out. After the reset of lane 3 or of
 lane 0 alone, fragment 3 and every later fragment of the flow are dropped
@@ -864,27 +866,29 @@ at ``EB_DEPTH`` 12. At 6 both lane reset cases pass.
        293.1 ns after the third core_clk edge``, and the same for a counter
        read and a TABLE read and write, on the netlists of run 36 with the
        divider flop.
-   * - Faulty pair after a SKIP since the last pair read, on the current RTL
+   * - Faulty pair after a SKIP since the last pair read, at ba39def
      - ``SKIP on lane 1 of port 0, 0 IDLE pairs, then a marker copy on lane 0
        at distance 2 with a whole pair behind it, skew -5.70 ns: lost f, port
        aligned, 0 scoreboard failures``, at both depths. 9 of the 17 cases
        lose f, each with the SKIP and the corrupted copy on different lanes.
-   * - Faulty pair behind a lone pair at a moved skew, on the current RTL
+   * - Faulty pair behind a lone pair at a moved skew, on the RTL of 992ad0f
      - ``lanes of port 1 moved -10.40 ns from a skew of 5.20 ns with 0 SKIPs,
        a lone pair, 0 IDLE pairs, a marker copy on lane 0 read as a poisoned
        data entry, a whole pair: lost f g, port not aligned, 0 scoreboard
-       failures``. 5 of the 6 cases with a poisoned data copy on the lane
-       that moved later fail at depth 6 and all 6 at depth 12. The other 10
-       cases pass.
-   * - Lost marker copy in the wide window, on the current RTL
+       failures``. The 6 cases with a poisoned data copy on the lane that
+       moved later fail at depth 6 and 5 of them at depth 12 (at ba39def, 5
+       and 6). The other 10 cases pass.
+   * - Lost marker copy in the wide window, on the RTL of 992ad0f
      - ``fragment 1681 (flow 64 frame 0 index 0 length 48 port 1): tdest 7,
        expected ring 35``, F0 mixed with F1, then ``lost 1 2, port not
        aligned``. Both cases with F0 between the pairs fail at both depths,
        and the two with nothing between pass.
 
-The faulty pairs after a SKIP or behind a lone pair at a moved skew and the
-lost copies in the wide window still fail, so part ``markers`` fails at both
-depths and stands in ``signoff/pending``. Every other bench run passes on this
+The faulty pairs after a SKIP since the last pair read pass since the gap
+flag (commit 992ad0f). The faulty pairs behind a lone pair at a moved skew
+and two of the lost copies in the wide window still fail on that RTL, so
+part ``markers`` fails at both depths and stands in ``signoff/pending``, with
+coverage and the mutant check, which need every run to pass. Every other bench run passes on this
 RTL. The lane reset release phases
 (*Design review*, R22) lost the fragment behind the first marker pair from the
 sixth lane edge in 14 of the 48 phases of lane 1 and 25 of lane 3 on the RTL
