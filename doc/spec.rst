@@ -573,14 +573,7 @@ corrupted marker copy costs at most one fragment: the fragment that follows
 the faulty pair or, after a lost copy that only IDLE pairs (or none) separate
 from the next marker pair, the fragment that follows that next pair. A
 corrupted copy followed right away by a whole pair costs nothing. Every later
-fragment comes out whole. These costs hold while the lanes drift apart by at
-most a core cycle, beyond the lane cycles that gap flags show, between a pair
-read in lock step and the next. A larger drift shows at the next pair read.
-When that is a lone marker pair with a one-lane fault right behind it, the
-pair can be withdrawn. That costs only the fault's own fragment, and the
-port realigns on the next marker pair as long as the drift not shown by gap
-flags stays within 7 core cycles. After a larger one it realigns only once
-16 markers in a row are dropped, and the fragments until then are lost.
+fragment comes out whole.
 
 A port has no measured skew after a core reset, during the flow clear and
 after an overflow, because an overflow means that the skew went past the
@@ -591,11 +584,7 @@ are dropped unpaired, which is how a port recovers when SKIPs move the skew
 by more than the window while the port is not aligned. In the wide window a
 marker whose copy on the other lane was lost can pair with the other copy of
 the next pair. A marker on one lane alone behind such a pairing, also after
-further marker pairs read back to back, withdraws it. When a fragment lies
-between the two pairs, the pairs read behind them are in step. That
-fragment then comes out with the next fragment's lane 1 beats, and the port
-keeps the wrong skew, and loses the fragments behind it, until 16 markers in
-a row are dropped.
+further marker pairs read back to back, withdraws it.
 
 After a reset of one lane, bonding discards both lanes while the lane's core
 side is in reset. The reset lane writes again from its sixth lane edge. Until
