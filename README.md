@@ -111,24 +111,29 @@ messages, the run records and the review table.
 - Reassembly's flow record keeps the newest placed frame and an overrun
   bit, and each flow has a lost flag (commits 220afbe and 0313608, merged at
   391a70b), stated in *Reassembly*, Start access and Limits.
-- A 28th scan chain and its `scan_in` and `scan_out` bits on the north
-  edge (commit 3db038f), because core_clk now has more than 18 chains of
-  600 flops (stated
-  in *Caliente-RSE specification*, Modes and scan).
+- A 28th and a 29th scan chain, each with its `scan_in` and `scan_out`
+  bits on the north edge (commits 3db038f and efd58ef), because core_clk
+  now has 20 chains of at most 600 flops (stated in *Caliente-RSE
+  specification*, Modes and scan).
 - Reassembly takes a start 1 to 7 frames past the newest placed frame and 8
   to 15 ahead as a run past the window, and sets the lost flag only of the
   flow of a discarded header (commits bac9742, c0ccf99 and 64b7cbe). It
-  counts what the ports may have discarded, with a count that saturates and
-  clears when no record is open and a unit a symbol time for a port with
-  both lanes in reset, and refuses a fresh start of an open record only
-  from the loss that could hold a run past the window to it (commit
-  93ee6cf, merged at 51c6692). A discard run counts the larger of its two
-  lanes' pops (commit 809b587). These rules are stated in *Reassembly*,
-  Start access and Limits.
+  counts what the ports may have discarded and refuses a fresh start of an
+  open record only from the loss that could hold a run past the window to
+  it (commit 93ee6cf, merged at 51c6692). A discard run counts the larger of
+  its two lanes' pops (commit 809b587). The count wraps and each flow has a
+  young and a stale bit, so that a record reads its own loss however long
+  others stay open, and a port counts its buffers once, when both its lanes
+  are in reset (commits 8abdd48 and 3cb9f54, merged at 255de06). These rules
+  are stated in *Reassembly*, Start access and Limits.
 - Bonding judges each marker pair read in lock step or aligned on by the
   pair read behind it, and a pair out of step with an abort entry by the
-  step skew (commits 5850c43 and 70eb369, merged at 77c2f98), stated in
-  *Caliente-RSE specification*, Port bonding.
+  pair skew (commits 5850c43 and 70eb369, merged at 77c2f98). Each lane
+  flags the entry after a SKIP or a cycle with valid low, and bonding takes
+  the flagged lane cycles out of a pair's arrival difference, judges marker
+  pairs read back to back together and reads a pair at most every second
+  cycle (commit 992ad0f, merged at 35e18e5). These rules are stated in
+  *Caliente-RSE specification*, Symbols and Port bonding.
 
 ## Closed and open
 
@@ -141,8 +146,9 @@ Closed:
   design's clock plan and idle budget, R46 to R51 from the review of the
   reassembly window and core reset repairs, R52 from the sequence
   window tests, R54 to R56 from the link loss and ENABLE cases, R57
-  from the bonding cases, R58 from the lost marker copy cases and R59
-  from the link loss limits.
+  from the bonding cases, R58 from the lost marker copy cases, R59
+  from the link loss limits, R60 from the link loss count after long losses
+  and one-lane resets, and R61 from the faulty pairs after a SKIP.
 - Both Murphi models of reassembly pass (`make model`, outside CI), and each
   fails on its broken variant (`doc/models.rst`).
 - The RTL of every unit at full size, with `EB_DEPTH` at 6. Each unit of
@@ -211,25 +217,22 @@ Open (`signoff/pending` lists every miss with its figure):
   lanes 111 to 117 ppm apart drifts past it, and the `lane_reset_phases`
   run at seeds 5 and 7 then loses fragments (review row R53). The gating
   bench runs seed 1.
-- The link loss count of reassembly saturates at 127 units and returns to
-  0 only when no flow record is open. Under sustained traffic with no idle
-  moment, every open flow is then refused its next late or out-of-order
-  fragment once 127 units of link faults have been counted. The margin of
-  two frames for the skew between the ports is a judgement, not a limit of
-  the specification.
-- Bonding: after a lost marker copy with a marker pair right behind it, the
-  remaining copy still pairs with that pair's other copy, because the
-  arrivals match a pair that a SKIP on one lane has moved. The pair read
-  behind them withdraws the pairing and its skews, and the fragment behind
-  the second pair is lost, as *Caliente-RSE specification*, Port bonding
-  states. A wrong pairing in the wide window after a core reset is
-  withdrawn at the pair behind it, but one followed by a pair in step is
-  left only after 16 unpaired markers. No bench case covers the wide
-  window. The withdrawal judges against the skew from before the marker
-  pair, so a fault right after a lone pair at a new skew (after a long idle
-  drift, say) could withdraw a true pair. When a second pair is read in the
-  cycle in which a pair out of step is judged, the marker kept from it loses
-  the entry that follows it, which the RTL does not handle.
+- The margin of two frames for the skew between the ports in the link loss
+  limits is a judgement, not a limit of the specification.
+- Bonding, part `markers` of the `errors` run fails at `EB_DEPTH` 6 and 12
+  on two faults that the RTL of commit 992ad0f does not mend. In the wide
+  window after a core reset, a marker whose copy was lost still pairs with
+  the next pair's other copy when a fragment lies between the pairs. That
+  fragment then comes out with the next fragment's lane 1 beats, and the
+  next fragments are lost (2 of 4 wide-window cases). After the lanes move
+  apart by 10.4 to 11.9 ns with no SKIP to show it, a lone marker pair with
+  a poisoned data copy right behind it on the lane that moved later is
+  withdrawn and the old skew put back, so two fragments are lost and the
+  port stays unaligned (6 of 16 moved-skew cases at depth 6, 5 at 12). The
+  bench run, coverage and the mutant check stand in `signoff/pending`,
+  since the last two need every run to pass. A lost marker copy with a
+  marker pair right behind it costs the fragment behind the second pair,
+  as *Caliente-RSE specification*, Port bonding states.
 - The mutant check of run 45's sign-off catches 27 of 30 mutants over all
   modules and 19 of 20 in control logic, within the bars, and leaves four
   survivors: 1, bit 1 of the upper marker margin of port 1 stuck at 0,
