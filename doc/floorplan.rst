@@ -87,8 +87,8 @@ and the rows cut by the macros, since the taps are placed after the outline.
 height (0.27 um). A core margin of 1.08 um holds the pins.
 
 The outline was fixed at RTL freeze at 161.784 x 215.730 um, and later
-netlists are held to it. The floorplan database of run 45 (commit 1448f12,
-with the RTL of commit 809b587) gives these figures:
+netlists are held to it. The floorplan database of run 46 (commit e206118)
+gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +96,8 @@ with the RTL of commit 809b587) gives these figures:
 
    * - Part
      - Area, um2
-   * - Standard cells, with the flops at their scan twins (15,317 flops)
-     - 11,540
+   * - Standard cells, with the flops at their scan twins (15,893 flops)
+     - 12,106
    * - Tap cells
      - 143
    * - Macros
@@ -105,7 +105,11 @@ with the RTL of commit 809b587) gives these figures:
    * - Core
      - 34,902
    * - Utilization
-     - 52.8%
+     - 54.5%
+
+That is over the band of 51 to 53% that ``make measure-utilization`` holds
+the floorplan to, because the 512 age bits of the link loss count and their
+logic (*Reassembly*, Start access) came after the freeze, about 400 um2.
 
 Two steps keep the logic small. Synthesis maps with ABC's area script
 (``ABC_AREA = 1`` in ``flow/config.mk``). The speed script repeats SOP
