@@ -108,8 +108,10 @@ gives these figures:
      - 54.5%
 
 That is over the band of 51 to 53% that ``make measure-utilization`` holds
-the floorplan to, because the 512 age bits of the link loss count and their
-logic (*Reassembly*, Start access) came after the freeze, about 400 um2.
+the floorplan to. The cells grew by 566 um2 from run 45, mostly by the 512
+age bits of the link loss count and their logic (*Reassembly*, Start
+access), about 350 um2 in a synthesis of that unit alone, and the gap flags
+of bonding.
 
 Two steps keep the logic small. Synthesis maps with ABC's area script
 (``ABC_AREA = 1`` in ``flow/config.mk``). The speed script repeats SOP
