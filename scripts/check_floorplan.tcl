@@ -140,13 +140,14 @@ if {$failures == 0} {
     }
   }
   # The unit's cells may not lie behind the macro, on the side away from
-  # its pins
-  foreach {short unit} {ind_ram u_hash flow_ram u_reasm desc_ram u_reasm} {
+  # its pins. Reassembly's flow state includes the age bits of the link
+  # loss count, which its flow pipeline reads beside the flow RAM.
+  foreach {short unit} {ind_ram u_hash flow_ram {u_reasm u_link_loss} desc_ram {u_reasm u_link_loss}} {
     set inst [dict get $by_name $short]
     set sum 0.0
     set count 0
     foreach cell [$block getInsts] {
-      if {[string match $unit/* [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
+      if {[lsearch -exact $unit [lindex [split [$cell getName] /] 0]] >= 0 && [$cell getPlacementStatus] eq "PLACED"} {
         set sum [expr {$sum + [[$cell getBBox] xMin]}]
         incr count
       }
