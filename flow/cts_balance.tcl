@@ -505,11 +505,18 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 # it least, provided that this still brings its registers earlier. A
 # group never goes back to a tap that it has left either, or two distant
 # taps would take turns.
+#
+# One group moves a step, so the steps allowed grow with the groups: three
+# a group, and at least 40. The age words of the link loss count hang on
+# the root with their own gates, and run 46 had 44 groups, of which 40
+# steps left half where the tree builder put them, 160 ps late.
 set margin 5.0
 set target ""
 set left [dict create]
 set fallback [dict create]
-for {set step 1} {$step <= 40} {incr step} {
+set steps [expr {max(40, 3 * [llength [lindex [rse_groups $root] 0]])}]
+puts "balance: [llength [lindex [rse_groups $root] 0]] groups at the root, up to $steps steps"
+for {set step 1} {$step <= $steps} {incr step} {
   lassign [rse_groups $root] groups tap_arrivals
   set earliest [lindex [lsort -real -index 1 $tap_arrivals] 0 1]
   foreach group $groups {
