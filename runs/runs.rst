@@ -466,3 +466,13 @@ Runs
      - 0 router markers after 5 passes; DRC PASS at sign-off
      - 79,281 synthesized
      - 13,055 cells, 6,759 macros (final)
+   * - 46 (`the link loss and bonding mends, stopped at the clock tree <046-link-loss-and-bonding-mends-tree.rst>`_)
+     - e206118
+     - ``make signoff``, stopped in the clock tree stage after the root balance (registers 157.7 to 466.0 ps after 40 steps over 44 groups)
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 84,205 synthesized
+     - 12,106 cells, 6,759 macros (floorplan)
