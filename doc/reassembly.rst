@@ -240,8 +240,9 @@ A reset of one lane alone adds nothing, because every pair that the reset
 lane loses has its other entry popped in the run or skipped as an overflow
 on the other lane, and so is counted by the rows above.
 
-The count wraps modulo 128 and is never cleared. It moves by at most 63
-units in a cycle, and units beyond that are added in the next cycle. A cycle
+The count wraps modulo 128 and is never cleared. Units reach it in the
+cycle after their event. It moves by at most 63 units in a cycle, and units
+beyond that are added in the next cycle. A cycle
 can give more than 63 units only at an ``EB_DEPTH`` of 10 or more, when
 overflows meet the start of a reset of both lanes of a port.
 

@@ -150,6 +150,7 @@ module rse_link_loss
   // overflow on the partner lane.
   logic [PORTS-1:0] was_port_reset;
   logic [6:0]       units;
+  logic [6:0]       units_q;
   logic [7:0]       total;
   logic [6:0]       step;
   logic [6:0]       backlog;
@@ -181,8 +182,11 @@ module rse_link_loss
   end
 
   // The count wraps modulo 128. Units over the step limit wait for the next
-  // cycle, which needs overflows to meet the start of a port reset.
-  assign total = {1'b0, units} + {1'b0, backlog};
+  // cycle, which needs overflows to meet the start of a port reset. The
+  // units are registered first, because a pop is decided late in bonding's
+  // cycle and the count's crossing opens the age words' gates through two
+  // adders, 198 ps over the core_clk period on run 46's placement.
+  assign total = {1'b0, units_q} + {1'b0, backlog};
   assign step = (total > 8'(STEP_LIMIT)) ? 7'(STEP_LIMIT) : total[6:0];
   assign generation_next = generation + step;
   assign crossing = generation_next[6] != generation[6];
@@ -197,6 +201,7 @@ module rse_link_loss
         lead[p] <= '0;
       end
       generation <= '0;
+      units_q <= '0;
       backlog <= '0;
       crossing_q <= 1'b0;
     end else begin
@@ -208,6 +213,7 @@ module rse_link_loss
       running <= running_next;
       drained <= drained_next;
       generation <= generation_next;
+      units_q <= units;
       backlog <= 7'(total - {1'b0, step});
       crossing_q <= crossing;
     end
