@@ -23,7 +23,21 @@ um2 and 15,317 in run 45, so the fixed core is at 54.5% (band 51 to 53%).
    check_floorplan: FAIL the cells of u_reasm lie behind desc_ram, away from its pins
 
 The last line is from the landing checks at commit 1aa6a66, whose
-placement is the same. Global placement put the 3,567 cells of the link
+placement is the same. Setup after the placement repair missed by 198.4 ps
+at SS on 31 endpoints, every one the registered enable of an age word's
+gate (``flow/report_paths.tcl``):
+
+.. code-block:: text
+
+   core_clk         u_rst     top          -198.4      31      31  u_rst/g_lane[3].u_core_side_sync/sync_stage[1]$_DFF_P_/QN -> u_link_loss/g_word[6].u_word/u_gate/g_registered.enable_q$_DFF_P_/D
+   core_clk         u_reasm   u_reasm        -0.0      76       1  u_reasm/u_flow/issue_slot[0]$_DFF_P_/QN -> u_reasm/u_flow/update_stale$_DFF_P_/D
+
+The path runs from a lane reset synchronizer through bonding's pop
+decision, the unit sum, the backlog add, the step limit and the count add
+to the crossing test that wakes the age words, 1086.8 ps against 888.3.
+Commit 368c183 registers the units before the count. The read of the age
+bits into the flow pipeline's update stage met timing with no slack to
+spare. Global placement put the 3,567 cells of the link
 loss count at a mean x of 136.8 um, east of the flow and descriptor RAMs,
 whose pins face east at 127.8 um, and reassembly's own cells at 113.0 um,
 0.2 um west of the descriptor RAM's west edge (118.0 um in run 45). The
@@ -61,8 +75,9 @@ After its 40 steps half the groups were still where the builder put them,
 and three age words had moved to the root net and arrived 135 ps early.
 Neither the 80 ps skew nor the 350 ps insertion delay could be met from
 there, so the run was stopped. Commit bca9873 lets the balance take three
-steps a group, at least 40, and run 47 goes on from this run's placed
-database.
+steps a group, at least 40. Run 47 took that commit on from this run's
+placed database and was stopped at step 24 of the balance, once the setup
+miss above called for the RTL change. Run 48 lays out commit 368c183.
 
 Not checked
 -----------

@@ -476,3 +476,13 @@ Runs
      - not routed
      - 84,205 synthesized
      - 12,106 cells, 6,759 macros (floorplan)
+   * - 47 (no record, see run 46)
+     - bca9873
+     - ``make signoff`` from run 46's placed database, stopped at step 24 of the root balance for the RTL change of 368c183
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not routed
+     - 84,205 synthesized
+     - 12,106 cells, 6,759 macros (floorplan)
