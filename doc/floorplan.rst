@@ -87,7 +87,7 @@ and the rows cut by the macros, since the taps are placed after the outline.
 height (0.27 um). A core margin of 1.08 um holds the pins.
 
 The outline was fixed at RTL freeze at 161.784 x 215.730 um, and later
-netlists are held to it. The floorplan database of run 46 (commit e206118)
+netlists are held to it. The floorplan database of run 48 (commit 368c183)
 gives these figures:
 
 .. list-table::
@@ -96,8 +96,8 @@ gives these figures:
 
    * - Part
      - Area, um2
-   * - Standard cells, with the flops at their scan twins (15,893 flops)
-     - 12,106
+   * - Standard cells, with the flops at their scan twins (15,900 flops)
+     - 12,009
    * - Tap cells
      - 143
    * - Macros
@@ -105,10 +105,10 @@ gives these figures:
    * - Core
      - 34,902
    * - Utilization
-     - 54.5%
+     - 54.2%
 
 That is over the band of 51 to 53% that ``make measure-utilization`` holds
-the floorplan to. The cells grew by 566 um2 from run 45, mostly by the 512
+the floorplan to. The cells grew by 469 um2 from run 45, mostly by the 512
 age bits of the link loss count and their logic (*Reassembly*, Start
 access), about 350 um2 in a synthesis of that unit alone, and the gap flags
 of bonding.
