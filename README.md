@@ -254,14 +254,34 @@ Open (`signoff/pending` lists every miss with its figure):
   run 45: -0.081 ps from `scan_in[3]`). On run 44 the ECO's own timing
   read +0.32 ps on the `scan_in[14]` path, because the constraints that it
   reads name a reference register 6.4 ps later than the one that sign-off
-  picks on the final layout. No delay is inserted on these paths yet.
-- Each SRAM clock pin hangs on the nearest ungated leaf of its branch,
-  chosen by distance and not by arrival. On run 45 the descriptor RAM
-  arrives 55.2 ps after the core_clk register mean. The leaf buffer split
-  also leaves long parent wires where a leaf spanned more than 100 um, and
-  the input of `clkbuf_split_2` reads 135.5 ps of slew at TT. That pin is
-  no register or SRAM clock pin, so no limit applies, but its delay adds
-  to the skew.
+  picks on the final layout. The flow's hold sessions now give the chain
+  inputs 20 ps more hold (`RSE_SCAN_HOLD_MARGIN`), which no finished layout
+  carries yet.
+- An SRAM clock pin outside its branch window now moves to the leaf that
+  brings it nearest the window's middle. On run 45's placed database, the
+  tree stage run again with this put every SRAM pin within -16 and +35 ps
+  of the register mean (estimated parasitics), where the routed run 45 had
+  the descriptor RAM 55.2 ps after it. No finished layout carries it yet.
+  The leaf buffer split also leaves long parent wires where a leaf spanned
+  more than 100 um, and on run 45 the input of `clkbuf_split_2` read 135.5
+  ps of slew at TT. That pin is no register or SRAM clock pin, so no limit
+  applies, but its delay adds to the skew.
+- The 16 gates of the link loss count's age words hang on the core_clk
+  root, because the count can cross while reassembly's branch is stopped.
+  With the leaf gate split they make 44 groups at the root, and on run 46
+  the tree builder left every group 80 to 190 ps past the common arrival.
+  The root balance now takes up to three steps a group. Run 48 is the
+  first run that gets through it, and its result is under Status.
+- Utilization of the fixed core is 54.2% on run 48's floorplan database,
+  over the band of 51 to 53% (`make measure-utilization`). The 512 age
+  bits of the link loss count and their logic came after the freeze.
+- Global placement starts every cell at the core's centre, because the
+  flow's global placement script adds `-force_center_initial_place`, so the
+  unit seed of `flow/seed.tcl` has no effect. A trial that gave the link
+  loss count reassembly's guide placed every cell as before. The floorplan
+  check counts the link loss count's cells with reassembly's when it asks
+  that reassembly face its RAMs' pins, and reassembly's own cells alone
+  lie 0.2 um behind the descriptor RAM on run 46 and run 48.
 - The ECO stage's rerouting mode (`RSE_ECO_REROUTE=1`) has run only on run
   8's database, where its detailed routing was stopped at 10% of the first
   pass.
@@ -274,6 +294,19 @@ folders.
 ## Changes
 
 ### Since 1.0, not released
+- Reassembly's link loss count wraps and each flow has a young and a stale
+  bit, so that a record reads its own loss however long others stay open;
+  a port counts its buffers once, when both its lanes are in reset; the
+  units are registered before the count. Bonding flags the entry after a
+  SKIP or a cycle with valid low and judges pairs by skews moved by the
+  flags. A 29th scan chain (see RTL freeze and later changes).
+- Clock trees: an SRAM clock pin outside its branch window moves to the
+  leaf that brings it nearest the middle, and the root balance takes up to
+  three steps a group. The flow's hold sessions give the chain inputs 20
+  ps more hold.
+- Checks: bench cases for flows that lose nothing while the ports discard
+  or while one lane is reset, and for faulty marker pairs after a SKIP, at
+  a moved skew, beside back-to-back pairs and in the wide window.
 - Reassembly sequence window with the newest placed frame, an overrun
   bit and a lost flag for each flow; the cfg_clk divider set high at the
   start of a core reset and written with a blocking assignment, replaced
