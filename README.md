@@ -124,7 +124,8 @@ messages, the run records and the review table.
   its two lanes' pops (commit 809b587). The count wraps and each flow has a
   young and a stale bit, so that a record reads its own loss however long
   others stay open, and a port counts its buffers once, when both its lanes
-  are in reset (commits 8abdd48 and 3cb9f54, merged at 255de06). These rules
+  are in reset (commits 8abdd48 and 3cb9f54, merged at 255de06). The units
+  reach the count a cycle after their event (commit 368c183). These rules
   are stated in *Reassembly*, Start access and Limits.
 - Bonding judges each marker pair read in lock step or aligned on by the
   pair read behind it, and a pair out of step with an abort entry by the
@@ -161,9 +162,12 @@ Closed:
   `make test-branch` checks that every branch stops within four edges of
   the last beat and wakes in time, which kills the surviving mutant of the
   sign-off run on `flags_merge`. Each was seen to fail on a broken copy.
-- All twelve bench runs pass on the current RTL (`make bench`), and the
-  reassembly sequence window cases and accesses across a core reset pass on
-  the RTL and on both netlists (run 45). `resets`,
+- Eleven of the twelve bench runs pass on the current RTL (commit 368c183,
+  `make bench`, 68 s of runs), and the depth-12 runs of `stress`,
+  `lane_reset_phases` and part `links` of `errors` pass too. The twelfth,
+  `errors` (which holds part `markers`), fails on two bonding faults (see
+  Open). The reassembly sequence window cases and accesses across a core
+  reset passed on the RTL and on both netlists of run 45. `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
   traffic, an access in the first cycle after each reset, the resets at
   their minimum length alone, together and overlapping from a random start
@@ -233,8 +237,11 @@ Open (`signoff/pending` lists every miss with its figure):
   since the last two need every run to pass. A lost marker copy with a
   marker pair right behind it costs the fragment behind the second pair,
   as *Caliente-RSE specification*, Port bonding states.
-- The mutant check of run 45's sign-off catches 27 of 30 mutants over all
-  modules and 19 of 20 in control logic, within the bars, and leaves four
+- On the current RTL the mutant check and coverage do not run, because
+  both need every bench run to pass and part `markers` fails (both stand
+  in `signoff/pending`). The mutant check of run 45's sign-off, on the RTL
+  of commit 809b587, caught 27 of 30 mutants over all
+  modules and 19 of 20 in control logic, within the bars, and left four
   survivors: 1, bit 1 of the upper marker margin of port 1 stuck at 0,
   which the moved-phase cases caught before the pairing was judged by the
   pair behind it; 13, the elastic buffer's lap guard stuck open, which acts
