@@ -29,25 +29,33 @@ The design is **not signed off**. Release 1.0 (commit 0e8c393, run 20) is
 the last release: SIGNOFF PASS at `rse`, with idle power missing its limit
 at 53.5% at SS. No later release is declared.
 
-The current layout is run 45 (`runs/045-dummy-load-leaf-split-signoff.rst`),
+The last finished layout is run 45 (`runs/045-dummy-load-leaf-split-signoff.rst`),
 `make grt`, `make route` and then `make signoff` from an empty build folder
-at commit 1448f12, without a stop. Its RTL is that of commit 809b587, the
-last RTL change listed under RTL freeze and later changes. It carries the
-leaf buffer split (commits c99ccf9 and 1448f12), the slew margin of the
-repair after global routing and the ECO's slew swaps at every corner. Every
-clock pin of a register or SRAM is within 60 ps at TT, and every data pin
-within 0.32 ns at every corner. Its sign-off failed on one hold endpoint
-alone, and the project's own scripts miss core_clk skew, so two targets are
-missed:
+at commit 1448f12, without a stop, with the RTL of commit 809b587. The
+table below gives its figures. Its sign-off failed on one hold endpoint
+alone, and the project's own scripts miss core_clk skew:
 
 - hold at FF is -0.081 ps, from `scan_in[3]` through its port buffer to a
   lane 1 elastic buffer register. The swap-only ECO cannot slow an RVT
   buffer, and nothing else lies on the path.
 - core_clk skew is 92.0 ps at SS against 80 ps. The registers alone span
   73.0 ps, and the descriptor RAM's clock pin arrives 55.2 ps after their
-  mean, since the SRAM clock pins hang on the nearest leaf and the leaf
-  buffer split has changed the leaves. Run 44, at commit c99ccf9 with fewer
-  leaves split, met it at 78.1 ps and missed clock slew on one pin.
+  mean, since the SRAM clock pins hung on the nearest leaf.
+
+The RTL has changed since: the link loss count wraps with two age bits a
+flow, a port counts its buffers once when both its lanes are in reset,
+bonding flags the entry after a SKIP, a 29th scan chain, and the units
+reach the count a cycle later (commits 255de06, 35e18e5, efd58ef and
+368c183). The flow moves an SRAM clock pin outside its branch window,
+gives the chain inputs 20 ps more hold, and lets the root balance take
+three steps a group (commits dee2a41 and bca9873). No layout of this RTL
+has finished:
+
+- Run 46 (commit e206118, `runs/046-link-loss-and-bonding-mends-tree.rst`)
+  missed setup by 198.4 ps after placement on the age words' gate enables
+  and left the 44 root groups 157.7 to 466.0 ps apart after the balance's
+  40 steps. It was stopped in the clock tree stage.
+- RUN48_STATUS
 
 `signoff/pending` lists each miss with its figure. Figures name their run.
 Run 45's come from sign-off 1.6d, and the whole run's figures are in
@@ -66,7 +74,7 @@ Run 45's come from sign-off 1.6d, and the whole run's figures are in
 | gated flops | at least 90% | 98.4% | run 45, `make measure-gated` |
 | SLVT cells | at most 32% | 2.3% | run 45, `make measure-slvt` |
 | static IR drop | at most 3% per rail, 4 mW a macro | 2.70% (VDD), 1.54% (VSS) | run 45, `signoff run` |
-| utilization at the fixed outline | 52% at freeze | 52.8% on the floorplan database (band 51 to 53%) | run 45, `make measure-utilization` |
+| utilization at the fixed outline | 52% at freeze | 54.2% on the floorplan database (miss, band 51 to 53%), 52.8% on run 45's | run 48, `make measure-utilization` on its floorplan database |
 | core outline, height to width | 4:3, west edge long | 161.784 x 215.730 um (1.333), fixed | run 45, `make measure-utilization` |
 | die area | at most 35,758 um2 | 35,722 um2 | run 45, `signoff run` (goals) |
 | DRC and LVS | no class of error beyond a stock block's | pass (DRC on 75 of 374 windows) | run 45, `signoff run` |
