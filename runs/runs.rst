@@ -486,3 +486,13 @@ Runs
      - not routed
      - 84,205 synthesized
      - 12,106 cells, 6,759 macros (floorplan)
+   * - 48 (`the registered link loss units and the longer root balance <048-registered-link-loss-units-grt.rst>`_)
+     - 368c183
+     - ``make signoff``, global routing reached, detailed routing not ended when the session closed; core_clk skew 79.8 ps and insertion 356.2 ps on global-route parasitics
+     - +8.5 (global route, SS)
+     - 0
+     - +10.0 (global route, FF)
+     - 0, 24.25% used
+     - not routed
+     - 83,635 synthesized
+     - 12,009 cells, 6,759 macros (floorplan)
