@@ -55,7 +55,14 @@ has finished:
   missed setup by 198.4 ps after placement on the age words' gate enables
   and left the 44 root groups 157.7 to 466.0 ps apart after the balance's
   40 steps. It was stopped in the clock tree stage.
-- RUN48_STATUS
+- Run 48 (commit 368c183, `runs/048-registered-link-loss-units-grt.rst`)
+  carries every change above. Setup was +8.5 ps and hold at FF +10.0 ps
+  after global routing, which had no overflow. On the global-route
+  parasitics at SS, core_clk skew was 79.8 ps (limit 80) with every SRAM
+  clock pin within -22.1 and +19.5 ps of the register mean, and insertion
+  delay 356.2 ps (limit 350) at one age word of the link loss count. Its
+  detailed routing had not ended when this commit was made, so it has no
+  sign-off.
 
 `signoff/pending` lists each miss with its figure. Figures name their run.
 Run 45's come from sign-off 1.6d, and the whole run's figures are in
