@@ -5,8 +5,9 @@ Run 48 is ``make signoff`` at commit 368c183, started at 10:18 UTC in the
 checkout and build folder of run 46. Its RTL is run 46's with the link
 loss units registered before the count, and its flow adds the root
 balance of up to three steps a group (commit bca9873). Every stage from
-synthesis on ran again. The session ended during its detailed routing, so
-this record gives the figures up to global routing.
+synthesis on ran again. The session ended during its leakage recovery
+stage, so this record gives the figures up to the routed database, before
+the leakage recovery and the ECO, and there is no sign-off.
 
 Placement
 ---------
@@ -63,9 +64,45 @@ mean, against +55.2 ps for the descriptor RAM in run 45. Skew is 0.2 ps
 inside its limit on these parasitics, and the insertion delay is 6.2 ps
 over, at the age word that the balance left latest.
 
+Routing
+-------
+
+Detailed routing took 27 min 7 s at 14 threads with a peak of 33.5 GB and
+ended with no marker:
+
+.. code-block:: text
+
+   Number of violations = 16136, 1187, 502, 12, 10, 10, 0 (seven passes)
+   Percentage drop  : 1.17 %
+
+The same measurement on the final database of the base flow with its
+extracted SPEF at SS, before the leakage recovery and the ECO:
+
+.. code-block:: text
+
+   clock_trees: core_clk   11613 registers,  653 tree cells, arrival 245.1 to 326.2 ps, mean 285.5
+   clock_trees:   macro u_banks/bank1/u_macro/clk                arrival   311.3 ps,   +25.8 ps from the register mean
+   clock_trees:   macro u_rss/ind_ram/u_macro/clk                arrival   262.9 ps,   -22.6 ps from the register mean
+   PENDING rse_own:clock_skew_ps:core_clk_ss  81.0, over the maximum of 80 (earliest u_bond0/u_fifo/g_pair[0].g_part[7].part[13]$_DFF_P_/CLK, latest u_reasm/u_tags/g_slot[32].header_flow[7]$_DFF_P_/CLK)
+   FIGURE insertion_ps:core_clk_ss 326.2
+   FIGURE clock_skew_ps:cfg_clk_ss 39.2
+
+Skew misses by 1.0 ps, between registers alone, since every SRAM pin lies
+inside the register span. Insertion delay is 326.2 ps, inside 350. The
+leakage recovery's first session read the routed design at SS with its
+own extraction:
+
+.. code-block:: text
+
+   leakage: before recovery, at slow
+   worst slack max 33.73
+   worst slack min 20.45
+
 Not checked
 -----------
 
-Detailed routing had not ended when the session closed, so there is no
-routed database, no extraction, no ECO and no sign-off for this run. The
-figures above rest on placement and global-route parasitics.
+The session closed during the leakage recovery, so there is no ECO, no
+hand-off view and no sign-off for this run: hold at FF and the chain input
+paths after routing, slew, DRC, LVS and the project's other measurements
+were not read. The figures before routing rest on placement and
+global-route parasitics.

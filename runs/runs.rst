@@ -488,11 +488,11 @@ Runs
      - 12,106 cells, 6,759 macros (floorplan)
    * - 48 (`the registered link loss units and the longer root balance <048-registered-link-loss-units-grt.rst>`_)
      - 368c183
-     - ``make signoff``, global routing reached, detailed routing not ended when the session closed; core_clk skew 79.8 ps and insertion 356.2 ps on global-route parasitics
-     - +8.5 (global route, SS)
+     - ``make signoff``, routed, stopped in the leakage recovery when the session closed; core_clk skew 81.0 ps and insertion 326.2 ps on the routed, extracted base database
+     - +33.7 (routed, SS, before leakage recovery)
      - 0
-     - +10.0 (global route, FF)
+     - +20.5 (routed, SS); +10.0 (global route, FF)
      - 0, 24.25% used
-     - not routed
+     - 0 router markers after 7 passes; no sign-off
      - 83,635 synthesized
      - 12,009 cells, 6,759 macros (floorplan)

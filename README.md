@@ -56,13 +56,12 @@ has finished:
   and left the 44 root groups 157.7 to 466.0 ps apart after the balance's
   40 steps. It was stopped in the clock tree stage.
 - Run 48 (commit 368c183, `runs/048-registered-link-loss-units-grt.rst`)
-  carries every change above. Setup was +8.5 ps and hold at FF +10.0 ps
-  after global routing, which had no overflow. On the global-route
-  parasitics at SS, core_clk skew was 79.8 ps (limit 80) with every SRAM
-  clock pin within -22.1 and +19.5 ps of the register mean, and insertion
-  delay 356.2 ps (limit 350) at one age word of the link loss count. Its
-  detailed routing had not ended when this commit was made, so it has no
-  sign-off.
+  carries every change above. It routed with no marker, and on its routed
+  database with extracted parasitics at SS, before the leakage recovery
+  and the ECO, setup is +33.7 ps and hold +20.5 ps, core_clk skew is 81.0
+  ps (limit 80, between registers, with every SRAM clock pin inside their
+  span) and insertion delay 326.2 ps. It was stopped in its leakage
+  recovery when this commit was made, so it has no ECO and no sign-off.
 
 `signoff/pending` lists each miss with its figure. Figures name their run.
 Run 45's come from sign-off 1.6d, and the whole run's figures are in
