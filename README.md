@@ -13,10 +13,11 @@ It is one flat ASAP7 block at 1.0625 GHz with seven SRAM macros, signed off
 at SS (0.63 V, 100 C) with hold also at FF, in functional and scan-shift modes.
 The specification is in `doc/` (start at `doc/index.rst`).
 
-![Layout of run 45](runs/routed.png)
+![Layout of run 48](runs/routed.png)
 
-The picture is run 45's layout, drawn by `make picture` from the
-ECO's final DEF: standard cells coloured by unit, clock, repair and hold
+The picture is run 48's routed layout, drawn by `scripts/layout_picture.py`
+(as `make picture` does) from the base flow's final DEF, before the leakage
+recovery and the ECO: standard cells coloured by unit, clock, repair and hold
 buffers in grey, the seven SRAMs outlined and named, and the pins marked on
 their edges by interface, with the routing and the power grid left out. The
 lanes enter on the west edge, the four data banks stand on the south edge,
