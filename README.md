@@ -180,8 +180,7 @@ Closed:
 - Eleven of the twelve bench runs pass on the current RTL (commit 368c183,
   `make bench`, 68 s of runs), and the depth-12 runs of `stress`,
   `lane_reset_phases` and part `links` of `errors` pass too. The twelfth,
-  `errors` (which holds part `markers`), fails on two bonding faults (see
-  Open). The reassembly sequence window cases and accesses across a core
+  part `markers` of `errors`, fails on two bonding faults (see Open). The reassembly sequence window cases and accesses across a core
   reset passed on the RTL and on both netlists of run 45. `resets`,
   `reset_crossings` and `lane_reset_phases` cover each reset alone in mid
   traffic, an access in the first cycle after each reset, the resets at
